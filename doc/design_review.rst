@@ -1,0 +1,149 @@
+Ollerton-ECA design review
+==========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+own hazards. Each row gives the failing case that was found, its severity,
+the change made, and the test or run that covers it. Rows S1 to S5 come
+from a second reading of the plan, made after the first fixes.
+
+Test names are runs of the top-level testbench (``+test=NAME``) unless a
+file is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ready from a flop and a one-deep holding register, a beat was
+       accepted every 12 to 13 cycles with valid held high, or a beat in
+       the port flop was overwritten.
+     - serious
+     - The port flop and holding register form a two-entry buffer, and
+       ready counts the transfer of the current cycle.
+     - ``pacing``: 1,000 beats with valid high at exactly 11 cycles, and
+       random gaps with no beat lost
+   * - R2
+     - At close the last two beats were still in the lanes, which would
+       read and write the macros while the solver read them.
+     - serious
+     - The solve starts after the last lane write and the macro
+       turnaround, and that time counts in the solve budget.
+     - assertions in ``eca_lane``; ``pacing`` ends a window on subband 0
+   * - R3
+     - A subband with no beats re-solved the last window's sums, or
+       power-up contents, and was reported good.
+     - serious
+     - Valid bits are frozen at the solve launch, and an empty subband
+       keeps its visible taps and sets its ``empty_mask`` bit.
+     - ``empty``
+   * - R4
+     - With the largest diagonal normalized to [0.5, 1), loading overflowed
+       the working format, and y and the correction exceeded their range.
+     - serious
+     - The largest diagonal is normalized to [0.25, 0.5), and y, the
+       reciprocal square root and the correction carry their own exponents
+       and guard bits.
+     - ``model/test_model.py`` cases at the loading limits and with
+       correlated taps
+   * - R5
+     - R^-1 p from the residual is a correction, so writing it as the taps
+       alternated between the echo path and zero.
+     - serious
+     - The back page gets sat(w_visible + R^-1 p), and an invalid page
+       reads as zero.
+     - ``converge``: three windows converge and then hold
+   * - R6
+     - A swap could land inside a subband's read burst and give a tap
+       vector from two solves.
+     - serious
+     - The page flips only at a flip point, and every word carries its
+       page.
+     - ``swap``: a swap at each tap position of a burst
+   * - R7
+     - A saturated diagonal gave taps about twice too large, marked good.
+     - serious
+     - Saturation is sticky per subband, and such a subband keeps its
+       visible taps and sets its status bit. The full-scale window limit
+       is stated.
+     - ``saturate``: 255, 256 and 257 full-scale beats
+   * - R8
+     - A core reset between the acknowledge of a status request and the
+       status crossing left the response builder waiting forever.
+     - serious
+     - Status is answered in the controller domain from a copy, with a
+       core-in-reset flag, and a started response always finishes.
+     - ``reset_core``: a core reset in each cycle of a status response
+   * - R9
+     - The first grid of channels could not hold the standard cells after
+       scan.
+     - serious
+     - Columns and rows are packed to leave one wide band and a wide west
+       strip, and each channel is sized from its units' area after scan.
+     - trial placement run record: channel densities and overflow
+   * - R10
+     - Hold repair with delay cells, and banned cells, would use up the
+       ECO's 5% of instances.
+     - serious
+     - The banned families, the delay cells and clkbuf_1 are on the
+       don't-use list from the first run, and each stage is timed with
+       met1 to met3 capacitance raised by 12%.
+     - trial placement run record: banned-cell count and +12% timing
+   * - R11
+     - The macro pin faces were stated wrongly, so the read address also
+       wraps around a macro.
+     - serious
+     - The floorplan script reads the faces from the LEF, and both
+       address wraps get a pipeline stage.
+     - floorplan script and the placed-design check of orientations
+   * - R12
+     - The solve budget held only with a back-to-back MAC and a fast
+       reciprocal square root, and neither was stated.
+     - moderate
+     - Both are unit budgets in the plan.
+     - ``workload``: ``solve_cycles`` figure
+   * - S1
+     - A swap during an open window made the visible taps change under the
+       solve, so the same correction was applied twice.
+     - serious
+     - A swap is held from window opening until the solve ends. A start
+       and a swap both held at the solve's end apply the swap and discard
+       the start.
+     - ``commands``: swap held while busy, start and swap both held
+   * - S2
+     - The canceller equation was not stated, and the taps were conjugated
+       for an ordinary FIR filter, so the loop diverged with a complex
+       echo.
+     - serious
+     - The interface specification states y = sum w_k x_k with taps as
+       stored, and the engine accumulates conj(x_i) x_j and conj(x_i) e.
+     - ``converge`` with a complex echo; ``model/test_model.py``, whose
+       negative control diverges with the other convention
+   * - S3
+     - A swap in an idle cycle inside a subband's read burst mixed two
+       pages.
+     - serious
+     - The page flips only with a tap 0 request, or in an idle cycle after
+       a tap 7 request or before any request.
+     - ``swap``: a burst with an idle cycle after tap 3
+   * - S4
+     - A start between the window's close and the solve launch opened a new
+       window over the closed one.
+     - serious
+     - Busy runs from window opening to the last coefficient write, and
+       one start received while busy is held.
+     - ``commands``: a start in the open window and one just after the
+       last beat
+   * - S5
+     - Saturation and valid bits were frozen at close, before the last
+       beats had been written.
+     - serious
+     - Both are frozen at the solve launch, after the lanes' last write.
+     - ``saturate`` (the saturating beat is the window's last);
+       ``empty`` (a subband whose only beat is the last)

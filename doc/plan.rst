@@ -1,0 +1,240 @@
+Ollerton-ECA plan
+=================
+
+Ollerton-ECA is the echo canceller coefficient adaptation engine of the
+cable node companion chip. The node's polyphase channelizer splits the
+full-duplex band into 32 subbands, and the FPGA beside the chip cancels the
+echo in each subband with an eight-tap complex filter. The engine turns
+captured subband samples into those taps. For each subband it accumulates
+the 8x8 Hermitian autocorrelation R and the cross-correlation vector p over
+a window of regressor beats, solves R c = p by Cholesky factorization, and
+writes the updated taps into a two-page coefficient store that the FPGA
+reads.
+
+The block is one flat level, ``ollerton_eca``, in sky130hd with nine
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, signed off at ss_100C_1v60.
+The port-level behaviour is in the interface specification
+(``doc/interface.rst``). This document covers the structure, the sizes and
+margins and how they were derived, and the physical plan.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Uncertainty (setup, hold)
+     - Source
+   * - ``clk``
+     - 81.92 MHz (8 x 10.24 MHz)
+     - 12.207 ns
+     - 0.37 ns, 50 ps
+     - west edge, middle
+   * - ``ctl_clk``
+     - 50 MHz
+     - 20 ns
+     - 0.6 ns, 50 ps
+     - north edge, west end
+
+The clocks are asynchronous. Nothing is generated from either. In scan
+shift both run at 20 MHz (50 ns). Every path between them goes through a
+synchronizer or a qualified word, and is bounded by ``set_max_delay`` of
+12 ns in the constraints.
+
+Port budgets
+~~~~~~~~~~~~
+
+The link block launches late and captures early, so 7.93 ns (65% of the
+period) is spent outside on each side. Inside, 12.207 - 7.93 = 4.28 ns is
+left, and 3.91 ns after the setup uncertainty. That covers an input
+buffer, a short wire and a flop's setup, or a clock-to-output and an output
+buffer, so every ``lnk_`` input lands in a flop at its pin and every output
+leaves from one. The 221-bit regressor bus therefore ends in flops along
+the west edge. The controller port has 20 - 9.0 = 11 ns inside and needs
+no special care beyond the same rule.
+
+Port budgets count from the mean clock arrival at the port registers. The
+clock tree keeps every west-edge port register within 3% of the period
+(366 ps) of that mean.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``ctl_rst_n`` the controller domain.
+Each is asserted asynchronously and released through ``eca_reset_sync``
+(two flops) in its own domain. Each is also passed through a second
+``eca_reset_sync`` in the other domain, where it clears that domain's half
+of both crossings. A reset of one domain alone therefore never leaves a
+toggle handshake half done: the other side sees the reset within two of
+its own cycles and drops its half too.
+
+The minimum low time of each reset is 80 ns, which is 4 ``ctl_clk``
+cycles and 7 ``clk`` cycles. Assertion is asynchronous everywhere, so the
+length is set by release: both synchronizers of a reset (its own domain's
+and the other domain's) must have seen it, which takes two cycles of the
+slower clock, and the rest is margin for the asynchronous phase. No
+pipeline needs clock cycles inside a reset to clear, because every pipeline
+stage that matters is qualified by a valid bit with an asynchronous reset.
+The memories are not cleared: per-subband valid bits and page valid bits
+make their old contents unreadable.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Content
+   * - ingest
+     - ``eca_ingest``
+     - port flops, holding register, window gating, regressor broadcast
+   * - lane (x ``LANES``)
+     - ``eca_lane``
+     - operand select, complex multiply, saturating adders, read-modify-write
+       pipeline, two accumulator macros
+   * - solver
+     - ``eca_solver``, ``eca_workset``, ``eca_cmac``, ``eca_rsqrt``,
+       ``eca_norm``, ``eca_solve_seq``
+     - two working sets, one complex MAC, one reciprocal square root
+   * - coefficient store
+     - ``eca_coef_store``
+     - page register, solver port, readout pipeline, one macro
+   * - core control
+     - ``eca_core_ctrl``
+     - window, start, close, solve launch, page swap, status
+   * - controller port
+     - ``eca_ctl_port``, ``eca_ctl_cdc``
+     - packet parser, response builder, command and status crossings
+   * - wrappers
+     - ``eca_sram_512x32``, ``eca_clock_gate``, ``eca_sync``,
+       ``eca_reset_sync``
+     - macro, clock gate, synchronizer and reset synchronizer
+
+Accumulation
+~~~~~~~~~~~~
+
+A beat gives 36 products conj(x_i) x_j (i <= j) and 8 products
+conj(x_i) e, 44 terms in all. Each of the four lanes owns 11 terms and
+computes one term a cycle, so a beat takes 11 cycles and the engine
+sustains one beat every 11 cycles. With three lanes each would own 15
+terms (44 / 3 rounded up), one beat every 15 cycles, which misses the
+requirement, so ``LANES`` is 4.
+
+.. list-table:: Term to lane map
+   :header-rows: 1
+
+   * - Lane
+     - Local terms 0 to 10
+   * - 0
+     - R00 R01 R02 R03 R04 R05 R06 R07 R11 R12 R13
+   * - 1
+     - R14 R15 R16 R17 R22 R23 R24 R25 R26 R27 R33
+   * - 2
+     - R34 R35 R36 R37 R44 R45 R46 R47 R55 R56 R57
+   * - 3
+     - R66 R67 R77 p0 p1 p2 p3 p4 p5 p6 p7
+
+The global term index is t = 11 x lane + local term, with R terms in
+row-major order of the upper triangle and p_i at t = 36 + i. Each lane has
+one macro for the I parts and one for the Q parts, at address
+``{subband, local term}``. A lane uses 32 x 11 = 352 of the 512 words.
+
+Each product part is at most 2^23 in magnitude (two 12-bit products of
+-2048), and the accumulators are 32-bit, so the 256th full-scale beat of
+one subband is the first that can saturate a diagonal term. That is the
+full-scale window limit of the interface specification.
+
+Read-modify-write latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane reads a term on macro port 1 and writes the new sum on port 0. The
+next beat of the same subband reads the same address 11 cycles later. The
+macro samples a write at a rising edge and a read sampled at the next edge
+or later sees it, so the read-to-write latency must be at most 10 cycles.
+The lane's latency is given in the package as ``RMW_LATENCY`` and an
+assertion in the lane checks that no read meets a pending write to its
+address.
+
+Solver
+~~~~~~
+
+For each subband the solver reads the 44 terms, normalizes R with one
+block exponent so that its largest diagonal entry lies in [0.25, 0.5),
+adds the loading to the diagonal, and factors R = U^H U in place with p
+carried as a ninth column, so U_k9 is the forward-substitution result y_k.
+Back substitution U c = y gives the correction, and the new taps are
+sat(w_visible + c). Each pivot needs a reciprocal square root, which feeds
+every later pivot, so one subband alone leaves the MAC mostly idle. The
+solver keeps two working sets and interleaves two subbands on its one
+complex MAC.
+
+The work is 184 complex MAC operations a subband: 28 for the pivots,
+120 for the rows of U including the ninth column, and 36 for back
+substitution. For 32 subbands that is 5,888 cycles at one operation a
+cycle. The requirement allows 8,000 cycles from the window's close to the
+last coefficient write, and the lanes' drain takes about 35 of them. The
+schedule reaches that only if the MAC accumulates back to back into one
+sum and the reciprocal square root takes at most 20 cycles, so both are
+budgets of their units.
+
+Coefficient store
+~~~~~~~~~~~~~~~~~
+
+Page 0 is at addresses 0 to 255 and page 1 at 256 to 511, each
+``{subband, tap}``. The solver reads the visible page and writes the back
+page through port 0, and the readout reads the visible page through
+port 1. The page cannot flip while the engine is busy, so the two never
+meet on an address. Readout takes four cycles: port flop, macro, capture
+flop, output flop.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Requirement
+     - Plan
+   * - regressor interval
+     - 11 cycles
+     - 11 (four lanes)
+   * - solve, window close to last write
+     - 8,000 cycles
+     - 5,888 MAC cycles plus drain and schedule gaps
+   * - readout latency
+     - 5 cycles
+     - 4
+   * - reciprocal square root
+     - (solve budget)
+     - at most 20 cycles
+   * - link port path inside
+     - 4.28 ns
+     - one buffer and a flop at the pin
+   * - cells
+     - about 37,000
+     - counted at the first synthesis
+   * - static IR drop
+     - 3% per rail
+     - grid sized for about 2%
+   * - hold buffers
+     - under 8% of cell area
+     - measured at each stage
+   * - cells that the later kit update bans
+     - ECO changes at most 5% of instances
+     - none, by the don't-use list
+
+Room for the ECO
+~~~~~~~~~~~~~~~~
+
+The later kit update bans the a2111o, a2111oi, o2111a and o2111ai
+families, every dlygate4sd and dlymetal6s delay cell, and clkbuf_1. They
+are on the don't-use list of synthesis, the clock tree and every repair
+from the first run, so the base design holds none and the ECO's 5% of
+instances is left for the 12% rise of met1 to met3 capacitance. Each stage
+also times the design with that rise applied.
