@@ -182,6 +182,55 @@ schedule reaches that only if the MAC accumulates back to back into one
 sum and the reciprocal square root takes at most 20 cycles, so both are
 budgets of their units.
 
+Solver formats
+~~~~~~~~~~~~~~
+
+The reference model (``model/eca_model.py``) defines every format, and the
+RTL matches it bit for bit. Rounding is half up unless the table says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - R after normalization, and U
+     - 18-bit, 17 fraction bits, saturating symmetrically at
+       +/-(2^17 - 1) so that a part can always be negated. The block
+       exponent puts the largest diagonal entry in [0.25, 0.5).
+   * - p
+     - the same format with its own exponent, taken from its largest part
+   * - loading
+     - code x 2^5 LSB added to each normalized diagonal entry
+       (code x 2^-12)
+   * - MAC sum
+     - 40-bit, 34 fraction bits, exact within an accumulation
+   * - pivot
+     - singular at or below 2^-15; otherwise shifted by an even amount to
+       an 18-bit value in [0.25, 1)
+   * - reciprocal square root
+     - 17-bit mantissa M in [0.5, 1), the largest with a M^2 <= 2^50
+       for the shifted pivot a, and an exponent of 1 to 8; 16 bit-serial
+       steps
+   * - y and the correction c
+     - 18-bit mantissa in [0.25, 1) with a 10-bit signed exponent relative
+       to p's, which covers the 2^14 growth that the smallest loading
+       allows (14 guard bits)
+   * - exponent alignment
+     - the smaller operand is shifted right, rounding down, by at most 17
+   * - tap correction
+     - c scaled to the tap format, clamped to 18 bits, then
+       w = sat16(w_visible + c)
+
+Accuracy against a double-precision solve (``model/test_model.py``): the
+error of each tap part is at most 2 + 2^-14 k max|c| LSB, where k is the
+condition number of the normalized, loaded R. On the listed cases an
+identity matrix gives 0.6 LSB and correlated taps with k of about 7 give
+1.6 LSB. A closed loop of three windows with a fixed complex echo lands
+within 2.1e-3 of the echo after the first window and 6e-4 after the second
+and third, and diverges when the FPGA conjugates the taps (the model's
+negative control).
+
 Coefficient store
 ~~~~~~~~~~~~~~~~~
 

@@ -1,0 +1,230 @@
+#!/usr/bin/env python3
+"""Floorplan and scan targets of the placed design"""
+
+# Run as: openroad -python flow/check_targets.py [placed.odb]
+
+import fnmatch
+import os
+import re
+import sys
+
+import odb
+
+PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+RESULTS = os.path.join(PROJECT, "build", "flow", "results", "sky130hd", "ollerton_eca", "base")
+REPORTS = os.path.join(PROJECT, "build", "flow", "reports", "sky130hd", "ollerton_eca", "base")
+SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+UTILIZATION = 0.46
+UTILIZATION_TOLERANCE = 0.01
+ASPECT = 1.5
+HALO_X = 4.6
+HALO_Y = 2.72
+BANNED = ["*__a2111o_*", "*__a2111oi_*", "*__o2111a_*", "*__o2111ai_*", "*__dlygate4sd*", "*__dlymetal6s*", "*__clkbuf_1"]
+
+# Orientation and grid place (column 1 west, row 1 north) of each macro, as the plan's floorplan gives them
+MACRO_SLOTS = {
+    "lane0_i": ("MX", 1, 1), "lane1_i": ("MX", 2, 1), "lane2_i": ("MX", 3, 1),
+    "lane0_q": ("R0", 1, 2), "lane1_q": ("R0", 2, 2), "lane2_q": ("R0", 3, 2),
+    "coef": ("MY", 1, 3), "lane3_i": ("R0", 2, 3), "lane3_q": ("R0", 3, 3),
+}
+
+failures = []
+
+
+def check(condition, text):
+    print(("check_targets: pass " if condition else "check_targets: FAIL ") + text, flush=True)
+    if not condition:
+        failures.append(text)
+
+
+def microns(value):
+    return value / 1000.0
+
+
+def synthesized_area():
+    stat = os.path.join(REPORTS, "synth_stat.txt")
+    whole = open(stat).read().split("=== design hierarchy ===")[-1]
+    return sum(float(area) for count, area, master in
+               re.findall(r"^\s+(\d+)\s+([\d.E+-]+)\s+(sky130_\S+)\s*$", whole, re.M) if master != SRAM)
+
+
+def macro_role(name):
+    if "coef" in name:
+        return "coef"
+    match = re.search(r"lane[^0-9/]*([0-9]+).*acc_([iq])", name)
+    return f"lane{match.group(1)}_{match.group(2)}" if match else None
+
+
+def driver_of(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def clock_source(iterm):
+    for _ in range(64):
+        net = iterm.getNet()
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        driver = driver_of(net)
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        iterm = inst.findITerm("CLK") or inst.findITerm("A")
+        if iterm is None:
+            return None
+    return None
+
+
+def single_input(inst):
+    inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+    return inputs if len(inputs) == 1 else None
+
+
+def scan_successors(net, depth=0):
+    """SCD pins and ports reached from a net through buffers and inverters only"""
+    found = []
+    for bterm in net.getBTerms():
+        found.append(("port", bterm.getName()))
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if iterm.getMTerm().getName() == "SCD":
+            found.append(("flop", inst))
+        elif depth < 8 and single_input(inst) and not inst.findITerm("SCD"):
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    found.extend(scan_successors(output.getNet(), depth + 1))
+    return found
+
+
+def main():
+    database = sys.argv[1] if len(sys.argv) > 1 else os.path.join(RESULTS, "3_place.odb")
+    print(f"check_targets: {database}", flush=True)
+    db = odb.read_db(odb.dbDatabase.create(), database)
+    block = db.getChip().getBlock()
+    core = block.getCoreArea()
+    die = block.getDieArea()
+    core_width, core_height = microns(core.xMax() - core.xMin()), microns(core.yMax() - core.yMin())
+
+    # Utilization and outline
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    macro_area = sum(microns(inst.getBBox().xMax() - inst.getBBox().xMin()) * microns(inst.getBBox().yMax() - inst.getBBox().yMin()) for inst in macros)
+    utilization = synthesized_area() / (core_width * core_height - macro_area)
+    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+          f"utilization {100 * utilization:.2f}% against {100 * UTILIZATION:.0f}%")
+    check(abs(core_width / core_height - ASPECT) <= 0.01, f"core {core_width:.2f} x {core_height:.2f} um is 3:2")
+
+    # Macros: orientation, grid place, and cells kept out of the halo
+    roles = {macro_role(inst.getName()): inst for inst in macros}
+    check(sorted(roles) == sorted(MACRO_SLOTS), f"macros found: {', '.join(sorted(str(role) for role in roles))}")
+    columns = sorted({inst.getBBox().xMin() for inst in macros})
+    rows = sorted({inst.getBBox().yMin() for inst in macros}, reverse=True)
+    for role, (orient, column, row) in MACRO_SLOTS.items():
+        inst = roles.get(role)
+        if inst is None:
+            continue
+        box = inst.getBBox()
+        placed = (columns.index(box.xMin()) + 1, rows.index(box.yMin()) + 1)
+        check(inst.getOrient() == orient and placed == (column, row),
+              f"{role} is {inst.getOrient()} at column {placed[0]}, row {placed[1]}")
+    halo_x, halo_y = int(HALO_X * 1000), int(HALO_Y * 1000)
+    intruders = 0
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            continue
+        box = inst.getBBox()
+        for macro in macros:
+            keep = macro.getBBox()
+            if (box.xMin() < keep.xMax() + halo_x and keep.xMin() - halo_x < box.xMax()
+                    and box.yMin() < keep.yMax() + halo_y and keep.yMin() - halo_y < box.yMax()):
+                intruders += 1
+    check(intruders == 0, f"{intruders} cells inside the macro halos of {HALO_X} x {HALO_Y} um")
+
+    # Pin sides
+    sides = {"west": re.compile(r"^(lnk_|clk$|rst_n$)"), "north": re.compile(r"^ctl_"),
+             "south": re.compile(r"^(scan_|test_mode$)")}
+    misplaced = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        box = bterm.getBPins()[0].getBBox()
+        edge = {box.xMin() == die.xMin(): "west", box.yMax() == die.yMax(): "north",
+                box.yMin() == die.yMin(): "south", box.xMax() == die.xMax(): "east"}.get(True)
+        wanted = [side for side, pattern in sides.items() if pattern.match(bterm.getName())]
+        if wanted != [edge]:
+            misplaced.append(f"{bterm.getName()} on {edge}")
+    check(not misplaced, "pin sides" + (": " + ", ".join(misplaced[:10]) if misplaced else ""))
+
+    # Scan: every flop a scan flop, nine chains from scan_in to scan_out, one clock each
+    plain = [inst.getName() for inst in block.getInsts() if re.match(r"sky130_fd_sc_hd__df", inst.getMaster().getName())]
+    check(not plain, f"{len(plain)} flops without scan" + (f" ({plain[0]})" if plain else ""))
+    scan_flops = {inst.getName() for inst in block.getInsts() if inst.findITerm("SCD")}
+    chained = set()
+    for chain in range(9):
+        wanted_clock = "ctl_clk" if chain == 8 else "clk"
+        net = block.findBTerm(f"scan_in[{chain}]").getNet()
+        clocks, length, last, end = set(), 0, None, None
+        while True:
+            successors = scan_successors(net)
+            flops = [inst for kind, inst in successors if kind == "flop"]
+            ports = [name for kind, name in successors if kind == "port" and name.startswith("scan_out[")]
+            if len(flops) == 1 and flops[0].getName() not in chained:
+                inst = flops[0]
+                chained.add(inst.getName())
+                clocks.add(clock_source(inst.findITerm("CLK")))
+                last, length = inst, length + 1
+                net = inst.findITerm("Q").getNet()
+                if net is None:
+                    break
+                continue
+            end = ports[0] if len(ports) == 1 and not flops else None
+            break
+        check(end == f"scan_out[{chain}]" and length > 0,
+              f"chain {chain}: {length} flops from scan_in[{chain}] to {end}")
+        check(clocks == {wanted_clock}, f"chain {chain} clocks {sorted(str(clock) for clock in clocks)}")
+        if last is not None:
+            check("stage1" not in last.getName(), f"chain {chain} ends on {last.getName()}")
+    check(chained == scan_flops, f"{len(chained)} of {len(scan_flops)} scan flops on the chains")
+
+    # Routing layers: met1 to met4 for signals in the flow settings and in the design
+    settings = open(os.path.join(PROJECT, "flow", "config.mk")).read()
+    check(re.search(r"^export MIN_ROUTING_LAYER = met1$", settings, re.M) is not None
+          and re.search(r"^export MAX_ROUTING_LAYER = met4$", settings, re.M) is not None,
+          "flow routes signals on met1 to met4")
+    met5 = db.getTech().findLayer("met5")
+    high = 0
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        shapes = odb.dbWireShapeItr()
+        shapes.begin(net.getWire())
+        shape = odb.dbShape()
+        while shapes.next(shape):
+            layer = shape.getTechLayer()
+            if layer is not None and layer.getRoutingLevel() >= met5.getRoutingLevel():
+                high += 1
+                break
+    check(high == 0, f"{high} signal nets with wires on met5")
+
+    # Cells that the later kit update bans
+    banned = [inst.getName() for inst in block.getInsts()
+              if any(fnmatch.fnmatch(inst.getMaster().getName(), pattern) for pattern in BANNED)]
+    check(not banned, f"{len(banned)} banned cells")
+
+    print(f"check_targets: {'FAILED (' + str(len(failures)) + ')' if failures else 'PASSED'}", flush=True)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        code = main()
+    except Exception as error:
+        print(f"check_targets: FAIL the check stopped: {error!r}", flush=True)
+        code = 1
+    sys.stdout.flush()
+    os._exit(code)

@@ -1,0 +1,75 @@
+# Ollerton-ECA flow settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+VIEWS_DIR := $(PROJECT_DIR)/build/views
+KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+
+export DESIGN_NAME = ollerton_eca
+export PLATFORM = sky130hd
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+
+# Sources
+RTL_FILES := $(PROJECT_DIR)/rtl/eca_pkg.sv $(filter-out %/eca_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export VERILOG_FILES ?= $(RTL_FILES)
+export SDC_FILE = $(FLOW_DIR)/ollerton_eca.flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 12207
+
+# SRAM views, run-time copies made by make_views.py
+export ADDITIONAL_LEFS = $(VIEWS_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(VIEWS_DIR)/$(SRAM)_slow.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS_DIR)/$(SRAM)_slow.lib
+export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS_DIR)/$(SRAM)_fast.lib
+
+# Map for the sign-off corner, because the platform's default is typical
+override export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Cells that the later kit update bans, and the enable flops, whose scan twin is slow
+export DONT_USE_CELLS = \
+    sky130_fd_sc_hd__a2111o_1 sky130_fd_sc_hd__a2111o_2 sky130_fd_sc_hd__a2111o_4 \
+    sky130_fd_sc_hd__a2111oi_0 sky130_fd_sc_hd__a2111oi_1 sky130_fd_sc_hd__a2111oi_2 sky130_fd_sc_hd__a2111oi_4 \
+    sky130_fd_sc_hd__o2111a_1 sky130_fd_sc_hd__o2111a_2 sky130_fd_sc_hd__o2111a_4 \
+    sky130_fd_sc_hd__o2111ai_1 sky130_fd_sc_hd__o2111ai_2 sky130_fd_sc_hd__o2111ai_4 \
+    sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1 \
+    sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__dlymetal6s4s_1 sky130_fd_sc_hd__dlymetal6s6s_1 \
+    sky130_fd_sc_hd__clkbuf_1 \
+    sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# Floorplan: 3:2 outline at 46% of the free area, from the first netlist (outline.py)
+export DIE_AREA = 0 0 2510.22 1678.24
+export CORE_AREA = 5.52 5.44 2504.70 1672.80
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/power_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+
+# Routing layers: signals on met1 to met4, met5 for power only
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100

@@ -1,0 +1,39 @@
+# Ollerton-ECA physical flow targets
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/ollerton_eca/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/ollerton_eca/base
+FLOW_THREADS ?= 4
+ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && TMPDIR=/tmp $(MAKE) --no-print-directory \
+    -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_THREADS)
+
+.PHONY: flow-views flow-synth flow-floorplan flow-place flow-place-report flow-checks flow-early flow-ci flow-clean
+
+flow-views:
+	python3 flow/make_views.py build/views
+
+flow-synth: flow-views
+	$(ORFS) synth
+	python3 flow/unit_cells.py $(FLOW_REPORTS)/synth_stat.txt | tee $(FLOW_REPORTS)/unit_cells.txt
+
+flow-floorplan: flow-synth
+	$(ORFS) floorplan
+
+flow-place: flow-floorplan
+	$(ORFS) place
+
+flow-place-report: flow-place
+	cd $(FLOW_WORK) && openroad -threads $(FLOW_THREADS) -no_init -exit $(CURDIR)/flow/place_report.tcl
+
+flow-checks: flow-place
+	openroad -threads $(FLOW_THREADS) -no_init -exit flow/check_placed.tcl
+	openroad -python -exit flow/check_targets.py
+
+flow-early: flow-place
+	signoff run signoff/ollerton_eca.toml --early $(FLOW_RESULTS)/3_place.odb
+
+flow-ci: flow-checks flow-early
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

@@ -1,0 +1,128 @@
+// Command and status crossings between ctl_clk and clk
+
+module eca_ctl_cdc
+    import eca_pkg::*;
+(
+    input  logic                   ctl_clk,
+    input  logic                   ctl_rst_n,
+    input  logic                   core_rst_n_ctl,
+
+    input  logic                   clk,
+    input  logic                   rst_n,
+    input  logic                   ctl_rst_n_core,
+
+    input  logic                   cmd_send,
+    input  logic [CMD_BITS-1:0]    cmd_word,
+    output logic                   cmd_busy,
+
+    output logic                   core_cmd_valid,
+    output logic [CMD_BITS-1:0]    core_cmd_word,
+
+    input  logic [STATUS_BITS-1:0] status_word,
+
+    output logic [STATUS_BITS-1:0] status_copy,
+    output logic                   status_update
+);
+
+    logic                   ctl_half_rst_n;
+    logic                   core_half_rst_n;
+
+    logic                   cmd_toggle;
+    logic [CMD_BITS-1:0]    cmd_hold;
+    logic                   cmd_toggle_core;
+    logic                   cmd_ack;
+    logic                   cmd_ack_ctl;
+
+    logic                   status_toggle;
+    logic [STATUS_BITS-1:0] status_hold;
+    logic                   status_toggle_ctl;
+    logic                   status_ack;
+    logic                   status_ack_core;
+
+    // Either reset clears both halves of every crossing
+    assign ctl_half_rst_n = ctl_rst_n & core_rst_n_ctl;
+    assign core_half_rst_n = rst_n & ctl_rst_n_core;
+
+    // Command, controller half
+    always_ff @(posedge ctl_clk or negedge ctl_half_rst_n) begin
+        if (!ctl_half_rst_n) begin
+            cmd_toggle <= 1'b0;
+            cmd_hold <= '0;
+        end else if (cmd_send && !cmd_busy) begin
+            cmd_toggle <= ~cmd_toggle;
+            cmd_hold <= cmd_word;
+        end
+    end
+
+    eca_sync u_cmd_ack_sync (
+        .clk   (ctl_clk),
+        .rst_n (ctl_half_rst_n),
+        .d     (cmd_ack),
+        .q     (cmd_ack_ctl)
+    );
+
+    assign cmd_busy = cmd_toggle ^ cmd_ack_ctl;
+
+    // Command, core half: the synchronized toggle enables the capture
+    eca_sync u_cmd_req_sync (
+        .clk   (clk),
+        .rst_n (core_half_rst_n),
+        .d     (cmd_toggle),
+        .q     (cmd_toggle_core)
+    );
+
+    always_ff @(posedge clk or negedge core_half_rst_n) begin
+        if (!core_half_rst_n) begin
+            cmd_ack <= 1'b0;
+            core_cmd_valid <= 1'b0;
+            core_cmd_word <= '0;
+        end else begin
+            cmd_ack <= cmd_toggle_core;
+            core_cmd_valid <= cmd_toggle_core ^ cmd_ack;
+            if (cmd_toggle_core != cmd_ack) begin
+                core_cmd_word <= cmd_hold;
+            end
+        end
+    end
+
+    // Status, core half: take a new snapshot once the last one is acknowledged
+    eca_sync u_status_ack_sync (
+        .clk   (clk),
+        .rst_n (core_half_rst_n),
+        .d     (status_ack),
+        .q     (status_ack_core)
+    );
+
+    always_ff @(posedge clk or negedge core_half_rst_n) begin
+        if (!core_half_rst_n) begin
+            status_toggle <= 1'b0;
+            status_hold <= '0;
+        end else if (status_toggle == status_ack_core) begin
+            status_toggle <= ~status_toggle;
+            status_hold <= status_word;
+        end
+    end
+
+    // Status, controller half
+    eca_sync u_status_req_sync (
+        .clk   (ctl_clk),
+        .rst_n (ctl_half_rst_n),
+        .d     (status_toggle),
+        .q     (status_toggle_ctl)
+    );
+
+    always_ff @(posedge ctl_clk or negedge ctl_half_rst_n) begin
+        if (!ctl_half_rst_n) begin
+            status_ack <= 1'b0;
+            status_update <= 1'b0;
+            status_copy <= '0;
+        end else begin
+            status_ack <= status_toggle_ctl;
+            status_update <= status_toggle_ctl ^ status_ack;
+            if (status_toggle_ctl != status_ack) begin
+                status_copy <= status_hold;
+            end
+        end
+    end
+
+endmodule

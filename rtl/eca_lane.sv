@@ -1,0 +1,354 @@
+// Complex multiply-accumulate lane
+
+module eca_lane
+    import eca_pkg::*;
+#(
+    parameter int LANE = 0
+) (
+    input  logic                            clk,
+    input  logic                            rst_n,
+    input  logic                            scan_en,
+
+    input  logic                            broadcast_valid,
+    input  logic [BROADCAST_INDEX_BITS-1:0] broadcast_index,
+    input  logic [BROADCAST_BITS-1:0]       broadcast_word,
+
+    input  logic                            acc_rd_sel,
+    input  logic [ACC_ADDR_BITS-1:0]        acc_rd_addr,
+    output logic [2*ACC_BITS-1:0]           acc_rd_data,
+
+    output logic                            idle,
+    output logic                            sat_event,
+    output logic [SUBBAND_BITS-1:0]         sat_subband
+);
+
+    localparam int ACCUMULATE_STAGE = 2;
+    localparam int WRITE_STAGE = ACCUMULATE_STAGE + 2;
+    localparam logic [TERM_INDEX_BITS-1:0] TERM_LAST = TERM_INDEX_BITS'(TERMS_PER_LANE - 1);
+    localparam logic [BROADCAST_INDEX_BITS-1:0] INDEX_HEADER = BROADCAST_INDEX_BITS'(HEADER_INDEX);
+    localparam int PRODUCTS = 4;
+    localparam int ROWS = SAMPLE_BITS + 1;
+    localparam int TREE_LEVELS = 5;
+    localparam int LOW_BITS = ACC_BITS / 2;
+    localparam int HIGH_BITS = ACC_BITS - LOW_BITS;
+
+    // Count the rows left after a number of carry-save levels
+    function automatic int tree_rows(input int level);
+        int rows;
+        rows = ROWS;
+        for (int l = 0; l < level; l++) begin
+            rows = (rows / 3) * 2 + rows % 3;
+        end
+        return rows;
+    endfunction
+
+    // Add three rows into a carry row and a sum row
+    function automatic logic [2*PRODUCT_BITS-1:0] carry_save(
+        input logic [PRODUCT_BITS-1:0] x,
+        input logic [PRODUCT_BITS-1:0] y,
+        input logic [PRODUCT_BITS-1:0] z
+    );
+        logic [PRODUCT_BITS-1:0] carry;
+        carry = ((x & y) | (x & z) | (y & z)) << 1;
+        return {carry, x ^ y ^ z};
+    endfunction
+
+    logic                              in_valid;
+    logic [BROADCAST_INDEX_BITS-1:0]   in_index;
+    logic [BROADCAST_BITS-1:0]         in_word;
+    logic                              commit;
+
+    logic                              work;
+    logic                              gated_clk;
+
+    logic [COMPLEX_BITS-1:0]           shadow [BEAT_SAMPLES];
+    logic [COMPLEX_BITS-1:0]           active [BEAT_SAMPLES];
+    logic [SUBBAND_BITS-1:0]           active_subband;
+    logic                              active_first;
+
+    logic                              running;
+    logic [TERM_INDEX_BITS-1:0]        term;
+
+    logic [COMPLEX_BITS-1:0]           operand_a_term [TERMS_PER_LANE];
+    logic [COMPLEX_BITS-1:0]           operand_b_term [TERMS_PER_LANE];
+    logic [COMPLEX_BITS-1:0]           operand_a_next;
+    logic [COMPLEX_BITS-1:0]           operand_b_next;
+    logic [COMPLEX_BITS-1:0]           operand_a;
+    logic [COMPLEX_BITS-1:0]           operand_b;
+
+    logic                              rd_en;
+    logic [ACC_ADDR_BITS-1:0]          rd_addr;
+    logic [RMW_LATENCY:0]              term_valid;
+    logic [RMW_LATENCY:0]              term_first;
+    logic [ACC_ADDR_BITS-1:0]          term_addr [RMW_LATENCY+1];
+    logic [ACC_RD_LATENCY-1:0]         select_pipe;
+
+    logic [PRODUCT_BITS-1:0]           product_sum [PRODUCTS];
+    logic [PRODUCT_BITS-1:0]           product_carry [PRODUCTS];
+    logic [2*PRODUCT_BITS-1:0]         real_level1;
+    logic [2*PRODUCT_BITS-1:0]         real_level2;
+    logic [2*PRODUCT_BITS-1:0]         imag_level1;
+    logic [2*PRODUCT_BITS-1:0]         imag_level2;
+    logic signed [PRODUCT_BITS-1:0]    real_part;
+    logic signed [PRODUCT_BITS-1:0]    imag_part;
+
+    logic [ACC_BITS-1:0]               rdata_i;
+    logic [ACC_BITS-1:0]               rdata_q;
+    logic [ACC_BITS-1:0]               capture_i;
+    logic [ACC_BITS-1:0]               capture_q;
+
+    logic [LOW_BITS:0]                 low_i;
+    logic [LOW_BITS:0]                 low_q;
+    logic [HIGH_BITS-1:0]              old_high_i;
+    logic [HIGH_BITS-1:0]              old_high_q;
+    logic [PRODUCT_BITS-LOW_BITS-1:0]  part_high_i;
+    logic [PRODUCT_BITS-LOW_BITS-1:0]  part_high_q;
+    logic [HIGH_BITS:0]                high_i;
+    logic [HIGH_BITS:0]                high_q;
+    logic                              over_i;
+    logic                              over_q;
+    logic [ACC_BITS-1:0]               old_i;
+    logic [ACC_BITS-1:0]               old_q;
+    logic [ACC_BITS-1:0]               wr_data_i;
+    logic [ACC_BITS-1:0]               wr_data_q;
+
+    // Broadcast input stage
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_valid <= 1'b0;
+            in_index <= '0;
+        end else begin
+            in_valid <= broadcast_valid;
+            in_index <= broadcast_index;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        in_word <= broadcast_word;
+    end
+
+    assign commit = in_valid & (in_index == INDEX_HEADER);
+
+    // Gate the lane clock while it has no work
+    assign work = in_valid | running | rd_en | (|term_valid) | acc_rd_sel | (|select_pipe);
+
+    eca_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (work),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
+    // Fill the shadow copy and hand it over at the header word
+    always_ff @(posedge gated_clk) begin
+        for (int s = 0; s < BEAT_SAMPLES; s++) begin
+            if (in_valid && in_index == BROADCAST_INDEX_BITS'(s)) begin
+                shadow[s] <= in_word;
+            end
+            if (commit) begin
+                active[s] <= shadow[s];
+            end
+        end
+        if (commit) begin
+            active_subband <= in_word[SUBBAND_BITS-1:0];
+            active_first <= in_word[SUBBAND_BITS];
+        end
+    end
+
+    // Step through the lane's terms
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+            term <= '0;
+        end else if (commit) begin
+            running <= 1'b1;
+            term <= '0;
+        end else if (running) begin
+            running <= (term != TERM_LAST);
+            term <= (term == TERM_LAST) ? '0 : term + 1'b1;
+        end
+    end
+
+    // Select the operands of each term
+    for (genvar m = 0; m < TERMS_PER_LANE; m++) begin : g_operand
+        localparam int ROW = term_row(LANE * TERMS_PER_LANE + m);
+        localparam int COLUMN = term_column(LANE * TERMS_PER_LANE + m);
+        assign operand_a_term[m] = active[ROW];
+        assign operand_b_term[m] = active[COLUMN];
+    end
+
+    always_comb begin
+        operand_a_next = operand_a_term[0];
+        operand_b_next = operand_b_term[0];
+        for (int m = 1; m < TERMS_PER_LANE; m++) begin
+            if (term == TERM_INDEX_BITS'(m)) begin
+                operand_a_next = operand_a_term[m];
+                operand_b_next = operand_b_term[m];
+            end
+        end
+    end
+
+    // Stage 0: read address at the macros, operands
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_en <= 1'b0;
+            term_valid <= '0;
+            select_pipe <= '0;
+        end else begin
+            rd_en <= running | acc_rd_sel;
+            term_valid <= {term_valid[RMW_LATENCY-1:0], running};
+            select_pipe <= {select_pipe[ACC_RD_LATENCY-2:0], acc_rd_sel};
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        rd_addr <= running ? {active_subband, term} : acc_rd_addr;
+        operand_a <= operand_a_next;
+        operand_b <= operand_b_next;
+        term_first <= {term_first[RMW_LATENCY-1:0], active_first};
+    end
+
+    assign term_addr[0] = rd_addr;
+
+    for (genvar k = 1; k <= RMW_LATENCY; k++) begin : g_term_addr
+        always_ff @(posedge gated_clk) begin
+            term_addr[k] <= term_addr[k-1];
+        end
+    end
+
+    // Stage 1: each product of conj(a) b as a sum row and a carry row
+    for (genvar p = 0; p < PRODUCTS; p++) begin : g_product
+        logic signed [SAMPLE_BITS-1:0] multiplicand;
+        logic [SAMPLE_BITS-1:0]        multiplier;
+        logic [PRODUCT_BITS-1:0]       extended;
+        logic [PRODUCT_BITS-1:0]       tree [TREE_LEVELS+1][ROWS] /* verilator split_var */;
+
+        // Pair ii, qq, iq and qi
+        assign multiplicand = (p == 1 || p == 3) ? operand_a[COMPLEX_BITS-1:SAMPLE_BITS] : operand_a[SAMPLE_BITS-1:0];
+        assign multiplier = (p == 0 || p == 3) ? operand_b[SAMPLE_BITS-1:0] : operand_b[COMPLEX_BITS-1:SAMPLE_BITS];
+        assign extended = PRODUCT_BITS'(multiplicand);
+
+        // Form the rows modulo 2^PRODUCT_BITS, negating the sign row by inversion plus one
+        for (genvar k = 0; k < SAMPLE_BITS - 1; k++) begin : g_row
+            assign tree[0][k] = multiplier[k] ? (extended << k) : '0;
+        end
+        assign tree[0][SAMPLE_BITS-1] = ~(multiplier[SAMPLE_BITS-1] ? extended : '0) << (SAMPLE_BITS - 1);
+        assign tree[0][SAMPLE_BITS] = PRODUCT_BITS'(1) << (SAMPLE_BITS - 1);
+
+        // Reduce three rows to two at every level
+        for (genvar l = 0; l < TREE_LEVELS; l++) begin : g_level
+            localparam int COUNT = tree_rows(l);
+            localparam int GROUPS = COUNT / 3;
+            for (genvar g = 0; g < GROUPS; g++) begin : g_adder
+                assign {tree[l+1][2*g+1], tree[l+1][2*g]} = carry_save(tree[l][3*g], tree[l][3*g+1], tree[l][3*g+2]);
+            end
+            for (genvar r = 2 * GROUPS; r < ROWS; r++) begin : g_pass
+                if (r - 2 * GROUPS < COUNT - 3 * GROUPS) begin : g_keep
+                    assign tree[l+1][r] = tree[l][r + GROUPS];
+                end else begin : g_empty
+                    assign tree[l+1][r] = '0;
+                end
+            end
+        end
+
+        always_ff @(posedge gated_clk) begin
+            product_sum[p] <= tree[TREE_LEVELS][0];
+            product_carry[p] <= tree[TREE_LEVELS][1];
+        end
+    end
+
+    // Stage 2: real part ii + qq and imaginary part iq - qi, the old sums
+    assign real_level1 = carry_save(product_sum[0], product_carry[0], product_sum[1]);
+    assign real_level2 = carry_save(real_level1[PRODUCT_BITS-1:0], real_level1[2*PRODUCT_BITS-1:PRODUCT_BITS], product_carry[1]);
+
+    // Subtract qi by inversion, placing the two ones in the free low bits of the carry rows
+    assign imag_level1 = carry_save(product_sum[2], product_carry[2], ~product_sum[3]);
+    assign imag_level2 = carry_save(imag_level1[PRODUCT_BITS-1:0], imag_level1[2*PRODUCT_BITS-1:PRODUCT_BITS] | PRODUCT_BITS'(1), ~product_carry[3]);
+
+    always_ff @(posedge gated_clk) begin
+        real_part <= real_level2[PRODUCT_BITS-1:0] + real_level2[2*PRODUCT_BITS-1:PRODUCT_BITS];
+        imag_part <= imag_level2[PRODUCT_BITS-1:0] + (imag_level2[2*PRODUCT_BITS-1:PRODUCT_BITS] | PRODUCT_BITS'(1));
+        capture_i <= rdata_i;
+        capture_q <= rdata_q;
+    end
+
+    // Stage 3: accumulate the low half, or start from zero on the first beat
+    assign old_i = term_first[ACCUMULATE_STAGE] ? '0 : capture_i;
+    assign old_q = term_first[ACCUMULATE_STAGE] ? '0 : capture_q;
+
+    always_ff @(posedge gated_clk) begin
+        low_i <= {1'b0, old_i[LOW_BITS-1:0]} + {1'b0, real_part[LOW_BITS-1:0]};
+        low_q <= {1'b0, old_q[LOW_BITS-1:0]} + {1'b0, imag_part[LOW_BITS-1:0]};
+        old_high_i <= old_i[ACC_BITS-1:LOW_BITS];
+        old_high_q <= old_q[ACC_BITS-1:LOW_BITS];
+        part_high_i <= real_part[PRODUCT_BITS-1:LOW_BITS];
+        part_high_q <= imag_part[PRODUCT_BITS-1:LOW_BITS];
+    end
+
+    // Stage 4: high half with the low carry, saturate, then cross the channel to the macros
+    assign high_i = {old_high_i[HIGH_BITS-1], old_high_i} + (HIGH_BITS+1)'($signed(part_high_i)) + (HIGH_BITS+1)'(low_i[LOW_BITS]);
+    assign high_q = {old_high_q[HIGH_BITS-1], old_high_q} + (HIGH_BITS+1)'($signed(part_high_q)) + (HIGH_BITS+1)'(low_q[LOW_BITS]);
+    assign over_i = high_i[HIGH_BITS] ^ high_i[HIGH_BITS-1];
+    assign over_q = high_q[HIGH_BITS] ^ high_q[HIGH_BITS-1];
+
+    always_ff @(posedge gated_clk) begin
+        wr_data_i <= over_i ? {high_i[HIGH_BITS], {(ACC_BITS-1){~high_i[HIGH_BITS]}}} : {high_i[HIGH_BITS-1:0], low_i[LOW_BITS-1:0]};
+        wr_data_q <= over_q ? {high_q[HIGH_BITS], {(ACC_BITS-1){~high_q[HIGH_BITS]}}} : {high_q[HIGH_BITS-1:0], low_q[LOW_BITS-1:0]};
+    end
+
+    // Accumulator macros, reads on port 1 and writes on port 0
+    // verilator lint_off PINCONNECTEMPTY
+    eca_sram_512x32 u_acc_i (
+        .clk      (clk),
+        .p0_en    (term_valid[WRITE_STAGE]),
+        .p0_we    (1'b1),
+        .p0_addr  (term_addr[WRITE_STAGE]),
+        .p0_wdata (wr_data_i),
+        .p0_rdata (),
+        .p1_en    (rd_en),
+        .p1_addr  (rd_addr),
+        .p1_rdata (rdata_i)
+    );
+
+    eca_sram_512x32 u_acc_q (
+        .clk      (clk),
+        .p0_en    (term_valid[WRITE_STAGE]),
+        .p0_we    (1'b1),
+        .p0_addr  (term_addr[WRITE_STAGE]),
+        .p0_wdata (wr_data_q),
+        .p0_rdata (),
+        .p1_en    (rd_en),
+        .p1_addr  (rd_addr),
+        .p1_rdata (rdata_q)
+    );
+    // verilator lint_on PINCONNECTEMPTY
+
+    // Solver read data, zero unless this lane was selected
+    assign acc_rd_data = {capture_i, capture_q} & {(2*ACC_BITS){select_pipe[ACC_RD_LATENCY-1]}};
+
+    // Status to the core control
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle <= 1'b1;
+            sat_event <= 1'b0;
+            sat_subband <= '0;
+        end else begin
+            idle <= ~(in_valid | running | (|term_valid));
+            sat_event <= term_valid[ACCUMULATE_STAGE+1] & (over_i | over_q);
+            sat_subband <= term_addr[ACCUMULATE_STAGE+1][ACC_ADDR_BITS-1 -: SUBBAND_BITS];
+        end
+    end
+
+    // Pipeline checks
+    assert property (@(posedge clk) WRITE_STAGE == RMW_LATENCY);
+    assert property (@(posedge clk) RMW_LATENCY < TERMS_PER_LANE - MACRO_TURNAROUND);
+
+    for (genvar k = 1; k <= RMW_LATENCY; k++) begin : g_hazard
+        assert property (@(posedge clk) disable iff (!rst_n)
+            !(rd_en && term_valid[k] && term_addr[k] == rd_addr));
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !(acc_rd_sel && (in_valid || running || (|term_valid))));
+
+endmodule

@@ -1,0 +1,57 @@
+# Ollerton-ECA sign-off configuration
+
+include = "signoff/ollerton_eca.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/sky130hd/ollerton_eca/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/ollerton_eca/base/6_final.odb"
+gds = "build/flow/results/sky130hd/ollerton_eca/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ollerton_eca.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ollerton_eca.shift.sdc"]
+
+# Run-time copy of the macro LEF with antenna gate areas added
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+# The kit view limits these pins to 0.04 ns of slew, which no cell meets
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM view's 0.04 ns transition limit is met by no standard cell; the SDC sets a real limit on these pins"
+
+# Command word held while its toggle crosses
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl_cdc.cmd_toggle", "u_ctl_cdc.cmd_ack", "u_ctl_cdc.status_toggle", "u_ctl_cdc.status_ack"]
+reason = "toggle handshakes of the command and status crossings, each into an eca_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl_cdc.cmd_hold", "u_ctl_cdc.status_hold"]
+reason = "held words, captured only when the synchronized toggle shows a new word"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "ctl_rst_n"]
+reason = "each reset is released through a reset synchronizer in both domains"
+
+# Scan chains and their ports are added after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and test_mode at 0"
+
+[power]
+mode = "func"
+workload = "test=workload"
