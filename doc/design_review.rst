@@ -35,7 +35,7 @@ file is given.
      - serious
      - The solve starts after the last lane write and the macro
        turnaround, and that time counts in the solve budget.
-     - assertions in ``eca_lane``; ``pacing`` ends a window on subband 0
+     - assertions in ``eca_lane``; ``empty`` ends a window on subband 0
    * - R3
      - A subband with no beats re-solved the last window's sums, or
        power-up contents, and was reported good.
@@ -65,7 +65,7 @@ file is given.
      - serious
      - The page flips only at a flip point, and every word carries its
        page.
-     - ``swap``: a swap at each tap position of a burst
+     - ``readout``: a swap at each tap position of a burst
    * - R7
      - A saturated diagonal gave taps about twice too large, marked good.
      - serious
@@ -79,7 +79,8 @@ file is given.
      - serious
      - Status is answered in the controller domain from a copy, with a
        core-in-reset flag, and a started response always finishes.
-     - ``reset_core``: a core reset in each cycle of a status response
+     - ``core_reset``: a core reset in each cycle from a status request
+       to the last response byte
    * - R9
      - The first grid of channels could not hold the standard cells after
        scan.
@@ -115,7 +116,8 @@ file is given.
      - A swap is held from window opening until the solve ends. A start
        and a swap both held at the solve's end apply the swap and discard
        the start.
-     - ``commands``: swap held while busy, start and swap both held
+     - ``commands``: swap held while busy, start and swap both held;
+       ``workload`` sends each swap while the solve runs
    * - S2
      - The canceller equation was not stated, and the taps were conjugated
        for an ordinary FIR filter, so the loop diverged with a complex
@@ -131,15 +133,15 @@ file is given.
      - serious
      - The page flips only with a tap 0 request, or in an idle cycle after
        a tap 7 request or before any request.
-     - ``swap``: a burst with an idle cycle after tap 3
+     - ``readout``: bursts with idle cycles inside a subband
    * - S4
      - A start between the window's close and the solve launch opened a new
        window over the closed one.
      - serious
      - Busy runs from window opening to the last coefficient write, and
        one start received while busy is held.
-     - ``commands``: a start in the open window and one just after the
-       last beat
+     - ``start_race``: starts from 30 cycles before to 44 cycles after
+       the window's last beat, compared with a run without them
    * - S5
      - Saturation and valid bits were frozen at close, before the last
        beats had been written.

@@ -319,12 +319,15 @@ describe the last completed solve, with bit n for subband n.
    * - 18
      - ``solve_count``, 8 bits, wrapping
 
-``swap_held`` is 1 from a swap's receipt until the page flips. While the
-core is in reset, a status request is answered at once with
+``swap_held`` is 1 from a swap's receipt until the page flips. The 19
+bytes are one snapshot, taken before the first byte is offered. A status
+request that was transferred before a core reset, and whose response has
+not started, is answered without waiting for the core, with
 ``core_in_reset`` set and every other field zero. A response that has
 started always finishes with all 19 bytes, whatever happens to the core
 reset meanwhile. ``ctl_tx_valid`` is held with its byte until
-``ctl_tx_ready``.
+``ctl_tx_ready``, and may be low for a cycle between bytes.
+``ctl_rx_ready`` may also drop for a cycle after each byte it takes.
 
 Solve
 -----
@@ -378,7 +381,8 @@ A read request is sampled with its address at a rising edge of ``clk``.
 Exactly four cycles later ``lnk_rd_valid`` is high for one cycle with the
 tap word on ``lnk_rd_data`` and its page on ``lnk_rd_page``. A request can
 be sampled in every cycle. A read of an invalid page returns zero with
-``lnk_rd_valid`` high.
+``lnk_rd_valid`` high. While ``lnk_rd_valid`` is low, ``lnk_rd_data`` and
+``lnk_rd_page`` carry no meaning.
 
 .. list-table::
    :header-rows: 1
@@ -437,8 +441,8 @@ Requests that meet
    * - the solver writing the back page while the FPGA reads
      - no conflict: the solver writes only the back page, and the page
        cannot flip while busy
-   * - ``STATUS`` during a core reset
-     - answered at once with ``core_in_reset`` set
+   * - ``STATUS`` transferred just before a core reset
+     - answered without waiting for the core, with ``core_in_reset`` set
    * - unknown opcode
      - dropped and counted
    * - beat with no window open
@@ -464,9 +468,10 @@ other domain, where it clears that domain's half of every crossing.
        (both pages read as zero), visible page (0), readout pipeline,
        link buffers, the core half of the crossings; settings return to
        their reset values
-     - the controller port parses and answers ``STATUS`` with
-       ``core_in_reset`` set; a command transferred during the reset or
-       waiting in the crossing is lost
+     - the controller port finishes a response in progress and answers a
+       waiting ``STATUS`` with ``core_in_reset`` set; it takes no byte
+       while the core is in reset; a command waiting in the crossing is
+       lost
    * - ``ctl_rst_n`` alone
      - 80 ns
      - packet parser, response builder (a response in progress stops),

@@ -238,8 +238,9 @@ Page 0 is at addresses 0 to 255 and page 1 at 256 to 511, each
 ``{subband, tap}``. The solver reads the visible page and writes the back
 page through port 0, and the readout reads the visible page through
 port 1. The page cannot flip while the engine is busy, so the two never
-meet on an address. Readout takes four cycles: port flop, macro, capture
-flop, output flop.
+meet on an address. Readout takes four cycles: the port flop samples the
+request at E0, an address stage that also decides the page loads at E1,
+the macro samples at E2, the capture flop at E3 and the output flop at E4.
 
 Budgets
 -------
