@@ -44,6 +44,9 @@ def program():
             sources = [entry(m, row), entry(m, column)] if products else []
             if m == 0:
                 sources.append(entry(row, column))
+            # The forward chain aligns to the largest y exponent, so it waits for y of the row above
+            if kind == "forward" and m == 0 and row > 0:
+                sources.append(entry(row - 1, TAPS))
             last = m == count - 1
             ops.append(Op(kind, sources, entry(row, column) if last else None, row, column, m, m == 0, last))
 

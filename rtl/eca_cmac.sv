@@ -32,7 +32,10 @@ module eca_cmac
     output logic [TAG_BITS-1:0]           sum_tag
 );
 
-    localparam int P = PRODUCT_WIDE_BITS;
+    // Products stay in carry-save form up to the accumulator, so they are as wide as the sum
+    localparam int P = SUM_BITS;
+    localparam int SEGMENT = 5;
+    localparam int SEGMENTS = P / SEGMENT;
 
     typedef struct packed {
         logic                set;
@@ -43,18 +46,19 @@ module eca_cmac
         logic [TAG_BITS-1:0] tag;
     } control_t;
 
-    // Carry-save adder on P-bit rows
-    function automatic logic [2*P-1:0] csa(input logic [P-1:0] x, input logic [P-1:0] y, input logic [P-1:0] z);
+    // Carry-save adder on P-bit rows, with a bit for the free carry position
+    function automatic logic [2*P-1:0] csa(input logic [P-1:0] x, input logic [P-1:0] y, input logic [P-1:0] z,
+                                           input logic carry_in);
         logic [P-1:0] sum;
         logic [P-1:0] carry;
         sum = x ^ y ^ z;
-        carry = ((x & y) | (x & z) | (y & z)) << 1;
+        carry = {((x[P-2:0] & y[P-2:0]) | (x[P-2:0] & z[P-2:0]) | (y[P-2:0] & z[P-2:0])), carry_in};
         return {sum, carry};
     endfunction
 
-    // Radix-4 Booth multiply of two signed working values, left in carry-save form.
+    // Radix-4 Booth multiply of two signed working values, left in carry-save form modulo 2^P.
     // Each row is 20 bits with its sign bit inverted, and one constant row restores the sign extension.
-    localparam logic [P-1:0] SIGN_ROWS = 36'h555580000;
+    localparam logic [P-1:0] SIGN_ROWS = 40'hF555580000;
 
     function automatic logic [2*P-1:0] booth_multiply(input logic [WORK_BITS-1:0] a, input logic [WORK_BITS-1:0] b);
         logic [P-1:0] rows [10];
@@ -85,23 +89,65 @@ module eca_cmac
         rows[9] = correction;
 
         // Reduce ten rows to two
-        level1[0] = csa(rows[0], rows[1], rows[2]);
-        level1[1] = csa(rows[3], rows[4], rows[5]);
-        level1[2] = csa(rows[6], rows[7], rows[8]);
-        level2[0] = csa(level1[0][2*P-1:P], level1[0][P-1:0], level1[1][2*P-1:P]);
-        level2[1] = csa(level1[1][P-1:0], level1[2][2*P-1:P], level1[2][P-1:0]);
-        level3 = csa(level2[0][2*P-1:P], level2[0][P-1:0], level2[1][2*P-1:P]);
-        level4 = csa(level3[2*P-1:P], level3[P-1:0], level2[1][P-1:0]);
-        return csa(level4[2*P-1:P], level4[P-1:0], rows[9]);
+        level1[0] = csa(rows[0], rows[1], rows[2], 1'b0);
+        level1[1] = csa(rows[3], rows[4], rows[5], 1'b0);
+        level1[2] = csa(rows[6], rows[7], rows[8], 1'b0);
+        level2[0] = csa(level1[0][2*P-1:P], level1[0][P-1:0], level1[1][2*P-1:P], 1'b0);
+        level2[1] = csa(level1[1][P-1:0], level1[2][2*P-1:P], level1[2][P-1:0], 1'b0);
+        level3 = csa(level2[0][2*P-1:P], level2[0][P-1:0], level2[1][2*P-1:P], 1'b0);
+        level4 = csa(level3[2*P-1:P], level3[P-1:0], level2[1][P-1:0], 1'b0);
+        return csa(level4[2*P-1:P], level4[P-1:0], rows[9], 1'b0);
+    endfunction
+
+    // Carry-select sum of a carry-save pair: every segment adds with both carries in parallel,
+    // and the segment carries come from a prefix tree rather than a chain
+    function automatic logic [P-1:0] resolve(input logic [P-1:0] x, input logic [P-1:0] y);
+        logic [P-1:0] total;
+        logic [SEGMENT:0] without_carry;
+        logic [SEGMENT+1:0] with_carry;
+        logic [SEGMENT-1:0] low [SEGMENTS];
+        logic [SEGMENT-1:0] high [SEGMENTS];
+        logic [SEGMENTS-1:0] generate_out;
+        logic [SEGMENTS-1:0] propagate_out;
+        logic [SEGMENTS-1:0] next_generate;
+        logic [SEGMENTS-1:0] next_propagate;
+        for (int i = 0; i < SEGMENTS; i++) begin
+            without_carry = {1'b0, x[i*SEGMENT +: SEGMENT]} + {1'b0, y[i*SEGMENT +: SEGMENT]};
+            with_carry = {1'b0, x[i*SEGMENT +: SEGMENT], 1'b1} + {1'b0, y[i*SEGMENT +: SEGMENT], 1'b1};
+            low[i] = without_carry[SEGMENT-1:0];
+            high[i] = with_carry[SEGMENT:1];
+            generate_out[i] = without_carry[SEGMENT];
+            propagate_out[i] = with_carry[SEGMENT+1];
+        end
+        for (int distance = 1; distance < SEGMENTS; distance *= 2) begin
+            next_generate = generate_out;
+            next_propagate = propagate_out;
+            for (int i = distance; i < SEGMENTS; i++) begin
+                next_generate[i] = generate_out[i] || (propagate_out[i] && generate_out[i-distance]);
+                next_propagate[i] = propagate_out[i] && propagate_out[i-distance];
+            end
+            generate_out = next_generate;
+            propagate_out = next_propagate;
+        end
+        for (int i = 0; i < SEGMENTS; i++) begin
+            if (i == 0) begin
+                total[i*SEGMENT +: SEGMENT] = low[i];
+            end else begin
+                total[i*SEGMENT +: SEGMENT] = (high[i] & {SEGMENT{generate_out[i-1]}})
+                                              | (low[i] & {SEGMENT{!generate_out[i-1]}});
+            end
+        end
+        return total;
     endfunction
 
     control_t issue_control;
     control_t operand_control;
     control_t partial_control;
-    control_t product_control;
     logic operand_valid;
     logic partial_valid;
-    logic product_valid;
+    logic resolve_valid;
+    logic resolve_set;
+    logic [TAG_BITS-1:0] resolve_tag;
 
     logic signed [WORK_BITS-1:0] a_re;
     logic signed [WORK_BITS-1:0] a_im;
@@ -117,15 +163,10 @@ module eca_cmac
     logic signed [WORK_BITS-1:0] partial_init_re;
     logic signed [WORK_BITS-1:0] partial_init_im;
 
-    logic [P-1:0] product_rr;
-    logic [P-1:0] product_ii;
-    logic [P-1:0] product_ri;
-    logic [P-1:0] product_ir;
-    logic signed [WORK_BITS-1:0] product_init_re;
-    logic signed [WORK_BITS-1:0] product_init_im;
-
-    logic signed [SUM_BITS-1:0] acc_re [SOLVER_SETS];
-    logic signed [SUM_BITS-1:0] acc_im [SOLVER_SETS];
+    logic [P-1:0] acc_sum_re [SOLVER_SETS];
+    logic [P-1:0] acc_carry_re [SOLVER_SETS];
+    logic [P-1:0] acc_sum_im [SOLVER_SETS];
+    logic [P-1:0] acc_carry_im [SOLVER_SETS];
 
     assign issue_control = '{set: issue_set, first: issue_first, last: issue_last, conj: issue_conj,
                              neg: issue_neg, tag: issue_tag};
@@ -135,13 +176,13 @@ module eca_cmac
         if (!rst_n) begin
             operand_valid <= 1'b0;
             partial_valid <= 1'b0;
-            product_valid <= 1'b0;
+            resolve_valid <= 1'b0;
             sum_valid <= 1'b0;
         end else begin
             operand_valid <= issue_valid;
             partial_valid <= operand_valid;
-            product_valid <= partial_valid;
-            sum_valid <= product_valid && product_control.last;
+            resolve_valid <= partial_valid && partial_control.last;
+            sum_valid <= resolve_valid;
         end
     end
 
@@ -176,83 +217,84 @@ module eca_cmac
         partial_init_im <= init_im;
     end
 
-    // Products
-    always_ff @(posedge clk) begin
-        product_control <= partial_control;
-        product_rr <= partial_rr[2*P-1:P] + partial_rr[P-1:0];
-        product_ii <= partial_ii[2*P-1:P] + partial_ii[P-1:0];
-        product_ri <= partial_ri[2*P-1:P] + partial_ri[P-1:0];
-        product_ir <= partial_ir[2*P-1:P] + partial_ir[P-1:0];
-        product_init_re <= partial_init_re;
-        product_init_im <= partial_init_im;
-    end
-
-    // Accumulate: real part takes rr and ii, imaginary part ri and ir, with signs from conj and neg
-    logic signed [SUM_BITS-1:0] base_re;
-    logic signed [SUM_BITS-1:0] base_im;
-    logic [SUM_BITS-1:0] term_rr;
-    logic [SUM_BITS-1:0] term_ii;
-    logic [SUM_BITS-1:0] term_ri;
-    logic [SUM_BITS-1:0] term_ir;
+    // Accumulate in carry-save form: real part takes rr and ii, imaginary part ri and ir, with signs from conj and neg
+    logic [P-1:0] base_sum_re;
+    logic [P-1:0] base_carry_re;
+    logic [P-1:0] base_sum_im;
+    logic [P-1:0] base_carry_im;
     logic negate_rr;
     logic negate_ii;
     logic negate_ri;
     logic negate_ir;
-    logic [2*SUM_BITS-1:0] reduced_re;
-    logic [2*SUM_BITS-1:0] reduced_im;
-    logic [SUM_BITS-1:0] carry_re;
-    logic [SUM_BITS-1:0] carry_im;
-    logic signed [SUM_BITS-1:0] next_re;
-    logic signed [SUM_BITS-1:0] next_im;
+    logic [2*P-1:0] next_re;
+    logic [2*P-1:0] next_im;
 
-    function automatic logic [2*SUM_BITS-1:0] csa_sum(input logic [SUM_BITS-1:0] x, input logic [SUM_BITS-1:0] y,
-                                                     input logic [SUM_BITS-1:0] z);
-        logic [SUM_BITS-1:0] sum;
-        logic [SUM_BITS-1:0] carry;
-        sum = x ^ y ^ z;
-        carry = ((x & y) | (x & z) | (y & z)) << 1;
-        return {sum, carry};
+    // Reduce the base pair and two negated product pairs to one pair
+    function automatic logic [2*P-1:0] compress(input logic [P-1:0] base_sum, input logic [P-1:0] base_carry,
+                                                input logic [2*P-1:0] first_product, input logic negate_first,
+                                                input logic [2*P-1:0] second_product, input logic negate_second);
+        logic [P-1:0] first_sum;
+        logic [P-1:0] first_carry;
+        logic [P-1:0] second_sum;
+        logic [P-1:0] second_carry;
+        logic [2*P-1:0] level1;
+        logic [2*P-1:0] level2;
+        logic [2*P-1:0] level3;
+        first_sum = first_product[2*P-1:P] ^ {P{negate_first}};
+        first_carry = first_product[P-1:0] ^ {P{negate_first}};
+        second_sum = second_product[2*P-1:P] ^ {P{negate_second}};
+        second_carry = second_product[P-1:0] ^ {P{negate_second}};
+
+        // Negating a pair inverts both rows and adds two, one in each of four free carry positions
+        level1 = csa(base_sum, base_carry, first_sum, negate_first);
+        level2 = csa(first_carry, second_sum, second_carry, negate_first);
+        level3 = csa(level1[2*P-1:P], level1[P-1:0], level2[2*P-1:P], negate_second);
+        return csa(level3[2*P-1:P], level3[P-1:0], level2[P-1:0], negate_second);
     endfunction
 
     always_comb begin
-        if (product_control.first) begin
-            base_re = {{(SUM_BITS-WORK_BITS-SUM_FRACTION+WORK_FRACTION){product_init_re[WORK_BITS-1]}},
-                       product_init_re, {(SUM_FRACTION-WORK_FRACTION){1'b0}}};
-            base_im = {{(SUM_BITS-WORK_BITS-SUM_FRACTION+WORK_FRACTION){product_init_im[WORK_BITS-1]}},
-                       product_init_im, {(SUM_FRACTION-WORK_FRACTION){1'b0}}};
+        if (partial_control.first) begin
+            base_sum_re = {{(SUM_BITS-WORK_BITS-SUM_FRACTION+WORK_FRACTION){partial_init_re[WORK_BITS-1]}},
+                           partial_init_re, {(SUM_FRACTION-WORK_FRACTION){1'b0}}};
+            base_sum_im = {{(SUM_BITS-WORK_BITS-SUM_FRACTION+WORK_FRACTION){partial_init_im[WORK_BITS-1]}},
+                           partial_init_im, {(SUM_FRACTION-WORK_FRACTION){1'b0}}};
+            base_carry_re = '0;
+            base_carry_im = '0;
         end else begin
-            base_re = acc_re[product_control.set];
-            base_im = acc_im[product_control.set];
+            base_sum_re = acc_sum_re[partial_control.set];
+            base_carry_re = acc_carry_re[partial_control.set];
+            base_sum_im = acc_sum_im[partial_control.set];
+            base_carry_im = acc_carry_im[partial_control.set];
         end
 
-        negate_rr = product_control.neg;
-        negate_ii = product_control.conj ? product_control.neg : !product_control.neg;
-        negate_ri = product_control.neg;
-        negate_ir = product_control.conj ? !product_control.neg : product_control.neg;
-        term_rr = {{(SUM_BITS-P){product_rr[P-1]}}, product_rr} ^ {SUM_BITS{negate_rr}};
-        term_ii = {{(SUM_BITS-P){product_ii[P-1]}}, product_ii} ^ {SUM_BITS{negate_ii}};
-        term_ri = {{(SUM_BITS-P){product_ri[P-1]}}, product_ri} ^ {SUM_BITS{negate_ri}};
-        term_ir = {{(SUM_BITS-P){product_ir[P-1]}}, product_ir} ^ {SUM_BITS{negate_ir}};
-
-        // Negation adds one for each inverted term: one in the free carry bit, one as carry-in
-        reduced_re = csa_sum(base_re, term_rr, term_ii);
-        reduced_im = csa_sum(base_im, term_ri, term_ir);
-        carry_re = {reduced_re[SUM_BITS-1:1], negate_rr};
-        carry_im = {reduced_im[SUM_BITS-1:1], negate_ri};
-        next_re = reduced_re[2*SUM_BITS-1:SUM_BITS] + carry_re + SUM_BITS'(negate_ii);
-        next_im = reduced_im[2*SUM_BITS-1:SUM_BITS] + carry_im + SUM_BITS'(negate_ir);
+        negate_rr = partial_control.neg;
+        negate_ii = partial_control.conj ? partial_control.neg : !partial_control.neg;
+        negate_ri = partial_control.neg;
+        negate_ir = partial_control.conj ? !partial_control.neg : partial_control.neg;
+        next_re = compress(base_sum_re, base_carry_re, partial_rr, negate_rr, partial_ii, negate_ii);
+        next_im = compress(base_sum_im, base_carry_im, partial_ri, negate_ri, partial_ir, negate_ir);
     end
 
     always_ff @(posedge clk) begin
-        if (product_valid) begin
-            acc_re[product_control.set] <= next_re;
-            acc_im[product_control.set] <= next_im;
+        if (partial_valid) begin
+            acc_sum_re[partial_control.set] <= next_re[2*P-1:P];
+            acc_carry_re[partial_control.set] <= next_re[P-1:0];
+            acc_sum_im[partial_control.set] <= next_im[2*P-1:P];
+            acc_carry_im[partial_control.set] <= next_im[P-1:0];
         end
-        if (product_valid && product_control.last) begin
-            sum_re <= next_re;
-            sum_im <= next_im;
-            sum_set <= product_control.set;
-            sum_tag <= product_control.tag;
+        if (partial_valid && partial_control.last) begin
+            resolve_set <= partial_control.set;
+            resolve_tag <= partial_control.tag;
+        end
+    end
+
+    // Resolve a finished sum the cycle after its last accumulate, before the set can overwrite it
+    always_ff @(posedge clk) begin
+        if (resolve_valid) begin
+            sum_re <= resolve(acc_sum_re[resolve_set], acc_carry_re[resolve_set]);
+            sum_im <= resolve(acc_sum_im[resolve_set], acc_carry_im[resolve_set]);
+            sum_set <= resolve_set;
+            sum_tag <= resolve_tag;
         end
     end
 

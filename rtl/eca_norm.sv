@@ -24,6 +24,7 @@ module eca_norm
     output logic [TAP_INDEX_BITS-1:0]            exp_row,
     output logic [EXP_BITS-1:0]                  exp_data,
     output logic                                 exp_forward_y,
+    output logic [EXP_BITS-1:0]                  exp_y_data,
     output logic                                 clear_valid,
     output logic                                 clear_set,
     output logic [ENTRY_INDEX_BITS-1:0]          clear_dest,
@@ -66,7 +67,7 @@ module eca_norm
     // Corrections in tap units
     input  logic [ENTRY_BITS-1:0]                delta_entry,
     input  logic [EXP_BITS-1:0]                  delta_exp,
-    input  logic signed [7:0]                    delta_offset,
+    input  logic signed [7:0]                    delta_bias,
     input  logic                                 delta_zero,
     output logic signed [DELTA_BITS-1:0]         delta_re,
     output logic signed [DELTA_BITS-1:0]         delta_im
@@ -75,26 +76,68 @@ module eca_norm
     localparam int WIDE = SUM_BITS + 18;
     localparam logic signed [WORK_BITS-1:0] WORK_MAX = (1 <<< (WORK_BITS - 1)) - 1;
 
-    // Bit length of an unsigned value
+    // Bit length of an unsigned value, from the one-hot leading bit
     function automatic logic [5:0] bit_length(input logic [SUM_BITS-1:0] value);
         logic [5:0] length;
+        logic leading;
         length = '0;
         for (int i = 0; i < SUM_BITS; i++) begin
-            if (value[i]) begin
-                length = 6'(i + 1);
-            end
+            leading = value[i] && !(|(value & ~SUM_BITS'((64'(1) << (i + 1)) - 1)));
+            length |= 6'(i + 1) & {6{leading}};
         end
         return length;
     endfunction
 
-    function automatic logic signed [WORK_BITS-1:0] saturate_work(input logic signed [WIDE-1:0] value);
-        if (value > WIDE'(WORK_MAX)) begin
+    // Exponent sum with carry-select segments
+    function automatic logic [EBASE_BITS-1:0] exponent_add(input logic [EBASE_BITS-1:0] x, input logic [EBASE_BITS-1:0] y,
+                                                           input logic carry_in);
+        logic [EBASE_BITS:0] total;
+        logic [4:0] without_carry;
+        logic [5:0] with_carry;
+        logic [EBASE_BITS:0] wide_x;
+        logic [EBASE_BITS:0] wide_y;
+        logic carry;
+        wide_x = {1'b0, x};
+        wide_y = {1'b0, y};
+        carry = carry_in;
+        for (int i = 0; i < 3; i++) begin
+            without_carry = {1'b0, wide_x[i*4 +: 4]} + {1'b0, wide_y[i*4 +: 4]};
+            with_carry = {1'b0, wide_x[i*4 +: 4], 1'b1} + {1'b0, wide_y[i*4 +: 4], 1'b1};
+            total[i*4 +: 4] = (with_carry[4:1] & {4{carry}}) | (without_carry[3:0] & {4{!carry}});
+            carry = (carry && with_carry[5]) || without_carry[4];
+        end
+        return total[EBASE_BITS-1:0];
+    endfunction
+
+    // Round half up by one bit and saturate symmetrically. Only the low 18 bits are incremented,
+    // because any higher bit that differs from the sign already decides the saturation.
+    function automatic logic signed [WORK_BITS-1:0] round_work(input logic signed [WIDE-1:0] value,
+                                                              input logic round_up);
+        logic [WIDE-2:0] halved;
+        logic [WORK_BITS-1:0] low;
+        logic [WORK_BITS-1:0] incremented;
+        logic increment;
+        logic above;
+        logic below;
+        halved = value[WIDE-1:1];
+        low = halved[WORK_BITS-1:0];
+        increment = round_up && value[0];
+
+        // Flip every bit whose lower bits are all ones, as separate terms to keep the increment out of a ripple chain
+        for (int i = 0; i < WORK_BITS; i++) begin
+            incremented[i] = low[i] ^ (increment && &(low | ~WORK_BITS'((1 << i) - 1)));
+        end
+        above = (!halved[WIDE-2] && |halved[WIDE-3:WORK_BITS-1])
+                || (increment && low == WORK_BITS'(WORK_MAX));
+        below = (halved[WIDE-2] && !(&halved[WIDE-3:WORK_BITS-1]))
+                || (!increment && low == WORK_BITS'(-WORK_MAX - 1));
+        if (above) begin
             return WORK_MAX;
         end
-        if (value < -WIDE'(WORK_MAX)) begin
+        if (below) begin
             return -WORK_MAX;
         end
-        return value[WORK_BITS-1:0];
+        return incremented;
     endfunction
 
     // Sum path, first stage: find the shift
@@ -126,7 +169,7 @@ module eca_norm
         if (zero) begin
             exponent = EBASE_BITS'(EXP_ZERO);
         end else if (sum_mode == MODE_FLOAT) begin
-            exponent = sum_ebase + EBASE_BITS'(top);
+            exponent = exponent_add(sum_ebase, EBASE_BITS'(top), 1'b0);
         end else begin
             exponent = sum_ebase;
         end
@@ -139,6 +182,9 @@ module eca_norm
     assign exp_row = sum_row;
     assign exp_data = exponent[EXP_BITS-1:0];
     assign exp_forward_y = sum_valid && sum_forward_y;
+
+    // Forward y comes only from scale operations, so its exponent needs neither the leading-one count nor the add
+    assign exp_y_data = |magnitude[SUM_BITS-1:16] ? sum_ebase[EXP_BITS-1:0] : EXP_ZERO;
     assign clear_valid = sum_valid && sum_mode != MODE_PIVOT;
     assign clear_set = sum_set;
     assign clear_dest = sum_dest;
@@ -170,8 +216,6 @@ module eca_norm
     logic signed [WIDE-1:0] stage_im;
     logic signed [WIDE-1:0] fine_re;
     logic signed [WIDE-1:0] fine_im;
-    logic signed [WIDE-1:0] rounded_re;
-    logic signed [WIDE-1:0] rounded_im;
     logic round_up;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -197,17 +241,15 @@ module eca_norm
     assign round_up = stage_mode != MODE_PIVOT;
     assign fine_re = stage_re >>> stage_fine;
     assign fine_im = stage_im >>> stage_fine;
-    assign rounded_re = (fine_re + $signed({{(WIDE-1){1'b0}}, round_up})) >>> 1;
-    assign rounded_im = (fine_im + $signed({{(WIDE-1){1'b0}}, round_up})) >>> 1;
 
     assign result_we = stage_valid && stage_mode != MODE_PIVOT;
     assign result_set = stage_set;
     assign result_addr = stage_dest;
-    assign result_data = stage_zero ? '0 : {saturate_work(rounded_re), saturate_work(rounded_im)};
+    assign result_data = stage_zero ? '0 : {round_work(fine_re, round_up), round_work(fine_im, round_up)};
     assign pivot_valid = stage_valid && stage_mode == MODE_PIVOT;
     assign pivot_set = stage_set;
     assign pivot_row = stage_row;
-    assign pivot_mantissa = rounded_re[WORK_BITS-1:0];
+    assign pivot_mantissa = fine_re[WORK_BITS:1];
     assign pivot_singular = stage_singular;
 
     // Terms, block exponents
@@ -252,6 +294,39 @@ module eca_norm
     assign block_shift_r = bit_length(SUM_BITS'(largest)) + 6'd1;
     assign block_shift_p = bit_length(SUM_BITS'(peak)) + 6'd1;
 
+    // Drop the lowest bit, rounding half up, and wrap like the full-width sum
+    function automatic logic [WORK_BITS-1:0] round_half(input logic [WORK_BITS:0] value);
+        logic [WORK_BITS-1:0] halved;
+        logic [WORK_BITS-1:0] rounded;
+        halved = value[WORK_BITS:1];
+        for (int i = 0; i < WORK_BITS; i++) begin
+            rounded[i] = halved[i] ^ (value[0] && &(halved | ~WORK_BITS'((1 << i) - 1)));
+        end
+        return rounded;
+    endfunction
+
+    // Add the loading above its shift with carry-select segments, wrapping
+    function automatic logic [WORK_BITS-1:0] add_loading(input logic [WORK_BITS-1:0] value,
+                                                         input logic [LOADING_BITS-1:0] code);
+        localparam int UPPER = WORK_BITS - LOADING_SHIFT;
+        logic [15:0] x;
+        logic [15:0] y;
+        logic [15:0] total;
+        logic [4:0] without_carry;
+        logic [5:0] with_carry;
+        logic carry;
+        x = 16'(value[WORK_BITS-1:LOADING_SHIFT]);
+        y = 16'(code);
+        carry = 1'b0;
+        for (int i = 0; i < 4; i++) begin
+            without_carry = {1'b0, x[i*4 +: 4]} + {1'b0, y[i*4 +: 4]};
+            with_carry = {1'b0, x[i*4 +: 4], 1'b1} + {1'b0, y[i*4 +: 4], 1'b1};
+            total[i*4 +: 4] = (with_carry[4:1] & {4{carry}}) | (without_carry[3:0] & {4{!carry}});
+            carry = (carry && with_carry[5]) || without_carry[4];
+        end
+        return {total[UPPER-1:0], value[LOADING_SHIFT-1:0]};
+    endfunction
+
     // Terms, normalized entries
     logic signed [ACC_BITS+18-1:0] scaled_re;
     logic signed [ACC_BITS+18-1:0] scaled_im;
@@ -262,8 +337,8 @@ module eca_norm
     logic signed [WORK_BITS-1:0] load_im;
 
     assign term_shift = term_residual ? term_shift_p : term_shift_r;
-    assign scaled_re = ($signed({term_re, 18'b0}) >>> term_shift) + 1;
-    assign scaled_im = ($signed({term_im, 18'b0}) >>> term_shift) + 1;
+    assign scaled_re = $signed({term_re, 18'b0}) >>> term_shift;
+    assign scaled_im = $signed({term_im, 18'b0}) >>> term_shift;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -277,42 +352,60 @@ module eca_norm
         load_set <= term_set;
         load_addr <= term_entry;
         load_diagonal <= term_diagonal;
-        load_re <= scaled_re[WORK_BITS:1];
-        load_im <= scaled_im[WORK_BITS:1];
+        load_re <= round_half(scaled_re[WORK_BITS:0]);
+        load_im <= round_half(scaled_im[WORK_BITS:0]);
     end
 
     assign load_we = load_valid;
-    assign load_data = {load_diagonal ? load_re + (WORK_BITS'(loading) <<< LOADING_SHIFT) : load_re, load_im};
+    assign load_data = {load_diagonal ? add_loading(load_re, loading) : load_re, load_im};
 
     // Corrections: shift by the column exponent and the block exponents
-    logic signed [EXP_BITS+1:0] delta_sum;
-    logic signed [6:0] delta_shift;
+    logic signed [EBASE_BITS-1:0] delta_shift;
+    logic [5:0] delta_amount;
     logic [ENTRY_BITS-1:0] shift_entry;
     logic shift_zero;
     logic [5:0] shift_amount;
 
-    assign delta_sum = $signed({{2{delta_exp[EXP_BITS-1]}}, delta_exp}) + (EXP_BITS+2)'(delta_offset);
-    assign delta_shift = delta_sum > 18 ? 7'sd18 : (delta_sum < -19 ? -7'sd19 : delta_sum[6:0]);
+    // Right shift of the mantissa in a 38-bit frame, clamped to 0 to 37
+    assign delta_shift = exponent_add(EBASE_BITS'(delta_bias), ~EBASE_BITS'($signed(delta_exp)), 1'b1);
+    assign delta_amount = delta_shift[EBASE_BITS-1] ? '0
+                          : (|delta_shift[EBASE_BITS-2:6] || delta_shift[5:0] > 6'd37) ? 6'd37 : delta_shift[5:0];
 
     always_ff @(posedge clk) begin
         shift_entry <= delta_entry;
         shift_zero <= delta_zero || delta_exp == EXP_BITS'(EXP_ZERO);
-        shift_amount <= 6'(7'sd18 - delta_shift);
+        shift_amount <= delta_amount;
     end
 
+    localparam int TAP_WIDE = WORK_BITS + 20;
+
+    // Round and saturate like round_work, with the asymmetric range of a delta
     function automatic logic signed [DELTA_BITS-1:0] to_tap(input logic signed [WORK_BITS-1:0] mantissa,
                                                             input logic [5:0] amount);
-        logic signed [WORK_BITS+20-1:0] wide;
-        logic signed [WORK_BITS+20-1:0] rounded;
+        logic signed [TAP_WIDE-1:0] wide;
+        logic [TAP_WIDE-2:0] halved;
+        logic [DELTA_BITS-1:0] low;
+        logic [DELTA_BITS-1:0] incremented;
+        logic increment;
+        logic above;
+        logic below;
         wide = ($signed({{20{mantissa[WORK_BITS-1]}}, mantissa}) <<< 19) >>> amount;
-        rounded = (wide + 1) >>> 1;
-        if (rounded > (1 <<< (DELTA_BITS - 1)) - 1) begin
+        halved = wide[TAP_WIDE-1:1];
+        low = halved[DELTA_BITS-1:0];
+        increment = wide[0];
+        for (int i = 0; i < DELTA_BITS; i++) begin
+            incremented[i] = low[i] ^ (increment && &(low | ~DELTA_BITS'((1 << i) - 1)));
+        end
+        above = (!halved[TAP_WIDE-2] && |halved[TAP_WIDE-3:DELTA_BITS-1])
+                || (increment && low == {1'b0, {(DELTA_BITS-1){1'b1}}});
+        below = halved[TAP_WIDE-2] && !(&halved[TAP_WIDE-3:DELTA_BITS-1]);
+        if (above) begin
             return (1 <<< (DELTA_BITS - 1)) - 1;
         end
-        if (rounded < -(1 <<< (DELTA_BITS - 1))) begin
+        if (below) begin
             return -(1 <<< (DELTA_BITS - 1));
         end
-        return rounded[DELTA_BITS-1:0];
+        return incremented;
     endfunction
 
     logic signed [DELTA_BITS-1:0] delta_pipe_re [COEF_RD_LATENCY];
@@ -329,5 +422,10 @@ module eca_norm
 
     assign delta_re = delta_pipe_re[COEF_RD_LATENCY-1];
     assign delta_im = delta_pipe_im[COEF_RD_LATENCY-1];
+
+    // Checks
+    forward_y_from_scale: assert property (@(posedge clk) disable iff (!rst_n)
+                                           !(sum_valid && sum_forward_y && sum_mode != MODE_SCALE_Y))
+        else $error("forward y exponent from an operation other than a scale");
 
 endmodule

@@ -149,20 +149,19 @@ package eca_pkg;
   localparam logic [2:0] MODE_SCALE_U = 3'd3;
   localparam logic [2:0] MODE_SCALE_Y = 3'd4;
 
-  // Return the working-set entry of row and column
+  // Return the working-set entry of row and column, as a table so that no adder sits on an address
   function automatic logic [ENTRY_INDEX_BITS-1:0] entry_of(input logic [2:0] row, input logic [3:0] column);
-    logic [ENTRY_INDEX_BITS-1:0] base;
-    case (row)
-      3'd0: base = 6'd0;
-      3'd1: base = 6'd9;
-      3'd2: base = 6'd17;
-      3'd3: base = 6'd24;
-      3'd4: base = 6'd30;
-      3'd5: base = 6'd35;
-      3'd6: base = 6'd39;
-      default: base = 6'd42;
-    endcase
-    return base + ENTRY_INDEX_BITS'(column) - ENTRY_INDEX_BITS'(row);
+    logic [ENTRY_INDEX_BITS-1:0] entry;
+    int base;
+    entry = '0;
+    base = 0;
+    for (int r = 0; r < TAPS; r++) begin
+      for (int c = r; c <= TAPS; c++) begin
+        entry |= ENTRY_INDEX_BITS'(base + c - r) & {ENTRY_INDEX_BITS{row == 3'(r) && column == 4'(c)}};
+      end
+      base += TAPS + 1 - r;
+    end
+    return entry;
   endfunction
 
 endpackage

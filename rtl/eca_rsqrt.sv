@@ -22,11 +22,80 @@ module eca_rsqrt
     logic [WEIGHTED_BITS-1:0] weighted;
     logic [RSQRT_ITERATIONS:0] prefix;
     logic signed [REMAINDER_BITS-1:0] trial;
+    logic [WEIGHTED_BITS-1:0] weighted_sum;
+    logic [REMAINDER_BITS-1:0] subtract_sum;
+    logic [REMAINDER_BITS-1:0] subtract_carry;
+    logic [WORK_BITS-1:0] complement;
     logic accept;
 
-    // One bit a step: accept the bit while a (2M + 1)^2 stays within the remainder
-    assign trial = $signed(remainder) - $signed(REMAINDER_BITS'({weighted, 2'b00})) - $signed(REMAINDER_BITS'(divisor));
+    localparam int SEGMENT = 5;
+    localparam int SEGMENTS = 8;
+    localparam int PADDED = SEGMENT * SEGMENTS;
+
+    // Carry-select add: every segment adds with both carries in parallel,
+    // and the segment carries come from a prefix tree rather than a chain
+    function automatic logic [PADDED-1:0] add_select(input logic [PADDED-1:0] x, input logic [PADDED-1:0] y,
+                                                     input logic carry_in);
+        logic [PADDED-1:0] total;
+        logic [SEGMENT:0] without_carry;
+        logic [SEGMENT+1:0] with_carry;
+        logic [SEGMENT-1:0] low [SEGMENTS];
+        logic [SEGMENT-1:0] high [SEGMENTS];
+        logic [SEGMENTS-1:0] generate_out;
+        logic [SEGMENTS-1:0] propagate_out;
+        logic [SEGMENTS-1:0] next_generate;
+        logic [SEGMENTS-1:0] next_propagate;
+        logic [SEGMENTS:0] carry;
+        for (int i = 0; i < SEGMENTS; i++) begin
+            without_carry = {1'b0, x[i*SEGMENT +: SEGMENT]} + {1'b0, y[i*SEGMENT +: SEGMENT]};
+            with_carry = {1'b0, x[i*SEGMENT +: SEGMENT], 1'b1} + {1'b0, y[i*SEGMENT +: SEGMENT], 1'b1};
+            low[i] = without_carry[SEGMENT-1:0];
+            high[i] = with_carry[SEGMENT:1];
+            generate_out[i] = without_carry[SEGMENT];
+            propagate_out[i] = with_carry[SEGMENT+1];
+        end
+        generate_out[0] = generate_out[0] || (carry_in && propagate_out[0]);
+        for (int distance = 1; distance < SEGMENTS; distance *= 2) begin
+            next_generate = generate_out;
+            next_propagate = propagate_out;
+            for (int i = distance; i < SEGMENTS; i++) begin
+                next_generate[i] = generate_out[i] || (propagate_out[i] && generate_out[i-distance]);
+                next_propagate[i] = propagate_out[i] && propagate_out[i-distance];
+            end
+            generate_out = next_generate;
+            propagate_out = next_propagate;
+        end
+        carry = {generate_out, carry_in};
+        for (int i = 0; i < SEGMENTS; i++) begin
+            total[i*SEGMENT +: SEGMENT] = (high[i] & {SEGMENT{carry[i]}}) | (low[i] & {SEGMENT{!carry[i]}});
+        end
+        return total;
+    endfunction
+
+    // One bit a step: accept the bit while a (2M + 1)^2 stays within the remainder.
+    // Both subtrahends are inverted into one carry-save pair, and the two ones of the negation
+    // go into the free carry bit and the carry-in.
+    always_comb begin
+        logic [REMAINDER_BITS-1:0] first;
+        logic [REMAINDER_BITS-1:0] second;
+        first = ~REMAINDER_BITS'({weighted, 2'b00});
+        second = ~REMAINDER_BITS'(divisor);
+        subtract_sum = remainder ^ first ^ second;
+        subtract_carry = {(remainder[REMAINDER_BITS-2:0] & first[REMAINDER_BITS-2:0])
+                          | (remainder[REMAINDER_BITS-2:0] & second[REMAINDER_BITS-2:0])
+                          | (first[REMAINDER_BITS-2:0] & second[REMAINDER_BITS-2:0]), 1'b1};
+        trial = REMAINDER_BITS'(add_select(PADDED'(subtract_sum), PADDED'(subtract_carry), 1'b1));
+        weighted_sum = WEIGHTED_BITS'(add_select(PADDED'({weighted[WEIGHTED_BITS-2:0], 1'b0}), PADDED'(divisor), 1'b0));
+    end
+
     assign accept = !trial[REMAINDER_BITS-1];
+
+    // Start value 2^18 - mantissa, by flipping the bits above the lowest one
+    always_comb begin
+        for (int i = 0; i < WORK_BITS; i++) begin
+            complement[i] = mantissa[i] ^ |(mantissa & WORK_BITS'((1 << i) - 1));
+        end
+    end
 
     assign ready = (count == 5'd0) || (count == 5'(RSQRT_ITERATIONS));
     assign almost_done = count == 5'(RSQRT_ITERATIONS - 1);
@@ -48,13 +117,13 @@ module eca_rsqrt
     always_ff @(posedge clk) begin
         if (start) begin
             divisor <= mantissa;
-            remainder <= REMAINDER_BITS'(1 << 20) - REMAINDER_BITS'({mantissa, 2'b00});
+            remainder <= REMAINDER_BITS'({complement, 2'b00});
             weighted <= WEIGHTED_BITS'(mantissa);
             prefix <= (RSQRT_ITERATIONS + 1)'(1);
         end else if (count != 5'd0) begin
             if (accept) begin
                 remainder <= {trial[REMAINDER_BITS-3:0], 2'b00};
-                weighted <= {weighted[WEIGHTED_BITS-2:0], 1'b0} + WEIGHTED_BITS'(divisor);
+                weighted <= weighted_sum;
             end else begin
                 remainder <= {remainder[REMAINDER_BITS-3:0], 2'b00};
                 weighted <= {weighted[WEIGHTED_BITS-2:0], 1'b0};

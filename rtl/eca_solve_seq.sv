@@ -65,6 +65,7 @@ module eca_solve_seq
     input  logic                                  exp_set,
     input  logic [EXP_BITS-1:0]                   exp_data,
     input  logic                                  exp_forward_y,
+    input  logic [EXP_BITS-1:0]                   exp_y_data,
     input  logic                                  clear_valid,
     input  logic                                  clear_set,
     input  logic [ENTRY_INDEX_BITS-1:0]           clear_dest,
@@ -84,9 +85,10 @@ module eca_solve_seq
     output logic [TAP_INDEX_BITS-1:0]             root_row,
 
     // Coefficients
+    output logic                                  tap_active,
     output logic                                  tap_set,
     output logic [TAP_INDEX_BITS-1:0]             tap_row,
-    output logic signed [7:0]                     delta_offset,
+    output logic signed [7:0]                     delta_bias,
     output logic                                  delta_zero,
     input  logic signed [DELTA_BITS-1:0]          delta_re,
     input  logic signed [DELTA_BITS-1:0]          delta_im,
@@ -124,9 +126,11 @@ module eca_solve_seq
         logic                          use_a;
         logic                          use_b;
         logic                          use_init;
+        logic                          use_y;
         logic [ENTRY_INDEX_BITS-1:0]   a_addr;
         logic [ENTRY_INDEX_BITS-1:0]   b_addr;
         logic [ENTRY_INDEX_BITS-1:0]   init_addr;
+        logic [ENTRY_INDEX_BITS-1:0]   y_addr;
         logic                          first;
         logic                          last;
         logic                          conj;
@@ -176,18 +180,79 @@ module eca_solve_seq
         endcase
     endfunction
 
-    // Alignment shift, clamped to the operand width
-    function automatic logic [ALIGN_BITS-1:0] align(input logic signed [EXP_BITS-1:0] common,
-                                                    input logic signed [EXP_BITS-1:0] own);
-        logic signed [EXP_BITS:0] difference;
-        difference = EBASE_BITS'(common) - EBASE_BITS'(own);
-        if (difference < 0) begin
+    // Exponent sums with carry-select segments, since a ripple chain across the decode does not fit the cycle
+    function automatic logic [EBASE_BITS-1:0] exponent_add(input logic [EBASE_BITS-1:0] x, input logic [EBASE_BITS-1:0] y,
+                                                           input logic carry_in);
+        logic [EBASE_BITS:0] total;
+        logic [4:0] without_carry;
+        logic [5:0] with_carry;
+        logic [EBASE_BITS:0] wide_x;
+        logic [EBASE_BITS:0] wide_y;
+        logic carry;
+        wide_x = {1'b0, x};
+        wide_y = {1'b0, y};
+        carry = carry_in;
+        for (int i = 0; i < 3; i++) begin
+            without_carry = {1'b0, wide_x[i*4 +: 4]} + {1'b0, wide_y[i*4 +: 4]};
+            with_carry = {1'b0, wide_x[i*4 +: 4], 1'b1} + {1'b0, wide_y[i*4 +: 4], 1'b1};
+            total[i*4 +: 4] = (with_carry[4:1] & {4{carry}}) | (without_carry[3:0] & {4{!carry}});
+            carry = (carry && with_carry[5]) || without_carry[4];
+        end
+        return total[EBASE_BITS-1:0];
+    endfunction
+
+    // Difference of two exponents, as one more bit
+    function automatic logic signed [EBASE_BITS-1:0] exponent_difference(input logic signed [EXP_BITS-1:0] x,
+                                                                         input logic signed [EXP_BITS-1:0] y);
+        return exponent_add(EBASE_BITS'(x), ~EBASE_BITS'(y), 1'b1);
+    endfunction
+
+    // Alignment shift from an exponent difference, clamped to the operand width
+    function automatic logic [ALIGN_BITS-1:0] align(input logic signed [EBASE_BITS-1:0] difference);
+        if (difference[EBASE_BITS-1]) begin
             return '0;
         end
-        if (difference > (EXP_BITS+1)'(ALIGN_MAX)) begin
+        if (|difference[EBASE_BITS-2:ALIGN_BITS] || difference[ALIGN_BITS-1:0] > ALIGN_BITS'(ALIGN_MAX)) begin
             return ALIGN_BITS'(ALIGN_MAX);
         end
         return difference[ALIGN_BITS-1:0];
+    endfunction
+
+    // Signed compare as explicit logic, kept off the adder chains
+    function automatic logic exponent_greater(input logic [EXP_BITS-1:0] x, input logic [EXP_BITS-1:0] y);
+        logic [EXP_BITS-1:0] offset_x;
+        logic [EXP_BITS-1:0] offset_y;
+        logic greater;
+        logic equal;
+        offset_x = {~x[EXP_BITS-1], x[EXP_BITS-2:0]};
+        offset_y = {~y[EXP_BITS-1], y[EXP_BITS-2:0]};
+        greater = 1'b0;
+        equal = 1'b1;
+        for (int i = EXP_BITS - 1; i >= 0; i--) begin
+            greater |= equal && offset_x[i] && !offset_y[i];
+            equal &= offset_x[i] == offset_y[i];
+        end
+        return greater;
+    endfunction
+
+    // Field of a packed per-row vector, as a one-hot select
+    function automatic logic [EXP_BITS-1:0] row_exponent(input logic [TAPS*EXP_BITS-1:0] column_exp, input logic [2:0] row);
+        logic [EXP_BITS-1:0] value;
+        value = '0;
+        for (int r = 0; r < TAPS; r++) begin
+            value |= column_exp[r*EXP_BITS +: EXP_BITS] & {EXP_BITS{row == 3'(r)}};
+        end
+        return value;
+    endfunction
+
+    function automatic logic [HALF_SHIFT_BITS-1:0] row_shift(input logic [TAPS*HALF_SHIFT_BITS-1:0] shifts,
+                                                            input logic [2:0] row);
+        logic [HALF_SHIFT_BITS-1:0] value;
+        value = '0;
+        for (int r = 0; r < TAPS; r++) begin
+            value |= shifts[r*HALF_SHIFT_BITS +: HALF_SHIFT_BITS] & {HALF_SHIFT_BITS{row == 3'(r)}};
+        end
+        return value;
     endfunction
 
     // Operation of a program position
@@ -200,11 +265,23 @@ module eca_solve_seq
         logic signed [EXP_BITS-1:0] exp_k;
         logic signed [EXP_BITS-1:0] exp_m;
         logic signed [EXP_BITS-1:0] common;
+        logic signed [EBASE_BITS-1:0] m_over_k;
+        logic signed [EBASE_BITS-1:0] k_over_m;
+        logic signed [EBASE_BITS-1:0] ymax_over_m;
         logic [HALF_SHIFT_BITS-1:0] shift_k;
-        exp_k = column_exp[k*EXP_BITS +: EXP_BITS];
-        exp_m = column_exp[m*EXP_BITS +: EXP_BITS];
-        shift_k = shifts[k*HALF_SHIFT_BITS +: HALF_SHIFT_BITS];
-        common = exp_m > exp_k ? exp_m : exp_k;
+        logic signed [EBASE_BITS-1:0] ymax_base;
+        logic signed [EBASE_BITS-1:0] k_base;
+        logic signed [EBASE_BITS-1:0] m_base;
+        exp_k = row_exponent(column_exp, k);
+        exp_m = row_exponent(column_exp, m);
+        shift_k = row_shift(shifts, k);
+        m_over_k = exponent_difference(exp_m, exp_k);
+        k_over_m = exponent_difference(exp_k, exp_m);
+        ymax_over_m = exponent_difference(ymax, exp_m);
+        common = m_over_k[EBASE_BITS-1] ? exp_k : exp_m;
+        ymax_base = exponent_add(EBASE_BITS'(ymax), -EBASE_BITS'(SUM_FRACTION), 1'b0);
+        k_base = exponent_add(EBASE_BITS'(exp_k), -EBASE_BITS'(SUM_FRACTION), 1'b0);
+        m_base = exponent_add(EBASE_BITS'(exp_m), -EBASE_BITS'(SUM_FRACTION), 1'b0);
         next_row = k + 3'd1;
         op = '0;
         op.exists = 1'b1;
@@ -225,12 +302,12 @@ module eca_solve_seq
                 op.use_init = 1'b1;
                 op.init_addr = entry_of(3'd0, COLUMN8);
                 op.zero_init = 1'b0;
-                op.init_shift = align(ymax, '0);
+                op.init_shift = align(EBASE_BITS'(ymax));
                 op.zero_b = 1'b1;
                 op.mode = MODE_FLOAT;
                 op.dest = entry_of(3'd0, COLUMN8);
                 op.column8 = 1'b1;
-                op.ebase = EBASE_BITS'(ymax) - EBASE_BITS'(SUM_FRACTION);
+                op.ebase = ymax_base;
             end
             PH_SCALE_FIRST, PH_SCALE_REST: begin
                 op.use_a = 1'b1;
@@ -269,7 +346,7 @@ module eca_solve_seq
                 op.row = k;
                 op.column8 = 1'b1;
                 op.forward_y = phase == PH_FORWARD_Y;
-                op.ebase = EBASE_BITS'(exp_k) + EBASE_BITS'(shift_k) + EBASE_BITS'(1);
+                op.ebase = exponent_add(EBASE_BITS'(exp_k), EBASE_BITS'(shift_k), 1'b1);
             end
             PH_FIXED: begin
                 op.use_a = 1'b1;
@@ -294,10 +371,13 @@ module eca_solve_seq
                 op.use_init = m == 3'd0;
                 op.a_addr = entry_of(m, 4'(next_row));
                 op.b_addr = entry_of(m, COLUMN8);
-                op.b_shift = align(ymax, exp_m);
+                op.b_shift = align(ymax_over_m);
                 op.init_addr = entry_of(next_row, COLUMN8);
-                op.init_shift = align(ymax, '0);
+                op.init_shift = align(EBASE_BITS'(ymax));
                 op.zero_init = 1'b0;
+                // Wait for y of the row above, since its exponent can still raise ymax
+                op.use_y = m == 3'd0;
+                op.y_addr = entry_of(k, COLUMN8);
                 op.first = m == 3'd0;
                 op.last = m == k;
                 op.conj = 1'b1;
@@ -307,7 +387,7 @@ module eca_solve_seq
                 op.dest = op.init_addr;
                 op.row = next_row;
                 op.column8 = 1'b1;
-                op.ebase = EBASE_BITS'(ymax) - EBASE_BITS'(SUM_FRACTION);
+                op.ebase = ymax_base;
             end
             PH_UPDATE: begin
                 op.use_a = 1'b1;
@@ -315,16 +395,16 @@ module eca_solve_seq
                 op.use_init = 1'b1;
                 op.a_addr = entry_of(m, 4'(k));
                 op.b_addr = entry_of(k, COLUMN8);
-                op.b_shift = align(common, exp_k);
+                op.b_shift = align(m_over_k);
                 op.init_addr = entry_of(m, COLUMN8);
-                op.init_shift = align(common, exp_m);
+                op.init_shift = align(k_over_m);
                 op.zero_init = 1'b0;
                 op.neg = 1'b1;
                 op.mode = MODE_FLOAT;
                 op.dest = op.init_addr;
                 op.row = m;
                 op.column8 = 1'b1;
-                op.ebase = EBASE_BITS'(common) - EBASE_BITS'(SUM_FRACTION);
+                op.ebase = m_over_k[EBASE_BITS-1] ? k_base : m_base;
             end
             default: begin
                 op = '0;
@@ -364,6 +444,8 @@ module eca_solve_seq
     logic                            select;
     logic                            issue_now;
     op_t                             chosen;
+    logic                            taken [SOLVER_SETS];
+    logic [ENTRIES-1:0]              dest_mark [SOLVER_SETS];
 
     always_comb begin
         for (int x = 0; x < SOLVER_SETS; x++) begin
@@ -373,11 +455,20 @@ module eca_solve_seq
             ready[x] = running[x] && candidate[x].exists
                        && !(candidate[x].use_a && pending[x][candidate[x].a_addr])
                        && !(candidate[x].use_b && pending[x][candidate[x].b_addr])
-                       && !(candidate[x].use_init && pending[x][candidate[x].init_addr]);
+                       && !(candidate[x].use_init && pending[x][candidate[x].init_addr])
+                       && !(candidate[x].use_y && pending[x][candidate[x].y_addr]);
         end
         issue_now = ready[0] || ready[1];
         select = (ready[0] && ready[1]) ? !issue_last_set : ready[1];
         chosen = candidate[select];
+
+        // Decode each destination beside the readiness check, so the scoreboard waits only for the choice
+        for (int x = 0; x < SOLVER_SETS; x++) begin
+            taken[x] = issue_now && select == x[0];
+            for (int e = 0; e < ENTRIES; e++) begin
+                dest_mark[x][e] = candidate[x].has_dest && candidate[x].dest == ENTRY_INDEX_BITS'(e);
+            end
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -517,6 +608,19 @@ module eca_solve_seq
         read_entry = entry_of(read_row, read_column);
     end
 
+    // Split the term into lane and local index by table, to keep a divider off the read address
+    logic [1:0] read_lane;
+    logic [3:0] read_local;
+
+    always_comb begin
+        read_lane = '0;
+        read_local = '0;
+        for (int t = 0; t < TERMS; t++) begin
+            read_lane |= 2'(t / TERMS_PER_LANE) & {2{read_term == 6'(t)}};
+            read_local |= 4'(t % TERMS_PER_LANE) & {4{read_term == 6'(t)}};
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             loader_active <= 1'b0;
@@ -546,8 +650,8 @@ module eca_solve_seq
             end
             loader_term <= read_residual ? read_rterm : read_rterm + 6'd1;
         end
-        acc_rd_lane <= 2'(read_term / 6'(TERMS_PER_LANE));
-        acc_rd_addr <= {read_subband, 4'(read_term % 6'(TERMS_PER_LANE))};
+        acc_rd_lane <= read_lane;
+        acc_rd_addr <= {read_subband, read_local};
     end
 
     // Term tags, aligned with the read data
@@ -649,7 +753,7 @@ module eca_solve_seq
     logic [SUBBAND_BITS-1:0]         writer_subband;
     logic [TAP_INDEX_BITS-1:0]       writer_tap;
     logic                            writer_zero;
-    logic signed [7:0]               writer_offset;
+    logic signed [7:0]               writer_bias;
     logic                            writer_start;
     logic                            writer_start_from_set;
     logic                            writer_start_set;
@@ -676,9 +780,10 @@ module eca_solve_seq
         writer_read = writer_active && !read_history[L_COEF-1];
     end
 
+    assign tap_active = writer_active && writer_from_set;
     assign tap_set = writer_set;
     assign tap_row = writer_tap;
-    assign delta_offset = writer_offset;
+    assign delta_bias = writer_bias;
     assign delta_zero = !writer_from_set || writer_zero;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -701,14 +806,32 @@ module eca_solve_seq
         end
     end
 
+    localparam int TOTAL_BITS = DELTA_BITS + 2;
+    localparam int SEGMENT = 5;
+
+    // Add a correction to a tap with a carry-select adder and saturate
     function automatic logic [TAP_BITS-1:0] add_tap(input logic [TAP_BITS-1:0] tap,
                                                     input logic signed [DELTA_BITS-1:0] delta);
-        logic signed [DELTA_BITS+1:0] total;
-        total = (DELTA_BITS+2)'($signed(tap)) + (DELTA_BITS+2)'(delta);
-        if (total > (1 <<< (TAP_BITS - 1)) - 1) begin
+        logic [TOTAL_BITS-1:0] x;
+        logic [TOTAL_BITS-1:0] y;
+        logic [TOTAL_BITS-1:0] total;
+        logic [SEGMENT:0] without_carry;
+        logic [SEGMENT+1:0] with_carry;
+        logic carry;
+        x = TOTAL_BITS'($signed(tap));
+        y = TOTAL_BITS'(delta);
+        carry = 1'b0;
+        for (int i = 0; i < TOTAL_BITS / SEGMENT; i++) begin
+            without_carry = {1'b0, x[i*SEGMENT +: SEGMENT]} + {1'b0, y[i*SEGMENT +: SEGMENT]};
+            with_carry = {1'b0, x[i*SEGMENT +: SEGMENT], 1'b1} + {1'b0, y[i*SEGMENT +: SEGMENT], 1'b1};
+            total[i*SEGMENT +: SEGMENT] = (with_carry[SEGMENT:1] & {SEGMENT{carry}})
+                                          | (without_carry[SEGMENT-1:0] & {SEGMENT{!carry}});
+            carry = (carry && with_carry[SEGMENT+1]) || without_carry[SEGMENT];
+        end
+        if (!total[TOTAL_BITS-1] && |total[TOTAL_BITS-2:TAP_BITS-1]) begin
             return TAP_BITS'((1 << (TAP_BITS - 1)) - 1);
         end
-        if (total < -(1 <<< (TAP_BITS - 1))) begin
+        if (total[TOTAL_BITS-1] && !(&total[TOTAL_BITS-2:TAP_BITS-1])) begin
             return TAP_BITS'(1 << (TAP_BITS - 1));
         end
         return total[TAP_BITS-1:0];
@@ -721,8 +844,8 @@ module eca_solve_seq
             writer_subband <= writer_start_from_set ? cur_subband[writer_start_set] : lowest(copy_left);
             writer_tap <= '0;
             writer_zero <= singular[writer_start_set];
-            writer_offset <= 8'(cur_shift_p[writer_start_set]) - 8'(cur_shift_r[writer_start_set])
-                             + 8'(TAP_FRACTION - WORK_FRACTION);
+            writer_bias <= 8'(cur_shift_r[writer_start_set]) - 8'(cur_shift_p[writer_start_set])
+                           + 8'(DELTA_BITS - TAP_FRACTION + WORK_FRACTION);
         end else if (writer_read) begin
             writer_tap <= writer_tap + 3'd1;
         end
@@ -900,8 +1023,8 @@ module eca_solve_seq
                 if (pivot_valid && pivot_set == x[0] && pivot_singular) begin
                     singular[x] <= 1'b1;
                 end
-                if (exp_we && exp_forward_y && exp_set == x[0] && $signed(exp_data) > ymax[x]) begin
-                    ymax[x] <= exp_data;
+                if (exp_we && exp_forward_y && exp_set == x[0] && exponent_greater(exp_y_data, ymax[x])) begin
+                    ymax[x] <= exp_y_data;
                 end
                 if (issue_now && select == x[0]) begin
                     case (phase[x])
@@ -955,6 +1078,10 @@ module eca_solve_seq
     end
 
     // Scoreboard: an entry is pending from the issue of its producer until it can be read
+    logic [ENTRY_INDEX_BITS-1:0] root_entry;
+
+    assign root_entry = entry_of(root_row, {1'b0, root_row});
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int x = 0; x < SOLVER_SETS; x++) begin
@@ -974,10 +1101,10 @@ module eca_solve_seq
                         if (term_valid && term_pass2 && term_set == x[0] && term_entry == ENTRY_INDEX_BITS'(e)) begin
                             pending[x][e] <= 1'b0;
                         end
-                        if (root_almost_done && root_set == x[0] && entry_of(root_row, {1'b0, root_row}) == ENTRY_INDEX_BITS'(e)) begin
+                        if (root_almost_done && root_set == x[0] && root_entry == ENTRY_INDEX_BITS'(e)) begin
                             pending[x][e] <= 1'b0;
                         end
-                        if (issue_now && select == x[0] && chosen.has_dest && chosen.dest == ENTRY_INDEX_BITS'(e)) begin
+                        if (taken[x] && dest_mark[x][e]) begin
                             pending[x][e] <= 1'b1;
                         end
                     end

@@ -79,6 +79,7 @@ module eca_solver
     logic [TAP_INDEX_BITS-1:0] exp_row;
     logic [EXP_BITS-1:0] exp_data;
     logic exp_forward_y;
+    logic [EXP_BITS-1:0] exp_y_data;
     logic clear_valid;
     logic clear_set;
     logic [ENTRY_INDEX_BITS-1:0] clear_dest;
@@ -125,12 +126,14 @@ module eca_solver
     logic [TAP_INDEX_BITS-1:0] root_row;
 
     // Coefficients
+    logic tap_active;
     logic tap_set;
     logic [TAP_INDEX_BITS-1:0] tap_row;
-    logic signed [7:0] delta_offset;
+    logic signed [7:0] delta_bias;
     logic delta_zero;
     logic signed [DELTA_BITS-1:0] delta_re;
     logic signed [DELTA_BITS-1:0] delta_im;
+    logic [EXP_BITS-1:0] delta_exp;
 
     // Gate the clock while idle
     eca_clock_gate u_clock_gate (
@@ -196,6 +199,7 @@ module eca_solver
         .exp_set          (exp_set),
         .exp_data         (exp_data),
         .exp_forward_y    (exp_forward_y),
+        .exp_y_data       (exp_y_data),
         .clear_valid      (clear_valid),
         .clear_set        (clear_set),
         .clear_dest       (clear_dest),
@@ -211,9 +215,10 @@ module eca_solver
         .root_done        (root_done),
         .root_set         (root_set),
         .root_row         (root_row),
+        .tap_active       (tap_active),
         .tap_set          (tap_set),
         .tap_row          (tap_row),
-        .delta_offset     (delta_offset),
+        .delta_bias       (delta_bias),
         .delta_zero       (delta_zero),
         .delta_re         (delta_re),
         .delta_im         (delta_im),
@@ -225,17 +230,24 @@ module eca_solver
         .coef_wr_data     (coef_wr_data)
     );
 
+    // Read the taps of a finished set through its a port, which is idle because the set no longer issues
+    logic [ENTRY_INDEX_BITS-1:0] a_addr [SOLVER_SETS];
+    logic [ENTRY_INDEX_BITS-1:0] tap_entry;
+
+    assign tap_entry = entry_of(tap_row, 4'(TAPS));
+
     for (genvar x = 0; x < SOLVER_SETS; x++) begin : g_set
+        assign a_addr[x] = (tap_active && tap_set == x[0]) ? tap_entry : issue_a_addr;
+        assign tap_data[x] = a_data[x];
+
         eca_workset u_workset (
             .clk         (gated_clk),
-            .a_addr      (issue_a_addr),
+            .a_addr      (a_addr[x]),
             .b_addr      (issue_b_addr),
             .init_addr   (issue_init_addr),
-            .tap_row     (tap_row),
             .a_data      (a_data[x]),
             .b_data      (b_data[x]),
             .init_data   (init_data[x]),
-            .tap_data    (tap_data[x]),
             .exponents   (set_exponents[x]),
             .result_we   (result_we && result_set == x[0]),
             .result_addr (result_addr),
@@ -301,6 +313,7 @@ module eca_solver
         .exp_row        (exp_row),
         .exp_data       (exp_data),
         .exp_forward_y  (exp_forward_y),
+        .exp_y_data     (exp_y_data),
         .clear_valid    (clear_valid),
         .clear_set      (clear_set),
         .clear_dest     (clear_dest),
@@ -336,12 +349,20 @@ module eca_solver
         .block_shift_p  (block_shift_p),
         .block_zero     (block_zero),
         .delta_entry    (tap_data[tap_set]),
-        .delta_exp      (set_exponents[tap_set][tap_row*EXP_BITS +: EXP_BITS]),
-        .delta_offset   (delta_offset),
+        .delta_exp      (delta_exp),
+        .delta_bias     (delta_bias),
         .delta_zero     (delta_zero),
         .delta_re       (delta_re),
         .delta_im       (delta_im)
     );
+
+    // Pick the exponent of the tap row being written
+    always_comb begin
+        delta_exp = '0;
+        for (int row = 0; row < TAPS; row++) begin
+            delta_exp |= set_exponents[tap_set][row*EXP_BITS +: EXP_BITS] & {EXP_BITS{tap_row == TAP_INDEX_BITS'(row)}};
+        end
+    end
 
     eca_rsqrt u_rsqrt (
         .clk         (gated_clk),

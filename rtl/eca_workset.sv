@@ -8,11 +8,9 @@ module eca_workset
     input  logic [ENTRY_INDEX_BITS-1:0]        a_addr,
     input  logic [ENTRY_INDEX_BITS-1:0]        b_addr,
     input  logic [ENTRY_INDEX_BITS-1:0]        init_addr,
-    input  logic [TAP_INDEX_BITS-1:0]          tap_row,
     output logic [ENTRY_BITS-1:0]              a_data,
     output logic [ENTRY_BITS-1:0]              b_data,
     output logic [ENTRY_BITS-1:0]              init_data,
-    output logic [ENTRY_BITS-1:0]              tap_data,
     output logic [TAPS*EXP_BITS-1:0]           exponents,
 
     input  logic                               result_we,
@@ -43,7 +41,6 @@ module eca_workset
     assign a_data = entries[a_addr];
     assign b_data = entries[b_addr];
     assign init_data = entries[init_addr];
-    assign tap_data = entries[entry_of(tap_row, 4'(TAPS))];
 
     always_comb begin
         for (int row = 0; row < TAPS; row++) begin

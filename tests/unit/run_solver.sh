@@ -31,5 +31,6 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -D
 
 # Run
 echo "running solver_tb"
-"$build/obj/solver_tb" +cases="$build/solver_cases.hex" | tee "$build/run.log"
-tail -1 "$build/run.log" | grep -q "^BENCH PASS" || exit 1
+"$build/obj/solver_tb" +verilator+quiet +cases="$build/solver_cases.hex" | tee "$build/run.log"
+# Judge by the bench's own verdict, since the simulator reports its finish after it
+grep "^BENCH " "$build/run.log" | tail -1 | grep -q "^BENCH PASS" || exit 1
