@@ -65,6 +65,9 @@ export MIN_CLK_ROUTING_LAYER = met3
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Buffer the ports with buf_4, since the smallest buffer that the tool picks is the slow clkdlybuf4s25_1
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -144,6 +144,8 @@ module eca_norm
     logic [SUM_BITS-1:0] magnitude;
     logic [5:0] top;
     logic [HALF_SHIFT_BITS-1:0] half_shift;
+    logic [5:0] pivot_shift;
+    logic [5:0] fixed_shift;
     logic [5:0] shift;
     logic [HALF_SHIFT_BITS-1:0] shift_table [SOLVER_SETS][TAPS];
     logic [HALF_SHIFT_BITS-1:0] row_shift;
@@ -154,13 +156,25 @@ module eca_norm
 
     assign magnitude = (sum_re ^ {SUM_BITS{sum_re[SUM_BITS-1]}}) | (sum_im ^ {SUM_BITS{sum_im[SUM_BITS-1]}});
     assign top = bit_length(magnitude);
-    assign half_shift = top > 6'(SUM_FRACTION) ? '0 : HALF_SHIFT_BITS'((6'(SUM_FRACTION) - top) >> 1);
+    // Look the shifts up by table, so that no subtraction follows the leading-one count
+    always_comb begin
+        half_shift = '0;
+        pivot_shift = '0;
+        fixed_shift = '0;
+        for (int t = 0; t <= SUM_BITS; t++) begin
+            half_shift |= HALF_SHIFT_BITS'(t > SUM_FRACTION ? 0 : (SUM_FRACTION - t) >> 1) & {HALF_SHIFT_BITS{top == 6'(t)}};
+            pivot_shift |= 6'(33 - 2 * (t > SUM_FRACTION ? 0 : ((SUM_FRACTION - t) >> 1) % 8)) & {6{top == 6'(t)}};
+        end
+        for (int r = 0; r < TAPS; r++) begin
+            fixed_shift |= 6'(SUM_FRACTION - r) & {6{row_shift == HALF_SHIFT_BITS'(r)}};
+        end
+    end
     assign row_shift = shift_table[sum_set][sum_row];
 
     always_comb begin
         case (sum_mode)
-            MODE_PIVOT: shift = 6'd33 - {2'b00, half_shift, 1'b0};
-            MODE_FIXED: shift = 6'(SUM_FRACTION) - {3'b000, row_shift};
+            MODE_PIVOT: shift = pivot_shift;
+            MODE_FIXED: shift = fixed_shift;
             MODE_SCALE_U: shift = 6'd33;
             MODE_SCALE_Y: shift = 6'd34;
             default: shift = top;
