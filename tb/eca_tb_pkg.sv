@@ -85,6 +85,18 @@ package eca_tb_pkg;
     return make_beat(subband, x_i, x_q, 0, 0);
   endfunction
 
+  // Build a beat with one tap at -2048 - 2048j and small random samples elsewhere
+  function automatic beat_t tap_full_scale_beat(int subband, int tap, int amplitude, bit full_residual);
+    /* verilator no_inline_task */
+    int x_i[8];
+    int x_q[8];
+    for (int k = 0; k < 8; k++) begin
+      x_i[k] = k == tap ? -2048 : random_sample(amplitude);
+      x_q[k] = k == tap ? -2048 : random_sample(amplitude);
+    end
+    return full_residual ? make_beat(subband, x_i, x_q, -2048, -2048) : make_beat(subband, x_i, x_q, 0, 0);
+  endfunction
+
   // Samples x_0 to x_7 and e as integers
   function automatic void beat_samples(beat_t beat, output int sample_i [9], output int sample_q [9]);
     /* verilator no_inline_task */

@@ -1071,11 +1071,22 @@ module ollerton_eca_tb;
         get_status(status);
         if (status.core_in_reset) fail({where, ": core_in_reset while waiting for the solve"});
         if (!status.busy) break;
+        check_busy_masks(where, status);
         if (request_edge - window_last_beat_edge > limit) begin
           fail($sformatf("%s: still busy %0d cycles after the window's last beat", where, request_edge - window_last_beat_edge));
         end
       end
     endtask
+
+    // Until the solve ends, the masks still describe the previous one
+    function automatic void check_busy_masks(string where, status_t status);
+      if (status.sat_mask !== m_sat) fail($sformatf("%s: sat_mask %08h while busy, the last completed solve gave %08h", where, status.sat_mask, m_sat));
+      if (status.empty_mask !== m_empty) fail($sformatf("%s: empty_mask %08h while busy, the last completed solve gave %08h", where, status.empty_mask, m_empty));
+      if (m_singular_known && status.singular_mask !== m_singular) begin
+        fail($sformatf("%s: singular_mask %08h while busy, the last completed solve gave %08h", where, status.singular_mask, m_singular));
+      end
+      pass_check();
+    endfunction
 
     // Book a finished solve in the expected state
     function automatic void book_solve(bit [31:0] singular, bit singular_known);
@@ -1425,6 +1436,7 @@ module ollerton_eca_tb;
           if (status.core_in_reset) fail({label, ": core_in_reset during the solve"});
           if (!status.busy) break;
           if (!status.swap_held) fail({label, ": SWAP received while busy is not held"});
+          check_busy_masks(label, status);
           if (status.visible_page !== m_visible) fail({label, ": visible page changed while busy"});
           if (poll_edge - window_last_beat_edge > 8400) fail($sformatf("%s: still busy %0d cycles after the last beat", label, poll_edge - window_last_beat_edge));
         end
@@ -1482,7 +1494,7 @@ module ollerton_eca_tb;
       run_case(name, 0, 0, READ_NONE);
     endtask
 
-    // converge: fixed echo over three windows, random valid gaps, reads in bursts
+    // converge: fixed echo over three windows, random valid gaps, reads in bursts, then the spread case
     task automatic test_converge();
       watchdog_cycles = 400_000;
       load_case("converge");
@@ -1503,14 +1515,19 @@ module ollerton_eca_tb;
         end
         note($sformatf("converge: window %0d moved a tap part by at most %0d LSB", w, largest));
       end
+
+      // Amplitude spread, extreme loadings and singular subbands, with random reads
+      load_case("spread");
+      read_gap_chance = 30;
+      run_case("spread", 25, 30, READ_RANDOM);
     endtask
 
-    // saturate: the model's case, then 255, 256 and 257 full-scale beats
+    // saturate: the model's case, 255, 256 and 257 full-scale beats, then every subband saturated
     task automatic test_saturate();
       beat_t beats [$];
       beat_t others [$];
       status_t status;
-      watchdog_cycles = 400_000;
+      watchdog_cycles = 600_000;
       load_case("saturate");
       run_case("saturate", 0, 0, READ_NONE);
 
@@ -1536,6 +1553,18 @@ module ollerton_eca_tb;
       for (int b = 0; b < 256; b++) beats.push_back(full_scale_beat(7));
       run_window_kept("full scale, saturating beat last", beats.size(), 16, beats, 32'h0000_0008, status);
       if (status.sat_mask !== 32'h0000_1080) fail($sformatf("full scale last: sat_mask %08h", status.sat_mask));
+
+      // Give every subband taps of its own, then saturate all 32 through one tap each
+      random_window(beats, 96, 32'hffff_ffff, 1100, 900);
+      run_window_kept("taps before saturating all", beats.size(), 40, beats, '0, status);
+      beats.delete();
+      for (int s = 0; s < SUBBANDS; s++) begin
+        for (int b = 0; b < 256 + s % 3; b++) beats.push_back(tap_full_scale_beat(s, s % TAPS, 90, s % 4 == 1));
+      end
+      shuffle_beats(beats);
+      run_window_kept("every subband saturated", beats.size(), 16, beats, '0, status);
+      if (status.sat_mask !== 32'hffff_ffff) fail($sformatf("every subband saturated: sat_mask %08h", status.sat_mask));
+      note("every subband saturated through its own full-scale tap and kept its taps");
     endtask
 
     // empty: empty subbands, stale memory, drain before the solve, lone last beat

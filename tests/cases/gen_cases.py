@@ -67,6 +67,119 @@ def run_case(name, seed, echoes, windows, amplitude=200.0, noise=2.0):
             handle.write("\n".join(lines) + "\n")
 
 
+# Beat makers for the spread case: each returns (x, e) given the subband's visible taps
+def echo_maker(echo, amplitude, noise=0.5):
+    def make(rng, visible):
+        x = draw_regressor(rng, amplitude)
+        wobble = noise * complex(rng.normal(), rng.normal())
+        return x, m.residual(echo, visible, x, wobble)
+    return make
+
+
+def noise_maker(amplitude, residual_amplitude):
+    def make(rng, visible):
+        x = draw_regressor(rng, amplitude)
+        return x, m.quantize12(residual_amplitude * complex(rng.normal(), rng.normal()))
+    return make
+
+
+def zero_maker(residual_amplitude):
+    def make(rng, visible):
+        return [0j] * m.TAPS, m.quantize12(residual_amplitude * complex(rng.normal(), rng.normal()))
+    return make
+
+
+def correlated_maker(echo, amplitude, spread_fraction):
+    def make(rng, visible):
+        base = complex(rng.normal(), rng.normal())
+        z = base + spread_fraction * (rng.normal(size=m.TAPS) + 1j * rng.normal(size=m.TAPS))
+        x = [m.quantize12(v * amplitude) for v in z]
+        return x, m.residual(echo, visible, x)
+    return make
+
+
+def run_made_case(name, seed, windows):
+    """windows: list of (loading code, list of (subband, maker)) in beat order."""
+    rng = np.random.default_rng(seed)
+    engine = m.Engine()
+    window_lines = [HEADER]
+    beat_lines = [HEADER]
+    expect_lines = [HEADER]
+    print(f"case {name}: {len(windows)} windows")
+    for number, (code, schedule) in enumerate(windows):
+        engine.set_window_length(len(schedule))
+        engine.set_loading(code)
+        engine.start()
+        window_lines.append(f"{(len(schedule) << 16) | (code << 8):08x}")
+        visible = engine.visible_taps()
+        for subband, make in schedule:
+            x, e = make(rng, visible[subband])
+            assert engine.beat(x, e, subband)
+            beat_lines.append(f"{m.beat_word(x, e, subband):056x}")
+        result = engine.solve()
+        for subband in range(m.SUBBANDS):
+            for tap in result["taps"][subband]:
+                expect_lines.append(f"{m.pack_tap(tap):08x}")
+        for mask in ("sat_mask", "singular_mask", "empty_mask"):
+            expect_lines.append(f"{result[mask]:08x}")
+        limits = sum(1 for taps in result["taps"] for tap in taps for part in tap if abs(part) >= 32767)
+        print(f"  window {number}: {len(schedule)} beats, loading {code}, sat {result['sat_mask']:08x},"
+              f" singular {result['singular_mask']:08x}, empty {result['empty_mask']:08x},"
+              f" {limits} tap parts at the limit")
+        engine.swap()
+    window_lines.append("ffffffff")
+    for suffix, lines in (("windows", window_lines), ("beats", beat_lines), ("expect", expect_lines)):
+        with open(os.path.join(HERE, f"{name}.{suffix}.hex"), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+
+def spread_windows(rng):
+    """Amplitudes from 1 LSB to near full scale, extreme loadings, singular and large corrections."""
+    windows = []
+    plans = [
+        (0, [s for s in range(32) if s % 3 != 2]),
+        (255, [s for s in range(32) if s // 4 % 2 == 0] + [31]),
+        (1, list(range(32))),
+        (128, [0, 13, 14, 15, 30]),
+        (16, [7, 8, 9, 10, 11, 12, 20, 21, 22, 23, 24, 25, 26, 27]),
+        (64, [31]),
+    ]
+    # Echoes that swing the taps from one limit to the other
+    swing = [np.zeros(m.TAPS, dtype=complex) for _ in range(m.SUBBANDS)]
+    for s in range(m.SUBBANDS):
+        taps = rng.choice(m.TAPS, size=1 + s % 3, replace=False)
+        swing[s][taps] = (rng.uniform(4.5, 7.5) * rng.choice([-1, 1])
+                          + 1j * rng.uniform(4.5, 7.5) * rng.choice([-1, 1]))
+    for number, (code, active) in enumerate(plans):
+        schedule = []
+        for s in active:
+            kind = (s + 5 * number) % 8
+            amplitude = float(2 ** (11 * ((s * 7 + number * 3) % 32) / 31.0))
+            if kind == 0:
+                maker, count = echo_maker(draw_echo(rng, 0.3), min(amplitude, 1200.0)), int(rng.integers(8, 40))
+            elif kind == 1:
+                maker, count = echo_maker(draw_echo(rng, 1.0), float(rng.uniform(0.4, 3.0)), 0.3), int(rng.integers(6, 30))
+            elif kind == 2:
+                maker, count = noise_maker(float(rng.uniform(0.5, 6.0)), 1500.0), int(rng.integers(10, 30))
+            elif kind == 3:
+                maker, count = noise_maker(min(amplitude, 1400.0), float(rng.choice([0.0, 0.4, 1.0]))), int(rng.integers(9, 30))
+            elif kind == 4:
+                echo = swing[s] * (1 if number % 2 == 0 else -0.6)
+                maker, count = echo_maker(echo, 40.0, 0.3), int(rng.integers(12, 40))
+            elif kind == 5:
+                maker, count = zero_maker(800.0), int(rng.integers(1, 6))
+            elif kind == 6:
+                maker, count = correlated_maker(draw_echo(rng, 0.5), 300.0, float(rng.choice([0.0, 0.002, 0.02, 0.2]))), int(rng.integers(10, 30))
+            else:
+                maker, count = echo_maker(draw_echo(rng, 0.4), min(amplitude, 1000.0)), int(rng.integers(1, 4))
+            schedule += [(s, maker)] * count
+        order = rng.permutation(len(schedule))
+        if number % 2 == 1:
+            order = sorted(order, key=lambda i: schedule[i][0] % 4)
+        windows.append((code, [schedule[i] for i in order]))
+    return windows
+
+
 def spread(rng, count, subbands, kind="normal"):
     return [(int(s), kind) for s in rng.choice(subbands, size=count)]
 
@@ -104,6 +217,9 @@ def main():
                (16, spread(rng, 200, list(range(4, 12)))),
                (16, spread(rng, 200, [0, 1, 2, 3, 8, 9, 10, 11]))]
     run_case("empty", 14, echoes, windows)
+
+    # Amplitude spread, loadings 0 to 255, singular subbands and corrections at the tap limits
+    run_made_case("spread", 15, spread_windows(np.random.default_rng(5)))
 
 
 if __name__ == "__main__":
