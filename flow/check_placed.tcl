@@ -114,9 +114,8 @@ if {[catch {
     } else {
         pass "9 macros checked"
     }
-    set placement_errors [check_placement]
-    if {$placement_errors} {
-        fail "check_placement: $placement_errors violations"
+    if {[catch {check_placement -verbose} placement_errors] || ($placement_errors ne "" && $placement_errors != 0)} {
+        fail "check_placement: $placement_errors"
     } else {
         pass "check_placement is clean"
     }

@@ -44,19 +44,23 @@ export DONT_USE_CELLS = \
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
-export ABC_AREA = 1
+# Map with ABC's delay script and the stock Kogge-Stone adders; -noabc with the area script gave 122,000 cells
+export ABC_AREA = 0
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS =
 
 # Floorplan: 3:2 outline at 46% of the free area, from the first netlist (outline.py)
-export DIE_AREA = 0 0 2510.22 1678.24
-export CORE_AREA = 5.52 5.44 2504.70 1672.80
+export DIE_AREA = 0 0 2469.28 1651.04
+export CORE_AREA = 5.52 5.44 2463.76 1645.60
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/power_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+
+# Leave the stock metrics out, since each stage's report takes minutes at this size; place_report.tcl gives the figures
+export SKIP_REPORT_METRICS = 1
 
 # Routing layers: signals on met1 to met4, met5 for power only
 export MIN_ROUTING_LAYER = met1
@@ -68,6 +72,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Buffer the ports with buf_4, since the smallest buffer that the tool picks is the slow clkdlybuf4s25_1
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

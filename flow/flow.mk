@@ -24,7 +24,8 @@ flow-place: flow-floorplan
 	$(ORFS) place
 
 flow-place-report: flow-place
-	cd $(FLOW_WORK) && openroad -threads $(FLOW_THREADS) -no_init -exit $(CURDIR)/flow/place_report.tcl
+	PLACE_REPORT_DB=$(FLOW_RESULTS)/3_place.odb PLACE_REPORT_DIR=$(FLOW_REPORTS)/place \
+	    openroad -threads $(FLOW_THREADS) -no_init -exit flow/place_report.tcl
 
 flow-checks: flow-place
 	openroad -threads $(FLOW_THREADS) -no_init -exit flow/check_placed.tcl

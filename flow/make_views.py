@@ -10,6 +10,14 @@ MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_sram_macros")
 
 
+def write_if_changed(target, text):
+    # Keep the old file and its time when nothing changed, so the flow does not start again from synthesis
+    if os.path.exists(target) and open(target).read() == text:
+        return
+    with open(target, "w") as output:
+        output.write(text)
+
+
 def write_lef(source, target):
     text = open(source).read()
 
@@ -19,7 +27,7 @@ def write_lef(source, target):
     text = pattern.sub(r"\1      ANTENNAGATEAREA 0.06 ;\n", text)
     if count == 0:
         sys.exit(f"make_views: no input pin found in {source}")
-    open(target, "w").write(text)
+    write_if_changed(target, text)
     print(f"make_views: {target}: ANTENNAGATEAREA on {count} input pins")
 
 
@@ -37,7 +45,7 @@ def write_liberty(source, target, corner):
     text, renamed = re.subn(r"library \((\w+)\)", rf"library (\1_{corner})", text, count=1)
     if renamed != 1:
         sys.exit(f"make_views: no library statement in {source}")
-    open(target, "w").write(text)
+    write_if_changed(target, text)
     print(f"make_views: {target}: {count} limits removed")
 
 

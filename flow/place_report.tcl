@@ -168,7 +168,7 @@ report_checks -path_delay min -group_path_count 20 -format end > $output/hold_en
 
 # Global route for congestion, with the flow's layer settings
 set_routing_layers -signal met1-met4 -clock met3-met4
-source $platform/fastroute.tcl
+set_global_routing_layer_adjustment met1-met4 0.2
 utl::teeStringBegin
 global_route -congestion_report_file $output/congestion.rpt -allow_congestion
 set route_log [utl::teeStringEnd]

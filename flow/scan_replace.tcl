@@ -1,10 +1,11 @@
 # Scan flop replacement
 
-# Replace every flop by its scan twin under the same name, with the enable on scan_en.
+# Replace every flop by its scan twin under the same name.
 # Each flop shifts into itself until scan_stitch.tcl orders the chains by location after global placement.
+# The scan enables stay open until then too, because the placer's buffering of a net of ten thousand pins
+# takes most of an hour; scan_stitch.tcl drives them through a buffer tree that follows the chains.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set scan_enable [[$block findBTerm scan_en] getNet]
 set replaced 0
 
 foreach inst [$block getInsts] {
@@ -39,7 +40,6 @@ foreach inst [$block getInsts] {
     dict for {pin net} $connections {
         [$scan_inst findITerm $pin] connect $net
     }
-    [$scan_inst findITerm SCE] connect $scan_enable
     [$scan_inst findITerm SCD] connect $q_net
     incr replaced
 }

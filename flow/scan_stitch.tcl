@@ -121,8 +121,8 @@ proc split_by_x {units count} {
     return $groups
 }
 
-# Buffer a chain end at its port
-proc port_buffer {name master input output location} {
+# Place a buffer between two nets
+proc place_buffer {name master input output location} {
     global block dbu
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     [$buffer findITerm A] connect $input
@@ -145,7 +145,7 @@ proc stitch {chain units} {
 
     # Feed the first flop from scan_in through a buffer
     set head [odb::dbNet_create $block "scan_chain${chain}_head"]
-    port_buffer "scan_in${chain}_buffer" sky130_fd_sc_hd__buf_2 [$scan_in getNet] $head [port_location $scan_in]
+    place_buffer "scan_in${chain}_buffer" sky130_fd_sc_hd__buf_4 [$scan_in getNet] $head [port_location $scan_in]
     set previous $head
     set length 0
     foreach unit $units {
@@ -161,7 +161,7 @@ proc stitch {chain units} {
     lappend ::replaced_nets [$scan_out getNet]
     set tail [odb::dbNet_create $block "scan_chain${chain}_tail"]
     $scan_out connect $tail
-    port_buffer "scan_out${chain}_buffer" sky130_fd_sc_hd__buf_4 $previous $tail [port_location $scan_out]
+    place_buffer "scan_out${chain}_buffer" sky130_fd_sc_hd__buf_4 $previous $tail [port_location $scan_out]
     puts "scan_stitch: chain $chain holds $length flops"
     return $length
 }
@@ -199,11 +199,44 @@ proc remove_dead {net} {
     }
 }
 
+# Drive the scan enables of each chain through leaf buffers of 32 neighbouring flops and one chain buffer
+proc enable_tree {chain units} {
+    set flops {}
+    foreach unit $units {
+        lappend flops {*}[lindex $unit 2]
+    }
+    set scan_enable [[$::block findBTerm scan_en] getNet]
+    set trunk [odb::dbNet_create $::block "scan_enable_chain$chain"]
+    set leaves {}
+    for {set first 0} {$first < [llength $flops]} {incr first 32} {
+        set group [lrange $flops $first [expr {$first + 31}]]
+        set leaf [odb::dbNet_create $::block "scan_enable_chain${chain}_$first"]
+        set x 0.0
+        set y 0.0
+        foreach inst $group {
+            [$inst findITerm SCE] connect $leaf
+            lassign [location $inst] inst_x inst_y
+            set x [expr {$x + $inst_x / [llength $group]}]
+            set y [expr {$y + $inst_y / [llength $group]}]
+        }
+        lappend leaves [place_buffer "scan_enable_chain${chain}_${first}_buffer" sky130_fd_sc_hd__buf_4 $trunk $leaf [list $x $y]]
+    }
+    set x 0.0
+    set y 0.0
+    foreach leaf $leaves {
+        lassign [location $leaf] leaf_x leaf_y
+        set x [expr {$x + $leaf_x / [llength $leaves]}]
+        set y [expr {$y + $leaf_y / [llength $leaves]}]
+    }
+    place_buffer "scan_enable_chain${chain}_buffer" sky130_fd_sc_hd__buf_8 $scan_enable $trunk [list $x $y]
+}
+
 set ::replaced_nets {}
 set chains [concat [split_by_x $units(clk) $core_chains] [list [snake $units(ctl_clk)]]]
 set total 0
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     incr total [stitch $chain [lindex $chains $chain]]
+    enable_tree $chain [lindex $chains $chain]
 }
 foreach net [lsort -unique $::replaced_nets] {
     remove_dead $net
