@@ -288,3 +288,94 @@ are on the don't-use list of synthesis, the clock tree and every repair
 from the first run, so the base design holds none and the ECO's 5% of
 instances is left for the 12% rise of met1 to met3 capacitance. Each stage
 also times the design with that rise applied.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle sized so that the synthesized standard
+cells fill 46% of the core less the macros. From the first netlist of the
+current RTL (674,575 um2 of cells, nine macros of 683.1 x 416.5 um, that
+is 2,560,846 um2):
+
+    core area = 674,575 / 0.46 + 2,560,846 = 4,027,000 um2
+
+which gives a core of 2,458.24 x 1,640.16 um on the site and row grid and
+a die of 2,469.28 x 1,651.04 um. ``flow/outline.py`` does this sum, and
+``flow/config.mk`` holds the result. The outline is fixed at RTL freeze.
+
+The macros stand in a 3 by 3 grid, columns packed to the east and rows to
+the north. The top row is mirrored about the x axis (MX) so that rows 1
+and 2 turn their read faces to channel H1, where lanes 0 to 2 capture
+their SRAM data. The bottom row faces band B, which holds lane 3 and most
+of the solver. The coefficient store is mirrored about the y axis (MY) and
+sits at the south-west corner, so its read address faces the link strip.
+``flow/macro_place.tcl`` finds the macros by master and hierarchy, reads
+each pin's face from the LEF and derives the orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Size (um)
+     - Contents
+   * - west strip
+     - 319 x 1,640
+     - link port flops, controller port (north end), solver
+   * - N
+     - 2,140 x 2.3, left after the rows were snapped to the route tile
+     - none
+   * - H1
+     - 2,140 x 122
+     - lanes 0 to 2: capture, MAC, write registers
+   * - B
+     - 2,140 x 253
+     - solver, lane 3
+   * - S
+     - 2,140 x 14
+     - coefficient write registers
+   * - V1, V2
+     - 40 wide
+     - write data and wrapped address stages
+   * - V3
+     - 10 wide, plus the die margin
+     - none
+
+Each macro top edge lies about 0.8 um above a multiple of 6.9 um, the
+global-route tile, which keeps the tile above the macro routable. Halos of
+4.6 x 2.72 um keep cells off the macro edges.
+
+Pins
+~~~~
+
+The 268 link pins are on the west edge on met3: the readout request and
+data near the coefficient store, then the regressor bus in two halves
+around ``clk`` and ``rst_n`` at mid height. The controller pins are on the
+north edge at its west end and the test pins on the south edge, both on
+met2. The flow writes the order to ``reports/.../pin_order.csv`` for the
+hand-off.
+
+Power grid
+----------
+
+Each standard-cell row has met1 rails. Met4 straps (1.6 um, 27.14 um
+pitch) run in the channels and met5 straps (1.6 um, 13.6 um pitch) cross
+the whole block, so both nets cross even the 14 um rows of the north and
+south channels. A macro grid joins the met5 straps to each SRAM's met4
+``vccd1`` and ``vssd1`` pins. The block is fed at the west and east ends of
+its met5 straps, where the chip grid joins. The drop budget is 3% of 1.60 V
+(48 mV) per rail at ss_100C_1v60 with 6 mW per macro.
+
+Clock tree and scan
+-------------------
+
+The ``clk`` root is at the middle of the west edge and the tree is to be
+balanced over flops and SRAM clock pins together. West-edge port
+registers must stay within 366 ps (3% of the period) of the mean arrival.
+``ctl_clk`` has a small tree at the north-west corner.
+
+Every flop is replaced by a scan flop after the floorplan and stitched by
+location after global placement into nine chains: chains 0 to 7 on
+``clk`` and chain 8 on ``ctl_clk``. No chain mixes clocks, so no lockup
+latch is needed, and no chain ends on a synchronizer's first stage. The
+clock gates of the lanes and the solver take ``scan_en`` as their test
+enable.

@@ -1,0 +1,36 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synthesis, -noabc and area script
+     - 7097eda (older solver)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 736,082 (122,245 cells)
+     - place_01 (Synthesis)
+   * - place 01
+     - 66123be
+     - detailed placement
+     - -1.386
+     - -53.03
+     - 0.054 (ff), 0.306 (ss)
+     - not obtained
+     - n/a
+     - 797,032
+     - place_01
