@@ -69,9 +69,11 @@ Placement
    :width: 600
 
 The solver (red) fills band B and the south half of the west strip, then
-spills into H1, and pushes lanes 0 and 1 (orange, pink) to the north end
-of the west strip and the west half of H1. Lane 3 (yellow) sits at the
-east end of band B as planned.
+spills into the middle of H1. Lane 0 (orange) is pushed to the north end
+of the west strip, away from its column, and lane 1 (pink) spreads over
+the west half of H1 instead of sitting under column 2. Lane 2 (light
+green) sits in the east end of H1 and lane 3 (yellow) at the east end of
+band B, as planned.
 
 Worst paths at ss_100C_1v60::
 

@@ -15,7 +15,7 @@ Runs
      - Cell area (um2)
      - Record
    * - synthesis, -noabc and area script
-     - 7097eda (older solver)
+     - RTL before the solver timing pass, between e3605b6 and 7097eda
      - synthesis
      -
      -
