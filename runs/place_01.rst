@@ -99,7 +99,12 @@ What misses and what was not checked
   found 36,340 of them. ``flow/global_connect.tcl`` now joins them after
   detailed placement.
 - The global-route overflow and the timing with met1 to met3 capacitance
-  raised by 12% were not obtained: the report script stopped on the
-  global router's summary line, which it did not parse.
+  raised by 12% were not obtained. The report script stopped on the
+  global router's summary line, which it did not parse. A second session
+  ran the global router alone on the same database (layer adjustment 0.2
+  on met1 to met4): it reported overflow after its first pass and was
+  still in extra iteration 27 of 50, 40 minutes in, when this record was
+  written. The routability of this placement is therefore open, and the
+  crowding of H1 by the solver is the first suspect.
 - Cells per channel are within 60% in H1 and B but 65% in the west strip
   and the south channel, over the plan's 60%.

@@ -30,7 +30,7 @@ Runs
      - -1.386
      - -53.03
      - 0.054 (ff), 0.306 (ss)
-     - not obtained
+     - overflow, not removed after 27 of 50 extra iterations
      - n/a
      - 797,032
      - place_01

@@ -49,8 +49,9 @@ Open:
 - Placed setup misses by 1.386 ns. The worst paths are the lanes' final
   product add and the working-set exponent write; both need a pipeline
   stage in the RTL (see `runs/place_01.rst`).
-- Global-route overflow and the +12% met1 to met3 capacitance timing were
-  not obtained at placement.
+- Global routing of place 01 shows overflow that the router had not
+  removed after 27 of 50 extra iterations, and the +12% met1 to met3
+  capacitance timing was not obtained.
 - Clock tree, routing, GDS and the whole sign-off run in both modes have
   not been run, and RTL freeze has not been declared.
 
@@ -68,7 +69,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, the solver unit bench, `signoff run --only
+On a clean checkout of commit 2040bad it passed in 36 minutes. It runs
+the model tests, the solver unit bench, `signoff run --only
 lock,design,bench` and `--only mutants`, then the flow through placement
 (`make flow-place`), the placed-design checks (`flow/check_placed.tcl`,
 `flow/check_targets.py`) and `signoff run --early` on the placed database.
