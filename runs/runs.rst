@@ -24,6 +24,26 @@ Runs
      -
      - 736,082 (122,245 cells)
      - place_01 (Synthesis)
+   * - place 00, timing-driven
+     - RTL before the solver timing pass
+     - detailed placement
+     - -0.237
+     - -2.29
+     -
+     - not obtained
+     - n/a
+     - 122,245 cells
+     - place_00
+   * - place 00, not timing-driven
+     - RTL before the solver timing pass
+     - detailed placement
+     - -9.183
+     - -18,548.33
+     -
+     - not obtained
+     - n/a
+     - 122,245 cells
+     - place_00
    * - place 01
      - 66123be
      - detailed placement
