@@ -294,13 +294,13 @@ Floorplan
 
 The outline is a 3:2 rectangle sized so that the synthesized standard
 cells fill 46% of the core less the macros. From the first netlist of the
-current RTL (674,575 um2 of cells, nine macros of 683.1 x 416.5 um, that
+current RTL (658,306 um2 of cells, nine macros of 683.1 x 416.5 um, that
 is 2,560,846 um2):
 
-    core area = 674,575 / 0.46 + 2,560,846 = 4,027,000 um2
+    core area = 658,306 / 0.46 + 2,560,846 = 3,992,000 um2
 
-which gives a core of 2,458.24 x 1,640.16 um on the site and row grid and
-a die of 2,469.28 x 1,651.04 um. ``flow/outline.py`` does this sum, and
+which gives a core of 2,447.20 x 1,632.00 um on the site and row grid
+(45.94%) and a die of 2,458.24 x 1,642.88 um. ``flow/outline.py`` does this sum, and
 ``flow/config.mk`` holds the result. The outline is fixed at RTL freeze.
 
 The macros stand in a 3 by 3 grid, columns packed to the east and rows to
@@ -319,16 +319,16 @@ each pin's face from the LEF and derives the orientation.
      - Size (um)
      - Contents
    * - west strip
-     - 319 x 1,640
+     - 308 x 1,632
      - link port flops, controller port (north end), solver
    * - N
-     - 2,140 x 2.3, left after the rows were snapped to the route tile
+     - 2,140 x 15.9
      - none
    * - H1
      - 2,140 x 122
      - lanes 0 to 2: capture, MAC, write registers
    * - B
-     - 2,140 x 253
+     - 2,140 x 231
      - solver, lane 3
    * - S
      - 2,140 x 14
@@ -340,8 +340,10 @@ each pin's face from the LEF and derives the orientation.
      - 10 wide, plus the die margin
      - none
 
-Each macro top edge lies about 0.8 um above a multiple of 6.9 um, the
-global-route tile, which keeps the tile above the macro routable. Halos of
+Each macro top edge lies within 1.4 um above a multiple of 6.9 um, the
+global-route tile, because a tile cut near its middle by a macro edge
+overflowed. The top row only moves south of its target, so the north
+channel keeps its width. Halos of
 4.6 x 2.72 um keep cells off the macro edges.
 
 Pins

@@ -1,7 +1,6 @@
 # Placed design check
 
-# Fails on a constraint that matches nothing, an unconstrained endpoint, an illegal macro placement or an
-# unconnected supply pin. CHECK_DB names the database; the default is the flow's placed one.
+# Inputs, unless CHECK_DB and CHECK_SDC name others
 set project [file normalize [file join [file dirname [info script]] ..]]
 if {[info exists ::env(CHECK_DB)]} {
     set database $::env(CHECK_DB)

@@ -12,7 +12,6 @@ import odb
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RESULTS = os.path.join(PROJECT, "build", "flow", "results", "sky130hd", "ollerton_eca", "base")
-REPORTS = os.path.join(PROJECT, "build", "flow", "reports", "sky130hd", "ollerton_eca", "base")
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.01
@@ -41,8 +40,9 @@ def microns(value):
     return value / 1000.0
 
 
-def synthesized_area():
-    stat = os.path.join(REPORTS, "synth_stat.txt")
+def synthesized_area(database):
+    # The synthesis report of the run that placed this database
+    stat = os.path.join(os.path.dirname(database).replace("/results/", "/reports/"), "synth_stat.txt")
     whole = open(stat).read().split("=== design hierarchy ===")[-1]
     return sum(float(area) for count, area, master in
                re.findall(r"^\s+(\d+)\s+([\d.E+-]+)\s+(sky130_\S+)\s*$", whole, re.M) if master != SRAM)
@@ -114,7 +114,7 @@ def main():
     # Utilization and outline
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     macro_area = sum(microns(inst.getBBox().xMax() - inst.getBBox().xMin()) * microns(inst.getBBox().yMax() - inst.getBBox().yMin()) for inst in macros)
-    utilization = synthesized_area() / (core_width * core_height - macro_area)
+    utilization = synthesized_area(database) / (core_width * core_height - macro_area)
     check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
           f"utilization {100 * utilization:.2f}% against {100 * UTILIZATION:.0f}%")
     check(abs(core_width / core_height - ASPECT) <= 0.01, f"core {core_width:.2f} x {core_height:.2f} um is 3:2")

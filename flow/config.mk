@@ -42,16 +42,17 @@ export DONT_USE_CELLS = \
     sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
 # Synthesis
+# Map with ABC's area script after Yosys's own ABC pass, and no adder map: this left 2.4 ns more unplaced
+# slack than the delay script, at 101,460 cells, and -noabc added a fifth more cells for no gain.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
-# Map with ABC's delay script and the stock Kogge-Stone adders; -noabc with the area script gave 122,000 cells
-export ABC_AREA = 0
+export ABC_AREA = 1
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS =
 
 # Floorplan: 3:2 outline at 46% of the free area, from the first netlist (outline.py)
-export DIE_AREA = 0 0 2469.28 1651.04
-export CORE_AREA = 5.52 5.44 2463.76 1645.60
+export DIE_AREA = 0 0 2458.24 1642.88
+export CORE_AREA = 5.52 5.44 2452.72 1637.44
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl

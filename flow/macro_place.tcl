@@ -5,9 +5,9 @@ set dbu [$block getDbUnitsPerMicron]
 set sram_master_name sky130_sram_2kbyte_1rw1r_32x512_8
 
 # Channel widths in um; the west strip and the south channel take what is left
-set channel_north 20.0
-set channel_h1 125.0
-set channel_b 247.0
+set channel_north 14.0
+set channel_h1 118.0
+set channel_b 230.0
 set channel_v1 40.0
 set channel_v2 40.0
 set channel_v3 10.0
@@ -97,26 +97,38 @@ foreach column {1 2 3} {
     set column_x($column) [expr {$core_llx + floor(($column_x($column) - $core_llx) / $site_width) * $site_width}]
 }
 
-# Put each row's top edge about 0.8 um above a multiple of 6.9 um (the global-route tile), on the row grid.
-# Other offsets left the tile above the macro too full to route.
-proc snap_row {target_bottom} {
-        set best {}
-    set nearest [expr {round(($target_bottom - $::core_lly) / $::row_height)}]
-    for {set step 0} {$step <= 12} {incr step} {
-        foreach rows [list [expr {$nearest - $step}] [expr {$nearest + $step}]] {
-            set bottom [expr {$::core_lly + $rows * $::row_height}]
-            set top [expr {$bottom + $::macro_height}]
-            set residue [expr {fmod($top, 6.9)}]
-            if {abs($residue - 0.8) <= 0.35} {
-                return $bottom
-            }
+# Put each row's top edge within 1.4 um above a multiple of 6.9 um (the global-route tile), on the row grid,
+# since a tile cut near its middle by the macro edge overflowed. The first row only moves south, so the
+# north channel keeps its width; the others take the nearest such row.
+proc on_tile {bottom} {
+    set residue [expr {fmod($bottom + $::macro_height, 6.9)}]
+    return [expr {$residue <= 1.4 || $residue >= 6.5}]
+}
+proc snap_row {target_bottom south_only} {
+    set nearest [expr {($target_bottom - $::core_lly) / $::row_height}]
+    set candidates {}
+    for {set step 0} {$step < 12} {incr step} {
+        lappend candidates [expr {int(floor($nearest + 1e-6)) - $step}]
+        if {!$south_only} {
+            lappend candidates [expr {int(floor($nearest + 1e-6)) + 1 + $step}]
+        }
+    }
+    if {!$south_only} {
+        set candidates [lsort -command [list apply {{target a b} {
+            expr {abs($a - $target) < abs($b - $target) ? -1 : abs($a - $target) > abs($b - $target) ? 1 : 0}
+        }} $nearest] $candidates]
+    }
+    foreach rows $candidates {
+        set bottom [expr {$::core_lly + $rows * $::row_height}]
+        if {[on_tile $bottom]} {
+            return $bottom
         }
     }
     error "macro_place: no row near $target_bottom puts the top edge on a route tile"
 }
-set row_y(1) [snap_row [expr {$core_ury - $channel_north - $::macro_height}]]
-set row_y(2) [snap_row [expr {$row_y(1) - $channel_h1 - $::macro_height}]]
-set row_y(3) [snap_row [expr {$row_y(2) - $channel_b - $::macro_height}]]
+set row_y(1) [snap_row [expr {$core_ury - $channel_north - $::macro_height}] 1]
+set row_y(2) [snap_row [expr {$row_y(1) - $channel_h1 - $::macro_height}] 0]
+set row_y(3) [snap_row [expr {$row_y(2) - $channel_b - $::macro_height}] 0]
 if {$row_y(3) < $::core_lly} {
     error "macro_place: the three rows do not fit the core height"
 }
@@ -133,5 +145,8 @@ foreach {role column row_index pin wanted} $slots {
     puts [format "macro_place: %-8s %-4s at (%.2f, %.2f) %s" $role $orient $x $y [$inst getName]]
 }
 
-puts [format "macro_place: west strip %.2f um, south channel %.2f um, east strip %.2f um" \
-    [expr {$column_x(1) - $core_llx}] [expr {$row_y(3) - $::core_lly}] [expr {$core_urx - $column_x(3) - $macro_width}]]
+puts [format "macro_place: channels west %.2f, N %.2f, H1 %.2f, B %.2f, S %.2f, east %.2f um" \
+    [expr {$column_x(1) - $core_llx}] [expr {$core_ury - $row_y(1) - $::macro_height}] \
+    [expr {$row_y(1) - $row_y(2) - $::macro_height}] [expr {$row_y(2) - $row_y(3) - $::macro_height}] \
+    [expr {$row_y(3) - $::core_lly}] [expr {$core_urx - $column_x(3) - $macro_width}]]
+

@@ -170,12 +170,37 @@ report_checks -path_delay min -group_path_count 20 -format end > $output/hold_en
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1-met4 0.2
 utl::teeStringBegin
-global_route -congestion_report_file $output/congestion.rpt -allow_congestion
+# Leave out the nets of over 1,000 pins (the clocks before their trees) and stop after a few rip-up rounds;
+# the first rounds show where the channels overflow, and fifty rounds took hours at this size.
+global_route -congestion_report_file $output/congestion.rpt -allow_congestion -skip_large_fanout_nets 1000 \
+    -congestion_iterations 5 -verbose
 set route_log [utl::teeStringEnd]
 if {![regexp {\nTotal\s[^\n]*?(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*\n} $route_log -> horizontal vertical overflow]} {
     error "place_report: no overflow total in the global route log"
 }
-note "global route: overflow $overflow (horizontal $horizontal, vertical $vertical)"
+note "global route: total overflow $overflow after 5 rounds, worst tile $horizontal horizontal and $vertical vertical"
+
+# Sum the overflow of the congested tiles by channel; tiles outside every channel lie over a macro or its halo
+set channel_overflow [dict create]
+set congestion [open $output/congestion.rpt]
+set tiles [regexp -all -inline {overflow:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} [read $congestion]]
+close $congestion
+foreach {match amount x1 y1 x2 y2} $tiles {
+    set x [expr {($x1 + $x2) / 2.0}]
+    set y [expr {($y1 + $y2) / 2.0}]
+    set where macros
+    foreach {name box} $channels {
+        lassign $box bx1 by1 bx2 by2
+        if {$x >= $bx1 && $x < $bx2 && $y >= $by1 && $y < $by2} {
+            set where $name
+            break
+        }
+    }
+    dict incr channel_overflow $where $amount
+}
+dict for {where amount} $channel_overflow {
+    note [format "overflow %-6s %6d" $where $amount]
+}
 
 estimate_parasitics -global_routing
 timing_line "timing global route:"

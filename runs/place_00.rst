@@ -58,8 +58,8 @@ The area script with no adder map is about 4 ns ahead of the others. With
 Yosys's own ABC pass left in, it keeps that lead with 18% fewer cells and
 11% less area than ``-noabc``, and stays under the specification's bar of
 111,000 cells (1.5 times 74,000, buffers and ties aside). Place 01 used
-the delay script instead, on the current RTL; the comparison has not been
-repeated on that RTL.
+the delay script instead, on the current RTL, and place 02 repeats the
+comparison there.
 
 Timing-driven placement
 -----------------------
@@ -95,9 +95,9 @@ Other faults found
   grid (port, scan and repair buffers) on no net. ``global_connect.tcl``
   now runs after detailed placement, and the check then passed.
 - Global routing for the report had not finished after 70 minutes of
-  rip-up rounds. The report's global route still has to be bounded (a
-  few rounds, clock nets left out until the tree exists); place 01 met
-  the same problem.
+  rip-up rounds; place 01 met the same problem. The report now stops
+  after five rounds and leaves out the clock nets, which have no tree yet
+  (place 02).
 
 Checks shown to fail
 --------------------

@@ -29,20 +29,20 @@ Runs
      - detailed placement
      - -0.237
      - -2.29
-     -
+     - 0.053 (ff), 0.303 (ss)
      - not obtained
      - n/a
-     - 122,245 cells
+     - 848,429 (122,245 cells)
      - place_00
    * - place 00, not timing-driven
      - RTL before the solver timing pass
      - detailed placement
      - -9.183
      - -18,548.33
-     -
+     - 0.054 (ff), 0.305 (ss)
      - not obtained
      - n/a
-     - 122,245 cells
+     - 882,927 (122,245 cells)
      - place_00
    * - place 01
      - 66123be
@@ -54,3 +54,23 @@ Runs
      - n/a
      - 797,032
      - place_01
+   * - place 02
+     - 66123be, area script after Yosys's ABC pass
+     - detailed placement, global route (5 rounds)
+     - +0.120 (-0.852 at global route)
+     - 0.00 (-101.6 at global route)
+     - 0.053 (ff), 0.302 (ss)
+     - 82,983 after 5 rounds
+     - n/a
+     - 762,007 (101,460 cells)
+     - place_02
+   * - place 03, lane fences
+     - 66123be, as place 02
+     - global placement; detailed placement failed
+     -
+     -
+     -
+     -
+     - n/a
+     -
+     - place_03

@@ -8,17 +8,17 @@ Cholesky factorization, and writes eight complex 16-bit taps per subband
 into a two-page coefficient store that the FPGA reads. It is one flat block
 in sky130hd at 81.92 MHz (ss_100C_1v60) with nine 512x32 SRAM macros.
 
-![Trial placement](runs/place_01.png)
+![Trial placement](runs/place_02.png)
 
-*Trial placement 01: macros in blue, solver in red, lanes 0 to 3 in
-orange, pink, light green and yellow, controller logic in the north-west
-corner.*
+*Trial placement 02 (`runs/place_02.rst`): macros in blue, solver in red,
+the lanes and controller logic in other colours.*
 
 ## Status
 
 The RTL, reference model and testbench are complete and the testbench
 passes. The design has been placed once on its floorplan at the real
-clock. It has not been routed, so nothing is signed off yet.
+clock and meets the placement-stage setup target there. It has not been
+routed, so nothing is signed off yet.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -27,12 +27,14 @@ clock. It has not been routed, so nothing is signed off yet.
 | Readout latency | 5 cycles | 4 | bench `workload`, commit 73f9726 |
 | Bench runs | all pass | 12 of 12, 12 s | `signoff run --only bench`, commit 73f9726 |
 | Mutants | 85% (all), 70% (control) | 90% (27 of 30), 90% (18 of 20) | `signoff run --only mutants`, commit 73f9726 |
-| Cells | about 37,000 | 74,992 (open) | synthesis of place 01, commit 66123be |
-| Setup at ss_100C_1v60, placed | WNS no worse than -0.61 ns | -1.386 ns (open) | place 01, commit 66123be |
-| Hold at ff_n40C_1v95, placed | >= 0 | +0.054 ns | place 01, commit 66123be |
-| Banned cells | 0 | 0 | place 01, commit 66123be |
-| Outline | 3:2 at 46% | 2,469.28 x 1,651.04 um die, 45.86% | place 01, commit 66123be |
-| Constraints before routing | `signoff run --early` | PARTIAL, every judged check passes | place 01 database, commit 2040bad SDC |
+| Cells | about 37,000 | 101,460 (open; 95,045 without buffers and ties) | synthesis of place 02, RTL 66123be |
+| Setup at ss_100C_1v60, placed | WNS no worse than -0.61 ns | +0.120 ns | place 02, RTL 66123be |
+| Setup at ss_100C_1v60, global route (5 rounds) | | -0.852 ns; -1.507 ns with met1 to met3 capacitance +12% (open) | place 02, RTL 66123be |
+| Global-route overflow | 0 | 82,983 after 5 rounds (open) | place 02, RTL 66123be |
+| Hold at ff_n40C_1v95, placed | >= 0 | +0.053 ns | place 02, RTL 66123be |
+| Banned cells | 0 | 0 | place 02, RTL 66123be |
+| Outline | 3:2 at 46% | 2,458.24 x 1,642.88 um die, 45.94% | place 02, RTL 66123be |
+| Constraints before routing | `signoff run --early` | PARTIAL, every judged check passes | place 02 database |
 | Routed timing, IR drop, hold buffers, DRC, LVS | the specification's limits | not run | |
 
 Closed:
@@ -43,15 +45,17 @@ Closed:
 - All twelve testbench runs and the mutant bars.
 
 Open:
-- The cell count is twice the plan, mostly in the solver's working sets
-  (about 20,000 cells of flops and multiplexers). `LANES` stays 4, because
-  three lanes miss the 11-cycle interval.
-- Placed setup misses by 1.386 ns. The worst paths are the lanes' final
-  product add and the working-set exponent write; both need a pipeline
-  stage in the RTL (see `runs/place_01.rst`).
-- Global routing of place 01 shows overflow that the router had not
-  removed after 27 of 50 extra iterations, and the +12% met1 to met3
-  capacitance timing was not obtained.
+- The cell count is well over the plan, mostly in the solver (61,188
+  cells, its two working sets built from flops). ABC's area script gives
+  101,460 cells and timing; its delay script gives 74,992 cells but missed
+  placed setup by 1.386 ns (`runs/place_01.rst`). `LANES` stays 4,
+  because three lanes miss the 11-cycle interval.
+- The placement does not route yet: 82,983 of overflow after five rounds,
+  much of it in nets crossing the macros because the solver fills H1 under
+  column 1 and pushes lane 0 away. Lane fences failed (`runs/place_03.rst`).
+- At global route, setup is -0.852 ns (-1.507 ns with the +12%
+  capacitance). The worst path is the solver's working-set read address;
+  registering it is the likely RTL fix.
 - Clock tree, routing, GDS and the whole sign-off run in both modes have
   not been run, and RTL freeze has not been declared.
 
@@ -69,7 +73,10 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-On a clean checkout of commit 2040bad it passed in 36 minutes. It runs
+On a clean checkout of commit 2040bad it passed in 36 minutes; the later
+synthesis and outline settings were run through `make flow-ci` from an
+empty build folder (28 minutes on 4 threads), not through a clean-checkout
+CI run. It runs
 the model tests, the solver unit bench, `signoff run --only
 lock,design,bench` and `--only mutants`, then the flow through placement
 (`make flow-place`), the placed-design checks (`flow/check_placed.tcl`,
