@@ -1,6 +1,6 @@
 # Ollerton-ECA sign-off configuration
 
-include = "signoff/ollerton_eca.limits.toml"
+include = ["signoff/ollerton_eca.limits.toml", "signoff/ollerton_eca.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -51,6 +51,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and test_mode at 0"
+
+# Code that no functional stimulus reaches
+[[coverage.exclude]]
+module = "eca_reset_sync"
+text = ["assign rst_n_out = test_mode ? rst_n_in : stage2;"]
+reason = "test_mode is 1 only on the tester, where the reset pins bypass the synchronizers. Functional use and every bench run hold it at 0"
 
 [power]
 mode = "func"

@@ -79,8 +79,13 @@ module ollerton_eca_tb;
     return real'(picoseconds) / 1000.0;
   endfunction
 
+  // Read $realtime into a real first. Verilator rounds it to whole
+  // nanoseconds inside a longer expression, which would let settle_off_edges
+  // move a reset onto a sampling point.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1137,6 +1142,28 @@ module ollerton_eca_tb;
       adopt_visible_page();
     endtask
 
+    // The same, with the link idle for 20 cycles after every beat
+    task automatic run_window_spaced(string where, int loading, beat_t beats [$], output status_t solved);
+      open_window(where, beats.size(), loading);
+      foreach (beats[i]) predict_beat(beats[i]);
+      expect_kept_subbands(kept_subbands());
+      predict_clear();
+      foreach (beats[i]) begin
+        beat_t single [$];
+        single.push_back(beats[i]);
+        push_beats(single, 1'b1);
+        wait_beats_accepted(where);
+        wait_clk(20);
+      end
+      window_last_beat_edge = last_queue_accept_edge;
+      hold_flip = 1'b0;
+      wait_solve(where, solved);
+      book_solve('0, 1'b0);
+      check_status({where, " after solve"}, solved, 0, 0, 0, 0);
+      swap_and_read(where);
+      adopt_visible_page();
+    endtask
+
     function automatic bit file_exists(string path);
       int fd;
       fd = $fopen(path, "r");
@@ -1522,7 +1549,7 @@ module ollerton_eca_tb;
       run_case("spread", 25, 30, READ_RANDOM);
     endtask
 
-    // saturate: the model's case, 255, 256 and 257 full-scale beats, then every subband saturated
+    // saturate: the model's case, 255, 256 and 257 full-scale beats, every subband saturated, p saturated in Q alone
     task automatic test_saturate();
       beat_t beats [$];
       beat_t others [$];
@@ -1565,6 +1592,34 @@ module ollerton_eca_tb;
       run_window_kept("every subband saturated", beats.size(), 16, beats, '0, status);
       if (status.sat_mask !== 32'hffff_ffff) fail($sformatf("every subband saturated: sat_mask %08h", status.sat_mask));
       note("every subband saturated through its own full-scale tap and kept its taps");
+
+      // Saturate the imaginary part of p_0 alone. With x_0 = -1448 + 1448j and
+      // e = -2048 - 2048j each beat adds 5,931,008 to p_0 Q, nothing to p_0 I
+      // and 4,193,408 to R_00, so only p_0 Q leaves the range, at beat 363.
+      // Loading 0 leaves rows 1 to 7 without a pivot, so 362 beats give a
+      // singular subband.
+      for (int count = 362; count <= 363; count++) begin
+        string label;
+        int x_i[8];
+        int x_q[8];
+        label = $sformatf("%0d beats into p_0 imaginary", count);
+        for (int k = 0; k < 8; k++) begin
+          x_i[k] = 0;
+          x_q[k] = 0;
+        end
+        x_i[0] = -1448;
+        x_q[0] = 1448;
+        beats.delete();
+        for (int b = 0; b < count; b++) beats.push_back(make_beat(5, x_i, x_q, -2048, -2048));
+        run_window_kept(label, beats.size(), 0, beats, 32'h0000_0020, status);
+        if (count == 362) begin
+          if (status.sat_mask !== 32'h0) fail($sformatf("%s: sat_mask %08h, p_0 Q is still in range", label, status.sat_mask));
+          if (status.singular_mask !== 32'h0000_0020) fail($sformatf("%s: singular_mask %08h, expected subband 5", label, status.singular_mask));
+        end else if (status.sat_mask !== 32'h0000_0020) begin
+          fail($sformatf("%s: sat_mask %08h, expected subband 5 from p_0 Q alone", label, status.sat_mask));
+        end
+      end
+      note("p_0 imaginary part saturated alone on beat 363, and subband 5 kept its taps");
     endtask
 
     // empty: empty subbands, stale memory, drain before the solve, lone last beat
@@ -2111,7 +2166,7 @@ module ollerton_eca_tb;
       note("workload window 0 with held STARTs matches the model");
     endtask
 
-    // core_reset: status across a core reset, resets in mid-traffic
+    // core_reset: status across a core reset, resets in mid-traffic and during the solve
     task automatic test_core_reset();
       beat_t beats [$];
       status_t status;
@@ -2240,6 +2295,40 @@ module ollerton_eca_tb;
         check_status({label, " after release"}, status, 0, 0, 0, 0);
         read_all_words();
         function_check({label, " function"});
+      end
+
+      // Core resets while the solve reads the accumulators. The window after
+      // each reset must give the taps of the same window after a plain reset.
+      begin
+        beat_t interrupted [$];
+        beat_t spaced [$];
+        logic [31:0] reference [WORDS];
+        status_t reference_status;
+        random_window(interrupted, 16, 32'h0000_00ff, 900, 900);
+        random_window(spaced, 8, 32'h0000_00ff, 900, 900);
+        fresh_core("spaced reference");
+        run_window_spaced("spaced reference", 64, spaced, reference_status);
+        record_reference(reference);
+        for (int trial = 0; trial < 12; trial++) begin
+          string label;
+          int offset;
+          offset = 40 + 9 * trial;
+          label = $sformatf("core reset %0d cycles after the last beat", offset);
+          open_window(label, interrupted.size(), 64);
+          push_beats(interrupted, 1'b1);
+          wait_beats_accepted(label);
+          window_last_beat_edge = last_queue_accept_edge;
+          while (clk_edge < window_last_beat_edge + offset) @(clk_sample);
+          pulse_core_reset(80.0);
+          hold_flip = 1'b0;
+          wait_ctl_ready(label, 40);
+          wait_core_ready(label, status);
+          check_status({label, " after release"}, status, 0, 0, 0, 0);
+          run_window_spaced(label, 64, spaced, status);
+          compare_pages(label, reference);
+          if (status.singular_mask !== reference_status.singular_mask) fail({label, ": singular_mask differs from the reference"});
+          note($sformatf("%s: the next window matched the reference", label));
+        end
       end
     endtask
 
