@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 
 include flow/flow.mk
 
-.PHONY: all test ci model-test unit-test bench mutants coverage early signoff clean
+.PHONY: all test ci model-test unit-test bench mutants coverage xcheck scan-shift check-layout signoff clean
 
 all: test
 
@@ -29,10 +29,33 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
 
 # Everything that runs on the sources
-test: model-test unit-test bench mutants
+test: model-test unit-test bench coverage mutants
+
+# No control output unknown after reset, on the synthesized netlist
+xcheck: flow-synth
+	tests/xcheck/run_xcheck.sh $(FLOW_RESULTS)/1_2_yosys.v
 
 # Continuous integration: the sources, then the flow through placement
-ci: test flow-ci
+ci: test xcheck flow-ci
+
+# Scan shift through every chain of the final netlist
+scan-shift:
+	tests/scan/run_scan_shift.sh $(FLOW_RESULTS)/6_final.v
+
+# Utilization, hold buffers, port-register skew and insertion delay of the final database
+check-layout:
+	CHECK_DB=$(FLOW_RESULTS)/6_final.odb CHECK_OUT=build/own_checks \
+	    openroad -threads $(FLOW_THREADS) -no_init -exit flow/check_layout.tcl
+
+# The level from the sources to GDS, the own checks, then the whole sign-off run.
+# Every own check runs even when an earlier one fails, and the target fails if any did.
+signoff: flow-final
+	status=0; \
+	$(MAKE) --no-print-directory check-layout || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	tests/xcheck/run_xcheck.sh $(FLOW_RESULTS)/6_final.v || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -79,6 +79,22 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree and repair
+# The tree step's own repair is skipped, because cts_post.tcl repairs once the SDC has been read with the tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export ECA_FLOW_SDC = $(FLOW_DIR)/ollerton_eca.flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
+
+# Global route
+# Carry on past overflow after ten rounds, so the run reaches detailed routing. Thirty rounds took 40 minutes
+# and still left overflow, and each incremental repair reran them, so repair waits for the routed database.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
+
+# Detailed route
+export DETAILED_ROUTE_END_ITERATION = 8
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1

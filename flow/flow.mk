@@ -8,7 +8,8 @@ FLOW_THREADS ?= 4
 ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && TMPDIR=/tmp $(MAKE) --no-print-directory \
     -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: flow-views flow-synth flow-floorplan flow-place flow-place-report flow-checks flow-early flow-ci flow-clean
+.PHONY: flow-views flow-synth flow-floorplan flow-place flow-place-report flow-checks flow-early flow-ci flow-clean \
+    flow-cts flow-route flow-final
 
 flow-views:
 	python3 flow/make_views.py build/views
@@ -35,6 +36,15 @@ flow-early: flow-place
 	signoff run signoff/ollerton_eca.toml --early $(FLOW_RESULTS)/3_place.odb
 
 flow-ci: flow-checks flow-early
+
+flow-cts: flow-place
+	$(ORFS) cts
+
+flow-route: flow-cts
+	$(ORFS) route
+
+flow-final: flow-route
+	$(ORFS) finish
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

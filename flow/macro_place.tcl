@@ -12,6 +12,14 @@ set channel_v1 40.0
 set channel_v2 40.0
 set channel_v3 10.0
 
+# Take trial widths from the environment (ECA_CHANNEL_NORTH and so on)
+foreach name {north h1 b v1 v2 v3} {
+    set variable ECA_CHANNEL_[string toupper $name]
+    if {[info exists ::env($variable)]} {
+        set channel_$name $::env($variable)
+    }
+}
+
 # Slots of the 3 by 3 grid: column 1 is the west one, row 1 the north one.
 # The named pin must face the channel given, which sets the orientation.
 set slots {
