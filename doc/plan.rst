@@ -301,7 +301,23 @@ is 2,560,846 um2):
 
 which gives a core of 2,447.20 x 1,632.00 um on the site and row grid
 (45.94%) and a die of 2,458.24 x 1,642.88 um. ``flow/outline.py`` does this sum, and
-``flow/config.mk`` holds the result. The outline is fixed at RTL freeze.
+``flow/config.mk`` holds the result. The outline is fixed from RTL freeze on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - die
+     - 2,458.24 x 1,642.88 um (0 0 to 2458.24 1642.88)
+   * - core
+     - 2,447.20 x 1,632.00 um (5.52 5.44 to 2452.72 1637.44)
+   * - macros
+     - 9 x 683.1 x 416.54 um, 2,560,846 um2
+   * - free core area
+     - 1,432,984 um2
+   * - synthesized standard cells
+     - 658,306 um2, 45.94% of the free area
 
 The macros stand in a 3 by 3 grid, columns packed to the east and rows to
 the north. The top row is mirrored about the x axis (MX) so that rows 1
@@ -370,10 +386,20 @@ its met5 straps, where the chip grid joins. The drop budget is 3% of 1.60 V
 Clock tree and scan
 -------------------
 
-The ``clk`` root is at the middle of the west edge and the tree is to be
+The ``clk`` root is at the middle of the west edge and the tree is
 balanced over flops and SRAM clock pins together. West-edge port
 registers must stay within 366 ps (3% of the period) of the mean arrival.
 ``ctl_clk`` has a small tree at the north-west corner.
+
+The flow's tree builder makes the branches, and three steps of the
+project's own go around it. The SRAM clock pins are taken off the clock
+before the tree is built, because the builder would give them a macro
+tree of their own, and each gets a buffer beside it fed at leaf depth
+afterwards. Each clock is buffered at its pin, because the builder puts
+its first buffer at the centre of the sinks. Link port registers more
+than 0.2 ns from the mean arrival are moved to nearby leaves nearer the
+mean. The SDC is then read again with propagated clocks, so the port
+budgets follow the tree, and setup and hold are repaired.
 
 Every flop is replaced by a scan flop after the floorplan and stitched by
 location after global placement into nine chains: chains 0 to 7 on
@@ -381,3 +407,11 @@ location after global placement into nine chains: chains 0 to 7 on
 latch is needed, and no chain ends on a synchronizer's first stage. The
 clock gates of the lanes and the solver take ``scan_en`` as their test
 enable.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 66123be (the files under ``rtl/`` have not
+changed since). The outline above is fixed with it. From here on an RTL
+change needs a reason from a report, a review finding or a failing test,
+and its commit message gives that reason.

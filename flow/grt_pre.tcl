@@ -2,3 +2,14 @@
 
 # Keep tie cells off their neighbours, because conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Take the tree's non-default rules off the clock nets. With overflow left, the router drops them three
+# nets at a time and starts its rounds again, which ran for over 30 minutes here.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "grt_pre: took the non-default rule off $ndr_nets clock nets"

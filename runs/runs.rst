@@ -74,3 +74,23 @@ Runs
      - n/a
      -
      - place_03
+   * - place 04, wider N, S and V channels
+     - 66123be, flow 829a6ee with ``ECA_CHANNEL_*`` widths
+     - detailed placement, global route (5 rounds)
+     - -1.439 (-2.312 at global route)
+     - -26.23 (-212.1 at global route)
+     - 0.055 (ff)
+     - 127,707 after 5 rounds
+     - n/a
+     - 769,667 (103,541 cells)
+     - place_04
+   * - clock tree 01, three builds on place 02
+     - 66123be, flow 829a6ee
+     - clock tree
+     - +0.01, -0.20 (third build, placement parasitics)
+     -
+     - 0.05 (ff)
+     -
+     - n/a
+     - 818,631 (third build)
+     - cts_01
