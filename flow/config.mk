@@ -88,13 +88,17 @@ export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
 # Global route
-# Carry on past overflow after ten rounds, so the run reaches detailed routing. Thirty rounds took 40 minutes
-# and still left overflow, and each incremental repair reran them, so repair waits for the routed database.
+# Global route leaves overflow at this cell count (94,771 after ten rounds, with 85% of all tracks in use),
+# so the run carries it into detailed routing, and timing repair waits for the routed database.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
+# No antenna repair while overflow is left: after inserting 3,530 diodes the router spent over 30 minutes, twice,
+# searching for nets near the overflow, and never finished
+export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed route
-export DETAILED_ROUTE_END_ITERATION = 8
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Bound the rounds and leave antenna repair to global route, since each repair here is another full detailed route.
+# One round bounds the run time while global route leaves overflow.
+export DETAILED_ROUTE_END_ITERATION = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -149,6 +149,9 @@ repair_timing_helper
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
+
+# Join the supply pins of the repair and hold buffers, which the routing stages do not do
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -94,3 +94,13 @@ Runs
      - n/a
      - 818,631 (third build)
      - cts_01
+   * - route 01
+     - 66123be, flow of the commit adding runs/route_01.rst
+     - global route; detailed route stopped at 20% of its first round
+     - -0.039 (ss, global route)
+     - -0.04 (ss, global route)
+     - -0.682 (ss), -0.378 (ff), global route
+     - 94,771 after 10 rounds
+     - not obtained
+     - 818,631 (placement database)
+     - route_01
