@@ -5,7 +5,7 @@ Route 01 took the third clock-tree build of ``runs/cts_01.rst`` (RTL
 66123be, place 02's placement) into global and detailed routing with the
 flow settings of the commit that adds this record. It is the first
 attempt at a routed database. Global routing finished with overflow, and
-detailed routing was stopped at 20% of its first round when the working
+detailed routing had reached 60% of its first round when the working
 session ended, so there is no routed database, GDS or whole sign-off run
 yet.
 
@@ -131,9 +131,9 @@ Detailed route
 
 Detailed routing started on 8 threads with one round allowed
 (``DETAILED_ROUTE_END_ITERATION = 1``). Pin access and track assignment
-took about 20 minutes, and the first round reported 10% after 10.6
-minutes and 20% after 21.6 minutes, so that round alone needs about 1 h
-50 min. The run was stopped at the end of the working session and left
+took about 20 minutes. The first round reported 10% after 10.6 minutes,
+30% with 116,413 violations, and 60% with 227,601 violations after 63.9
+minutes of its own time. The run ends with the working session and leaves
 no database.
 
 What this decides

@@ -96,7 +96,7 @@ Runs
      - cts_01
    * - route 01
      - 66123be, flow of the commit adding runs/route_01.rst
-     - global route; detailed route stopped at 20% of its first round
+     - global route; detailed route stopped at 60% of its first round
      - -0.039 (ss, global route)
      - -0.04 (ss, global route)
      - -0.682 (ss), -0.378 (ff), global route

@@ -70,9 +70,10 @@ Open:
   failed (`runs/place_03.rst`). The cell count must come down, mostly the
   solver's two flop working sets (61,188 solver cells in all); that RTL
   change has route 01 as its reason.
-- Detailed routing of route 01 was stopped at 20% of its first round
-  (about 1 h 50 min for that round), so there is no routed database, GDS
-  or whole sign-off run in `func` and `shift` yet.
+- Detailed routing of route 01 reached 60% of its first round (227,601
+  violations after 64 minutes) and ends with the working session, so there
+  is no routed database, GDS or whole sign-off run in `func` and `shift`
+  yet.
 - `gatesim`: `core_reset` and `reset_min` fail on both netlists with a
   read-valid pulse after a core reset; `rtl`: 531 lane registers differ
   from the RTL. Neither is diagnosed.
@@ -106,8 +107,8 @@ lock,design,bench`, `--only coverage` and `--only mutants`, the four-state
 check on the synthesized netlist (`make xcheck`), then the flow through
 placement, the placed-design checks (`flow/check_placed.tcl`,
 `flow/check_targets.py`) and `signoff run --early` on the placed database.
-On a clean checkout of commit 829a6ee with an empty HOME it passed in
-2,005 s.
+On a clean checkout of commit a4365b5 with an empty HOME it passed in
+1,985 s.
 
 `make signoff` builds the level from the sources to GDS (`make
 flow-final`), runs the own checks (`make check-layout`, `make scan-shift`
