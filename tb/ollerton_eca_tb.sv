@@ -99,8 +99,21 @@ module ollerton_eca_tb;
   event ctl_sample;
   longint clk_edge;
   longint ctl_edge;
+  int core_open_edges;
+  int ctl_open_edges;
   longint clk_next_rise_ps;
   longint ctl_next_rise_ps;
+
+  // Count edges since each reset release (edges 1 and 2 are closed). Count
+  // here, before the sample event, because the processes that wake on that
+  // event run in no fixed order and some of them read the count.
+  function automatic void count_open_edges(logic reset_n, ref int open_edges);
+    if (!reset_n) begin
+      open_edges = 0;
+    end else if (open_edges < 1000) begin
+      open_edges++;
+    end
+  endfunction
 
   initial begin
     clk = 1'b0;
@@ -111,6 +124,7 @@ module ollerton_eca_tb;
       clk_next_rise_ps = now_ps() + (clk_period_ps - clk_high_ps);
       #(ps_to_ns(clk_period_ps - clk_high_ps - 1));
       clk_edge++;
+      count_open_edges(rst_n, core_open_edges);
       ->clk_sample;
       #(ps_to_ns(1));
       clk = 1'b1;
@@ -129,6 +143,7 @@ module ollerton_eca_tb;
       ctl_next_rise_ps = now_ps() + CTL_PERIOD_PS / 2;
       #(ps_to_ns(CTL_PERIOD_PS / 2 - 1));
       ctl_edge++;
+      count_open_edges(ctl_rst_n, ctl_open_edges);
       ->ctl_sample;
       #(ps_to_ns(1));
       ctl_clk = 1'b1;
@@ -193,8 +208,6 @@ module ollerton_eca_tb;
   // Resets and their port rules
   // ---------------------------------------------------------------------------
 
-  int core_open_edges;
-  int ctl_open_edges;
   bit checks_armed;
   longint core_resets;
   longint ctl_resets;
@@ -225,13 +238,8 @@ module ollerton_eca_tb;
     end
   end
 
-  // Count edges since each release; edges 1 and 2 are closed
+  // Check the port handshakes around each release
   always @(clk_sample) begin
-    if (!rst_n) begin
-      core_open_edges = 0;
-    end else if (core_open_edges < 1000) begin
-      core_open_edges++;
-    end
     if (checks_armed) begin
       if (!rst_n && lnk_rx_ready !== 1'b0) bench.fail("lnk_rx_ready high during core reset");
       if (!rst_n && lnk_rd_valid !== 1'b0) bench.fail("lnk_rd_valid high during core reset");
@@ -243,11 +251,6 @@ module ollerton_eca_tb;
   end
 
   always @(ctl_sample) begin
-    if (!ctl_rst_n) begin
-      ctl_open_edges = 0;
-    end else if (ctl_open_edges < 1000) begin
-      ctl_open_edges++;
-    end
     if (checks_armed) begin
       if ((!rst_n || !ctl_rst_n) && ctl_rx_ready !== 1'b0) bench.fail("ctl_rx_ready high while a reset is asserted");
       if (ctl_rst_n && ctl_open_edges <= 2 && ctl_rx_ready !== 1'b0) begin
