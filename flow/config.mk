@@ -98,6 +98,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed route
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_pre.tcl
 # Bound the rounds and leave antenna repair to global route, since each repair here is another full detailed route.
 # One round bounds the run time while global route leaves overflow.
 export DETAILED_ROUTE_END_ITERATION = 1
