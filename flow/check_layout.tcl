@@ -159,9 +159,11 @@ if {[catch {
     }
     set utilization [expr {$synth_area / $free_area}]
     set tolerance [limit CHECK_UTILIZATION_TOLERANCE 0.01]
-    set text [format "utilization at synthesis %.2f%% (%.0f um2 over %.0f um2), target 46%% within %.2f points" \
+    set text [format "utilization at synthesis %.2f%% (%.0f um2 over %.0f um2), at most 46%% within %.2f points" \
         [expr {100 * $utilization}] $synth_area $free_area [expr {100 * $tolerance}]]
-    if {$synth_area > 0 && abs($utilization - 0.46) <= $tolerance} {
+
+    # Allow a smaller netlist than the frozen one, since the outline stays as frozen with the RTL
+    if {$synth_area > 0 && $utilization <= 0.46 + $tolerance} {
         pass $text
     } else {
         fail $text

@@ -15,6 +15,8 @@ RESULTS = os.path.join(PROJECT, "build", "flow", "results", "sky130hd", "ollerto
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.01
+FROZEN_DIE = (2458.24, 1642.88)
+FROZEN_CORE = (5.52, 5.44, 2452.72, 1637.44)
 ASPECT = 1.5
 HALO_X = 4.6
 HALO_Y = 2.72
@@ -115,8 +117,15 @@ def main():
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     macro_area = sum(microns(inst.getBBox().xMax() - inst.getBBox().xMin()) * microns(inst.getBBox().yMax() - inst.getBBox().yMin()) for inst in macros)
     utilization = synthesized_area(database) / (core_width * core_height - macro_area)
-    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"utilization {100 * utilization:.2f}% against {100 * UTILIZATION:.0f}%")
+
+    # Hold the outline frozen with the RTL. A later netlist may only leave more room than the 46% rule.
+    die_size = (microns(die.xMax() - die.xMin()), microns(die.yMax() - die.yMin()))
+    core_box = tuple(microns(value) for value in (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
+    check(all(abs(a - b) < 0.005 for a, b in zip(die_size + core_box, FROZEN_DIE + FROZEN_CORE)),
+          f"die {die_size[0]:.2f} x {die_size[1]:.2f} um and core {' '.join(f'{v:.2f}' for v in core_box)} "
+          f"are the frozen outline")
+    check(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
+          f"utilization {100 * utilization:.2f}% at most {100 * UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} point")
     check(abs(core_width / core_height - ASPECT) <= 0.01, f"core {core_width:.2f} x {core_height:.2f} um is 3:2")
 
     # Macros: orientation, grid place, and cells kept out of the halo
