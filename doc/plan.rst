@@ -411,7 +411,37 @@ enable.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 66123be (the files under ``rtl/`` have not
-changed since). The outline above is fixed with it. From here on an RTL
-change needs a reason from a report, a review finding or a failing test,
-and its commit message gives that reason.
+The RTL was frozen at commit 66123be, and the outline above is fixed with
+it. Since then an RTL change needs a reason from a report, a review
+finding or a failing test, and its commit message gives that reason. A
+later netlist keeps the outline, so its synthesized cells may fill less
+than 46% of the free area but never more. ``flow/check_targets.py`` and
+``flow/check_layout.tcl`` hold the outline and that bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Cells and area at synthesis
+   * - each lane product's rows registered in the product's own block,
+       the working sets' column exponents packed, and the complex MAC's
+       carry-save bits above the 36-bit product tied to the values they
+       always take
+     - sign-off's netlist-against-RTL check found 531 registers whose
+       netlist names held other RTL bits, because synthesis maps an
+       unpacked array of words as a memory and renumbers it
+     - 101,563 cells (+94 against 101,469), +1,096 um2
+   * - every working-set entry clocked through its own gate, with one
+       two-way write select an entry and read ports narrowed to the
+       entries that each one uses
+     - route 01 left 94,771 of global-route overflow with 85% of the
+       met1 to met4 tracks in use, and the working sets were a third of
+       the cells
+     - 96,644 cells and 621,245 um2 (43.36% of the free area) with both
+       changes
+
+Each working set now has 44 entry gates under the solver's gate, so the
+solver's clock has two levels of gating. Assertions in ``eca_solver``
+check that no result is written to a diagonal entry and that ports a and
+init never read the entries they leave out.

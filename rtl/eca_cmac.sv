@@ -59,6 +59,7 @@ module eca_cmac
     // Radix-4 Booth multiply of two signed working values, left in carry-save form modulo 2^P.
     // Each row is 20 bits with its sign bit inverted, and one constant row restores the sign extension.
     localparam logic [P-1:0] SIGN_ROWS = 40'hF555580000;
+    localparam int ABOVE_PRODUCT = P - PRODUCT_WIDE_BITS;
 
     function automatic logic [2*P-1:0] booth_multiply(input logic [WORK_BITS-1:0] a, input logic [WORK_BITS-1:0] b);
         logic [P-1:0] rows [10];
@@ -71,6 +72,7 @@ module eca_cmac
         logic [2*P-1:0] level2 [2];
         logic [2*P-1:0] level3;
         logic [2*P-1:0] level4;
+        logic [2*P-1:0] pair;
         logic one;
         logic two;
         logic negative;
@@ -96,7 +98,14 @@ module eca_cmac
         level2[1] = csa(level1[1][P-1:0], level1[2][2*P-1:P], level1[2][P-1:0], 1'b0);
         level3 = csa(level2[0][2*P-1:P], level2[0][P-1:0], level2[1][2*P-1:P], 1'b0);
         level4 = csa(level3[2*P-1:P], level3[P-1:0], level2[1][P-1:0], 1'b0);
-        return csa(level4[2*P-1:P], level4[P-1:0], rows[9], 1'b0);
+        pair = csa(level4[2*P-1:P], level4[P-1:0], rows[9], 1'b0);
+
+        // Tie the bits above the 36-bit product to the values that they always take, ones in the
+        // sum row and zeros in the carry row, so that the RTL has no flops for them. Synthesis
+        // proves them constant and removes those flops anyway.
+        pair[2*P-1 -: ABOVE_PRODUCT] = '1;
+        pair[P-1 -: ABOVE_PRODUCT] = '0;
+        return pair;
     endfunction
 
     // Carry-select sum of a carry-save pair: every segment adds with both carries in parallel,

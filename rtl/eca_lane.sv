@@ -222,6 +222,8 @@ module eca_lane
         logic [SAMPLE_BITS-1:0]        multiplier;
         logic [PRODUCT_BITS-1:0]       extended;
         logic [PRODUCT_BITS-1:0]       tree [TREE_LEVELS+1][ROWS] /* verilator split_var */;
+        logic [PRODUCT_BITS-1:0]       sum_row;
+        logic [PRODUCT_BITS-1:0]       carry_row;
 
         // Pair ii, qq, iq and qi
         assign multiplicand = (p == 1 || p == 3) ? operand_a[COMPLEX_BITS-1:SAMPLE_BITS] : operand_a[SAMPLE_BITS-1:0];
@@ -251,10 +253,15 @@ module eca_lane
             end
         end
 
+        // Register the rows here, not in an array of words, because synthesis maps such an
+        // array as a memory and renumbers the bits that stay after it drops the constant ones
         always_ff @(posedge gated_clk) begin
-            product_sum[p] <= tree[TREE_LEVELS][0];
-            product_carry[p] <= tree[TREE_LEVELS][1];
+            sum_row <= tree[TREE_LEVELS][0];
+            carry_row <= tree[TREE_LEVELS][1];
         end
+
+        assign product_sum[p] = sum_row;
+        assign product_carry[p] = carry_row;
     end
 
     // Stage 2: real part ii + qq and imaginary part iq - qi, the old sums

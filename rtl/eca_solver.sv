@@ -242,6 +242,7 @@ module eca_solver
 
         eca_workset u_workset (
             .clk         (gated_clk),
+            .scan_en     (scan_en),
             .a_addr      (a_addr[x]),
             .b_addr      (issue_b_addr),
             .init_addr   (issue_init_addr),
@@ -374,5 +375,31 @@ module eca_solver
         .done        (root_done),
         .root        (root)
     );
+
+    // Entries that the working-set ports leave out
+    logic [ENTRIES-1:0] diagonal_entries;
+    logic [ENTRIES-1:0] head_row_entries;
+
+    always_comb begin
+        diagonal_entries = '0;
+        head_row_entries = '0;
+        for (int row = 0; row < TAPS; row++) begin
+            diagonal_entries[entry_of(3'(row), 4'(row))] = 1'b1;
+        end
+        for (int column = 1; column < TAPS; column++) begin
+            head_row_entries[entry_of(3'd0, 4'(column))] = 1'b1;
+        end
+    end
+
+    // Checks
+    result_off_diagonal: assert property (@(posedge gated_clk) disable iff (!rst_n)
+                                          result_we |-> !diagonal_entries[result_addr])
+        else $error("solver result written to a diagonal entry");
+    a_port_reach: assert property (@(posedge gated_clk) disable iff (!rst_n)
+                                   issue_valid && !issue_zero_b |-> !diagonal_entries[issue_a_addr])
+        else $error("solver reads a diagonal entry through port a");
+    init_port_reach: assert property (@(posedge gated_clk) disable iff (!rst_n)
+                                      issue_valid && !issue_zero_init |-> !head_row_entries[issue_init_addr])
+        else $error("solver reads row 0 off the diagonal through port init");
 
 endmodule
