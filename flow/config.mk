@@ -100,6 +100,6 @@ export SKIP_ANTENNA_REPAIR = 1
 # Detailed route
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_pre.tcl
 # Bound the rounds and leave antenna repair to global route, since each repair here is another full detailed route.
-# One round bounds the run time while global route leaves overflow.
+# An end iteration of 1 runs rounds 0 and 1 (3 h 23 min in route 02) while global route leaves overflow.
 export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -8,13 +8,13 @@ import klayout.lay as lay
 gds, image = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 2400
 
-# Drawing layers of sky130: met1 to met5, and the SRAM outlines
+# Drawing layers of sky130: the signal metals and the macro boundaries.
+# Leave met5 out, because its supply straps would cover everything.
 LAYERS = [
     ((68, 20), 0x3050ff, "met1"),
     ((69, 20), 0xff4040, "met2"),
     ((70, 20), 0x30c030, "met3"),
     ((71, 20), 0xe0c000, "met4"),
-    ((72, 20), 0xb040e0, "met5"),
 ]
 
 view = lay.LayoutView()
@@ -25,15 +25,16 @@ index = view.load_layout(gds, True)
 view.max_hier()
 view.clear_layers()
 
-# Show each metal with a light fill, so that crowded areas read as brighter
+# Draw each metal solid, the higher ones over the lower
 for (layer, datatype), color, name in LAYERS:
     props = lay.LayerPropertiesNode()
     props.source = f"{layer}/{datatype}@1"
     props.name = name
     props.fill_color = color
     props.frame_color = color
-    props.dither_pattern = 1
-    props.transparent = True
+    props.dither_pattern = 0
+    props.transparent = False
+    props.width = 0
     view.insert_layer(view.end_layers(), props)
 
 view.zoom_fit()

@@ -104,3 +104,33 @@ Runs
      - not obtained
      - 818,631 (placement database)
      - route_01
+   * - route 02, detailed route of route 01's global route
+     - 66123be, flow 0fd7291, sign-off at f7d095d
+     - GDS, whole sign-off run
+     - -2.698 (func, ss, extracted)
+     - -1,112 (func, ss)
+     - -0.168 (ss), -0.100 (ff), extracted
+     - 94,771 (route 01's global route)
+     - 449,178 router violations; 36,170 markers in sign-off's routing check; 115,971 DRC violations
+     - 818,631 (101,460 cells)
+     - route_02
+   * - place 05a, smaller working sets
+     - d19cfbf
+     - global route (10 rounds)
+     - -0.10 (after the tree, placement parasitics)
+     -
+     - 0.04 (after the tree)
+     - 161,803 after 10 rounds
+     - n/a
+     - 797,059 (96,644 cells at synthesis)
+     - place_05
+   * - place 05b, as 05a without routability-driven placement
+     - d19cfbf, ``GPL_ROUTABILITY_DRIVEN = 0``
+     - global route (10 rounds)
+     - 0.00 (after the tree, placement parasitics)
+     -
+     - 0.05 (after the tree)
+     - 131,188 after 10 rounds
+     - n/a
+     - not measured
+     - place_05
