@@ -8,53 +8,67 @@ Cholesky factorization, and writes eight complex 16-bit taps per subband
 into a two-page coefficient store that the FPGA reads. It is one flat block
 in sky130hd at 81.92 MHz (ss_100C_1v60) with nine 512x32 SRAM macros.
 
-![Global-route congestion](runs/route_01_congestion.png)
+![Routed layout](runs/route_02_layout.png)
 
-*Overflow listed by global routing in run route 01 (`runs/route_01.rst`),
-over the macros in blue; green to red for rising overflow.*
+*Met1 to met4 of route 02's GDS (`runs/route_02.rst`): the SRAM macros
+in a 3 by 3 grid, the logic in the west strip, channel H1 and band B.*
 
 ## Status
 
-The RTL is frozen at commit 66123be (see the plan, section RTL freeze),
-with the outline fixed at a 2,458.24 x 1,642.88 um die. The RTL, reference
-model and testbench are complete and the testbench passes. The design has
-been taken through the clock tree and global routing (route 01), but not
-yet through detailed routing, so there is no routed database or GDS and
-no whole sign-off run. Global routing leaves 94,771 of overflow with 85%
-of all met1 to met4 tracks in use, because the netlist (101,460 cells) is
-close to three times the planned size. Nothing of the layout is signed
-off. The misses measured so far, and the checks that cannot run yet,
-stand in `signoff/pending`.
+The RTL was frozen at commit 66123be with the outline fixed at a
+2,458.24 x 1,642.88 um die (the plan, section RTL freeze). The layout of
+that RTL has been taken to a routed database and GDS (route 02) and
+through the whole sign-off run in `func` and `shift`, at commit f7d095d.
+The run judged every check. The checks that rest on the RTL, the
+netlists and the placement pass, but the routing does not close: global
+routing leaves 94,771 of overflow with 85% of all met1 to met4 tracks in
+use, so detailed routing left shorts and spacing violations that fail
+routing, DRC, LVS, timing, slew and antenna checks. Nothing of the layout
+is signed off. Every miss stands in `signoff/pending` with its figure.
+
+Since route 02 the RTL has changed once, with its reasons (commit
+d19cfbf): each working-set entry has its own clock gate (96,644 cells
+against 101,460), and the netlist's register names now follow the RTL.
+That RTL has been placed and globally routed twice (`runs/place_05.rst`)
+but not detail-routed, and its global routes overflow as much as route
+01's.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Regressor interval | 11 cycles | 11 | bench `workload`, commit 894b035 |
-| Solve, window close to last write | 8,000 cycles | 7,004 (upper bound) | bench `workload`, commit 894b035 |
-| Readout latency | 5 cycles | 4 | bench `workload`, commit 894b035 |
-| Bench runs | all pass | 12 of 12 | `signoff run --only bench`, commit 894b035 |
-| Coverage | 90% of lines and branches | 99.93% lines, 99.78% branches | `signoff run --only coverage`, commit 894b035 |
-| Mutants | 85% (all), 70% (control) | 28 of 30, 18 of 20 | `signoff run --only mutants`, commit 894b035 |
-| Gate-level bench | all runs on both netlists | 18 of 24 (open: `core_reset`, `reset_min`) | `signoff --only gatesim` on the tree database, route 01 |
-| Netlist against RTL | every register | 531 of 10,848 differ (open) | `signoff --only rtl` on the tree database, route 01 |
-| Cells | about 37,000 | 101,460, 95,045 without buffers and ties (open; the size check passes) | synthesis of place 02, RTL 66123be |
-| Outline | 3:2 at 46% | 2,458.24 x 1,642.88 um die, 45.94% | route 01 (`check_layout.tcl`) |
-| Utilization after tree and repair | | 58.72% | route 01 (`check_layout.tcl`) |
-| Hold-buffer area | under 8% of cells | 1.37% (1,105 buffers) | route 01 (`check_layout.tcl`) |
-| Link port-register spread at ss | 366 ps from the mean | 277 ps | route 01 (`check_layout.tcl`) |
-| `clk` insertion delay and skew at ss | | 5.171 ns mean, 1.681 ns skew | route 01 (`check_layout.tcl`) |
-| Scan chains | every flop on a chain, each shifts | 9 chains, 10,649 flops, all shift | `tests/scan/run_scan_shift.sh` on the tree netlist |
-| Control outputs after reset | none unknown | none | `tests/xcheck/run_xcheck.sh`, synthesized netlist |
-| Setup at ss, global-route parasitics | >= 0 | -0.039 ns (open) | route 01 |
-| Hold at ss / ff, global-route parasitics | >= 0 | -0.682 / -0.378 ns (open) | route 01 |
-| Global-route overflow | 0 | 94,771 after 10 rounds (open) | route 01 |
-| Routed timing, DRC, LVS, antennas, power, IR drop | the specification's limits | not run: no routed database | |
+| Regressor interval | 11 cycles | 11 | whole run, route 02 (f7d095d); bench on d19cfbf too |
+| Solve, window close to last write | 8,000 cycles | 7,004 (upper bound) | whole run, route 02; bench on d19cfbf too |
+| Readout latency | 5 cycles | 4 | whole run, route 02; bench on d19cfbf too |
+| Bench runs | all pass | 12 of 12 | whole run, route 02 |
+| Coverage | 90% of lines and branches | 99.86% lines, 99.12% branches | whole run, route 02 |
+| Mutants | 85% (all), 70% (control) | 28 of 30, 18 of 20 | whole run, route 02 |
+| Gate-level bench | all runs on both netlists | 24 of 24 | whole run, route 02 |
+| Netlist against RTL | every register | 531 of 10,848 differ on route 02 (open); every register matches on d19cfbf's synthesized netlist | whole run, route 02; `signoff --only rtl` on d19cfbf |
+| Equivalence, structure, crossings | pass | pass | whole run, route 02 |
+| Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 101,460 (route 02), 96,644 (d19cfbf) | synthesis |
+| Outline | 3:2 at 46%, fixed at freeze | 2,458.24 x 1,642.88 um die, 45.94% (route 02), 43.36% (d19cfbf) | `check_layout.tcl`, `check_targets.py` |
+| Hold-buffer area | under 8% of cells | 1.37% (1,105 buffers) | route 02 (`check_layout.tcl`) |
+| Link port-register spread at ss | 366 ps from the mean | 432 ps (open) | route 02 (`check_layout.tcl`, extracted) |
+| `clk` insertion delay and skew at ss | | 5.705 ns mean, 1.811 ns skew | route 02 (`check_layout.tcl`, extracted) |
+| Scan chains | every flop on a chain, each shifts | 9 chains, all shift | `tests/scan/run_scan_shift.sh` on route 02's final netlist |
+| Control outputs after reset | none unknown | none | `tests/xcheck/run_xcheck.sh` on route 02's final netlist |
+| Setup, func, ss | >= 0 | -2.698 ns, TNS -1,112 ns (open) | whole run, route 02 |
+| Hold, func, ss / tt / ff | >= 0 | -0.168 / -0.160 / -0.100 ns (open) | whole run, route 02 |
+| Routing | no violation | 36,170 markers (open) | whole run, route 02 |
+| Antennas | none | 1,329 nets (open) | whole run, route 02 |
+| DRC | clean | 115,971 violations (open) | whole run, route 02 |
+| LVS | clean | 2,112 shorts, one between VDD and VSS (open) | whole run, route 02 |
+| Slew and capacitance | Liberty and SDC limits | 695 and 172 pins over at ss (open) | whole run, route 02 |
+| Clock-pin slew at tt | 150 ps | 918 ps on 66 of 10,649 pins (open) | whole run, route 02 |
+| Power over the workload | | 159.9 mW, 95.1 mW of it in the macros (estimate: typical-only SRAM views) | whole run, route 02 |
+| Static IR drop | 3% | 0.53% (8.47 mV) | whole run, route 02 |
 
 Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and review
   table (`doc/design_review.rst`); RTL freeze and outline.
 - Bit-exact reference model against a double-precision solve
   (`python3 model/test_model.py`).
-- All twelve testbench runs, coverage and the mutant bars.
+- All twelve testbench runs, on the RTL and on both netlists; coverage
+  and the mutant bars.
 - The clock tree step of the project's own (`flow/cts_pre.tcl`,
   `flow/cts_post.tcl`, `flow/cts_ports.tcl`, record `runs/cts_01.rst`).
 - The own checks: `flow/check_layout.tcl` (utilization, hold-buffer area,
@@ -62,31 +76,30 @@ Closed:
   (every chain shifted on a gate-level netlist) and
   `tests/xcheck/run_xcheck.sh` (no control output unknown after reset).
   Each was seen to fail on a damaged input.
+- A layout flow from the sources to GDS, and a whole sign-off run on it.
 
 Open:
-- Routability. The netlist of the frozen RTL needs 85% of every met1 to
-  met4 track (95% on met1) and leaves 94,771 of global-route overflow.
-  Wider channels made it worse (`runs/place_04.rst`), and lane fences
-  failed (`runs/place_03.rst`). The cell count must come down, mostly the
-  solver's two flop working sets (61,188 solver cells in all); that RTL
-  change has route 01 as its reason.
-- Detailed routing of route 01 reached 60% of its first round (227,601
-  violations after 64 minutes) and ends with the working session, so there
-  is no routed database, GDS or whole sign-off run in `func` and `shift`
-  yet.
-- `gatesim`: `core_reset` and `reset_min` fail on both netlists with a
-  read-valid pulse after a core reset; `rtl`: 531 lane registers differ
-  from the RTL. Neither is diagnosed.
-- `grid`: late buffers of the tree step were not joined to the supplies
-  in route 01; `flow/cts_post.tcl` now runs `global_connect`, not yet
-  rerun.
-- Antenna repair is off while global route leaves overflow; hold misses
-  of up to 0.682 ns appear at global route.
-- The `clk` tree spreads the registers over 1.68 ns at ss, and the SRAM
-  clock pins arrive 0.70 ns after the registers' mean
-  (`runs/cts_01.rst`).
-- The figures in this README come from the runs named in the table, on
-  commits up to the one that adds `runs/route_01.rst`.
+- Routability. The netlists need 83% to 96% of every met1 to met4 track
+  at global routing, and global placement diverges near an overflow of
+  0.19 in every run (`runs/place_05.rst`). Detailed routing on such a
+  global route takes over three hours and leaves shorts
+  (`runs/route_02.rst`). Until a global route has no overflow, routing,
+  antenna, DRC, LVS, timing, slew and clock-slew checks all fail.
+- The `rtl` miss of route 02 is cleared in the RTL of d19cfbf, which
+  has no routed database yet.
+- The link port registers spread 432 ps around their mean at ss after
+  routing (limit 366 ps); the `clk` tree has 1.81 ns of skew.
+- In `shift`, `rst_n` reaches 1,044 asynchronous resets 8.2 ns too late
+  at ss through the test-mode bypass, on the shorted and unrepaired
+  routes of route 02.
+- No ECO stage exists yet: with shorts across the whole block, an ECO
+  would be a full detailed route.
+- `make signoff` from a clean checkout has not been run; it rebuilds the
+  whole flow, about five hours at this size.
+- The figures in this README come from the runs named in the table.
+  Route 02 was built from RTL 66123be with the flow of commit 0fd7291 and
+  judged at commit f7d095d; place 05 and the RTL checks on d19cfbf come
+  from that commit.
 
 ## Tools
 
@@ -107,8 +120,8 @@ lock,design,bench`, `--only coverage` and `--only mutants`, the four-state
 check on the synthesized netlist (`make xcheck`), then the flow through
 placement, the placed-design checks (`flow/check_placed.tcl`,
 `flow/check_targets.py`) and `signoff run --early` on the placed database.
-On a clean checkout of commit a4365b5 with an empty HOME it passed in
-1,985 s.
+On a clean checkout of commit d19cfbf with an empty HOME it passed in
+1,435 s.
 
 `make signoff` builds the level from the sources to GDS (`make
 flow-final`), runs the own checks (`make check-layout`, `make scan-shift`
@@ -116,7 +129,8 @@ and the four-state check on the final netlist) and then the whole
 `signoff run signoff/ollerton_eca.toml`. Other targets: `make bench`,
 `make mutants`, `make coverage`, `make flow-place-report` (channel
 densities, timing at both corners and the layout picture), `make
-flow-cts` and `make flow-route`.
+flow-cts` and `make flow-route`. The picture of a final GDS is drawn by
+`$PYTHON_EXE flow/gds_image.py GDS PNG` with the klayout module.
 
 ## Layout
 
