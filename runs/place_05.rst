@@ -65,6 +65,21 @@ port registers within 0.187 ns of their mean at ss and 0.077 ns at ff,
 the ``clk`` tree at 5.027 ns of mean insertion delay and 1.779 ns of skew
 at ss (route 01: 5.171 and 1.681 ns).
 
+The placer's log shows the same sequence in all three runs. Its first
+timing-driven pass (at an overflow of 0.63) repaired the design and added
+6.2% of cell area, and the second came at an overflow of 0.194. Soon
+after that second pass the placer reported divergence and went back to a
+snapshot taken 2 to 7 iterations after it::
+
+    [INFO GPL-0101]    Iter: 441, overflow: 0.194, keep resizer changes at: 1, HPWL: 3846935427
+    [INFO GPL-0106] Timing-driven: worst slack -5.9999996e-09
+    [WARNING GPL-0324] Divergence detected between reported values. Overflow change: 0.0659894, HPWL increase: 27.2907%.
+    [WARNING GPL-0999] Revert to iter:  448 overflow: 0.185 HPWL: 3988268868
+
+Every timing-driven pass of all three runs reported a worst slack of
+exactly -6.0 ns, which is the size of a port budget rather than of a
+logic path. The path behind it was not looked up.
+
 What this decides
 -----------------
 
@@ -74,6 +89,7 @@ placements that reach the router are not spread to the placer's own
 target, and their wirelength differs by a fifth between runs of nearly
 the same netlist. Both place 05 runs still need 83% to 96% of every met1
 to met4 track, with met1 above 95%. A routable layout therefore needs
-the placer's divergence found and removed first, and then a netlist or a
+the placer's divergence removed first (the -6.0 ns path and the second
+timing-driven pass are where to start), and then a netlist or a
 floorplan that needs clearly fewer tracks. Where the overflow lies was
 not mapped for these runs, and neither run went on to detailed routing.
