@@ -78,7 +78,9 @@ snapshot taken 2 to 7 iterations after it::
 
 Every timing-driven pass of all three runs reported a worst slack of
 exactly -6.0 ns, which is the size of a port budget rather than of a
-logic path. The path behind it was not looked up.
+logic path. OpenSTA on run b's floorplan database, with the flow SDC and
+no wires, finds no negative slack (worst 2.759 ns on ``clk``), so the
+figure comes from the placer's own timing and its path was not found.
 
 What this decides
 -----------------
