@@ -57,9 +57,16 @@ The whole run took 60 minutes on 8 cores and ended::
     antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 ``clocks`` failed because no pending row was written for it before the
-run. It now has one, so the same result would read OPEN. Its printout,
-with each line cut at 260 characters, is in ``route_02_signoff.txt``, and
-``--record`` wrote ``signoff.csv``.
+run. A second whole run on the same commit and database, with the pending
+list of commit f2c807b (which adds that row), ended::
+
+    SIGNOFF OPEN ollerton_eca (not signed off): 22 passed; open: rtl, routing, antenna, drc, lvs,
+    slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+and its ``record`` check found all 18 figures within 2% of the first
+run's ``signoff.csv``. The run took 66 minutes. The first run's
+printout, with each line cut at 260 characters, is in
+``route_02_signoff.txt``, and its ``--record`` wrote ``signoff.csv``.
 
 .. list-table::
    :header-rows: 1

@@ -19,7 +19,8 @@ The RTL was frozen at commit 66123be with the outline fixed at a
 2,458.24 x 1,642.88 um die (the plan, section RTL freeze). The layout of
 that RTL has been taken to a routed database and GDS (route 02) and
 through the whole sign-off run in `func` and `shift`, at commit f7d095d.
-The run judged every check. The checks that rest on the RTL, the
+The run judged every check, and a second run with the pending list of
+commit f2c807b ended SIGNOFF OPEN (22 passed, 8 open). The checks that rest on the RTL, the
 netlists and the placement pass, but the routing does not close: global
 routing leaves 94,771 of overflow with 85% of all met1 to met4 tracks in
 use, so detailed routing left shorts and spacing violations that fail
