@@ -96,3 +96,8 @@ max = 8000
 [[goal]]
 figure = "bench_readout_latency"
 max = 5
+
+# Outline: no larger than the die fixed at the first RTL freeze (2,458.24 x 1,642.88 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4038600
