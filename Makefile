@@ -2,6 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/ollerton_eca.toml
 SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS ?= 8
 export TMPDIR := /tmp
 
 include flow/flow.mk
@@ -54,7 +55,7 @@ signoff: flow-final
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	tests/xcheck/run_xcheck.sh $(FLOW_RESULTS)/6_final.v || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
 
 clean:
