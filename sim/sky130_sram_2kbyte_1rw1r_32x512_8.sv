@@ -1,5 +1,28 @@
 // SRAM macro simulation model
 
+// Shared read and write cycles of every instance
+package sram_model_pkg;
+
+    string instance_names [$];
+    int unsigned shared_cycles [$];
+
+    // Register an instance and return its index
+    function automatic int add(string name);
+        instance_names.push_back(name);
+        shared_cycles.push_back(0);
+        return instance_names.size() - 1;
+    endfunction
+
+    // Print each instance's count
+    function automatic void report();
+        foreach (instance_names[i]) begin
+            $display("SRAM %s: %0d cycles with a port-1 read and a port-0 write of another address",
+                     instance_names[i], shared_cycles[i]);
+        end
+    endfunction
+
+endpackage
+
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
     input  logic        clk0,
     input  logic        csb0,
@@ -39,10 +62,20 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         addr1_reg <= addr1;
     end
 
-    // Flag a read and a write of one address sampled together
+    int instance_index;
+
+    initial begin
+        instance_index = sram_model_pkg::add($sformatf("%m"));
+    end
+
+    // Flag a read and a write of one address sampled together, count the others
     always @(posedge clk1) begin
-        if (!csb0 && !web0 && !csb1 && addr0 == addr1) begin
-            $error("SRAM %m: port 1 reads address %0d while port 0 writes it", addr1);
+        if (!csb0 && !web0 && !csb1) begin
+            if (addr0 == addr1) begin
+                $error("SRAM %m: port 1 reads address %0d while port 0 writes it", addr1);
+            end else begin
+                sram_model_pkg::shared_cycles[instance_index]++;
+            end
         end
     end
 
