@@ -52,6 +52,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and test_mode at 0"
 
+# Runs beyond the twelve of design.json, on the same testbench
+[[extra_bench]]
+top = "ollerton_eca_tb"
+files = ["tb/eca_tb_pkg.sv", "tb/ollerton_eca_tb.sv"]
+plusargs = ["+test=start_launch", "+test=swap_delay", "+test=reset_solve"]
+timescale = "1ns/1ps"
+
 # Code that no functional stimulus reaches
 [[coverage.exclude]]
 module = "eca_reset_sync"

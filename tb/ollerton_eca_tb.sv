@@ -674,6 +674,25 @@ module ollerton_eca_tb;
   logic [31:0] race_reference [2][WORDS];
   status_t race_reference_status [2];
 
+  // Echo of a closed-loop case, on a 2^-20 grid
+  logic [63:0] case_echo [SUBBANDS * TAPS];
+
+  // Rising-edge times of both clocks, from one sampled edge of each
+  longint clk_base_edge;
+  longint clk_base_ps;
+  longint ctl_base_edge;
+  longint ctl_base_ps;
+
+  // START byte edge against the closing edge, in clk cycles, per window of a trial
+  real launch_offsets [2][$];
+
+  // Window close to solver launch, with margin over the plan's 35 cycles
+  localparam int LAUNCH_LIMIT = 45;
+
+  // Largest distance of a tap from the echo after the first swap and after later ones
+  localparam real CONVERGED_FIRST = 6.0e-3;
+  localparam real CONVERGED_LATER = 2.0e-3;
+
   // ---------------------------------------------------------------------------
   // Procedures
   // ---------------------------------------------------------------------------
@@ -2631,6 +2650,378 @@ module ollerton_eca_tb;
         note($sformatf("%s: %0d ctl_clk cycles after the command, engine works after it", label, crossing));
       end
     endtask
+
+    // Echo of each subband and tap, I in bits 63:32
+    task automatic load_echo(string name);
+      string path;
+      path = {case_dir, "/", name, ".echo.hex"};
+      foreach (case_echo[i]) case_echo[i] = 64'hx;
+      if (!file_exists(path)) fail($sformatf("case %s: %s missing", name, path));
+      $readmemh(path, case_echo);
+      foreach (case_echo[i]) begin
+        if (^case_echo[i] === 1'bx) fail($sformatf("case %s: echo line %0d missing", name, i));
+      end
+    endtask
+
+    // Largest distance of the visible taps from the echo
+    function automatic real echo_distance();
+      real largest;
+      largest = 0.0;
+      for (int a = 0; a < WORDS; a++) begin
+        real step_i;
+        real step_q;
+        real distance;
+        step_i = real'($signed(seen_word[m_visible][a][31:16])) / 8192.0 - real'($signed(case_echo[a][63:32])) / 1048576.0;
+        step_q = real'($signed(seen_word[m_visible][a][15:0])) / 8192.0 - real'($signed(case_echo[a][31:0])) / 1048576.0;
+        distance = $sqrt(step_i * step_i + step_q * step_q);
+        if (distance > largest) largest = distance;
+      end
+      return largest;
+    endfunction
+
+    task automatic capture_clock_bases();
+      @(clk_sample);
+      clk_base_edge = clk_edge;
+      clk_base_ps = now_ps() + 1;
+      @(ctl_sample);
+      ctl_base_edge = ctl_edge;
+      ctl_base_ps = now_ps() + 1;
+    endtask
+
+    function automatic longint clk_rise_ps(longint edge_number);
+      return clk_base_ps + (edge_number - clk_base_edge) * clk_period_ps;
+    endfunction
+
+    function automatic longint ctl_rise_ps(longint edge_number);
+      return ctl_base_ps + (edge_number - ctl_base_edge) * CTL_PERIOD_PS;
+    endfunction
+
+    // Land the window's last beat and a START byte a set number of clk
+    // cycles apart. The two clocks drift against each other, so the pair of
+    // edges is chosen from the next 400 clk edges to hit the offset within
+    // tens of picoseconds.
+    task automatic race_start(string where, beat_t last, real offset, int part);
+      longint close_edge;
+      longint start_edge;
+      longint best_error;
+      longint first;
+      longint junk_before;
+      real achieved;
+      @(clk_sample);
+      first = clk_edge + 40;
+      best_error = NEVER;
+      close_edge = 0;
+      start_edge = 0;
+      for (longint candidate = first; candidate < first + 400; candidate++) begin
+        longint target;
+        longint nearest;
+        longint error;
+        target = clk_rise_ps(candidate) + longint'(offset * real'(clk_period_ps));
+        nearest = ctl_base_edge + (target - ctl_base_ps + CTL_PERIOD_PS / 2) / CTL_PERIOD_PS;
+        error = ctl_rise_ps(nearest) - target;
+        if (error < 0) error = -error;
+        if (nearest >= ctl_edge + 4 && error < best_error) begin
+          best_error = error;
+          close_edge = candidate;
+          start_edge = nearest;
+        end
+      end
+
+      // Drive the START byte into its edge and the last beat into the closing edge
+      junk_before = junk_accepted;
+      predict_beat(last);
+      ctl_acquire();
+      fork
+        begin
+          longint target_bytes;
+          while (ctl_edge < start_edge - 2) @(ctl_sample);
+          @(negedge ctl_clk);
+          target_bytes = ctl_bytes_sent + 1;
+          ctl_queue.push_back(OP_START);
+          while (ctl_bytes_sent < target_bytes) begin
+            @(ctl_sample);
+            if (ctl_edge > start_edge + 40) fail($sformatf("%s: START byte not taken", where));
+          end
+        end
+        begin
+          while (clk_edge < close_edge - 2) @(clk_sample);
+          @(negedge clk);
+          beat_queue.push_back(last);
+          queue_beats_pushed++;
+          junk_enable = 1'b1;
+          while (queue_beats_accepted < queue_beats_pushed) begin
+            @(clk_sample);
+            if (clk_edge > close_edge + 40) fail($sformatf("%s: last beat not taken", where));
+          end
+        end
+      join
+      ctl_release();
+      window_last_beat_edge = last_queue_accept_edge;
+      achieved = real'(ctl_rise_ps(ctl_last_byte_edge) - clk_rise_ps(last_queue_accept_edge)) / real'(clk_period_ps);
+      launch_offsets[part].push_back(achieved);
+      note($sformatf("%s: START byte at ctl edge %0d, %0.3f clk cycles after the closing edge %0d (aimed at %0.3f)",
+                     where, ctl_last_byte_edge, achieved, last_queue_accept_edge, offset));
+
+      // Keep beats in the skid buffer past the launch, then stop them
+      while (clk_edge < window_last_beat_edge + 3 * LAUNCH_LIMIT) @(clk_sample);
+      junk_enable = 1'b0;
+      while (lnk_rx_valid) begin
+        @(clk_sample);
+        if (clk_edge > window_last_beat_edge + 400) fail($sformatf("%s: beats after the close not taken", where));
+      end
+      m_dropped += junk_accepted - junk_before;
+    endtask
+
+    // One sweep point: a START held by a closing window opens the next one,
+    // whose own START is held beside a SWAP and discarded with it
+    task automatic launch_trial(int trial, real offset);
+      string label;
+      int set;
+      int window;
+      beat_t beats [$];
+      beat_t last;
+      logic [31:0] words [WORDS];
+      bit known [WORDS];
+      status_t status;
+      label = $sformatf("trial %0d, START %0.2f cycles after the close", trial, offset);
+
+      // Alternate sets and pages so that no trial finds its answer left over
+      set = (trial / 2 + (trial % 2 == 0 ? 1 : 0)) % 2;
+      window = 2 * set;
+      fresh_core(label);
+      if (trial % 2 == 1) swap_only(label);
+
+      // First window: the START is held, a second one is discarded
+      case_window_beats(window, beats);
+      check_case_masks(window, beats);
+      open_window({label, ", first window"}, case_length(window), case_loading(window));
+      last = beats.pop_back();
+      push_beats(beats, 1'b1);
+      wait_beats_accepted(label);
+      race_start({label, ", first window"}, last, offset, 0);
+      cmd_start();
+      m_discarded++;
+      expect_status({label, ", first solve"}, 1, 0, 1, 0, status);
+
+      // The held START opens the second window when the solve ends
+      wait_solve_count(label, m_solves + 1, status);
+      book_solve(case_mask(window, 1), 1'b1);
+      predict_clear();
+      check_status({label, ", held START opened the second window"}, status, 1, 1, 0, 0);
+
+      // Second window: a SWAP and the START are held, the START is discarded at the end
+      case_window_beats(window + 1, beats);
+      check_case_masks(window + 1, beats);
+      case_window_words(window + 1, words, known);
+      expect_back_page(words, known);
+      cmd_swap();
+      note_swap(NEVER);
+      expect_status({label, ", SWAP while the second window is open"}, 1, 1, 0, 1, status);
+      last = beats.pop_back();
+      push_beats(beats, 1'b1);
+      wait_beats_accepted(label);
+      race_start({label, ", second window"}, last, offset, 1);
+      cmd_start();
+      m_discarded++;
+      expect_status({label, ", second solve"}, 1, 0, 1, 1, status);
+      wait_solve(label, status);
+      release_held_swaps();
+      book_solve(case_mask(window + 1, 1), 1'b1);
+      m_discarded++;
+      m_visible = !m_visible;
+      hold_flip = 1'b0;
+
+      // Read and compare all 32 subbands
+      read_all_words();
+      for (int a = 0; a < WORDS; a++) begin
+        if (seen_page[a] != m_visible) fail($sformatf("%s: address %0d read from page %0d after the held SWAP", label, a, seen_page[a]));
+      end
+      expect_status({label, ", after the flip"}, 0, 0, 0, 0, status);
+    endtask
+
+    // start_launch: a START reaching the core in every cycle from the window's close to past the solver's launch
+    task automatic test_start_launch();
+      int trials;
+      real first;
+      real step;
+      real lowest;
+      watchdog_cycles = 2_000_000;
+      load_case("start_launch");
+      capture_clock_bases();
+
+      // A START takes effect at most 10 ctl_clk cycles after its byte, so
+      // sending from close - 2 - 16.4 cycles on reaches close - 2. Steps just
+      // under one clk cycle skip no cycle of arrival.
+      lowest = -2.0 - 10.0 * real'(CTL_PERIOD_PS) / real'(clk_period_ps);
+      first = lowest - 1.0;
+      step = 0.97;
+      trials = int'($ceil((real'(LAUNCH_LIMIT + 2) - first) / step)) + 1;
+      note($sformatf("start_launch: %0d trials from %0.2f to %0.2f clk cycles after the close", trials, first, first + step * (trials - 1)));
+      for (int trial = 0; trial < trials; trial++) begin
+        launch_trial(trial, first + step * trial);
+        note($sformatf("trial %0d: both windows held their START, second window's 32 subbands match the model", trial));
+      end
+
+      // Check that the offsets reached cover the range without a gap of a cycle
+      for (int part = 0; part < 2; part++) begin
+        real offsets [$];
+        offsets = launch_offsets[part];
+        offsets.sort();
+        if (offsets[0] > lowest) fail($sformatf("start_launch: window %0d trials start at %0.3f, after %0.3f", part, offsets[0], lowest));
+        if (offsets[$] < real'(LAUNCH_LIMIT + 2)) fail($sformatf("start_launch: window %0d trials end at %0.3f, before %0d", part, offsets[$], LAUNCH_LIMIT + 2));
+        for (int i = 1; i < offsets.size(); i++) begin
+          if (offsets[i] - offsets[i - 1] >= 1.0) fail($sformatf("start_launch: window %0d offsets %0.3f and %0.3f leave a clk cycle out", part, offsets[i - 1], offsets[i]));
+        end
+        note($sformatf("start_launch: window %0d offsets cover %0.3f to %0.3f clk cycles with no gap of a cycle", part, offsets[0], offsets[$]));
+      end
+    endtask
+
+    // swap_delay: a START sent during each solve, the SWAP after none, half and a whole window
+    task automatic test_swap_delay();
+      beat_t beats [$];
+      logic [31:0] words [WORDS];
+      bit known [WORDS];
+      status_t status;
+      watchdog_cycles = 1_200_000;
+      load_case("swap_delay");
+      load_echo("swap_delay");
+      for (int variant = 0; variant < 3; variant++) begin
+        int delay;
+        delay = variant * case_length(1) * 11 / 2;
+        fresh_core($sformatf("SWAP %0d cycles late", delay));
+        if (variant == 1) swap_only($sformatf("SWAP %0d cycles late", delay));
+        read_gap_chance = 20;
+        for (int pair = 0; pair < case_window_count / 2; pair++) begin
+          string label;
+          int w;
+          real distance;
+          real bound;
+          w = 2 * pair;
+          label = $sformatf("SWAP %0d cycles late, windows %0d and %0d", delay, w, w + 1);
+
+          // First window, opened by a START while idle, with reads that must stay on one page
+          case_window_beats(w, beats);
+          check_case_masks(w, beats);
+          open_window(label, case_length(w), case_loading(w));
+          read_auto_subband = int'($urandom_range(31, 0));
+          read_auto_tap = 0;
+          read_auto = READ_BURSTS_GAPS;
+          push_beats(beats, 1'b1);
+          wait_beats_accepted(label);
+          window_last_beat_edge = last_queue_accept_edge;
+          wait_clk(100);
+          cmd_start();
+          expect_status({label, ", START during the first solve"}, 1, 0, 1, 0, status);
+          wait_solve_count(label, m_solves + 1, status);
+          book_solve(case_mask(w, 1), 1'b1);
+          predict_clear();
+          check_status({label, ", held START opened the second window"}, status, 1, 1, 0, 0);
+
+          // Second window, with the SWAP sent some time after the first solve ended
+          case_window_beats(w + 1, beats);
+          check_case_masks(w + 1, beats);
+          case_window_words(w + 1, words, known);
+          expect_back_page(words, known);
+          fork
+            begin
+              push_beats(beats, 1'b1);
+              wait_beats_accepted(label);
+            end
+            begin
+              wait_clk(delay);
+              cmd_swap();
+              note_swap(NEVER);
+              get_status(status);
+              check_status({label, ", SWAP while busy"}, status, 1, -1, 0, 1);
+            end
+          join
+          window_last_beat_edge = last_queue_accept_edge;
+          wait_clk(100);
+          cmd_start();
+          expect_status({label, ", START during the second solve"}, 1, 0, 1, 1, status);
+          read_auto = READ_NONE;
+          wait_reads_done();
+
+          // The SWAP goes ahead when the solve ends, and the START is discarded
+          wait_solve(label, status);
+          release_held_swaps();
+          book_solve(case_mask(w + 1, 1), 1'b1);
+          m_discarded++;
+          m_visible = !m_visible;
+          hold_flip = 1'b0;
+          read_all_words();
+          for (int a = 0; a < WORDS; a++) begin
+            if (seen_page[a] != m_visible) fail($sformatf("%s: address %0d read from page %0d after the held SWAP", label, a, seen_page[a]));
+          end
+          expect_status({label, ", after the flip"}, 0, 0, 0, 0, status);
+
+          // The taps must be converged from the first swap on
+          distance = echo_distance();
+          bound = pair == 0 ? CONVERGED_FIRST : CONVERGED_LATER;
+          if (distance > bound) fail($sformatf("%s: a tap lies %0.2e from the echo, more than %0.1e", label, distance, bound));
+          note($sformatf("%s: 32 subbands match the model, largest distance to the echo %0.2e (limit %0.1e)", label, distance, bound));
+        end
+      end
+    endtask
+
+    // reset_solve: a core reset of the minimum length halfway through a solve
+    task automatic test_reset_solve();
+      beat_t beats [$];
+      logic [31:0] words [WORDS];
+      bit known [WORDS];
+      status_t status;
+      longint solve_cycles;
+      watchdog_cycles = 300_000;
+      load_case("reset_solve");
+      fresh_core("reset_solve");
+
+      // Window 0 gives the visible page taps that the reset must hide
+      case_window_beats(0, beats);
+      check_case_masks(0, beats);
+      case_window_words(0, words, known);
+      open_window("window 0", case_length(0), case_loading(0));
+      expect_back_page(words, known);
+      feed_window("window 0", beats);
+      wait_solve("window 0", status);
+      solve_cycles = clk_edge - window_last_beat_edge;
+      book_solve(case_mask(0, 1), 1'b1);
+      check_status("window 0 after solve", status, 0, 0, 0, 0);
+      swap_and_read("window 0");
+      note($sformatf("window 0: 32 subbands match the model, busy fell about %0d cycles after the last beat", solve_cycles));
+
+      // Window 1, reset halfway through its solve
+      case_window_beats(1, beats);
+      check_case_masks(1, beats);
+      open_window("window 1", case_length(1), case_loading(1));
+      feed_window("window 1", beats);
+      while (clk_edge < window_last_beat_edge + solve_cycles / 2 - 200) @(clk_sample);
+      expect_status("window 1 before the reset", 1, 0, 0, 0, status);
+      while (clk_edge < window_last_beat_edge + solve_cycles / 2) @(clk_sample);
+      note($sformatf("window 1: core reset of 80 ns %0d cycles after the last beat", clk_edge - window_last_beat_edge));
+      pulse_core_reset(80.0);
+      hold_flip = 1'b0;
+      wait_ctl_ready("after the reset", 40);
+      wait_core_ready("after the reset", status);
+      check_status("after the reset", status, 0, 0, 0, 0);
+      read_all_words();
+      for (int a = 0; a < WORDS; a++) begin
+        if (seen_page[a] != 0 || seen_word[0][a] !== 32'h0) fail($sformatf("after the reset: address %0d read %08h from page %0d", a, seen_word[0][a], seen_page[a]));
+      end
+      note("after the reset: both pages invalid, every word reads zero from page 0");
+
+      // Window 2 from the reset state: settings, visible taps and valid bits all reset
+      case_window_beats(2, beats);
+      check_case_masks(2, beats);
+      case_window_words(2, words, known);
+      open_window("window 2", case_length(2), case_loading(2));
+      expect_back_page(words, known);
+      feed_window("window 2", beats);
+      wait_solve("window 2", status);
+      book_solve(case_mask(2, 1), 1'b1);
+      check_status("window 2 after solve", status, 0, 0, 0, 0);
+      swap_and_read("window 2");
+      note("window 2: 32 subbands match the model of an engine fresh from reset");
+    endtask
   endclass
 
   eca_bench bench;
@@ -2739,6 +3130,9 @@ module ollerton_eca_tb;
       "core_reset": bench.test_core_reset();
       "ctl_reset": bench.test_ctl_reset();
       "reset_min": bench.test_reset_min();
+      "start_launch": bench.test_start_launch();
+      "swap_delay": bench.test_swap_delay();
+      "reset_solve": bench.test_reset_solve();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2747,6 +3141,7 @@ module ollerton_eca_tb;
                    checks_passed, reads_answered, beats_accepted, core_resets, ctl_resets));
     if (checks_passed == 0) bench.fail("no check ran");
     if (mismatches > 0) bench.fail($sformatf("%0d words read differed from the expected taps", mismatches));
+    sram_model_pkg::report();
     $display("BENCH PASS");
     $finish;
   end

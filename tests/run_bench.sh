@@ -23,6 +23,9 @@ runs=(
   "+test=ctl_reset"
   "+test=reset_min +seed=1"
   "+test=reset_min +seed=2"
+  "+test=start_launch"
+  "+test=swap_delay"
+  "+test=reset_solve"
 )
 
 start=$(date +%s.%N)
