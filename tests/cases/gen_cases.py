@@ -146,6 +146,10 @@ def write_echoes(name, echoes):
         handle.write("\n".join(lines) + "\n")
 
 
+# Settings of the swap_delay case, which convergence.py also uses
+SWAP_DELAY = {"echo": 0.2, "loading": 1, "per_subband": 16, "windows": 10, "amplitude": 500.0, "noise": 0.5}
+
+
 def every_subband(rng, per_subband):
     schedule = [s for s in range(m.SUBBANDS) for _ in range(per_subband)]
     return [int(s) for s in rng.permutation(schedule)]
@@ -317,9 +321,10 @@ def main():
 
     # Fixed echo over ten windows in pairs: a held START opens the second, whose solve the held SWAP makes visible
     rng = np.random.default_rng(23)
-    echoes = [exact_echo(rng, 0.2) for _ in range(m.SUBBANDS)]
-    steps = [("window", 1, every_subband(rng, 16), number % 2 == 1) for number in range(10)]
-    distances = run_steps("swap_delay", 24, echoes, steps, amplitude=500.0, noise=0.5)
+    echoes = [exact_echo(rng, SWAP_DELAY["echo"]) for _ in range(m.SUBBANDS)]
+    steps = [("window", SWAP_DELAY["loading"], every_subband(rng, SWAP_DELAY["per_subband"]), number % 2 == 1)
+             for number in range(SWAP_DELAY["windows"])]
+    distances = run_steps("swap_delay", 24, echoes, steps, amplitude=SWAP_DELAY["amplitude"], noise=SWAP_DELAY["noise"])
     write_echoes("swap_delay", echoes)
     print("  distance to the echo after each swap: " + ", ".join(f"{v:.2e}" for v in distances))
 
