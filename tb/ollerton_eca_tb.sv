@@ -2759,8 +2759,8 @@ module ollerton_eca_tb;
       window_last_beat_edge = last_queue_accept_edge;
       achieved = real'(ctl_rise_ps(ctl_last_byte_edge) - clk_rise_ps(last_queue_accept_edge)) / real'(clk_period_ps);
       launch_offsets[part].push_back(achieved);
-      note($sformatf("%s: START byte at ctl edge %0d, %0.3f clk cycles after the closing edge %0d (aimed at %0.3f)",
-                     where, ctl_last_byte_edge, achieved, last_queue_accept_edge, offset));
+      note($sformatf("%s: START byte at ctl edge %0d, %0.3f clk cycles after the closing edge %0d (aimed at %0.3f, edges picked %0d ps off)",
+                     where, ctl_last_byte_edge, achieved, last_queue_accept_edge, offset, best_error));
 
       // Keep beats in the skid buffer past the launch, then stop them
       while (clk_edge < window_last_beat_edge + 3 * LAUNCH_LIMIT) @(clk_sample);
