@@ -18,9 +18,12 @@ model-test:
 unit-test:
 	tests/unit/run_solver.sh
 
-# Lock, design description and every testbench run
+# Lock, design description and every testbench run. The runs beyond the
+# twelve that design.json may hold are an extra bench, which sign-off's
+# bench check leaves to coverage and mutants, so they run here as well.
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	tests/run_bench.sh start_launch swap_delay reset_solve
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out $(SIGNOFF_OUT)/mutants

@@ -28,6 +28,25 @@ runs=(
   "+test=reset_solve"
 )
 
+# Keep only the runs named on the command line, if any
+if [ $# -gt 0 ]; then
+  selected=()
+  for wanted in "$@"; do
+    found=0
+    for entry in "${runs[@]}"; do
+      if [ "${entry%% *}" = "+test=$wanted" ]; then
+        selected+=("$entry")
+        found=1
+      fi
+    done
+    if [ "$found" -eq 0 ]; then
+      echo "no run named $wanted"
+      exit 1
+    fi
+  done
+  runs=("${selected[@]}")
+fi
+
 start=$(date +%s.%N)
 mkdir -p "$build/logs"
 
