@@ -408,6 +408,94 @@ latch is needed, and no chain ends on a synchronizer's first stage. The
 clock gates of the lanes and the solver take ``scan_en`` as their test
 enable.
 
+Verification
+------------
+
+The top-level testbench (``tb/ollerton_eca_tb.sv``) works at the ports
+only. It checks every read word, status response and handshake against
+the interface specification, and the taps and masks of every solve
+against the reference model, through case files that
+``tests/cases/gen_cases.py`` writes from the model. Sign-off runs the
+twelve runs of ``design.json``, which is as many as it allows. The runs
+below are declared as an extra bench in ``signoff/ollerton_eca.toml``, so
+coverage and mutants use them, and ``make bench`` runs them after the
+sign-off bench through ``tests/run_bench.sh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - ``start_launch``
+     - 70 trials, each after a core reset, every other one with page 1
+       visible. Each trial has two windows of 64 beats (two a subband,
+       loading 32). In both, the last beat and a ``START`` byte are placed
+       a set offset apart, from 19.4 clk cycles before the closing edge to
+       47.5 after it in steps of 0.97 cycles, and beats keep arriving
+       until 135 cycles after the close. A second ``START`` follows in
+       each solve, and a ``SWAP`` opens the second window.
+     - The first ``START`` is held in both windows, and in the first it
+       opens the second window when the solve ends. The second ``START``
+       is discarded and counted. The ``START`` held beside the ``SWAP`` is
+       discarded and counted when the second solve ends. The masks of both
+       solves and all 32 subbands of the second match the model. The
+       offsets reached leave no gap of a clk cycle.
+   * - ``swap_delay``
+     - Ten windows of 512 beats (16 a subband, loading 1) with a fixed
+       complex echo per subband, three times. A ``START`` is sent 100
+       cycles after each window's last beat. After the odd solves (the
+       first, third and so on) the ``SWAP`` follows 0, 2,816 or 5,632
+       cycles (none, half or a whole window) after the status shows the
+       solve count move on. Reads run through every window.
+     - The held ``START`` opens the next window. The ``SWAP`` is held
+       until that window's solve ends, the page never flips while the
+       engine is busy, and the ``START`` held beside the ``SWAP`` is
+       discarded and counted. Every page made visible matches the model
+       and lies within the convergence limits of the echo.
+   * - ``reset_solve``
+     - Three windows of 256 beats (eight a subband, loading 8). The
+       first is solved and made visible. ``rst_n`` is held low for the
+       minimum 80 ns halfway through the second solve.
+     - After the reset the status is that of a fresh core and every word
+       reads zero from page 0. The third window, sent with its window
+       length and loading again, matches the model of an engine fresh
+       from reset, which takes the visible taps as zero.
+
+A ``START`` takes effect in the core at most 10 ``ctl_clk`` cycles (16.4
+clk cycles) after its byte, and the solver launches after the last beat's
+accumulator writes, about 35 cycles after the close. With the launch
+taken as at most 45 cycles after the close, bytes sent from 19.4 cycles
+before the close to 47.5 after it reach the core in every cycle from two
+cycles before the close to two cycles after the launch. The two clocks
+drift against each other, so for each trial the testbench picks, from the
+next 400 clk edges, the closing edge whose distance to a ``ctl_clk`` edge
+is nearest the wanted offset, and it checks that the offsets reached
+leave no gap of a clk cycle. The first window's taps are never visible, because its held
+``START`` opens the second window before a ``SWAP`` can take effect, so
+its solve is checked through its masks and the second window's solve.
+
+The convergence limits are taken from the model by
+``tests/cases/convergence.py``. Over 30 seeds of the ``swap_delay``
+settings, the largest distance of a tap from the echo (the magnitude of
+the complex difference) was 5.05e-3 after the first swap and 1.70e-3
+after the later ones. The first is set by the loading, which biases the
+first correction towards zero, and the later ones by the residual's noise
+(0.5 LSB rms in each part) and its rounding. The testbench therefore
+requires at most 6e-3 after the first swap and 2e-3 after every later
+one. If the page flipped a quarter or half way into the second window of
+a pair, that window would take the rest of its residual with other taps,
+and the first swap's taps would land 0.43 or 0.51 from the echo.
+
+The SRAM simulation model (``sim/sky130_sram_2kbyte_1rw1r_32x512_8.sv``)
+stops the run with an error when port 1 reads and port 0 writes one
+address at the same clock edge. The kit's model only prints a warning and
+then returns old or new data depending on the simulator's order of
+events. The model counts, per instance, the edges at which port 1 reads
+and port 0 writes different addresses, and the testbench prints the
+counts at the end of every run.
+
 RTL freeze
 ----------
 
