@@ -13,6 +13,12 @@ package sram_model_pkg;
         return instance_names.size() - 1;
     endfunction
 
+    // Count one shared cycle of an instance and return its count
+    function automatic int unsigned count(int index);
+        shared_cycles[index] = shared_cycles[index] + 1;
+        return shared_cycles[index];
+    endfunction
+
     // Print each instance's count
     function automatic void report();
         foreach (instance_names[i]) begin
@@ -63,6 +69,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     end
 
     int instance_index;
+    int unsigned shared_cycles;
 
     initial begin
         instance_index = sram_model_pkg::add($sformatf("%m"));
@@ -74,7 +81,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
             if (addr0 == addr1) begin
                 $error("SRAM %m: port 1 reads address %0d while port 0 writes it", addr1);
             end else begin
-                sram_model_pkg::shared_cycles[instance_index]++;
+                shared_cycles = sram_model_pkg::count(instance_index);
             end
         end
     end
