@@ -435,7 +435,7 @@ sign-off bench through ``tests/run_bench.sh``.
        a set offset apart, from 19.4 clk cycles before the closing edge to
        47.5 after it in steps of 0.97 cycles, and beats keep arriving
        until 135 cycles after the close. A second ``START`` follows in
-       each solve, and a ``SWAP`` opens the second window.
+       each solve, and a ``SWAP`` is sent as the second window opens.
      - The first ``START`` is held in both windows, and in the first it
        opens the second window when the solve ends. The second ``START``
        is discarded and counted. The ``START`` held beside the ``SWAP`` is
