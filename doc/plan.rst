@@ -472,9 +472,9 @@ cycles before the close to two cycles after the launch. The two clocks
 drift against each other, so for each trial the testbench picks, from the
 next 400 clk edges, the closing edge whose distance to a ``ctl_clk`` edge
 is nearest the wanted offset, and it checks that the offsets reached
-leave no gap of a clk cycle. The first window's taps are never visible, because its held
-``START`` opens the second window before a ``SWAP`` can take effect, so
-its solve is checked through its masks and the second window's solve.
+leave no gap of a clk cycle. The first window's taps never become
+visible, because its held ``START`` opens the second window before a
+``SWAP`` can take effect, so its solve is checked through its masks.
 
 The convergence limits are taken from the model by
 ``tests/cases/convergence.py``. Over 30 seeds of the ``swap_delay``
