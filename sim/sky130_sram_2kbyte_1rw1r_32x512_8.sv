@@ -1,5 +1,34 @@
 // SRAM macro simulation model
 
+// Shared read and write cycles of every instance
+package sram_model_pkg;
+
+    string instance_names [$];
+    int unsigned shared_cycles [$];
+
+    // Register an instance and return its index
+    function automatic int add(string name);
+        instance_names.push_back(name);
+        shared_cycles.push_back(0);
+        return instance_names.size() - 1;
+    endfunction
+
+    // Count one shared cycle of an instance and return its count
+    function automatic int unsigned count(int index);
+        shared_cycles[index] = shared_cycles[index] + 1;
+        return shared_cycles[index];
+    endfunction
+
+    // Print each instance's count
+    function automatic void report();
+        foreach (instance_names[i]) begin
+            $display("SRAM %s: %0d cycles with a port-1 read and a port-0 write of another address",
+                     instance_names[i], shared_cycles[i]);
+        end
+    endfunction
+
+endpackage
+
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
     input  logic        clk0,
     input  logic        csb0,
@@ -39,10 +68,21 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         addr1_reg <= addr1;
     end
 
-    // Flag a read and a write of one address sampled together
+    int instance_index;
+    int unsigned shared_cycles;
+
+    initial begin
+        instance_index = sram_model_pkg::add($sformatf("%m"));
+    end
+
+    // Flag a read and a write of one address sampled together, count the others
     always @(posedge clk1) begin
-        if (!csb0 && !web0 && !csb1 && addr0 == addr1) begin
-            $error("SRAM %m: port 1 reads address %0d while port 0 writes it", addr1);
+        if (!csb0 && !web0 && !csb1) begin
+            if (addr0 == addr1) begin
+                $error("SRAM %m: port 1 reads address %0d while port 0 writes it", addr1);
+            end else begin
+                shared_cycles = sram_model_pkg::count(instance_index);
+            end
         end
     end
 

@@ -23,7 +23,29 @@ runs=(
   "+test=ctl_reset"
   "+test=reset_min +seed=1"
   "+test=reset_min +seed=2"
+  "+test=start_launch"
+  "+test=swap_delay"
+  "+test=reset_solve"
 )
+
+# Keep only the runs named on the command line, if any
+if [ $# -gt 0 ]; then
+  selected=()
+  for wanted in "$@"; do
+    found=0
+    for entry in "${runs[@]}"; do
+      if [ "${entry%% *}" = "+test=$wanted" ]; then
+        selected+=("$entry")
+        found=1
+      fi
+    done
+    if [ "$found" -eq 0 ]; then
+      echo "no run named $wanted"
+      exit 1
+    fi
+  done
+  runs=("${selected[@]}")
+fi
 
 start=$(date +%s.%N)
 mkdir -p "$build/logs"
