@@ -69,6 +69,7 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # Placement
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/gpl_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Buffer the ports with buf_4, since the smallest buffer that the tool picks is the slow clkdlybuf4s25_1
