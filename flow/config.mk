@@ -50,9 +50,8 @@ export ABC_AREA = 1
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS =
 
-# Floorplan: 3:2 outline at 46% of the free area, from the first netlist (outline.py)
-export DIE_AREA = 0 0 2458.24 1642.88
-export CORE_AREA = 5.52 5.44 2452.72 1637.44
+# Floorplan: 3:2 outline at 46% of the free area and the macro grid, written by outline.py from the frozen netlist
+include $(FLOW_DIR)/outline.mk
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
@@ -70,6 +69,7 @@ export MIN_CLK_ROUTING_LAYER = met3
 
 # Placement
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/gpl_pre.tcl
+export ECA_UNIT_REGIONS ?= 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Buffer the ports with buf_4, since the smallest buffer that the tool picks is the slow clkdlybuf4s25_1

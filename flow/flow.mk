@@ -8,7 +8,7 @@ FLOW_THREADS ?= 4
 ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && TMPDIR=/tmp $(MAKE) --no-print-directory \
     -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: flow-views flow-synth flow-floorplan flow-place flow-place-report flow-checks flow-early flow-ci flow-clean \
+.PHONY: flow-views flow-synth flow-outline flow-floorplan flow-place flow-place-report flow-checks flow-early flow-ci flow-clean \
     flow-cts flow-route flow-final
 
 flow-views:
@@ -17,6 +17,11 @@ flow-views:
 flow-synth: flow-views
 	$(ORFS) synth
 	python3 flow/unit_cells.py $(FLOW_REPORTS)/synth_stat.txt | tee $(FLOW_REPORTS)/unit_cells.txt
+
+# Derive the outline and macro grid from the frozen netlist; commit flow/outline.mk with the netlist's freeze.
+# OUTLINE_ARGS may give --solver-cells N to plan with an estimate before the netlist exists.
+flow-outline: flow-synth
+	python3 flow/outline.py $(FLOW_REPORTS)/synth_stat.txt $(OUTLINE_ARGS) --write flow/outline.mk --rst $(FLOW_REPORTS)/channel_plan.rst
 
 flow-floorplan: flow-synth
 	$(ORFS) floorplan

@@ -4,19 +4,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sram_master_name sky130_sram_2kbyte_1rw1r_32x512_8
 
-# Channel widths in um; the west strip and the south channel take what is left
-set channel_north 14.0
-set channel_h1 118.0
-set channel_b 230.0
-set channel_v1 40.0
-set channel_v2 40.0
-set channel_v3 10.0
-
-# Take trial widths from the environment (ECA_CHANNEL_NORTH and so on)
-foreach name {north h1 b v1 v2 v3} {
-    set variable ECA_CHANNEL_[string toupper $name]
-    if {[info exists ::env($variable)]} {
-        set channel_$name $::env($variable)
+# Columns (west to east) and rows (north to south) of the grid, from the outline include that outline.py writes
+foreach name {ECA_MACRO_COLUMNS ECA_MACRO_ROWS} {
+    if {![info exists ::env($name)] || [llength $::env($name)] != 3} {
+        error "macro_place: $name must give three positions (flow/outline.mk)"
     }
 }
 
@@ -90,55 +81,27 @@ proc orientation_for {face wanted} {
 # Core and placement grid
 set core [$block getCoreArea]
 set core_llx [expr {double([$core xMin]) / $dbu}]
-set ::core_lly [expr {double([$core yMin]) / $dbu}]
+set core_lly [expr {double([$core yMin]) / $dbu}]
 set core_urx [expr {double([$core xMax]) / $dbu}]
 set core_ury [expr {double([$core yMax]) / $dbu}]
 set row [lindex [$block getRows] 0]
 set site_width [expr {double([[$row getSite] getWidth]) / $dbu}]
-set ::row_height [expr {double([[$row getSite] getHeight]) / $dbu}]
+set row_height [expr {double([[$row getSite] getHeight]) / $dbu}]
 
-# Pack the columns to the east edge
-set column_x(3) [expr {$core_urx - $channel_v3 - $macro_width}]
-set column_x(2) [expr {$column_x(3) - $channel_v2 - $macro_width}]
-set column_x(1) [expr {$column_x(2) - $channel_v1 - $macro_width}]
-foreach column {1 2 3} {
-    set column_x($column) [expr {$core_llx + floor(($column_x($column) - $core_llx) / $site_width) * $site_width}]
-}
-
-# Put each row's top edge within 1.4 um above a multiple of 6.9 um (the global-route tile), on the row grid,
-# since a tile cut near its middle by the macro edge overflowed. The first row only moves south, so the
-# north channel keeps its width; the others take the nearest such row.
-proc on_tile {bottom} {
-    set residue [expr {fmod($bottom + $::macro_height, 6.9)}]
-    return [expr {$residue <= 1.4 || $residue >= 6.5}]
-}
-proc snap_row {target_bottom south_only} {
-    set nearest [expr {($target_bottom - $::core_lly) / $::row_height}]
-    set candidates {}
-    for {set step 0} {$step < 12} {incr step} {
-        lappend candidates [expr {int(floor($nearest + 1e-6)) - $step}]
-        if {!$south_only} {
-            lappend candidates [expr {int(floor($nearest + 1e-6)) + 1 + $step}]
-        }
+# Take the grid, and stop on a place off the site and row grid or outside the core
+foreach column {1 2 3} x $::env(ECA_MACRO_COLUMNS) {
+    set column_x($column) $x
+    set sites [expr {($x - $core_llx) / $site_width}]
+    if {abs($sites - round($sites)) > 1e-6 || $x < $core_llx || $x + $macro_width > $core_urx} {
+        error "macro_place: column $column at x $x is off the sites or outside the core"
     }
-    if {!$south_only} {
-        set candidates [lsort -command [list apply {{target a b} {
-            expr {abs($a - $target) < abs($b - $target) ? -1 : abs($a - $target) > abs($b - $target) ? 1 : 0}
-        }} $nearest] $candidates]
-    }
-    foreach rows $candidates {
-        set bottom [expr {$::core_lly + $rows * $::row_height}]
-        if {[on_tile $bottom]} {
-            return $bottom
-        }
-    }
-    error "macro_place: no row near $target_bottom puts the top edge on a route tile"
 }
-set row_y(1) [snap_row [expr {$core_ury - $channel_north - $::macro_height}] 1]
-set row_y(2) [snap_row [expr {$row_y(1) - $channel_h1 - $::macro_height}] 0]
-set row_y(3) [snap_row [expr {$row_y(2) - $channel_b - $::macro_height}] 0]
-if {$row_y(3) < $::core_lly} {
-    error "macro_place: the three rows do not fit the core height"
+foreach row_index {1 2 3} y $::env(ECA_MACRO_ROWS) {
+    set row_y($row_index) $y
+    set rows [expr {($y - $core_lly) / $row_height}]
+    if {abs($rows - round($rows)) > 1e-6 || $y < $core_lly || $y + $::macro_height > $core_ury} {
+        error "macro_place: row $row_index at y $y is off the rows or outside the core"
+    }
 }
 
 # Place and fix each macro
@@ -156,5 +119,5 @@ foreach {role column row_index pin wanted} $slots {
 puts [format "macro_place: channels west %.2f, N %.2f, H1 %.2f, B %.2f, S %.2f, east %.2f um" \
     [expr {$column_x(1) - $core_llx}] [expr {$core_ury - $row_y(1) - $::macro_height}] \
     [expr {$row_y(1) - $row_y(2) - $::macro_height}] [expr {$row_y(2) - $row_y(3) - $::macro_height}] \
-    [expr {$row_y(3) - $::core_lly}] [expr {$core_urx - $column_x(3) - $macro_width}]]
+    [expr {$row_y(3) - $core_lly}] [expr {$core_urx - $column_x(3) - $macro_width}]]
 

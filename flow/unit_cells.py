@@ -15,7 +15,7 @@ def read_modules(path):
         header = re.match(r"=== (.+) ===", line)
         if header:
             name = header.group(1)
-            modules[name] = {"cells": 0, "area": 0.0, "macros": 0}
+            modules[name] = {"cells": 0, "area": 0.0, "macros": 0, "masters": {}}
             continue
         if name is None or name == "design hierarchy":
             continue
@@ -27,6 +27,7 @@ def read_modules(path):
             else:
                 modules[name]["cells"] += count
                 modules[name]["area"] += area
+                modules[name]["masters"][master] = modules[name]["masters"].get(master, 0) + count
         exact = re.match(r"\s+Chip area for module '\\(\S+)': ([\d.]+)", line)
         if exact and exact.group(1) == name:
             modules[name]["chip_area"] = float(exact.group(2))
@@ -49,19 +50,27 @@ def unit_paths(modules):
     return units
 
 
-def main():
-    modules = read_modules(sys.argv[1])
+def unit_table(path):
+    """Cells, area and cell counts by master of each unit, from a synthesis report"""
+    modules = read_modules(path)
     if not modules:
-        sys.exit("unit_cells: no module statistics in " + sys.argv[1])
+        sys.exit("unit_cells: no module statistics in " + path)
     owners = unit_paths(modules)
     units = {}
     for module, figures in modules.items():
         if module == "design hierarchy":
             continue
         unit, kind = owners.get(module, ("(top level)", module))
-        entry = units.setdefault(unit, {"module": kind, "cells": 0, "area": 0.0, "macros": 0})
+        entry = units.setdefault(unit, {"module": kind, "cells": 0, "area": 0.0, "macros": 0, "masters": {}})
         for key in ("cells", "area", "macros"):
             entry[key] += figures[key]
+        for master, count in figures["masters"].items():
+            entry["masters"][master] = entry["masters"].get(master, 0) + count
+    return units
+
+
+def main():
+    units = unit_table(sys.argv[1])
 
     total_cells = sum(entry["cells"] for entry in units.values())
     total_area = sum(entry["area"] for entry in units.values())
