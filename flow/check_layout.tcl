@@ -158,12 +158,42 @@ if {[catch {
         }
     }
     set utilization [expr {$synth_area / $free_area}]
-    set tolerance [limit CHECK_UTILIZATION_TOLERANCE 0.01]
-    set text [format "utilization at synthesis %.2f%% (%.0f um2 over %.0f um2), at most 46%% within %.2f points" \
+    set tolerance [limit CHECK_UTILIZATION_TOLERANCE 0.005]
+    set text [format "utilization at synthesis %.2f%% (%.0f um2 over %.0f um2), 46%% within %.2f points" \
         [expr {100 * $utilization}] $synth_area $free_area [expr {100 * $tolerance}]]
+    if {$synth_area > 0 && abs($utilization - 0.46) <= $tolerance} {
+        pass $text
+    } else {
+        fail $text
+    }
 
-    # Allow a smaller netlist than the frozen one, since the outline stays as frozen with the RTL
-    if {$synth_area > 0 && $utilization <= 0.46 + $tolerance} {
+    # Outline: the core is 3:2, and die and core are those of the flow's outline include
+    set core_width [expr {double([$core dx]) / $dbu}]
+    set core_height [expr {double([$core dy]) / $dbu}]
+    set text [format "core %.2f x %.2f um, aspect %.4f, 3:2 within 0.5%%" $core_width $core_height [expr {$core_width / $core_height}]]
+    if {abs($core_width / $core_height - 1.5) <= 1.5 * 0.005} {
+        pass $text
+    } else {
+        fail $text
+    }
+    set outline_file [open $project/flow/outline.mk]
+    set outline_text [read $outline_file]
+    close $outline_file
+    if {![regexp -line {^export DIE_AREA = (.+)$} $outline_text -> wanted_die] || ![regexp -line {^export CORE_AREA = (.+)$} $outline_text -> wanted_core]} {
+        error "no DIE_AREA or CORE_AREA in flow/outline.mk"
+    }
+    set die [$block getDieArea]
+    set found [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+        expr {double($value) / $dbu}
+    }]
+    set matched 1
+    foreach have $found want [concat $wanted_die $wanted_core] {
+        if {$want eq "" || abs($have - $want) > 0.005} {
+            set matched 0
+        }
+    }
+    set text "die and core [format {%.2f %.2f %.2f %.2f, %.2f %.2f %.2f %.2f} {*}$found] um against flow/outline.mk"
+    if {$matched} {
         pass $text
     } else {
         fail $text

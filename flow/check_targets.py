@@ -13,11 +13,11 @@ import odb
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RESULTS = os.path.join(PROJECT, "build", "flow", "results", "sky130hd", "ollerton_eca", "base")
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+OUTLINE = os.path.join(PROJECT, "flow", "outline.mk")
 UTILIZATION = 0.46
-UTILIZATION_TOLERANCE = 0.01
-FROZEN_DIE = (2458.24, 1642.88)
-FROZEN_CORE = (5.52, 5.44, 2452.72, 1637.44)
+UTILIZATION_TOLERANCE = 0.005
 ASPECT = 1.5
+ASPECT_TOLERANCE = 0.005
 HALO_X = 4.6
 HALO_Y = 2.72
 BANNED = ["*__a2111o_*", "*__a2111oi_*", "*__o2111a_*", "*__o2111ai_*", "*__dlygate4sd*", "*__dlymetal6s*", "*__clkbuf_1"]
@@ -48,6 +48,16 @@ def synthesized_area(database):
     whole = open(stat).read().split("=== design hierarchy ===")[-1]
     return sum(float(area) for count, area, master in
                re.findall(r"^\s+(\d+)\s+([\d.E+-]+)\s+(sky130_\S+)\s*$", whole, re.M) if master != SRAM)
+
+
+def outline_settings(path):
+    """Die and core boxes of the flow's outline include, in um"""
+    text = open(path).read()
+    die = re.search(r"^export DIE_AREA = (.+)$", text, re.M)
+    core = re.search(r"^export CORE_AREA = (.+)$", text, re.M)
+    if die is None or core is None:
+        raise ValueError(f"no DIE_AREA or CORE_AREA in {path}")
+    return tuple(float(value) for value in die.group(1).split()), tuple(float(value) for value in core.group(1).split())
 
 
 def macro_role(name):
@@ -118,15 +128,17 @@ def main():
     macro_area = sum(microns(inst.getBBox().xMax() - inst.getBBox().xMin()) * microns(inst.getBBox().yMax() - inst.getBBox().yMin()) for inst in macros)
     utilization = synthesized_area(database) / (core_width * core_height - macro_area)
 
-    # Hold the outline frozen with the RTL. A later netlist may only leave more room than the 46% rule.
-    die_size = (microns(die.xMax() - die.xMin()), microns(die.yMax() - die.yMin()))
+    # Hold the database to the outline of the flow settings, 46% within half a point, and 3:2
+    die_box = tuple(microns(value) for value in (die.xMin(), die.yMin(), die.xMax(), die.yMax()))
     core_box = tuple(microns(value) for value in (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
-    check(all(abs(a - b) < 0.005 for a, b in zip(die_size + core_box, FROZEN_DIE + FROZEN_CORE)),
-          f"die {die_size[0]:.2f} x {die_size[1]:.2f} um and core {' '.join(f'{v:.2f}' for v in core_box)} "
-          f"are the frozen outline")
-    check(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
-          f"utilization {100 * utilization:.2f}% at most {100 * UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} point")
-    check(abs(core_width / core_height - ASPECT) <= 0.01, f"core {core_width:.2f} x {core_height:.2f} um is 3:2")
+    wanted_die, wanted_core = outline_settings(OUTLINE)
+    check(all(abs(a - b) < 0.005 for a, b in zip(die_box + core_box, wanted_die + wanted_core)),
+          f"die {' '.join(f'{v:.2f}' for v in die_box)} and core {' '.join(f'{v:.2f}' for v in core_box)} um "
+          f"are those of {os.path.relpath(OUTLINE, PROJECT)}")
+    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+          f"utilization {100 * utilization:.2f}% is {100 * UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.1f} point")
+    check(abs(core_width / core_height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
+          f"core {core_width:.2f} x {core_height:.2f} um is 3:2 within {100 * ASPECT_TOLERANCE:.1f}% ({core_width / core_height:.4f})")
 
     # Macros: orientation, grid place, and cells kept out of the halo
     roles = {macro_role(inst.getName()): inst for inst in macros}
