@@ -1,5 +1,8 @@
 # Global route, before routing
 
+# Set the layer adjustments
+source [file join [file dirname [info script]] grt_layers.tcl]
+
 # Keep tie cells off their neighbours, because conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 

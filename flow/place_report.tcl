@@ -159,16 +159,48 @@ foreach {name box} $channels {
 }
 close $channel_file
 
-# Timing on placement parasitics
+# Raise met1 to met3 capacitance by 12%, as the later kit update does
+proc raise_capacitance {} {
+    set rc_file [open $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl]
+    foreach line [split [read $rc_file] "\n"] {
+        if {[regexp {set_layer_rc -layer (met[123]) -capacitance (\S+) -resistance (\S+)} $line -> layer capacitance resistance]} {
+            set_layer_rc -layer $layer -capacitance [expr {$capacitance * 1.12}] -resistance $resistance
+        }
+    }
+    close $rc_file
+
+    # Take the placement wire model from the raised layers again, since set_wire_rc copies a layer's values
+    set rc_file [open $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl]
+    foreach line [split [read $rc_file] "\n"] {
+        if {[regexp {^\s*set_wire_rc } $line]} {
+            eval $line
+        }
+    }
+    close $rc_file
+}
+
+# Count the slew and capacitance violations and give the worst slew margin
+proc electrical_line {label} {
+    note [format "%s max_slew_violations=%d max_capacitance_violations=%d worst_slew_slack_to_limit=%.3f" $label \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_slew_check_slack_limit]]
+}
+
+# Timing on placement parasitics, then with the raised capacitance
 estimate_parasitics -placement
 timing_line "timing placement:"
+electrical_line "electrical placement:"
 report_checks -path_delay max -group_path_count 20 -format end > $output/setup_endpoints_slow.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $output/setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $output/hold_endpoints.rpt
+raise_capacitance
+estimate_parasitics -placement
+timing_line "timing placement, met1-met3 capacitance +12%:"
+electrical_line "electrical placement, met1-met3 capacitance +12%:"
+source $platform/setRC.tcl
 
 # Global route for congestion, with the flow's layer settings
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1-met4 0.2
+source $project/flow/grt_layers.tcl
 utl::teeStringBegin
 # Leave out the nets of over 1,000 pins (the clocks before their trees) and stop after a few rip-up rounds;
 # the first rounds show where the channels overflow, and fifty rounds took hours at this size.
@@ -179,6 +211,13 @@ if {![regexp {\nTotal\s[^\n]*?(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*\n} $route_log -> 
     error "place_report: no overflow total in the global route log"
 }
 note "global route: total overflow $overflow after 5 rounds, worst tile $horizontal horizontal and $vertical vertical"
+foreach {match layer resource demand usage} [regexp -all -inline -line {^(met\d)\s+(\d+)\s+(\d+)\s+([\d.]+)%} $route_log] {
+    note "global route: $layer $demand of $resource tracks, $usage%"
+}
+
+# Count the nets that cross each channel, from the route guides
+write_guides $output/route.guide
+exec python3 $project/flow/channel_crossings.py $output/channels.csv $output/route.guide $output/crossings.csv >@ stdout
 
 # Sum the overflow of the congested tiles by channel; tiles outside every channel lie over a macro or its halo
 set channel_overflow [dict create]
@@ -206,16 +245,11 @@ estimate_parasitics -global_routing
 timing_line "timing global route:"
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $output/setup_paths_grt.rpt
 
-# Raise met1 to met3 capacitance by 12%, as the later kit update does, and time again
-set rc_file [open $platform/setRC.tcl]
-foreach line [split [read $rc_file] "\n"] {
-    if {[regexp {set_layer_rc -layer (met[123]) -capacitance (\S+) -resistance (\S+)} $line -> layer capacitance resistance]} {
-        set_layer_rc -layer $layer -capacitance [expr {$capacitance * 1.12}] -resistance $resistance
-    }
-}
-close $rc_file
+electrical_line "electrical global route:"
+raise_capacitance
 estimate_parasitics -global_routing
 timing_line "timing global route, met1-met3 capacitance +12%:"
+electrical_line "electrical global route, met1-met3 capacitance +12%:"
 
 # Placement picture
 set boxes [open $output/placement_boxes.csv w]
