@@ -20,3 +20,8 @@ foreach clock [all_clocks] {
     }
 }
 puts "gpl_pre: input delay taken off [llength $dangling] ports without a load: [join $dangling {, }]"
+
+# Hold the lanes beside their macros
+if {[info exists ::env(ECA_UNIT_REGIONS)] && $::env(ECA_UNIT_REGIONS)} {
+    source [file join [file dirname [info script]] unit_regions.tcl]
+}
