@@ -38,8 +38,9 @@ def main():
     for name, (x1, y1, x2, y2) in channels.items():
         if name.startswith("V"):
             cuts.append((name, "horizontal", (y1 + y2) / 2, x1, x2))
-    if "W" in channels:
-        x1, y1, x2, y2 = channels["W"]
+    west = "west" if "west" in channels else "W"
+    if west in channels:
+        x1, y1, x2, y2 = channels[west]
         for row in (1, 2, 3):
             beside = channels.get(f"V1.{row}")
             if beside:

@@ -410,10 +410,13 @@ def write_table(path, rows, ratios, flows, units, widths):
         for row in rows:
             x1, y1, x2, y2 = row["box"]
             name = row["channel"]
-            pieces = [f"{piece}: {ratios[piece][0]} / {ratios[piece][1]:.0f}" for piece in ratios
-                      if piece == name or (name == "W" and piece.startswith("W."))]
+            if name == "W":
+                pieces = [f"{piece}: {ratios[piece][0]} / {ratios[piece][1]:.0f}" for piece in ratios if piece.startswith("W.")]
+            else:
+                pieces = [f"{ratios[name][0]} / {ratios[name][1]:.0f}"]
             table.write(f"   * - {name}\n" + cell(f"{x2 - x1:.1f} x {y2 - y1:.1f}") + cell(f"{row['placeable']:,.0f}") +
-                        cell(", ".join(label for label, _ in row["contents"]) or f"shares {row['pool']}") +
+                        cell(", ".join(label + (" (estimate)" if label == "solver" and units["solver"]["estimate"] else "")
+                             for label, _ in row["contents"]) or f"shares {row['pool']}") +
                         cell(f"{100 * row['density']:.1f}%") + cell(", ".join(pieces) or "none"))
 
 
