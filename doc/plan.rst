@@ -293,74 +293,200 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle sized so that the synthesized standard
-cells fill 46% of the core less the macros. From the first netlist of the
-current RTL (658,306 um2 of cells, nine macros of 683.1 x 416.5 um, that
-is 2,560,846 um2):
+cells fill 46% of the core less the macros (nine macros of 683.1 x
+416.54 um, 2,560,846 um2):
 
-    core area = 658,306 / 0.46 + 2,560,846 = 3,992,000 um2
+    core area = cell area / 0.46 + 2,560,846 um2
 
-which gives a core of 2,447.20 x 1,632.00 um on the site and row grid
-(45.94%) and a die of 2,458.24 x 1,642.88 um. ``flow/outline.py`` does this sum, and
-``flow/config.mk`` holds the result. The outline is fixed from RTL freeze on:
+``flow/outline.py`` takes the cell area from the flow's synthesis report,
+snaps the core to the site and row grid at the utilization nearest 46%,
+places the macro grid and sizes its channels (below), and writes the die,
+the core and the macro positions to ``flow/outline.mk``, which
+``flow/config.mk`` includes. It stops if the die exceeds the locked cap of
+4,038,600 um2, the first outline's die. You rerun it with ``make
+flow-outline`` on the netlist of each RTL freeze and commit the include
+with that freeze. ``flow/check_targets.py`` and ``flow/check_layout.tcl``
+hold the database to the include, the utilization to 46% within half a
+point and the core to 3:2 within 0.5%.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Size
-   * - die
-     - 2,458.24 x 1,642.88 um (0 0 to 2458.24 1642.88)
-   * - core
-     - 2,447.20 x 1,632.00 um (5.52 5.44 to 2452.72 1637.44)
-   * - macros
-     - 9 x 683.1 x 416.54 um, 2,560,846 um2
-   * - free core area
-     - 1,432,984 um2
-   * - synthesized standard cells
-     - 658,306 um2, 45.94% of the free area
+   * - Netlist
+     - Cells at synthesis (um2)
+     - Core (um)
+     - Utilization
+     - Die (um2)
+   * - first freeze (66123be), withdrawn
+     - 658,306
+     - 2,447.20 x 1,632.00
+     - 45.94%
+     - 4,038,594
+   * - d19cfbf, the include as committed
+     - 621,245
+     - 2,423.28 x 1,615.68
+     - 45.87%
+     - 3,959,568
+   * - solver in place, estimate (9,000 solver cells)
+     - 339,684
+     - 2,223.64 x 1,482.40
+     - 46.19%
+     - 3,337,003
 
-The macros stand in a 3 by 3 grid, columns packed to the east and rows to
-the north. The top row is mirrored about the x axis (MX) so that rows 1
-and 2 turn their read faces to channel H1, where lanes 0 to 2 capture
-their SRAM data. The bottom row faces band B, which holds lane 3 and most
-of the solver. The coefficient store is mirrored about the y axis (MY) and
-sits at the south-west corner, so its read address faces the link strip.
-``flow/macro_place.tcl`` finds the macros by master and hierarchy, reads
-each pin's face from the LEF and derives the orientation.
+The macros stand in a 3 by 3 grid. The top row is mirrored about the x
+axis (MX) so that rows 1 and 2 turn their read faces to channel H1, where
+lanes 0 to 2 capture their SRAM data. The bottom row faces band B, which
+holds lane 3 and the solver. The coefficient store is mirrored about the
+y axis (MY) and sits at the south-west corner, so its read address faces
+the link strip. ``flow/macro_place.tcl`` finds the macros by master and
+hierarchy, reads each pin's face from the LEF, derives the orientation and
+puts them at the positions of the include.
+
+Every macro face carries pins, so no macro can stand flush with the core
+edge. The north and south channels take the write wraps of rows 1 and 3
+and are at least 16.7 um, so that their rows keep their taps. The east
+strip takes the read address of column 3. Below 23.2 um it holds no rows
+and only routes. Each macro top edge lies 0 to 1.6 um
+above a multiple of the 6.9 um global-route tile, because edges 2.5 and
+3.6 um above it overflowed. Halos of 4.6 x 2.72 um keep cells off the
+macro edges.
+
+Channel plan
+~~~~~~~~~~~~
+
+Each channel's units, density and crossing traffic are derived by
+``flow/outline.py``, which searches the channel widths on a grid (V1
+and V2 equal) and keeps the split closest to both limits:
+
+- Density is the units' area after scan over the row area of the
+  channel, with halos and rows shorter than 14 um left out. The scan
+  area replaces every flop by its scan twin. Each channel must stay at or
+  below 65% (R15). The placer spreads a band's units over the band and
+  the vertical channels beside it, so those share one density.
+- Each macro's write stage (47 scan flops) sits at its write face: lanes
+  0 to 2 in N (I) and band B (Q), lane 3 and the coefficient store in S.
+- Crossing signals are the write wraps (47 a macro), the solver's shared
+  lane bus (80, its reads crossing row 2 in V1 and its writes in V2),
+  the 22 controller pins from their port flops at the north end of the
+  west strip to the controller logic beside band B, 28 idle and
+  saturation signals from the lanes to core control, and the regressor
+  broadcast (29).
+- Free tracks are met2 and met4 across a vertical channel, met1 and met3
+  along a horizontal one, less the global-route adjustments of
+  ``flow/grt_layers.tcl`` and the tracks under the met4 straps and their
+  via stacks. Crossing signals may take at most 70% of them, to leave
+  the rest to the nets of the cells placed there (R14).
+
+With the solver at its estimate, the best 3 by 3 split is:
 
 .. list-table::
    :header-rows: 1
 
    * - Channel
      - Size (um)
-     - Contents
-   * - west strip
-     - 308 x 1,632
-     - link port flops, controller port (north end), solver
+     - Placeable (um2)
+     - Units
+     - Density after scan
+     - Crossing signals / free tracks
+   * - W
+     - 58.9 x 1482.4
+     - 80,465
+     - ingest, controller port, coefficient store, top and resets
+     - 63.8%
+     - W.1: 69 / 118, W.2: 126 / 118, W.3: 0 / 118
    * - N
-     - 2,140 x 15.9
-     - none
+     - 2164.8 x 24.1
+     - 46,283
+     - lanes 0-2 I write stages
+     - 8.0%
+     - 47 / 59
    * - H1
-     - 2,140 x 122
-     - lanes 0 to 2: capture, MAC, write registers
+     - 2164.8 x 86.7
+     - 175,822
+     - lanes 0-2 less write stages
+     - 70.8%
+     - 109 / 213
+   * - V1.1
+     - 49.2 x 416.5
+     - 16,670
+     - shares lanes
+     - 70.8%
+     - 47 / 98
+   * - V1.2
+     - 49.2 x 416.5
+     - 16,670
+     - shares lanes
+     - 70.8%
+     - 87 / 98
+   * - V2.1
+     - 49.2 x 416.5
+     - 16,670
+     - shares lanes
+     - 70.8%
+     - 47 / 98
+   * - V2.2
+     - 49.2 x 416.5
+     - 16,670
+     - shares lanes
+     - 70.8%
+     - 87 / 98
+   * - V3.1
+     - 17.0 x 416.5
+     - 0
+     - shares lanes
+     - 70.8%
+     - 0 / 34
+   * - V3.2
+     - 17.0 x 416.5
+     - 0
+     - shares lanes
+     - 70.8%
+     - 0 / 34
    * - B
-     - 2,140 x 231
-     - solver, lane 3
+     - 2164.8 x 94.8
+     - 193,486
+     - solver (estimate), core control, lane 3 less write stages, lanes 0-2 Q write stages
+     - 66.0%
+     - 109 / 233
+   * - V1.3
+     - 49.2 x 416.5
+     - 16,670
+     - shares band B
+     - 66.0%
+     - 94 / 98
+   * - V2.3
+     - 49.2 x 416.5
+     - 16,670
+     - shares band B
+     - 66.0%
+     - 47 / 98
+   * - V3.3
+     - 17.0 x 416.5
+     - 0
+     - shares band B
+     - 66.0%
+     - 0 / 34
    * - S
-     - 2,140 x 14
-     - coefficient write registers
-   * - V1, V2
-     - 40 wide
-     - write data and wrapped address stages
-   * - V3
-     - 10 wide, plus the die margin
-     - none
+     - 2164.8 x 27.2
+     - 52,993
+     - lane 3 and coefficient write stages
+     - 7.0%
+     - 47 / 67
 
-Each macro top edge lies within 1.4 um above a multiple of 6.9 um, the
-global-route tile, because a tile cut near its middle by a macro edge
-overflowed. The top row only moves south of its target, so the north
-channel keeps its width. Halos of
-4.6 x 2.72 um keep cells off the macro edges.
+The density and crossing figures rest on the solver estimate and on the
+signal counts above, so they are estimates until the new netlist is
+synthesized. The 3 by 3 arrangement does not meet the limits. Lanes 0 to
+2 fill H1 and the gaps beside rows 1 and 2 to 70.8%, and band B reaches
+66.0%. Beside row 2 the west strip carries 126 signals on 118 free
+tracks, and V1 and V2 carry 87 on 98, because row 2 is crossed by the
+three Q write wraps, the solver bus, the controller pins, the lane status
+and the broadcast, about 300 signals against about 340 free tracks across
+the whole width. No split of the widths removes that, and N and S, which
+must stay about 24 um wide for their wraps, are left almost empty. A lane
+also cannot be held to H1 alone: clear of its macros, H1 under column 1
+has about 56,000 um2 of rows for lane 0's 60,100 um2. The arrangement therefore
+has to change before the freeze, with fewer signals crossing row 2 and the
+N and S channels put to use, and be planned again with this script.
 
 Pins
 ~~~~
@@ -413,10 +539,8 @@ RTL freeze
 
 The RTL was frozen at commit 66123be, and the outline above is fixed with
 it. Since then an RTL change needs a reason from a report, a review
-finding or a failing test, and its commit message gives that reason. A
-later netlist keeps the outline, so its synthesized cells may fill less
-than 46% of the free area but never more. ``flow/check_targets.py`` and
-``flow/check_layout.tcl`` hold the outline and that bound.
+finding or a failing test, and its commit message gives that reason. The
+outline is derived again from the netlist of each freeze (Floorplan).
 
 .. list-table::
    :header-rows: 1

@@ -134,3 +134,23 @@ Runs
      - n/a
      - not measured
      - place_05
+   * - place 06, the -6.0 ns fix on place 05's floorplan
+     - d19cfbf, flow of the commit adding runs/place_06.rst
+     - global placement
+     -
+     -
+     -
+     -
+     - n/a
+     -
+     - place_06
+   * - place 06, outline derived by outline.py
+     - d19cfbf, flow of the commit adding runs/place_06.rst
+     - detailed placement, global route (5 rounds)
+     - -0.884 (-1.971 at global route)
+     - -19.91 (-114.52 at global route)
+     - 0.052 (ff, before the tree)
+     - 278,259 after 5 rounds
+     - n/a
+     - 743,398 (96,644 cells at synthesis)
+     - place_06
