@@ -69,6 +69,56 @@ def scale_layer_rc(source, target):
     print(f"kit_update: {target}: capacitance of {', '.join(SCALED_LAYERS)} scaled by {SCALE}")
 
 
+def liberty_cells(path):
+    """{cell: (area, {input pins}, {output pin: function}, mean delay at a middle slew and light load)}"""
+    text = open(path).read()
+    starts = [match.start() for match in re.finditer(r'(?m)^\s*cell\s*\(', text)] + [len(text)]
+    cells = {}
+    for begin, end in zip(starts, starts[1:]):
+        body = text[begin:end]
+        name = re.match(r'\s*cell\s*\(\s*"?(\w+)', body)[1]
+        area = float(re.search(r"\barea\s*:\s*([\d.]+)", body)[1])
+        inputs = set()
+        outputs = {}
+        for pin, pin_body in re.findall(r'(?s)\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{(.*?)\n\s{8}\}', body):
+            direction = re.search(r'direction\s*:\s*"?(\w+)', pin_body)
+            function = re.search(r'\bfunction\s*:\s*"([^"]*)"', pin_body)
+            if direction and direction[1] == "input":
+                inputs.add(pin)
+            elif direction and direction[1] == "output":
+                outputs[pin] = function[1].replace(" ", "") if function else None
+        delays = []
+        for table in re.findall(r'(?s)cell_(?:rise|fall)\s*\(\s*"?\w+"?\s*\)\s*\{.*?values\s*\((.*?)\);', body):
+            rows = [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', table)]
+            # Take a light load, as a delay cell drives one or two pins
+            delays.append(rows[len(rows) // 2][1])
+        cells[name] = (area, inputs, outputs, sum(delays) / len(delays) if delays else None)
+    return cells
+
+
+def replacements(path, banned, target):
+    # Take a single cell of the same pins and function, nearest in delay, and its own family first
+    cells = liberty_cells(path)
+    lines = []
+    for name in sorted(banned):
+        area, inputs, outputs, delay = cells[name]
+        candidates = [other for other, (_, other_inputs, other_outputs, other_delay) in cells.items()
+                      if other not in banned and "lpflow" not in other and "probe" not in other
+                      and other_inputs == inputs and other_outputs == outputs and other_delay is not None]
+        family = name.rsplit("_", 1)[0]
+        own = [other for other in candidates if other.rsplit("_", 1)[0] == family]
+        pool = own or candidates
+        if pool:
+            # Count delays within 50 ps as equal, and take the smaller cell then
+            choice = min(pool, key=lambda other: (round(abs(cells[other][3] - delay) / 0.05), cells[other][0]))
+            lines.append(f"{name} {choice}\n")
+        else:
+            lines.append(f"{name} split\n")
+        print(f"kit_update: {name} ({delay:.3f} ns) -> {lines[-1].split()[1]}")
+    write(target, "".join(lines))
+    print(f"kit_update: {target}: {len(lines)} replacements")
+
+
 def banned_cells(target):
     every = None
     for corner in CORNERS:
@@ -88,6 +138,7 @@ def banned_cells(target):
             sys.exit(f"kit_update: no cell of the banned family {family} in the kit's Liberty")
     write(target, "".join(f"{name}\n" for name in sorted(every)))
     print(f"kit_update: {target}: {len(every)} banned cells")
+    return every
 
 
 def main():
@@ -99,7 +150,8 @@ def main():
     for rc in ("min", "nom", "max"):
         scale_rules(RULES.format(rc=rc), os.path.join(args.output, f"rules.openrcx.sky130A_late.{rc}.calibre"))
     scale_layer_rc(LAYER_RC, os.path.join(args.output, "layer_rc.tcl"))
-    banned_cells(os.path.join(args.output, "banned_cells.txt"))
+    banned = banned_cells(os.path.join(args.output, "banned_cells.txt"))
+    replacements(LIBERTY.format(corner=CORNERS[0]), banned, os.path.join(args.output, "replacements.txt"))
 
 
 if __name__ == "__main__":
