@@ -5,6 +5,7 @@ SIGNOFF_OUT := build/signoff
 export TMPDIR := /tmp
 
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: all test ci model-test unit-test bench mutants coverage xcheck scan-shift check-layout signoff clean
 

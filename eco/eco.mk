@@ -1,0 +1,69 @@
+# Late kit update ECO targets
+
+SHELL := /bin/bash
+KIT_UPDATE := $(CURDIR)/build/kit_update
+ECO_WORK := $(CURDIR)/build/eco
+ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/ollerton_eca/eco
+ECO_BASE_DB ?= $(FLOW_RESULTS)/6_final.odb
+ECO_THREADS ?= 3
+OPENROAD = openroad -no_init -exit
+
+# Extract one database at the slow and fast corners, one session each: $(call extract,DB,RULES_MAX,RULES_MIN,FOLDER)
+define extract
+	mkdir -p $(4)
+	EXTRACT_DB=$(1) EXTRACT_RULES=$(2) EXTRACT_SPEF=$(4)/max.spef $(OPENROAD) -threads 1 eco/extract.tcl > $(4)/max.log 2>&1 & max=$$!; \
+	EXTRACT_DB=$(1) EXTRACT_RULES=$(3) EXTRACT_SPEF=$(4)/min.spef $(OPENROAD) -threads 1 eco/extract.tcl > $(4)/min.log 2>&1 & min=$$!; \
+	wait $$max; max_status=$$?; wait $$min; min_status=$$?; tail -n 1 $(4)/max.log $(4)/min.log; \
+	test $$max_status -eq 0 && test $$min_status -eq 0
+endef
+
+.PHONY: kit-update eco eco-extract-base eco-run eco-final eco-extract eco-report eco-checks
+
+kit-update:
+	python3 eco/kit_update.py $(KIT_UPDATE)
+
+# Build the base first when its database is missing
+$(FLOW_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory flow-final
+
+eco-extract-base: flow-views kit-update $(ECO_BASE_DB)
+	$(call extract,$(ECO_BASE_DB),$(KIT_UPDATE)/rules.openrcx.sky130A_late.max.calibre,$(KIT_UPDATE)/rules.openrcx.sky130A_late.min.calibre,$(ECO_WORK)/base_spef)
+
+eco-run: eco-extract-base
+	mkdir -p $(ECO_RESULTS)
+	set -o pipefail; ECO_BASE_DB=$(ECO_BASE_DB) ECO_RESULTS=$(ECO_RESULTS) ECO_VIEWS=$(KIT_UPDATE) ECO_THREADS=$(ECO_THREADS) \
+	    ECO_SPEF_SLOW=$(ECO_WORK)/base_spef/max.spef ECO_SPEF_FAST=$(ECO_WORK)/base_spef/min.spef \
+	    $(OPENROAD) -threads $(ECO_THREADS) eco/eco.tcl 2>&1 | tee $(ECO_WORK)/eco.log
+
+# Final report and GDS of the ECO variant, with the late RC
+eco-final:
+	$(ORFS) FLOW_VARIANT=eco LAYER_PARASITICS_FILE=$(KIT_UPDATE)/layer_rc.tcl \
+	    RCX_RULES=$(KIT_UPDATE)/rules.openrcx.sky130A_late.max.calibre do-6_report do-gds
+
+eco-extract:
+	$(call extract,$(ECO_RESULTS)/6_final.odb,$(KIT_UPDATE)/rules.openrcx.sky130A_late.max.calibre,$(KIT_UPDATE)/rules.openrcx.sky130A_late.min.calibre,$(ECO_WORK)/eco_spef)
+
+# Both modes at both corners, before and after, on the late rules' parasitics
+eco-report:
+	set -o pipefail; REPORT_DB=$(ECO_BASE_DB) REPORT_LABEL=before REPORT_SPEF=$(ECO_WORK)/base_spef \
+	    $(OPENROAD) -threads $(ECO_THREADS) eco/report.tcl 2>&1 | tee $(ECO_WORK)/report_before.log
+	set -o pipefail; REPORT_DB=$(ECO_RESULTS)/6_final.odb REPORT_LABEL=after REPORT_SPEF=$(ECO_WORK)/eco_spef \
+	    $(OPENROAD) -threads $(ECO_THREADS) eco/report.tcl 2>&1 | tee $(ECO_WORK)/report_after.log
+	grep -h "^eco: \(before\|after\) " $(ECO_WORK)/report_before.log $(ECO_WORK)/report_after.log
+
+eco: eco-run
+	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory eco-extract
+	$(MAKE) --no-print-directory eco-report
+
+# No banned cell, the footprint share, the macros, then the base level's own layout checks on the ECO database
+eco-checks:
+	status=0; \
+	CHECK_BASE_DB=$(ECO_BASE_DB) CHECK_ECO_DB=$(ECO_RESULTS)/6_final.odb CHECK_BANNED=$(KIT_UPDATE)/banned_cells.txt \
+	    CHECK_OUT=build/eco_checks $(OPENROAD) -threads 1 eco/check_eco.tcl || status=1; \
+	mkdir -p $(FLOW_WORK)/reports/sky130hd/ollerton_eca/eco; \
+	cp $(FLOW_REPORTS)/synth_stat.txt $(FLOW_WORK)/reports/sky130hd/ollerton_eca/eco/ || status=1; \
+	CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_OUT=build/eco_checks/layout \
+	    CHECK_SPEF_SLOW=$(ECO_WORK)/eco_spef/max.spef CHECK_SPEF_FAST=$(ECO_WORK)/eco_spef/min.spef \
+	    $(OPENROAD) -threads $(FLOW_THREADS) flow/check_layout.tcl || status=1; \
+	exit $$status

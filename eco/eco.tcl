@@ -1,0 +1,328 @@
+# Late kit update ECO
+
+set project [file normalize [file join [file dirname [info script]] ..]]
+source $project/eco/timing.tcl
+set start [clock seconds]
+
+proc step {text} {
+    global start
+    set elapsed [expr {[clock seconds] - $start}]
+    puts [format "eco: %d:%02d:%02d %s" [expr {$elapsed / 3600}] [expr {$elapsed / 60 % 60}] [expr {$elapsed % 60}] $text]
+}
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set base_db [setting ECO_BASE_DB $project/build/flow/results/sky130hd/ollerton_eca/base/6_final.odb]
+set output [setting ECO_RESULTS $project/build/flow/results/sky130hd/ollerton_eca/eco]
+set views [setting ECO_VIEWS $project/build/kit_update]
+set spef_slow [setting ECO_SPEF_SLOW $project/build/eco/base_spef/max.spef]
+set spef_fast [setting ECO_SPEF_FAST $project/build/eco/base_spef/min.spef]
+set drt_end_iteration [setting ECO_DRT_END_ITERATION 64]
+set antenna_rounds [setting ECO_ANTENNA_ROUNDS 3]
+set allow_congestion [setting ECO_ALLOW_CONGESTION 0]
+file mkdir $output
+
+# Read the base with the late RC
+step "base $base_db"
+eco_load $project $base_db
+eco_read_mode $project flow
+source $views/layer_rc.tcl
+estimate_parasitics -placement
+read_spef -corner slow $spef_slow
+read_spef -corner fast $spef_fast
+step "parasitics $spef_slow (slow), $spef_fast (fast), layer RC $views/layer_rc.tcl"
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Keep the flow's don't-use list, and add the banned cells
+set config [open $project/flow/config.mk]
+regexp {export DONT_USE_CELLS = ((?:[^\n]*\\\n)*[^\n]*)} [read $config] -> dont_use
+close $config
+set banned [split [string trim [read [set file [open $views/banned_cells.txt]]]] "\n"]
+close $file
+set dont_use [concat [string map {"\\" ""} $dont_use] $banned]
+set_dont_use [get_lib_cells $dont_use]
+step "[llength $dont_use] cells set don't-use, [llength $banned] of them banned"
+
+# Record the base: each cell's master, place and status, each net's pins
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+        continue
+    }
+    dict set base_cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+set base_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    dict set base_nets [$net getName] [net_pins $net]
+}
+step "base: [dict size $base_cells] standard cells without fill, [dict size $base_nets] signal nets"
+set before [eco_timing before]
+
+# Open the placement and the global routes
+remove_fillers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -start_incremental
+
+# Swap banned cells for their replacements, or split a 2111 gate into a 211 gate and a two-input gate
+set replacements [dict create]
+set file [open $views/replacements.txt]
+foreach {cell replacement} [read $file] {
+    dict set replacements $cell $replacement
+}
+close $file
+set split_second {
+    a2111o {sky130_fd_sc_hd__a211o_1 sky130_fd_sc_hd__or2_1 X}
+    a2111oi {sky130_fd_sc_hd__a211o_1 sky130_fd_sc_hd__nor2_1 Y}
+    o2111a {sky130_fd_sc_hd__o211a_1 sky130_fd_sc_hd__and2_1 X}
+    o2111ai {sky130_fd_sc_hd__o211a_1 sky130_fd_sc_hd__nand2_1 Y}
+}
+set swapped 0
+set split 0
+foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {![dict exists $replacements $cell]} {
+        continue
+    }
+    set replacement [dict get $replacements $cell]
+    if {$replacement ne "split"} {
+        if {![$inst swapMaster [$db findMaster $replacement]]} {
+            error "eco: [$inst getName] cannot take $replacement"
+        }
+        incr swapped
+        continue
+    }
+
+    # Split: the first gate takes A1, A2, B1 and C1, the second its output and D1
+    regexp {__(\w+?)_\d+$} $cell -> family
+    lassign [dict get $split_second $family] first_cell second_cell second_output
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set pin_nets [dict create]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            dict set pin_nets [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    set output_pin [expr {[string index $family end] eq "i" ? "Y" : "X"}]
+    odb::dbInst_destroy $inst
+    set first [odb::dbInst_create $block [$db findMaster $first_cell] ${name}_eco_first]
+    set second [odb::dbInst_create $block [$db findMaster $second_cell] $name]
+    set middle [odb::dbNet_create $block ${name}_eco_net]
+    foreach pin {A1 A2 B1 C1} {
+        [$first findITerm $pin] connect [dict get $pin_nets $pin]
+    }
+    [$first findITerm X] connect $middle
+    [$second findITerm A] connect $middle
+    [$second findITerm B] connect [dict get $pin_nets D1]
+    [$second findITerm $second_output] connect [dict get $pin_nets $output_pin]
+    foreach new [list $first $second] {
+        $new setLocation $x $y
+        $new setPlacementStatus PLACED
+    }
+    incr split
+}
+step "banned cells: $swapped swapped, $split split"
+
+# Repair slew, capacitance, setup and hold under the late RC
+repair_design
+step "repair_design done"
+repair_timing -setup -repair_tns [setting ECO_REPAIR_TNS 100] -max_passes [setting ECO_SETUP_PASSES 10000]
+step "setup repair done"
+repair_timing -hold -hold_margin 0.05 -max_passes [setting ECO_HOLD_PASSES 10000]
+step "hold repair done (func)"
+
+# Repair hold in scan shift too, whose chains the functional constraints hold still
+eco_read_mode $project shift
+repair_timing -hold -hold_margin 0.05 -max_passes [setting ECO_HOLD_PASSES 10000]
+step "hold repair done (shift)"
+eco_read_mode $project flow
+
+# Legalize only new and resized cells: lock every cell whose master and place are the base's
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_cells $name]} {
+        continue
+    }
+    lassign [dict get $base_cells $name] master x y orient status
+    if {$master eq [[$inst getMaster] getName] && [list $x $y] eq [$inst getLocation] && $status ne "LOCKED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst $status
+    }
+}
+step "[expr {[llength $locked] / 2}] base cells locked"
+detailed_placement
+foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+}
+check_placement -verbose
+global_connect
+step "detailed placement done"
+
+# Sort the changes: added, removed, resized and moved cells
+set added {}
+set removed {}
+set resized {}
+set moved {}
+set kinds [dict create]
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+        continue
+    }
+    set name [$inst getName]
+    if {![dict exists $base_cells $name]} {
+        lappend added $name
+        dict incr kinds "added [$master getName]"
+        dict set changed_cells $name 1
+        continue
+    }
+    lassign [dict get $base_cells $name] base_master x y orient
+    if {$base_master ne [$master getName]} {
+        lappend resized $name
+        dict incr kinds "$base_master -> [$master getName]"
+        dict set changed_cells $name 1
+    } elseif {[list $x $y] ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        lappend moved $name
+        dict set changed_cells $name 1
+    }
+}
+dict for {name record} $base_cells {
+    if {[$block findInst $name] eq "NULL"} {
+        lappend removed $name
+        dict incr kinds "removed [lindex $record 0]"
+    }
+}
+
+# Find the nets whose pins changed, or that reach a changed cell
+set touched {}
+set new_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    set pins [net_pins $net]
+    set reaches_change 0
+    foreach iterm [$net getITerms] {
+        if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+            set reaches_change 1
+            break
+        }
+    }
+    if {![dict exists $base_nets $name]} {
+        incr new_nets
+        lappend touched $net
+    } elseif {$reaches_change || [dict get $base_nets $name] ne $pins} {
+        lappend touched $net
+    }
+}
+
+# Drop the old wires of every touched net, so the router connects them afresh
+set wires_destroyed 0
+set layers [dict create]
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {[$shape isVia]} {
+                continue
+            }
+            dict incr layers [[$shape getTechLayer] getName]
+        }
+        odb::dbWire_destroy $wire
+        incr wires_destroyed
+    }
+}
+step "[llength $touched] nets to reroute ($new_nets new, $wires_destroyed old wires removed)"
+if {$allow_congestion} {
+    global_route -end_incremental -allow_congestion
+} else {
+    global_route -end_incremental
+}
+step "incremental global route done"
+
+# Route the touched nets, bounded in rounds where the base still has violations
+set_thread_count [setting ECO_THREADS 3]
+set route_start [clock seconds]
+detailed_route -output_drc $output/eco_route_drc.rpt -droute_end_iter $drt_end_iteration \
+    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+step "detailed route done in [expr {[clock seconds] - $route_start}] s"
+
+# Repair antennas, each round with another detailed route
+for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
+    repair_antennas -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $output/eco_route_drc.rpt -droute_end_iter $drt_end_iteration \
+        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    step "antenna round $round done"
+}
+set antenna_nets [check_antennas -report_file $output/eco_antennas.log]
+step "$antenna_nets nets break an antenna rule"
+
+# Count the new wires of the touched nets by layer
+set routed_layers [dict create]
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    foreach shape [$wire getShapes] {
+        if {![$shape isVia]} {
+            dict incr routed_layers [[$shape getTechLayer] getName]
+        }
+    }
+}
+
+# Fill and connect supplies
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+global_connect
+
+# Write the database as the fill stage of the ECO variant
+write_db $output/6_1_fill.odb
+file copy -force [file join [file dirname $base_db] 6_final.sdc] $output/6_1_fill.sdc
+step "wrote $output/6_1_fill.odb"
+
+# Report the changes
+set base_count [dict size $base_cells]
+set diodes 0
+foreach name $added {
+    if {[regexp {__diode_} [[[$block findInst $name] getMaster] getName]]} {
+        incr diodes
+    }
+}
+set changes [expr {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved]}]
+puts "eco: changes against $base_count base cells"
+puts [format "eco:   added %d (%d antenna diodes), removed %d, resized %d, moved %d: %d, %.2f%%" \
+    [llength $added] $diodes [llength $removed] [llength $resized] [llength $moved] $changes [expr {100.0 * $changes / $base_count}]]
+foreach kind [lsort [dict keys $kinds]] {
+    puts [format "eco:   %-60s %d" $kind [dict get $kinds $kind]]
+}
+puts "eco: nets rerouted [llength $touched] ($new_nets new)"
+foreach layer [lsort [dict keys $layers]] {
+    puts "eco:   wire shapes removed on $layer: [dict get $layers $layer]"
+}
+
+foreach layer [lsort [dict keys $routed_layers]] {
+    puts "eco:   wire shapes routed on $layer: [dict get $routed_layers $layer]"
+}
+step "done"
