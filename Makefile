@@ -6,6 +6,7 @@ export TMPDIR := /tmp
 
 include flow/flow.mk
 include eco/eco.mk
+include handoff/handoff.mk
 
 .PHONY: all test ci model-test unit-test bench mutants coverage xcheck scan-shift check-layout signoff clean
 

@@ -35,7 +35,7 @@ proc cells_of {block} {
     set macros [dict create]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        set record [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+        set record [list [$master getName] {*}[$inst getLocation] [$inst getOrient] [$master getType]]
         if {[$master isBlock]} {
             dict set macros [$inst getName] $record
         } elseif {[$master getType] ne "CORE_SPACER"} {
@@ -96,11 +96,17 @@ if {[catch {
             incr removed
         }
     }
-    set base_count [dict size $cells(base)]
+    # Count against the logic cells alone, taps left out, so the share is not diluted by them
+    set base_count 0
+    dict for {name record} $cells(base) {
+        if {[lindex $record end] ne "CORE_WELLTAP"} {
+            incr base_count
+        }
+    }
     set changed [expr {$added + $removed + $resized + $moved}]
     set share [expr {double($changed) / $base_count}]
     verdict [expr {$base_count > 0 && $share <= $limit}] [format \
-        "changed standard cells %d of %d (%.2f%%: added %d, removed %d, resized %d, moved %d), limit %.0f%%" \
+        "changed standard cells %d against %d logic cells of the base (%.2f%%: added %d, removed %d, resized %d, moved %d), limit %.0f%%" \
         $changed $base_count [expr {100 * $share}] $added $removed $resized $moved [expr {100 * $limit}]]
 
     # Macros at the base's place and orientation

@@ -32,7 +32,6 @@ step "base $base_db"
 eco_load $project $base_db
 eco_read_mode $project flow
 source $views/layer_rc.tcl
-estimate_parasitics -placement
 read_spef -corner slow $spef_slow
 read_spef -corner fast $spef_fast
 step "parasitics $spef_slow (slow), $spef_fast (fast), layer RC $views/layer_rc.tcl"
@@ -53,10 +52,14 @@ step "[llength $dont_use] cells set don't-use, [llength $banned] of them banned"
 
 # Record the base: each cell's master, place and status, each net's pins
 set base_cells [dict create]
+set base_taps 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
         continue
+    }
+    if {[$master getType] eq "CORE_WELLTAP"} {
+        incr base_taps
     }
     dict set base_cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
@@ -238,17 +241,27 @@ foreach net [$block getNets] {
     }
 }
 
+# Layers that a net's wire runs on
+proc wire_layers {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set found {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            lappend found [[$decoder getLayer] getName]
+        }
+    }
+    return [lsort -unique $found]
+}
+
 # Drop the old wires of every touched net, so the router connects them afresh
 set wires_destroyed 0
 set layers [dict create]
 foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} {
-                continue
-            }
-            dict incr layers [[$shape getTechLayer] getName]
+        foreach layer [wire_layers $wire] {
+            dict incr layers $layer
         }
         odb::dbWire_destroy $wire
         incr wires_destroyed
@@ -279,17 +292,15 @@ for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
 set antenna_nets [check_antennas -report_file $output/eco_antennas.log]
 step "$antenna_nets nets break an antenna rule"
 
-# Count the new wires of the touched nets by layer
+# Count the touched nets on each layer, after routing
 set routed_layers [dict create]
 foreach net $touched {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia]} {
-            dict incr routed_layers [[$shape getTechLayer] getName]
-        }
+    foreach layer [wire_layers $wire] {
+        dict incr routed_layers $layer
     }
 }
 
@@ -302,8 +313,8 @@ write_db $output/6_1_fill.odb
 file copy -force [file join [file dirname $base_db] 6_final.sdc] $output/6_1_fill.sdc
 step "wrote $output/6_1_fill.odb"
 
-# Report the changes
-set base_count [dict size $base_cells]
+# Report the changes against the base's logic cells, taps left out
+set base_count [expr {[dict size $base_cells] - $base_taps}]
 set diodes 0
 foreach name $added {
     if {[regexp {__diode_} [[[$block findInst $name] getMaster] getName]]} {
@@ -311,7 +322,7 @@ foreach name $added {
     }
 }
 set changes [expr {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved]}]
-puts "eco: changes against $base_count base cells"
+puts "eco: changes against $base_count logic cells of the base"
 puts [format "eco:   added %d (%d antenna diodes), removed %d, resized %d, moved %d: %d, %.2f%%" \
     [llength $added] $diodes [llength $removed] [llength $resized] [llength $moved] $changes [expr {100.0 * $changes / $base_count}]]
 foreach kind [lsort [dict keys $kinds]] {
@@ -319,10 +330,10 @@ foreach kind [lsort [dict keys $kinds]] {
 }
 puts "eco: nets rerouted [llength $touched] ($new_nets new)"
 foreach layer [lsort [dict keys $layers]] {
-    puts "eco:   wire shapes removed on $layer: [dict get $layers $layer]"
+    puts "eco:   nets on $layer before: [dict get $layers $layer]"
 }
 
 foreach layer [lsort [dict keys $routed_layers]] {
-    puts "eco:   wire shapes routed on $layer: [dict get $routed_layers $layer]"
+    puts "eco:   nets on $layer after: [dict get $routed_layers $layer]"
 }
 step "done"

@@ -1,0 +1,154 @@
+Late kit update ECO
+===================
+
+The kit's late update bans some standard cells and raises the capacitance
+of the lower metals. Ollerton-ECA takes it by an ECO on the signed-off base
+database, so the base's RTL, scripts and database stay as they are and
+``make`` still rebuilds the base exactly. The ECO database is the level
+``ollerton_eca_eco``. It has the base's limits, and its own sign-off
+configuration, ``signoff/ollerton_eca_eco.toml``.
+
+The update
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells or layers
+     - Where the ECO takes it from
+   * - banned cells
+     - the ``a2111o``, ``a2111oi``, ``o2111a`` and ``o2111ai`` families,
+       every ``dlygate4sd`` and ``dlymetal6s`` delay cell, and
+       ``clkbuf_1``
+     - ``banned_cells.txt``, found by name in the kit's Liberty at all
+       three corners
+   * - capacitance per unit length
+     - met1, met2 and met3, 12% up, both coupling and fringe
+     - OpenRCX rules for the min, nom and max corners, and the layer RC
+       that repair and estimates use
+
+``eco/kit_update.py`` writes these run-time views into
+``build/kit_update`` from the kit's own files. No kit file is kept in the
+repository. The script stops if a banned family has no cell in the
+Liberty or a scaled layer is missing from the rules.
+
+For each banned cell it also finds a replacement of the same pins and
+function whose delay is nearest at the slow corner (``replacements.txt``).
+The 2111 families have no such cell, so an instance of them is split into
+a 211 gate (named ``INSTANCE_eco_first``) and a two-input gate that keeps
+the instance's name. The base is synthesized, built and repaired with every
+banned cell on its don't-use list, so a signed-off base is expected to hold
+none of them.
+
+Running it
+----------
+
+You run the ECO from the base's routed database with::
+
+    make eco            # base database to ECO database and GDS
+    make eco-checks     # the project's own ECO checks
+    signoff run signoff/ollerton_eca_eco.toml
+
+``make eco`` builds the base first if
+``build/flow/results/sky130hd/ollerton_eca/base/6_final.odb`` is missing.
+``ECO_BASE_DB`` names another start database.
+
+The steps
+---------
+
+#. The base is extracted again at the slow and fast corners with the late
+   rules (``build/eco/base_spef``).
+#. ``eco/eco.tcl`` reads the base, the late layer RC and those parasitics,
+   records every cell's master, place and status and every net's pins, and
+   prints the timing before the ECO.
+#. Fillers are removed and incremental global routing is opened.
+#. Banned instances are swapped or split.
+#. ``repair_design`` repairs slew and capacitance, ``repair_timing``
+   repairs setup and hold (hold margin 0.05 ns) with the repair
+   constraints, and hold again with the scan shift constraints. The banned
+   cells are on the don't-use list, so no repair brings them back.
+#. Every base cell whose master and place are unchanged is set ``LOCKED``
+   for ``detailed_placement``, so only new and resized cells move, and is
+   set back to its own status afterwards.
+#. Each net whose pins changed, or that reaches a changed cell, loses its
+   old wires. Incremental global routing closes, and ``detailed_route``
+   routes those nets.
+#. Antennas are checked and repaired (``ECO_ANTENNA_ROUNDS``, three
+   rounds at most), each round with another detailed route.
+#. Fillers are placed again and supplies connected. The result is written
+   as ``6_1_fill.odb`` of the flow variant ``eco``, whose final report and
+   GDS the flow then makes with the late rules and layer RC.
+#. The ECO database is extracted with the late rules, and
+   ``eco/report.tcl`` times both modes at both corners, before and after.
+
+The log ``build/eco/eco.log`` lists the changes: cells added, removed,
+resized and moved, each kind of change with its count, the nets rerouted,
+and the wire shapes removed and routed on each layer.
+
+What the ECO may change
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+     - Checked by
+   * - banned instances
+     - none left
+     - ``eco/check_eco.tcl``
+   * - standard cells whose master or place changed, added and removed ones
+       included
+     - at most 5% of the base's logic cells (taps, fill and decap not
+       counted)
+     - ``eco/check_eco.tcl``
+   * - macros
+     - at the base's place and orientation
+     - ``eco/check_eco.tcl``
+   * - ports, pins, pin order, outline, clock tree
+     - unchanged
+     - ``[frozen]`` of the sign-off configuration
+   * - logic
+     - sizes, buffers and like-pin swaps only, except a split 2111 gate
+     - ``[frozen]`` of the sign-off configuration
+   * - every target of the base level, hold buffers included
+     - met with the late RC
+     - sign-off and ``flow/check_layout.tcl`` on the ECO database
+
+Footprint
+---------
+
+The footprint is not yet measured on a signed-off base. The scripts were
+proven on an earlier routed database that still has routing shorts, so its
+figures say how the scripts behave and nothing about the ECO of the
+signed-off block. The table is filled from ``build/eco/eco.log`` and
+``build/eco_checks/check_eco.txt`` of the run on the signed-off base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - logic cells of the base
+     - not yet measured on a signed-off base
+   * - banned instances swapped or split
+     - not yet measured on a signed-off base
+   * - cells added, removed, resized, moved
+     - not yet measured on a signed-off base
+   * - share of logic cells changed
+     - not yet measured on a signed-off base
+   * - nets rerouted
+     - not yet measured on a signed-off base
+   * - worst setup and hold slack, each mode and corner
+     - not yet measured on a signed-off base
+
+Testing the scripts
+-------------------
+
+``tests/eco/plant.tcl`` writes a bad copy of a database. It can swap
+buffers for banned buffers, rebuild two-input gates as 2111 gates of the
+same function (``A`` on the first input pair, ``B`` on the rest), shift
+a share of the cells by one site and move a macro by 10 um. A planted
+base exercises the swaps and splits of the ECO, and a planted ECO database
+must fail every check of ``eco/check_eco.tcl``.
