@@ -40,13 +40,22 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Keep the flow's don't-use list, and add the banned cells
-set config [open $project/flow/config.mk]
-regexp {export DONT_USE_CELLS = ((?:[^\n]*\\\n)*[^\n]*)} [read $config] -> dont_use
-close $config
+# Keep the flow's and the platform's don't-use lists, and add the banned cells.
+# Without the platform's list, repair picks probe_p_8, whose pins have no shape that global routing can reach.
+set dont_use {}
+foreach config_file [list $project/flow/config.mk $::env(FLOW_HOME)/platforms/sky130hd/config.mk] {
+    set config [open $config_file]
+    foreach {match cells} [regexp -all -inline {export DONT_USE_CELLS \+?= ((?:[^\n]*\\\n)*[^\n]*)} [read $config]] {
+        lappend dont_use {*}[string map {"\\" ""} $cells]
+    }
+    close $config
+}
+if {"sky130_fd_sc_hd__probe_p_8" ni $dont_use} {
+    error "eco: the platform's don't-use list was not found"
+}
 set banned [split [string trim [read [set file [open $views/banned_cells.txt]]]] "\n"]
 close $file
-set dont_use [concat [string map {"\\" ""} $dont_use] $banned]
+set dont_use [lsort -unique [concat $dont_use $banned]]
 set_dont_use [get_lib_cells $dont_use]
 step "[llength $dont_use] cells set don't-use, [llength $banned] of them banned"
 
