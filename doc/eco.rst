@@ -52,7 +52,36 @@ You run the ECO from the base's routed database with::
 
 ``make eco`` builds the base first if
 ``build/flow/results/sky130hd/ollerton_eca/base/6_final.odb`` is missing.
-``ECO_BASE_DB`` names another start database.
+These variables change a run. Their defaults are meant for the signed-off
+base, and the bounds are only for trials on a database that is not clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``ECO_BASE_DB``
+     - the base's ``6_final.odb``
+     - another start database
+   * - ``ECO_SETUP_PASSES``, ``ECO_HOLD_PASSES``
+     - 10000
+     - bound the repair passes
+   * - ``ECO_REPAIR_TNS``
+     - 100
+     - share of violating endpoints that setup repair works on (%)
+   * - ``ECO_DRT_END_ITERATION``
+     - 64
+     - last detailed-routing round
+   * - ``ECO_ANTENNA_ROUNDS``
+     - 3
+     - antenna repair rounds
+   * - ``ECO_ALLOW_CONGESTION``
+     - 0
+     - let incremental global routing finish with overflow
+   * - ``ECO_THREADS``
+     - 3
+     - threads of the ECO session
 
 The steps
 ---------

@@ -6,6 +6,7 @@ ECO_WORK := $(CURDIR)/build/eco
 ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/ollerton_eca/eco
 ECO_BASE_DB ?= $(FLOW_RESULTS)/6_final.odb
 ECO_THREADS ?= 3
+export ECO_SETUP_PASSES ECO_HOLD_PASSES ECO_REPAIR_TNS ECO_DRT_END_ITERATION ECO_ANTENNA_ROUNDS ECO_ALLOW_CONGESTION
 OPENROAD = openroad -no_init -exit
 
 # Extract one database at the slow and fast corners, one session each: $(call extract,DB,RULES_MAX,RULES_MIN,FOLDER)

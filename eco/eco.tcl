@@ -287,15 +287,13 @@ step "incremental global route done"
 # Route the touched nets, bounded in rounds where the base still has violations
 set_thread_count [setting ECO_THREADS 3]
 set route_start [clock seconds]
-detailed_route -output_drc $output/eco_route_drc.rpt -droute_end_iter $drt_end_iteration \
-    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+detailed_route -output_drc $output/eco_route_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
 step "detailed route done in [expr {[clock seconds] - $route_start}] s"
 
 # Repair antennas, each round with another detailed route
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas -iterations 5 -ratio_margin 30
-    detailed_route -output_drc $output/eco_route_drc.rpt -droute_end_iter $drt_end_iteration \
-        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    detailed_route -output_drc $output/eco_route_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
     step "antenna round $round done"
 }
 set antenna_nets [check_antennas -report_file $output/eco_antennas.log]
