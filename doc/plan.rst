@@ -96,11 +96,13 @@ Units and pipeline
    * - lane (x ``LANES``)
      - ``eca_lane``
      - operand select, complex multiply, saturating adders, read-modify-write
-       pipeline, two accumulator macros
+       pipeline, the solver's port multiplexers and read normalizer, two
+       accumulator macros
    * - solver
-     - ``eca_solver``, ``eca_workset``, ``eca_cmac``, ``eca_rsqrt``,
-       ``eca_norm``, ``eca_solve_seq``
-     - two working sets, one complex MAC, one reciprocal square root
+     - ``eca_solver``, ``eca_cmac``, ``eca_rsqrt``, ``eca_norm``,
+       ``eca_solve_seq``
+     - one complex MAC, one reciprocal square root, a pivot row and
+       y registers for two subbands, working in place in the lane macros
    * - coefficient store
      - ``eca_coef_store``
      - page register, solver port, readout pipeline, one macro
@@ -163,24 +165,229 @@ address.
 Solver
 ~~~~~~
 
-For each subband the solver reads the 44 terms, normalizes R with one
-block exponent so that its largest diagonal entry lies in [0.25, 0.5),
-adds the loading to the diagonal, and factors R = U^H U in place with p
-carried as a ninth column, so U_k9 is the forward-substitution result y_k.
-Back substitution U c = y gives the correction, and the new taps are
+For each subband the solver normalizes R with one block exponent so that
+its largest diagonal entry lies in [0.25, 0.5), adds the loading to the
+diagonal, and factors R = U^H U with p carried as a ninth column, so that
+the ninth column of the factor is the forward-substitution result y. Back
+substitution U c = y gives the correction, and the new taps are
 sat(w_visible + c). Each pivot needs a reciprocal square root, which feeds
 every later pivot, so one subband alone leaves the MAC mostly idle. The
-solver keeps two working sets and interleaves two subbands on its one
-complex MAC.
+solver therefore interleaves two subbands on its one complex MAC.
 
-The work is 184 complex MAC operations a subband: 28 for the pivots,
-120 for the rows of U including the ninth column, and 36 for back
-substitution. For 32 subbands that is 5,888 cycles at one operation a
-cycle. The requirement allows 8,000 cycles from the window's close to the
-last coefficient write, and the lanes' drain takes about 35 of them. The
-schedule reaches that only if the MAC accumulates back to back into one
-sum and the reciprocal square root takes at most 20 cycles, so both are
-budgets of their units.
+The factorization runs in place in the accumulator macros. From launch
+to its last access the solver owns both ports of every lane macro, and
+nothing else uses them: the lanes are drained before launch, and a start
+received while the engine is busy is held until the solve ends. The next
+window's first update of each term is a write, so what the solver leaves
+in the macros is never accumulated into.
+
+In-place storage
+^^^^^^^^^^^^^^^^
+
+Row k of U (k < j < 8) is written over the term (k, j) of R, at the same
+lane and address ``{subband, local term}``. Its I part goes to the lane's
+I macro and its Q part to the Q macro. The diagonal and p terms are read
+and never written. Each subband is solved from its own words, so the two
+subbands in flight never share an address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 31:18
+     - Bits 17:0
+   * - raw term (after accumulation)
+     - upper bits of the 32-bit two's complement sum
+     - lower bits of the sum
+   * - U entry (working format)
+     - copies of bit 17
+     - 18-bit part, 17 fraction bits
+
+The solver holds in registers only what is in flight for each of its two
+subbands: nine complex entries of the pivot row and column (the column of
+U above the pivot, the diagonal term, the row terms being reduced and p),
+eight y values with their exponents, eight reciprocal square roots, and
+the pipelines. A raw term is read exactly once, normalized on the way in,
+and every value written back is in the working format.
+
+Shared bus
+^^^^^^^^^^
+
+The solver reaches the lanes over one bus. Each end has a register: the
+solver's output register drives the lanes' input registers, and each
+lane's output register drives the merged return into the solver's input
+register. An unselected lane returns zeros, so the return is the OR of the
+lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Use
+   * - ``bus_read_valid``
+     - 1
+     - solver to lanes
+     - port 1 read
+   * - ``bus_read_lane``
+     - 2
+     - solver to lanes
+     - lane of the read
+   * - ``bus_read_address``
+     - 9
+     - solver to lanes
+     - ``{subband, local term}``
+   * - ``bus_read_shift``
+     - 6
+     - solver to lanes
+     - block exponent S of the normalizer
+   * - ``bus_write_valid``
+     - 1
+     - solver to lanes
+     - port 0 write
+   * - ``bus_write_lane``
+     - 2
+     - solver to lanes
+     - lane of the write
+   * - ``bus_write_address``
+     - 9
+     - solver to lanes
+     - ``{subband, local term}``
+   * - ``bus_write_data``
+     - 36
+     - solver to lanes
+     - I and Q parts in the working format, I in bits 35:18
+   * - ``bus_return``
+     - 42
+     - lanes to solver
+     - leading-bit position (bits 41:36), I and Q parts (bits 35:0)
+
+At most one read and one write use the bus in a cycle. A read and a write
+of the same lane may share a cycle, because they use different ports, but
+never an address.
+
+Read normalizer
+^^^^^^^^^^^^^^^
+
+The lane turns each 32-bit part t into the 18-bit value
+round(t x 2^(17 - S)), rounding half up and wrapping to 18 bits, where S
+is the block exponent that the read carries: the one of R for the R terms
+and the one of p for the p terms. A working-format word is read with
+S = 17, which returns it unchanged. The return also carries the bit
+length (0 to 32) of |I| OR |Q|, taking ones' complement magnitudes. A
+subband's exponent pass reads its eight diagonal terms and eight p terms,
+and S of R is one more than the largest bit length of the diagonals, S of
+p one more than that of the p terms. A subband whose diagonals are all
+zero is singular. The solver adds the loading to each diagonal term as it
+arrives.
+
+Latencies
+^^^^^^^^^
+
+The solver decides a step in cycle D. The table gives the edges that
+follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Read
+     - MAC and write
+   * - D+1
+     - solver output register
+     - step enters the operand delay line
+   * - D+2
+     - lane input register (port 1 address)
+     -
+   * - D+3
+     - macro samples the address, data after the falling edge
+     -
+   * - D+4
+     - lane capture register
+     -
+   * - D+5
+     - normalizer shift register
+     -
+   * - D+6
+     - normalizer rounding, lane output register
+     -
+   * - D+7
+     - solver input register
+     - operands fetched from the registers and the return
+   * - D+8 to D+11
+     -
+     - MAC operand, partial products, accumulation, carry resolution
+   * - D+12 and D+13
+     -
+     - normalizer stages, result register
+   * - D+14 and D+15
+     -
+     - lane input register, macro samples the write on port 0
+
+A step that uses a result can therefore be decided 6 cycles after its
+producer. A write sampled at edge E is seen by a read sampled at E+1 or
+later, so a read of an entry is decided at least 13 cycles after the scale
+that produces it. The sequencer tracks every such read-after-write through
+the macro: it marks an entry written when its write leaves the solver and
+holds a read of it until then. The reciprocal square root starts at least
+two cycles after its pivot's result and takes 16 cycles, and a step that
+uses the root may be decided while the last 7 of them run.
+
+Schedule
+^^^^^^^^
+
+Each subband is a fixed program of 195 steps with 186 MAC operations and
+149 macro reads, besides the 16 reads of its exponent pass. Row k of the
+factor is reduced left-looking: the pivot first, then each row term, each
+as one accumulation, and y_k. The scale of the row above frees each
+register just before the read of the next row's term refills it, and the
+column reads of the next pivot ride on the forward-substitution
+operations. The scale of the entry that the next pivot needs last is
+forwarded into the column register, so the chain from one pivot to the
+next is the reciprocal square root, that scale and the pivot's last
+operation, about 30 cycles. Back substitution follows, column by column.
+
+The MAC takes one operation a cycle, both accumulating back to back into
+one sum and subtracting a product from a value read from a macro. Two
+subbands are in flight. Each cycle the sequencer issues the next step of
+the subband that started first, and the next step of the other if it uses
+neither the bus nor the MAC that the first takes. The exponent pass of the
+next subband uses cycles that leave the bus free. A subband's first y
+waits until the coefficient writer has read the taps of the subband
+before it in the same registers. None of these waits depends on data, so
+the schedule depends only on which subbands are solved.
+
+``model/eca_schedule.py`` runs this schedule cycle by cycle with the
+latencies above, and the solver's unit testbench checks the RTL's last
+coefficient write against it to the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Subbands solved
+     - MAC operations
+     - Last write after launch
+     - After window close
+   * - all 32
+     - 5,952
+     - 6,807
+     - 6,842
+   * - 29 (three empty)
+     - 5,394
+     - 6,183
+     - 6,218
+   * - 8
+     - 1,488
+     - 1,815
+     - 1,850
+   * - none (copies only)
+     - 0
+     - 514
+     - 549
+
+The drain before launch is counted as 35 cycles. The requirement is
+8,000 cycles from the window's close to the last coefficient write.
 
 Solver formats
 ~~~~~~~~~~~~~~
@@ -256,7 +463,7 @@ Budgets
      - 11 (four lanes)
    * - solve, window close to last write
      - 8,000 cycles
-     - 5,888 MAC cycles plus drain and schedule gaps
+     - 6,842 (schedule model), in place in the lane macros
    * - readout latency
      - 5 cycles
      - 4
@@ -441,7 +648,16 @@ than 46% of the free area but never more. ``flow/check_targets.py`` and
      - 96,644 cells and 621,245 um2 (43.36% of the free area) with both
        changes
 
-Each working set now has 44 entry gates under the solver's gate, so the
-solver's clock has two levels of gating. Assertions in ``eca_solver``
-check that no result is written to a diagonal entry and that ports a and
-init never read the entries they leave out.
+Change after the first freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first frozen netlist held each of the two subbands being solved in a
+register working set of 44 complex 18-bit entries with three read ports.
+The solver came to 61,188 of the block's 96,644 cells. On the outline
+derived from it, route 01, route 02 and place 05 needed 83% to 96% of
+every met1 to met4 track, global routing ended with overflow in every run,
+and route 02's detailed routing left 36,170 violations, so the block could
+not be routed. The working sets were therefore removed and the solver
+factors in place in the lane macros, as the Solver section describes. That
+is an architectural change after the freeze, and the first freeze's
+outline is withdrawn with the netlist that it was derived from.
