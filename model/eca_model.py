@@ -174,6 +174,22 @@ def block_exponents(terms_i, terms_q):
     return largest, largest.bit_length() + 1, peak.bit_length() + 1
 
 
+# In-place storage in the lane macros
+def work_word(part):
+    """32-bit macro word of an 18-bit working part: the part in bits 17:0, its sign above."""
+    return wrap(part, WORK_BITS) & 0xFFFFFFFF
+
+
+def lane_normalize(word, shift):
+    """Lane read normalizer: round(word x 2^(17 - shift)) half up, wrapped to 18 bits."""
+    return wrap(round_shift(wrap(word, ACC_BITS), shift - WORK_FRACTION), WORK_BITS)
+
+
+def leading_bit(word_i, word_q):
+    """Bit length of |I| OR |Q| in ones' complement, returned with every lane read."""
+    return (magnitude(wrap(word_i, ACC_BITS)) | magnitude(wrap(word_q, ACC_BITS))).bit_length()
+
+
 def solve_subband(terms_i, terms_q, visible, loading_code, trace=None):
     """Bit-exact solve of one subband. Returns (taps, singular)."""
     largest, shift_r, shift_p = block_exponents(terms_i, terms_q)

@@ -245,11 +245,43 @@ def test_sweep(rng):
 
 def test_schedule():
     print("solver schedule against the budget")
-    check("186 MAC operations a subband", len(eca_schedule.PROGRAM) == 186)
-    full = eca_schedule.solve_cycles(0xFFFFFFFF)
-    check("32 subbands within 7,500 cycles", full <= 7500, f"({full} cycles)")
-    none = eca_schedule.solve_cycles(0)
+    macs = sum(step.mac for step in eca_schedule.PROGRAM)
+    check("186 MAC operations a subband", macs == 186, f"({macs})")
+    full = eca_schedule.window_cycles(0xFFFFFFFF)
+    check("32 subbands within 7,500 cycles of window close", full <= 7500, f"({full} cycles)")
+    none, _ = eca_schedule.solve_cycles(0)
     check("32 copies take 16 cycles each", none == 32 * 16 + 2, f"({none} cycles)")
+
+
+def test_in_place(rng):
+    print("in-place storage and the lane normalizer")
+    bad = 0
+    for part in range(-(1 << 17), 1 << 17):
+        if m.lane_normalize(m.work_word(part), m.WORK_FRACTION) != part:
+            bad += 1
+    check("working words read back unchanged", bad == 0, f"({bad} mismatches)")
+    bad = 0
+    count = 0
+    for trial in range(200):
+        code = int(rng.integers(1, 256))
+        beats = echo_beats(rng, int(rng.integers(4, 80)), rng.normal(size=m.TAPS) + 0j,
+                           amplitude=float(rng.choice([3.0, 40.0, 300.0, 1500.0])))
+        ti, tq, saturated = accumulate(beats)
+        if saturated:
+            continue
+        largest, shift_r, shift_p = m.block_exponents(ti, tq)
+        diagonal = max(m.leading_bit(ti[t], tq[t]) for t in m.DIAG_TERM)
+        residual = max(m.leading_bit(ti[t], tq[t]) for t in m.P_TERM)
+        if diagonal + 1 != shift_r or residual + 1 != shift_p:
+            bad += 1
+        for t in range(m.TERMS):
+            shift = shift_p if t in m.P_TERM else shift_r
+            for part in (ti[t], tq[t]):
+                count += 1
+                if m.lane_normalize(part & 0xFFFFFFFF, shift) != m.round_shift(part, shift - m.WORK_FRACTION):
+                    bad += 1
+    check("lane normalizer and leading bits match the solver's normalization", bad == 0,
+          f"({count} parts, {bad} mismatches)")
 
 
 def main():
@@ -262,6 +294,7 @@ def main():
     test_empty(rng)
     test_sweep(rng)
     test_schedule()
+    test_in_place(rng)
     print(f"worst (error - {BOUND_FLOOR:g}) / (kappa max|d|): 2^{np.log2(max(worst['ratio'], 1e-12)):.2f}"
           f" against the asserted 2^{np.log2(BOUND_SLOPE):.0f}")
     print(f"worst error of well-conditioned cases: {worst['floor']:.2f} LSB")
