@@ -8,7 +8,6 @@
     "rtl/eca_sram_512x32.sv",
     "rtl/eca_ingest.sv",
     "rtl/eca_lane.sv",
-    "rtl/eca_workset.sv",
     "rtl/eca_cmac.sv",
     "rtl/eca_rsqrt.sv",
     "rtl/eca_norm.sv",

@@ -13,9 +13,16 @@ module eca_lane
     input  logic [BROADCAST_INDEX_BITS-1:0] broadcast_index,
     input  logic [BROADCAST_BITS-1:0]       broadcast_word,
 
-    input  logic                            acc_rd_sel,
-    input  logic [ACC_ADDR_BITS-1:0]        acc_rd_addr,
-    output logic [2*ACC_BITS-1:0]           acc_rd_data,
+    input  logic                            solver_owns,
+    input  logic                            bus_read_valid,
+    input  logic [LANE_INDEX_BITS-1:0]      bus_read_lane,
+    input  logic [ACC_ADDR_BITS-1:0]        bus_read_address,
+    input  logic [SHIFT_BITS-1:0]           bus_read_shift,
+    input  logic                            bus_write_valid,
+    input  logic [LANE_INDEX_BITS-1:0]      bus_write_lane,
+    input  logic [ACC_ADDR_BITS-1:0]        bus_write_address,
+    input  logic [ENTRY_BITS-1:0]           bus_write_data,
+    output logic [RETURN_BITS-1:0]          bus_return,
 
     output logic                            idle,
     output logic                            sat_event,
@@ -81,7 +88,23 @@ module eca_lane
     logic [RMW_LATENCY:0]              term_valid;
     logic [RMW_LATENCY:0]              term_first;
     logic [ACC_ADDR_BITS-1:0]          term_addr [RMW_LATENCY+1];
+    logic                              read_select;
+    logic                              write_select;
     logic [ACC_RD_LATENCY-1:0]         select_pipe;
+    logic [SHIFT_BITS-1:0]             shift_pipe [ACC_RD_LATENCY];
+    logic                              solver_write_en;
+    logic [ACC_ADDR_BITS-1:0]          solver_write_addr;
+    logic [ACC_BITS-1:0]               solver_write_i;
+    logic [ACC_BITS-1:0]               solver_write_q;
+    logic                              port0_en;
+    logic [ACC_ADDR_BITS-1:0]          port0_addr;
+    logic [ACC_BITS-1:0]               port0_data_i;
+    logic [ACC_BITS-1:0]               port0_data_q;
+    logic                              normal_valid;
+    logic                              return_valid;
+    logic [WORK_BITS:0]                normal_i;
+    logic [WORK_BITS:0]                normal_q;
+    logic [LEAD_BITS-1:0]              normal_lead;
 
     logic [PRODUCT_BITS-1:0]           product_sum [PRODUCTS];
     logic [PRODUCT_BITS-1:0]           product_carry [PRODUCTS];
@@ -129,8 +152,13 @@ module eca_lane
 
     assign commit = in_valid & (in_index == INDEX_HEADER);
 
+    // Solver bus fields for this lane
+    assign read_select = bus_read_valid & (bus_read_lane == LANE_INDEX_BITS'(LANE));
+    assign write_select = bus_write_valid & (bus_write_lane == LANE_INDEX_BITS'(LANE));
+
     // Gate the lane clock while it has no work
-    assign work = in_valid | running | rd_en | (|term_valid) | acc_rd_sel | (|select_pipe);
+    assign work = in_valid | running | rd_en | (|term_valid) | read_select | (|select_pipe)
+                  | write_select | solver_write_en | normal_valid | return_valid;
 
     eca_clock_gate u_clock_gate (
         .clk         (clk),
@@ -195,14 +223,18 @@ module eca_lane
             term_valid <= '0;
             select_pipe <= '0;
         end else begin
-            rd_en <= running | acc_rd_sel;
+            rd_en <= running | read_select;
             term_valid <= {term_valid[RMW_LATENCY-1:0], running};
-            select_pipe <= {select_pipe[ACC_RD_LATENCY-2:0], acc_rd_sel};
+            select_pipe <= {select_pipe[ACC_RD_LATENCY-2:0], read_select};
         end
     end
 
     always_ff @(posedge gated_clk) begin
-        rd_addr <= running ? {active_subband, term} : acc_rd_addr;
+        rd_addr <= running ? {active_subband, term} : bus_read_address;
+        shift_pipe[0] <= bus_read_shift;
+        for (int k = 1; k < ACC_RD_LATENCY; k++) begin
+            shift_pipe[k] <= shift_pipe[k-1];
+        end
         operand_a <= operand_a_next;
         operand_b <= operand_b_next;
         term_first <= {term_first[RMW_LATENCY-1:0], active_first};
@@ -303,14 +335,35 @@ module eca_lane
         wr_data_q <= over_q ? {high_q[HIGH_BITS], {(ACC_BITS-1){~high_q[HIGH_BITS]}}} : {high_q[HIGH_BITS-1:0], low_q[LOW_BITS-1:0]};
     end
 
+    // Solver writes, one register at the lane's end of the bus
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            solver_write_en <= 1'b0;
+        end else begin
+            solver_write_en <= write_select;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        solver_write_addr <= bus_write_address;
+        solver_write_i <= ACC_BITS'($signed(bus_write_data[ENTRY_BITS-1:WORK_BITS]));
+        solver_write_q <= ACC_BITS'($signed(bus_write_data[WORK_BITS-1:0]));
+    end
+
+    // Port 0 belongs to the solver while it writes, and to the accumulation otherwise
+    assign port0_en = term_valid[WRITE_STAGE] | solver_write_en;
+    assign port0_addr = solver_write_en ? solver_write_addr : term_addr[WRITE_STAGE];
+    assign port0_data_i = solver_write_en ? solver_write_i : wr_data_i;
+    assign port0_data_q = solver_write_en ? solver_write_q : wr_data_q;
+
     // Accumulator macros, reads on port 1 and writes on port 0
     // verilator lint_off PINCONNECTEMPTY
     eca_sram_512x32 u_acc_i (
         .clk      (clk),
-        .p0_en    (term_valid[WRITE_STAGE]),
+        .p0_en    (port0_en),
         .p0_we    (1'b1),
-        .p0_addr  (term_addr[WRITE_STAGE]),
-        .p0_wdata (wr_data_i),
+        .p0_addr  (port0_addr),
+        .p0_wdata (port0_data_i),
         .p0_rdata (),
         .p1_en    (rd_en),
         .p1_addr  (rd_addr),
@@ -319,10 +372,10 @@ module eca_lane
 
     eca_sram_512x32 u_acc_q (
         .clk      (clk),
-        .p0_en    (term_valid[WRITE_STAGE]),
+        .p0_en    (port0_en),
         .p0_we    (1'b1),
-        .p0_addr  (term_addr[WRITE_STAGE]),
-        .p0_wdata (wr_data_q),
+        .p0_addr  (port0_addr),
+        .p0_wdata (port0_data_q),
         .p0_rdata (),
         .p1_en    (rd_en),
         .p1_addr  (rd_addr),
@@ -330,8 +383,60 @@ module eca_lane
     );
     // verilator lint_on PINCONNECTEMPTY
 
-    // Solver read data, zero unless this lane was selected
-    assign acc_rd_data = {capture_i, capture_q} & {(2*ACC_BITS){select_pipe[ACC_RD_LATENCY-1]}};
+    // Bit length of a magnitude, from the one-hot leading bit
+    function automatic logic [LEAD_BITS-1:0] bit_length(input logic [ACC_BITS-1:0] value);
+        logic [LEAD_BITS-1:0] length;
+        logic leading;
+        length = '0;
+        for (int i = 0; i < ACC_BITS; i++) begin
+            leading = value[i] && !(|(value & ~ACC_BITS'((64'(1) << (i + 1)) - 1)));
+            length |= LEAD_BITS'(i + 1) & {LEAD_BITS{leading}};
+        end
+        return length;
+    endfunction
+
+    // Drop the lowest bit, rounding half up, and wrap to the working format
+    function automatic logic [WORK_BITS-1:0] round_half(input logic [WORK_BITS:0] value);
+        logic [WORK_BITS-1:0] halved;
+        logic [WORK_BITS-1:0] rounded;
+        halved = value[WORK_BITS:1];
+        for (int i = 0; i < WORK_BITS; i++) begin
+            rounded[i] = halved[i] ^ (value[0] && &(halved | ~WORK_BITS'((1 << i) - 1)));
+        end
+        return rounded;
+    endfunction
+
+    // Normalize a solver read: scale by 2^(18 - shift) and keep 19 bits, then round
+    logic signed [ACC_BITS+18-1:0] scaled_i;
+    logic signed [ACC_BITS+18-1:0] scaled_q;
+    logic [ACC_BITS-1:0]           magnitude_i;
+    logic [ACC_BITS-1:0]           magnitude_q;
+
+    assign scaled_i = $signed({capture_i, 18'b0}) >>> shift_pipe[ACC_RD_LATENCY-1];
+    assign scaled_q = $signed({capture_q, 18'b0}) >>> shift_pipe[ACC_RD_LATENCY-1];
+    assign magnitude_i = capture_i ^ {ACC_BITS{capture_i[ACC_BITS-1]}};
+    assign magnitude_q = capture_q ^ {ACC_BITS{capture_q[ACC_BITS-1]}};
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            normal_valid <= 1'b0;
+            return_valid <= 1'b0;
+        end else begin
+            normal_valid <= select_pipe[ACC_RD_LATENCY-1];
+            return_valid <= normal_valid;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        normal_i <= scaled_i[WORK_BITS:0];
+        normal_q <= scaled_q[WORK_BITS:0];
+        normal_lead <= bit_length(magnitude_i | magnitude_q);
+    end
+
+    // Return zeros unless this lane was read, so the lanes' returns merge by OR
+    always_ff @(posedge gated_clk) begin
+        bus_return <= {normal_lead, round_half(normal_i), round_half(normal_q)} & {RETURN_BITS{normal_valid}};
+    end
 
     // Status to the core control
     always_ff @(posedge clk or negedge rst_n) begin
@@ -355,7 +460,14 @@ module eca_lane
             !(rd_en && term_valid[k] && term_addr[k] == rd_addr));
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n)
-        !(acc_rd_sel && (in_valid || running || (|term_valid))));
+    no_accumulation_when_owned: assert property (@(posedge clk) disable iff (!rst_n)
+        !(solver_owns && (in_valid || running || (|term_valid))))
+        else $error("lane %0d accumulates while the solver owns its ports", LANE);
+    solver_read_when_owned: assert property (@(posedge clk) disable iff (!rst_n)
+        !((read_select || write_select) && !solver_owns))
+        else $error("lane %0d sees a solver access outside the solve", LANE);
+    port_collision: assert property (@(posedge clk) disable iff (!rst_n)
+        !(rd_en && port0_en && rd_addr == port0_addr))
+        else $error("lane %0d reads and writes address %0h of its macros in one cycle", LANE, rd_addr);
 
 endmodule

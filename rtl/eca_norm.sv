@@ -2,6 +2,9 @@
 
 module eca_norm
   import eca_pkg::*;
+#(
+    parameter int TAG_BITS = 1
+)
 (
     input  logic                                 clk,
     input  logic                                 rst_n,
@@ -12,57 +15,22 @@ module eca_norm
     input  logic signed [SUM_BITS-1:0]           sum_re,
     input  logic signed [SUM_BITS-1:0]           sum_im,
     input  logic [2:0]                           sum_mode,
-    input  logic [ENTRY_INDEX_BITS-1:0]          sum_dest,
     input  logic [TAP_INDEX_BITS-1:0]            sum_row,
-    input  logic                                 sum_column8,
-    input  logic                                 sum_forward_y,
     input  logic signed [EBASE_BITS-1:0]         sum_ebase,
-
-    // Exponent, shift and early completion, one cycle ahead of the result
-    output logic                                 exp_we,
-    output logic                                 exp_set,
-    output logic [TAP_INDEX_BITS-1:0]            exp_row,
-    output logic [EXP_BITS-1:0]                  exp_data,
-    output logic                                 exp_forward_y,
-    output logic [EXP_BITS-1:0]                  exp_y_data,
-    output logic                                 clear_valid,
-    output logic                                 clear_set,
-    output logic [ENTRY_INDEX_BITS-1:0]          clear_dest,
+    input  logic [TAG_BITS-1:0]                  sum_tag,
     output logic [SOLVER_SETS*TAPS*HALF_SHIFT_BITS-1:0] half_shifts,
 
     // Results
-    output logic                                 result_we,
+    output logic                                 result_valid,
     output logic                                 result_set,
-    output logic [ENTRY_INDEX_BITS-1:0]          result_addr,
     output logic [ENTRY_BITS-1:0]                result_data,
+    output logic [EXP_BITS-1:0]                  result_exp,
+    output logic [TAG_BITS-1:0]                  result_tag,
     output logic                                 pivot_valid,
     output logic                                 pivot_set,
     output logic [TAP_INDEX_BITS-1:0]            pivot_row,
     output logic [WORK_BITS-1:0]                 pivot_mantissa,
     output logic                                 pivot_singular,
-
-    // Accumulator terms
-    input  logic                                 term_valid,
-    input  logic                                 term_pass2,
-    input  logic                                 term_set,
-    input  logic [ENTRY_INDEX_BITS-1:0]          term_entry,
-    input  logic                                 term_diagonal,
-    input  logic                                 term_residual,
-    input  logic                                 term_first,
-    input  logic                                 term_last,
-    input  logic [2*ACC_BITS-1:0]                term_data,
-    input  logic [BLOCK_EXP_BITS-1:0]            term_shift_r,
-    input  logic [BLOCK_EXP_BITS-1:0]            term_shift_p,
-    input  logic [LOADING_BITS-1:0]              loading,
-    output logic                                 load_we,
-    output logic                                 load_set,
-    output logic [ENTRY_INDEX_BITS-1:0]          load_addr,
-    output logic [ENTRY_BITS-1:0]                load_data,
-    output logic                                 block_valid,
-    output logic                                 block_set,
-    output logic [BLOCK_EXP_BITS-1:0]            block_shift_r,
-    output logic [BLOCK_EXP_BITS-1:0]            block_shift_p,
-    output logic                                 block_zero,
 
     // Corrections in tap units
     input  logic [ENTRY_BITS-1:0]                delta_entry,
@@ -191,18 +159,6 @@ module eca_norm
         coarse_im = $signed({sum_im, 18'b0}) >>> {shift[5:3], 3'b000};
     end
 
-    assign exp_we = sum_valid && sum_column8 && (sum_mode == MODE_FLOAT || sum_mode == MODE_SCALE_Y);
-    assign exp_set = sum_set;
-    assign exp_row = sum_row;
-    assign exp_data = exponent[EXP_BITS-1:0];
-    assign exp_forward_y = sum_valid && sum_forward_y;
-
-    // Forward y comes only from scale operations, so its exponent needs neither the leading-one count nor the add
-    assign exp_y_data = |magnitude[SUM_BITS-1:16] ? sum_ebase[EXP_BITS-1:0] : EXP_ZERO;
-    assign clear_valid = sum_valid && sum_mode != MODE_PIVOT;
-    assign clear_set = sum_set;
-    assign clear_dest = sum_dest;
-
     always_comb begin
         for (int x = 0; x < SOLVER_SETS; x++) begin
             for (int row = 0; row < TAPS; row++) begin
@@ -221,7 +177,8 @@ module eca_norm
     logic stage_valid;
     logic stage_set;
     logic [2:0] stage_mode;
-    logic [ENTRY_INDEX_BITS-1:0] stage_dest;
+    logic [TAG_BITS-1:0] stage_tag;
+    logic [EXP_BITS-1:0] stage_exp;
     logic [TAP_INDEX_BITS-1:0] stage_row;
     logic [2:0] stage_fine;
     logic stage_zero;
@@ -243,7 +200,8 @@ module eca_norm
     always_ff @(posedge clk) begin
         stage_set <= sum_set;
         stage_mode <= sum_mode;
-        stage_dest <= sum_dest;
+        stage_tag <= sum_tag;
+        stage_exp <= exponent[EXP_BITS-1:0];
         stage_row <= sum_row;
         stage_fine <= shift[2:0];
         stage_zero <= zero;
@@ -256,122 +214,16 @@ module eca_norm
     assign fine_re = stage_re >>> stage_fine;
     assign fine_im = stage_im >>> stage_fine;
 
-    assign result_we = stage_valid && stage_mode != MODE_PIVOT;
+    assign result_valid = stage_valid && stage_mode != MODE_PIVOT;
     assign result_set = stage_set;
-    assign result_addr = stage_dest;
+    assign result_tag = stage_tag;
+    assign result_exp = stage_exp;
     assign result_data = stage_zero ? '0 : {round_work(fine_re, round_up), round_work(fine_im, round_up)};
     assign pivot_valid = stage_valid && stage_mode == MODE_PIVOT;
     assign pivot_set = stage_set;
     assign pivot_row = stage_row;
     assign pivot_mantissa = fine_re[WORK_BITS:1];
     assign pivot_singular = stage_singular;
-
-    // Terms, block exponents
-    logic signed [ACC_BITS-1:0] term_re;
-    logic signed [ACC_BITS-1:0] term_im;
-    logic [ACC_BITS-1:0] residual_peak;
-    logic [ACC_BITS-1:0] largest;
-    logic [ACC_BITS-1:0] peak;
-    logic finish;
-    logic finish_set;
-
-    assign term_re = term_data[2*ACC_BITS-1:ACC_BITS];
-    assign term_im = term_data[ACC_BITS-1:0];
-    assign residual_peak = (term_re ^ {ACC_BITS{term_re[ACC_BITS-1]}}) | (term_im ^ {ACC_BITS{term_im[ACC_BITS-1]}});
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            finish <= 1'b0;
-        end else begin
-            finish <= term_valid && !term_pass2 && term_last;
-        end
-    end
-
-    // Gather the bits of every diagonal and every residual magnitude, since only the largest bit length counts
-    always_ff @(posedge clk) begin
-        if (term_valid && !term_pass2) begin
-            if (term_first) begin
-                largest <= term_re;
-                peak <= '0;
-            end else if (term_diagonal) begin
-                largest <= largest | term_re;
-            end else if (term_residual) begin
-                peak <= peak | residual_peak;
-            end
-        end
-        finish_set <= term_set;
-    end
-
-    assign block_valid = finish;
-    assign block_set = finish_set;
-    assign block_zero = largest == '0;
-    assign block_shift_r = bit_length(SUM_BITS'(largest)) + 6'd1;
-    assign block_shift_p = bit_length(SUM_BITS'(peak)) + 6'd1;
-
-    // Drop the lowest bit, rounding half up, and wrap like the full-width sum
-    function automatic logic [WORK_BITS-1:0] round_half(input logic [WORK_BITS:0] value);
-        logic [WORK_BITS-1:0] halved;
-        logic [WORK_BITS-1:0] rounded;
-        halved = value[WORK_BITS:1];
-        for (int i = 0; i < WORK_BITS; i++) begin
-            rounded[i] = halved[i] ^ (value[0] && &(halved | ~WORK_BITS'((1 << i) - 1)));
-        end
-        return rounded;
-    endfunction
-
-    // Add the loading above its shift with carry-select segments, wrapping
-    function automatic logic [WORK_BITS-1:0] add_loading(input logic [WORK_BITS-1:0] value,
-                                                         input logic [LOADING_BITS-1:0] code);
-        localparam int UPPER = WORK_BITS - LOADING_SHIFT;
-        logic [15:0] x;
-        logic [15:0] y;
-        logic [15:0] total;
-        logic [4:0] without_carry;
-        logic [5:0] with_carry;
-        logic carry;
-        x = 16'(value[WORK_BITS-1:LOADING_SHIFT]);
-        y = 16'(code);
-        carry = 1'b0;
-        for (int i = 0; i < 4; i++) begin
-            without_carry = {1'b0, x[i*4 +: 4]} + {1'b0, y[i*4 +: 4]};
-            with_carry = {1'b0, x[i*4 +: 4], 1'b1} + {1'b0, y[i*4 +: 4], 1'b1};
-            total[i*4 +: 4] = (with_carry[4:1] & {4{carry}}) | (without_carry[3:0] & {4{!carry}});
-            carry = (carry && with_carry[5]) || without_carry[4];
-        end
-        return {total[UPPER-1:0], value[LOADING_SHIFT-1:0]};
-    endfunction
-
-    // Terms, normalized entries
-    logic signed [ACC_BITS+18-1:0] scaled_re;
-    logic signed [ACC_BITS+18-1:0] scaled_im;
-    logic [BLOCK_EXP_BITS-1:0] term_shift;
-    logic load_valid;
-    logic load_diagonal;
-    logic signed [WORK_BITS-1:0] load_re;
-    logic signed [WORK_BITS-1:0] load_im;
-
-    assign term_shift = term_residual ? term_shift_p : term_shift_r;
-    assign scaled_re = $signed({term_re, 18'b0}) >>> term_shift;
-    assign scaled_im = $signed({term_im, 18'b0}) >>> term_shift;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            load_valid <= 1'b0;
-        end else begin
-            load_valid <= term_valid && term_pass2;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        load_set <= term_set;
-        load_addr <= term_entry;
-        load_diagonal <= term_diagonal;
-        load_re <= round_half(scaled_re[WORK_BITS:0]);
-        load_im <= round_half(scaled_im[WORK_BITS:0]);
-    end
-
-    assign load_we = load_valid;
-    assign load_data = {load_diagonal ? add_loading(load_re, loading) : load_re, load_im};
 
     // Corrections: shift by the column exponent and the block exponents
     logic signed [EBASE_BITS-1:0] delta_shift;
@@ -436,10 +288,5 @@ module eca_norm
 
     assign delta_re = delta_pipe_re[COEF_RD_LATENCY-1];
     assign delta_im = delta_pipe_im[COEF_RD_LATENCY-1];
-
-    // Checks
-    forward_y_from_scale: assert property (@(posedge clk) disable iff (!rst_n)
-                                           !(sum_valid && sum_forward_y && sum_mode != MODE_SCALE_Y))
-        else $error("forward y exponent from an operation other than a scale");
 
 endmodule

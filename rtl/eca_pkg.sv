@@ -66,6 +66,10 @@ package eca_pkg;
   // Solver interface
   localparam int ACC_RD_LATENCY = 3;
   localparam int COEF_RD_LATENCY = 3;
+  localparam int LEAD_BITS = 6;
+  localparam int SHIFT_BITS = 6;
+  localparam int RETURN_BITS = LEAD_BITS + 2 * 18;
+  localparam int LANE_INDEX_BITS = 2;
 
   // Map row and column to the term index, column RESIDUAL_INDEX being the residual
   function automatic int term_of(input int row, input int column);
@@ -138,9 +142,90 @@ package eca_pkg;
   localparam int TAP_FRACTION = 13;
   localparam int BLOCK_EXP_BITS = 6;
 
-  // Working-set entries: row-major upper triangle with column TAPS for p, y and d
-  localparam int ENTRIES = TERMS;
-  localparam int ENTRY_INDEX_BITS = 6;
+  // Solver schedule in cycles after a step's decision
+  localparam int READ_LATENCY = 7;
+  localparam int RESULT_DEPENDENCY = 6;
+  localparam int FLIGHT = 10;
+  localparam int ROOT_LOOKAHEAD_COUNT = RSQRT_ITERATIONS - READ_LATENCY + 1;
+  localparam int PIVOT_ROW_ENTRIES = TAPS + 1;
+
+  // Solver program phases of one subband
+  typedef enum logic [3:0] {
+    PHASE_DIAGONAL,
+    PHASE_HEAD,
+    PHASE_PIVOT,
+    PHASE_TERM,
+    PHASE_ROW,
+    PHASE_FORWARD,
+    PHASE_LAST_Y,
+    PHASE_BACK,
+    PHASE_UPDATE,
+    PHASE_END
+  } phase_t;
+
+  // Operand sources
+  localparam logic [1:0] SOURCE_ROW = 2'd0;
+  localparam logic [1:0] SOURCE_Y = 2'd1;
+  localparam logic [1:0] SOURCE_RETURN = 2'd2;
+  localparam logic [1:0] SOURCE_NONE = 2'd3;
+  localparam logic [2:0] FACTOR_ROW = 3'd0;
+  localparam logic [2:0] FACTOR_Y = 3'd1;
+  localparam logic [2:0] FACTOR_RETURN = 3'd2;
+  localparam logic [2:0] FACTOR_ZERO = 3'd3;
+  localparam logic [2:0] FACTOR_ROOT = 3'd4;
+  localparam logic [2:0] FACTOR_SAME = 3'd5;
+
+  // Exponent handling of an operation
+  localparam logic [1:0] EXPONENT_NONE = 2'd0;
+  localparam logic [1:0] EXPONENT_FORWARD = 2'd1;
+  localparam logic [1:0] EXPONENT_UPDATE = 2'd2;
+  localparam logic [1:0] EXPONENT_SCALE = 2'd3;
+
+  // Result destinations
+  localparam logic [1:0] DEST_NONE = 2'd0;
+  localparam logic [1:0] DEST_ROW = 2'd1;
+  localparam logic [1:0] DEST_Y = 2'd2;
+
+  // One step of a subband's program: a macro read, an operation, or both
+  typedef struct packed {
+    logic        exists;
+    logic        read;
+    logic        read_raw;
+    logic        read_residual;
+    logic        read_written;
+    logic [2:0]  read_row;
+    logic [3:0]  read_column;
+    logic        read_to_row;
+    logic [3:0]  read_index;
+    logic        read_diagonal;
+    logic        mac;
+    logic        first;
+    logic        last;
+    logic        conj;
+    logic        neg;
+    logic [2:0]  mode;
+    logic [1:0]  a_source;
+    logic [3:0]  a_index;
+    logic        a_fused;
+    logic [2:0]  b_source;
+    logic [3:0]  b_index;
+    logic [1:0]  init_source;
+    logic [3:0]  init_index;
+    logic [1:0]  exponent;
+    logic [2:0]  row;
+    logic [1:0]  dest;
+    logic [3:0]  dest_index;
+    logic        write;
+    logic [2:0]  write_row;
+    logic [3:0]  write_column;
+    logic        forward_y;
+    logic [8:0]  row_sources;
+    logic [7:0]  y_sources;
+    logic        root;
+    logic [2:0]  root_index;
+    logic        writer_gate;
+    logic        final_step;
+  } step_t;
 
   // Normalizer modes
   localparam logic [2:0] MODE_PIVOT = 3'd0;
@@ -149,19 +234,30 @@ package eca_pkg;
   localparam logic [2:0] MODE_SCALE_U = 3'd3;
   localparam logic [2:0] MODE_SCALE_Y = 3'd4;
 
-  // Return the working-set entry of row and column, as a table so that no adder sits on an address
-  function automatic logic [ENTRY_INDEX_BITS-1:0] entry_of(input logic [2:0] row, input logic [3:0] column);
-    logic [ENTRY_INDEX_BITS-1:0] entry;
-    int base;
-    entry = '0;
-    base = 0;
+  // Term number of a row and column, as a table so that no adder sits on an address
+  function automatic logic [5:0] term_number(input logic [2:0] row, input logic [3:0] column);
+    logic [5:0] term;
+    term = '0;
     for (int r = 0; r < TAPS; r++) begin
-      for (int c = r; c <= TAPS; c++) begin
-        entry |= ENTRY_INDEX_BITS'(base + c - r) & {ENTRY_INDEX_BITS{row == 3'(r) && column == 4'(c)}};
+      for (int c = r; c <= RESIDUAL_INDEX; c++) begin
+        term |= 6'(term_of(r, c)) & {6{row == 3'(r) && column == 4'(c)}};
       end
-      base += TAPS + 1 - r;
     end
-    return entry;
+    return term;
+  endfunction
+
+  // Lane and local term of a row and column
+  function automatic logic [LANE_INDEX_BITS+TERM_INDEX_BITS-1:0] term_place(input logic [2:0] row,
+                                                                          input logic [3:0] column);
+    logic [LANE_INDEX_BITS+TERM_INDEX_BITS-1:0] place;
+    place = '0;
+    for (int r = 0; r < TAPS; r++) begin
+      for (int c = r; c <= RESIDUAL_INDEX; c++) begin
+        place |= {LANE_INDEX_BITS'(term_lane(term_of(r, c))), TERM_INDEX_BITS'(term_local(term_of(r, c)))}
+                 & {(LANE_INDEX_BITS+TERM_INDEX_BITS){row == 3'(r) && column == 4'(c)}};
+      end
+    end
+    return place;
   endfunction
 
 endpackage

@@ -8,7 +8,7 @@ module eca_rsqrt
     input  logic                 start,
     input  logic [WORK_BITS-1:0] mantissa,
     output logic                 ready,
-    output logic                 almost_done,
+    output logic                 lookahead,
     output logic                 done,
     output logic [WORK_BITS-1:0] root
 );
@@ -98,7 +98,7 @@ module eca_rsqrt
     end
 
     assign ready = (count == 5'd0) || (count == 5'(RSQRT_ITERATIONS));
-    assign almost_done = count == 5'(RSQRT_ITERATIONS - 1);
+    assign lookahead = count >= 5'(ROOT_LOOKAHEAD_COUNT);
     assign done = count == 5'(RSQRT_ITERATIONS);
     assign root = {1'b0, prefix[RSQRT_ITERATIONS-1:0], accept};
 

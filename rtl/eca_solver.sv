@@ -3,137 +3,91 @@
 module eca_solver
   import eca_pkg::*;
 (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        scan_en,
-    input  logic        launch,
-    input  logic [31:0] valid_mask,
-    input  logic [31:0] sat_mask,
-    input  logic [7:0]  loading,
-    output logic        busy,
-    output logic        done,
-    output logic [31:0] singular_mask,
-    output logic        acc_rd_en,
-    output logic [1:0]  acc_rd_lane,
-    output logic [8:0]  acc_rd_addr,
-    input  logic [63:0] acc_rd_data,
-    output logic        coef_rd_en,
-    output logic [7:0]  coef_rd_addr,
-    input  logic [31:0] coef_rd_data,
-    output logic        coef_wr_en,
-    output logic [7:0]  coef_wr_addr,
-    output logic [31:0] coef_wr_data
+    input  logic                            clk,
+    input  logic                            rst_n,
+    input  logic                            scan_en,
+    input  logic                            launch,
+    input  logic [31:0]                     valid_mask,
+    input  logic [31:0]                     sat_mask,
+    input  logic [7:0]                      loading,
+    output logic                            busy,
+    output logic                            done,
+    output logic [31:0]                     singular_mask,
+
+    // Shared bus to the lanes
+    output logic                            bus_read_valid,
+    output logic [LANE_INDEX_BITS-1:0]      bus_read_lane,
+    output logic [ACC_ADDR_BITS-1:0]        bus_read_address,
+    output logic [SHIFT_BITS-1:0]           bus_read_shift,
+    output logic                            bus_write_valid,
+    output logic [LANE_INDEX_BITS-1:0]      bus_write_lane,
+    output logic [ACC_ADDR_BITS-1:0]        bus_write_address,
+    output logic [ENTRY_BITS-1:0]           bus_write_data,
+    input  logic [RETURN_BITS-1:0]          bus_return,
+
+    // Coefficient store
+    output logic                            coef_rd_en,
+    output logic [7:0]                      coef_rd_addr,
+    input  logic [31:0]                     coef_rd_data,
+    output logic                            coef_wr_en,
+    output logic [7:0]                      coef_wr_addr,
+    output logic [31:0]                     coef_wr_data
 );
 
-    localparam int TAG_BITS = 3 + ENTRY_INDEX_BITS + TAP_INDEX_BITS + 2 + EBASE_BITS;
+    localparam int RESULT_TAG_BITS = 2 + 4 + 1 + 3 + 4 + 1;
+    localparam int TAG_BITS = 3 + TAP_INDEX_BITS + EBASE_BITS + RESULT_TAG_BITS;
 
     logic gated_clk;
 
-    // Issue
-    logic issue_valid;
-    logic issue_set;
-    logic issue_first;
-    logic issue_last;
-    logic issue_conj;
-    logic issue_neg;
-    logic issue_zero_b;
-    logic issue_zero_init;
-    logic [HALF_SHIFT_BITS-1:0] issue_a_shift;
-    logic [ALIGN_BITS-1:0] issue_b_shift;
-    logic [ALIGN_BITS-1:0] issue_init_shift;
-    logic [ENTRY_INDEX_BITS-1:0] issue_a_addr;
-    logic [ENTRY_INDEX_BITS-1:0] issue_b_addr;
-    logic [ENTRY_INDEX_BITS-1:0] issue_init_addr;
-    logic [2:0] issue_mode;
-    logic [ENTRY_INDEX_BITS-1:0] issue_dest;
-    logic [TAP_INDEX_BITS-1:0] issue_row;
-    logic issue_column8;
-    logic issue_forward_y;
-    logic signed [EBASE_BITS-1:0] issue_ebase;
+    // Sequencer
+    logic                                 entry_read_valid;
+    logic                                 entry_read_set;
+    logic [3:0]                           entry_read_index;
+    logic                                 entry_read_diagonal;
+    logic                                 entry_mac_valid;
+    logic                                 entry_mac_set;
+    step_t                                entry;
+    logic [SOLVER_SETS-1:0]               claim;
+    logic [SOLVER_SETS*SUBBAND_BITS-1:0]  subbands;
+    logic                                 write_event;
+    logic                                 write_set;
+    logic [2:0]                           write_row;
+    logic [3:0]                           write_column;
 
-    // Working sets
-    logic [ENTRY_BITS-1:0] a_data [SOLVER_SETS];
-    logic [ENTRY_BITS-1:0] b_data [SOLVER_SETS];
-    logic [ENTRY_BITS-1:0] init_data [SOLVER_SETS];
-    logic [ENTRY_BITS-1:0] tap_data [SOLVER_SETS];
-    logic [TAPS*EXP_BITS-1:0] set_exponents [SOLVER_SETS];
-    logic [SOLVER_SETS*TAPS*EXP_BITS-1:0] exponents;
-    logic [SOLVER_SETS-1:0] exp_clear;
-
-    // MAC to normalizer
-    logic sum_valid;
-    logic sum_set;
-    logic signed [SUM_BITS-1:0] sum_re;
-    logic signed [SUM_BITS-1:0] sum_im;
-    logic [TAG_BITS-1:0] sum_tag;
-    logic [2:0] sum_mode;
-    logic [ENTRY_INDEX_BITS-1:0] sum_dest;
-    logic [TAP_INDEX_BITS-1:0] sum_row;
-    logic sum_column8;
-    logic sum_forward_y;
-    logic signed [EBASE_BITS-1:0] sum_ebase;
-
-    // Normalizer outputs
-    logic exp_we;
-    logic exp_set;
-    logic [TAP_INDEX_BITS-1:0] exp_row;
-    logic [EXP_BITS-1:0] exp_data;
-    logic exp_forward_y;
-    logic [EXP_BITS-1:0] exp_y_data;
-    logic clear_valid;
-    logic clear_set;
-    logic [ENTRY_INDEX_BITS-1:0] clear_dest;
+    // Normalizer and root
     logic [SOLVER_SETS*TAPS*HALF_SHIFT_BITS-1:0] half_shifts;
-    logic result_we;
-    logic result_set;
-    logic [ENTRY_INDEX_BITS-1:0] result_addr;
-    logic [ENTRY_BITS-1:0] result_data;
-    logic pivot_valid;
-    logic pivot_set;
-    logic [TAP_INDEX_BITS-1:0] pivot_row;
-    logic [WORK_BITS-1:0] pivot_mantissa;
-    logic pivot_singular;
-
-    // Terms
-    logic term_valid;
-    logic term_pass2;
-    logic term_set;
-    logic [ENTRY_INDEX_BITS-1:0] term_entry;
-    logic term_diagonal;
-    logic term_residual;
-    logic term_first;
-    logic term_last;
-    logic [BLOCK_EXP_BITS-1:0] term_shift_r;
-    logic [BLOCK_EXP_BITS-1:0] term_shift_p;
-    logic load_we;
-    logic load_set;
-    logic [ENTRY_INDEX_BITS-1:0] load_addr;
-    logic [ENTRY_BITS-1:0] load_data;
-    logic block_valid;
-    logic block_set;
-    logic [BLOCK_EXP_BITS-1:0] block_shift_r;
-    logic [BLOCK_EXP_BITS-1:0] block_shift_p;
-    logic block_zero;
-
-    // Root
-    logic root_start;
-    logic [WORK_BITS-1:0] root_mantissa;
-    logic root_ready;
-    logic root_almost_done;
-    logic root_done;
-    logic [WORK_BITS-1:0] root;
-    logic root_set;
-    logic [TAP_INDEX_BITS-1:0] root_row;
+    logic                                 result_valid;
+    logic                                 result_set;
+    logic [ENTRY_BITS-1:0]                result_data;
+    logic [EXP_BITS-1:0]                  result_exp;
+    logic [RESULT_TAG_BITS-1:0]           result_tag;
+    logic [1:0]                           result_dest;
+    logic [3:0]                           result_dest_index;
+    logic                                 result_write;
+    logic [2:0]                           result_write_row;
+    logic [3:0]                           result_write_column;
+    logic                                 result_forward_y;
+    logic                                 pivot_valid;
+    logic                                 pivot_set;
+    logic [TAP_INDEX_BITS-1:0]            pivot_row;
+    logic [WORK_BITS-1:0]                 pivot_mantissa;
+    logic                                 pivot_singular;
+    logic                                 root_start;
+    logic [WORK_BITS-1:0]                 root_mantissa;
+    logic                                 root_ready;
+    logic                                 root_lookahead;
+    logic                                 root_done;
+    logic [WORK_BITS-1:0]                 root;
+    logic                                 root_set;
+    logic [TAP_INDEX_BITS-1:0]            root_row;
 
     // Coefficients
-    logic tap_active;
-    logic tap_set;
-    logic [TAP_INDEX_BITS-1:0] tap_row;
-    logic signed [7:0] delta_bias;
-    logic delta_zero;
-    logic signed [DELTA_BITS-1:0] delta_re;
-    logic signed [DELTA_BITS-1:0] delta_im;
-    logic [EXP_BITS-1:0] delta_exp;
+    logic                                 tap_set;
+    logic [TAP_INDEX_BITS-1:0]            tap_row;
+    logic signed [7:0]                    delta_bias;
+    logic                                 delta_zero;
+    logic signed [DELTA_BITS-1:0]         delta_re;
+    logic signed [DELTA_BITS-1:0]         delta_im;
 
     // Gate the clock while idle
     eca_clock_gate u_clock_gate (
@@ -143,150 +97,263 @@ module eca_solver
         .gated_clk   (gated_clk)
     );
 
+    // Return from the lanes, one register at the solver's end of the bus
+    logic [RETURN_BITS-1:0] return_data;
+
+    always_ff @(posedge gated_clk) begin
+        return_data <= bus_return;
+    end
+
     eca_solve_seq u_seq (
-        .clk              (gated_clk),
-        .rst_n            (rst_n),
-        .launch           (launch),
-        .valid_mask       (valid_mask),
-        .sat_mask         (sat_mask),
-        .busy             (busy),
-        .done             (done),
-        .singular_mask    (singular_mask),
-        .acc_rd_en        (acc_rd_en),
-        .acc_rd_lane      (acc_rd_lane),
-        .acc_rd_addr      (acc_rd_addr),
-        .term_valid       (term_valid),
-        .term_pass2       (term_pass2),
-        .term_set         (term_set),
-        .term_entry       (term_entry),
-        .term_diagonal    (term_diagonal),
-        .term_residual    (term_residual),
-        .term_first       (term_first),
-        .term_last        (term_last),
-        .term_shift_r     (term_shift_r),
-        .term_shift_p     (term_shift_p),
-        .block_valid      (block_valid),
-        .block_set        (block_set),
-        .block_shift_r    (block_shift_r),
-        .block_shift_p    (block_shift_p),
-        .block_zero       (block_zero),
-        .load_we          (load_we),
-        .load_set         (load_set),
-        .exp_clear        (exp_clear),
-        .issue_valid      (issue_valid),
-        .issue_set        (issue_set),
-        .issue_first      (issue_first),
-        .issue_last       (issue_last),
-        .issue_conj       (issue_conj),
-        .issue_neg        (issue_neg),
-        .issue_zero_b     (issue_zero_b),
-        .issue_zero_init  (issue_zero_init),
-        .issue_a_shift    (issue_a_shift),
-        .issue_b_shift    (issue_b_shift),
-        .issue_init_shift (issue_init_shift),
-        .issue_a_addr     (issue_a_addr),
-        .issue_b_addr     (issue_b_addr),
-        .issue_init_addr  (issue_init_addr),
-        .issue_mode       (issue_mode),
-        .issue_dest       (issue_dest),
-        .issue_row        (issue_row),
-        .issue_column8    (issue_column8),
-        .issue_forward_y  (issue_forward_y),
-        .issue_ebase      (issue_ebase),
-        .exponents        (exponents),
-        .half_shifts      (half_shifts),
-        .exp_we           (exp_we),
-        .exp_set          (exp_set),
-        .exp_data         (exp_data),
-        .exp_forward_y    (exp_forward_y),
-        .exp_y_data       (exp_y_data),
-        .clear_valid      (clear_valid),
-        .clear_set        (clear_set),
-        .clear_dest       (clear_dest),
-        .pivot_valid      (pivot_valid),
-        .pivot_set        (pivot_set),
-        .pivot_row        (pivot_row),
-        .pivot_mantissa   (pivot_mantissa),
-        .pivot_singular   (pivot_singular),
-        .root_start       (root_start),
-        .root_mantissa    (root_mantissa),
-        .root_ready       (root_ready),
-        .root_almost_done (root_almost_done),
-        .root_done        (root_done),
-        .root_set         (root_set),
-        .root_row         (root_row),
-        .tap_active       (tap_active),
-        .tap_set          (tap_set),
-        .tap_row          (tap_row),
-        .delta_bias       (delta_bias),
-        .delta_zero       (delta_zero),
-        .delta_re         (delta_re),
-        .delta_im         (delta_im),
-        .coef_rd_en       (coef_rd_en),
-        .coef_rd_addr     (coef_rd_addr),
-        .coef_rd_data     (coef_rd_data),
-        .coef_wr_en       (coef_wr_en),
-        .coef_wr_addr     (coef_wr_addr),
-        .coef_wr_data     (coef_wr_data)
+        .clk                 (gated_clk),
+        .rst_n               (rst_n),
+        .launch              (launch),
+        .valid_mask          (valid_mask),
+        .sat_mask            (sat_mask),
+        .busy                (busy),
+        .done                (done),
+        .singular_mask       (singular_mask),
+        .bus_read_valid      (bus_read_valid),
+        .bus_read_lane       (bus_read_lane),
+        .bus_read_address    (bus_read_address),
+        .bus_read_shift      (bus_read_shift),
+        .return_lead         (return_data[RETURN_BITS-1 -: LEAD_BITS]),
+        .entry_read_valid    (entry_read_valid),
+        .entry_read_set      (entry_read_set),
+        .entry_read_index    (entry_read_index),
+        .entry_read_diagonal (entry_read_diagonal),
+        .entry_mac_valid     (entry_mac_valid),
+        .entry_mac_set       (entry_mac_set),
+        .entry               (entry),
+        .claim               (claim),
+        .subbands            (subbands),
+        .write_event         (write_event),
+        .write_set           (write_set),
+        .write_row           (write_row),
+        .write_column        (write_column),
+        .pivot_valid         (pivot_valid),
+        .pivot_set           (pivot_set),
+        .pivot_row           (pivot_row),
+        .pivot_mantissa      (pivot_mantissa),
+        .pivot_singular      (pivot_singular),
+        .root_start          (root_start),
+        .root_mantissa       (root_mantissa),
+        .root_ready          (root_ready),
+        .root_done           (root_done),
+        .root_lookahead      (root_lookahead),
+        .root_set            (root_set),
+        .root_row            (root_row),
+        .tap_set             (tap_set),
+        .tap_row             (tap_row),
+        .delta_bias          (delta_bias),
+        .delta_zero          (delta_zero),
+        .delta_re            (delta_re),
+        .delta_im            (delta_im),
+        .coef_rd_en          (coef_rd_en),
+        .coef_rd_addr        (coef_rd_addr),
+        .coef_rd_data        (coef_rd_data),
+        .coef_wr_en          (coef_wr_en),
+        .coef_wr_addr        (coef_wr_addr),
+        .coef_wr_data        (coef_wr_data)
     );
 
-    // Read the taps of a finished set through its a port, which is idle because the set no longer issues
-    logic [ENTRY_INDEX_BITS-1:0] a_addr [SOLVER_SETS];
-    logic [ENTRY_INDEX_BITS-1:0] tap_entry;
+    // Exponent sum with carry-select segments
+    function automatic logic [EBASE_BITS-1:0] exponent_add(input logic [EBASE_BITS-1:0] x, input logic [EBASE_BITS-1:0] y,
+                                                           input logic carry_in);
+        logic [EBASE_BITS:0] total;
+        logic [4:0] without_carry;
+        logic [5:0] with_carry;
+        logic [EBASE_BITS:0] wide_x;
+        logic [EBASE_BITS:0] wide_y;
+        logic carry;
+        wide_x = {1'b0, x};
+        wide_y = {1'b0, y};
+        carry = carry_in;
+        for (int i = 0; i < 3; i++) begin
+            without_carry = {1'b0, wide_x[i*4 +: 4]} + {1'b0, wide_y[i*4 +: 4]};
+            with_carry = {1'b0, wide_x[i*4 +: 4], 1'b1} + {1'b0, wide_y[i*4 +: 4], 1'b1};
+            total[i*4 +: 4] = (with_carry[4:1] & {4{carry}}) | (without_carry[3:0] & {4{!carry}});
+            carry = (carry && with_carry[5]) || without_carry[4];
+        end
+        return total[EBASE_BITS-1:0];
+    endfunction
 
-    assign tap_entry = entry_of(tap_row, 4'(TAPS));
+    // Difference of two exponents, as one more bit
+    function automatic logic signed [EBASE_BITS-1:0] exponent_difference(input logic signed [EXP_BITS-1:0] x,
+                                                                         input logic signed [EXP_BITS-1:0] y);
+        return exponent_add(EBASE_BITS'(x), ~EBASE_BITS'(y), 1'b1);
+    endfunction
 
-    for (genvar x = 0; x < SOLVER_SETS; x++) begin : g_set
-        assign a_addr[x] = (tap_active && tap_set == x[0]) ? tap_entry : issue_a_addr;
-        assign tap_data[x] = a_data[x];
+    // Alignment shift from an exponent difference, clamped to the operand width
+    function automatic logic [ALIGN_BITS-1:0] align(input logic signed [EBASE_BITS-1:0] difference);
+        if (difference[EBASE_BITS-1]) begin
+            return '0;
+        end
+        if (|difference[EBASE_BITS-2:ALIGN_BITS] || difference[ALIGN_BITS-1:0] > ALIGN_BITS'(ALIGN_MAX)) begin
+            return ALIGN_BITS'(ALIGN_MAX);
+        end
+        return difference[ALIGN_BITS-1:0];
+    endfunction
 
-        eca_workset u_workset (
-            .clk         (gated_clk),
-            .scan_en     (scan_en),
-            .a_addr      (a_addr[x]),
-            .b_addr      (issue_b_addr),
-            .init_addr   (issue_init_addr),
-            .a_data      (a_data[x]),
-            .b_data      (b_data[x]),
-            .init_data   (init_data[x]),
-            .exponents   (set_exponents[x]),
-            .result_we   (result_we && result_set == x[0]),
-            .result_addr (result_addr),
-            .result_data (result_data),
-            .root_we     (root_done && root_set == x[0]),
-            .root_row    (root_row),
-            .root_data   (root),
-            .load_we     (load_we && load_set == x[0]),
-            .load_addr   (load_addr),
-            .load_data   (load_data),
-            .exp_we      (exp_we && exp_set == x[0]),
-            .exp_row     (exp_row),
-            .exp_data    (exp_data),
-            .exp_clear   (exp_clear[x])
-        );
-        assign exponents[x*TAPS*EXP_BITS +: TAPS*EXP_BITS] = set_exponents[x];
+    // Signed compare as explicit logic, kept off the adder chains
+    function automatic logic exponent_greater(input logic [EXP_BITS-1:0] x, input logic [EXP_BITS-1:0] y);
+        logic [EXP_BITS-1:0] offset_x;
+        logic [EXP_BITS-1:0] offset_y;
+        logic greater;
+        logic equal;
+        offset_x = {~x[EXP_BITS-1], x[EXP_BITS-2:0]};
+        offset_y = {~y[EXP_BITS-1], y[EXP_BITS-2:0]};
+        greater = 1'b0;
+        equal = 1'b1;
+        for (int i = EXP_BITS - 1; i >= 0; i--) begin
+            greater |= equal && offset_x[i] && !offset_y[i];
+            equal &= offset_x[i] == offset_y[i];
+        end
+        return greater;
+    endfunction
+
+    // Add the loading above its shift with carry-select segments, wrapping
+    function automatic logic [WORK_BITS-1:0] add_loading(input logic [WORK_BITS-1:0] value,
+                                                         input logic [LOADING_BITS-1:0] code);
+        localparam int UPPER = WORK_BITS - LOADING_SHIFT;
+        logic [15:0] x;
+        logic [15:0] y;
+        logic [15:0] total;
+        logic [4:0] without_carry;
+        logic [5:0] with_carry;
+        logic carry;
+        x = 16'(value[WORK_BITS-1:LOADING_SHIFT]);
+        y = 16'(code);
+        carry = 1'b0;
+        for (int i = 0; i < 4; i++) begin
+            without_carry = {1'b0, x[i*4 +: 4]} + {1'b0, y[i*4 +: 4]};
+            with_carry = {1'b0, x[i*4 +: 4], 1'b1} + {1'b0, y[i*4 +: 4], 1'b1};
+            total[i*4 +: 4] = (with_carry[4:1] & {4{carry}}) | (without_carry[3:0] & {4{!carry}});
+            carry = (carry && with_carry[5]) || without_carry[4];
+        end
+        return {total[UPPER-1:0], value[LOADING_SHIFT-1:0]};
+    endfunction
+
+    // Pivot row and column, y and roots of the two subbands in flight
+    logic [ENTRY_BITS-1:0]            row_file [SOLVER_SETS][PIVOT_ROW_ENTRIES];
+    logic [ENTRY_BITS-1:0]            y_file [SOLVER_SETS][TAPS];
+    logic [EXP_BITS-1:0]              y_exponent [SOLVER_SETS][TAPS];
+    logic [WORK_BITS-1:0]             root_file [SOLVER_SETS][TAPS];
+    logic [EXP_BITS-1:0]              y_largest [SOLVER_SETS];
+
+    // Fetch the operands of the step at the MAC
+    logic [ENTRY_BITS-1:0]            row_a;
+    logic [ENTRY_BITS-1:0]            row_init;
+    logic [3:0]                       y_index;
+    logic [ENTRY_BITS-1:0]            y_first;
+    logic [ENTRY_BITS-1:0]            y_second;
+    logic signed [EXP_BITS-1:0]       exponent_first;
+    logic signed [EXP_BITS-1:0]       exponent_second;
+    logic signed [EXP_BITS-1:0]       largest;
+    logic [HALF_SHIFT_BITS-1:0]       row_half_shift;
+    logic [HALF_SHIFT_BITS-1:0]       head_half_shift;
+    logic [ENTRY_BITS-1:0]            a_entry;
+    logic [ENTRY_BITS-1:0]            b_entry;
+    logic [ENTRY_BITS-1:0]            init_entry;
+    logic                             zero_b;
+    logic                             zero_init;
+    logic [HALF_SHIFT_BITS-1:0]       a_shift;
+    logic [ALIGN_BITS-1:0]            b_shift;
+    logic [ALIGN_BITS-1:0]            init_shift;
+    logic signed [EBASE_BITS-1:0]     ebase;
+    logic signed [EBASE_BITS-1:0]     second_over_first;
+    logic signed [EBASE_BITS-1:0]     first_over_second;
+
+    always_comb begin
+        row_a = row_file[entry_mac_set][entry.a_index];
+        row_init = row_file[entry_mac_set][entry.init_index];
+        y_index = entry.a_source == SOURCE_Y ? entry.a_index : entry.b_index;
+        y_first = y_file[entry_mac_set][y_index[2:0]];
+        exponent_first = y_exponent[entry_mac_set][y_index[2:0]];
+        y_second = y_file[entry_mac_set][entry.init_index[2:0]];
+        exponent_second = y_exponent[entry_mac_set][entry.init_index[2:0]];
+        largest = y_largest[entry_mac_set];
+        row_half_shift = half_shifts[(32'(entry_mac_set) * TAPS + 32'(entry.row)) * HALF_SHIFT_BITS +: HALF_SHIFT_BITS];
+        head_half_shift = half_shifts[32'(entry_mac_set) * TAPS * HALF_SHIFT_BITS +: HALF_SHIFT_BITS];
+
+        case (entry.a_source)
+            SOURCE_Y: a_entry = y_first;
+            SOURCE_RETURN: a_entry = return_data[ENTRY_BITS-1:0];
+            default: a_entry = row_a;
+        endcase
+        zero_b = entry.b_source == FACTOR_ZERO;
+        case (entry.b_source)
+            FACTOR_SAME: b_entry = row_a;
+            FACTOR_RETURN: b_entry = return_data[ENTRY_BITS-1:0];
+            FACTOR_Y: b_entry = y_first;
+            FACTOR_ROOT: b_entry = {root_file[entry_mac_set][entry.b_index[2:0]], {WORK_BITS{1'b0}}};
+            default: b_entry = '0;
+        endcase
+        zero_init = entry.init_source == SOURCE_NONE;
+        init_entry = entry.init_source == SOURCE_Y ? y_second : row_init;
+        a_shift = entry.a_fused ? head_half_shift : '0;
+
+        // Align y terms to a common exponent
+        second_over_first = exponent_difference(exponent_second, exponent_first);
+        first_over_second = exponent_difference(exponent_first, exponent_second);
+        b_shift = '0;
+        init_shift = '0;
+        ebase = '0;
+        case (entry.exponent)
+            EXPONENT_FORWARD: begin
+                b_shift = align(exponent_difference(largest, exponent_first));
+                init_shift = align(EBASE_BITS'(largest));
+                ebase = exponent_add(EBASE_BITS'(largest), -EBASE_BITS'(SUM_FRACTION), 1'b0);
+            end
+            EXPONENT_UPDATE: begin
+                b_shift = align(second_over_first);
+                init_shift = align(first_over_second);
+                if (second_over_first[EBASE_BITS-1]) begin
+                    ebase = exponent_add(EBASE_BITS'(exponent_first), -EBASE_BITS'(SUM_FRACTION), 1'b0);
+                end else begin
+                    ebase = exponent_add(EBASE_BITS'(exponent_second), -EBASE_BITS'(SUM_FRACTION), 1'b0);
+                end
+            end
+            EXPONENT_SCALE: begin
+                ebase = exponent_add(EBASE_BITS'(exponent_first), EBASE_BITS'(row_half_shift), 1'b1);
+            end
+            default: begin
+            end
+        endcase
     end
+
+    // MAC to normalizer
+    logic                           sum_valid;
+    logic                           sum_set;
+    logic signed [SUM_BITS-1:0]     sum_re;
+    logic signed [SUM_BITS-1:0]     sum_im;
+    logic [TAG_BITS-1:0]            sum_tag;
+    logic [2:0]                     sum_mode;
+    logic [TAP_INDEX_BITS-1:0]      sum_row;
+    logic signed [EBASE_BITS-1:0]   sum_ebase;
+    logic [RESULT_TAG_BITS-1:0]     sum_result_tag;
 
     eca_cmac #(
         .TAG_BITS (TAG_BITS)
     ) u_cmac (
         .clk              (gated_clk),
         .rst_n            (rst_n),
-        .issue_valid      (issue_valid),
-        .issue_set        (issue_set),
-        .issue_first      (issue_first),
-        .issue_last       (issue_last),
-        .issue_conj       (issue_conj),
-        .issue_neg        (issue_neg),
-        .issue_zero_b     (issue_zero_b),
-        .issue_zero_init  (issue_zero_init),
-        .issue_a_shift    (issue_a_shift),
-        .issue_b_shift    (issue_b_shift),
-        .issue_init_shift (issue_init_shift),
-        .issue_tag        ({issue_mode, issue_dest, issue_row, issue_column8, issue_forward_y, issue_ebase}),
-        .a_entry          (a_data[issue_set]),
-        .b_entry          (b_data[issue_set]),
-        .init_entry       (init_data[issue_set]),
+        .issue_valid      (entry_mac_valid),
+        .issue_set        (entry_mac_set),
+        .issue_first      (entry.first),
+        .issue_last       (entry.last),
+        .issue_conj       (entry.conj),
+        .issue_neg        (entry.neg),
+        .issue_zero_b     (zero_b),
+        .issue_zero_init  (zero_init),
+        .issue_a_shift    (a_shift),
+        .issue_b_shift    (b_shift),
+        .issue_init_shift (init_shift),
+        .issue_tag        ({entry.mode, entry.row, ebase, entry.dest, entry.dest_index, entry.write,
+                            entry.write_row, entry.write_column, entry.forward_y}),
+        .a_entry          (a_entry),
+        .b_entry          (b_entry),
+        .init_entry       (init_entry),
         .sum_valid        (sum_valid),
         .sum_set          (sum_set),
         .sum_re           (sum_re),
@@ -294,9 +361,11 @@ module eca_solver
         .sum_tag          (sum_tag)
     );
 
-    assign {sum_mode, sum_dest, sum_row, sum_column8, sum_forward_y, sum_ebase} = sum_tag;
+    assign {sum_mode, sum_row, sum_ebase, sum_result_tag} = sum_tag;
 
-    eca_norm u_norm (
+    eca_norm #(
+        .TAG_BITS (RESULT_TAG_BITS)
+    ) u_norm (
         .clk            (gated_clk),
         .rst_n          (rst_n),
         .sum_valid      (sum_valid),
@@ -304,66 +373,29 @@ module eca_solver
         .sum_re         (sum_re),
         .sum_im         (sum_im),
         .sum_mode       (sum_mode),
-        .sum_dest       (sum_dest),
         .sum_row        (sum_row),
-        .sum_column8    (sum_column8),
-        .sum_forward_y  (sum_forward_y),
         .sum_ebase      (sum_ebase),
-        .exp_we         (exp_we),
-        .exp_set        (exp_set),
-        .exp_row        (exp_row),
-        .exp_data       (exp_data),
-        .exp_forward_y  (exp_forward_y),
-        .exp_y_data     (exp_y_data),
-        .clear_valid    (clear_valid),
-        .clear_set      (clear_set),
-        .clear_dest     (clear_dest),
+        .sum_tag        (sum_result_tag),
         .half_shifts    (half_shifts),
-        .result_we      (result_we),
+        .result_valid   (result_valid),
         .result_set     (result_set),
-        .result_addr    (result_addr),
         .result_data    (result_data),
+        .result_exp     (result_exp),
+        .result_tag     (result_tag),
         .pivot_valid    (pivot_valid),
         .pivot_set      (pivot_set),
         .pivot_row      (pivot_row),
         .pivot_mantissa (pivot_mantissa),
         .pivot_singular (pivot_singular),
-        .term_valid     (term_valid),
-        .term_pass2     (term_pass2),
-        .term_set       (term_set),
-        .term_entry     (term_entry),
-        .term_diagonal  (term_diagonal),
-        .term_residual  (term_residual),
-        .term_first     (term_first),
-        .term_last      (term_last),
-        .term_data      (acc_rd_data),
-        .term_shift_r   (term_shift_r),
-        .term_shift_p   (term_shift_p),
-        .loading        (loading),
-        .load_we        (load_we),
-        .load_set       (load_set),
-        .load_addr      (load_addr),
-        .load_data      (load_data),
-        .block_valid    (block_valid),
-        .block_set      (block_set),
-        .block_shift_r  (block_shift_r),
-        .block_shift_p  (block_shift_p),
-        .block_zero     (block_zero),
-        .delta_entry    (tap_data[tap_set]),
-        .delta_exp      (delta_exp),
+        .delta_entry    (y_file[tap_set][tap_row]),
+        .delta_exp      (y_exponent[tap_set][tap_row]),
         .delta_bias     (delta_bias),
         .delta_zero     (delta_zero),
         .delta_re       (delta_re),
         .delta_im       (delta_im)
     );
 
-    // Pick the exponent of the tap row being written
-    always_comb begin
-        delta_exp = '0;
-        for (int row = 0; row < TAPS; row++) begin
-            delta_exp |= set_exponents[tap_set][row*EXP_BITS +: EXP_BITS] & {EXP_BITS{tap_row == TAP_INDEX_BITS'(row)}};
-        end
-    end
+    assign {result_dest, result_dest_index, result_write, result_write_row, result_write_column, result_forward_y} = result_tag;
 
     eca_rsqrt u_rsqrt (
         .clk         (gated_clk),
@@ -371,35 +403,73 @@ module eca_solver
         .start       (root_start),
         .mantissa    (root_mantissa),
         .ready       (root_ready),
-        .almost_done (root_almost_done),
+        .lookahead   (root_lookahead),
         .done        (root_done),
         .root        (root)
     );
 
-    // Entries that the working-set ports leave out
-    logic [ENTRIES-1:0] diagonal_entries;
-    logic [ENTRIES-1:0] head_row_entries;
+    // Register writes: reads that fill the pivot row, results and roots
+    logic [ENTRY_BITS-1:0] read_value;
 
-    always_comb begin
-        diagonal_entries = '0;
-        head_row_entries = '0;
-        for (int row = 0; row < TAPS; row++) begin
-            diagonal_entries[entry_of(3'(row), 4'(row))] = 1'b1;
-        end
-        for (int column = 1; column < TAPS; column++) begin
-            head_row_entries[entry_of(3'd0, 4'(column))] = 1'b1;
+    assign read_value = entry_read_diagonal
+                        ? {add_loading(return_data[ENTRY_BITS-1:WORK_BITS], loading), return_data[WORK_BITS-1:0]}
+                        : return_data[ENTRY_BITS-1:0];
+
+    always_ff @(posedge gated_clk) begin
+        for (int x = 0; x < SOLVER_SETS; x++) begin
+            for (int r = 0; r < PIVOT_ROW_ENTRIES; r++) begin
+                if (entry_read_valid && entry_read_set == x[0] && entry_read_index == 4'(r)) begin
+                    row_file[x][r] <= read_value;
+                end
+                if (result_valid && result_set == x[0] && result_dest == DEST_ROW && result_dest_index == 4'(r)) begin
+                    row_file[x][r] <= result_data;
+                end
+            end
+            for (int r = 0; r < TAPS; r++) begin
+                if (result_valid && result_set == x[0] && result_dest == DEST_Y && result_dest_index == 4'(r)) begin
+                    y_file[x][r] <= result_data;
+                    y_exponent[x][r] <= result_exp;
+                end
+                if (root_done && root_set == x[0] && root_row == 3'(r)) begin
+                    root_file[x][r] <= root;
+                end
+            end
+            if (claim[x]) begin
+                y_largest[x] <= '0;
+            end else if (result_valid && result_set == x[0] && result_forward_y
+                         && exponent_greater(result_exp, y_largest[x])) begin
+                y_largest[x] <= result_exp;
+            end
         end
     end
 
+    // Writes in place leave through one register at the solver's end of the bus
+    logic [LANE_INDEX_BITS+TERM_INDEX_BITS-1:0] write_place;
+
+    assign write_event = result_valid && result_write;
+    assign write_set = result_set;
+    assign write_row = result_write_row;
+    assign write_column = result_write_column;
+    assign write_place = term_place(result_write_row, result_write_column);
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bus_write_valid <= 1'b0;
+        end else begin
+            bus_write_valid <= write_event;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        bus_write_lane <= write_place[LANE_INDEX_BITS+TERM_INDEX_BITS-1:TERM_INDEX_BITS];
+        bus_write_address <= {subbands[32'(result_set)*SUBBAND_BITS +: SUBBAND_BITS], write_place[TERM_INDEX_BITS-1:0]};
+        bus_write_data <= result_data;
+    end
+
     // Checks
-    result_off_diagonal: assert property (@(posedge gated_clk) disable iff (!rst_n)
-                                          result_we |-> !diagonal_entries[result_addr])
-        else $error("solver result written to a diagonal entry");
-    a_port_reach: assert property (@(posedge gated_clk) disable iff (!rst_n)
-                                   issue_valid && !issue_zero_b |-> !diagonal_entries[issue_a_addr])
-        else $error("solver reads a diagonal entry through port a");
-    init_port_reach: assert property (@(posedge gated_clk) disable iff (!rst_n)
-                                      issue_valid && !issue_zero_init |-> !head_row_entries[issue_init_addr])
-        else $error("solver reads row 0 off the diagonal through port init");
+    register_write_meets_read: assert property (@(posedge gated_clk) disable iff (!rst_n)
+        !(entry_read_valid && result_valid && result_dest == DEST_ROW && entry_read_set == result_set
+          && entry_read_index == result_dest_index))
+        else $error("solver result and macro read fill one register in the same cycle");
 
 endmodule

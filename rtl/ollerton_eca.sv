@@ -57,7 +57,7 @@ module ollerton_eca
     logic [LANES-1:0]                lane_idle;
     logic [LANES-1:0]                lane_sat_event;
     logic [LANES*SUBBAND_BITS-1:0]   lane_sat_subband;
-    logic [2*ACC_BITS-1:0]           lane_rd_data [LANES];
+    logic [RETURN_BITS-1:0]          lane_return [LANES];
 
     logic                            solver_launch;
     logic [SUBBANDS-1:0]             solver_valid_mask;
@@ -66,10 +66,15 @@ module ollerton_eca
     logic                            solver_busy;
     logic                            solver_done;
     logic [SUBBANDS-1:0]             solver_singular_mask;
-    logic                            acc_rd_en;
-    logic [1:0]                      acc_rd_lane;
-    logic [ACC_ADDR_BITS-1:0]        acc_rd_addr;
-    logic [2*ACC_BITS-1:0]           acc_rd_data;
+    logic                            bus_read_valid;
+    logic [LANE_INDEX_BITS-1:0]      bus_read_lane;
+    logic [ACC_ADDR_BITS-1:0]        bus_read_address;
+    logic [SHIFT_BITS-1:0]           bus_read_shift;
+    logic                            bus_write_valid;
+    logic [LANE_INDEX_BITS-1:0]      bus_write_lane;
+    logic [ACC_ADDR_BITS-1:0]        bus_write_address;
+    logic [ENTRY_BITS-1:0]           bus_write_data;
+    logic [RETURN_BITS-1:0]          bus_return;
     logic                            coef_rd_en;
     logic [COEF_ADDR_BITS-1:0]       coef_rd_addr;
     logic [COEF_BITS-1:0]            coef_rd_data;
@@ -201,51 +206,63 @@ module ollerton_eca
         eca_lane #(
             .LANE (k)
         ) u_lane (
-            .clk             (clk),
-            .rst_n           (core_rst_n),
-            .scan_en         (scan_en),
-            .broadcast_valid (broadcast_valid),
-            .broadcast_index (broadcast_index),
-            .broadcast_word  (broadcast_word),
-            .acc_rd_sel      (acc_rd_en && acc_rd_lane == 2'(k)),
-            .acc_rd_addr     (acc_rd_addr),
-            .acc_rd_data     (lane_rd_data[k]),
-            .idle            (lane_idle[k]),
-            .sat_event       (lane_sat_event[k]),
-            .sat_subband     (lane_sat_subband[k*SUBBAND_BITS +: SUBBAND_BITS])
+            .clk               (clk),
+            .rst_n             (core_rst_n),
+            .scan_en           (scan_en),
+            .broadcast_valid   (broadcast_valid),
+            .broadcast_index   (broadcast_index),
+            .broadcast_word    (broadcast_word),
+            .solver_owns       (solver_busy),
+            .bus_read_valid    (bus_read_valid),
+            .bus_read_lane     (bus_read_lane),
+            .bus_read_address  (bus_read_address),
+            .bus_read_shift    (bus_read_shift),
+            .bus_write_valid   (bus_write_valid),
+            .bus_write_lane    (bus_write_lane),
+            .bus_write_address (bus_write_address),
+            .bus_write_data    (bus_write_data),
+            .bus_return        (lane_return[k]),
+            .idle              (lane_idle[k]),
+            .sat_event         (lane_sat_event[k]),
+            .sat_subband       (lane_sat_subband[k*SUBBAND_BITS +: SUBBAND_BITS])
         );
     end
 
-    // Combine the lanes' read data, only the selected lane drives ones
+    // Merge the lanes' returns, only the lane that was read drives ones
     always_comb begin
-        acc_rd_data = '0;
+        bus_return = '0;
         for (int k = 0; k < LANES; k++) begin
-            acc_rd_data = acc_rd_data | lane_rd_data[k];
+            bus_return = bus_return | lane_return[k];
         end
     end
 
     // Solver
     eca_solver u_solver (
-        .clk           (clk),
-        .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
-        .launch        (solver_launch),
-        .valid_mask    (solver_valid_mask),
-        .sat_mask      (solver_sat_mask),
-        .loading       (solver_loading),
-        .busy          (solver_busy),
-        .done          (solver_done),
-        .singular_mask (solver_singular_mask),
-        .acc_rd_en     (acc_rd_en),
-        .acc_rd_lane   (acc_rd_lane),
-        .acc_rd_addr   (acc_rd_addr),
-        .acc_rd_data   (acc_rd_data),
-        .coef_rd_en    (coef_rd_en),
-        .coef_rd_addr  (coef_rd_addr),
-        .coef_rd_data  (coef_rd_data),
-        .coef_wr_en    (coef_wr_en),
-        .coef_wr_addr  (coef_wr_addr),
-        .coef_wr_data  (coef_wr_data)
+        .clk               (clk),
+        .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
+        .launch            (solver_launch),
+        .valid_mask        (solver_valid_mask),
+        .sat_mask          (solver_sat_mask),
+        .loading           (solver_loading),
+        .busy              (solver_busy),
+        .done              (solver_done),
+        .singular_mask     (solver_singular_mask),
+        .bus_read_valid    (bus_read_valid),
+        .bus_read_lane     (bus_read_lane),
+        .bus_read_address  (bus_read_address),
+        .bus_read_shift    (bus_read_shift),
+        .bus_write_valid   (bus_write_valid),
+        .bus_write_lane    (bus_write_lane),
+        .bus_write_address (bus_write_address),
+        .bus_write_data    (bus_write_data),
+        .bus_return        (bus_return),
+        .coef_rd_en        (coef_rd_en),
+        .coef_rd_addr      (coef_rd_addr),
+        .coef_rd_data      (coef_rd_data),
+        .coef_wr_en        (coef_wr_en),
+        .coef_wr_addr      (coef_wr_addr),
+        .coef_wr_data      (coef_wr_data)
     );
 
     // Coefficient store and readout

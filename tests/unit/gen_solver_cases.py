@@ -75,7 +75,7 @@ def build_case(rng, name, loading, page_valid, plan, latencies):
         exponents = {entry[1]: entry[3] for entry in trace if entry[0] == "y"}
         if len(exponents) == m.TAPS and exponents[6] > max([0] + [exponents[k] for k in range(6)]):
             raised += 1
-    cycles = eca_schedule.solve_cycles(valid & ~saturated, *latencies)
+    cycles, _ = eca_schedule.solve_cycles(valid & ~saturated, latencies[1])
     words = [(valid << 32) | saturated, (loading << 32) | singular, cycles]
     for s in range(m.SUBBANDS):
         for t in range(m.TERMS):

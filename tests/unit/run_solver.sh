@@ -24,7 +24,7 @@ echo "building solver_tb"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
     --top-module solver_tb --Mdir "$build/obj" -o solver_tb \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
-    "$package" "$root/rtl/eca_clock_gate.sv" "$root/rtl/eca_workset.sv" \
+    "$package" "$root/rtl/eca_clock_gate.sv" \
     "$root/rtl/eca_cmac.sv" "$root/rtl/eca_norm.sv" "$root/rtl/eca_rsqrt.sv" \
     "$root/rtl/eca_solve_seq.sv" "$root/rtl/eca_solver.sv" "$root/tests/unit/solver_tb.sv" \
     > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }

@@ -18,10 +18,15 @@ module solver_tb;
     logic        busy;
     logic        done;
     logic [31:0] singular_mask;
-    logic        acc_rd_en;
-    logic [1:0]  acc_rd_lane;
-    logic [8:0]  acc_rd_addr;
-    logic [63:0] acc_rd_data;
+    logic        bus_read_valid;
+    logic [1:0]  bus_read_lane;
+    logic [8:0]  bus_read_address;
+    logic [5:0]  bus_read_shift;
+    logic        bus_write_valid;
+    logic [1:0]  bus_write_lane;
+    logic [8:0]  bus_write_address;
+    logic [35:0] bus_write_data;
+    logic [41:0] bus_return;
     logic        coef_rd_en;
     logic [7:0]  coef_rd_addr;
     logic [31:0] coef_rd_data;
@@ -51,10 +56,15 @@ module solver_tb;
         .busy          (busy),
         .done          (done),
         .singular_mask (singular_mask),
-        .acc_rd_en     (acc_rd_en),
-        .acc_rd_lane   (acc_rd_lane),
-        .acc_rd_addr   (acc_rd_addr),
-        .acc_rd_data   (acc_rd_data),
+        .bus_read_valid    (bus_read_valid),
+        .bus_read_lane     (bus_read_lane),
+        .bus_read_address  (bus_read_address),
+        .bus_read_shift    (bus_read_shift),
+        .bus_write_valid   (bus_write_valid),
+        .bus_write_lane    (bus_write_lane),
+        .bus_write_address (bus_write_address),
+        .bus_write_data    (bus_write_data),
+        .bus_return        (bus_return),
         .coef_rd_en    (coef_rd_en),
         .coef_rd_addr  (coef_rd_addr),
         .coef_rd_data  (coef_rd_data),
@@ -69,31 +79,116 @@ module solver_tb;
         cycle <= cycle + 1;
     end
 
-    // Accumulator reads: data in exactly ACC_RD_LATENCY cycles, garbage otherwise
-    logic        acc_pipe_en [ACC_RD_LATENCY];
-    logic [10:0] acc_pipe_addr [ACC_RD_LATENCY];
+    // Lanes as the interface specification gives them: an input register, the macros
+    // (a write sampled at one edge is seen by a read sampled at the next), a capture
+    // register, the normalizer's two stages and an output register. Unread lanes return zeros.
+    logic [31:0] memory_i [LANES][512];
+    logic [31:0] memory_q [LANES][512];
+    int          written_at [LANES][512];
+    logic        read_in [LANES];
+    logic [8:0]  read_in_address;
+    logic [5:0]  read_in_shift;
+    logic        write_in [LANES];
+    logic [8:0]  write_in_address;
+    logic [35:0] write_in_data;
+    logic        sampled [LANES];
+    logic [31:0] sampled_i [LANES];
+    logic [31:0] sampled_q [LANES];
+    logic [5:0]  sampled_shift;
+    logic        captured [LANES];
+    logic [31:0] captured_i [LANES];
+    logic [31:0] captured_q [LANES];
+    logic [5:0]  captured_shift;
+    logic [41:0] normalized [LANES];
+    logic [41:0] lane_out [LANES];
+    int          same_cycle_pairs = 0;
+    int          rewritten_reads = 0;
+    int          nearest_reread = 1000000;
+    int          tight_rereads = 0;
+
+    // Normalize one part: round(t x 2^(17 - shift)) half up, wrapped to 18 bits
+    function automatic logic [17:0] normalize(input logic [31:0] word, input logic [5:0] shift);
+        longint value;
+        int amount;
+        value = longint'($signed(word));
+        amount = int'(shift) - 17;
+        if (amount > 0) begin
+            value = (value + (longint'(1) <<< (amount - 1))) >>> amount;
+        end else begin
+            value = value <<< -amount;
+        end
+        return value[17:0];
+    endfunction
+
+    function automatic logic [5:0] leading(input logic [31:0] i, input logic [31:0] q);
+        logic [31:0] combined;
+        combined = (i[31] ? ~i : i) | (q[31] ? ~q : q);
+        for (int b = 31; b >= 0; b--) begin
+            if (combined[b]) begin
+                return 6'(b + 1);
+            end
+        end
+        return 6'd0;
+    endfunction
 
     always @(posedge clk) begin
-        acc_pipe_en[0] <= acc_rd_en;
-        acc_pipe_addr[0] <= {acc_rd_lane, acc_rd_addr};
-        for (int i = 1; i < ACC_RD_LATENCY; i++) begin
-            acc_pipe_en[i] <= acc_pipe_en[i-1];
-            acc_pipe_addr[i] <= acc_pipe_addr[i-1];
+        for (int l = 0; l < LANES; l++) begin
+            // Input registers
+            read_in[l] <= bus_read_valid && bus_read_lane == 2'(l);
+            write_in[l] <= bus_write_valid && bus_write_lane == 2'(l);
+
+            // Macros: reads sample the old word, then writes land
+            sampled[l] <= read_in[l];
+            if (read_in[l]) begin
+                sampled_i[l] <= memory_i[l][read_in_address];
+                sampled_q[l] <= memory_q[l][read_in_address];
+                if (write_in[l] && write_in_address == read_in_address) begin
+                    $display("ERROR: " , "lane %0d reads and writes address %03h in one cycle", l, read_in_address);
+                    errors++;
+                end
+                if (write_in[l]) begin
+                    same_cycle_pairs++;
+                end
+                if (written_at[l][read_in_address] >= 0) begin
+                    if (read_in_shift != 6'd17) begin
+                        $display("ERROR: " , "lane %0d term %03h read raw after the solver wrote it", l, read_in_address);
+                        errors++;
+                    end
+                    rewritten_reads++;
+                    if (cycle - written_at[l][read_in_address] < nearest_reread) begin
+                        nearest_reread = cycle - written_at[l][read_in_address];
+                    end
+                    if (cycle - written_at[l][read_in_address] <= 2) begin
+                        tight_rereads++;
+                    end
+                end
+            end
+            if (write_in[l]) begin
+                memory_i[l][write_in_address] <= {{14{write_in_data[35]}}, write_in_data[35:18]};
+                memory_q[l][write_in_address] <= {{14{write_in_data[17]}}, write_in_data[17:0]};
+                written_at[l][write_in_address] <= cycle;
+            end
+
+            // Capture, normalizer, output register
+            captured[l] <= sampled[l];
+            captured_i[l] <= sampled_i[l];
+            captured_q[l] <= sampled_q[l];
+            normalized[l] <= captured[l] ? {leading(captured_i[l], captured_q[l]), normalize(captured_i[l], captured_shift),
+                                            normalize(captured_q[l], captured_shift)} : '0;
+            lane_out[l] <= normalized[l];
         end
+        read_in_address <= bus_read_address;
+        read_in_shift <= bus_read_shift;
+        write_in_address <= bus_write_address;
+        write_in_data <= bus_write_data;
+        sampled_shift <= read_in_shift;
+        captured_shift <= sampled_shift;
     end
 
-    always @(posedge clk) begin
-        if (acc_pipe_en[ACC_RD_LATENCY-2]) begin
-            automatic int lane = int'(acc_pipe_addr[ACC_RD_LATENCY-2][10:9]);
-            automatic int subband = int'(acc_pipe_addr[ACC_RD_LATENCY-2][8:4]);
-            automatic int local_term = int'(acc_pipe_addr[ACC_RD_LATENCY-2][3:0]);
-            if (local_term >= TERMS_PER_LANE || lane >= LANES) begin
-                $display("ERROR: " , "accumulator read of lane %0d term %0d", lane, local_term);
-                errors++;
-            end
-            acc_rd_data <= terms[subband * TERMS + lane * TERMS_PER_LANE + local_term];
-        end else begin
-            acc_rd_data <= {$urandom, $urandom};
+    always_comb begin
+        bus_return = '0;
+        for (int l = 0; l < LANES; l++) begin
+            bus_return = bus_return | lane_out[l];
         end
     end
 
@@ -145,6 +240,19 @@ module solver_tb;
         expected_cycles = words[base + 2][31:0];
         for (int i = 0; i < SUBBANDS * TERMS; i++) begin
             terms[i] = words[base + 3 + i];
+        end
+        for (int l = 0; l < LANES; l++) begin
+            for (int a = 0; a < 512; a++) begin
+                memory_i[l][a] = $urandom;
+                memory_q[l][a] = $urandom;
+                written_at[l][a] = -1;
+            end
+        end
+        for (int subband = 0; subband < SUBBANDS; subband++) begin
+            for (int t = 0; t < TERMS; t++) begin
+                memory_i[t / TERMS_PER_LANE][subband * 16 + t % TERMS_PER_LANE] = terms[subband * TERMS + t][63:32];
+                memory_q[t / TERMS_PER_LANE][subband * 16 + t % TERMS_PER_LANE] = terms[subband * TERMS + t][31:0];
+            end
         end
         for (int i = 0; i < SUBBANDS * TAPS; i++) begin
             visible[i] = words[base + 3 + SUBBANDS * TERMS + i][31:0];
@@ -235,6 +343,15 @@ module solver_tb;
                 $display("FIGURE solver_cycles %0d", cycles);
             end
             repeat (4) @(negedge clk);
+        end
+
+        // Hazards that the bench must have met
+        $display("cover: %0d cycles with a port-1 read and a port-0 write of one lane", same_cycle_pairs);
+        $display("cover: %0d reads of entries written in place, %0d of them within two cycles of the write, nearest %0d",
+                 rewritten_reads, tight_rereads, nearest_reread);
+        if (same_cycle_pairs == 0 || rewritten_reads == 0 || nearest_reread > 1) begin
+            $display("ERROR: " , "the hazards of the in-place solve were not all met");
+            errors++;
         end
 
         if (errors == 0) begin
