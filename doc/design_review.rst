@@ -6,7 +6,10 @@ through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
 own hazards. Each row gives the failing case that was found, its severity,
 the change made, and the test or run that covers it. Rows S1 to S5 come
-from a second reading of the plan, made after the first fixes.
+from a second reading of the plan, made after the first fixes. Rows R13 to
+R16 come from the review of the solver's change to factorization in place
+in the lane macros, made after the first layout, together with the outline
+derived again at 46%.
 
 Test names are runs of the top-level testbench (``+test=NAME``) unless a
 file is given.
@@ -109,6 +112,50 @@ file is given.
      - moderate
      - Both are unit budgets in the plan.
      - ``workload``: ``solve_cycles`` figure
+   * - R13
+     - A start reaching the core 15 cycles after close, before the solve
+       launch at about 35, would open a window and clear the valid bits,
+       and the beat in the skid buffer would then update all 44 terms of
+       its subband while the solver factors them in place.
+     - serious
+     - The engine is busy from window opening through the drain and the
+       solve to the last coefficient write, and one start received while
+       busy is held until the solve ends.
+     - ``start_launch``: starts reaching the core in every cycle from
+       close -2 to launch +2, all 32 subbands compared with the model;
+       the assertion in ``eca_lane`` that no lane accumulates while the
+       solver owns its ports; ``reset_solve``: a core reset in the middle
+       of a solve, then a full window and solve compared with the model
+   * - R14
+     - A separate solver bus to each lane carries about 120 to 150
+       signals, and with the lanes' write wraps the channels V1, V2 and
+       the west strip need more vertical tracks than they have.
+     - serious
+     - One shared bus with lane selects, working-format data (two 18-bit
+       halves) and one merged return of 42 bits, with normalization in the
+       lane, and a track budget for every channel in the plan.
+     - the floorplan's per-channel budget of crossing nets against free
+       tracks; the trial placement's global route with no overflow in V1,
+       V2 and the west strip
+   * - R15
+     - At 46% the lanes, the solver and the write registers placed in the
+       bands H1 and B come to about 73% after scan, over the 65% allowed.
+     - serious
+     - Every channel's width and area are derived from its units after
+       scan, units that use no macro face move out of the bands, and the
+       arrangement is redesigned if a channel cannot stay at or below 65%.
+     - the floorplan's per-channel budget; the trial placement's density
+       per channel after scan and its global-route overflow
+   * - R16
+     - A swap flipping the page while a window is open makes part of the
+       residual come from the old taps, and the incremental update then
+       cycles instead of converging.
+     - serious
+     - A swap received while busy is held until the solve ends, and a
+       start held together with a swap is discarded.
+     - ``swap_delay``: ten windows with a fixed echo, a start sent during
+       each solve and the swap delayed by none, half and a whole window,
+       the taps converging within two windows
    * - S1
      - A swap during an open window made the visible taps change under the
        solve, so the same correction was applied twice.
