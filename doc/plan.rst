@@ -389,6 +389,20 @@ coefficient write against it to the cycle.
 The drain before launch is counted as 35 cycles. The requirement is
 8,000 cycles from the window's close to the last coefficient write.
 
+Checks
+^^^^^^
+
+Three assertions guard the in-place solve in simulation. Each lane checks
+that it never accumulates while the solver owns its ports, and that no
+read on port 1 meets a write on port 0 to the same address of its macros
+in one cycle. The sequencer checks that every read of an entry written in
+place leaves after that entry's write. The solver's unit testbench
+(``tests/unit/run_solver.sh``) models the lanes from the latency table,
+compares every tap with the model and the last write with the schedule
+model to the cycle, and fails unless the cases meet both hazards of the
+in-place solve: a port-1 read and a port-0 write of one lane in one
+cycle, and an entry read in the cycle after its write was sampled.
+
 Solver formats
 ~~~~~~~~~~~~~~
 

@@ -94,8 +94,8 @@ module eca_lane
     logic [SHIFT_BITS-1:0]             shift_pipe [ACC_RD_LATENCY];
     logic                              solver_write_en;
     logic [ACC_ADDR_BITS-1:0]          solver_write_addr;
-    logic [ACC_BITS-1:0]               solver_write_i;
-    logic [ACC_BITS-1:0]               solver_write_q;
+    logic [WORK_BITS-1:0]              solver_write_i;
+    logic [WORK_BITS-1:0]              solver_write_q;
     logic                              port0_en;
     logic [ACC_ADDR_BITS-1:0]          port0_addr;
     logic [ACC_BITS-1:0]               port0_data_i;
@@ -346,15 +346,16 @@ module eca_lane
 
     always_ff @(posedge gated_clk) begin
         solver_write_addr <= bus_write_address;
-        solver_write_i <= ACC_BITS'($signed(bus_write_data[ENTRY_BITS-1:WORK_BITS]));
-        solver_write_q <= ACC_BITS'($signed(bus_write_data[WORK_BITS-1:0]));
+        solver_write_i <= bus_write_data[ENTRY_BITS-1:WORK_BITS];
+        solver_write_q <= bus_write_data[WORK_BITS-1:0];
     end
 
     // Port 0 belongs to the solver while it writes, and to the accumulation otherwise
     assign port0_en = term_valid[WRITE_STAGE] | solver_write_en;
     assign port0_addr = solver_write_en ? solver_write_addr : term_addr[WRITE_STAGE];
-    assign port0_data_i = solver_write_en ? solver_write_i : wr_data_i;
-    assign port0_data_q = solver_write_en ? solver_write_q : wr_data_q;
+    // A working-format word holds its part in bits 17:0 with copies of the sign above
+    assign port0_data_i = solver_write_en ? ACC_BITS'($signed(solver_write_i)) : wr_data_i;
+    assign port0_data_q = solver_write_en ? ACC_BITS'($signed(solver_write_q)) : wr_data_q;
 
     // Accumulator macros, reads on port 1 and writes on port 0
     // verilator lint_off PINCONNECTEMPTY

@@ -80,8 +80,8 @@ module core_smoke_tb;
     logic [LANES-1:0]                lane_idle;
     logic [LANES-1:0]                lane_sat_event;
     logic [LANES*SUBBAND_BITS-1:0]   lane_sat_subband;
-    logic [2*ACC_BITS-1:0]           lane_rd_data [LANES];
-    logic [2*ACC_BITS-1:0]           acc_rd_data;
+    logic [RETURN_BITS-1:0]          lane_return [LANES];
+    logic [RETURN_BITS-1:0]          bus_return;
 
     logic                            solver_launch;
     logic [SUBBANDS-1:0]             solver_valid_mask;
@@ -89,9 +89,11 @@ module core_smoke_tb;
     logic [LOADING_BITS-1:0]         solver_loading;
     logic                            solver_busy = 1'b0;
     logic                            solver_done = 1'b0;
-    logic                            acc_rd_en = 1'b0;
-    logic [1:0]                      acc_rd_lane = '0;
-    logic [ACC_ADDR_BITS-1:0]        acc_rd_addr = '0;
+    logic                            solver_owns = 1'b0;
+    logic                            bus_read_valid = 1'b0;
+    logic [LANE_INDEX_BITS-1:0]      bus_read_lane = '0;
+    logic [ACC_ADDR_BITS-1:0]        bus_read_address = '0;
+    logic [SHIFT_BITS-1:0]           bus_read_shift = '0;
     logic                            coef_rd_en = 1'b0;
     logic [COEF_ADDR_BITS-1:0]       coef_rd_addr = '0;
     logic [COEF_BITS-1:0]            coef_rd_data;
@@ -127,13 +129,15 @@ module core_smoke_tb;
         eca_lane #(.LANE(k)) u_lane (
             .clk(clk), .rst_n(core_rst_n), .scan_en(1'b0),
             .broadcast_valid(broadcast_valid), .broadcast_index(broadcast_index), .broadcast_word(broadcast_word),
-            .acc_rd_sel(acc_rd_en && acc_rd_lane == 2'(k)), .acc_rd_addr(acc_rd_addr), .acc_rd_data(lane_rd_data[k]),
+            .solver_owns(solver_owns), .bus_read_valid(bus_read_valid), .bus_read_lane(bus_read_lane),
+            .bus_read_address(bus_read_address), .bus_read_shift(bus_read_shift), .bus_write_valid(1'b0),
+            .bus_write_lane('0), .bus_write_address('0), .bus_write_data('0), .bus_return(lane_return[k]),
             .idle(lane_idle[k]), .sat_event(lane_sat_event[k]),
             .sat_subband(lane_sat_subband[k*SUBBAND_BITS +: SUBBAND_BITS])
         );
     end
 
-    assign acc_rd_data = lane_rd_data[0] | lane_rd_data[1] | lane_rd_data[2] | lane_rd_data[3];
+    assign bus_return = lane_return[0] | lane_return[1] | lane_return[2] | lane_return[3];
 
     eca_coef_store u_coef_store (
         .clk(clk), .rst_n(core_rst_n),
@@ -248,16 +252,45 @@ module core_smoke_tb;
             check(solver_valid_mask[subband] == ref_valid[subband], $sformatf("valid_mask bit %0d", subband));
             if (solver_valid_mask[subband]) begin
                 for (int t = 0; t < TERMS; t++) begin
-                    @(negedge clk);
-                    acc_rd_en = 1'b1;
-                    acc_rd_lane = 2'(term_lane(t));
-                    acc_rd_addr = {SUBBAND_BITS'(subband), TERM_INDEX_BITS'(term_local(t))};
-                    @(negedge clk);
-                    acc_rd_en = 1'b0;
-                    repeat (ACC_RD_LATENCY - 1) @(negedge clk);
-                    check(acc_rd_data[2*ACC_BITS-1:ACC_BITS] == ACC_BITS'(ref_i[subband][t]) &&
-                          acc_rd_data[ACC_BITS-1:0] == ACC_BITS'(ref_q[subband][t]),
-                          $sformatf("subband %0d term %0d read %016h", subband, t, acc_rd_data));
+                    // Read each term twice through the lane normalizer: its low 18 bits, then its high bits rounded
+                    logic [RETURN_BITS-1:0] low;
+                    logic [RETURN_BITS-1:0] high;
+                    logic [ACC_BITS-1:0] term_i;
+                    logic [ACC_BITS-1:0] term_q;
+                    logic [ACC_BITS+1:0] rounded_i;
+                    logic [ACC_BITS+1:0] rounded_q;
+                    logic [ACC_BITS-1:0] combined;
+                    logic [LEAD_BITS-1:0] lead;
+                    for (int pass = 0; pass < 2; pass++) begin
+                        @(negedge clk);
+                        bus_read_valid = 1'b1;
+                        bus_read_lane = LANE_INDEX_BITS'(term_lane(t));
+                        bus_read_address = {SUBBAND_BITS'(subband), TERM_INDEX_BITS'(term_local(t))};
+                        bus_read_shift = pass == 0 ? SHIFT_BITS'(17) : SHIFT_BITS'(33);
+                        @(negedge clk);
+                        bus_read_valid = 1'b0;
+                        repeat (4) @(negedge clk);
+                        if (pass == 0) begin
+                            low = bus_return;
+                        end else begin
+                            high = bus_return;
+                        end
+                    end
+                    term_i = ACC_BITS'(ref_i[subband][t]);
+                    term_q = ACC_BITS'(ref_q[subband][t]);
+                    rounded_i = {{2{term_i[ACC_BITS-1]}}, term_i} + 34'h8000;
+                    rounded_q = {{2{term_q[ACC_BITS-1]}}, term_q} + 34'h8000;
+                    combined = (term_i ^ {ACC_BITS{term_i[ACC_BITS-1]}}) | (term_q ^ {ACC_BITS{term_q[ACC_BITS-1]}});
+                    lead = '0;
+                    for (int b = 0; b < ACC_BITS; b++) begin
+                        if (combined[b]) begin
+                            lead = LEAD_BITS'(b + 1);
+                        end
+                    end
+                    check(low[35:18] == term_i[17:0] && low[17:0] == term_q[17:0]
+                          && high[35:18] == rounded_i[33:16] && high[17:0] == rounded_q[33:16]
+                          && low[41:36] == lead && high[41:36] == lead,
+                          $sformatf("subband %0d term %0d read %011h and %011h", subband, t, low, high));
                     terms_checked++;
                 end
             end
@@ -350,7 +383,9 @@ module core_smoke_tb;
         check(solver_loading == 8'h05, "loading code");
         @(negedge clk);
         solver_busy = 1'b1;
+        solver_owns = 1'b1;
         solver_run();
+        solver_owns = 1'b0;
         $display("core_smoke: %0d accumulator terms checked", terms_checked);
 
         // Status after the solve
