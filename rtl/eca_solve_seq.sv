@@ -29,6 +29,8 @@ module eca_solve_seq
     output logic                                  entry_mac_valid,
     output logic                                  entry_mac_set,
     output step_t                                 entry,
+    output step_t                                 entry_next,
+    output logic                                  entry_next_set,
     output logic [SOLVER_SETS-1:0]                claim,
     output logic [SOLVER_SETS*SUBBAND_BITS-1:0]   subbands,
 
@@ -517,8 +519,12 @@ module eca_solve_seq
         entry_read_diagonal <= stage_diagonal[STAGES-1];
         entry_prefetch_index <= stage_prefetch_index[STAGES-1];
         entry_mac_set <= stage_mac_set[STAGES-1];
-        entry <= decode(stage_phase[STAGES-1], stage_k[STAGES-1], stage_j[STAGES-1], stage_m[STAGES-1]);
+        entry <= entry_next;
     end
+
+    // Decode a cycle ahead, so the solver can align exponents before the operand fetch
+    assign entry_next = decode(stage_phase[STAGES-1], stage_k[STAGES-1], stage_j[STAGES-1], stage_m[STAGES-1]);
+    assign entry_next_set = stage_mac_set[STAGES-1];
 
     // Leading bits of the exponent pass, largest of the diagonals and of the residual terms
     logic [LEAD_BITS-1:0] lead_max_r;

@@ -47,6 +47,8 @@ module eca_solver
     logic                                 entry_mac_valid;
     logic                                 entry_mac_set;
     step_t                                entry;
+    step_t                                entry_next;
+    logic                                 entry_next_set;
     logic [SOLVER_SETS-1:0]               claim;
     logic [SOLVER_SETS*SUBBAND_BITS-1:0]  subbands;
     logic                                 write_event;
@@ -125,6 +127,8 @@ module eca_solver
         .entry_mac_valid     (entry_mac_valid),
         .entry_mac_set       (entry_mac_set),
         .entry               (entry),
+        .entry_next          (entry_next),
+        .entry_next_set      (entry_next_set),
         .claim               (claim),
         .subbands            (subbands),
         .write_event         (write_event),
@@ -241,40 +245,100 @@ module eca_solver
     logic [WORK_BITS-1:0]             root_file [SOLVER_SETS][TAPS];
     logic [EXP_BITS-1:0]              y_largest [SOLVER_SETS];
 
+    // Align exponents a cycle before the operand fetch, taking a y exponent that lands at
+    // the fetch edge from the normalizer, because the fetch may follow its producer that closely
+    logic [3:0]                       next_y_index;
+    logic signed [EXP_BITS-1:0]       exponent_first;
+    logic signed [EXP_BITS-1:0]       exponent_second;
+    logic signed [EXP_BITS-1:0]       largest;
+    logic [HALF_SHIFT_BITS-1:0]       row_half_shift;
+    logic [HALF_SHIFT_BITS-1:0]       head_half_shift;
+    logic signed [EBASE_BITS-1:0]     second_over_first;
+    logic signed [EBASE_BITS-1:0]     first_over_second;
+    logic [HALF_SHIFT_BITS-1:0]       next_a_shift;
+    logic [ALIGN_BITS-1:0]            next_b_shift;
+    logic [ALIGN_BITS-1:0]            next_init_shift;
+    logic signed [EBASE_BITS-1:0]     next_ebase;
+    logic                             result_y;
+
+    assign result_y = result_valid && result_dest == DEST_Y && result_set == entry_next_set;
+
+    always_comb begin
+        next_y_index = entry_next.a_source == SOURCE_Y ? entry_next.a_index : entry_next.b_index;
+        exponent_first = y_exponent[entry_next_set][next_y_index[2:0]];
+        if (result_y && result_dest_index == next_y_index) begin
+            exponent_first = result_exp;
+        end
+        exponent_second = y_exponent[entry_next_set][entry_next.init_index[2:0]];
+        if (result_y && result_dest_index == entry_next.init_index) begin
+            exponent_second = result_exp;
+        end
+        largest = y_largest[entry_next_set];
+        if (result_y && result_forward_y && exponent_greater(result_exp, y_largest[entry_next_set])) begin
+            largest = result_exp;
+        end
+        row_half_shift = half_shifts[(32'(entry_next_set) * TAPS + 32'(entry_next.row)) * HALF_SHIFT_BITS +: HALF_SHIFT_BITS];
+        head_half_shift = half_shifts[32'(entry_next_set) * TAPS * HALF_SHIFT_BITS +: HALF_SHIFT_BITS];
+        next_a_shift = entry_next.a_fused ? head_half_shift : '0;
+
+        second_over_first = exponent_difference(exponent_second, exponent_first);
+        first_over_second = exponent_difference(exponent_first, exponent_second);
+        next_b_shift = '0;
+        next_init_shift = '0;
+        next_ebase = '0;
+        case (entry_next.exponent)
+            EXPONENT_FORWARD: begin
+                next_b_shift = align(exponent_difference(largest, exponent_first));
+                next_init_shift = align(EBASE_BITS'(largest));
+                next_ebase = exponent_add(EBASE_BITS'(largest), -EBASE_BITS'(SUM_FRACTION), 1'b0);
+            end
+            EXPONENT_UPDATE: begin
+                next_b_shift = align(second_over_first);
+                next_init_shift = align(first_over_second);
+                if (second_over_first[EBASE_BITS-1]) begin
+                    next_ebase = exponent_add(EBASE_BITS'(exponent_first), -EBASE_BITS'(SUM_FRACTION), 1'b0);
+                end else begin
+                    next_ebase = exponent_add(EBASE_BITS'(exponent_second), -EBASE_BITS'(SUM_FRACTION), 1'b0);
+                end
+            end
+            EXPONENT_SCALE: begin
+                next_ebase = exponent_add(EBASE_BITS'(exponent_first), EBASE_BITS'(row_half_shift), 1'b1);
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    logic [HALF_SHIFT_BITS-1:0]       a_shift;
+    logic [ALIGN_BITS-1:0]            b_shift;
+    logic [ALIGN_BITS-1:0]            init_shift;
+    logic signed [EBASE_BITS-1:0]     ebase;
+
+    always_ff @(posedge gated_clk) begin
+        a_shift <= next_a_shift;
+        b_shift <= next_b_shift;
+        init_shift <= next_init_shift;
+        ebase <= next_ebase;
+    end
+
     // Fetch the operands of the step at the MAC
     logic [ENTRY_BITS-1:0]            row_a;
     logic [ENTRY_BITS-1:0]            row_init;
     logic [3:0]                       y_index;
     logic [ENTRY_BITS-1:0]            y_first;
     logic [ENTRY_BITS-1:0]            y_second;
-    logic signed [EXP_BITS-1:0]       exponent_first;
-    logic signed [EXP_BITS-1:0]       exponent_second;
-    logic signed [EXP_BITS-1:0]       largest;
-    logic [HALF_SHIFT_BITS-1:0]       row_half_shift;
-    logic [HALF_SHIFT_BITS-1:0]       head_half_shift;
     logic [ENTRY_BITS-1:0]            a_entry;
     logic [ENTRY_BITS-1:0]            b_entry;
     logic [ENTRY_BITS-1:0]            init_entry;
     logic                             zero_b;
     logic                             zero_init;
-    logic [HALF_SHIFT_BITS-1:0]       a_shift;
-    logic [ALIGN_BITS-1:0]            b_shift;
-    logic [ALIGN_BITS-1:0]            init_shift;
-    logic signed [EBASE_BITS-1:0]     ebase;
-    logic signed [EBASE_BITS-1:0]     second_over_first;
-    logic signed [EBASE_BITS-1:0]     first_over_second;
 
     always_comb begin
         row_a = row_file[entry_mac_set][entry.a_index];
         row_init = row_file[entry_mac_set][entry.init_index];
         y_index = entry.a_source == SOURCE_Y ? entry.a_index : entry.b_index;
         y_first = y_file[entry_mac_set][y_index[2:0]];
-        exponent_first = y_exponent[entry_mac_set][y_index[2:0]];
         y_second = y_file[entry_mac_set][entry.init_index[2:0]];
-        exponent_second = y_exponent[entry_mac_set][entry.init_index[2:0]];
-        largest = y_largest[entry_mac_set];
-        row_half_shift = half_shifts[(32'(entry_mac_set) * TAPS + 32'(entry.row)) * HALF_SHIFT_BITS +: HALF_SHIFT_BITS];
-        head_half_shift = half_shifts[32'(entry_mac_set) * TAPS * HALF_SHIFT_BITS +: HALF_SHIFT_BITS];
 
         case (entry.a_source)
             SOURCE_Y: a_entry = y_first;
@@ -291,35 +355,6 @@ module eca_solver
         endcase
         zero_init = entry.init_source == SOURCE_NONE;
         init_entry = entry.init_source == SOURCE_Y ? y_second : row_init;
-        a_shift = entry.a_fused ? head_half_shift : '0;
-
-        // Align y terms to a common exponent
-        second_over_first = exponent_difference(exponent_second, exponent_first);
-        first_over_second = exponent_difference(exponent_first, exponent_second);
-        b_shift = '0;
-        init_shift = '0;
-        ebase = '0;
-        case (entry.exponent)
-            EXPONENT_FORWARD: begin
-                b_shift = align(exponent_difference(largest, exponent_first));
-                init_shift = align(EBASE_BITS'(largest));
-                ebase = exponent_add(EBASE_BITS'(largest), -EBASE_BITS'(SUM_FRACTION), 1'b0);
-            end
-            EXPONENT_UPDATE: begin
-                b_shift = align(second_over_first);
-                init_shift = align(first_over_second);
-                if (second_over_first[EBASE_BITS-1]) begin
-                    ebase = exponent_add(EBASE_BITS'(exponent_first), -EBASE_BITS'(SUM_FRACTION), 1'b0);
-                end else begin
-                    ebase = exponent_add(EBASE_BITS'(exponent_second), -EBASE_BITS'(SUM_FRACTION), 1'b0);
-                end
-            end
-            EXPONENT_SCALE: begin
-                ebase = exponent_add(EBASE_BITS'(exponent_first), EBASE_BITS'(row_half_shift), 1'b1);
-            end
-            default: begin
-            end
-        endcase
     end
 
     // MAC to normalizer
