@@ -314,7 +314,8 @@ follow.
      -
    * - D+7
      - solver input register
-     - operands fetched from the registers and the return
+     - exponent alignment registered, operands fetched from the registers
+       and the return
    * - D+8 to D+11
      -
      - MAC operand, partial products, accumulation, carry resolution

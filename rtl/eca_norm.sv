@@ -274,19 +274,22 @@ module eca_norm
         return incremented;
     endfunction
 
-    logic signed [DELTA_BITS-1:0] delta_pipe_re [COEF_RD_LATENCY];
-    logic signed [DELTA_BITS-1:0] delta_pipe_im [COEF_RD_LATENCY];
+    // The solver registers the tap entry once before this, so the line is one stage shorter than the read
+    localparam int DELTA_STAGES = COEF_RD_LATENCY - 1;
+
+    logic signed [DELTA_BITS-1:0] delta_pipe_re [DELTA_STAGES];
+    logic signed [DELTA_BITS-1:0] delta_pipe_im [DELTA_STAGES];
 
     always_ff @(posedge clk) begin
         delta_pipe_re[0] <= shift_zero ? '0 : to_tap(shift_entry[ENTRY_BITS-1:WORK_BITS], shift_amount);
         delta_pipe_im[0] <= shift_zero ? '0 : to_tap(shift_entry[WORK_BITS-1:0], shift_amount);
-        for (int i = 1; i < COEF_RD_LATENCY; i++) begin
+        for (int i = 1; i < DELTA_STAGES; i++) begin
             delta_pipe_re[i] <= delta_pipe_re[i-1];
             delta_pipe_im[i] <= delta_pipe_im[i-1];
         end
     end
 
-    assign delta_re = delta_pipe_re[COEF_RD_LATENCY-1];
-    assign delta_im = delta_pipe_im[COEF_RD_LATENCY-1];
+    assign delta_re = delta_pipe_re[DELTA_STAGES-1];
+    assign delta_im = delta_pipe_im[DELTA_STAGES-1];
 
 endmodule

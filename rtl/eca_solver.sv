@@ -357,6 +357,19 @@ module eca_solver
         init_entry = entry.init_source == SOURCE_Y ? y_second : row_init;
     end
 
+    // Tap being written, registered ahead of the normalizer's correction path
+    logic [ENTRY_BITS-1:0]          tap_entry;
+    logic [EXP_BITS-1:0]            tap_exponent;
+    logic signed [7:0]              tap_bias;
+    logic                           tap_zero;
+
+    always_ff @(posedge gated_clk) begin
+        tap_entry <= y_file[tap_set][tap_row];
+        tap_exponent <= y_exponent[tap_set][tap_row];
+        tap_bias <= delta_bias;
+        tap_zero <= delta_zero;
+    end
+
     // MAC to normalizer
     logic                           sum_valid;
     logic                           sum_set;
@@ -422,10 +435,10 @@ module eca_solver
         .pivot_row      (pivot_row),
         .pivot_mantissa (pivot_mantissa),
         .pivot_singular (pivot_singular),
-        .delta_entry    (y_file[tap_set][tap_row]),
-        .delta_exp      (y_exponent[tap_set][tap_row]),
-        .delta_bias     (delta_bias),
-        .delta_zero     (delta_zero),
+        .delta_entry    (tap_entry),
+        .delta_exp      (tap_exponent),
+        .delta_bias     (tap_bias),
+        .delta_zero     (tap_zero),
         .delta_re       (delta_re),
         .delta_im       (delta_im)
     );
