@@ -434,9 +434,14 @@ module eca_lane
         normal_lead <= bit_length(magnitude_i | magnitude_q);
     end
 
-    // Return zeros unless this lane was read, so the lanes' returns merge by OR
-    always_ff @(posedge gated_clk) begin
-        bus_return <= {normal_lead, round_half(normal_i), round_half(normal_q)} & {RETURN_BITS{normal_valid}};
+    // Return zeros unless this lane was read, so the lanes' returns merge by OR. The reset
+    // clears the return too, because a lane gated off after a reset would hold its last word.
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bus_return <= '0;
+        end else begin
+            bus_return <= {normal_lead, round_half(normal_i), round_half(normal_q)} & {RETURN_BITS{normal_valid}};
+        end
     end
 
     // Status to the core control
