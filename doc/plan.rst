@@ -676,3 +676,48 @@ not be routed. The working sets were therefore removed and the solver
 factors in place in the lane macros, as the Solver section describes. That
 is an architectural change after the freeze, and the first freeze's
 outline is withdrawn with the netlist that it was derived from.
+
+The first synthesis of the in-place RTL (commit 66328fd, ``make
+flow-synth``, Yosys with the slang front end, ss_100C_1v60 library) gives
+the cells below with ABC's area script, which the flow uses, and with its
+delay script (``ABC_AREA = 0``) for comparison with the plan's estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, area script
+     - Cells, delay script
+   * - solver (``eca_solver``)
+     - 35,124
+     - 29,396
+   * - of which ``eca_cmac``
+     - 12,645
+     - 12,575
+   * - of which ``eca_solve_seq``
+     - 5,131
+     - 4,411
+   * - of which ``eca_norm``
+     - 3,315
+     - 2,246
+   * - of which ``eca_rsqrt``
+     - 1,182
+     - 1,213
+   * - of which the pivot row, y and root registers and operand fetch
+     - 12,850
+     - 8,950
+   * - each lane (``eca_lane``)
+     - 9,093 to 9,955
+     - 7,267 to 7,804
+   * - ingest, core control, controller port, coefficient store, top
+     - 6,796
+     - 4,385
+   * - block
+     - 80,502 (549,244 um2)
+     - 64,073 (580,047 um2)
+
+The solver is about half its size in the first freeze (61,188 cells with
+the area script), but three times the plan's estimate of 9,000, mostly
+because the complex MAC alone is 12,600 cells. The lanes' port
+multiplexers and read normalizer add about 1,000 cells to each lane with
+the delay script.
