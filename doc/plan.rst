@@ -710,8 +710,8 @@ delay script (``ABC_AREA = 0``) for comparison with the plan's estimates.
      - 9,093 to 9,955
      - 7,267 to 7,804
    * - ingest, core control, controller port, coefficient store, top
-     - 6,796
-     - 4,385
+     - 6,786
+     - 4,384
    * - block
      - 80,502 (549,244 um2)
      - 64,073 (580,047 um2)
