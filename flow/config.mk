@@ -42,11 +42,12 @@ export DONT_USE_CELLS = \
     sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
 # Synthesis
-# Map with ABC's area script after Yosys's own ABC pass, and no adder map: this left 2.4 ns more unplaced
-# slack than the delay script, at 101,460 cells, and -noabc added a fifth more cells for no gain.
+# Map with ABC's speed script and no adder map. On the first outline the in-place RTL placed and globally
+# routed with 60% of the met1 to met4 tracks in use and 24,793 overflow this way, against 109% and 329,611
+# with the area script, although the area script gives 5% less cell area (place 07).
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
-export ABC_AREA = 1
+export ABC_AREA = 0
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS =
 

@@ -381,7 +381,9 @@ def main():
         core = plan.core
         with open(args.write, "w") as include:
             include.write("# Outline and macro grid, written by flow/outline.py from the synthesized netlist\n")
-            include.write(f"# python3 flow/outline.py {' '.join(sys.argv[1:])}\n")
+            arguments = [os.path.relpath(word, PROJECT) if word.startswith(PROJECT + os.sep) else word
+                         for word in sys.argv[1:]]
+            include.write(f"# python3 flow/outline.py {' '.join(arguments)}\n")
             include.write(f"# {cell_area:.0f} um2 of cells at synthesis{estimate}, utilization {100 * utilization:.2f}%\n")
             include.write(f"export DIE_AREA = 0 0 {die[0]:.2f} {die[1]:.2f}\n")
             include.write(f"export CORE_AREA = {core[0]:.2f} {core[1]:.2f} {core[2]:.2f} {core[3]:.2f}\n")

@@ -154,3 +154,33 @@ Runs
      - n/a
      - 743,398 (96,644 cells at synthesis)
      - place_06
+   * - place 07a, in-place solver, area script, first outline
+     - b9576f4, flow d0dd25b with the placer fix
+     - detailed placement, global route (5 rounds)
+     - -9.031 (-9.965 at global route)
+     - -1,648.78
+     - 0.068 (ff, before the tree)
+     - 329,611 after 5 rounds
+     - n/a
+     - 688,604 (80,304 cells at synthesis)
+     - place_07
+   * - place 07b, in-place solver, speed script, first outline
+     - b9576f4, flow d0dd25b with the placer fix
+     - detailed placement, global route (5 rounds)
+     - -2.891 (-3.775 at global route)
+     - -493.75
+     - 0.056 (ff, before the tree)
+     - 24,793 after 5 rounds
+     - n/a
+     - 679,025 (64,286 cells at synthesis)
+     - place_07
+   * - place 07c, speed script, outline derived at 46%
+     - RTL 66328fd, flow of the commit adding runs/place_07.rst
+     - detailed placement, global route (5 rounds)
+     - -1.944 (-2.425 at global route)
+     - -115.43 (-275.79 at global route)
+     - 0.057 (ff, before the tree)
+     - 61,443 after 5 rounds
+     - n/a
+     - 670,862 (64,073 cells at synthesis)
+     - place_07
