@@ -136,7 +136,8 @@ file is given.
        lane, and a track budget for every channel in the plan.
      - the floorplan's per-channel budget of crossing nets against free
        tracks; the trial placement's global route with no overflow in V1,
-       V2 and the west strip
+       V2 and the west strip. Not met yet: place 07 left 61,443 of
+       overflow, most of it on nets routed across macros
    * - R15
      - At 46% the lanes, the solver and the write registers placed in the
        bands H1 and B come to about 73% after scan, over the 65% allowed.
@@ -145,7 +146,9 @@ file is given.
        scan, units that use no macro face move out of the bands, and the
        arrangement is redesigned if a channel cannot stay at or below 65%.
      - the floorplan's per-channel budget; the trial placement's density
-       per channel after scan and its global-route overflow
+       per channel after scan and its global-route overflow. Not met yet:
+       the 3 by 3 grid's plan for the in-place netlist reaches 70.7%, and
+       place 07 placed band B at 66.3%
    * - R16
      - A swap flipping the page while a window is open makes part of the
        residual come from the old taps, and the incremental update then
