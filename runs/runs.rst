@@ -184,3 +184,63 @@ Runs
      - n/a
      - 670,862 (64,073 cells at synthesis)
      - place_07
+   * - place 08 C1, gaps sized by traffic, lane regions, soft blockages, area script
+     - b9576f4, trial scripts not kept
+     - detailed placement, global route (5 rounds)
+     - -3.564 (-4.943 at global route)
+     -
+     - 0.052 or better (ff, before the tree)
+     - 187,848 after 5 rounds
+     - n/a
+     -
+     - place_08
+   * - place 08 C1, speed script
+     - b9576f4, trial scripts not kept
+     - detailed placement, global route (5 rounds)
+     - -3.513 (-5.022 at global route)
+     -
+     - 0.052 or better (ff, before the tree)
+     - 169,360 after 5 rounds
+     - n/a
+     -
+     - place_08
+   * - place 08 C2, C1 with no rows in the routing gaps, area script
+     - b9576f4, trial scripts not kept
+     - detailed placement, global route (5 rounds)
+     - -3.903 (-5.271 at global route)
+     -
+     - 0.052 or better (ff, before the tree)
+     - 440,405 after 5 rounds
+     - n/a
+     -
+     - place_08
+   * - place 08 C2, speed script
+     - b9576f4, trial scripts not kept
+     - detailed placement, global route (5 rounds)
+     - -2.056 (-3.078 at global route)
+     -
+     - 0.052 or better (ff, before the tree)
+     - 93,147 after 5 rounds
+     - n/a
+     -
+     - place_08
+   * - place 08 C3, C2 with rows around column 1, area script
+     - b9576f4, trial scripts not kept
+     - detailed placement, global route (5 rounds)
+     - -1.740 (-8.240 at global route)
+     -
+     - 0.052 or better (ff, before the tree)
+     - 230,637 after 5 rounds
+     - n/a
+     -
+     - place_08
+   * - place 08 C3, speed script
+     - b9576f4, trial scripts not kept
+     - detailed placement, global route (5 rounds)
+     - -1.578 (-6.865 at global route)
+     -
+     - 0.052 or better (ff, before the tree)
+     - 126,333 after 5 rounds
+     - n/a
+     -
+     - place_08
