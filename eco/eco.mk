@@ -38,6 +38,7 @@ eco-run: eco-extract-base
 
 # Final report and GDS of the ECO variant, with the late RC
 eco-final:
+	mkdir -p $(FLOW_WORK)/logs/sky130hd/ollerton_eca/eco $(FLOW_WORK)/reports/sky130hd/ollerton_eca/eco $(FLOW_WORK)/objects/sky130hd/ollerton_eca/eco
 	$(ORFS) FLOW_VARIANT=eco LAYER_PARASITICS_FILE=$(KIT_UPDATE)/layer_rc.tcl \
 	    RCX_RULES=$(KIT_UPDATE)/rules.openrcx.sky130A_late.max.calibre do-6_report do-gds
 

@@ -93,8 +93,11 @@ Open:
 - In `shift`, `rst_n` reaches 1,044 asynchronous resets 8.2 ns too late
   at ss through the test-mode bypass, on the shorted and unrepaired
   routes of route 02.
-- No ECO stage exists yet: with shorts across the whole block, an ECO
-  would be a full detailed route.
+- The ECO of the kit's late update (`make eco`, `make eco-checks`,
+  `signoff/ollerton_eca_eco.toml`, guide `doc/eco.rst`) and the hand-off
+  views (`make handoff`, guide `doc/integration.rst`) were proven on route
+  02 only (`runs/eco_01.rst`). Their figures on a signed-off base are not
+  measured yet.
 - `make signoff` from a clean checkout has not been run; it rebuilds the
   whole flow, about five hours at this size.
 - The figures in this README come from the runs named in the table.
@@ -145,6 +148,9 @@ flow-cts` and `make flow-route`. The picture of a final GDS is drawn by
 | `sim/` | simulation model of the SRAM macro |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | flow settings and the project's own hooks and checks |
+| `eco/` | the late kit update's views, the ECO stage and its checks |
+| `handoff/` | hand-off views, their read-back check and the link pin table |
+| `tests/eco/` | planted ECO inputs for the checks' bad-input runs |
 | `signoff/` | sign-off configuration and the specification's limits |
-| `doc/` | specification, plan, review table |
+| `doc/` | specification, plan, review table, integration and ECO guides |
 | `runs/` | run table and run records |
