@@ -26,7 +26,7 @@ proc eco_read_mode {project mode} {
 
 # Count the pins over a slew or capacitance limit at one corner
 proc eco_limit_violations {kind corner} {
-    set path [file join $::env(TMPDIR) eco_[pid]_$kind.txt]
+    set path [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] eco_[pid]_$kind.txt]
     report_check_types -scenes $corner -$kind -violators -format end > $path
     set file [open $path]
     set text [read $file]
