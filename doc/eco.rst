@@ -139,7 +139,9 @@ What the ECO may change
      - unchanged
      - ``[frozen]`` of the sign-off configuration
    * - logic
-     - sizes, buffers and like-pin swaps only, except a split 2111 gate
+     - sizes, buffers and like-pin swaps only. A split 2111 gate fails
+       here and must be reviewed, since ``[frozen]`` names changes by the
+       registers and gates they reach
      - ``[frozen]`` of the sign-off configuration
    * - every target of the base level, hold buffers included
      - met with the late RC
