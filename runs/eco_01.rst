@@ -119,10 +119,79 @@ to ``nand2_1``, and the swaps 3 ``clkbuf_1`` to ``clkbuf_2``, 3
 banned instance, 822 of 106,176 logic cells changed (0.77%), all nine
 macros in place.
 
-Before and after
-----------------
+After the ECO session
+---------------------
 
-Timing with the late rules' parasitics, from ``eco/report.tcl``.
+``make eco-final FLOW_THREADS=2`` wrote the variant's final report and GDS
+in 6 min 42 s (``6_report`` 379 s). The ECO database was extracted with the
+late rules in 2 min 15 s a corner.
+
+``flow/check_layout.tcl`` on the ECO database with those parasitics failed
+as on route 02: the link port registers spread 0.476 ns at ss (limit
+0.366 ns; route 02 0.432 ns). Utilization at synthesis 45.94% and hold
+buffers 1.48% of cell area (1,199 buffers) passed. Its worst slack was
+-5.35 ns for setup and 0.05 ns for hold.
+
+``signoff run signoff/ollerton_eca_eco.toml --only
+lock,design,frozen,placement,macros -j 2 --out build/signoff_eco/test``
+passed lock, design, macros and placement, and failed frozen on two
+items: ``logic``, with 66 changes at the planted and split gates (the
+planted base is not the start database that ``[frozen]`` names, so these
+changes are the planting's and the splits'), and ``listed``, since the
+exception ``*_eco_first`` matched no change. The exception was then taken
+out. Pins, pin order, outline, ports and clock tree passed.
+
+Timing before the ECO, with route 02's late-rule parasitics and the
+repair constraints, as ``eco/eco.tcl`` printed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS, TNS (ns)
+     - Hold WNS, TNS (ns)
+     - Slew, capacitance misses
+   * - slow
+     - -3.515, -2,347.0
+     - -0.249, -3.16
+     - 1,154, 270
+   * - fast
+     - 0.000, 0.0
+     - -0.109, -1.40
+     - 66, 71
+
+Timing after the ECO, from ``eco/report.tcl`` on the ECO database with its
+own late-rule extraction (both modes, both corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS, TNS (ns)
+     - Hold WNS, TNS (ns)
+     - Slew, capacitance misses
+   * - func, slow
+     - -5.348, -1,275.8
+     - 0.000, 0.00
+     - 772, 119
+   * - func, fast
+     - 0.000, 0.0
+     - 0.000, 0.00
+     - 45, 45
+   * - shift, slow
+     - -9.779, -6,063.8
+     - 0.000, 0.00
+     - 772, 119
+   * - shift, fast
+     - 0.000, 0.0
+     - 0.000, 0.00
+     - 45, 45
+
+Hold is met and TNS fell, but the worst setup path got 1.8 ns worse: one
+detailed-routing round over route 02's shorts reroutes the touched nets
+among half a million violations, so these figures judge the scripts'
+plumbing, not the ECO. The "before" report of both modes
+(``eco/report.tcl`` on the start database) was not run.
 
 What was not run
 ----------------
