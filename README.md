@@ -8,102 +8,102 @@ Cholesky factorization, and writes eight complex 16-bit taps per subband
 into a two-page coefficient store that the FPGA reads. It is one flat block
 in sky130hd at 81.92 MHz (ss_100C_1v60) with nine 512x32 SRAM macros.
 
-![Routed layout](runs/route_02_layout.png)
+![Placement of the in-place RTL](runs/place_07.png)
 
-*Met1 to met4 of route 02's GDS (`runs/route_02.rst`): the SRAM macros
-in a 3 by 3 grid, the logic in the west strip, channel H1 and band B.*
+*Place 07c (`runs/place_07.rst`): the nine SRAM macros in a 3 by 3 grid,
+the solver (red) in band B and the west strip, lanes 0 to 2 in channel
+H1, lane 3 at the east end of band B.*
 
 ## Status
 
-The RTL was frozen at commit 66123be with the outline fixed at a
-2,458.24 x 1,642.88 um die (the plan, section RTL freeze). The layout of
-that RTL has been taken to a routed database and GDS (route 02) and
-through the whole sign-off run in `func` and `shift`, at commit f7d095d.
-The run judged every check, and a second run with the pending list of
-commit f2c807b ended SIGNOFF OPEN (22 passed, 8 open). The checks that rest on the RTL, the
-netlists and the placement pass, but the routing does not close: global
-routing leaves 94,771 of overflow with 85% of all met1 to met4 tracks in
-use, so detailed routing left shorts and spacing violations that fail
-routing, DRC, LVS, timing, slew and antenna checks. Nothing of the layout
-is signed off. Every miss stands in `signoff/pending` with its figure.
+The block is not signed off. The layout does not route yet, and the
+second RTL freeze has not been declared.
 
-Since route 02 the RTL has changed once, with its reasons (commit
-d19cfbf): each working-set entry has its own clock gate (96,644 cells
-against 101,460), and the netlist's register names now follow the RTL.
-That RTL has been placed and globally routed twice (`runs/place_05.rst`)
-but not detail-routed, and its global routes overflow as much as route
-01's.
+The first freeze (commit 66123be) held each subband being solved in two
+register working sets. Its layout (route 02) went through the whole
+sign-off run in `func` and `shift` (SIGNOFF OPEN, 22 passed, 8 open), but
+global routing needed 83% to 96% of every met1 to met4 track and detailed
+routing left shorts across the block. That netlist and its outline are
+withdrawn (the plan, section Change after the first freeze). The solver
+now factors each subband in place in the lane macros, over one shared
+bus with a normalizer in each lane (the plan, section Solver). It is
+verified against the bit-exact model and the schedule model at the
+top level and on its own, and it has been placed and globally routed
+(`runs/place_07.rst`, `runs/place_08.rst`), but not detail-routed.
+
+With ABC's speed script, which the flow now uses because its global
+route needs half the tracks of the area script's, the in-place netlist is
+64,073 cells and 580,047 um2. On the outline that `flow/outline.py`
+derives from it at 46% (2,405.80 x 1,607.52 um), the 3 by 3 macro grid
+still leaves 61,443 of global-route overflow, most of it on nets routed
+across macros beside the solver's strip, and band B is placed at 66.3%
+against the 65% allowed. Three other arrangements did worse. The solver
+(29,396 cells, 46% of the cell area) is three times the plan's estimate
+and must shrink by about a quarter of its area to fit its strip
+(`runs/place_08.rst`). Setup at placement misses by 1.94 ns in the
+solver's sequencer.
+
+Figures of the in-place RTL are from this commit's RTL (66328fd); the
+layout figures are from route 02, whose RTL is withdrawn, and stand only
+as the last whole sign-off run.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Regressor interval | 11 cycles | 11 | whole run, route 02 (f7d095d); bench on d19cfbf too |
-| Solve, window close to last write | 8,000 cycles | 7,004 (upper bound) | whole run, route 02; bench on d19cfbf too |
-| Readout latency | 5 cycles | 4 | whole run, route 02; bench on d19cfbf too |
-| Bench runs | all pass | 12 of 12 | whole run, route 02 |
-| Coverage | 90% of lines and branches | 99.86% lines, 99.12% branches | whole run, route 02 |
-| Mutants | 85% (all), 70% (control) | 28 of 30, 18 of 20 | whole run, route 02 |
-| Gate-level bench | all runs on both netlists | 24 of 24 | whole run, route 02 |
-| Netlist against RTL | every register | 531 of 10,848 differ on route 02 (open); every register matches on d19cfbf's synthesized netlist | whole run, route 02; `signoff --only rtl` on d19cfbf |
-| Equivalence, structure, crossings | pass | pass | whole run, route 02 |
-| Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 101,460 (route 02), 96,644 (d19cfbf) | synthesis |
-| Outline | 3:2 at 46%, fixed at freeze | 2,458.24 x 1,642.88 um die, 45.94% (route 02), 43.36% (d19cfbf) | `check_layout.tcl`, `check_targets.py` |
-| Hold-buffer area | under 8% of cells | 1.37% (1,105 buffers) | route 02 (`check_layout.tcl`) |
+| Regressor interval | 11 cycles | 11 | `make bench`, in-place RTL |
+| Solve, window close to last write | 8,000 cycles | 6,849 (bench, upper bound), 6,842 (schedule model) | `make bench`, `python3 model/eca_schedule.py` |
+| Readout latency | 5 cycles | 4 | `make bench` |
+| Bench runs | all pass | 12 of 12, and `start_launch`, `swap_delay`, `reset_solve` | `make bench` |
+| Solver unit bench | bit-exact and cycle-exact | 6 cases, last write at 6,807 cycles after launch as modelled | `make unit-test` |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | `make coverage`, in-place RTL |
+| Mutants | 85% (all), 70% (control) | 27 of 30, 17 of 20 | `make mutants`, in-place RTL |
+| Gate-level bench | all runs on both netlists | 12 of 12 on the area-script synthesized netlist; no final netlist yet | `signoff --only gatesim`, in-place RTL |
+| Control outputs after reset | none unknown | none | `tests/xcheck/run_xcheck.sh` on the speed-script synthesized netlist |
+| Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 64,073 (speed script), 80,502 (area script) | `make flow-synth` |
+| Outline | 3:2 at 46%, fixed at freeze | 2,405.80 x 1,607.52 um die, 45.94% (derived, not frozen) | `flow/outline.py`, `flow/check_targets.py` on place 07c |
+| Global route | no overflow | 61,443 after 5 rounds (open) | place 07c |
+| Setup, func, ss, placement | >= 0, with 5% margin before detailed routing | -1.944 ns (-2.468 ns with met1 to met3 capacitance +12%) (open) | place 07c |
+| Hold-buffer area | under 8% of cells | 1.37% | route 02 (`check_layout.tcl`) |
 | Link port-register spread at ss | 366 ps from the mean | 432 ps (open) | route 02 (`check_layout.tcl`, extracted) |
-| `clk` insertion delay and skew at ss | | 5.705 ns mean, 1.811 ns skew | route 02 (`check_layout.tcl`, extracted) |
-| Scan chains | every flop on a chain, each shifts | 9 chains, all shift | `tests/scan/run_scan_shift.sh` on route 02's final netlist |
-| Control outputs after reset | none unknown | none | `tests/xcheck/run_xcheck.sh` on route 02's final netlist |
-| Setup, func, ss | >= 0 | -2.698 ns, TNS -1,112 ns (open) | whole run, route 02 |
+| Setup, func, ss | >= 0 | -2.698 ns (open) | whole run, route 02 |
 | Hold, func, ss / tt / ff | >= 0 | -0.168 / -0.160 / -0.100 ns (open) | whole run, route 02 |
-| Routing | no violation | 36,170 markers (open) | whole run, route 02 |
-| Antennas | none | 1,329 nets (open) | whole run, route 02 |
-| DRC | clean | 115,971 violations (open) | whole run, route 02 |
-| LVS | clean | 2,112 shorts, one between VDD and VSS (open) | whole run, route 02 |
+| Routing, antennas, DRC, LVS | clean | 36,170 markers, 1,329 nets, 115,971 violations, 2,112 shorts (open) | whole run, route 02 |
 | Slew and capacitance | Liberty and SDC limits | 695 and 172 pins over at ss (open) | whole run, route 02 |
-| Clock-pin slew at tt | 150 ps | 918 ps on 66 of 10,649 pins (open) | whole run, route 02 |
+| Clock-pin slew at tt | 150 ps | 918 ps on 66 pins (open) | whole run, route 02 |
 | Power over the workload | | 159.9 mW, 95.1 mW of it in the macros (estimate: typical-only SRAM views) | whole run, route 02 |
-| Static IR drop | 3% | 0.53% (8.47 mV) | whole run, route 02 |
+| Static IR drop | 3% | 0.53% | whole run, route 02 |
 
 Closed:
-- Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and review
-  table (`doc/design_review.rst`); RTL freeze and outline.
-- Bit-exact reference model against a double-precision solve
-  (`python3 model/test_model.py`).
-- All twelve testbench runs, on the RTL and on both netlists; coverage
-  and the mutant bars.
-- The clock tree step of the project's own (`flow/cts_pre.tcl`,
-  `flow/cts_post.tcl`, `flow/cts_ports.tcl`, record `runs/cts_01.rst`).
-- The own checks: `flow/check_layout.tcl` (utilization, hold-buffer area,
-  port-register skew, insertion delay), `tests/scan/run_scan_shift.sh`
-  (every chain shifted on a gate-level netlist) and
-  `tests/xcheck/run_xcheck.sh` (no control output unknown after reset).
-  Each was seen to fail on a damaged input.
-- A layout flow from the sources to GDS, and a whole sign-off run on it.
+- Specification (`doc/interface.rst`), plan (`doc/plan.rst`, with the
+  in-place solver, its bus, latencies and schedule) and review table
+  (`doc/design_review.rst`, R1 to R16).
+- Bit-exact reference model with the in-place storage view, and the
+  schedule model with the RTL's macro latencies.
+- The in-place solver RTL, its three assertions (each seen to fire on a
+  broken sequencer), all fifteen testbench runs, coverage and the mutant
+  bars.
+- The placer's divergence: a -6.0 ns slack read on the unstitched chain
+  inputs (`runs/place_06.rst`).
+- The own checks: `flow/check_targets.py` and `flow/check_layout.tcl`
+  hold the outline to 46% within half a point and to 3:2,
+  `tests/scan/run_scan_shift.sh`, `tests/xcheck/run_xcheck.sh`, and the
+  ECO's `eco/check_eco.tcl` and `handoff/check_views.py`. Each was seen
+  to fail on a damaged input.
 
 Open:
-- Routability. The netlists need 83% to 96% of every met1 to met4 track
-  at global routing, and global placement diverges near an overflow of
-  0.19 in every run (`runs/place_05.rst`). Detailed routing on such a
-  global route takes over three hours and leaves shorts
-  (`runs/route_02.rst`). Until a global route has no overflow, routing,
-  antenna, DRC, LVS, timing, slew and clock-slew checks all fail.
-- The `rtl` miss of route 02 is cleared in the RTL of d19cfbf, which
-  has no routed database yet.
-- The link port registers spread 432 ps around their mean at ss after
-  routing (limit 366 ps); the `clk` tree has 1.81 ns of skew.
-- In `shift`, `rst_n` reaches 1,044 asynchronous resets 8.2 ns too late
-  at ss through the test-mode bypass, on the shorted and unrepaired
-  routes of route 02.
+- Routability of the in-place netlist, with the solver's area, the
+  sequencer's timing and the arrangement of the macros as the levers
+  (`runs/place_07.rst`, `runs/place_08.rst`). The second RTL freeze and
+  the outline wait for a global route without overflow.
+- No routed database of the in-place RTL, so every layout check is open.
+  `signoff/pending` still lists route 02's misses.
+- The link port-register spread and the shift-mode reset path of route 02
+  (-9.17 ns) have not been revisited on a new layout.
 - The ECO of the kit's late update (`make eco`, `make eco-checks`,
   `signoff/ollerton_eca_eco.toml`, guide `doc/eco.rst`) and the hand-off
   views (`make handoff`, guide `doc/integration.rst`) were proven on route
   02 only (`runs/eco_01.rst`). Their figures on a signed-off base are not
   measured yet.
-- `make signoff` from a clean checkout has not been run; it rebuilds the
-  whole flow, about five hours at this size.
-- The figures in this README come from the runs named in the table.
-  Route 02 was built from RTL 66123be with the flow of commit 0fd7291 and
-  judged at commit f7d095d; place 05 and the RTL checks on d19cfbf come
-  from that commit.
+- `make signoff` from a clean checkout has not been run.
 
 ## Tools
 
