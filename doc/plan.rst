@@ -359,6 +359,14 @@ waits until the coefficient writer has read the taps of the subband
 before it in the same registers. None of these waits depends on data, so
 the schedule depends only on which subbands are solved.
 
+The issue decision starts from registers only. Each slot holds its next
+step already decoded, with the term and lane of its read, and decodes the
+step after it while this one waits, so an issued step loads the following
+one in the same cycle. Each result register has a shift register of 5
+ones that empties one place a cycle, and its lowest bit holds a reader
+back. The path from these registers to the bus address is therefore the
+readiness terms, the arbitration of the two slots and one multiplexer.
+
 ``model/eca_schedule.py`` runs this schedule cycle by cycle with the
 latencies above, and the solver's unit testbench checks the RTL's last
 coefficient write against it to the cycle.
@@ -397,7 +405,9 @@ Three assertions guard the in-place solve in simulation. Each lane checks
 that it never accumulates while the solver owns its ports, and that no
 read on port 1 meets a write on port 0 to the same address of its macros
 in one cycle. The sequencer checks that every read of an entry written in
-place leaves after that entry's write. The solver's unit testbench
+place leaves after that entry's write. It also checks that the step that
+it holds for each running slot is the decode of that slot's program
+position. The solver's unit testbench
 (``tests/unit/run_solver.sh``) models the lanes from the latency table,
 compares every tap with the model and the last write with the schedule
 model to the cycle, and fails unless the cases meet both hazards of the

@@ -76,6 +76,7 @@ module eca_solve_seq
     localparam int R_TERMS = TAPS * (TAPS + 1) / 2;
     localparam logic [3:0] COLUMN_P = 4'(RESIDUAL_INDEX);
     localparam logic [2:0] LAST_ROW = 3'(TAPS - 1);
+    localparam int PENDING = RESULT_DEPENDENCY - 1;
 
     // Lowest set bit of a mask
     function automatic logic [SUBBAND_BITS-1:0] lowest(input logic [SUBBANDS-1:0] mask);
@@ -292,6 +293,86 @@ module eca_solve_seq
         return step;
     endfunction
 
+    // Program position after a step issues
+    typedef struct packed {
+        phase_t     phase;
+        logic [2:0] k;
+        logic [3:0] j;
+        logic [2:0] m;
+    } position_t;
+
+    function automatic position_t advance(input phase_t phase, input logic [2:0] k, input logic [3:0] j,
+                                          input logic [2:0] m, input logic last);
+        position_t next;
+        next.phase = phase;
+        next.k = k;
+        next.j = j;
+        next.m = m;
+        case (phase)
+            PHASE_DIAGONAL, PHASE_HEAD: begin
+                next.phase = PHASE_PIVOT;
+            end
+            PHASE_PIVOT: begin
+                if (last) begin
+                    next.phase = PHASE_TERM;
+                    next.j = {1'b0, k} + 4'd1;
+                    next.m = '0;
+                end else begin
+                    next.m = m + 3'd1;
+                end
+            end
+            PHASE_TERM: begin
+                if (j == COLUMN_P) begin
+                    next.phase = (k != 3'd0 && k != LAST_ROW) ? PHASE_ROW : PHASE_FORWARD;
+                    next.j = {1'b0, k} + 4'd1;
+                end else begin
+                    next.j = j + 4'd1;
+                end
+                next.m = '0;
+            end
+            PHASE_ROW: begin
+                if (last) begin
+                    if (j == 4'(TAPS - 1)) begin
+                        next.phase = PHASE_FORWARD;
+                    end
+                    next.j = j + 4'd1;
+                    next.m = '0;
+                end else begin
+                    next.m = m + 3'd1;
+                end
+            end
+            PHASE_FORWARD: begin
+                if (last) begin
+                    next.phase = k == LAST_ROW ? PHASE_LAST_Y : PHASE_HEAD;
+                    next.k = k + 3'd1;
+                    next.m = '0;
+                end else begin
+                    next.m = m + 3'd1;
+                end
+            end
+            PHASE_LAST_Y: begin
+                next.phase = PHASE_BACK;
+                next.j = 4'(TAPS - 1);
+            end
+            PHASE_BACK: begin
+                next.phase = j == 4'd0 ? PHASE_END : PHASE_UPDATE;
+                next.m = j[2:0] - 3'd1;
+            end
+            PHASE_UPDATE: begin
+                if (m == 3'd0) begin
+                    next.phase = PHASE_BACK;
+                    next.j = j - 4'd1;
+                end else begin
+                    next.m = m - 3'd1;
+                end
+            end
+            default: begin
+                next.phase = PHASE_END;
+            end
+        endcase
+        return next;
+    endfunction
+
     // Global state
     logic                            active;
     logic [SUBBANDS-1:0]             solve_left;
@@ -311,8 +392,8 @@ module eca_solve_seq
     logic [BLOCK_EXP_BITS-1:0]       shift_r [SOLVER_SETS];
     logic [BLOCK_EXP_BITS-1:0]       shift_p [SOLVER_SETS];
     logic                            singular [SOLVER_SETS];
-    logic [2:0]                      row_timer [SOLVER_SETS][PIVOT_ROW_ENTRIES];
-    logic [2:0]                      y_timer [SOLVER_SETS][TAPS];
+    logic [PENDING-1:0]              row_pending [SOLVER_SETS][PIVOT_ROW_ENTRIES];
+    logic [PENDING-1:0]              y_pending [SOLVER_SETS][TAPS];
     logic [TAPS-1:0]                 root_flag [SOLVER_SETS];
     logic [R_TERMS-1:0]              written [SOLVER_SETS];
 
@@ -326,8 +407,14 @@ module eca_solve_seq
     logic                            writer_from_set;
     logic                            writer_set;
 
-    // Readiness of each slot's next step
+    // Next step of each slot, decoded when its predecessor issues, and where its read goes
     step_t                           candidate [SOLVER_SETS];
+    logic [5:0]                      candidate_term [SOLVER_SETS];
+    logic [LANE_INDEX_BITS+TERM_INDEX_BITS-1:0] candidate_place [SOLVER_SETS];
+    position_t                       following [SOLVER_SETS];
+    step_t                           following_step [SOLVER_SETS];
+
+    // Readiness of each slot's next step
     logic                            ready [SOLVER_SETS];
     logic                            issue [SOLVER_SETS];
     logic                            read_taken;
@@ -339,15 +426,17 @@ module eca_solve_seq
             logic root_ready_now;
             logic written_ready;
             logic gate_ready;
-            candidate[x] = decode(phase[x], row_k[x], column_j[x], index_m[x]);
+            following[x] = advance(phase[x], row_k[x], column_j[x], index_m[x], candidate[x].last);
+            following_step[x] = decode(following[x].phase, following[x].k, following[x].j, following[x].m);
+
             sources_ready = 1'b1;
             for (int r = 0; r < PIVOT_ROW_ENTRIES; r++) begin
-                if (candidate[x].row_sources[r] && row_timer[x][r] != 3'd0) begin
+                if (candidate[x].row_sources[r] && row_pending[x][r][0]) begin
                     sources_ready = 1'b0;
                 end
             end
             for (int r = 0; r < TAPS; r++) begin
-                if (candidate[x].y_sources[r] && y_timer[x][r] != 3'd0) begin
+                if (candidate[x].y_sources[r] && y_pending[x][r][0]) begin
                     sources_ready = 1'b0;
                 end
             end
@@ -357,8 +446,7 @@ module eca_solve_seq
                              || (root_lookahead && root_set == x[0] && root_row == candidate[x].root_index);
 
             // A word written in place is read only after its write has left the solver
-            written_ready = !candidate[x].read_written
-                            || written[x][term_number(candidate[x].read_row, candidate[x].read_column)];
+            written_ready = !candidate[x].read_written || written[x][candidate_term[x]];
 
             // The first y of a subband waits until the writer has read the slot's last taps
             gate_ready = !candidate[x].writer_gate
@@ -410,8 +498,6 @@ module eca_solve_seq
     // Bus read of the issued step or the exponent pass
     logic                            read_now;
     logic                            read_set;
-    logic [2:0]                      read_row;
-    logic [3:0]                      read_column;
     logic [SUBBAND_BITS-1:0]         read_subband;
     logic [SHIFT_BITS-1:0]           read_shift;
     logic [LANE_INDEX_BITS+TERM_INDEX_BITS-1:0] read_place;
@@ -420,9 +506,8 @@ module eca_solve_seq
         read_set = issue[1] && candidate[1].read;
         read_now = read_taken || prefetch_read;
         if (read_taken) begin
-            read_row = candidate[read_set].read_row;
-            read_column = candidate[read_set].read_column;
             read_subband = cur_subband[read_set];
+            read_place = candidate_place[read_set];
             if (!candidate[read_set].read_raw) begin
                 read_shift = SHIFT_BITS'(WORK_FRACTION);
             end else if (candidate[read_set].read_residual) begin
@@ -431,12 +516,10 @@ module eca_solve_seq
                 read_shift = SHIFT_BITS'(shift_r[read_set]);
             end
         end else begin
-            read_row = prefetch_index[2:0];
-            read_column = prefetch_index[3] ? COLUMN_P : {1'b0, prefetch_index[2:0]};
             read_subband = prefetch_subband;
+            read_place = term_place(prefetch_index[2:0], prefetch_index[3] ? COLUMN_P : {1'b0, prefetch_index[2:0]});
             read_shift = SHIFT_BITS'(WORK_FRACTION);
         end
-        read_place = term_place(read_row, read_column);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -468,10 +551,10 @@ module eca_solve_seq
     logic [3:0]                      stage_prefetch_index [STAGES];
     logic [STAGES-1:0]               stage_mac;
     logic [STAGES-1:0]               stage_mac_set;
-    phase_t                          stage_phase [STAGES];
-    logic [2:0]                      stage_k [STAGES];
-    logic [3:0]                      stage_j [STAGES];
-    logic [2:0]                      stage_m [STAGES];
+    phase_t                          stage_phase [STAGES-1];
+    logic [2:0]                      stage_k [STAGES-1];
+    logic [3:0]                      stage_j [STAGES-1];
+    logic [2:0]                      stage_m [STAGES-1];
     logic                            entry_prefetch;
     logic [3:0]                      entry_prefetch_index;
 
@@ -509,6 +592,8 @@ module eca_solve_seq
             stage_diagonal[i] <= stage_diagonal[i-1];
             stage_prefetch_index[i] <= stage_prefetch_index[i-1];
             stage_mac_set[i] <= stage_mac_set[i-1];
+        end
+        for (int i = 1; i < STAGES - 1; i++) begin
             stage_phase[i] <= stage_phase[i-1];
             stage_k[i] <= stage_k[i-1];
             stage_j[i] <= stage_j[i-1];
@@ -522,8 +607,12 @@ module eca_solve_seq
         entry <= entry_next;
     end
 
-    // Decode a cycle ahead, so the solver can align exponents before the operand fetch
-    assign entry_next = decode(stage_phase[STAGES-1], stage_k[STAGES-1], stage_j[STAGES-1], stage_m[STAGES-1]);
+    // Decode a cycle ahead, so the solver can align exponents before the operand fetch. The decode
+    // is registered, because the exponent alignment behind it fills the cycle.
+    always_ff @(posedge clk) begin
+        entry_next <= decode(stage_phase[STAGES-2], stage_k[STAGES-2], stage_j[STAGES-2], stage_m[STAGES-2]);
+    end
+
     assign entry_next_set = stage_mac_set[STAGES-1];
 
     // Leading bits of the exponent pass, largest of the diagonals and of the residual terms
@@ -795,37 +884,7 @@ module eca_solve_seq
                         ending[x] <= 1'b1;
                         flight[x] <= 4'(FLIGHT);
                     end
-                    case (phase[x])
-                        PHASE_DIAGONAL, PHASE_HEAD: phase[x] <= PHASE_PIVOT;
-                        PHASE_PIVOT: begin
-                            if (candidate[x].last) begin
-                                phase[x] <= PHASE_TERM;
-                            end
-                        end
-                        PHASE_TERM: begin
-                            if (column_j[x] == COLUMN_P) begin
-                                phase[x] <= (row_k[x] != 3'd0 && row_k[x] != LAST_ROW) ? PHASE_ROW : PHASE_FORWARD;
-                            end
-                        end
-                        PHASE_ROW: begin
-                            if (candidate[x].last && column_j[x] == 4'(TAPS - 1)) begin
-                                phase[x] <= PHASE_FORWARD;
-                            end
-                        end
-                        PHASE_FORWARD: begin
-                            if (candidate[x].last) begin
-                                phase[x] <= row_k[x] == LAST_ROW ? PHASE_LAST_Y : PHASE_HEAD;
-                            end
-                        end
-                        PHASE_LAST_Y: phase[x] <= PHASE_BACK;
-                        PHASE_BACK: phase[x] <= column_j[x] == 4'd0 ? PHASE_END : PHASE_UPDATE;
-                        PHASE_UPDATE: begin
-                            if (index_m[x] == 3'd0) begin
-                                phase[x] <= PHASE_BACK;
-                            end
-                        end
-                        default: phase[x] <= PHASE_END;
-                    endcase
+                    phase[x] <= following[x].phase;
                 end
             end
         end
@@ -847,55 +906,9 @@ module eca_solve_seq
                     singular[x] <= 1'b1;
                 end
                 if (issue[x]) begin
-                    case (phase[x])
-                        PHASE_PIVOT: begin
-                            if (candidate[x].last) begin
-                                column_j[x] <= {1'b0, row_k[x]} + 4'd1;
-                                index_m[x] <= '0;
-                            end else begin
-                                index_m[x] <= index_m[x] + 3'd1;
-                            end
-                        end
-                        PHASE_TERM: begin
-                            if (column_j[x] == COLUMN_P) begin
-                                column_j[x] <= {1'b0, row_k[x]} + 4'd1;
-                            end else begin
-                                column_j[x] <= column_j[x] + 4'd1;
-                            end
-                            index_m[x] <= '0;
-                        end
-                        PHASE_ROW: begin
-                            if (candidate[x].last) begin
-                                column_j[x] <= column_j[x] + 4'd1;
-                                index_m[x] <= '0;
-                            end else begin
-                                index_m[x] <= index_m[x] + 3'd1;
-                            end
-                        end
-                        PHASE_FORWARD: begin
-                            if (candidate[x].last) begin
-                                row_k[x] <= row_k[x] + 3'd1;
-                                index_m[x] <= '0;
-                            end else begin
-                                index_m[x] <= index_m[x] + 3'd1;
-                            end
-                        end
-                        PHASE_LAST_Y: begin
-                            column_j[x] <= 4'(TAPS - 1);
-                        end
-                        PHASE_BACK: begin
-                            index_m[x] <= column_j[x][2:0] - 3'd1;
-                        end
-                        PHASE_UPDATE: begin
-                            if (index_m[x] == 3'd0) begin
-                                column_j[x] <= column_j[x] - 4'd1;
-                            end else begin
-                                index_m[x] <= index_m[x] - 3'd1;
-                            end
-                        end
-                        default: begin
-                        end
-                    endcase
+                    row_k[x] <= following[x].k;
+                    column_j[x] <= following[x].j;
+                    index_m[x] <= following[x].m;
 
                     // Keep the finished subband for the writer
                     if (candidate[x].final_step) begin
@@ -908,15 +921,47 @@ module eca_solve_seq
         end
     end
 
-    // Results in flight: a register is read only RESULT_DEPENDENCY cycles after its producer's decision
+    // Decode each slot's next step when its predecessor issues, so the issue decision starts from registers
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int x = 0; x < SOLVER_SETS; x++) begin
+                candidate[x] <= '0;
+            end
+        end else begin
+            for (int x = 0; x < SOLVER_SETS; x++) begin
+                if (launch) begin
+                    candidate[x] <= '0;
+                end else if (claim[x]) begin
+                    candidate[x] <= decode(PHASE_DIAGONAL, '0, '0, '0);
+                end else if (issue[x]) begin
+                    candidate[x] <= following_step[x];
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int x = 0; x < SOLVER_SETS; x++) begin
+            if (claim[x]) begin
+                candidate_term[x] <= term_number('0, '0);
+                candidate_place[x] <= term_place('0, '0);
+            end else if (issue[x]) begin
+                candidate_term[x] <= term_number(following_step[x].read_row, following_step[x].read_column);
+                candidate_place[x] <= term_place(following_step[x].read_row, following_step[x].read_column);
+            end
+        end
+    end
+
+    // Results in flight: a register is read only RESULT_DEPENDENCY cycles after its producer's decision.
+    // Each entry has a shift register of ones that empties one place a cycle, so its lowest bit is the busy flag.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int x = 0; x < SOLVER_SETS; x++) begin
                 for (int r = 0; r < PIVOT_ROW_ENTRIES; r++) begin
-                    row_timer[x][r] <= '0;
+                    row_pending[x][r] <= '0;
                 end
                 for (int r = 0; r < TAPS; r++) begin
-                    y_timer[x][r] <= '0;
+                    y_pending[x][r] <= '0;
                 end
                 root_flag[x] <= '0;
                 written[x] <= '0;
@@ -925,20 +970,20 @@ module eca_solve_seq
             for (int x = 0; x < SOLVER_SETS; x++) begin
                 for (int r = 0; r < PIVOT_ROW_ENTRIES; r++) begin
                     if (launch || claim[x]) begin
-                        row_timer[x][r] <= '0;
+                        row_pending[x][r] <= '0;
                     end else if (issue[x] && candidate[x].dest == DEST_ROW && candidate[x].dest_index == 4'(r)) begin
-                        row_timer[x][r] <= 3'(RESULT_DEPENDENCY - 1);
-                    end else if (row_timer[x][r] != '0) begin
-                        row_timer[x][r] <= row_timer[x][r] - 3'd1;
+                        row_pending[x][r] <= '1;
+                    end else begin
+                        row_pending[x][r] <= row_pending[x][r] >> 1;
                     end
                 end
                 for (int r = 0; r < TAPS; r++) begin
                     if (launch || claim[x]) begin
-                        y_timer[x][r] <= '0;
+                        y_pending[x][r] <= '0;
                     end else if (issue[x] && candidate[x].dest == DEST_Y && candidate[x].dest_index == 4'(r)) begin
-                        y_timer[x][r] <= 3'(RESULT_DEPENDENCY - 1);
-                    end else if (y_timer[x][r] != '0) begin
-                        y_timer[x][r] <= y_timer[x][r] - 3'd1;
+                        y_pending[x][r] <= '1;
+                    end else begin
+                        y_pending[x][r] <= y_pending[x][r] >> 1;
                     end
                 end
                 if (launch || claim[x]) begin
@@ -967,6 +1012,16 @@ module eca_solve_seq
                                    !((issue[0] && candidate[0].final_step && (ending[0] || taps_request[0]))
                                      || (issue[1] && candidate[1].final_step && (ending[1] || taps_request[1]))))
         else $error("solver finished a subband before the writer took the last one");
+
+    // Each running slot's registered step is the decode of its program position
+    for (genvar x = 0; x < SOLVER_SETS; x++) begin : g_candidate
+        candidate_decode: assert property (@(posedge clk) disable iff (!rst_n)
+            running[x] |-> candidate[x] == decode(phase[x], row_k[x], column_j[x], index_m[x])
+                           && (!candidate[x].read
+                               || (candidate_term[x] == term_number(candidate[x].read_row, candidate[x].read_column)
+                                   && candidate_place[x] == term_place(candidate[x].read_row, candidate[x].read_column))))
+            else $error("solver slot %0d holds a step that is not the decode of its position", x);
+    end
 
     // Each read of a word written in place leaves the solver after its write
     for (genvar x = 0; x < SOLVER_SETS; x++) begin : g_check
