@@ -940,14 +940,16 @@ module eca_solve_seq
         end
     end
 
+    // Load no term number at a claim, because the first step reads no word written in place
     always_ff @(posedge clk) begin
         for (int x = 0; x < SOLVER_SETS; x++) begin
             if (claim[x]) begin
-                candidate_term[x] <= term_number('0, '0);
                 candidate_place[x] <= term_place('0, '0);
             end else if (issue[x]) begin
-                candidate_term[x] <= term_number(following_step[x].read_row, following_step[x].read_column);
                 candidate_place[x] <= term_place(following_step[x].read_row, following_step[x].read_column);
+            end
+            if (issue[x]) begin
+                candidate_term[x] <= term_number(following_step[x].read_row, following_step[x].read_column);
             end
         end
     end
@@ -1018,8 +1020,9 @@ module eca_solve_seq
         candidate_decode: assert property (@(posedge clk) disable iff (!rst_n)
             running[x] |-> candidate[x] == decode(phase[x], row_k[x], column_j[x], index_m[x])
                            && (!candidate[x].read
-                               || (candidate_term[x] == term_number(candidate[x].read_row, candidate[x].read_column)
-                                   && candidate_place[x] == term_place(candidate[x].read_row, candidate[x].read_column))))
+                               || candidate_place[x] == term_place(candidate[x].read_row, candidate[x].read_column))
+                           && (!candidate[x].read_written
+                               || candidate_term[x] == term_number(candidate[x].read_row, candidate[x].read_column)))
             else $error("solver slot %0d holds a step that is not the decode of its position", x);
     end
 
