@@ -244,3 +244,13 @@ Runs
      - n/a
      -
      - place_08
+   * - place 09, sequencer decoded a cycle early
+     - RTL of 73f09e7, outline 861698c
+     - detailed placement, global route (5 rounds)
+     - -0.963 (-2.000 at global route)
+     - -4.71 (-37.62 at global route)
+     - 0.053 (ff, before the tree)
+     - 51,270 after 5 rounds
+     - n/a
+     - 674,140 (64,571 cells at synthesis)
+     - place_09
