@@ -8,9 +8,9 @@ Cholesky factorization, and writes eight complex 16-bit taps per subband
 into a two-page coefficient store that the FPGA reads. It is one flat block
 in sky130hd at 81.92 MHz (ss_100C_1v60) with nine 512x32 SRAM macros.
 
-![Placement of the in-place RTL](runs/place_07.png)
+![Placement of the in-place RTL](runs/place_09.png)
 
-*Place 07c (`runs/place_07.rst`): the nine SRAM macros in a 3 by 3 grid,
+*Place 09 (`runs/place_09.rst`): the nine SRAM macros in a 3 by 3 grid,
 the solver (red) in band B and the west strip, lanes 0 to 2 in channel
 H1, lane 3 at the east end of band B.*
 
@@ -29,23 +29,24 @@ now factors each subband in place in the lane macros, over one shared
 bus with a normalizer in each lane (the plan, section Solver). It is
 verified against the bit-exact model and the schedule model at the
 top level and on its own, and it has been placed and globally routed
-(`runs/place_07.rst`, `runs/place_08.rst`), but not detail-routed.
+(`runs/place_07.rst` to `runs/place_09.rst`), but not detail-routed.
 
 With ABC's speed script, which the flow now uses because its global
-route needs half the tracks of the area script's, the in-place netlist is
-64,073 cells and 580,047 um2. On the outline that `flow/outline.py`
-derives from it at 46% (2,405.80 x 1,607.52 um), the 3 by 3 macro grid
-still leaves 61,443 of global-route overflow, most of it on nets routed
-across macros beside the solver's strip, and band B is placed at 66.3%
-against the 65% allowed. Three other arrangements did worse. The solver
-(29,396 cells, 46% of the cell area) is three times the plan's estimate
-and must shrink by about a quarter of its area to fit its strip
-(`runs/place_08.rst`). Setup at placement misses by 1.94 ns in the
-solver's sequencer.
+route needs half the tracks of the area script's (place 07), the in-place
+netlist is 64,571 cells and 584,959 um2. On the outline that
+`flow/outline.py` derives from it at 46% (2,409.94 x 1,610.24 um), the
+3 by 3 macro grid still leaves 51,270 of global-route overflow, most of it
+on nets routed across macros beside the solver's strip, and the west
+strip is placed at 71.0% against the 65% allowed (place 09). Three other
+arrangements did worse (place 08). The solver (29,894 cells, 46% of the
+cell area) is three times the plan's estimate and must shrink by about a
+quarter of its area to fit its strip. Setup at placement misses by
+0.96 ns, in the lanes' product registers.
 
-Figures of the in-place RTL are from this commit's RTL (66328fd); the
-layout figures are from route 02, whose RTL is withdrawn, and stand only
-as the last whole sign-off run.
+Figures of the in-place RTL and its placement are from the RTL merged at
+73f09e7 and the outline of 861698c; the layout figures marked route 02
+come from the withdrawn RTL and stand only as the last whole sign-off
+run.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -54,14 +55,14 @@ as the last whole sign-off run.
 | Readout latency | 5 cycles | 4 | `make bench` |
 | Bench runs | all pass | 12 of 12, and `start_launch`, `swap_delay`, `reset_solve` | `make bench` |
 | Solver unit bench | bit-exact and cycle-exact | 6 cases, last write at 6,807 cycles after launch as modelled | `make unit-test` |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | `make coverage`, in-place RTL |
-| Mutants | 85% (all), 70% (control) | 27 of 30, 17 of 20 | `make mutants`, in-place RTL |
-| Gate-level bench | all runs on both netlists | 12 of 12 on the area-script synthesized netlist; no final netlist yet | `signoff --only gatesim`, in-place RTL |
-| Control outputs after reset | none unknown | none | `tests/xcheck/run_xcheck.sh` on the speed-script synthesized netlist |
-| Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 64,073 (speed script), 80,502 (area script) | `make flow-synth` |
-| Outline | 3:2 at 46%, fixed at freeze | 2,405.80 x 1,607.52 um die, 45.94% (derived, not frozen) | `flow/outline.py`, `flow/check_targets.py` on place 07c |
-| Global route | no overflow | 61,443 after 5 rounds (open) | place 07c |
-| Setup, func, ss, placement | >= 0, with 5% margin before detailed routing | -1.944 ns (-2.468 ns with met1 to met3 capacitance +12%) (open) | place 07c |
+| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | `make coverage` in CI, RTL of 73f09e7 |
+| Mutants | 85% (all), 70% (control) | 26 of 30, 17 of 20 (survivors below) | `make mutants` in CI, RTL of 73f09e7 |
+| Gate-level bench | all runs on both netlists | 12 of 12 on the area-script synthesized netlist of 66328fd; no final netlist yet | `signoff --only gatesim` |
+| Control outputs after reset | none unknown | none | `make xcheck` in CI, speed-script synthesized netlist |
+| Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 64,571 (speed script); 80,502 with the area script on 66328fd | `make flow-synth` |
+| Outline | 3:2 at 46%, fixed at freeze | 2,409.94 x 1,610.24 um die, 45.85% (derived, not frozen) | `flow/outline.py`, `flow/check_targets.py` in CI |
+| Global route | no overflow | 51,270 after 5 rounds (open) | place 09 |
+| Setup, func, ss, placement | >= 0, with 5% margin before detailed routing | -0.963 ns (-1.510 ns with met1 to met3 capacitance +12%) (open) | place 09 |
 | Hold-buffer area | under 8% of cells | 1.37% | route 02 (`check_layout.tcl`) |
 | Link port-register spread at ss | 366 ps from the mean | 432 ps (open) | route 02 (`check_layout.tcl`, extracted) |
 | Setup, func, ss | >= 0 | -2.698 ns (open) | whole run, route 02 |
@@ -91,9 +92,16 @@ Closed:
 
 Open:
 - Routability of the in-place netlist, with the solver's area, the
-  sequencer's timing and the arrangement of the macros as the levers
-  (`runs/place_07.rst`, `runs/place_08.rst`). The second RTL freeze and
+  lanes' product adders and the arrangement of the macros as the levers
+  (`runs/place_07.rst` to `runs/place_09.rst`). The second RTL freeze and
   the outline wait for a global route without overflow.
+- Mutant survivors: 23 (the back-substitution step's phase decode
+  inverted) is a real fault that no top-level run catches, though the
+  solver unit bench does; 101 and 21 (bits of the y exponents) are not
+  reached by any case; 1 (a tap bias bit that 12-bit samples never set),
+  16 (a clock gate's test enable, seen only in scan shift) and 92 (a
+  counter loaded before every use) cannot change an output in function;
+  106 (the controller port's response end) was not investigated.
 - No routed database of the in-place RTL, so every layout check is open.
   `signoff/pending` still lists route 02's misses.
 - The link port-register spread and the shift-mode reset path of route 02
