@@ -857,10 +857,14 @@ counts at the end of every run.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 66123be, and the outline above is fixed with
-it. Since then an RTL change needs a reason from a report, a review
-finding or a failing test, and its commit message gives that reason. The
-outline is derived again from the netlist of each freeze (Floorplan).
+The RTL was first frozen at commit 66123be. Since then an RTL change
+needs a reason from a report, a review finding or a failing test, and its
+commit message gives that reason. The outline is derived again from the
+netlist of each freeze (Floorplan). The first freeze's outline is
+withdrawn (Change after the first freeze). The second freeze has not been
+declared, because no placement of the in-place netlist has yet given a
+global route without overflow (place 07 to place 09), and the outline in
+``flow/outline.mk`` is derived from the current netlist until then.
 
 .. list-table::
    :header-rows: 1
