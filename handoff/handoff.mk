@@ -18,10 +18,11 @@ define handoff_views
 	    VIEW_DB=$(2)/6_final.odb VIEW_KIND=sdc VIEW_MODE=$$mode VIEW_OUT=$(HANDOFF)/$(1)/ollerton_eca.$$mode.sdc \
 	        $(OPENROAD) -threads 1 handoff/views.tcl || exit 1; \
 	done
-	VIEW_DB=$(2)/6_final.odb VIEW_KIND=liberty VIEW_CORNER=ss_100C_1v60 VIEW_SPEF=$(HANDOFF)/$(1)/ollerton_eca.ss_100C_1v60.spef \
-	    VIEW_OUT=$(HANDOFF)/$(1)/ollerton_eca_ss_100C_1v60.lib $(OPENROAD) -threads 1 handoff/views.tcl
-	VIEW_DB=$(2)/6_final.odb VIEW_KIND=liberty VIEW_CORNER=ff_n40C_1v95 VIEW_SPEF=$(HANDOFF)/$(1)/ollerton_eca.ff_n40C_1v95.spef \
-	    VIEW_OUT=$(HANDOFF)/$(1)/ollerton_eca_ff_n40C_1v95.lib $(OPENROAD) -threads 1 handoff/views.tcl
+	# Write each corner's model in a session of its own, since with both corners loaded the fast model gets the slow delays
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    VIEW_DB=$(2)/6_final.odb VIEW_KIND=liberty VIEW_CORNER=$$corner VIEW_SPEF=$(HANDOFF)/$(1)/ollerton_eca.$$corner.spef \
+	        VIEW_OUT=$(HANDOFF)/$(1)/ollerton_eca_$$corner.lib $(OPENROAD) -threads 1 handoff/views.tcl || exit 1; \
+	done
 	$(PYTHON_EXE) handoff/check_views.py $(HANDOFF)/$(1)
 endef
 

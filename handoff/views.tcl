@@ -15,6 +15,13 @@ if {$kind in {liberty sdc}} {
     set role [dict get {ss_100C_1v60 slow ff_n40C_1v95 fast} $corner]
     read_liberty $kit_libs/sky130_fd_sc_hd__$corner.lib
     read_liberty $project/build/views/${sram}_$role.lib
+
+    # Stop if another corner's library is loaded, since the model would take its delays
+    set libraries [lmap library [get_libs *] {get_name $library}]
+    if {[llength $libraries] != 2 || [lsearch -not -regexp $libraries "(_${corner}|_$role)\$"] >= 0} {
+        error "views: $corner needs its own two libraries alone, found $libraries"
+    }
+    puts "views: $corner from [join $libraries {, }]"
 }
 read_db $database
 set block [ord::get_db_block]
