@@ -26,7 +26,7 @@ Hand-off views
    * - ``ollerton_eca.lef``
      - abstract: size, signal pins, supply pins and obstructions
    * - ``ollerton_eca_ss_100C_1v60.lib``, ``ollerton_eca_ff_n40C_1v95.lib``
-     - timing models, each written in a session with that corner alone
+     - timing models of the functional mode, with the clock tree's latency
    * - ``ollerton_eca.v``
      - netlist without fill, taps or decap
    * - ``ollerton_eca.ss_100C_1v60.spef``, ``ollerton_eca.ff_n40C_1v95.spef``
@@ -36,13 +36,24 @@ Hand-off views
      - constraints of each mode, as the timer read them, with port delays
        referred to a register clock pin at the mean clock arrival
 
+Each timing model is written by an OpenROAD session of its own, which
+reads the standard-cell library and the SPEF of that corner alone, with the
+SRAM's typical view. The session stops if any other library is loaded.
+With both corners in one session, the fast model would get the slow clock
+latency and clock-to-output delays, which hides hold misses at the chip
+level.
+
 ``handoff/check_views.py`` fails when the views disagree with each other or
 with the database: a pin missing, extra or of another direction, a pin
 shape that differs from the database's, a bus range or port order that
 differs between the netlist and the Liberty files, a size that differs
 between the database, the LEF, the Liberty area and the GDS, an SDC port
 that matches no pin, or a GDS pin label that is missing or outside its pin.
-``make handoff-check`` runs it again on views already built.
+It also compares every delay arc (clock-to-output and clock tree path) of
+the two timing models at each load of the slow table. It fails when an
+arc is in one model only, or when at some load the slow delay is not more
+than 1.25 times the fast one. ``make handoff-check`` runs it again on views
+already built.
 
 Link pin order
 --------------

@@ -11,6 +11,7 @@ TOP = "ollerton_eca"
 CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 MODES = ("func", "shift")
 TOLERANCE = 0.0015
+SPEED_RATIO = 1.25
 
 failures = []
 
@@ -179,13 +180,101 @@ def read_liberty(path):
     return order, ranges, directions, float(area[1]) if area else None
 
 
-def arc_delays(path):
-    """Every number of the cell_rise and cell_fall tables, in file order."""
+LIBERTY_TOKEN = re.compile(r"""
+    (?P<space>\s+|\\\n|/\*.*?\*/)
+  | (?P<open>(?P<open_kind>\w+)\s*\((?P<open_name>[^)]*)\)\s*\{)
+  | (?P<complex>(?P<complex_name>\w+)\s*\((?P<complex_value>[^)]*)\)\s*;)
+  | (?P<simple>(?P<simple_name>\w+)\s*:\s*(?P<simple_value>[^;\n]*?)\s*(?:;|(?=\n)))
+  | (?P<close>\})
+""", re.S | re.X)
+
+
+def liberty_groups(path):
+    """Liberty as nested {kind, name, attributes, groups}; anything unreadable stops the check."""
     text = open(path).read()
-    found = []
-    for table in re.findall(r"(?s)cell_(?:rise|fall)\s*\([^)]*\)\s*\{.*?values\s*\((.*?)\);", text):
-        found += [float(value) for value in re.findall(r"[-+\d.eE]+", table)]
-    return found
+    root = {"kind": "", "name": "", "attributes": {}, "groups": []}
+    stack = [root]
+    position = 0
+    while position < len(text):
+        token = LIBERTY_TOKEN.match(text, position)
+        if not token:
+            line = text.count("\n", 0, position) + 1
+            raise ValueError(f"{path}:{line}: unparsed Liberty {text[position:position + 40]!r}")
+        position = token.end()
+        if token["open"]:
+            group = {"kind": token["open_kind"], "name": token["open_name"].strip().strip('"'), "attributes": {}, "groups": []}
+            stack[-1]["groups"].append(group)
+            stack.append(group)
+        elif token["complex"]:
+            stack[-1]["attributes"][token["complex_name"]] = token["complex_value"]
+        elif token["simple"]:
+            stack[-1]["attributes"][token["simple_name"]] = token["simple_value"].strip('"')
+        elif token["close"]:
+            stack.pop()
+            if not stack:
+                raise ValueError(f"{path}: unbalanced braces")
+    if len(stack) != 1:
+        raise ValueError(f"{path}: unbalanced braces")
+    return root["groups"]
+
+
+def numbers(value):
+    return [float(number) for number in re.findall(r"[-+]?\d*\.?\d+(?:[eE][-+]?\d+)?", value)]
+
+
+def delay_arcs(path):
+    """{arc: (load index, delays)} of every cell_rise and cell_fall table of the block."""
+    library = liberty_groups(path)[0]
+    templates = {group["name"]: group["attributes"] for group in library["groups"] if group["kind"] == "lu_table_template"}
+    cell = [group for group in library["groups"] if group["kind"] == "cell" and group["name"] == TOP]
+    if not cell:
+        raise ValueError(f"{path} has no cell {TOP}")
+    pins = []
+    for group in cell[0]["groups"]:
+        if group["kind"] == "pin":
+            pins.append(group)
+        elif group["kind"] == "bus":
+            pins += [member for member in group["groups"] if member["kind"] == "pin"]
+    arcs = {}
+    for pin in pins:
+        for timing in (group for group in pin["groups"] if group["kind"] == "timing"):
+            related = timing["attributes"].get("related_pin")
+            kind = timing["attributes"].get("timing_type", "combinational")
+            for table in (group for group in timing["groups"] if group["kind"] in ("cell_rise", "cell_fall")):
+                template = templates.get(table["name"], {})
+                if "index_2" in table["attributes"] or "index_2" in template:
+                    raise ValueError(f"{path}: {pin['name']} has a two-dimensional delay table")
+                index = numbers(table["attributes"].get("index_1", template.get("index_1", "")))
+                values = numbers(table["attributes"].get("values", ""))
+                if len(values) != max(len(index), 1):
+                    raise ValueError(f"{path}: {pin['name']} {table['kind']} has {len(values)} values for {len(index)} loads")
+                arc = " ".join(filter(None, [related and f"{related} to", pin["name"], kind, table["kind"]]))
+                if arc in arcs:
+                    raise ValueError(f"{path}: {arc} appears twice")
+                arcs[arc] = (index, values)
+    return arcs
+
+
+def interpolate(index, values, load):
+    for number in range(1, len(index)):
+        if load <= index[number]:
+            share = (load - index[number - 1]) / (index[number] - index[number - 1])
+            return values[number - 1] + share * (values[number] - values[number - 1])
+    return values[-1]
+
+
+def arc_ratios(slow, fast):
+    """{arc: least ratio of slow to fast delay}, at the slow table's loads within the fast table's range."""
+    ratios = {}
+    for arc, (slow_index, slow_values) in slow.items():
+        fast_index, fast_values = fast[arc]
+        if not slow_index or not fast_index:
+            pairs = list(zip(slow_values, fast_values)) if len(slow_index) == len(fast_index) else []
+        else:
+            pairs = [(value, interpolate(fast_index, fast_values, load)) for load, value in zip(slow_index, slow_values)
+                     if fast_index[0] <= load <= fast_index[-1]]
+        ratios[arc] = min((value / other if other > 0 else 0.0 for value, other in pairs), default=0.0)
+    return ratios
 
 
 def read_spef(path):
@@ -309,11 +398,18 @@ def main():
                     + ("" if ranges == verilog_ranges else f", differ on {sorted(set(ranges.items()) ^ set(verilog_ranges.items()))[:2]}"))
         (slow_order, slow_area), (fast_order, fast_area) = (views[corner] for corner in CORNERS)
         verdict(slow_order == fast_order, f"Liberty: {len(slow_order)} pins and buses in the same order at both corners")
-        # The fast view must be faster, which a session with several corners loaded does not give
-        slow_delays, fast_delays = (arc_delays(view(f"{TOP}_{corner}.lib")) for corner in CORNERS)
-        ratios = sorted(slow / fast for slow, fast in zip(slow_delays, fast_delays) if fast > 0)
-        ratio = ratios[len(ratios) // 2] if ratios and len(slow_delays) == len(fast_delays) else 0.0
-        verdict(ratio > 1.25, f"Liberty: {len(slow_delays)} arc delays, the slow view's {ratio:.2f} times the fast view's at the median (over 1.25)")
+
+        # Compare each delay arc at every load. A fast model written with both corners loaded carries the
+        # slow clock latency, which a figure over all arcs together can hide.
+        slow_arcs, fast_arcs = (delay_arcs(view(f"{TOP}_{corner}.lib")) for corner in CORNERS)
+        unmatched = sorted(set(slow_arcs) ^ set(fast_arcs))
+        verdict(slow_arcs and not unmatched, f"Liberty: {len(slow_arcs)} and {len(fast_arcs)} delay arcs at the two corners, {len(unmatched)} in one only"
+                + (f" ({unmatched[0]})" if unmatched else ""))
+        ratios = arc_ratios(slow_arcs, fast_arcs) if slow_arcs and not unmatched else {}
+        slowest = sorted(ratios, key=ratios.get)
+        short = [arc for arc in slowest if ratios[arc] <= SPEED_RATIO]
+        verdict(slowest and not short, f"Liberty: {len(ratios)} delay arcs, {len(short)} with the slow delay at most {SPEED_RATIO} times the fast one"
+                + (f", least ratio {ratios[slowest[0]]:.2f} ({slowest[0]})" if slowest else ""))
         die_area = (die[2] - die[0]) * (die[3] - die[1])
         verdict(slow_area is not None and slow_area == fast_area and 0 < slow_area <= die_area,
                 f"Liberty: area {slow_area} and {fast_area} um2 at the two corners, die {die_area:.1f} um2")
