@@ -821,6 +821,16 @@ sign-off bench through ``tests/run_bench.sh``.
        length and loading again, matches the model of an engine fresh
        from reset, which takes the visible taps as zero.
 
+The ``converge`` run ends with the ``weak_tap`` case, two windows of 512
+beats (16 a subband, loadings 1 and 0) with random gaps and random reads.
+In each subband tap k carries tone k, and one of taps 0 to 3 is 3.5 to 6
+bits weaker than the rest and carries the echo. The y of that row then has
+an exponent of 4 to 6 in 63 of the 64 solves (3 in the other), while no y
+before it has an exponent above 0. The later forward rows align the
+earlier y values to the largest y exponent so far, so the taps show
+whether that exponent is tracked. With the compare of mutant 101 (below)
+put into the model, 63 of the 64 solves give other taps.
+
 A ``START`` takes effect in the core at most 10 ``ctl_clk`` cycles (16.4
 clk cycles) after its byte, and the solver launches after the last beat's
 accumulator writes, about 35 cycles after the close. With the launch
@@ -853,6 +863,86 @@ then returns old or new data depending on the simulator's order of
 events. The model counts, per instance, the edges at which port 1 reads
 and port 0 writes different addresses, and the testbench prints the
 counts at the end of every run.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The mutation run (``signoff run signoff/ollerton_eca.toml --only
+mutants``) draws 30 mutants over all modules and 20 more in control
+logic. Sign-off could not try the survivors for equivalence on this
+design, because its proof model reports a combinational loop, so an
+equivalent mutant stays a survivor. The table gives every survivor of
+the default draw, numbered as sign-off reports them. A mutant called
+equivalent here changes no port in any cycle, for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 27 65
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 1
+     - ``u_solver.tap_bias[7]`` stuck at 0
+     - Equivalent. The bias is shift_r - shift_p + 22, where each shift
+       is one more than the bit length of the largest diagonal or p
+       part, and it is used only for a solved subband (a copy or a
+       singular subband gets a zero correction). For 12-bit samples,
+       every beat with x_k nonzero adds at least 1 to R_kk and at most
+       2^23 to the sum of abs(e)^2, so abs(p_k) is at most 2^11.5 R_kk and
+       shift_p is at most shift_r + 12. With shift_r at most 32 and
+       shift_p at least 1, the bias lies between 10 and 53, so bit 7 is
+       always 0.
+   * - 16
+     - ``scan_en`` stuck at 0 at the test pin of lane 2's clock gate
+     - Equivalent at the ports. With ``scan_en`` low nothing changes.
+       With it high, the gate adds clock edges only while the lane's work
+       term is low, and such an edge loads only data registers that are
+       used under a valid bit which is then 0 (``term_valid``,
+       ``select_pipe``, ``normal_valid``, ``solver_write_en``, the
+       commit). The scan chains that make ``scan_en`` visible exist only
+       in the netlist, where the scan shift simulation covers them.
+   * - 21
+     - data bit 21 of one write port of ``u_solver.y_exponent`` stuck
+       at 1
+     - Equivalent as drawn. The array has 16 write ports, one for each
+       tap of each slot, and only the two of tap 2 enable bits 29:20. In
+       the netlist that sign-off simulates, every port writes the
+       unchanged result exponent and the mutated net has no load, so the
+       mutant sits on one of the other 14 ports. The fault that its
+       name suggests, bit 1 of tap 2's y exponent forced to 1 at every
+       write, fails ``workload``, ``converge`` and the ``weak_tap`` case
+       alone when it is made in a copy of the RTL.
+   * - 23
+     - the ``PHASE_UPDATE`` match inverted in the decode of
+       ``following_step``
+     - Equivalent. It changes only the ``row`` field of slot 1's
+       registered next step, and no logic reads that field, because the
+       MAC takes its row from the step decoded again at the end of the
+       operand delay line. The solver unit bench fails on the same
+       change only through the ``candidate_decode`` assertion, which
+       sign-off leaves out of its mutants. On a copy of the RTL with the
+       same change and that assertion removed, the unit bench passes bit
+       for bit and to the cycle.
+   * - 92
+     - lane 2's ``term`` counter without reset
+     - Equivalent. ``term`` is used only while ``running`` is high, and
+       ``running`` rises only at a commit, which loads ``term`` with 0 at
+       the same edge. At other times it reaches only the operand
+       registers, whose products are written only under ``term_valid``.
+   * - 101
+     - bit 2 of ``y_largest`` inverted in the compare that updates it
+     - Killed by ``converge``, in its ``weak_tap`` case. A y exponent of 4
+       to 7 is then not taken as the largest after one of 0 to 3, so the
+       later forward rows align the earlier y values to the wrong
+       exponent.
+   * - 106
+     - ``tx_remaining == 0`` stuck at 0 in the logic of ``ctl_tx_data``
+     - Not killed. After the last byte of a status response,
+       ``ctl_tx_data`` changes to 0x00 while ``ctl_tx_valid`` is low,
+       instead of holding the last byte. The interface specification
+       does not say what ``ctl_tx_data`` carries while ``ctl_tx_valid``
+       is low, so no test can fail it without a rule there.
 
 RTL freeze
 ----------

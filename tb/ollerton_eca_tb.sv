@@ -1543,7 +1543,7 @@ module ollerton_eca_tb;
       run_case(name, 0, 0, READ_NONE);
     endtask
 
-    // converge: fixed echo over three windows, random valid gaps, reads in bursts, then the spread case
+    // converge: fixed echo over three windows, random valid gaps, reads in bursts, then the spread and weak_tap cases
     task automatic test_converge();
       watchdog_cycles = 400_000;
       load_case("converge");
@@ -1569,6 +1569,10 @@ module ollerton_eca_tb;
       load_case("spread");
       read_gap_chance = 30;
       run_case("spread", 25, 30, READ_RANDOM);
+
+      // Echo on a weak tap, whose y exponent of 4 to 6 leads the later forward rows
+      load_case("weak_tap");
+      run_case("weak_tap", 20, 12, READ_RANDOM);
     endtask
 
     // saturate: the model's case, 255, 256 and 257 full-scale beats, every subband saturated, p saturated in Q alone

@@ -268,6 +268,39 @@ def spread_windows(rng):
     return windows
 
 
+def weak_tap_maker(weak, ratio_bits, echo, turn, strong=1400.0, leak=0.25):
+    """Beats in tone order: tap k carries tone k, the weak tap 2^-ratio_bits of the others, with a little of it in every tap."""
+    state = {"beat": 0}
+
+    def make(rng, visible):
+        n = state["beat"]
+        state["beat"] += 1
+        tones = np.exp(2j * np.pi * np.arange(m.TAPS) * n / m.TAPS) * turn
+        amplitude = strong * 2.0 ** -ratio_bits
+        z = tones * strong
+        z[weak] = tones[weak] * amplitude
+        z += leak * amplitude * tones[weak] * (np.arange(m.TAPS) != weak)
+        x = [m.quantize12(v) for v in z]
+        return x, m.residual(echo, visible, x)
+    return make
+
+
+def weak_tap_windows(rng):
+    """An echo on one weak tap, so that the y of that row has an exponent of about 4 to 6 and the earlier ones stay at 0 or below."""
+    windows = []
+    for number, code in enumerate((1, 0)):
+        schedule = []
+        for s in range(m.SUBBANDS):
+            weak = s % 4
+            ratio_bits = 3.5 + 2.5 * ((s * 7 + number * 3) % 32) / 31
+            echo = np.zeros(m.TAPS, dtype=complex)
+            echo[weak] = 2.0 * np.exp(2j * np.pi * rng.uniform())
+            turn = np.exp(2j * np.pi * rng.uniform(size=m.TAPS))
+            schedule += [(s, weak_tap_maker(weak, ratio_bits, echo, turn))] * 16
+        windows.append((code, [schedule[i] for i in rng.permutation(len(schedule))]))
+    return windows
+
+
 def spread(rng, count, subbands, kind="normal"):
     return [(int(s), kind) for s in rng.choice(subbands, size=count)]
 
@@ -336,6 +369,9 @@ def main():
              ("reset",),
              ("window", 8, every_subband(rng, 8), True)]
     run_steps("reset_solve", 26, echoes, steps, amplitude=400.0, noise=1.0)
+
+    # Echo on a weak tap, whose y exponent of 4 to 6 leads the later forward rows
+    run_made_case("weak_tap", 27, weak_tap_windows(np.random.default_rng(28)))
 
 
 if __name__ == "__main__":
