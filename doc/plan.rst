@@ -900,8 +900,10 @@ equivalent here changes no port in any cycle, for the reason given.
        term is low, and such an edge loads only data registers that are
        used under a valid bit which is then 0 (``term_valid``,
        ``select_pipe``, ``normal_valid``, ``solver_write_en``, the
-       commit). The scan chains that make ``scan_en`` visible exist only
-       in the netlist, where the scan shift simulation covers them.
+       commit). With ``scan_en`` held high throughout, the RTL passes
+       ``workload``, ``converge``, ``empty`` and ``core_reset``. The scan
+       chains that make ``scan_en`` visible exist only in the netlist,
+       where the scan shift simulation covers them.
    * - 21
      - data bit 21 of one write port of ``u_solver.y_exponent`` stuck
        at 1
