@@ -38,6 +38,7 @@ module eca_lane
     localparam int TREE_LEVELS = 5;
     localparam int LOW_BITS = ACC_BITS / 2;
     localparam int HIGH_BITS = ACC_BITS - LOW_BITS;
+    localparam int WIDE_BITS = ACC_BITS + 1;
 
     // Count the rows left after a number of carry-save levels
     function automatic int tree_rows(input int level);
@@ -56,6 +57,17 @@ module eca_lane
         input logic [PRODUCT_BITS-1:0] z
     );
         logic [PRODUCT_BITS-1:0] carry;
+        carry = ((x & y) | (x & z) | (y & z)) << 1;
+        return {carry, x ^ y ^ z};
+    endfunction
+
+    // Add three accumulator-wide rows into a carry row and a sum row
+    function automatic logic [2*WIDE_BITS-1:0] wide_carry_save(
+        input logic [WIDE_BITS-1:0] x,
+        input logic [WIDE_BITS-1:0] y,
+        input logic [WIDE_BITS-1:0] z
+    );
+        logic [WIDE_BITS-1:0] carry;
         carry = ((x & y) | (x & z) | (y & z)) << 1;
         return {carry, x ^ y ^ z};
     endfunction
@@ -112,20 +124,26 @@ module eca_lane
     logic [2*PRODUCT_BITS-1:0]         real_level2;
     logic [2*PRODUCT_BITS-1:0]         imag_level1;
     logic [2*PRODUCT_BITS-1:0]         imag_level2;
-    logic signed [PRODUCT_BITS-1:0]    real_part;
-    logic signed [PRODUCT_BITS-1:0]    imag_part;
+    logic [PRODUCT_BITS-1:0]           real_sum;
+    logic [PRODUCT_BITS-3:0]           real_carry;
+    logic [PRODUCT_BITS-1:0]           imag_sum;
+    logic [PRODUCT_BITS-3:0]           imag_carry;
 
     logic [ACC_BITS-1:0]               rdata_i;
     logic [ACC_BITS-1:0]               rdata_q;
     logic [ACC_BITS-1:0]               capture_i;
     logic [ACC_BITS-1:0]               capture_q;
 
+    logic [WIDE_BITS-1:0]              wide_sum_i;
+    logic [WIDE_BITS-1:0]              wide_sum_q;
+    logic [WIDE_BITS-1:0]              wide_carry_i;
+    logic [WIDE_BITS-1:0]              wide_carry_q;
     logic [LOW_BITS:0]                 low_i;
     logic [LOW_BITS:0]                 low_q;
-    logic [HIGH_BITS-1:0]              old_high_i;
-    logic [HIGH_BITS-1:0]              old_high_q;
-    logic [PRODUCT_BITS-LOW_BITS-1:0]  part_high_i;
-    logic [PRODUCT_BITS-LOW_BITS-1:0]  part_high_q;
+    logic [HIGH_BITS:0]                high_sum_i;
+    logic [HIGH_BITS:0]                high_sum_q;
+    logic [HIGH_BITS:0]                high_carry_i;
+    logic [HIGH_BITS:0]                high_carry_q;
     logic [HIGH_BITS:0]                high_i;
     logic [HIGH_BITS:0]                high_q;
     logic                              over_i;
@@ -296,7 +314,7 @@ module eca_lane
         assign product_carry[p] = carry_row;
     end
 
-    // Stage 2: real part ii + qq and imaginary part iq - qi, the old sums
+    // Stage 2: real part ii + qq and imaginary part iq - qi as two rows each, the old sums
     assign real_level1 = carry_save(product_sum[0], product_carry[0], product_sum[1]);
     assign real_level2 = carry_save(real_level1[PRODUCT_BITS-1:0], real_level1[2*PRODUCT_BITS-1:PRODUCT_BITS], product_carry[1]);
 
@@ -304,29 +322,41 @@ module eca_lane
     assign imag_level1 = carry_save(product_sum[2], product_carry[2], ~product_sum[3]);
     assign imag_level2 = carry_save(imag_level1[PRODUCT_BITS-1:0], imag_level1[2*PRODUCT_BITS-1:PRODUCT_BITS] | PRODUCT_BITS'(1), ~product_carry[3]);
 
+    // Make the rows' sum exact instead of modulo 2^25, so the accumulator can add them as they are.
+    // A part lies within +-2^23 and the rows' bits 22:0 add to less than 2^24, so bits 24:23 of
+    // the two rows, added modulo 4 and read as a signed number, are the rest of the part.
     always_ff @(posedge gated_clk) begin
-        real_part <= real_level2[PRODUCT_BITS-1:0] + real_level2[2*PRODUCT_BITS-1:PRODUCT_BITS];
-        imag_part <= imag_level2[PRODUCT_BITS-1:0] + (imag_level2[2*PRODUCT_BITS-1:PRODUCT_BITS] | PRODUCT_BITS'(1));
+        real_sum[PRODUCT_BITS-3:0] <= real_level2[PRODUCT_BITS-3:0];
+        real_sum[PRODUCT_BITS-1 -: 2] <= real_level2[PRODUCT_BITS-1 -: 2] + real_level2[2*PRODUCT_BITS-1 -: 2];
+        real_carry <= real_level2[2*PRODUCT_BITS-3:PRODUCT_BITS];
+        imag_sum[PRODUCT_BITS-3:0] <= imag_level2[PRODUCT_BITS-3:0];
+        imag_sum[PRODUCT_BITS-1 -: 2] <= imag_level2[PRODUCT_BITS-1 -: 2] + imag_level2[2*PRODUCT_BITS-1 -: 2];
+        imag_carry <= imag_level2[2*PRODUCT_BITS-3:PRODUCT_BITS] | (PRODUCT_BITS-2)'(1);
         capture_i <= rdata_i;
         capture_q <= rdata_q;
     end
 
-    // Stage 3: accumulate the low half, or start from zero on the first beat
+    // Stage 3: add the old sum to the two rows, or start from zero on the first beat
     assign old_i = term_first[ACCUMULATE_STAGE] ? '0 : capture_i;
     assign old_q = term_first[ACCUMULATE_STAGE] ? '0 : capture_q;
 
+    // Reduce the three to two rows, 33 bits wide so the sum cannot wrap
+    assign {wide_carry_i, wide_sum_i} = wide_carry_save(WIDE_BITS'($signed(old_i)), WIDE_BITS'($signed(real_sum)), WIDE_BITS'(real_carry));
+    assign {wide_carry_q, wide_sum_q} = wide_carry_save(WIDE_BITS'($signed(old_q)), WIDE_BITS'($signed(imag_sum)), WIDE_BITS'(imag_carry));
+
+    // Add the low half and keep the high rows
     always_ff @(posedge gated_clk) begin
-        low_i <= {1'b0, old_i[LOW_BITS-1:0]} + {1'b0, real_part[LOW_BITS-1:0]};
-        low_q <= {1'b0, old_q[LOW_BITS-1:0]} + {1'b0, imag_part[LOW_BITS-1:0]};
-        old_high_i <= old_i[ACC_BITS-1:LOW_BITS];
-        old_high_q <= old_q[ACC_BITS-1:LOW_BITS];
-        part_high_i <= real_part[PRODUCT_BITS-1:LOW_BITS];
-        part_high_q <= imag_part[PRODUCT_BITS-1:LOW_BITS];
+        low_i <= {1'b0, wide_sum_i[LOW_BITS-1:0]} + {1'b0, wide_carry_i[LOW_BITS-1:0]};
+        low_q <= {1'b0, wide_sum_q[LOW_BITS-1:0]} + {1'b0, wide_carry_q[LOW_BITS-1:0]};
+        high_sum_i <= wide_sum_i[WIDE_BITS-1:LOW_BITS];
+        high_sum_q <= wide_sum_q[WIDE_BITS-1:LOW_BITS];
+        high_carry_i <= wide_carry_i[WIDE_BITS-1:LOW_BITS];
+        high_carry_q <= wide_carry_q[WIDE_BITS-1:LOW_BITS];
     end
 
     // Stage 4: high half with the low carry, saturate, then cross the channel to the macros
-    assign high_i = {old_high_i[HIGH_BITS-1], old_high_i} + (HIGH_BITS+1)'($signed(part_high_i)) + (HIGH_BITS+1)'(low_i[LOW_BITS]);
-    assign high_q = {old_high_q[HIGH_BITS-1], old_high_q} + (HIGH_BITS+1)'($signed(part_high_q)) + (HIGH_BITS+1)'(low_q[LOW_BITS]);
+    assign high_i = high_sum_i + high_carry_i + (HIGH_BITS+1)'(low_i[LOW_BITS]);
+    assign high_q = high_sum_q + high_carry_q + (HIGH_BITS+1)'(low_q[LOW_BITS]);
     assign over_i = high_i[HIGH_BITS] ^ high_i[HIGH_BITS-1];
     assign over_q = high_q[HIGH_BITS] ^ high_q[HIGH_BITS-1];
 
