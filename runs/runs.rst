@@ -254,3 +254,13 @@ Runs
      - n/a
      - 674,140 (64,571 cells at synthesis)
      - place_09
+   * - place 10, lanes' product add in the accumulate stage
+     - RTL of 0000153, outline 861698c
+     - detailed placement, global route (5 rounds)
+     - +0.231 (-0.888 at global route)
+     - 0.00 (-5.92 at global route)
+     - 0.056 (ff, before the tree)
+     - 44,023 after 5 rounds
+     - n/a
+     - 679,414 (65,029 cells at synthesis)
+     - place_10
