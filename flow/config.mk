@@ -70,11 +70,14 @@ export MIN_CLK_ROUTING_LAYER = met3
 
 # Placement
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/gpl_pre.tcl
+# Lane regions are off: held in their columns (place 11), the lanes left the solver 67% of its free area
+# and the global route overflowed more (73,342 against 25,154 free)
 export ECA_UNIT_REGIONS ?= 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Buffer the ports with buf_4, since the smallest buffer that the tool picks is the slow clkdlybuf4s25_1
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/dpl_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1

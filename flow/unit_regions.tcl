@@ -1,28 +1,32 @@
 # Lane regions
 
-# Hold each lane's cells beside its own macros, because the placer let the solver take H1 and pushed lane 0
-# into the west strip and lane 3 to the east end of band B. The regions are inclusive, so that the port,
-# repair and tree buffers, which join no group, may stay inside them, and each region takes its lane's scan
-# netlist at no more than the 65% channel limit.
+# Hold each lane's cells beside its own macros. Unheld, the placer shifted lanes 0 to 2 a column west and
+# strung lane 3 between band B and the south channel, so hundreds of a lane's own nets crossed macros
+# (place 09). Each region is a set of boxes clear of the macros: for lanes 0 to 2 the column's share of H1,
+# of the north channel, of the gaps beside rows 1 and 2 and a strip of band B under the Q macro, for lane 3
+# the lower part of band B, the south channel and the gaps beside row 3. The boxes are inclusive, so the
+# port, repair and tree buffers, which join no group, may stay inside them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # Find the lane macros by hierarchy
 set macros [dict create]
+set macro_insts [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     if {[regexp {lane[^0-9/]*([0-9]+).*acc_([iq])} [$inst getName] -> lane part]} {
         dict set macros $lane$part [$inst getBBox]
+        dict set macro_insts $lane$part $inst
     }
 }
 if {[dict size $macros] != 8} {
     error "unit_regions: found [dict size $macros] lane macros, expected 8"
 }
 
-# Take the columns' edges from the I macros of lanes 0 to 2, west to east, and the bands from lanes 0 and 3
+# Column edges from the I macros of lanes 0 to 2, west to east, and the row edges
 set left {}
 set right {}
 foreach lane {0 1 2} {
@@ -30,34 +34,52 @@ foreach lane {0 1 2} {
     lappend right [[dict get $macros ${lane}i] xMax]
 }
 set halo [expr {round(2.72 * $dbu)}]
-set h1_bottom [expr {[[dict get $macros 0q] yMax] + $halo}]
-set h1_top [expr {[[dict get $macros 0i] yMin] - $halo}]
-set band_b_bottom [expr {[[dict get $macros 3q] yMax] + $halo}]
-set band_b_top [expr {[[dict get $macros 0q] yMin] - $halo}]
+set row_1_bottom [[dict get $macros 0i] yMin]
+set row_1_top [[dict get $macros 0i] yMax]
+set row_2_bottom [[dict get $macros 0q] yMin]
+set row_2_top [[dict get $macros 0q] yMax]
+set row_3_bottom [[dict get $macros 3i] yMin]
+set row_3_top [[dict get $macros 3i] yMax]
+set strip [expr {round(([info exists ::env(ECA_WRITE_STRIP_UM)] ? $::env(ECA_WRITE_STRIP_UM) : 25.0) * $dbu)}]
+set lane_3_band [expr {round(([info exists ::env(ECA_LANE3_BAND_UM)] ? $::env(ECA_LANE3_BAND_UM) : 90.0) * $dbu)}]
 
-# Keep every box clear of the macros, because the placer spreads a region's cells over its whole box and
-# counts no fixed cell inside it (GPL-0017 gave 0 um2 of fixed cells for boxes around the lane macros)
+# Lanes 0 to 2: split each gap at its middle; lane 0 takes a slice of the west strip and lane 2 the east gap
 set boxes [dict create]
 foreach lane {0 1 2} {
-    set x1 [expr {$lane == 0 ? [lindex $left 0] : ([lindex $right [expr {$lane - 1}]] + [lindex $left $lane]) / 2}]
+    set x1 [expr {$lane == 0 ? [lindex $left 0] - $halo : ([lindex $right [expr {$lane - 1}]] + [lindex $left $lane]) / 2}]
     set x2 [expr {$lane == 2 ? [$core xMax] : ([lindex $right $lane] + [lindex $left [expr {$lane + 1}]]) / 2}]
-    dict set boxes $lane [list $x1 $h1_bottom $x2 $h1_top]
+    set macro_x1 [expr {[lindex $left $lane] - $halo}]
+    set macro_x2 [expr {[lindex $right $lane] + $halo}]
+    dict lappend boxes $lane \
+        [list $x1 [expr {$row_2_top + $halo}] $x2 [expr {$row_1_bottom - $halo}]] \
+        [list $x1 [expr {$row_1_top + $halo}] $x2 [$core yMax]] \
+        [list $x1 [expr {$row_2_bottom - $strip}] $x2 [expr {$row_2_bottom - $halo}]] \
+        [list $x1 $row_2_bottom $macro_x1 $row_1_top] \
+        [list $macro_x2 $row_2_bottom $x2 $row_1_top]
 }
 
-# Lane 3: columns 2 and 3 in the part of band B beside its read faces
-set band_share [expr {round(([info exists ::env(ECA_LANE3_BAND_UM)] ? $::env(ECA_LANE3_BAND_UM) : 60.0) * $dbu)}]
-dict set boxes 3 [list [lindex [dict get $boxes 1] 0] $band_b_bottom [$core xMax] [expr {min($band_b_bottom + $band_share, $band_b_top)}]]
+# Lane 3: from the middle of V1 to the east edge, below the Q write strips of lanes 1 and 2
+set x1 [expr {([lindex $right 0] + [lindex $left 1]) / 2}]
+set x2 [$core xMax]
+dict lappend boxes 3 \
+    [list $x1 [expr {$row_3_top + $halo}] $x2 [expr {$row_3_top + $lane_3_band}]] \
+    [list $x1 [$core yMin] $x2 [expr {$row_3_bottom - $halo}]] \
+    [list $x1 $row_3_bottom [expr {[lindex $left 1] - $halo}] $row_3_top] \
+    [list [expr {[lindex $right 1] + $halo}] $row_3_bottom [expr {[lindex $left 2] - $halo}] $row_3_top] \
+    [list [expr {[lindex $right 2] + $halo}] $row_3_bottom $x2 $row_3_top]
 
-# Sum each box's row area
-proc row_area {box} {
-    lassign $box x1 y1 x2 y2
+# Sum the row area under a list of boxes
+proc row_area {boxes} {
     set area 0.0
-    foreach row [[ord::get_db_block] getRows] {
-        set rect [$row getBBox]
-        set width [expr {min($x2, [$rect xMax]) - max($x1, [$rect xMin])}]
-        set height [expr {min($y2, [$rect yMax]) - max($y1, [$rect yMin])}]
-        if {$width > 0 && $height > 0} {
-            set area [expr {$area + double($width) * $height}]
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        foreach row [[ord::get_db_block] getRows] {
+            set rect [$row getBBox]
+            set width [expr {min($x2, [$rect xMax]) - max($x1, [$rect xMin])}]
+            set height [expr {min($y2, [$rect yMax]) - max($y1, [$rect yMin])}]
+            if {$width > 0 && $height > 0} {
+                set area [expr {$area + double($width) * $height}]
+            }
         }
     }
     return $area
@@ -66,12 +88,20 @@ proc row_area {box} {
 # Make one region and group a lane, and put the lane's cells in it by name
 set density_limit 0.65
 foreach lane {0 1 2 3} {
-    lassign [dict get $boxes $lane] x1 y1 x2 y2
     set region [odb::dbRegion_create $block lane$lane]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {int($x1)}] [expr {int($y1)}] [expr {int($x2)}] [expr {int($y2)}]
+    foreach box [dict get $boxes $lane] {
+        lassign $box x1 y1 x2 y2
+        odb::dbBox_create $region [expr {int($x1)}] [expr {int($y1)}] [expr {int($x2)}] [expr {int($y2)}]
+    }
     set group [odb::dbGroup_create $region lane$lane]
     set members 0
+
+    # Put the lane's own macros in its group too, because the placer takes a region as its bounding box and
+    # sees as fixed only the group's own fixed cells; without them it spread 23,358 cells over the macros
+    foreach part {i q} {
+        $group addInst [dict get $macro_insts $lane$part]
+    }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             continue
@@ -85,19 +115,20 @@ foreach lane {0 1 2 3} {
         error "unit_regions: no cell of lane $lane"
     }
 
-    # Stop where the box cannot hold its lane at the channel density limit
+    # Stop where the boxes cannot hold their lane at the channel density limit
     set area 0.0
     foreach inst [$group getInsts] {
         set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
     set capacity [row_area [dict get $boxes $lane]]
     set density [expr {$capacity > 0 ? $area / $capacity : 1e9}]
-    puts [format "unit_regions: lane %d, %.0f um2 of cells in %.0f um2 of rows, %.1f%%" $lane \
-        [expr {$area / $dbu / $dbu}] [expr {$capacity / $dbu / $dbu}] [expr {100 * $density}]]
+    puts [format "unit_regions: lane %d, %d cells, %.0f um2 in %d boxes of %.0f um2 of rows, %.1f%%" $lane $members \
+        [expr {$area / $dbu / $dbu}] [llength [dict get $boxes $lane]] [expr {$capacity / $dbu / $dbu}] [expr {100 * $density}]]
     if {$density > $density_limit} {
-        error [format "unit_regions: lane %d needs %.1f%% of its box, over %.0f%%" $lane [expr {100 * $density}] [expr {100 * $density_limit}]]
+        error [format "unit_regions: lane %d needs %.1f%% of its boxes, over %.0f%%" $lane [expr {100 * $density}] [expr {100 * $density_limit}]]
     }
-    puts [format "unit_regions: lane %d, %d cells in (%.1f %.1f) to (%.1f %.1f) um" $lane $members \
-        [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
 }
