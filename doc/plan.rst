@@ -318,7 +318,7 @@ follow.
        and the return
    * - D+8 to D+11
      -
-     - MAC operand, partial products, accumulation, carry resolution
+     - MAC operand, partial products, accumulation and carry resolution, sum register
    * - D+12 and D+13
      -
      - normalizer stages, result register

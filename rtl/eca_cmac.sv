@@ -32,7 +32,7 @@ module eca_cmac
     output logic [TAG_BITS-1:0]           sum_tag
 );
 
-    // Products stay in carry-save form up to the accumulator, so they are as wide as the sum
+    // Product pairs are as wide as the sum, which they reach in carry-save form
     localparam int P = SUM_BITS;
     localparam int SEGMENT = 5;
     localparam int SEGMENTS = P / SEGMENT;
@@ -56,56 +56,104 @@ module eca_cmac
         return {sum, carry};
     endfunction
 
-    // Radix-4 Booth multiply of two signed working values, left in carry-save form modulo 2^P.
-    // Each row is 20 bits with its sign bit inverted, and one constant row restores the sign extension.
-    localparam logic [P-1:0] SIGN_ROWS = 40'hF555580000;
-    localparam int ABOVE_PRODUCT = P - PRODUCT_WIDE_BITS;
+    // Radix-4 Booth rows of a signed product, negated by flipping every digit's sign. Each row is
+    // 20 bits with its sign bit inverted, and the one that completes a negative digit sits in the
+    // free low bits of the next row. The last digit's one is returned apart.
+    localparam int DIGITS = WORK_BITS / 2;
+    localparam int ROWS = 2 * DIGITS + 1;
 
-    function automatic logic [2*P-1:0] booth_multiply(input logic [WORK_BITS-1:0] a, input logic [WORK_BITS-1:0] b);
-        logic [P-1:0] rows [10];
+    typedef struct packed {
+        logic [DIGITS-1:0][P-1:0] rows;
+        logic                     last_negative;
+    } booth_t;
+
+    function automatic booth_t booth_rows(input logic [WORK_BITS-1:0] a, input logic [WORK_BITS-1:0] b,
+                                          input logic negate);
+        booth_t result;
         logic [WORK_BITS+1:0] wide;
         logic [WORK_BITS+1:0] magnitude;
         logic [WORK_BITS+1:0] value;
-        logic [P-1:0] correction;
         logic [WORK_BITS:0] extended;
-        logic [2*P-1:0] level1 [3];
-        logic [2*P-1:0] level2 [2];
-        logic [2*P-1:0] level3;
-        logic [2*P-1:0] level4;
-        logic [2*P-1:0] pair;
         logic one;
         logic two;
         logic negative;
+        logic carried;
         wide = {{2{a[WORK_BITS-1]}}, a};
         extended = {b, 1'b0};
-        correction = SIGN_ROWS;
-        for (int i = 0; i < WORK_BITS / 2; i++) begin
+        carried = 1'b0;
+        for (int i = 0; i < DIGITS; i++) begin
             one = extended[2*i+1] ^ extended[2*i];
             two = (extended[2*i+2] & ~extended[2*i+1] & ~extended[2*i]) | (~extended[2*i+2] & extended[2*i+1] & extended[2*i]);
-            negative = extended[2*i+2];
+            negative = extended[2*i+2] ^ negate;
             magnitude = one ? wide : (two ? (wide << 1) : '0);
             value = negative ? ~magnitude : magnitude;
-            rows[i] = P'({~value[WORK_BITS+1], value[WORK_BITS:0]}) << (2 * i);
-            correction[2*i] = negative;
+            result.rows[i] = P'({~value[WORK_BITS+1], value[WORK_BITS:0]}) << (2 * i);
+            if (i > 0) begin
+                result.rows[i][2*i-2] = carried;
+            end
+            carried = negative;
         end
-        rows[9] = correction;
+        result.last_negative = carried;
+        return result;
+    endfunction
 
-        // Reduce ten rows to two
-        level1[0] = csa(rows[0], rows[1], rows[2], 1'b0);
-        level1[1] = csa(rows[3], rows[4], rows[5], 1'b0);
-        level1[2] = csa(rows[6], rows[7], rows[8], 1'b0);
-        level2[0] = csa(level1[0][2*P-1:P], level1[0][P-1:0], level1[1][2*P-1:P], 1'b0);
-        level2[1] = csa(level1[1][P-1:0], level1[2][2*P-1:P], level1[2][P-1:0], 1'b0);
-        level3 = csa(level2[0][2*P-1:P], level2[0][P-1:0], level2[1][2*P-1:P], 1'b0);
-        level4 = csa(level3[2*P-1:P], level3[P-1:0], level2[1][P-1:0], 1'b0);
-        pair = csa(level4[2*P-1:P], level4[P-1:0], rows[9], 1'b0);
+    // Sum of two signed products, each negated on request, as a carry-save pair modulo 2^P.
+    // One constant row restores the sign extension of all 18 rows and takes both last ones.
+    localparam logic [P-1:0] SIGN_ROWS = 40'hEAAAB00000;
 
-        // Tie the bits above the 36-bit product to the values that they always take, ones in the
-        // sum row and zeros in the carry row, so that the RTL has no flops for them. Synthesis
-        // proves them constant and removes those flops anyway.
-        pair[2*P-1 -: ABOVE_PRODUCT] = '1;
-        pair[P-1 -: ABOVE_PRODUCT] = '0;
-        return pair;
+    function automatic logic [2*P-1:0] product_pair(input logic [WORK_BITS-1:0] first_a,
+                                                    input logic [WORK_BITS-1:0] first_b,
+                                                    input logic first_negate,
+                                                    input logic [WORK_BITS-1:0] second_a,
+                                                    input logic [WORK_BITS-1:0] second_b,
+                                                    input logic second_negate);
+        booth_t first;
+        booth_t second;
+        logic [P-1:0] rows [ROWS];
+        logic [P-1:0] level1 [13];
+        logic [P-1:0] level2 [9];
+        logic [P-1:0] level3 [6];
+        logic [P-1:0] level4 [4];
+        logic [P-1:0] level5 [3];
+        logic [2*P-1:0] triple;
+        first = booth_rows(first_a, first_b, first_negate);
+        second = booth_rows(second_a, second_b, second_negate);
+        for (int i = 0; i < DIGITS; i++) begin
+            rows[2*i] = first.rows[i];
+            rows[2*i+1] = second.rows[i];
+        end
+        rows[ROWS-1] = SIGN_ROWS;
+        rows[ROWS-1][DIGITS*2-2] = first.last_negative ^ second.last_negative;
+        rows[ROWS-1][DIGITS*2-1] = first.last_negative & second.last_negative;
+
+        // Reduce 19 rows to two in six levels
+        for (int g = 0; g < 6; g++) begin
+            triple = csa(rows[3*g], rows[3*g+1], rows[3*g+2], 1'b0);
+            level1[2*g] = triple[2*P-1:P];
+            level1[2*g+1] = triple[P-1:0];
+        end
+        level1[12] = rows[18];
+        for (int g = 0; g < 4; g++) begin
+            triple = csa(level1[3*g], level1[3*g+1], level1[3*g+2], 1'b0);
+            level2[2*g] = triple[2*P-1:P];
+            level2[2*g+1] = triple[P-1:0];
+        end
+        level2[8] = level1[12];
+        for (int g = 0; g < 3; g++) begin
+            triple = csa(level2[3*g], level2[3*g+1], level2[3*g+2], 1'b0);
+            level3[2*g] = triple[2*P-1:P];
+            level3[2*g+1] = triple[P-1:0];
+        end
+        for (int g = 0; g < 2; g++) begin
+            triple = csa(level3[3*g], level3[3*g+1], level3[3*g+2], 1'b0);
+            level4[2*g] = triple[2*P-1:P];
+            level4[2*g+1] = triple[P-1:0];
+        end
+        triple = csa(level4[0], level4[1], level4[2], 1'b0);
+        level5[0] = triple[2*P-1:P];
+        level5[1] = triple[P-1:0];
+        level5[2] = level4[3];
+        return csa(level5[0], level5[1], level5[2], 1'b0);
     endfunction
 
     // Carry-select sum of a carry-save pair: every segment adds with both carries in parallel,
@@ -165,17 +213,15 @@ module eca_cmac
     logic signed [WORK_BITS-1:0] init_re;
     logic signed [WORK_BITS-1:0] init_im;
 
-    logic [2*P-1:0] partial_rr;
-    logic [2*P-1:0] partial_ii;
-    logic [2*P-1:0] partial_ri;
-    logic [2*P-1:0] partial_ir;
+    logic [P-1:0] partial_sum_re;
+    logic [P-1:0] partial_carry_re;
+    logic [P-1:0] partial_sum_im;
+    logic [P-1:0] partial_carry_im;
     logic signed [WORK_BITS-1:0] partial_init_re;
     logic signed [WORK_BITS-1:0] partial_init_im;
 
-    logic [P-1:0] acc_sum_re [SOLVER_SETS];
-    logic [P-1:0] acc_carry_re [SOLVER_SETS];
-    logic [P-1:0] acc_sum_im [SOLVER_SETS];
-    logic [P-1:0] acc_carry_im [SOLVER_SETS];
+    logic [P-1:0] acc_re [SOLVER_SETS];
+    logic [P-1:0] acc_im [SOLVER_SETS];
 
     assign issue_control = '{set: issue_set, first: issue_first, last: issue_last, conj: issue_conj,
                              neg: issue_neg, tag: issue_tag};
@@ -215,81 +261,54 @@ module eca_cmac
         end
     end
 
-    // Partial products
-    always_ff @(posedge clk) begin
-        partial_control <= operand_control;
-        partial_rr <= booth_multiply(a_re, b_re);
-        partial_ii <= booth_multiply(a_im, b_im);
-        partial_ri <= booth_multiply(a_re, b_im);
-        partial_ir <= booth_multiply(a_im, b_re);
-        partial_init_re <= init_re;
-        partial_init_im <= init_im;
-    end
-
-    // Accumulate in carry-save form: real part takes rr and ii, imaginary part ri and ir, with signs from conj and neg
-    logic [P-1:0] base_sum_re;
-    logic [P-1:0] base_carry_re;
-    logic [P-1:0] base_sum_im;
-    logic [P-1:0] base_carry_im;
+    // Signs of the four products: the real part takes rr and ii, the imaginary part ri and ir
     logic negate_rr;
     logic negate_ii;
     logic negate_ri;
     logic negate_ir;
-    logic [2*P-1:0] next_re;
-    logic [2*P-1:0] next_im;
 
-    // Reduce the base pair and two negated product pairs to one pair
-    function automatic logic [2*P-1:0] compress(input logic [P-1:0] base_sum, input logic [P-1:0] base_carry,
-                                                input logic [2*P-1:0] first_product, input logic negate_first,
-                                                input logic [2*P-1:0] second_product, input logic negate_second);
-        logic [P-1:0] first_sum;
-        logic [P-1:0] first_carry;
-        logic [P-1:0] second_sum;
-        logic [P-1:0] second_carry;
-        logic [2*P-1:0] level1;
-        logic [2*P-1:0] level2;
-        logic [2*P-1:0] level3;
-        first_sum = first_product[2*P-1:P] ^ {P{negate_first}};
-        first_carry = first_product[P-1:0] ^ {P{negate_first}};
-        second_sum = second_product[2*P-1:P] ^ {P{negate_second}};
-        second_carry = second_product[P-1:0] ^ {P{negate_second}};
+    assign negate_rr = operand_control.neg;
+    assign negate_ii = operand_control.conj ? operand_control.neg : !operand_control.neg;
+    assign negate_ri = operand_control.neg;
+    assign negate_ir = operand_control.conj ? !operand_control.neg : operand_control.neg;
 
-        // Negating a pair inverts both rows and adds two, one in each of four free carry positions
-        level1 = csa(base_sum, base_carry, first_sum, negate_first);
-        level2 = csa(first_carry, second_sum, second_carry, negate_first);
-        level3 = csa(level1[2*P-1:P], level1[P-1:0], level2[2*P-1:P], negate_second);
-        return csa(level3[2*P-1:P], level3[P-1:0], level2[P-1:0], negate_second);
-    endfunction
+    // Partial products, one carry-save pair for each part
+    always_ff @(posedge clk) begin
+        partial_control <= operand_control;
+        {partial_sum_re, partial_carry_re} <= product_pair(a_re, b_re, negate_rr, a_im, b_im, negate_ii);
+        {partial_sum_im, partial_carry_im} <= product_pair(a_re, b_im, negate_ri, a_im, b_re, negate_ir);
+        partial_init_re <= init_re;
+        partial_init_im <= init_im;
+    end
+
+    // Accumulate: add the pair to the set's sum, or to the initial value on the first step
+    logic [P-1:0] base_re;
+    logic [P-1:0] base_im;
+    logic [2*P-1:0] pair_re;
+    logic [2*P-1:0] pair_im;
+    logic [P-1:0] next_re;
+    logic [P-1:0] next_im;
 
     always_comb begin
         if (partial_control.first) begin
-            base_sum_re = {{(SUM_BITS-WORK_BITS-SUM_FRACTION+WORK_FRACTION){partial_init_re[WORK_BITS-1]}},
-                           partial_init_re, {(SUM_FRACTION-WORK_FRACTION){1'b0}}};
-            base_sum_im = {{(SUM_BITS-WORK_BITS-SUM_FRACTION+WORK_FRACTION){partial_init_im[WORK_BITS-1]}},
-                           partial_init_im, {(SUM_FRACTION-WORK_FRACTION){1'b0}}};
-            base_carry_re = '0;
-            base_carry_im = '0;
+            base_re = {{(SUM_BITS-WORK_BITS-SUM_FRACTION+WORK_FRACTION){partial_init_re[WORK_BITS-1]}},
+                       partial_init_re, {(SUM_FRACTION-WORK_FRACTION){1'b0}}};
+            base_im = {{(SUM_BITS-WORK_BITS-SUM_FRACTION+WORK_FRACTION){partial_init_im[WORK_BITS-1]}},
+                       partial_init_im, {(SUM_FRACTION-WORK_FRACTION){1'b0}}};
         end else begin
-            base_sum_re = acc_sum_re[partial_control.set];
-            base_carry_re = acc_carry_re[partial_control.set];
-            base_sum_im = acc_sum_im[partial_control.set];
-            base_carry_im = acc_carry_im[partial_control.set];
+            base_re = acc_re[partial_control.set];
+            base_im = acc_im[partial_control.set];
         end
-
-        negate_rr = partial_control.neg;
-        negate_ii = partial_control.conj ? partial_control.neg : !partial_control.neg;
-        negate_ri = partial_control.neg;
-        negate_ir = partial_control.conj ? !partial_control.neg : partial_control.neg;
-        next_re = compress(base_sum_re, base_carry_re, partial_rr, negate_rr, partial_ii, negate_ii);
-        next_im = compress(base_sum_im, base_carry_im, partial_ri, negate_ri, partial_ir, negate_ir);
+        pair_re = csa(base_re, partial_sum_re, partial_carry_re, 1'b0);
+        pair_im = csa(base_im, partial_sum_im, partial_carry_im, 1'b0);
+        next_re = resolve(pair_re[2*P-1:P], pair_re[P-1:0]);
+        next_im = resolve(pair_im[2*P-1:P], pair_im[P-1:0]);
     end
 
     always_ff @(posedge clk) begin
         if (partial_valid) begin
-            acc_sum_re[partial_control.set] <= next_re[2*P-1:P];
-            acc_carry_re[partial_control.set] <= next_re[P-1:0];
-            acc_sum_im[partial_control.set] <= next_im[2*P-1:P];
-            acc_carry_im[partial_control.set] <= next_im[P-1:0];
+            acc_re[partial_control.set] <= next_re;
+            acc_im[partial_control.set] <= next_im;
         end
         if (partial_valid && partial_control.last) begin
             resolve_set <= partial_control.set;
@@ -297,11 +316,11 @@ module eca_cmac
         end
     end
 
-    // Resolve a finished sum the cycle after its last accumulate, before the set can overwrite it
+    // Take a finished sum the cycle after its last accumulate, before the set can overwrite it
     always_ff @(posedge clk) begin
         if (resolve_valid) begin
-            sum_re <= resolve(acc_sum_re[resolve_set], acc_carry_re[resolve_set]);
-            sum_im <= resolve(acc_sum_im[resolve_set], acc_carry_im[resolve_set]);
+            sum_re <= acc_re[resolve_set];
+            sum_im <= acc_im[resolve_set];
             sum_set <= resolve_set;
             sum_tag <= resolve_tag;
         end
