@@ -8,6 +8,7 @@ module eca_cmac
 (
     input  logic                          clk,
     input  logic                          rst_n,
+    input  logic                          scan_en,
 
     input  logic                          issue_valid,
     input  logic                          issue_set,
@@ -305,25 +306,56 @@ module eca_cmac
         next_im = resolve(pair_im[2*P-1:P], pair_im[P-1:0]);
     end
 
-    always_ff @(posedge clk) begin
-        if (partial_valid) begin
-            acc_re[partial_control.set] <= next_re;
-            acc_im[partial_control.set] <= next_im;
+    // Clock each set's sums, and the finished sum's tag, through their own gates
+    for (genvar x = 0; x < SOLVER_SETS; x++) begin : g_set
+        logic         set_clk;
+        logic [P-1:0] sum_part_re;
+        logic [P-1:0] sum_part_im;
+
+        eca_clock_gate u_clock_gate (
+            .clk         (clk),
+            .enable      (partial_valid && partial_control.set == x[0]),
+            .test_enable (scan_en),
+            .gated_clk   (set_clk)
+        );
+
+        always_ff @(posedge set_clk) begin
+            sum_part_re <= next_re;
+            sum_part_im <= next_im;
         end
-        if (partial_valid && partial_control.last) begin
-            resolve_set <= partial_control.set;
-            resolve_tag <= partial_control.tag;
-        end
+
+        assign acc_re[x] = sum_part_re;
+        assign acc_im[x] = sum_part_im;
+    end
+
+    logic last_clk;
+    logic sum_clk;
+
+    eca_clock_gate u_last_clock_gate (
+        .clk         (clk),
+        .enable      (partial_valid && partial_control.last),
+        .test_enable (scan_en),
+        .gated_clk   (last_clk)
+    );
+
+    always_ff @(posedge last_clk) begin
+        resolve_set <= partial_control.set;
+        resolve_tag <= partial_control.tag;
     end
 
     // Take a finished sum the cycle after its last accumulate, before the set can overwrite it
-    always_ff @(posedge clk) begin
-        if (resolve_valid) begin
-            sum_re <= acc_re[resolve_set];
-            sum_im <= acc_im[resolve_set];
-            sum_set <= resolve_set;
-            sum_tag <= resolve_tag;
-        end
+    eca_clock_gate u_sum_clock_gate (
+        .clk         (clk),
+        .enable      (resolve_valid),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+        sum_re <= acc_re[resolve_set];
+        sum_im <= acc_im[resolve_set];
+        sum_set <= resolve_set;
+        sum_tag <= resolve_tag;
     end
 
 endmodule

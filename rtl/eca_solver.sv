@@ -386,6 +386,7 @@ module eca_solver
     ) u_cmac (
         .clk              (gated_clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .issue_valid      (entry_mac_valid),
         .issue_set        (entry_mac_set),
         .issue_first      (entry.first),
@@ -463,25 +464,76 @@ module eca_solver
                         ? {add_loading(return_data[ENTRY_BITS-1:WORK_BITS], loading), return_data[WORK_BITS-1:0]}
                         : return_data[ENTRY_BITS-1:0];
 
+    // Clock each entry through its own gate, which opens only for a write of that entry
+    for (genvar x = 0; x < SOLVER_SETS; x++) begin : g_set
+        for (genvar r = 0; r < PIVOT_ROW_ENTRIES; r++) begin : g_row
+            logic                  fill;
+            logic                  update;
+            logic                  entry_clk;
+            logic [ENTRY_BITS-1:0] value;
+
+            assign fill = entry_read_valid && entry_read_set == x[0] && entry_read_index == 4'(r);
+            assign update = result_valid && result_set == x[0] && result_dest == DEST_ROW && result_dest_index == 4'(r);
+
+            eca_clock_gate u_clock_gate (
+                .clk         (gated_clk),
+                .enable      (fill || update),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            // Prefer the result, although the check below rules out a fill in the same cycle
+            always_ff @(posedge entry_clk) begin
+                value <= update ? result_data : read_value;
+            end
+
+            assign row_file[x][r] = value;
+        end
+
+        for (genvar r = 0; r < TAPS; r++) begin : g_tap
+            logic                  update;
+            logic                  y_clk;
+            logic [ENTRY_BITS-1:0] y_value;
+            logic [EXP_BITS-1:0]   exponent;
+            logic                  root_update;
+            logic                  root_clk;
+            logic [WORK_BITS-2:0]  root_value;
+
+            assign update = result_valid && result_set == x[0] && result_dest == DEST_Y && result_dest_index == 4'(r);
+            assign root_update = root_done && root_set == x[0] && root_row == 3'(r);
+
+            eca_clock_gate u_y_clock_gate (
+                .clk         (gated_clk),
+                .enable      (update),
+                .test_enable (scan_en),
+                .gated_clk   (y_clk)
+            );
+
+            eca_clock_gate u_root_clock_gate (
+                .clk         (gated_clk),
+                .enable      (root_update),
+                .test_enable (scan_en),
+                .gated_clk   (root_clk)
+            );
+
+            always_ff @(posedge y_clk) begin
+                y_value <= result_data;
+                exponent <= result_exp;
+            end
+
+            // Keep the root's 17 mantissa bits, since its sign bit is always clear
+            always_ff @(posedge root_clk) begin
+                root_value <= root[WORK_BITS-2:0];
+            end
+
+            assign y_file[x][r] = y_value;
+            assign y_exponent[x][r] = exponent;
+            assign root_file[x][r] = {1'b0, root_value};
+        end
+    end
+
     always_ff @(posedge gated_clk) begin
         for (int x = 0; x < SOLVER_SETS; x++) begin
-            for (int r = 0; r < PIVOT_ROW_ENTRIES; r++) begin
-                if (entry_read_valid && entry_read_set == x[0] && entry_read_index == 4'(r)) begin
-                    row_file[x][r] <= read_value;
-                end
-                if (result_valid && result_set == x[0] && result_dest == DEST_ROW && result_dest_index == 4'(r)) begin
-                    row_file[x][r] <= result_data;
-                end
-            end
-            for (int r = 0; r < TAPS; r++) begin
-                if (result_valid && result_set == x[0] && result_dest == DEST_Y && result_dest_index == 4'(r)) begin
-                    y_file[x][r] <= result_data;
-                    y_exponent[x][r] <= result_exp;
-                end
-                if (root_done && root_set == x[0] && root_row == 3'(r)) begin
-                    root_file[x][r] <= root;
-                end
-            end
             if (claim[x]) begin
                 y_largest[x] <= '0;
             end else if (result_valid && result_set == x[0] && result_forward_y
