@@ -227,6 +227,30 @@ package eca_pkg;
     logic        final_step;
   } step_t;
 
+  // Fields of a step that the MAC and the operand fetch use
+  typedef struct packed {
+    logic        first;
+    logic        last;
+    logic        conj;
+    logic        neg;
+    logic [2:0]  mode;
+    logic [1:0]  a_source;
+    logic [3:0]  a_index;
+    logic        a_fused;
+    logic [2:0]  b_source;
+    logic [3:0]  b_index;
+    logic [1:0]  init_source;
+    logic [3:0]  init_index;
+    logic [1:0]  exponent;
+    logic [2:0]  row;
+    logic [1:0]  dest;
+    logic [3:0]  dest_index;
+    logic        write;
+    logic [2:0]  write_row;
+    logic [3:0]  write_column;
+    logic        forward_y;
+  } operation_t;
+
   // Normalizer modes
   localparam logic [2:0] MODE_PIVOT = 3'd0;
   localparam logic [2:0] MODE_FIXED = 3'd1;

@@ -28,8 +28,8 @@ module eca_solve_seq
     output logic                                  entry_read_diagonal,
     output logic                                  entry_mac_valid,
     output logic                                  entry_mac_set,
-    output step_t                                 entry,
-    output step_t                                 entry_next,
+    output operation_t                            entry,
+    output operation_t                            entry_next,
     output logic                                  entry_next_set,
     output logic [SOLVER_SETS-1:0]                claim,
     output logic [SOLVER_SETS*SUBBAND_BITS-1:0]   subbands,
@@ -609,8 +609,19 @@ module eca_solve_seq
 
     // Decode a cycle ahead, so the solver can align exponents before the operand fetch. The decode
     // is registered, because the exponent alignment behind it fills the cycle.
+    step_t next_step;
+
+    assign next_step = decode(stage_phase[STAGES-2], stage_k[STAGES-2], stage_j[STAGES-2], stage_m[STAGES-2]);
+
+    // Register only the fields that the fetch and the MAC use
     always_ff @(posedge clk) begin
-        entry_next <= decode(stage_phase[STAGES-2], stage_k[STAGES-2], stage_j[STAGES-2], stage_m[STAGES-2]);
+        entry_next <= '{first: next_step.first, last: next_step.last, conj: next_step.conj, neg: next_step.neg,
+                        mode: next_step.mode, a_source: next_step.a_source, a_index: next_step.a_index,
+                        a_fused: next_step.a_fused, b_source: next_step.b_source, b_index: next_step.b_index,
+                        init_source: next_step.init_source, init_index: next_step.init_index,
+                        exponent: next_step.exponent, row: next_step.row, dest: next_step.dest,
+                        dest_index: next_step.dest_index, write: next_step.write, write_row: next_step.write_row,
+                        write_column: next_step.write_column, forward_y: next_step.forward_y};
     end
 
     assign entry_next_set = stage_mac_set[STAGES-1];

@@ -46,8 +46,8 @@ module eca_solver
     logic                                 entry_read_diagonal;
     logic                                 entry_mac_valid;
     logic                                 entry_mac_set;
-    step_t                                entry;
-    step_t                                entry_next;
+    operation_t                           entry;
+    operation_t                           entry_next;
     logic                                 entry_next_set;
     logic [SOLVER_SETS-1:0]               claim;
     logic [SOLVER_SETS*SUBBAND_BITS-1:0]  subbands;
