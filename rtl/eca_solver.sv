@@ -327,6 +327,7 @@ module eca_solver
     logic [3:0]                       y_index;
     logic [ENTRY_BITS-1:0]            y_first;
     logic [ENTRY_BITS-1:0]            y_second;
+    logic [WORK_BITS-1:0]             root_entry;
     logic [ENTRY_BITS-1:0]            a_entry;
     logic [ENTRY_BITS-1:0]            b_entry;
     logic [ENTRY_BITS-1:0]            init_entry;
@@ -334,11 +335,24 @@ module eca_solver
     logic                             zero_init;
 
     always_comb begin
-        row_a = row_file[entry_mac_set][entry.a_index];
-        row_init = row_file[entry_mac_set][entry.init_index];
+        // Select each port's entry by one-hot terms rather than a multiplexer tree
         y_index = entry.a_source == SOURCE_Y ? entry.a_index : entry.b_index;
-        y_first = y_file[entry_mac_set][y_index[2:0]];
-        y_second = y_file[entry_mac_set][entry.init_index[2:0]];
+        row_a = '0;
+        row_init = '0;
+        y_first = '0;
+        y_second = '0;
+        root_entry = '0;
+        for (int x = 0; x < SOLVER_SETS; x++) begin
+            for (int r = 0; r < PIVOT_ROW_ENTRIES; r++) begin
+                row_a |= row_file[x][r] & {ENTRY_BITS{entry_mac_set == x[0] && entry.a_index == 4'(r)}};
+                row_init |= row_file[x][r] & {ENTRY_BITS{entry_mac_set == x[0] && entry.init_index == 4'(r)}};
+            end
+            for (int r = 0; r < TAPS; r++) begin
+                y_first |= y_file[x][r] & {ENTRY_BITS{entry_mac_set == x[0] && y_index[2:0] == 3'(r)}};
+                y_second |= y_file[x][r] & {ENTRY_BITS{entry_mac_set == x[0] && entry.init_index[2:0] == 3'(r)}};
+                root_entry |= root_file[x][r] & {WORK_BITS{entry_mac_set == x[0] && entry.b_index[2:0] == 3'(r)}};
+            end
+        end
 
         case (entry.a_source)
             SOURCE_Y: a_entry = y_first;
@@ -350,7 +364,7 @@ module eca_solver
             FACTOR_SAME: b_entry = row_a;
             FACTOR_RETURN: b_entry = return_data[ENTRY_BITS-1:0];
             FACTOR_Y: b_entry = y_first;
-            FACTOR_ROOT: b_entry = {root_file[entry_mac_set][entry.b_index[2:0]], {WORK_BITS{1'b0}}};
+            FACTOR_ROOT: b_entry = {root_entry, {WORK_BITS{1'b0}}};
             default: b_entry = '0;
         endcase
         zero_init = entry.init_source == SOURCE_NONE;
@@ -363,9 +377,23 @@ module eca_solver
     logic signed [7:0]              tap_bias;
     logic                           tap_zero;
 
+    logic [ENTRY_BITS-1:0]          tap_read;
+    logic [EXP_BITS-1:0]            tap_read_exponent;
+
+    always_comb begin
+        tap_read = '0;
+        tap_read_exponent = '0;
+        for (int x = 0; x < SOLVER_SETS; x++) begin
+            for (int r = 0; r < TAPS; r++) begin
+                tap_read |= y_file[x][r] & {ENTRY_BITS{tap_set == x[0] && tap_row == 3'(r)}};
+                tap_read_exponent |= y_exponent[x][r] & {EXP_BITS{tap_set == x[0] && tap_row == 3'(r)}};
+            end
+        end
+    end
+
     always_ff @(posedge gated_clk) begin
-        tap_entry <= y_file[tap_set][tap_row];
-        tap_exponent <= y_exponent[tap_set][tap_row];
+        tap_entry <= tap_read;
+        tap_exponent <= tap_read_exponent;
         tap_bias <= delta_bias;
         tap_zero <= delta_zero;
     end
