@@ -5,6 +5,7 @@ module eca_rsqrt
 (
     input  logic                 clk,
     input  logic                 rst_n,
+    input  logic                 scan_en,
     input  logic                 start,
     input  logic [WORK_BITS-1:0] mantissa,
     output logic                 ready,
@@ -114,13 +115,23 @@ module eca_rsqrt
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Clock the datapath only while a root starts or runs
+    logic step_clk;
+
+    eca_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (start || count != 5'd0),
+        .test_enable (scan_en),
+        .gated_clk   (step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
         if (start) begin
             divisor <= mantissa;
             remainder <= REMAINDER_BITS'({complement, 2'b00});
             weighted <= WEIGHTED_BITS'(mantissa);
             prefix <= (RSQRT_ITERATIONS + 1)'(1);
-        end else if (count != 5'd0) begin
+        end else begin
             if (accept) begin
                 remainder <= {trial[REMAINDER_BITS-3:0], 2'b00};
                 weighted <= weighted_sum;

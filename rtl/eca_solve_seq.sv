@@ -5,6 +5,7 @@ module eca_solve_seq
 (
     input  logic                                  clk,
     input  logic                                  rst_n,
+    input  logic                                  scan_en,
 
     input  logic                                  launch,
     input  logic [SUBBANDS-1:0]                   valid_mask,
@@ -546,9 +547,8 @@ module eca_solve_seq
     logic [STAGES-1:0]               stage_read;
     logic [STAGES-1:0]               stage_read_set;
     logic [STAGES-1:0]               stage_diagonal;
-    logic [3:0]                      stage_read_index [STAGES];
+    logic [3:0]                      stage_index [STAGES];
     logic [STAGES-1:0]               stage_prefetch;
-    logic [3:0]                      stage_prefetch_index [STAGES];
     logic [STAGES-1:0]               stage_mac;
     logic [STAGES-1:0]               stage_mac_set;
     phase_t                          stage_phase [STAGES-1];
@@ -556,7 +556,6 @@ module eca_solve_seq
     logic [3:0]                      stage_j [STAGES-1];
     logic [2:0]                      stage_m [STAGES-1];
     logic                            entry_prefetch;
-    logic [3:0]                      entry_prefetch_index;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -578,9 +577,9 @@ module eca_solve_seq
 
     always_ff @(posedge clk) begin
         stage_read_set[0] <= read_set;
-        stage_read_index[0] <= candidate[read_set].read_index;
+        // Share one index line, because a cycle reads for a slot or for the exponent pass, never both
+        stage_index[0] <= read_taken ? candidate[read_set].read_index : prefetch_index;
         stage_diagonal[0] <= candidate[read_set].read_diagonal;
-        stage_prefetch_index[0] <= prefetch_index;
         stage_mac_set[0] <= mac_set;
         stage_phase[0] <= phase[mac_set];
         stage_k[0] <= row_k[mac_set];
@@ -588,9 +587,8 @@ module eca_solve_seq
         stage_m[0] <= index_m[mac_set];
         for (int i = 1; i < STAGES; i++) begin
             stage_read_set[i] <= stage_read_set[i-1];
-            stage_read_index[i] <= stage_read_index[i-1];
+            stage_index[i] <= stage_index[i-1];
             stage_diagonal[i] <= stage_diagonal[i-1];
-            stage_prefetch_index[i] <= stage_prefetch_index[i-1];
             stage_mac_set[i] <= stage_mac_set[i-1];
         end
         for (int i = 1; i < STAGES - 1; i++) begin
@@ -600,9 +598,8 @@ module eca_solve_seq
             stage_m[i] <= stage_m[i-1];
         end
         entry_read_set <= stage_read_set[STAGES-1];
-        entry_read_index <= stage_read_index[STAGES-1];
+        entry_read_index <= stage_index[STAGES-1];
         entry_read_diagonal <= stage_diagonal[STAGES-1];
-        entry_prefetch_index <= stage_prefetch_index[STAGES-1];
         entry_mac_set <= stage_mac_set[STAGES-1];
         entry <= entry_next;
     end
@@ -644,7 +641,7 @@ module eca_solve_seq
             if (prefetch_read) begin
                 prefetch_count <= prefetch_count + 5'd1;
             end
-            if (entry_prefetch && entry_prefetch_index == 4'd15) begin
+            if (entry_prefetch && entry_read_index == 4'd15) begin
                 prefetch_ready <= 1'b1;
             end
         end
@@ -652,11 +649,11 @@ module eca_solve_seq
 
     always_ff @(posedge clk) begin
         if (entry_prefetch) begin
-            if (entry_prefetch_index == 4'd0) begin
+            if (entry_read_index == 4'd0) begin
                 prefetch_max_r <= return_lead;
-            end else if (entry_prefetch_index < 4'd8) begin
+            end else if (entry_read_index < 4'd8) begin
                 prefetch_max_r <= lead_max_r;
-            end else if (entry_prefetch_index == 4'd8) begin
+            end else if (entry_read_index == 4'd8) begin
                 prefetch_max_p <= return_lead;
             end else begin
                 prefetch_max_p <= lead_max_p;
@@ -932,23 +929,32 @@ module eca_solve_seq
         end
     end
 
-    // Decode each slot's next step when its predecessor issues, so the issue decision starts from registers
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int x = 0; x < SOLVER_SETS; x++) begin
-                candidate[x] <= '0;
-            end
-        end else begin
-            for (int x = 0; x < SOLVER_SETS; x++) begin
-                if (launch) begin
-                    candidate[x] <= '0;
-                end else if (claim[x]) begin
-                    candidate[x] <= decode(PHASE_DIAGONAL, '0, '0, '0);
-                end else if (issue[x]) begin
-                    candidate[x] <= following_step[x];
-                end
+    // Decode each slot's next step when its predecessor issues, so the issue decision starts from registers.
+    // Each slot's step is clocked through its own gate.
+    for (genvar x = 0; x < SOLVER_SETS; x++) begin : g_slot_step
+        logic  step_clk;
+        step_t step;
+
+        eca_clock_gate u_clock_gate (
+            .clk         (clk),
+            .enable      (launch || claim[x] || issue[x]),
+            .test_enable (scan_en),
+            .gated_clk   (step_clk)
+        );
+
+        always_ff @(posedge step_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                step <= '0;
+            end else if (launch) begin
+                step <= '0;
+            end else if (claim[x]) begin
+                step <= decode(PHASE_DIAGONAL, '0, '0, '0);
+            end else begin
+                step <= following_step[x];
             end
         end
+
+        assign candidate[x] = step;
     end
 
     // Load no term number at a claim, because the first step reads no word written in place

@@ -109,6 +109,7 @@ module eca_solver
     eca_solve_seq u_seq (
         .clk                 (gated_clk),
         .rst_n               (rst_n),
+        .scan_en             (scan_en),
         .launch              (launch),
         .valid_mask          (valid_mask),
         .sat_mask            (sat_mask),
@@ -265,11 +266,17 @@ module eca_solver
 
     always_comb begin
         next_y_index = entry_next.a_source == SOURCE_Y ? entry_next.a_index : entry_next.b_index;
-        exponent_first = y_exponent[entry_next_set][next_y_index[2:0]];
+        exponent_first = '0;
+        exponent_second = '0;
+        for (int x = 0; x < SOLVER_SETS; x++) begin
+            for (int r = 0; r < TAPS; r++) begin
+                exponent_first |= y_exponent[x][r] & {EXP_BITS{entry_next_set == x[0] && next_y_index[2:0] == 3'(r)}};
+                exponent_second |= y_exponent[x][r] & {EXP_BITS{entry_next_set == x[0] && entry_next.init_index[2:0] == 3'(r)}};
+            end
+        end
         if (result_y && result_dest_index == next_y_index) begin
             exponent_first = result_exp;
         end
-        exponent_second = y_exponent[entry_next_set][entry_next.init_index[2:0]];
         if (result_y && result_dest_index == entry_next.init_index) begin
             exponent_second = result_exp;
         end
@@ -477,6 +484,7 @@ module eca_solver
     eca_rsqrt u_rsqrt (
         .clk         (gated_clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .start       (root_start),
         .mantissa    (root_mantissa),
         .ready       (root_ready),
@@ -501,7 +509,14 @@ module eca_solver
             logic [ENTRY_BITS-1:0] value;
 
             assign fill = entry_read_valid && entry_read_set == x[0] && entry_read_index == 4'(r);
-            assign update = result_valid && result_set == x[0] && result_dest == DEST_ROW && result_dest_index == 4'(r);
+
+            // Only reads fill the p entry, as the check below requires
+            if (r == RESIDUAL_INDEX) begin : g_p
+                assign update = 1'b0;
+            end else begin : g_term
+                assign update = result_valid && result_set == x[0] && result_dest == DEST_ROW
+                                && result_dest_index == 4'(r);
+            end
 
             eca_clock_gate u_clock_gate (
                 .clk         (gated_clk),
@@ -595,6 +610,9 @@ module eca_solver
     end
 
     // Checks
+    result_to_p: assert property (@(posedge gated_clk) disable iff (!rst_n)
+        !(result_valid && result_dest == DEST_ROW && result_dest_index == 4'(RESIDUAL_INDEX)))
+        else $error("solver result written to the p entry of the pivot row");
     register_write_meets_read: assert property (@(posedge gated_clk) disable iff (!rst_n)
         !(entry_read_valid && result_valid && result_dest == DEST_ROW && entry_read_set == result_set
           && entry_read_index == result_dest_index))
