@@ -78,27 +78,25 @@ module eca_norm
     endfunction
 
     // Round half up by one bit and saturate symmetrically. Only the low 18 bits are incremented,
-    // because any higher bit that differs from the sign already decides the saturation.
-    function automatic logic signed [WORK_BITS-1:0] round_work(input logic signed [WIDE-1:0] value,
+    // because any higher bit that differs from the sign already decides the saturation, and the
+    // first stage reduces those bits to the flags any and all.
+    function automatic logic signed [WORK_BITS-1:0] round_work(input logic [WORK_BITS:0] value, input logic sign,
+                                                              input logic any, input logic all,
                                                               input logic round_up);
-        logic [WIDE-2:0] halved;
         logic [WORK_BITS-1:0] low;
         logic [WORK_BITS-1:0] incremented;
         logic increment;
         logic above;
         logic below;
-        halved = value[WIDE-1:1];
-        low = halved[WORK_BITS-1:0];
+        low = value[WORK_BITS:1];
         increment = round_up && value[0];
 
         // Flip every bit whose lower bits are all ones, as separate terms to keep the increment out of a ripple chain
         for (int i = 0; i < WORK_BITS; i++) begin
             incremented[i] = low[i] ^ (increment && &(low | ~WORK_BITS'((1 << i) - 1)));
         end
-        above = (!halved[WIDE-2] && |halved[WIDE-3:WORK_BITS-1])
-                || (increment && low == WORK_BITS'(WORK_MAX));
-        below = (halved[WIDE-2] && !(&halved[WIDE-3:WORK_BITS-1]))
-                || (!increment && low == WORK_BITS'(-WORK_MAX - 1));
+        above = (!sign && any) || (increment && low == WORK_BITS'(WORK_MAX));
+        below = (sign && !all) || (!increment && low == WORK_BITS'(-WORK_MAX - 1));
         if (above) begin
             return WORK_MAX;
         end
@@ -106,6 +104,21 @@ module eca_norm
             return -WORK_MAX;
         end
         return incremented;
+    endfunction
+
+    // Bits that the fine shift moves into the rounded value, and the bits above them down to the sign
+    localparam int KEPT = WORK_BITS + 8;
+
+    // Any and all of the bits above the rounded value after a fine shift, leaving out the sign, which
+    // round_work takes apart
+    function automatic logic [1:0] upper_flags(input logic [WIDE-1:0] value, input logic [2:0] fine);
+        logic [WIDE-2-WORK_BITS:0] upper;
+        logic [WIDE-2-WORK_BITS:0] mask;
+        upper = value[WIDE-2:WORK_BITS];
+        for (int i = 0; i <= WIDE - 2 - WORK_BITS; i++) begin
+            mask[i] = i >= int'(fine);
+        end
+        return {|(upper & mask), &(upper | ~mask)};
     endfunction
 
     // Sum path, first stage: find the shift
@@ -183,10 +196,14 @@ module eca_norm
     logic [2:0] stage_fine;
     logic stage_zero;
     logic stage_singular;
-    logic signed [WIDE-1:0] stage_re;
-    logic signed [WIDE-1:0] stage_im;
-    logic signed [WIDE-1:0] fine_re;
-    logic signed [WIDE-1:0] fine_im;
+    logic [KEPT-1:0] stage_re;
+    logic [KEPT-1:0] stage_im;
+    logic stage_sign_re;
+    logic stage_sign_im;
+    logic [1:0] stage_flags_re;
+    logic [1:0] stage_flags_im;
+    logic [KEPT-1:0] fine_re;
+    logic [KEPT-1:0] fine_im;
     logic round_up;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -206,19 +223,26 @@ module eca_norm
         stage_fine <= shift[2:0];
         stage_zero <= zero;
         stage_singular <= sum_re <= PIVOT_MIN;
-        stage_re <= coarse_re;
-        stage_im <= coarse_im;
+        stage_re <= coarse_re[KEPT-1:0];
+        stage_im <= coarse_im[KEPT-1:0];
+        stage_sign_re <= coarse_re[WIDE-1];
+        stage_sign_im <= coarse_im[WIDE-1];
+        stage_flags_re <= upper_flags(coarse_re, shift[2:0]);
+        stage_flags_im <= upper_flags(coarse_im, shift[2:0]);
     end
 
     assign round_up = stage_mode != MODE_PIVOT;
-    assign fine_re = stage_re >>> stage_fine;
-    assign fine_im = stage_im >>> stage_fine;
+    assign fine_re = stage_re >> stage_fine;
+    assign fine_im = stage_im >> stage_fine;
 
     assign result_valid = stage_valid && stage_mode != MODE_PIVOT;
     assign result_set = stage_set;
     assign result_tag = stage_tag;
     assign result_exp = stage_exp;
-    assign result_data = stage_zero ? '0 : {round_work(fine_re, round_up), round_work(fine_im, round_up)};
+    assign result_data = stage_zero ? '0 : {round_work(fine_re[WORK_BITS:0], stage_sign_re, stage_flags_re[1],
+                                                       stage_flags_re[0], round_up),
+                                            round_work(fine_im[WORK_BITS:0], stage_sign_im, stage_flags_im[1],
+                                                       stage_flags_im[0], round_up)};
     assign pivot_valid = stage_valid && stage_mode == MODE_PIVOT;
     assign pivot_set = stage_set;
     assign pivot_row = stage_row;
