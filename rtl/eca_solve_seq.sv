@@ -692,12 +692,6 @@ module eca_solve_seq
     end
 
     always_ff @(posedge clk) begin
-        for (int x = 0; x < SOLVER_SETS; x++) begin
-            if (pivot_valid && pivot_set == x[0]) begin
-                request_row[x] <= pivot_row;
-                request_mantissa[x] <= pivot_mantissa;
-            end
-        end
         if (root_start) begin
             root_set <= root_select;
             root_row <= request_row[root_select];
@@ -902,9 +896,6 @@ module eca_solve_seq
     always_ff @(posedge clk) begin
         for (int x = 0; x < SOLVER_SETS; x++) begin
             if (claim[x]) begin
-                cur_subband[x] <= prefetch_subband;
-                shift_r[x] <= BLOCK_EXP_BITS'(prefetch_max_r) + 6'd1;
-                shift_p[x] <= BLOCK_EXP_BITS'(prefetch_max_p) + 6'd1;
                 singular[x] <= prefetch_max_r == '0;
                 row_k[x] <= '0;
                 column_j[x] <= '0;
@@ -917,16 +908,72 @@ module eca_solve_seq
                     row_k[x] <= following[x].k;
                     column_j[x] <= following[x].j;
                     index_m[x] <= following[x].m;
-
-                    // Keep the finished subband for the writer
-                    if (candidate[x].final_step) begin
-                        taps_subband[x] <= cur_subband[x];
-                        taps_zero[x] <= singular[x];
-                        taps_bias[x] <= 8'(shift_r[x]) - 8'(shift_p[x]) + 8'(DELTA_BITS - TAP_FRACTION + WORK_FRACTION);
-                    end
                 end
             end
         end
+    end
+
+    // Clock each slot's subband and exponents, finished taps and root request through their own gates
+    for (genvar x = 0; x < SOLVER_SETS; x++) begin : g_slot_state
+        logic                      claim_clk;
+        logic                      taps_clk;
+        logic                      request_clk;
+        logic [SUBBAND_BITS-1:0]   subband;
+        logic [BLOCK_EXP_BITS-1:0] exponent_r;
+        logic [BLOCK_EXP_BITS-1:0] exponent_p;
+        logic [SUBBAND_BITS-1:0]   finished_subband;
+        logic                      finished_zero;
+        logic signed [7:0]         finished_bias;
+        logic [TAP_INDEX_BITS-1:0] pivot_request_row;
+        logic [WORK_BITS-1:0]      pivot_request_mantissa;
+
+        eca_clock_gate u_claim_clock_gate (
+            .clk         (clk),
+            .enable      (claim[x]),
+            .test_enable (scan_en),
+            .gated_clk   (claim_clk)
+        );
+
+        always_ff @(posedge claim_clk) begin
+            subband <= prefetch_subband;
+            exponent_r <= BLOCK_EXP_BITS'(prefetch_max_r) + 6'd1;
+            exponent_p <= BLOCK_EXP_BITS'(prefetch_max_p) + 6'd1;
+        end
+
+        // Keep the finished subband for the writer
+        eca_clock_gate u_taps_clock_gate (
+            .clk         (clk),
+            .enable      (!claim[x] && issue[x] && candidate[x].final_step),
+            .test_enable (scan_en),
+            .gated_clk   (taps_clk)
+        );
+
+        always_ff @(posedge taps_clk) begin
+            finished_subband <= cur_subband[x];
+            finished_zero <= singular[x];
+            finished_bias <= 8'(shift_r[x]) - 8'(shift_p[x]) + 8'(DELTA_BITS - TAP_FRACTION + WORK_FRACTION);
+        end
+
+        eca_clock_gate u_request_clock_gate (
+            .clk         (clk),
+            .enable      (pivot_valid && pivot_set == x[0]),
+            .test_enable (scan_en),
+            .gated_clk   (request_clk)
+        );
+
+        always_ff @(posedge request_clk) begin
+            pivot_request_row <= pivot_row;
+            pivot_request_mantissa <= pivot_mantissa;
+        end
+
+        assign cur_subband[x] = subband;
+        assign shift_r[x] = exponent_r;
+        assign shift_p[x] = exponent_p;
+        assign taps_subband[x] = finished_subband;
+        assign taps_zero[x] = finished_zero;
+        assign taps_bias[x] = finished_bias;
+        assign request_row[x] = pivot_request_row;
+        assign request_mantissa[x] = pivot_request_mantissa;
     end
 
     // Decode each slot's next step when its predecessor issues, so the issue decision starts from registers.

@@ -271,7 +271,10 @@ module eca_solver
         for (int x = 0; x < SOLVER_SETS; x++) begin
             for (int r = 0; r < TAPS; r++) begin
                 exponent_first |= y_exponent[x][r] & {EXP_BITS{entry_next_set == x[0] && next_y_index[2:0] == 3'(r)}};
-                exponent_second |= y_exponent[x][r] & {EXP_BITS{entry_next_set == x[0] && entry_next.init_index[2:0] == 3'(r)}};
+                if (r != TAPS - 1) begin
+                    exponent_second |= y_exponent[x][r]
+                                       & {EXP_BITS{entry_next_set == x[0] && entry_next.init_index[2:0] == 3'(r)}};
+                end
             end
         end
         if (result_y && result_dest_index == next_y_index) begin
@@ -349,14 +352,19 @@ module eca_solver
         y_first = '0;
         y_second = '0;
         root_entry = '0;
+        // Port a never reads the p entry, and port init never reads the last y, as the checks below require
         for (int x = 0; x < SOLVER_SETS; x++) begin
             for (int r = 0; r < PIVOT_ROW_ENTRIES; r++) begin
-                row_a |= row_file[x][r] & {ENTRY_BITS{entry_mac_set == x[0] && entry.a_index == 4'(r)}};
+                if (r != RESIDUAL_INDEX) begin
+                    row_a |= row_file[x][r] & {ENTRY_BITS{entry_mac_set == x[0] && entry.a_index == 4'(r)}};
+                end
                 row_init |= row_file[x][r] & {ENTRY_BITS{entry_mac_set == x[0] && entry.init_index == 4'(r)}};
             end
             for (int r = 0; r < TAPS; r++) begin
                 y_first |= y_file[x][r] & {ENTRY_BITS{entry_mac_set == x[0] && y_index[2:0] == 3'(r)}};
-                y_second |= y_file[x][r] & {ENTRY_BITS{entry_mac_set == x[0] && entry.init_index[2:0] == 3'(r)}};
+                if (r != TAPS - 1) begin
+                    y_second |= y_file[x][r] & {ENTRY_BITS{entry_mac_set == x[0] && entry.init_index[2:0] == 3'(r)}};
+                end
                 root_entry |= root_file[x][r] & {WORK_BITS{entry_mac_set == x[0] && entry.b_index[2:0] == 3'(r)}};
             end
         end
@@ -613,6 +621,14 @@ module eca_solver
     result_to_p: assert property (@(posedge gated_clk) disable iff (!rst_n)
         !(result_valid && result_dest == DEST_ROW && result_dest_index == 4'(RESIDUAL_INDEX)))
         else $error("solver result written to the p entry of the pivot row");
+    a_port_reach: assert property (@(posedge gated_clk) disable iff (!rst_n)
+        entry_mac_valid && (entry.a_source == SOURCE_ROW || entry.a_source == SOURCE_NONE
+                            || entry.b_source == FACTOR_SAME) |-> entry.a_index != 4'(RESIDUAL_INDEX))
+        else $error("solver reads the p entry through port a");
+    init_port_reach: assert property (@(posedge gated_clk) disable iff (!rst_n)
+        entry_mac_valid && (entry.init_source == SOURCE_Y || entry.exponent == EXPONENT_UPDATE)
+        |-> entry.init_index[2:0] != 3'(TAPS - 1))
+        else $error("solver reads the last y or its exponent through port init");
     register_write_meets_read: assert property (@(posedge gated_clk) disable iff (!rst_n)
         !(entry_read_valid && result_valid && result_dest == DEST_ROW && entry_read_set == result_set
           && entry_read_index == result_dest_index))
