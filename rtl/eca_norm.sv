@@ -298,8 +298,9 @@ module eca_norm
         return incremented;
     endfunction
 
-    // The solver registers the tap entry once before this, so the line is one stage shorter than the read
-    localparam int DELTA_STAGES = COEF_RD_LATENCY - 1;
+    // The solver delays the tap selection and registers the tap entry before this, so the line is two
+    // stages shorter than the read
+    localparam int DELTA_STAGES = COEF_RD_LATENCY - 2;
 
     logic signed [DELTA_BITS-1:0] delta_pipe_re [DELTA_STAGES];
     logic signed [DELTA_BITS-1:0] delta_pipe_im [DELTA_STAGES];

@@ -333,10 +333,8 @@ module eca_solver
 
     // Fetch the operands of the step at the MAC
     logic [ENTRY_BITS-1:0]            row_a;
-    logic [ENTRY_BITS-1:0]            row_init;
     logic [3:0]                       y_index;
     logic [ENTRY_BITS-1:0]            y_first;
-    logic [ENTRY_BITS-1:0]            y_second;
     logic [WORK_BITS-1:0]             root_entry;
     logic [ENTRY_BITS-1:0]            a_entry;
     logic [ENTRY_BITS-1:0]            b_entry;
@@ -348,22 +346,24 @@ module eca_solver
         // Select each port's entry by one-hot terms rather than a multiplexer tree
         y_index = entry.a_source == SOURCE_Y ? entry.a_index : entry.b_index;
         row_a = '0;
-        row_init = '0;
         y_first = '0;
-        y_second = '0;
         root_entry = '0;
-        // Port a never reads the p entry, and port init never reads the last y, as the checks below require
+        // Port a never reads the p entry, and port init never reads the last y, as the checks below require.
+        // Port init takes a y or a row entry in one selection.
+        init_entry = '0;
         for (int x = 0; x < SOLVER_SETS; x++) begin
             for (int r = 0; r < PIVOT_ROW_ENTRIES; r++) begin
                 if (r != RESIDUAL_INDEX) begin
                     row_a |= row_file[x][r] & {ENTRY_BITS{entry_mac_set == x[0] && entry.a_index == 4'(r)}};
                 end
-                row_init |= row_file[x][r] & {ENTRY_BITS{entry_mac_set == x[0] && entry.init_index == 4'(r)}};
+                init_entry |= row_file[x][r] & {ENTRY_BITS{entry_mac_set == x[0] && entry.init_source != SOURCE_Y
+                                                            && entry.init_index == 4'(r)}};
             end
             for (int r = 0; r < TAPS; r++) begin
                 y_first |= y_file[x][r] & {ENTRY_BITS{entry_mac_set == x[0] && y_index[2:0] == 3'(r)}};
                 if (r != TAPS - 1) begin
-                    y_second |= y_file[x][r] & {ENTRY_BITS{entry_mac_set == x[0] && entry.init_index[2:0] == 3'(r)}};
+                    init_entry |= y_file[x][r] & {ENTRY_BITS{entry_mac_set == x[0] && entry.init_source == SOURCE_Y
+                                                              && entry.init_index[2:0] == 3'(r)}};
                 end
                 root_entry |= root_file[x][r] & {WORK_BITS{entry_mac_set == x[0] && entry.b_index[2:0] == 3'(r)}};
             end
@@ -383,14 +383,26 @@ module eca_solver
             default: b_entry = '0;
         endcase
         zero_init = entry.init_source == SOURCE_NONE;
-        init_entry = entry.init_source == SOURCE_Y ? y_second : row_init;
     end
 
-    // Tap being written, registered ahead of the normalizer's correction path
+    // Tap being written: its selection is delayed a cycle after the store read, and the entry is
+    // registered ahead of the normalizer's correction path. The delay is safe because the slot's first
+    // y of its next subband waits for the writer, and a y lands 13 cycles after its decision.
+    logic                           select_set;
+    logic [TAP_INDEX_BITS-1:0]      select_row;
+    logic signed [7:0]              select_bias;
+    logic                           select_zero;
     logic [ENTRY_BITS-1:0]          tap_entry;
     logic [EXP_BITS-1:0]            tap_exponent;
     logic signed [7:0]              tap_bias;
     logic                           tap_zero;
+
+    always_ff @(posedge gated_clk) begin
+        select_set <= tap_set;
+        select_row <= tap_row;
+        select_bias <= delta_bias;
+        select_zero <= delta_zero;
+    end
 
     logic [ENTRY_BITS-1:0]          tap_read;
     logic [EXP_BITS-1:0]            tap_read_exponent;
@@ -400,8 +412,8 @@ module eca_solver
         tap_read_exponent = '0;
         for (int x = 0; x < SOLVER_SETS; x++) begin
             for (int r = 0; r < TAPS; r++) begin
-                tap_read |= y_file[x][r] & {ENTRY_BITS{tap_set == x[0] && tap_row == 3'(r)}};
-                tap_read_exponent |= y_exponent[x][r] & {EXP_BITS{tap_set == x[0] && tap_row == 3'(r)}};
+                tap_read |= y_file[x][r] & {ENTRY_BITS{select_set == x[0] && select_row == 3'(r)}};
+                tap_read_exponent |= y_exponent[x][r] & {EXP_BITS{select_set == x[0] && select_row == 3'(r)}};
             end
         end
     end
@@ -409,8 +421,8 @@ module eca_solver
     always_ff @(posedge gated_clk) begin
         tap_entry <= tap_read;
         tap_exponent <= tap_read_exponent;
-        tap_bias <= delta_bias;
-        tap_zero <= delta_zero;
+        tap_bias <= select_bias;
+        tap_zero <= select_zero;
     end
 
     // MAC to normalizer
