@@ -407,7 +407,10 @@ read on port 1 meets a write on port 0 to the same address of its macros
 in one cycle. The sequencer checks that every read of an entry written in
 place leaves after that entry's write. It also checks that the step that
 it holds for each running slot is the decode of that slot's program
-position. The solver's unit testbench
+position. The solver checks that no result goes to the p entry of the
+pivot row, which only reads fill, and that port a of the operand fetch
+never reads the p entry and port init never reads the last y or its
+exponent, because those ports leave them out. The solver's unit testbench
 (``tests/unit/run_solver.sh``) models the lanes from the latency table,
 compares every tap with the model and the last write with the schedule
 model to the cycle, and fails unless the cases meet both hazards of the
