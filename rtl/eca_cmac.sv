@@ -117,6 +117,7 @@ module eca_cmac
         logic [P-1:0] level4 [4];
         logic [P-1:0] level5 [3];
         logic [2*P-1:0] triple;
+        logic [2*P-1:0] pair;
         first = booth_rows(first_a, first_b, first_negate);
         second = booth_rows(second_a, second_b, second_negate);
         for (int i = 0; i < DIGITS; i++) begin
@@ -154,7 +155,13 @@ module eca_cmac
         level5[0] = triple[2*P-1:P];
         level5[1] = triple[P-1:0];
         level5[2] = level4[3];
-        return csa(level5[0], level5[1], level5[2], 1'b0);
+        pair = csa(level5[0], level5[1], level5[2], 1'b0);
+
+        // Tie the top bits to the values that a SAT proof over all inputs shows they always take, ones in
+        // the sum row and zeros in the carry row, so that the RTL has no flops for them
+        pair[2*P-1 -: 3] = '1;
+        pair[P-1 -: 2] = '0;
+        return pair;
     endfunction
 
     // Carry-select sum of a carry-save pair: every segment adds with both carries in parallel,
