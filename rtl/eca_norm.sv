@@ -298,8 +298,7 @@ module eca_norm
         return incremented;
     endfunction
 
-    // The solver delays the tap selection and registers the tap entry before this, so the line is two
-    // stages shorter than the read
+    // The solver delays the tap selection by two stages, so the line is two stages shorter than the read
     localparam int DELTA_STAGES = COEF_RD_LATENCY - 2;
 
     logic signed [DELTA_BITS-1:0] delta_pipe_re [DELTA_STAGES];

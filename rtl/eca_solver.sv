@@ -385,13 +385,16 @@ module eca_solver
         zero_init = entry.init_source == SOURCE_NONE;
     end
 
-    // Tap being written: its selection is delayed a cycle after the store read, and the entry is
-    // registered ahead of the normalizer's correction path. The delay is safe because the slot's first
-    // y of its next subband waits for the writer, and a y lands 13 cycles after its decision.
+    // Tap being written: its exponent is read a cycle after the store read and registered ahead of the
+    // normalizer's correction path, and its entry is read a cycle later into the normalizer. The delays
+    // are safe because the slot's first y of its next subband waits for the writer, and a y lands 13
+    // cycles after its decision.
     logic                           select_set;
     logic [TAP_INDEX_BITS-1:0]      select_row;
     logic signed [7:0]              select_bias;
     logic                           select_zero;
+    logic                           entry_set;
+    logic [TAP_INDEX_BITS-1:0]      entry_row;
     logic [ENTRY_BITS-1:0]          tap_entry;
     logic [EXP_BITS-1:0]            tap_exponent;
     logic signed [7:0]              tap_bias;
@@ -402,24 +405,24 @@ module eca_solver
         select_row <= tap_row;
         select_bias <= delta_bias;
         select_zero <= delta_zero;
+        entry_set <= select_set;
+        entry_row <= select_row;
     end
 
-    logic [ENTRY_BITS-1:0]          tap_read;
     logic [EXP_BITS-1:0]            tap_read_exponent;
 
     always_comb begin
-        tap_read = '0;
+        tap_entry = '0;
         tap_read_exponent = '0;
         for (int x = 0; x < SOLVER_SETS; x++) begin
             for (int r = 0; r < TAPS; r++) begin
-                tap_read |= y_file[x][r] & {ENTRY_BITS{select_set == x[0] && select_row == 3'(r)}};
+                tap_entry |= y_file[x][r] & {ENTRY_BITS{entry_set == x[0] && entry_row == 3'(r)}};
                 tap_read_exponent |= y_exponent[x][r] & {EXP_BITS{select_set == x[0] && select_row == 3'(r)}};
             end
         end
     end
 
     always_ff @(posedge gated_clk) begin
-        tap_entry <= tap_read;
         tap_exponent <= tap_read_exponent;
         tap_bias <= select_bias;
         tap_zero <= select_zero;
