@@ -254,8 +254,12 @@ module eca_solver
     logic signed [EXP_BITS-1:0]       largest;
     logic [HALF_SHIFT_BITS-1:0]       row_half_shift;
     logic [HALF_SHIFT_BITS-1:0]       head_half_shift;
-    logic signed [EBASE_BITS-1:0]     second_over_first;
+    logic                             forward;
+    logic                             scale;
+    logic signed [EBASE_BITS-1:0]     over_first;
     logic signed [EBASE_BITS-1:0]     first_over_second;
+    logic signed [EBASE_BITS-1:0]     base_sum;
+    logic signed [EBASE_BITS-1:0]     second_base;
     logic [HALF_SHIFT_BITS-1:0]       next_a_shift;
     logic [ALIGN_BITS-1:0]            next_b_shift;
     logic [ALIGN_BITS-1:0]            next_init_shift;
@@ -291,28 +295,31 @@ module eca_solver
         head_half_shift = half_shifts[32'(entry_next_set) * TAPS * HALF_SHIFT_BITS +: HALF_SHIFT_BITS];
         next_a_shift = entry_next.a_fused ? head_half_shift : '0;
 
-        second_over_first = exponent_difference(exponent_second, exponent_first);
+        // Share one subtraction between forward substitution (largest less first) and an update (second
+        // less first), and one sum between the base exponents that do not take the second exponent
+        forward = entry_next.exponent == EXPONENT_FORWARD;
+        scale = entry_next.exponent == EXPONENT_SCALE;
+        over_first = exponent_difference(forward ? largest : exponent_second, exponent_first);
         first_over_second = exponent_difference(exponent_first, exponent_second);
+        base_sum = exponent_add(EBASE_BITS'(forward ? largest : exponent_first),
+                                scale ? EBASE_BITS'(row_half_shift) : -EBASE_BITS'(SUM_FRACTION), scale);
+        second_base = exponent_add(EBASE_BITS'(exponent_second), -EBASE_BITS'(SUM_FRACTION), 1'b0);
         next_b_shift = '0;
         next_init_shift = '0;
         next_ebase = '0;
         case (entry_next.exponent)
             EXPONENT_FORWARD: begin
-                next_b_shift = align(exponent_difference(largest, exponent_first));
+                next_b_shift = align(over_first);
                 next_init_shift = align(EBASE_BITS'(largest));
-                next_ebase = exponent_add(EBASE_BITS'(largest), -EBASE_BITS'(SUM_FRACTION), 1'b0);
+                next_ebase = base_sum;
             end
             EXPONENT_UPDATE: begin
-                next_b_shift = align(second_over_first);
+                next_b_shift = align(over_first);
                 next_init_shift = align(first_over_second);
-                if (second_over_first[EBASE_BITS-1]) begin
-                    next_ebase = exponent_add(EBASE_BITS'(exponent_first), -EBASE_BITS'(SUM_FRACTION), 1'b0);
-                end else begin
-                    next_ebase = exponent_add(EBASE_BITS'(exponent_second), -EBASE_BITS'(SUM_FRACTION), 1'b0);
-                end
+                next_ebase = over_first[EBASE_BITS-1] ? base_sum : second_base;
             end
             EXPONENT_SCALE: begin
-                next_ebase = exponent_add(EBASE_BITS'(exponent_first), EBASE_BITS'(row_half_shift), 1'b1);
+                next_ebase = base_sum;
             end
             default: begin
             end
