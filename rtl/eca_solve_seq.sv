@@ -1020,48 +1020,36 @@ module eca_solve_seq
 
     // Results in flight: a register is read only RESULT_DEPENDENCY cycles after its producer's decision.
     // Each entry has a shift register of ones that empties one place a cycle, so its lowest bit is the busy flag.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int x = 0; x < SOLVER_SETS; x++) begin
-                for (int r = 0; r < PIVOT_ROW_ENTRIES; r++) begin
+    // These have no reset, because a launch and a slot's claim clear them and only a running slot reads them.
+    always_ff @(posedge clk) begin
+        for (int x = 0; x < SOLVER_SETS; x++) begin
+            for (int r = 0; r < PIVOT_ROW_ENTRIES; r++) begin
+                if (launch || claim[x]) begin
                     row_pending[x][r] <= '0;
+                end else if (issue[x] && candidate[x].dest == DEST_ROW && candidate[x].dest_index == 4'(r)) begin
+                    row_pending[x][r] <= '1;
+                end else begin
+                    row_pending[x][r] <= row_pending[x][r] >> 1;
                 end
-                for (int r = 0; r < TAPS; r++) begin
+            end
+            for (int r = 0; r < TAPS; r++) begin
+                if (launch || claim[x]) begin
                     y_pending[x][r] <= '0;
+                end else if (issue[x] && candidate[x].dest == DEST_Y && candidate[x].dest_index == 4'(r)) begin
+                    y_pending[x][r] <= '1;
+                end else begin
+                    y_pending[x][r] <= y_pending[x][r] >> 1;
                 end
+            end
+            if (launch || claim[x]) begin
                 root_flag[x] <= '0;
                 written[x] <= '0;
-            end
-        end else begin
-            for (int x = 0; x < SOLVER_SETS; x++) begin
-                for (int r = 0; r < PIVOT_ROW_ENTRIES; r++) begin
-                    if (launch || claim[x]) begin
-                        row_pending[x][r] <= '0;
-                    end else if (issue[x] && candidate[x].dest == DEST_ROW && candidate[x].dest_index == 4'(r)) begin
-                        row_pending[x][r] <= '1;
-                    end else begin
-                        row_pending[x][r] <= row_pending[x][r] >> 1;
-                    end
+            end else begin
+                if (root_done && root_set == x[0]) begin
+                    root_flag[x][root_row] <= 1'b1;
                 end
-                for (int r = 0; r < TAPS; r++) begin
-                    if (launch || claim[x]) begin
-                        y_pending[x][r] <= '0;
-                    end else if (issue[x] && candidate[x].dest == DEST_Y && candidate[x].dest_index == 4'(r)) begin
-                        y_pending[x][r] <= '1;
-                    end else begin
-                        y_pending[x][r] <= y_pending[x][r] >> 1;
-                    end
-                end
-                if (launch || claim[x]) begin
-                    root_flag[x] <= '0;
-                    written[x] <= '0;
-                end else begin
-                    if (root_done && root_set == x[0]) begin
-                        root_flag[x][root_row] <= 1'b1;
-                    end
-                    if (write_event && write_set == x[0]) begin
-                        written[x][term_number(write_row, write_column)] <= 1'b1;
-                    end
+                if (write_event && write_set == x[0]) begin
+                    written[x][term_number(write_row, write_column)] <= 1'b1;
                 end
             end
         end
