@@ -891,6 +891,15 @@ global route without overflow (place 07 to place 09), and the outline in
        the cells
      - 96,644 cells and 621,245 um2 (43.36% of the free area) with both
        changes
+   * - the solver's area: each MAC part's two products reduced in one
+       Booth tree with resolved sums, every register entry of the solver
+       and the MAC's sums clocked through their own gates, the fetch
+       ports selected by one-hot terms, the step registers narrowed to the
+       MAC's fields, and the normalizer's and tap path's registers trimmed
+     - place 09: the solver (29,894 cells, 269,471 um2) made the west
+       strip and band B too dense to route
+     - solver 22,123 cells and 203,067 um2 (-24.6%), block 56,800 cells
+       and 518,554 um2, at commit 010986d
 
 Change after the first freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
