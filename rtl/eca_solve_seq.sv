@@ -787,12 +787,7 @@ module eca_solve_seq
 
     always_ff @(posedge clk) begin
         if (writer_start) begin
-            writer_from_set <= writer_start_from_set;
-            writer_set <= writer_start_set;
-            writer_subband <= writer_start_from_set ? taps_subband[writer_start_set] : lowest(copy_left);
             writer_tap <= '0;
-            writer_zero <= taps_zero[writer_start_set];
-            writer_bias <= taps_bias[writer_start_set];
         end else if (writer_read) begin
             writer_tap <= writer_tap + 3'd1;
         end
@@ -803,6 +798,24 @@ module eca_solve_seq
         end
         coef_wr_addr <= address_history[L_COEF-1];
         coef_wr_data <= {add_tap(coef_rd_data[COEF_BITS-1:TAP_BITS], delta_re), add_tap(coef_rd_data[TAP_BITS-1:0], delta_im)};
+    end
+
+    // Clock the writer's subband and correction through their own gate
+    logic writer_clk;
+
+    eca_clock_gate u_writer_clock_gate (
+        .clk         (clk),
+        .enable      (writer_start),
+        .test_enable (scan_en),
+        .gated_clk   (writer_clk)
+    );
+
+    always_ff @(posedge writer_clk) begin
+        writer_from_set <= writer_start_from_set;
+        writer_set <= writer_start_set;
+        writer_subband <= writer_start_from_set ? taps_subband[writer_start_set] : lowest(copy_left);
+        writer_zero <= taps_zero[writer_start_set];
+        writer_bias <= taps_bias[writer_start_set];
     end
 
     // Completion
@@ -989,10 +1002,9 @@ module eca_solve_seq
             .gated_clk   (step_clk)
         );
 
-        always_ff @(posedge step_clk or negedge rst_n) begin
-            if (!rst_n) begin
-                step <= '0;
-            end else if (launch) begin
+        // No reset, because a launch clears the step and only a running slot reads it
+        always_ff @(posedge step_clk) begin
+            if (launch) begin
                 step <= '0;
             end else if (claim[x]) begin
                 step <= decode(PHASE_DIAGONAL, '0, '0, '0);

@@ -605,15 +605,24 @@ module eca_solver
         end
     end
 
-    always_ff @(posedge gated_clk) begin
-        for (int x = 0; x < SOLVER_SETS; x++) begin
-            if (claim[x]) begin
-                y_largest[x] <= '0;
-            end else if (result_valid && result_set == x[0] && result_forward_y
-                         && exponent_greater(result_exp, y_largest[x])) begin
-                y_largest[x] <= result_exp;
-            end
+    // Clock each slot's largest y exponent through its own gate
+    for (genvar x = 0; x < SOLVER_SETS; x++) begin : g_largest
+        logic                largest_clk;
+        logic [EXP_BITS-1:0] value;
+
+        eca_clock_gate u_clock_gate (
+            .clk         (gated_clk),
+            .enable      (claim[x] || (result_valid && result_set == x[0] && result_forward_y
+                                       && exponent_greater(result_exp, y_largest[x]))),
+            .test_enable (scan_en),
+            .gated_clk   (largest_clk)
+        );
+
+        always_ff @(posedge largest_clk) begin
+            value <= claim[x] ? '0 : result_exp;
         end
+
+        assign y_largest[x] = value;
     end
 
     // Writes in place leave through one register at the solver's end of the bus
