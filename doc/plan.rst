@@ -898,8 +898,8 @@ global route without overflow (place 07 to place 09), and the outline in
        MAC's fields, and the normalizer's and tap path's registers trimmed
      - place 09: the solver (29,894 cells, 269,471 um2) made the west
        strip and band B too dense to route
-     - solver 22,123 cells and 203,067 um2 (-24.6%), block 56,800 cells
-       and 518,554 um2, at commit 010986d
+     - solver 22,092 cells and 202,727 um2 (-24.8%), block 56,769 cells
+       and 518,215 um2, at commit ec72697
 
 Change after the first freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
