@@ -318,7 +318,7 @@ follow.
        and the return
    * - D+8 to D+11
      -
-     - MAC operand, partial products, accumulation, carry resolution
+     - MAC operand, partial products, accumulation and carry resolution, sum register
    * - D+12 and D+13
      -
      - normalizer stages, result register
@@ -407,7 +407,10 @@ read on port 1 meets a write on port 0 to the same address of its macros
 in one cycle. The sequencer checks that every read of an entry written in
 place leaves after that entry's write. It also checks that the step that
 it holds for each running slot is the decode of that slot's program
-position. The solver's unit testbench
+position. The solver checks that no result goes to the p entry of the
+pivot row, which only reads fill, and that port a of the operand fetch
+never reads the p entry and port init never reads the last y or its
+exponent, because those ports leave them out. The solver's unit testbench
 (``tests/unit/run_solver.sh``) models the lanes from the latency table,
 compares every tap with the model and the last write with the schedule
 model to the cycle, and fails unless the cases meet both hazards of the
@@ -980,6 +983,15 @@ global route without overflow (place 07 to place 09), and the outline in
        the cells
      - 96,644 cells and 621,245 um2 (43.36% of the free area) with both
        changes
+   * - the solver's area: each MAC part's two products reduced in one
+       Booth tree with resolved sums, every register entry of the solver
+       and the MAC's sums clocked through their own gates, the fetch
+       ports selected by one-hot terms, the step registers narrowed to the
+       MAC's fields, and the normalizer's and tap path's registers trimmed
+     - place 09: the solver (29,894 cells, 269,471 um2) made the west
+       strip and band B too dense to route
+     - solver 22,092 cells and 202,727 um2 (-24.8%), block 56,769 cells
+       and 518,215 um2, at commit ec72697
 
 Change after the first freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -5,6 +5,7 @@ module eca_solve_seq
 (
     input  logic                                  clk,
     input  logic                                  rst_n,
+    input  logic                                  scan_en,
 
     input  logic                                  launch,
     input  logic [SUBBANDS-1:0]                   valid_mask,
@@ -28,8 +29,8 @@ module eca_solve_seq
     output logic                                  entry_read_diagonal,
     output logic                                  entry_mac_valid,
     output logic                                  entry_mac_set,
-    output step_t                                 entry,
-    output step_t                                 entry_next,
+    output operation_t                            entry,
+    output operation_t                            entry_next,
     output logic                                  entry_next_set,
     output logic [SOLVER_SETS-1:0]                claim,
     output logic [SOLVER_SETS*SUBBAND_BITS-1:0]   subbands,
@@ -546,9 +547,8 @@ module eca_solve_seq
     logic [STAGES-1:0]               stage_read;
     logic [STAGES-1:0]               stage_read_set;
     logic [STAGES-1:0]               stage_diagonal;
-    logic [3:0]                      stage_read_index [STAGES];
+    logic [3:0]                      stage_index [STAGES];
     logic [STAGES-1:0]               stage_prefetch;
-    logic [3:0]                      stage_prefetch_index [STAGES];
     logic [STAGES-1:0]               stage_mac;
     logic [STAGES-1:0]               stage_mac_set;
     phase_t                          stage_phase [STAGES-1];
@@ -556,7 +556,6 @@ module eca_solve_seq
     logic [3:0]                      stage_j [STAGES-1];
     logic [2:0]                      stage_m [STAGES-1];
     logic                            entry_prefetch;
-    logic [3:0]                      entry_prefetch_index;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -578,9 +577,9 @@ module eca_solve_seq
 
     always_ff @(posedge clk) begin
         stage_read_set[0] <= read_set;
-        stage_read_index[0] <= candidate[read_set].read_index;
+        // Share one index line, because a cycle reads for a slot or for the exponent pass, never both
+        stage_index[0] <= read_taken ? candidate[read_set].read_index : prefetch_index;
         stage_diagonal[0] <= candidate[read_set].read_diagonal;
-        stage_prefetch_index[0] <= prefetch_index;
         stage_mac_set[0] <= mac_set;
         stage_phase[0] <= phase[mac_set];
         stage_k[0] <= row_k[mac_set];
@@ -588,9 +587,8 @@ module eca_solve_seq
         stage_m[0] <= index_m[mac_set];
         for (int i = 1; i < STAGES; i++) begin
             stage_read_set[i] <= stage_read_set[i-1];
-            stage_read_index[i] <= stage_read_index[i-1];
+            stage_index[i] <= stage_index[i-1];
             stage_diagonal[i] <= stage_diagonal[i-1];
-            stage_prefetch_index[i] <= stage_prefetch_index[i-1];
             stage_mac_set[i] <= stage_mac_set[i-1];
         end
         for (int i = 1; i < STAGES - 1; i++) begin
@@ -600,17 +598,27 @@ module eca_solve_seq
             stage_m[i] <= stage_m[i-1];
         end
         entry_read_set <= stage_read_set[STAGES-1];
-        entry_read_index <= stage_read_index[STAGES-1];
+        entry_read_index <= stage_index[STAGES-1];
         entry_read_diagonal <= stage_diagonal[STAGES-1];
-        entry_prefetch_index <= stage_prefetch_index[STAGES-1];
         entry_mac_set <= stage_mac_set[STAGES-1];
         entry <= entry_next;
     end
 
     // Decode a cycle ahead, so the solver can align exponents before the operand fetch. The decode
     // is registered, because the exponent alignment behind it fills the cycle.
+    step_t next_step;
+
+    assign next_step = decode(stage_phase[STAGES-2], stage_k[STAGES-2], stage_j[STAGES-2], stage_m[STAGES-2]);
+
+    // Register only the fields that the fetch and the MAC use
     always_ff @(posedge clk) begin
-        entry_next <= decode(stage_phase[STAGES-2], stage_k[STAGES-2], stage_j[STAGES-2], stage_m[STAGES-2]);
+        entry_next <= '{first: next_step.first, last: next_step.last, conj: next_step.conj, neg: next_step.neg,
+                        mode: next_step.mode, a_source: next_step.a_source, a_index: next_step.a_index,
+                        a_fused: next_step.a_fused, b_source: next_step.b_source, b_index: next_step.b_index,
+                        init_source: next_step.init_source, init_index: next_step.init_index,
+                        exponent: next_step.exponent, row: next_step.row, dest: next_step.dest,
+                        dest_index: next_step.dest_index, write: next_step.write, write_row: next_step.write_row,
+                        write_column: next_step.write_column, forward_y: next_step.forward_y};
     end
 
     assign entry_next_set = stage_mac_set[STAGES-1];
@@ -633,7 +641,7 @@ module eca_solve_seq
             if (prefetch_read) begin
                 prefetch_count <= prefetch_count + 5'd1;
             end
-            if (entry_prefetch && entry_prefetch_index == 4'd15) begin
+            if (entry_prefetch && entry_read_index == 4'd15) begin
                 prefetch_ready <= 1'b1;
             end
         end
@@ -641,11 +649,11 @@ module eca_solve_seq
 
     always_ff @(posedge clk) begin
         if (entry_prefetch) begin
-            if (entry_prefetch_index == 4'd0) begin
+            if (entry_read_index == 4'd0) begin
                 prefetch_max_r <= return_lead;
-            end else if (entry_prefetch_index < 4'd8) begin
+            end else if (entry_read_index < 4'd8) begin
                 prefetch_max_r <= lead_max_r;
-            end else if (entry_prefetch_index == 4'd8) begin
+            end else if (entry_read_index == 4'd8) begin
                 prefetch_max_p <= return_lead;
             end else begin
                 prefetch_max_p <= lead_max_p;
@@ -684,12 +692,6 @@ module eca_solve_seq
     end
 
     always_ff @(posedge clk) begin
-        for (int x = 0; x < SOLVER_SETS; x++) begin
-            if (pivot_valid && pivot_set == x[0]) begin
-                request_row[x] <= pivot_row;
-                request_mantissa[x] <= pivot_mantissa;
-            end
-        end
         if (root_start) begin
             root_set <= root_select;
             root_row <= request_row[root_select];
@@ -785,12 +787,7 @@ module eca_solve_seq
 
     always_ff @(posedge clk) begin
         if (writer_start) begin
-            writer_from_set <= writer_start_from_set;
-            writer_set <= writer_start_set;
-            writer_subband <= writer_start_from_set ? taps_subband[writer_start_set] : lowest(copy_left);
             writer_tap <= '0;
-            writer_zero <= taps_zero[writer_start_set];
-            writer_bias <= taps_bias[writer_start_set];
         end else if (writer_read) begin
             writer_tap <= writer_tap + 3'd1;
         end
@@ -801,6 +798,24 @@ module eca_solve_seq
         end
         coef_wr_addr <= address_history[L_COEF-1];
         coef_wr_data <= {add_tap(coef_rd_data[COEF_BITS-1:TAP_BITS], delta_re), add_tap(coef_rd_data[TAP_BITS-1:0], delta_im)};
+    end
+
+    // Clock the writer's subband and correction through their own gate
+    logic writer_clk;
+
+    eca_clock_gate u_writer_clock_gate (
+        .clk         (clk),
+        .enable      (writer_start),
+        .test_enable (scan_en),
+        .gated_clk   (writer_clk)
+    );
+
+    always_ff @(posedge writer_clk) begin
+        writer_from_set <= writer_start_from_set;
+        writer_set <= writer_start_set;
+        writer_subband <= writer_start_from_set ? taps_subband[writer_start_set] : lowest(copy_left);
+        writer_zero <= taps_zero[writer_start_set];
+        writer_bias <= taps_bias[writer_start_set];
     end
 
     // Completion
@@ -894,9 +909,6 @@ module eca_solve_seq
     always_ff @(posedge clk) begin
         for (int x = 0; x < SOLVER_SETS; x++) begin
             if (claim[x]) begin
-                cur_subband[x] <= prefetch_subband;
-                shift_r[x] <= BLOCK_EXP_BITS'(prefetch_max_r) + 6'd1;
-                shift_p[x] <= BLOCK_EXP_BITS'(prefetch_max_p) + 6'd1;
                 singular[x] <= prefetch_max_r == '0;
                 row_k[x] <= '0;
                 column_j[x] <= '0;
@@ -909,35 +921,99 @@ module eca_solve_seq
                     row_k[x] <= following[x].k;
                     column_j[x] <= following[x].j;
                     index_m[x] <= following[x].m;
-
-                    // Keep the finished subband for the writer
-                    if (candidate[x].final_step) begin
-                        taps_subband[x] <= cur_subband[x];
-                        taps_zero[x] <= singular[x];
-                        taps_bias[x] <= 8'(shift_r[x]) - 8'(shift_p[x]) + 8'(DELTA_BITS - TAP_FRACTION + WORK_FRACTION);
-                    end
                 end
             end
         end
     end
 
-    // Decode each slot's next step when its predecessor issues, so the issue decision starts from registers
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int x = 0; x < SOLVER_SETS; x++) begin
-                candidate[x] <= '0;
-            end
-        end else begin
-            for (int x = 0; x < SOLVER_SETS; x++) begin
-                if (launch) begin
-                    candidate[x] <= '0;
-                end else if (claim[x]) begin
-                    candidate[x] <= decode(PHASE_DIAGONAL, '0, '0, '0);
-                end else if (issue[x]) begin
-                    candidate[x] <= following_step[x];
-                end
+    // Clock each slot's subband and exponents, finished taps and root request through their own gates
+    for (genvar x = 0; x < SOLVER_SETS; x++) begin : g_slot_state
+        logic                      claim_clk;
+        logic                      taps_clk;
+        logic                      request_clk;
+        logic [SUBBAND_BITS-1:0]   subband;
+        logic [BLOCK_EXP_BITS-1:0] exponent_r;
+        logic [BLOCK_EXP_BITS-1:0] exponent_p;
+        logic [SUBBAND_BITS-1:0]   finished_subband;
+        logic                      finished_zero;
+        logic signed [7:0]         finished_bias;
+        logic [TAP_INDEX_BITS-1:0] pivot_request_row;
+        logic [WORK_BITS-1:0]      pivot_request_mantissa;
+
+        eca_clock_gate u_claim_clock_gate (
+            .clk         (clk),
+            .enable      (claim[x]),
+            .test_enable (scan_en),
+            .gated_clk   (claim_clk)
+        );
+
+        always_ff @(posedge claim_clk) begin
+            subband <= prefetch_subband;
+            exponent_r <= BLOCK_EXP_BITS'(prefetch_max_r) + 6'd1;
+            exponent_p <= BLOCK_EXP_BITS'(prefetch_max_p) + 6'd1;
+        end
+
+        // Keep the finished subband for the writer
+        eca_clock_gate u_taps_clock_gate (
+            .clk         (clk),
+            .enable      (!claim[x] && issue[x] && candidate[x].final_step),
+            .test_enable (scan_en),
+            .gated_clk   (taps_clk)
+        );
+
+        always_ff @(posedge taps_clk) begin
+            finished_subband <= cur_subband[x];
+            finished_zero <= singular[x];
+            finished_bias <= 8'(shift_r[x]) - 8'(shift_p[x]) + 8'(DELTA_BITS - TAP_FRACTION + WORK_FRACTION);
+        end
+
+        eca_clock_gate u_request_clock_gate (
+            .clk         (clk),
+            .enable      (pivot_valid && pivot_set == x[0]),
+            .test_enable (scan_en),
+            .gated_clk   (request_clk)
+        );
+
+        always_ff @(posedge request_clk) begin
+            pivot_request_row <= pivot_row;
+            pivot_request_mantissa <= pivot_mantissa;
+        end
+
+        assign cur_subband[x] = subband;
+        assign shift_r[x] = exponent_r;
+        assign shift_p[x] = exponent_p;
+        assign taps_subband[x] = finished_subband;
+        assign taps_zero[x] = finished_zero;
+        assign taps_bias[x] = finished_bias;
+        assign request_row[x] = pivot_request_row;
+        assign request_mantissa[x] = pivot_request_mantissa;
+    end
+
+    // Decode each slot's next step when its predecessor issues, so the issue decision starts from registers.
+    // Each slot's step is clocked through its own gate.
+    for (genvar x = 0; x < SOLVER_SETS; x++) begin : g_slot_step
+        logic  step_clk;
+        step_t step;
+
+        eca_clock_gate u_clock_gate (
+            .clk         (clk),
+            .enable      (launch || claim[x] || issue[x]),
+            .test_enable (scan_en),
+            .gated_clk   (step_clk)
+        );
+
+        // No reset, because a launch clears the step and only a running slot reads it
+        always_ff @(posedge step_clk) begin
+            if (launch) begin
+                step <= '0;
+            end else if (claim[x]) begin
+                step <= decode(PHASE_DIAGONAL, '0, '0, '0);
+            end else begin
+                step <= following_step[x];
             end
         end
+
+        assign candidate[x] = step;
     end
 
     // Load no term number at a claim, because the first step reads no word written in place
@@ -956,48 +1032,36 @@ module eca_solve_seq
 
     // Results in flight: a register is read only RESULT_DEPENDENCY cycles after its producer's decision.
     // Each entry has a shift register of ones that empties one place a cycle, so its lowest bit is the busy flag.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int x = 0; x < SOLVER_SETS; x++) begin
-                for (int r = 0; r < PIVOT_ROW_ENTRIES; r++) begin
+    // These have no reset, because a launch and a slot's claim clear them and only a running slot reads them.
+    always_ff @(posedge clk) begin
+        for (int x = 0; x < SOLVER_SETS; x++) begin
+            for (int r = 0; r < PIVOT_ROW_ENTRIES; r++) begin
+                if (launch || claim[x]) begin
                     row_pending[x][r] <= '0;
+                end else if (issue[x] && candidate[x].dest == DEST_ROW && candidate[x].dest_index == 4'(r)) begin
+                    row_pending[x][r] <= '1;
+                end else begin
+                    row_pending[x][r] <= row_pending[x][r] >> 1;
                 end
-                for (int r = 0; r < TAPS; r++) begin
+            end
+            for (int r = 0; r < TAPS; r++) begin
+                if (launch || claim[x]) begin
                     y_pending[x][r] <= '0;
+                end else if (issue[x] && candidate[x].dest == DEST_Y && candidate[x].dest_index == 4'(r)) begin
+                    y_pending[x][r] <= '1;
+                end else begin
+                    y_pending[x][r] <= y_pending[x][r] >> 1;
                 end
+            end
+            if (launch || claim[x]) begin
                 root_flag[x] <= '0;
                 written[x] <= '0;
-            end
-        end else begin
-            for (int x = 0; x < SOLVER_SETS; x++) begin
-                for (int r = 0; r < PIVOT_ROW_ENTRIES; r++) begin
-                    if (launch || claim[x]) begin
-                        row_pending[x][r] <= '0;
-                    end else if (issue[x] && candidate[x].dest == DEST_ROW && candidate[x].dest_index == 4'(r)) begin
-                        row_pending[x][r] <= '1;
-                    end else begin
-                        row_pending[x][r] <= row_pending[x][r] >> 1;
-                    end
+            end else begin
+                if (root_done && root_set == x[0]) begin
+                    root_flag[x][root_row] <= 1'b1;
                 end
-                for (int r = 0; r < TAPS; r++) begin
-                    if (launch || claim[x]) begin
-                        y_pending[x][r] <= '0;
-                    end else if (issue[x] && candidate[x].dest == DEST_Y && candidate[x].dest_index == 4'(r)) begin
-                        y_pending[x][r] <= '1;
-                    end else begin
-                        y_pending[x][r] <= y_pending[x][r] >> 1;
-                    end
-                end
-                if (launch || claim[x]) begin
-                    root_flag[x] <= '0;
-                    written[x] <= '0;
-                end else begin
-                    if (root_done && root_set == x[0]) begin
-                        root_flag[x][root_row] <= 1'b1;
-                    end
-                    if (write_event && write_set == x[0]) begin
-                        written[x][term_number(write_row, write_column)] <= 1'b1;
-                    end
+                if (write_event && write_set == x[0]) begin
+                    written[x][term_number(write_row, write_column)] <= 1'b1;
                 end
             end
         end

@@ -46,8 +46,8 @@ module eca_solver
     logic                                 entry_read_diagonal;
     logic                                 entry_mac_valid;
     logic                                 entry_mac_set;
-    step_t                                entry;
-    step_t                                entry_next;
+    operation_t                           entry;
+    operation_t                           entry_next;
     logic                                 entry_next_set;
     logic [SOLVER_SETS-1:0]               claim;
     logic [SOLVER_SETS*SUBBAND_BITS-1:0]  subbands;
@@ -109,6 +109,7 @@ module eca_solver
     eca_solve_seq u_seq (
         .clk                 (gated_clk),
         .rst_n               (rst_n),
+        .scan_en             (scan_en),
         .launch              (launch),
         .valid_mask          (valid_mask),
         .sat_mask            (sat_mask),
@@ -253,8 +254,12 @@ module eca_solver
     logic signed [EXP_BITS-1:0]       largest;
     logic [HALF_SHIFT_BITS-1:0]       row_half_shift;
     logic [HALF_SHIFT_BITS-1:0]       head_half_shift;
-    logic signed [EBASE_BITS-1:0]     second_over_first;
+    logic                             forward;
+    logic                             scale;
+    logic signed [EBASE_BITS-1:0]     over_first;
     logic signed [EBASE_BITS-1:0]     first_over_second;
+    logic signed [EBASE_BITS-1:0]     base_sum;
+    logic signed [EBASE_BITS-1:0]     second_base;
     logic [HALF_SHIFT_BITS-1:0]       next_a_shift;
     logic [ALIGN_BITS-1:0]            next_b_shift;
     logic [ALIGN_BITS-1:0]            next_init_shift;
@@ -265,11 +270,20 @@ module eca_solver
 
     always_comb begin
         next_y_index = entry_next.a_source == SOURCE_Y ? entry_next.a_index : entry_next.b_index;
-        exponent_first = y_exponent[entry_next_set][next_y_index[2:0]];
+        exponent_first = '0;
+        exponent_second = '0;
+        for (int x = 0; x < SOLVER_SETS; x++) begin
+            for (int r = 0; r < TAPS; r++) begin
+                exponent_first |= y_exponent[x][r] & {EXP_BITS{entry_next_set == x[0] && next_y_index[2:0] == 3'(r)}};
+                if (r != TAPS - 1) begin
+                    exponent_second |= y_exponent[x][r]
+                                       & {EXP_BITS{entry_next_set == x[0] && entry_next.init_index[2:0] == 3'(r)}};
+                end
+            end
+        end
         if (result_y && result_dest_index == next_y_index) begin
             exponent_first = result_exp;
         end
-        exponent_second = y_exponent[entry_next_set][entry_next.init_index[2:0]];
         if (result_y && result_dest_index == entry_next.init_index) begin
             exponent_second = result_exp;
         end
@@ -281,28 +295,31 @@ module eca_solver
         head_half_shift = half_shifts[32'(entry_next_set) * TAPS * HALF_SHIFT_BITS +: HALF_SHIFT_BITS];
         next_a_shift = entry_next.a_fused ? head_half_shift : '0;
 
-        second_over_first = exponent_difference(exponent_second, exponent_first);
+        // Share one subtraction between forward substitution (largest less first) and an update (second
+        // less first), and one sum between the base exponents that do not take the second exponent
+        forward = entry_next.exponent == EXPONENT_FORWARD;
+        scale = entry_next.exponent == EXPONENT_SCALE;
+        over_first = exponent_difference(forward ? largest : exponent_second, exponent_first);
         first_over_second = exponent_difference(exponent_first, exponent_second);
+        base_sum = exponent_add(EBASE_BITS'(forward ? largest : exponent_first),
+                                scale ? EBASE_BITS'(row_half_shift) : -EBASE_BITS'(SUM_FRACTION), scale);
+        second_base = exponent_add(EBASE_BITS'(exponent_second), -EBASE_BITS'(SUM_FRACTION), 1'b0);
         next_b_shift = '0;
         next_init_shift = '0;
         next_ebase = '0;
         case (entry_next.exponent)
             EXPONENT_FORWARD: begin
-                next_b_shift = align(exponent_difference(largest, exponent_first));
+                next_b_shift = align(over_first);
                 next_init_shift = align(EBASE_BITS'(largest));
-                next_ebase = exponent_add(EBASE_BITS'(largest), -EBASE_BITS'(SUM_FRACTION), 1'b0);
+                next_ebase = base_sum;
             end
             EXPONENT_UPDATE: begin
-                next_b_shift = align(second_over_first);
+                next_b_shift = align(over_first);
                 next_init_shift = align(first_over_second);
-                if (second_over_first[EBASE_BITS-1]) begin
-                    next_ebase = exponent_add(EBASE_BITS'(exponent_first), -EBASE_BITS'(SUM_FRACTION), 1'b0);
-                end else begin
-                    next_ebase = exponent_add(EBASE_BITS'(exponent_second), -EBASE_BITS'(SUM_FRACTION), 1'b0);
-                end
+                next_ebase = over_first[EBASE_BITS-1] ? base_sum : second_base;
             end
             EXPONENT_SCALE: begin
-                next_ebase = exponent_add(EBASE_BITS'(exponent_first), EBASE_BITS'(row_half_shift), 1'b1);
+                next_ebase = base_sum;
             end
             default: begin
             end
@@ -323,10 +340,9 @@ module eca_solver
 
     // Fetch the operands of the step at the MAC
     logic [ENTRY_BITS-1:0]            row_a;
-    logic [ENTRY_BITS-1:0]            row_init;
     logic [3:0]                       y_index;
     logic [ENTRY_BITS-1:0]            y_first;
-    logic [ENTRY_BITS-1:0]            y_second;
+    logic [WORK_BITS-1:0]             root_entry;
     logic [ENTRY_BITS-1:0]            a_entry;
     logic [ENTRY_BITS-1:0]            b_entry;
     logic [ENTRY_BITS-1:0]            init_entry;
@@ -334,11 +350,31 @@ module eca_solver
     logic                             zero_init;
 
     always_comb begin
-        row_a = row_file[entry_mac_set][entry.a_index];
-        row_init = row_file[entry_mac_set][entry.init_index];
+        // Select each port's entry by one-hot terms rather than a multiplexer tree
         y_index = entry.a_source == SOURCE_Y ? entry.a_index : entry.b_index;
-        y_first = y_file[entry_mac_set][y_index[2:0]];
-        y_second = y_file[entry_mac_set][entry.init_index[2:0]];
+        row_a = '0;
+        y_first = '0;
+        root_entry = '0;
+        // Port a never reads the p entry, and port init never reads the last y, as the checks below require.
+        // Port init takes a y or a row entry in one selection.
+        init_entry = '0;
+        for (int x = 0; x < SOLVER_SETS; x++) begin
+            for (int r = 0; r < PIVOT_ROW_ENTRIES; r++) begin
+                if (r != RESIDUAL_INDEX) begin
+                    row_a |= row_file[x][r] & {ENTRY_BITS{entry_mac_set == x[0] && entry.a_index == 4'(r)}};
+                end
+                init_entry |= row_file[x][r] & {ENTRY_BITS{entry_mac_set == x[0] && entry.init_source != SOURCE_Y
+                                                            && entry.init_index == 4'(r)}};
+            end
+            for (int r = 0; r < TAPS; r++) begin
+                y_first |= y_file[x][r] & {ENTRY_BITS{entry_mac_set == x[0] && y_index[2:0] == 3'(r)}};
+                if (r != TAPS - 1) begin
+                    init_entry |= y_file[x][r] & {ENTRY_BITS{entry_mac_set == x[0] && entry.init_source == SOURCE_Y
+                                                              && entry.init_index[2:0] == 3'(r)}};
+                end
+                root_entry |= root_file[x][r] & {WORK_BITS{entry_mac_set == x[0] && entry.b_index[2:0] == 3'(r)}};
+            end
+        end
 
         case (entry.a_source)
             SOURCE_Y: a_entry = y_first;
@@ -350,24 +386,53 @@ module eca_solver
             FACTOR_SAME: b_entry = row_a;
             FACTOR_RETURN: b_entry = return_data[ENTRY_BITS-1:0];
             FACTOR_Y: b_entry = y_first;
-            FACTOR_ROOT: b_entry = {root_file[entry_mac_set][entry.b_index[2:0]], {WORK_BITS{1'b0}}};
+            FACTOR_ROOT: b_entry = {root_entry, {WORK_BITS{1'b0}}};
             default: b_entry = '0;
         endcase
         zero_init = entry.init_source == SOURCE_NONE;
-        init_entry = entry.init_source == SOURCE_Y ? y_second : row_init;
     end
 
-    // Tap being written, registered ahead of the normalizer's correction path
+    // Tap being written: its exponent is read a cycle after the store read and registered ahead of the
+    // normalizer's correction path, and its entry is read a cycle later into the normalizer. The delays
+    // are safe because the slot's first y of its next subband waits for the writer, and a y lands 13
+    // cycles after its decision.
+    logic                           select_set;
+    logic [TAP_INDEX_BITS-1:0]      select_row;
+    logic signed [7:0]              select_bias;
+    logic                           select_zero;
+    logic                           entry_set;
+    logic [TAP_INDEX_BITS-1:0]      entry_row;
     logic [ENTRY_BITS-1:0]          tap_entry;
     logic [EXP_BITS-1:0]            tap_exponent;
     logic signed [7:0]              tap_bias;
     logic                           tap_zero;
 
     always_ff @(posedge gated_clk) begin
-        tap_entry <= y_file[tap_set][tap_row];
-        tap_exponent <= y_exponent[tap_set][tap_row];
-        tap_bias <= delta_bias;
-        tap_zero <= delta_zero;
+        select_set <= tap_set;
+        select_row <= tap_row;
+        select_bias <= delta_bias;
+        select_zero <= delta_zero;
+        entry_set <= select_set;
+        entry_row <= select_row;
+    end
+
+    logic [EXP_BITS-1:0]            tap_read_exponent;
+
+    always_comb begin
+        tap_entry = '0;
+        tap_read_exponent = '0;
+        for (int x = 0; x < SOLVER_SETS; x++) begin
+            for (int r = 0; r < TAPS; r++) begin
+                tap_entry |= y_file[x][r] & {ENTRY_BITS{entry_set == x[0] && entry_row == 3'(r)}};
+                tap_read_exponent |= y_exponent[x][r] & {EXP_BITS{select_set == x[0] && select_row == 3'(r)}};
+            end
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        tap_exponent <= tap_read_exponent;
+        tap_bias <= select_bias;
+        tap_zero <= select_zero;
     end
 
     // MAC to normalizer
@@ -386,6 +451,7 @@ module eca_solver
     ) u_cmac (
         .clk              (gated_clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .issue_valid      (entry_mac_valid),
         .issue_set        (entry_mac_set),
         .issue_first      (entry.first),
@@ -448,6 +514,7 @@ module eca_solver
     eca_rsqrt u_rsqrt (
         .clk         (gated_clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .start       (root_start),
         .mantissa    (root_mantissa),
         .ready       (root_ready),
@@ -463,32 +530,99 @@ module eca_solver
                         ? {add_loading(return_data[ENTRY_BITS-1:WORK_BITS], loading), return_data[WORK_BITS-1:0]}
                         : return_data[ENTRY_BITS-1:0];
 
-    always_ff @(posedge gated_clk) begin
-        for (int x = 0; x < SOLVER_SETS; x++) begin
-            for (int r = 0; r < PIVOT_ROW_ENTRIES; r++) begin
-                if (entry_read_valid && entry_read_set == x[0] && entry_read_index == 4'(r)) begin
-                    row_file[x][r] <= read_value;
-                end
-                if (result_valid && result_set == x[0] && result_dest == DEST_ROW && result_dest_index == 4'(r)) begin
-                    row_file[x][r] <= result_data;
-                end
+    // Clock each entry through its own gate, which opens only for a write of that entry
+    for (genvar x = 0; x < SOLVER_SETS; x++) begin : g_set
+        for (genvar r = 0; r < PIVOT_ROW_ENTRIES; r++) begin : g_row
+            logic                  fill;
+            logic                  update;
+            logic                  entry_clk;
+            logic [ENTRY_BITS-1:0] value;
+
+            assign fill = entry_read_valid && entry_read_set == x[0] && entry_read_index == 4'(r);
+
+            // Only reads fill the p entry, as the check below requires
+            if (r == RESIDUAL_INDEX) begin : g_p
+                assign update = 1'b0;
+            end else begin : g_term
+                assign update = result_valid && result_set == x[0] && result_dest == DEST_ROW
+                                && result_dest_index == 4'(r);
             end
-            for (int r = 0; r < TAPS; r++) begin
-                if (result_valid && result_set == x[0] && result_dest == DEST_Y && result_dest_index == 4'(r)) begin
-                    y_file[x][r] <= result_data;
-                    y_exponent[x][r] <= result_exp;
-                end
-                if (root_done && root_set == x[0] && root_row == 3'(r)) begin
-                    root_file[x][r] <= root;
-                end
+
+            eca_clock_gate u_clock_gate (
+                .clk         (gated_clk),
+                .enable      (fill || update),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            // Prefer the result, although the check below rules out a fill in the same cycle
+            always_ff @(posedge entry_clk) begin
+                value <= update ? result_data : read_value;
             end
-            if (claim[x]) begin
-                y_largest[x] <= '0;
-            end else if (result_valid && result_set == x[0] && result_forward_y
-                         && exponent_greater(result_exp, y_largest[x])) begin
-                y_largest[x] <= result_exp;
-            end
+
+            assign row_file[x][r] = value;
         end
+
+        for (genvar r = 0; r < TAPS; r++) begin : g_tap
+            logic                  update;
+            logic                  y_clk;
+            logic [ENTRY_BITS-1:0] y_value;
+            logic [EXP_BITS-1:0]   exponent;
+            logic                  root_update;
+            logic                  root_clk;
+            logic [WORK_BITS-2:0]  root_value;
+
+            assign update = result_valid && result_set == x[0] && result_dest == DEST_Y && result_dest_index == 4'(r);
+            assign root_update = root_done && root_set == x[0] && root_row == 3'(r);
+
+            eca_clock_gate u_y_clock_gate (
+                .clk         (gated_clk),
+                .enable      (update),
+                .test_enable (scan_en),
+                .gated_clk   (y_clk)
+            );
+
+            eca_clock_gate u_root_clock_gate (
+                .clk         (gated_clk),
+                .enable      (root_update),
+                .test_enable (scan_en),
+                .gated_clk   (root_clk)
+            );
+
+            always_ff @(posedge y_clk) begin
+                y_value <= result_data;
+                exponent <= result_exp;
+            end
+
+            // Keep the root's 17 mantissa bits, since its sign bit is always clear
+            always_ff @(posedge root_clk) begin
+                root_value <= root[WORK_BITS-2:0];
+            end
+
+            assign y_file[x][r] = y_value;
+            assign y_exponent[x][r] = exponent;
+            assign root_file[x][r] = {1'b0, root_value};
+        end
+    end
+
+    // Clock each slot's largest y exponent through its own gate
+    for (genvar x = 0; x < SOLVER_SETS; x++) begin : g_largest
+        logic                largest_clk;
+        logic [EXP_BITS-1:0] value;
+
+        eca_clock_gate u_clock_gate (
+            .clk         (gated_clk),
+            .enable      (claim[x] || (result_valid && result_set == x[0] && result_forward_y
+                                       && exponent_greater(result_exp, y_largest[x]))),
+            .test_enable (scan_en),
+            .gated_clk   (largest_clk)
+        );
+
+        always_ff @(posedge largest_clk) begin
+            value <= claim[x] ? '0 : result_exp;
+        end
+
+        assign y_largest[x] = value;
     end
 
     // Writes in place leave through one register at the solver's end of the bus
@@ -515,6 +649,17 @@ module eca_solver
     end
 
     // Checks
+    result_to_p: assert property (@(posedge gated_clk) disable iff (!rst_n)
+        !(result_valid && result_dest == DEST_ROW && result_dest_index == 4'(RESIDUAL_INDEX)))
+        else $error("solver result written to the p entry of the pivot row");
+    a_port_reach: assert property (@(posedge gated_clk) disable iff (!rst_n)
+        entry_mac_valid && (entry.a_source == SOURCE_ROW || entry.a_source == SOURCE_NONE
+                            || entry.b_source == FACTOR_SAME) |-> entry.a_index != 4'(RESIDUAL_INDEX))
+        else $error("solver reads the p entry through port a");
+    init_port_reach: assert property (@(posedge gated_clk) disable iff (!rst_n)
+        entry_mac_valid && (entry.init_source == SOURCE_Y || entry.exponent == EXPONENT_UPDATE)
+        |-> entry.init_index[2:0] != 3'(TAPS - 1))
+        else $error("solver reads the last y or its exponent through port init");
     register_write_meets_read: assert property (@(posedge gated_clk) disable iff (!rst_n)
         !(entry_read_valid && result_valid && result_dest == DEST_ROW && entry_read_set == result_set
           && entry_read_index == result_dest_index))
