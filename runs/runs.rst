@@ -264,3 +264,33 @@ Runs
      - n/a
      - 679,414 (65,029 cells at synthesis)
      - place_10
+   * - place 11, global route of place 09 at 0.25 / 0.20 / 0.10 / 0.10
+     - database of place 09, d950042
+     - global route (5 rounds)
+     -
+     -
+     -
+     - 25,154 after 5 rounds (69,425 after 20)
+     - n/a
+     - 674,140 (64,571 cells at synthesis)
+     - place_11
+   * - place 11, lane regions
+     - RTL of 73f09e7, outline 861698c, d950042 with ``ECA_UNIT_REGIONS = 1``
+     - detailed placement, global route (5 rounds)
+     - -1.165 (-4.996 at global route)
+     - -6.09 (-258.05 at global route)
+     - 0.053 (ff, before the tree)
+     - 73,342 after 5 rounds
+     - n/a
+     - 678,240 (64,571 cells at synthesis)
+     - place_11
+   * - place 11, global route of place 10 at 0.25 / 0.20 / 0.10 / 0.10
+     - database of place 10 (RTL 0000153), d950042
+     - global route (5 rounds)
+     - +0.231 (-0.448 at global route)
+     - 0.00 (-5.79 at global route)
+     - 0.056 (ff, before the tree)
+     - 22,422 after 5 rounds
+     - n/a
+     - 679,414 (65,029 cells at synthesis)
+     - place_11
