@@ -73,6 +73,7 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/gpl_pre.tcl
 # Lane regions are off: held in their columns (place 11), the lanes left the solver 67% of its free area
 # and the global route overflowed more (73,342 against 25,154 free)
 export ECA_UNIT_REGIONS ?= 0
+export ECA_CHANNEL_BLOCKS ?= 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Buffer the ports with buf_4, since the smallest buffer that the tool picks is the slow clkdlybuf4s25_1

@@ -25,3 +25,8 @@ puts "gpl_pre: input delay taken off [llength $dangling] ports without a load: [
 if {[info exists ::env(ECA_UNIT_REGIONS)] && $::env(ECA_UNIT_REGIONS)} {
     source [file join [file dirname [info script]] unit_regions.tcl]
 }
+
+# Keep cells out of the gaps beside rows 1 and 2
+if {[info exists ::env(ECA_CHANNEL_BLOCKS)] && $::env(ECA_CHANNEL_BLOCKS)} {
+    source [file join [file dirname [info script]] channel_blocks.tcl]
+}
