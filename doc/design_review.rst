@@ -136,8 +136,9 @@ file is given.
        lane, and a track budget for every channel in the plan.
      - the floorplan's per-channel budget of crossing nets against free
        tracks; the trial placement's global route with no overflow in V1,
-       V2 and the west strip. Not met yet: place 07 left 61,443 of
-       overflow, most of it on nets routed across macros
+       V2 and the west strip. Not met yet: place 12 left 43,958 of
+       overflow (21,221 of it over macros), and with the gaps beside rows
+       1 and 2 left empty the router still crossed the macros (48,286)
    * - R15
      - At 46% the lanes, the solver and the write registers placed in the
        bands H1 and B come to about 73% after scan, over the 65% allowed.
@@ -147,8 +148,9 @@ file is given.
        arrangement is redesigned if a channel cannot stay at or below 65%.
      - the floorplan's per-channel budget; the trial placement's density
        per channel after scan and its global-route overflow. Not met yet:
-       the 3 by 3 grid's plan for the in-place netlist reaches 70.7%, and
-       place 07 placed band B at 66.3%
+       the 3 by 3 grid's plan for the netlist of place 12 reaches 70.6%
+       in band B and 68.9% in the lanes' channels, and place 12 placed the
+       west strip at 75.3% and H1 at 68.8%
    * - R16
      - A swap flipping the page while a window is open makes part of the
        residual come from the old taps, and the incremental update then

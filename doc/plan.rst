@@ -567,6 +567,16 @@ point and the core to 3:2 within 0.5%.
      - 2,223.64 x 1,482.40
      - 46.19%
      - 3,337,003
+   * - in-place solver, 73f09e7 (place 09), include of 861698c
+     - 584,959
+     - 2,398.90 x 1,599.36
+     - 45.85%
+     - 3,880,578
+   * - smaller solver, 4f8b108 (place 12), include of 7582908
+     - 523,216
+     - 2,354.28 x 1,569.44
+     - 46.14%
+     - 3,737,963
 
 The macros stand in a 3 by 3 grid. The top row is mirrored about the x
 axis (MX) so that rows 1 and 2 turn their read faces to channel H1, where
@@ -958,7 +968,7 @@ commit message gives that reason. The outline is derived again from the
 netlist of each freeze (Floorplan). The first freeze's outline is
 withdrawn (Change after the first freeze). The second freeze has not been
 declared, because no placement of the in-place netlist has yet given a
-global route without overflow (place 07 to place 09), and the outline in
+global route without overflow (place 07 to place 12), and the outline in
 ``flow/outline.mk`` is derived from the current netlist until then.
 
 .. list-table::
@@ -992,6 +1002,12 @@ global route without overflow (place 07 to place 09), and the outline in
        strip and band B too dense to route
      - solver 22,092 cells and 202,727 um2 (-24.8%), block 56,769 cells
        and 518,215 um2, at commit ec72697
+   * - each lane's product resolved in the accumulate stage: stage 2
+       registers two rows a part, stage 3 adds them with the old sum
+     - place 09: lane 2's product registers missed setup by 0.96 ns at
+       placement
+     - lanes +398 cells and +6,765 um2 (65,029 cells at 0000153); with
+       the smaller solver, 57,067 cells and 523,216 um2 at 4f8b108
 
 Change after the first freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

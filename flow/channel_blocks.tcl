@@ -38,8 +38,21 @@ for {set column 0} {$column < [llength $edges]} {incr column} {
     }
     odb::dbBlockage_create $block $x1 $bottom $x2 $top
     incr blocked
-    puts [format "channel_blocks: no cells in (%.1f %.1f) to (%.1f %.1f) um" [expr {$x1 / 1000.0}] [expr {$bottom / 1000.0}] \
-        [expr {$x2 / 1000.0}] [expr {$top / 1000.0}]]
+
+    # Remove the tap cells inside, since detailed placement takes a fixed cell in a blockage as off its rows
+    set taps 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__tapvpwrvgnd_1"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= $x1 && $x < $x2 && $y >= $bottom && $y < $top} {
+            odb::dbInst_destroy $inst
+            incr taps
+        }
+    }
+    puts [format "channel_blocks: no cells in (%.1f %.1f) to (%.1f %.1f) um, %d tap cells removed" [expr {$x1 / 1000.0}] \
+        [expr {$bottom / 1000.0}] [expr {$x2 / 1000.0}] [expr {$top / 1000.0}] $taps]
 }
 if {$blocked != 3} {
     error "channel_blocks: blocked $blocked gaps, expected 3"

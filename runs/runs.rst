@@ -294,3 +294,33 @@ Runs
      - n/a
      - 679,414 (65,029 cells at synthesis)
      - place_11
+   * - place 12, smaller solver
+     - RTL of 4f8b108, outline 7582908
+     - detailed placement, global route (5 rounds)
+     - -0.316 (-1.697 at global route)
+     - -7.47 (-301.22 at global route)
+     - 0.054 (ff, before the tree)
+     - 43,958 after 5 rounds
+     - n/a
+     - 620,481 (57,067 cells at synthesis)
+     - place_12
+   * - place 12, gaps beside rows 1 and 2 blocked
+     - RTL of 4f8b108, outline 7582908, ``ECA_CHANNEL_BLOCKS = 1``
+     - detailed placement, global route (5 rounds)
+     - -0.221 (-1.264 at global route)
+     - -0.22 (-63.85 at global route)
+     - 0.080 (ff, before the tree)
+     - 48,286 after 5 rounds
+     - n/a
+     - 616,465 (57,067 cells at synthesis)
+     - place_12
+   * - place 12, uniform density on place 10's netlist
+     - RTL of 0000153, outline 861698c, density 0.57, not routability-driven
+     - detailed placement, global route (5 rounds)
+     - +0.587 (-0.654 at global route)
+     - 0.00 (-90.47 at global route)
+     - 0.054 (ff, before the tree)
+     - 28,980 after 5 rounds
+     - n/a
+     - 679,119 (65,029 cells at synthesis)
+     - place_12

@@ -8,11 +8,12 @@ Cholesky factorization, and writes eight complex 16-bit taps per subband
 into a two-page coefficient store that the FPGA reads. It is one flat block
 in sky130hd at 81.92 MHz (ss_100C_1v60) with nine 512x32 SRAM macros.
 
-![Placement of the in-place RTL](runs/place_09.png)
+![Placement of the in-place RTL](runs/place_12.png)
 
-*Place 09 (`runs/place_09.rst`): the nine SRAM macros in a 3 by 3 grid,
-the solver (red) in band B and the west strip, lanes 0 to 2 in channel
-H1, lane 3 at the east end of band B.*
+*Place 12 (`runs/place_12.rst`): the nine SRAM macros in a 3 by 3 grid,
+the solver (red) in band B, the west strip and the south-west corner,
+lanes 0 to 2 in the north channel and H1, lane 3 at the east end of
+band B.*
 
 ## Status
 
@@ -29,24 +30,29 @@ now factors each subband in place in the lane macros, over one shared
 bus with a normalizer in each lane (the plan, section Solver). It is
 verified against the bit-exact model and the schedule model at the
 top level and on its own, and it has been placed and globally routed
-(`runs/place_07.rst` to `runs/place_09.rst`), but not detail-routed.
+(`runs/place_07.rst` to `runs/place_12.rst`), but not detail-routed.
 
-With ABC's speed script, which the flow now uses because its global
-route needs half the tracks of the area script's (place 07), the in-place
-netlist is 64,571 cells and 584,959 um2. On the outline that
-`flow/outline.py` derives from it at 46% (2,409.94 x 1,610.24 um), the
-3 by 3 macro grid still leaves 51,270 of global-route overflow, most of it
-on nets routed across macros beside the solver's strip, and the west
-strip is placed at 71.0% against the 65% allowed (place 09). Three other
-arrangements did worse (place 08). The solver (29,894 cells, 46% of the
-cell area) is three times the plan's estimate and must shrink by about a
-quarter of its area to fit its strip. Setup at placement misses by
-0.96 ns, in the lanes' product registers.
+Since place 09 the lanes resolve their product in the accumulate stage,
+which took placed setup from -0.963 to +0.231 ns (place 10), and the
+solver is a quarter smaller with the same behaviour (29,894 to 21,992
+cells). The netlist is now 57,067 cells and 523,216 um2 with ABC's speed
+script, and `flow/outline.py` derives a die of 2,365.32 x 1,580.32 um at
+46.14% from it. Global routing keeps a quarter of met1 and a fifth of
+met2 for pin access, which halved the overflow of place 09 (place 11).
 
-Figures of the in-place RTL and its placement are from the RTL merged at
-73f09e7 and the outline of 861698c; the layout figures marked route 02
-come from the withdrawn RTL and stand only as the last whole sign-off
-run.
+The block still does not route. Place 12 leaves 43,958 of global-route
+overflow after five rounds, 21,221 of it on nets routed straight across
+macros. The placer puts a lane's cells on both sides of its macros,
+since it measures wires through them, and the global router does not
+detour those nets even beside empty gaps (place 12) or with each lane
+held in its column (place 11). The smaller netlist routes worse than the
+larger one (22,422 on place 10's database), because at 46% its die
+shrinks while the lanes and their crossing signals stay the same. Placed
+setup misses by 0.316 ns in the solver's MAC and operand select.
+
+Figures of the RTL and its placement are from the RTL merged at 4f8b108
+and the outline of 7582908; the layout figures marked route 02 come from
+the withdrawn RTL and stand only as the last whole sign-off run.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -55,14 +61,14 @@ run.
 | Readout latency | 5 cycles | 4 | `make bench` |
 | Bench runs | all pass | 12 of 12, and `start_launch`, `swap_delay`, `reset_solve` | `make bench` |
 | Solver unit bench | bit-exact and cycle-exact | 6 cases, last write at 6,807 cycles after launch as modelled | `make unit-test` |
-| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | `make coverage` in CI, RTL of 73f09e7 |
-| Mutants | 85% (all), 70% (control) | 26 of 30, 18 of 20 (survivors below) | `make mutants` in CI, RTL of 73f09e7 |
+| Coverage | 90% of lines and branches | COVERAGE_CI | `make coverage` in CI, RTL of 4f8b108 |
+| Mutants | 85% (all), 70% (control) | MUTANTS_CI (survivors below) | `make mutants` in CI, RTL of 4f8b108 |
 | Gate-level bench | all runs on both netlists | 12 of 12 on the area-script synthesized netlist of 66328fd; no final netlist yet | `signoff --only gatesim` |
 | Control outputs after reset | none unknown | none | `make xcheck` in CI, speed-script synthesized netlist |
-| Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 64,571 (speed script); 80,502 with the area script on 66328fd | `make flow-synth` |
-| Outline | 3:2 at 46%, fixed at freeze | 2,409.94 x 1,610.24 um die, 45.85% (derived, not frozen) | `flow/outline.py`, `flow/check_targets.py` in CI |
-| Global route | no overflow | 51,270 after 5 rounds (open) | place 09 |
-| Setup, func, ss, placement | >= 0, with 5% margin before detailed routing | -0.963 ns (-1.510 ns with met1 to met3 capacitance +12%) (open) | place 09 |
+| Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 57,067 (speed script); 80,502 with the area script on 66328fd | `make flow-synth` |
+| Outline | 3:2 at 46%, fixed at freeze | 2,365.32 x 1,580.32 um die, 46.14% (derived, not frozen) | `flow/outline.py`, `flow/check_targets.py` in CI |
+| Global route | no overflow | 43,958 after 5 rounds (open) | place 12 |
+| Setup, func, ss, placement | >= 0, with 5% margin before detailed routing | -0.316 ns (-0.765 ns with met1 to met3 capacitance +12%), -1.697 ns at global route (open) | place 12 |
 | Hold-buffer area | under 8% of cells | 1.37% | route 02 (`check_layout.tcl`) |
 | Link port-register spread at ss | 366 ps from the mean | 432 ps (open) | route 02 (`check_layout.tcl`, extracted) |
 | Setup, func, ss | >= 0 | -2.698 ns (open) | whole run, route 02 |
@@ -91,10 +97,18 @@ Closed:
   to fail on a damaged input.
 
 Open:
-- Routability of the in-place netlist, with the solver's area, the
-  lanes' product adders and the arrangement of the macros as the levers
-  (`runs/place_07.rst` to `runs/place_09.rst`). The second RTL freeze and
-  the outline wait for a global route without overflow.
+- Routability of the in-place netlist (`runs/place_07.rst` to
+  `runs/place_12.rst`). The solver's area and the lanes' product adders
+  are done, and lane regions, empty gaps and a uniform density were
+  tried and not taken. What is left is a placement that keeps each
+  lane's cells on one side of its macros, or an arrangement whose lane
+  loops do not wrap around a macro. The second RTL freeze and the
+  outline wait for a global route without overflow.
+- Placed setup in the solver (-0.316 ns at placement, -1.697 ns at
+  global route): the MAC's accumulate, the sequencer's operand select
+  and the normalizer's writes into the pivot-row entries.
+- The solver's 67 clock gates of the smaller solver have not been
+  through a clock tree, gate-level simulation or sign-off's checks yet.
 - Mutant survivors (the plan, section Mutant survivors): 1, 16, 21, 23
   and 92 change no port, and each has its reason there. 106 changes
   `ctl_tx_data` only while `ctl_tx_valid` is low, which the interface
