@@ -126,10 +126,48 @@ placer raised to 0.57, the least it could reach, with
 ``GPL_ROUTABILITY_DRIVEN = 0``) evened the channels out at 45% to 63%,
 improved placed setup to +0.587 ns (+0.147 ns at +12%) and -0.654 ns at
 global route, and raised the overflow from 22,422 to 28,980 (19,444 over
-macros). OpenROAD's other global router (``global_route -use_cugr``) left
+macros). On place 12's netlist, placement without timing-driven passes
+(``GPL_TIMING_DRIVEN = 0``) gave -3.507 ns of setup and 88,468 of
+overflow at 95.3% / 85.8% / 71.4% / 45.6% track use, so the timing-driven
+passes also shorten the wires that matter to the router here. With 0.15
+reserved on met1 and met2, place 12's own database left 35,300. The lane
+regions of place 11 on place 12's netlist left the rest of the design at
+76.9% of its free area in the placer's view, put the west strip at 84.1%,
+and gave 61,201 of overflow (21,832 over macros) and -1.786 ns of placed
+setup.
+OpenROAD's other global router (``global_route -use_cugr``) left
 36,881 nets with overflow on place 12 and then stopped with a
 segmentation fault while saving its guides. A ``dbGCellGrid`` of 20.7 or
 41.4 um did not change the router's 6.9 um tiles.
+
+Clock tree on place 12
+----------------------
+
+``make flow-cts`` (8 threads) built the trees on place 12's database to
+see the smaller solver's 67 clock gates through the tree builder. Each
+gated net got a tree of its own (``CTS-0098``), and the gates' clock
+pins sat far earlier than the registers of the main tree:
+
+.. code-block:: text
+
+   6.11 source latency u_core_ctrl/solver_launch$_DFF_PN0_/CLK ^
+  -1.36 target latency u_solver/u_clock_gate/u_cell/CLK ^
+   5.06 setup skew
+
+Setup after the tree read -3.00 ns, and ``flow/cts_post.tcl``'s repair
+left -1.56 ns with 1,597 hold buffers inserted and hold at +0.01 ns. The
+link port registers' arrivals spread from 6.068 to 6.554 ns at ss after
+``flow/cts_ports.tcl`` moved 73 of them. A clock path from the port to a lane register shows where the
+insertion delay of about 6 ns at ss comes from: the root buffer, then a
+chain of eleven ``delaybuf_*`` clkbuf_16 cells (3.0 ns) that the tree
+builder put at the head of the register tree to match the gated
+branches, then seven buffers of the register tree down to the leaf
+(2.8 ns). The solver's
+entry gates hang below the solver's own gate, so its branches are two
+gates and two trees deep. With the constraints read as they stand, the
+link outputs then miss by up to 4.67 ns (``lnk_rx_ready``), since their
+registers are clocked 6 ns late. Both the chain and the nested gates are
+open.
 
 Detailed routing was not started. What is open is the same as after
 place 11: a lane's cells are placed on both sides of its macros, and the

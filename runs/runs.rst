@@ -324,3 +324,33 @@ Runs
      - n/a
      - 679,119 (65,029 cells at synthesis)
      - place_12
+   * - place 12, not timing-driven
+     - RTL of 4f8b108, outline 7582908, ``GPL_TIMING_DRIVEN = 0``
+     - detailed placement, global route (5 rounds)
+     - -3.507 (-5.343 at global route)
+     - -1,654.27 (-3,627.76 at global route)
+     - 0.062 (ff, before the tree)
+     - 88,468 after 5 rounds
+     - n/a
+     -
+     - place_12
+   * - cts 02, tree on place 12
+     - RTL of 4f8b108, outline 7582908
+     - clock tree and its repair
+     - -1.56 (after ``cts_post.tcl``)
+     -
+     - +0.01, 1,597 hold buffers
+     - n/a
+     - n/a
+     -
+     - place_12
+   * - place 12, lane regions
+     - RTL of 4f8b108, outline 7582908, ``ECA_UNIT_REGIONS = 1``
+     - detailed placement, global route (5 rounds)
+     - -1.786 (-3.984 at global route)
+     - -31.94 (-359.45 at global route)
+     -
+     - 61,201 after 5 rounds
+     - n/a
+     -
+     - place_12

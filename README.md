@@ -61,7 +61,7 @@ the withdrawn RTL and stand only as the last whole sign-off run.
 | Readout latency | 5 cycles | 4 | `make bench` |
 | Bench runs | all pass | 12 of 12, and `start_launch`, `swap_delay`, `reset_solve` | `make bench` |
 | Solver unit bench | bit-exact and cycle-exact | 6 cases, last write at 6,807 cycles after launch as modelled | `make unit-test` |
-| Coverage | 90% of lines and branches | COVERAGE_CI | `make coverage` in CI, RTL of 4f8b108 |
+| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | `make coverage` in CI, RTL of 4f8b108 |
 | Mutants | 85% (all), 70% (control) | MUTANTS_CI (survivors below) | `make mutants` in CI, RTL of 4f8b108 |
 | Gate-level bench | all runs on both netlists | 12 of 12 on the area-script synthesized netlist of 66328fd; no final netlist yet | `signoff --only gatesim` |
 | Control outputs after reset | none unknown | none | `make xcheck` in CI, speed-script synthesized netlist |
@@ -107,8 +107,11 @@ Open:
 - Placed setup in the solver (-0.316 ns at placement, -1.697 ns at
   global route): the MAC's accumulate, the sequencer's operand select
   and the normalizer's writes into the pivot-row entries.
-- The solver's 67 clock gates of the smaller solver have not been
-  through a clock tree, gate-level simulation or sign-off's checks yet.
+- The clock tree. On place 12 the tree builder gave each of the smaller
+  solver's 67 gated clocks a tree of its own, 5.06 ns of setup skew
+  against the main tree, whose insertion delay is about 6 ns at ss, and
+  1,597 hold buffers (`runs/place_12.rst`). The gates have not been
+  through gate-level simulation or sign-off's checks yet.
 - Mutant survivors (the plan, section Mutant survivors): 1, 16, 21, 23
   and 92 change no port, and each has its reason there. 106 changes
   `ctl_tx_data` only while `ctl_tx_valid` is low, which the interface
@@ -146,8 +149,8 @@ lock,design,bench`, `--only coverage` and `--only mutants`, the four-state
 check on the synthesized netlist (`make xcheck`), then the flow through
 placement, the placed-design checks (`flow/check_placed.tcl`,
 `flow/check_targets.py`) and `signoff run --early` on the placed database.
-On a clean checkout of commit 861698c with an empty HOME it passed in
-1,822 s.
+On a clean checkout of commit 4f27bc6 with an empty HOME it passed in
+1,505 s.
 
 `make signoff` builds the level from the sources to GDS (`make
 flow-final`), runs the own checks (`make check-layout`, `make scan-shift`
