@@ -841,8 +841,9 @@ bits weaker than the rest and carries the echo. The y of that row then has
 an exponent of 4 to 6 in 63 of the 64 solves (3 in the other), while no y
 before it has an exponent above 0. The later forward rows align the
 earlier y values to the largest y exponent so far, so the taps show
-whether that exponent is tracked. With the compare of mutant 101 (below)
-put into the model, 63 of the 64 solves give other taps.
+whether that exponent is tracked. With bit 2 of the largest y exponent
+inverted in the compare that updates it, 63 of the 64 solves give other
+taps in the model.
 
 A ``START`` takes effect in the core at most 10 ``ctl_clk`` cycles (16.4
 clk cycles) after its byte, and the solver launches after the last beat's
@@ -881,12 +882,21 @@ Mutant survivors
 ~~~~~~~~~~~~~~~~
 
 The mutation run (``signoff run signoff/ollerton_eca.toml --only
-mutants``) draws 30 mutants over all modules and 20 more in control
+mutants -j 4``) draws 30 mutants over all modules and 20 more in control
 logic. Sign-off could not try the survivors for equivalence on this
 design, because its proof model reports a combinational loop, so an
 equivalent mutant stays a survivor. The table gives every survivor of
-the default draw, numbered as sign-off reports them. A mutant called
-equivalent here changes no port in any cycle, for the reason given.
+the default draw at commit 4f27bc6, numbered as sign-off reports them. A
+mutant called equivalent here changes no port in any cycle, for the
+reason given.
+
+Each equivalent survivor was also simulated in lockstep. A copy of the
+testbench drove the RTL and sign-off's mutated model of the block with
+the same inputs, with the one mutant switched on in the model, through
+all 15 runs from a start of zeros. Every output except ``scan_out`` was
+compared at each falling edge of both clocks after both resets, and no
+survivor gave a difference. The caught mutant 96 gave differences in
+the same comparison, so it can fail.
 
 .. list-table::
    :header-rows: 1
@@ -906,58 +916,46 @@ equivalent here changes no port in any cycle, for the reason given.
        shift_p is at most shift_r + 12. With shift_r at most 32 and
        shift_p at least 1, the bias lies between 10 and 53, so bit 7 is
        always 0.
-   * - 16
-     - ``scan_en`` stuck at 0 at the test pin of lane 2's clock gate
-     - Equivalent at the ports. With ``scan_en`` low nothing changes.
-       With it high, the gate adds clock edges only while the lane's work
-       term is low, and such an edge loads only data registers that are
-       used under a valid bit which is then 0 (``term_valid``,
-       ``select_pipe``, ``normal_valid``, ``solver_write_en``, the
-       commit). With ``scan_en`` held high throughout, the RTL passes
-       ``workload``, ``converge``, ``empty`` and ``core_reset``. The scan
-       chains that make ``scan_en`` visible exist only in the netlist,
-       where the scan shift simulation covers them.
+   * - 14
+     - the test pin of the solver's own clock gate
+       (``u_solver.u_clock_gate``) stuck at 1, so the solver is clocked
+       while it is idle
+     - Equivalent. A solve ends only when no slot is running, ending or
+       waiting for the writer, no read is in flight and no coefficient
+       read is pending, and a slot ends only after its last result has
+       landed, so no work is in flight once ``busy`` falls. The extra
+       edges then load only data registers whose valid bits are 0, and
+       the sequencer holds its state. After a core reset in mid-solve
+       the registers without reset keep shifting instead of holding,
+       and a launch or a slot's claim loads them before they are read.
    * - 21
-     - data bit 21 of one write port of ``u_solver.y_exponent`` stuck
-       at 1
-     - Equivalent as drawn. The array has 16 write ports, one for each
-       tap of each slot, and only the two of tap 2 enable bits 29:20. In
-       the netlist that sign-off simulates, every port writes the
-       unchanged result exponent and the mutated net has no load, so the
-       mutant sits on one of the other 14 ports. The fault that its
-       name suggests, bit 1 of tap 2's y exponent forced to 1 at every
-       write, fails ``workload``, ``converge`` and the ``weak_tap`` case
-       alone when it is made in a copy of the RTL.
-   * - 23
-     - the ``PHASE_UPDATE`` match inverted in the decode of
+     - the ``PHASE_UPDATE`` match inverted in slot 1's
        ``following_step``
-     - Equivalent. It changes only the ``row`` field of slot 1's
-       registered next step, and no logic reads that field, because the
-       MAC takes its row from the step decoded again at the end of the
-       operand delay line. The solver unit bench fails on the same
-       change only through the ``candidate_decode`` assertion, which
-       sign-off leaves out of its mutants. On a copy of the RTL with the
-       same change and that assertion removed, the unit bench passes bit
-       for bit and to the cycle.
-   * - 92
+     - Equivalent. In sign-off's model the inverted match drives only
+       the 3-bit ``row`` field of slot 1's registered next step, and no
+       logic reads that field of the register, because the MAC takes
+       its row from the step decoded again at the end of the operand
+       delay line.
+   * - 91
      - lane 2's ``term`` counter without reset
      - Equivalent. ``term`` is used only while ``running`` is high, and
        ``running`` rises only at a commit, which loads ``term`` with 0 at
        the same edge. At other times it reaches only the operand
        registers, whose products are written only under ``term_valid``.
-   * - 101
-     - bit 2 of ``y_largest`` inverted in the compare that updates it
-     - Killed by ``converge``, in its ``weak_tap`` case. A y exponent of 4
-       to 7 is then not taken as the largest after one of 0 to 3, so the
-       later forward rows align the earlier y values to the wrong
-       exponent.
-   * - 106
+   * - 103
      - ``tx_remaining == 0`` stuck at 0 in the logic of ``ctl_tx_data``
      - Not killed. After the last byte of a status response,
        ``ctl_tx_data`` changes to 0x00 while ``ctl_tx_valid`` is low,
        instead of holding the last byte. The interface specification
        does not say what ``ctl_tx_data`` carries while ``ctl_tx_valid``
        is low, so no test can fail it without a rule there.
+   * - 106
+     - lane 2's ``in_valid`` stuck at 0 in the shadow load of sample 1
+     - Equivalent. The mutant stops lane 2 from loading x_1 into its
+       regressor copy (sign-off's model applies it to the load of
+       sample 1 only). Lane 2 owns R34 to R57 (Term to lane map), which
+       use x_3 to x_7 alone, so its copy of x_1 reaches no product and no
+       port, whatever the link sends.
 
 RTL freeze
 ----------

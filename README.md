@@ -109,8 +109,8 @@ Open:
   and the normalizer's writes into the pivot-row entries.
 - The solver's 67 clock gates of the smaller solver have not been
   through a clock tree, gate-level simulation or sign-off's checks yet.
-- Mutant survivors (the plan, section Mutant survivors): 1, 16, 21, 23
-  and 92 change no port, and each has its reason there. 106 changes
+- Mutant survivors (the plan, section Mutant survivors): 1, 14, 21, 91
+  and 106 change no port, and each has its reason there. 103 changes
   `ctl_tx_data` only while `ctl_tx_valid` is low, which the interface
   specification leaves undefined, so it stays until the specification
   says what the port carries then. Sign-off's own equivalence proof does
