@@ -118,9 +118,13 @@ Open:
   specification leaves undefined, so it stays until the specification
   says what the port carries then. Sign-off's own equivalence proof does
   not run on this design, because its proof model reports a
-  combinational loop.
+  combinational loop. Yosys reports a structural loop through `issue`
+  in `rtl/eca_solve_seq.sv`, which is written through a variable index
+  (elder and younger slot); it is the likely cause and has not been
+  rewritten yet.
 - No routed database of the in-place RTL, so every layout check is open.
-  `signoff/pending` still lists route 02's misses.
+  `signoff/pending` lists route 02's misses, with its routing and clock
+  rows brought to place 12.
 - The link port-register spread and the shift-mode reset path of route 02
   (-9.17 ns) have not been revisited on a new layout.
 - The ECO of the kit's late update (`make eco`, `make eco-checks`,
