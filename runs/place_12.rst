@@ -140,6 +140,14 @@ OpenROAD's other global router (``global_route -use_cugr``) left
 segmentation fault while saving its guides. A ``dbGCellGrid`` of 20.7 or
 41.4 um did not change the router's 6.9 um tiles.
 
+As a calibration only, against the 46% that the outline must hold, the
+same netlist was placed on an outline derived at 40%
+(``flow/outline.py`` with its target changed in a scratch copy; die
+2,418.68 x 1,615.68 um, within the locked cap). The channels placed at
+50% to 63%, and global routing still left 17,473 of overflow (11,926 over
+macros) at 64.7% / 66.6% / 51.0% / 33.2% track use. The crossings over
+the macros are therefore not only a matter of density.
+
 Clock tree on place 12
 ----------------------
 

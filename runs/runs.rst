@@ -354,3 +354,13 @@ Runs
      - n/a
      -
      - place_12
+   * - place 12, calibration on a 40% outline
+     - RTL of 4f8b108, scratch outline at 40% (die 2,418.68 x 1,615.68 um)
+     - detailed placement, global route (5 rounds)
+     - -1.738 (-2.325 at global route)
+     - -25.23 (-58.68 at global route)
+     - 0.053 (ff, before the tree)
+     - 17,473 after 5 rounds
+     - n/a
+     -
+     - place_12

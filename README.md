@@ -100,10 +100,11 @@ Open:
 - Routability of the in-place netlist (`runs/place_07.rst` to
   `runs/place_12.rst`). The solver's area and the lanes' product adders
   are done, and lane regions, empty gaps and a uniform density were
-  tried and not taken. What is left is a placement that keeps each
-  lane's cells on one side of its macros, or an arrangement whose lane
-  loops do not wrap around a macro. The second RTL freeze and the
-  outline wait for a global route without overflow.
+  tried and not taken. Even on a 40% outline, placed as a calibration,
+  17,473 of overflow remained, 11,926 of it over macros. What is left is
+  a placement that keeps each lane's cells on one side of its macros, or
+  an arrangement whose lane loops do not wrap around a macro. The second
+  RTL freeze and the outline wait for a global route without overflow.
 - Placed setup in the solver (-0.316 ns at placement, -1.697 ns at
   global route): the MAC's accumulate, the sequencer's operand select
   and the normalizer's writes into the pivot-row entries.
