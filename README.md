@@ -154,8 +154,8 @@ lock,design,bench`, `--only coverage` and `--only mutants`, the four-state
 check on the synthesized netlist (`make xcheck`), then the flow through
 placement, the placed-design checks (`flow/check_placed.tcl`,
 `flow/check_targets.py`) and `signoff run --early` on the placed database.
-On a clean checkout of commit 4f27bc6 with an empty HOME it passed in
-1,505 s.
+On a clean checkout of commit a58d479 with an empty HOME it passed in
+1,382 s (later commits change only `runs/` and this file).
 
 `make signoff` builds the level from the sources to GDS (`make
 flow-final`), runs the own checks (`make check-layout`, `make scan-shift`
