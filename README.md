@@ -69,6 +69,7 @@ the withdrawn RTL and stand only as the last whole sign-off run.
 | Outline | 3:2 at 46%, fixed at freeze | 2,365.32 x 1,580.32 um die, 46.14% (derived, not frozen) | `flow/outline.py`, `flow/check_targets.py` in CI |
 | Global route | no overflow | 43,958 after 5 rounds (open) | place 12 |
 | Setup, func, ss, placement | >= 0, with 5% margin before detailed routing | -0.316 ns (-0.765 ns with met1 to met3 capacitance +12%), -1.697 ns at global route (open) | place 12 |
+| Clock tree, trial on place 12 | balanced over flops and SRAM clock pins | about 6 ns insertion at ss, 5.06 ns setup skew against the solver's gate, -1.56 ns and 1,597 hold buffers after repair (open) | `make flow-cts`, place 12 |
 | Hold-buffer area | under 8% of cells | 1.37% | route 02 (`check_layout.tcl`) |
 | Link port-register spread at ss | 366 ps from the mean | 432 ps (open) | route 02 (`check_layout.tcl`, extracted) |
 | Setup, func, ss | >= 0 | -2.698 ns (open) | whole run, route 02 |
