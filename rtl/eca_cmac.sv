@@ -7,6 +7,8 @@ module eca_cmac
 )
 (
     input  logic                          clk,
+    input  logic                          core_clk,
+    input  logic                          solver_enable,
     input  logic                          rst_n,
     input  logic                          scan_en,
 
@@ -320,8 +322,8 @@ module eca_cmac
         logic [P-1:0] sum_part_im;
 
         eca_clock_gate u_clock_gate (
-            .clk         (clk),
-            .enable      (partial_valid && partial_control.set == x[0]),
+            .clk         (core_clk),
+            .enable      (solver_enable && partial_valid && partial_control.set == x[0]),
             .test_enable (scan_en),
             .gated_clk   (set_clk)
         );
@@ -339,8 +341,8 @@ module eca_cmac
     logic sum_clk;
 
     eca_clock_gate u_last_clock_gate (
-        .clk         (clk),
-        .enable      (partial_valid && partial_control.last),
+        .clk         (core_clk),
+        .enable      (solver_enable && partial_valid && partial_control.last),
         .test_enable (scan_en),
         .gated_clk   (last_clk)
     );
@@ -352,8 +354,8 @@ module eca_cmac
 
     // Take a finished sum the cycle after its last accumulate, before the set can overwrite it
     eca_clock_gate u_sum_clock_gate (
-        .clk         (clk),
-        .enable      (resolve_valid),
+        .clk         (core_clk),
+        .enable      (solver_enable && resolve_valid),
         .test_enable (scan_en),
         .gated_clk   (sum_clk)
     );

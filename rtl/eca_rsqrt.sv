@@ -4,6 +4,8 @@ module eca_rsqrt
   import eca_pkg::*;
 (
     input  logic                 clk,
+    input  logic                 core_clk,
+    input  logic                 solver_enable,
     input  logic                 rst_n,
     input  logic                 scan_en,
     input  logic                 start,
@@ -119,8 +121,8 @@ module eca_rsqrt
     logic step_clk;
 
     eca_clock_gate u_clock_gate (
-        .clk         (clk),
-        .enable      (start || count != 5'd0),
+        .clk         (core_clk),
+        .enable      (solver_enable && (start || count != 5'd0)),
         .test_enable (scan_en),
         .gated_clk   (step_clk)
     );

@@ -4,6 +4,8 @@ module eca_solve_seq
   import eca_pkg::*;
 (
     input  logic                                  clk,
+    input  logic                                  core_clk,
+    input  logic                                  solver_enable,
     input  logic                                  rst_n,
     input  logic                                  scan_en,
 
@@ -804,8 +806,8 @@ module eca_solve_seq
     logic writer_clk;
 
     eca_clock_gate u_writer_clock_gate (
-        .clk         (clk),
-        .enable      (writer_start),
+        .clk         (core_clk),
+        .enable      (solver_enable && writer_start),
         .test_enable (scan_en),
         .gated_clk   (writer_clk)
     );
@@ -941,8 +943,8 @@ module eca_solve_seq
         logic [WORK_BITS-1:0]      pivot_request_mantissa;
 
         eca_clock_gate u_claim_clock_gate (
-            .clk         (clk),
-            .enable      (claim[x]),
+            .clk         (core_clk),
+            .enable      (solver_enable && claim[x]),
             .test_enable (scan_en),
             .gated_clk   (claim_clk)
         );
@@ -955,8 +957,8 @@ module eca_solve_seq
 
         // Keep the finished subband for the writer
         eca_clock_gate u_taps_clock_gate (
-            .clk         (clk),
-            .enable      (!claim[x] && issue[x] && candidate[x].final_step),
+            .clk         (core_clk),
+            .enable      (solver_enable && !claim[x] && issue[x] && candidate[x].final_step),
             .test_enable (scan_en),
             .gated_clk   (taps_clk)
         );
@@ -968,8 +970,8 @@ module eca_solve_seq
         end
 
         eca_clock_gate u_request_clock_gate (
-            .clk         (clk),
-            .enable      (pivot_valid && pivot_set == x[0]),
+            .clk         (core_clk),
+            .enable      (solver_enable && pivot_valid && pivot_set == x[0]),
             .test_enable (scan_en),
             .gated_clk   (request_clk)
         );
@@ -996,8 +998,8 @@ module eca_solve_seq
         step_t step;
 
         eca_clock_gate u_clock_gate (
-            .clk         (clk),
-            .enable      (launch || claim[x] || issue[x]),
+            .clk         (core_clk),
+            .enable      (solver_enable && (launch || claim[x] || issue[x])),
             .test_enable (scan_en),
             .gated_clk   (step_clk)
         );

@@ -38,6 +38,7 @@ module eca_solver
     localparam int TAG_BITS = 3 + TAP_INDEX_BITS + EBASE_BITS + RESULT_TAG_BITS;
 
     logic gated_clk;
+    logic solver_enable;
 
     // Sequencer
     logic                                 entry_read_valid;
@@ -91,10 +92,13 @@ module eca_solver
     logic signed [DELTA_BITS-1:0]         delta_re;
     logic signed [DELTA_BITS-1:0]         delta_im;
 
-    // Gate the clock while idle
+    // Gate the clock while idle. Every other gate of the solver takes clk and this enable too,
+    // because a gate clocked by another makes the clock tree balance branches two gates deep.
+    assign solver_enable = busy || launch;
+
     eca_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (busy || launch),
+        .enable      (solver_enable),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
@@ -108,6 +112,8 @@ module eca_solver
 
     eca_solve_seq u_seq (
         .clk                 (gated_clk),
+        .core_clk            (clk),
+        .solver_enable       (solver_enable),
         .rst_n               (rst_n),
         .scan_en             (scan_en),
         .launch              (launch),
@@ -450,6 +456,8 @@ module eca_solver
         .TAG_BITS (TAG_BITS)
     ) u_cmac (
         .clk              (gated_clk),
+        .core_clk         (clk),
+        .solver_enable    (solver_enable),
         .rst_n            (rst_n),
         .scan_en          (scan_en),
         .issue_valid      (entry_mac_valid),
@@ -512,15 +520,17 @@ module eca_solver
     assign {result_dest, result_dest_index, result_write, result_write_row, result_write_column, result_forward_y} = result_tag;
 
     eca_rsqrt u_rsqrt (
-        .clk         (gated_clk),
-        .rst_n       (rst_n),
-        .scan_en     (scan_en),
-        .start       (root_start),
-        .mantissa    (root_mantissa),
-        .ready       (root_ready),
-        .lookahead   (root_lookahead),
-        .done        (root_done),
-        .root        (root)
+        .clk           (gated_clk),
+        .core_clk      (clk),
+        .solver_enable (solver_enable),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .start         (root_start),
+        .mantissa      (root_mantissa),
+        .ready         (root_ready),
+        .lookahead     (root_lookahead),
+        .done          (root_done),
+        .root          (root)
     );
 
     // Register writes: reads that fill the pivot row, results and roots
@@ -549,8 +559,8 @@ module eca_solver
             end
 
             eca_clock_gate u_clock_gate (
-                .clk         (gated_clk),
-                .enable      (fill || update),
+                .clk         (clk),
+                .enable      (solver_enable && (fill || update)),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
@@ -576,15 +586,15 @@ module eca_solver
             assign root_update = root_done && root_set == x[0] && root_row == 3'(r);
 
             eca_clock_gate u_y_clock_gate (
-                .clk         (gated_clk),
-                .enable      (update),
+                .clk         (clk),
+                .enable      (solver_enable && update),
                 .test_enable (scan_en),
                 .gated_clk   (y_clk)
             );
 
             eca_clock_gate u_root_clock_gate (
-                .clk         (gated_clk),
-                .enable      (root_update),
+                .clk         (clk),
+                .enable      (solver_enable && root_update),
                 .test_enable (scan_en),
                 .gated_clk   (root_clk)
             );
@@ -611,9 +621,9 @@ module eca_solver
         logic [EXP_BITS-1:0] value;
 
         eca_clock_gate u_clock_gate (
-            .clk         (gated_clk),
-            .enable      (claim[x] || (result_valid && result_set == x[0] && result_forward_y
-                                       && exponent_greater(result_exp, y_largest[x]))),
+            .clk         (clk),
+            .enable      (solver_enable && (claim[x] || (result_valid && result_set == x[0] && result_forward_y
+                                                         && exponent_greater(result_exp, y_largest[x])))),
             .test_enable (scan_en),
             .gated_clk   (largest_clk)
         );
