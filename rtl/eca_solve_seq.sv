@@ -421,7 +421,7 @@ module eca_solve_seq
     logic                            ready [SOLVER_SETS];
     logic                            issue [SOLVER_SETS];
     logic                            read_taken;
-    logic                            younger;
+    logic                            clash;
 
     always_comb begin
         for (int x = 0; x < SOLVER_SETS; x++) begin
@@ -458,12 +458,12 @@ module eca_solve_seq
             ready[x] = running[x] && candidate[x].exists && sources_ready && root_ready_now && written_ready && gate_ready;
         end
 
-        // The elder slot first, then the other if it needs neither the bus nor the MAC that the elder takes
-        younger = !elder;
-        issue[elder] = ready[elder];
-        issue[younger] = ready[younger]
-                         && !(ready[elder] && candidate[elder].read && candidate[younger].read)
-                         && !(ready[elder] && candidate[elder].mac && candidate[younger].mac);
+        // The elder slot first, then the other if it needs neither the bus nor the MAC that the elder takes.
+        // Write each slot by its own expression, because a write through the elder index makes synthesis
+        // feed the array back into itself.
+        clash = (candidate[0].read && candidate[1].read) || (candidate[0].mac && candidate[1].mac);
+        issue[0] = ready[0] && !(elder && ready[1] && clash);
+        issue[1] = ready[1] && !(!elder && ready[0] && clash);
         read_taken = (issue[0] && candidate[0].read) || (issue[1] && candidate[1].read);
     end
 
