@@ -772,6 +772,21 @@ than 0.2 ns from the mean arrival are moved to nearby leaves nearer the
 mean. The SDC is then read again with propagated clocks, so the port
 budgets follow the tree, and setup and hold are repaired.
 
+Every clock gate is one level from ``clk``, and no gate is clocked by
+another. Each lane has one gate. The solver's own gate opens while the
+solver is busy or launching, and clocks every solver register that has
+no gate of its own. The solver's other 66 gates (the pivot-row entries,
+the y values, roots and largest y exponents, and those in the MAC, the
+sequencer and the reciprocal square root) also take ``clk``. Each one's
+enable is its own condition and the solver's enable, so it opens in
+exactly the cycles in which it would open behind the solver's gate, and
+the tree builder has only branches one gate deep to balance. With the
+inner gates behind the solver's gate (place 12), it put a chain of
+eleven delay buffers (3.0 ns at ss) at the head of the register tree to
+match the two-gate branches. Every enable is launched from flops and
+must meet its gate's setup at the rising edge of the gate's clock pin,
+which the tree reaches earlier than the registers behind the gate.
+
 Every flop is replaced by a scan flop after the floorplan and stitched by
 location after global placement into nine chains: chains 0 to 7 on
 ``clk`` and chain 8 on ``ctl_clk``. No chain mixes clocks, so no lockup
@@ -882,21 +897,27 @@ Mutant survivors
 ~~~~~~~~~~~~~~~~
 
 The mutation run (``signoff run signoff/ollerton_eca.toml --only
-mutants -j 4``) draws 30 mutants over all modules and 20 more in control
-logic. Sign-off could not try the survivors for equivalence on this
-design, because its proof model reports a combinational loop, so an
-equivalent mutant stays a survivor. The table gives every survivor of
-the default draw at commit 4f27bc6, numbered as sign-off reports them. A
-mutant called equivalent here changes no port in any cycle, for the
-reason given.
+mutants -j 6``) draws 30 mutants over all modules and 20 more in control
+logic. Sign-off tries each survivor for equivalence and replaces one that
+its proof shows to change no output. The table gives every survivor of
+the default draw at commit a12db27, numbered as sign-off reports them.
+The benches catch 29 of 30 and 18 of 20. A mutant called equivalent here
+changes no port in any cycle, for the reason given. Sign-off itself
+proved two more mutants of the draw equivalent and replaced them: the
+``PHASE_UPDATE`` match inverted in slot 1's ``following_step`` (21), and
+lane 2's ``in_valid`` stuck at 0 in the shadow load of sample 1 (106).
+Its proof did not run on the sequencer that wrote each slot's ``issue``
+through the elder slot's index, because that write formed a
+combinational loop.
 
-Each equivalent survivor was also simulated in lockstep. A copy of the
+The equivalent survivors were also simulated in lockstep. A copy of the
 testbench drove the RTL and sign-off's mutated model of the block with
 the same inputs, with the one mutant switched on in the model, through
 all 15 runs from a start of zeros. Every output except ``scan_out`` was
-compared at each falling edge of both clocks after both resets, and no
-survivor gave a difference. The caught mutant 96 gave differences in
-the same comparison, so it can fail.
+compared at each falling edge of both clocks while both resets were
+released, and neither survivor gave a difference. The caught mutant 96
+gave differences in the same comparison, so it can fail, and the model
+with no mutant gave none.
 
 .. list-table::
    :header-rows: 1
@@ -916,26 +937,6 @@ the same comparison, so it can fail.
        shift_p is at most shift_r + 12. With shift_r at most 32 and
        shift_p at least 1, the bias lies between 10 and 53, so bit 7 is
        always 0.
-   * - 14
-     - the test pin of the solver's own clock gate
-       (``u_solver.u_clock_gate``) stuck at 1, so the solver is clocked
-       while it is idle
-     - Equivalent. A solve ends only when no slot is running, ending or
-       waiting for the writer, no read is in flight and no coefficient
-       read is pending, and a slot ends only after its last result has
-       landed, so no work is in flight once ``busy`` falls. The extra
-       edges then load only data registers whose valid bits are 0, and
-       the sequencer holds its state. After a core reset in mid-solve
-       the registers without reset keep shifting instead of holding,
-       and a launch or a slot's claim loads them before they are read.
-   * - 21
-     - the ``PHASE_UPDATE`` match inverted in slot 1's
-       ``following_step``
-     - Equivalent. In sign-off's model the inverted match drives only
-       the 3-bit ``row`` field of slot 1's registered next step, and no
-       logic reads that field of the register, because the MAC takes
-       its row from the step decoded again at the end of the operand
-       delay line.
    * - 91
      - lane 2's ``term`` counter without reset
      - Equivalent. ``term`` is used only while ``running`` is high, and
@@ -949,13 +950,6 @@ the same comparison, so it can fail.
        instead of holding the last byte. The interface specification
        does not say what ``ctl_tx_data`` carries while ``ctl_tx_valid``
        is low, so no test can fail it without a rule there.
-   * - 106
-     - lane 2's ``in_valid`` stuck at 0 in the shadow load of sample 1
-     - Equivalent. The mutant stops lane 2 from loading x_1 into its
-       regressor copy (sign-off's model applies it to the load of
-       sample 1 only). Lane 2 owns R34 to R57 (Term to lane map), which
-       use x_3 to x_7 alone, so its copy of x_1 reaches no product and no
-       port, whatever the link sends.
 
 RTL freeze
 ----------
@@ -1006,6 +1000,16 @@ global route without overflow (place 07 to place 12), and the outline in
        placement
      - lanes +398 cells and +6,765 um2 (65,029 cells at 0000153); with
        the smaller solver, 57,067 cells and 523,216 um2 at 4f8b108
+   * - every solver clock gate clocked from ``clk`` with the solver's
+       enable in its own, and each sequencer slot's ``issue`` written by
+       its own expression
+     - place 12: the tree builder matched the solver's two-gate branches
+       with eleven delay buffers (3.0 ns at ss) at the head of the
+       register tree, and sign-off's proof model found a combinational
+       loop, which Yosys traced to ``issue``
+     - 57,068 cells and 525,126 um2 at a12db27, against 57,067 and
+       523,216 at 98e5d6a (+513 um2 of it in ``eca_norm``, whose RTL did
+       not change)
 
 Change after the first freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

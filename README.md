@@ -61,8 +61,8 @@ the withdrawn RTL and stand only as the last whole sign-off run.
 | Readout latency | 5 cycles | 4 | `make bench` |
 | Bench runs | all pass | 12 of 12, and `start_launch`, `swap_delay`, `reset_solve` | `make bench` |
 | Solver unit bench | bit-exact and cycle-exact | 6 cases, last write at 6,807 cycles after launch as modelled | `make unit-test` |
-| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | `make coverage` in CI, RTL of 4f8b108 |
-| Mutants | 85% (all), 70% (control) | 27 of 30, 17 of 20 (survivors below) | `make mutants` in CI, RTL of 4f8b108 |
+| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | `make coverage`, RTL of a12db27 |
+| Mutants | 85% (all), 70% (control) | 29 of 30, 18 of 20 (survivors below) | `signoff run --only mutants -j 6`, RTL of a12db27 |
 | Gate-level bench | all runs on both netlists | 12 of 12 on the area-script synthesized netlist of 66328fd; no final netlist yet | `signoff --only gatesim` |
 | Control outputs after reset | none unknown | none | `make xcheck` in CI, speed-script synthesized netlist |
 | Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 57,067 (speed script); 80,502 with the area script on 66328fd | `make flow-synth` |
@@ -112,18 +112,19 @@ Open:
 - The clock tree. On place 12 the tree builder gave each of the smaller
   solver's 67 gated clocks a tree of its own, 5.06 ns of setup skew
   against the main tree, whose insertion delay is about 6 ns at ss, and
-  1,597 hold buffers (`runs/place_12.rst`). The gates have not been
-  through gate-level simulation or sign-off's checks yet.
-- Mutant survivors (the plan, section Mutant survivors): 1, 14, 21, 91
-  and 106 change no port, and each has its reason there. 103 changes
-  `ctl_tx_data` only while `ctl_tx_valid` is low, which the interface
-  specification leaves undefined, so it stays until the specification
-  says what the port carries then. Sign-off's own equivalence proof does
-  not run on this design, because its proof model reports a
-  combinational loop. Yosys reports a structural loop through `issue`
-  in `rtl/eca_solve_seq.sv`, which is written through a variable index
-  (elder and younger slot); it is the likely cause and has not been
-  rewritten yet.
+  1,597 hold buffers (`runs/place_12.rst`). Since commit decb681 every
+  clock gate is one level from `clk` (the plan, section Clock tree and
+  scan), so the two-gate branches that the builder's delay chain matched
+  are gone. The tree has not been built again since, and the gates have
+  not been through gate-level simulation or sign-off's checks yet.
+- Mutant survivors (the plan, section Mutant survivors): 1 and 91 change
+  no port, and each has its reason there. 103 changes `ctl_tx_data` only
+  while `ctl_tx_valid` is low, which the interface specification leaves
+  undefined, so it stays until the specification says what the port
+  carries then. Since the sequencer writes each slot's `issue` by its own
+  expression (a12db27), Yosys finds no combinational loop in the block,
+  and sign-off's proof of equivalent mutants runs. It proved 21 and 106
+  of the draw equivalent.
 - No routed database of the in-place RTL, so every layout check is open.
   `signoff/pending` lists route 02's misses, with its routing and clock
   rows brought to place 12.
