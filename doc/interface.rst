@@ -329,6 +329,10 @@ reset meanwhile. ``ctl_tx_valid`` is held with its byte until
 ``ctl_tx_ready``, and may be low for a cycle between bytes.
 ``ctl_rx_ready`` may also drop for a cycle after each byte it takes.
 
+While ``ctl_tx_valid`` is low, ``ctl_tx_data`` holds the last byte
+transferred on ``ctl_tx``. It is 0x00 from a controller reset until the
+first transfer after it. A core reset alone does not change it.
+
 Solve
 -----
 
