@@ -559,6 +559,7 @@ module ollerton_eca_tb;
   longint responses_done;
   int status_outstanding;
   bit ctl_lock;
+  logic [7:0] tx_idle_data;
 
   localparam int TX_READY_HIGH = 0;
   localparam int TX_READY_RANDOM = 1;
@@ -600,6 +601,7 @@ module ollerton_eca_tb;
   always @(negedge ctl_rst_n) begin
     ctl_queue.delete();
     ctl_rx_valid = 1'b0;
+    tx_idle_data = 8'h00;
     response_partial.delete();
     status_outstanding = 0;
   end
@@ -614,13 +616,22 @@ module ollerton_eca_tb;
     previous_valid = 1'b0;
     previous_ready = 1'b0;
     previous_data = '0;
+    tx_idle_data = 8'h00;
     wait (clocks_ready);
     forever begin
       @(ctl_sample);
+
+      // Check the idle value, also during a controller reset
+      if (checks_armed && ctl_tx_valid !== 1'b1 && ctl_tx_data !== tx_idle_data) begin
+        bench.fail($sformatf("ctl_tx_data %02h while ctl_tx_valid is low, expected %02h (the last byte transferred, 00 after a controller reset)",
+                             ctl_tx_data, tx_idle_data));
+      end
+
       if (checks_armed && ctl_rst_n && ctl_open_edges > 1) begin
         if (previous_valid && !previous_ready && ctl_tx_valid !== 1'b1) bench.fail("ctl_tx_valid dropped before ctl_tx_ready");
         if (previous_valid && !previous_ready && ctl_tx_data !== previous_data) bench.fail("ctl_tx_data changed while waiting for ctl_tx_ready");
         if (ctl_tx_valid === 1'b1 && ctl_tx_ready) begin
+          tx_idle_data = ctl_tx_data;
           response_partial.push_back(ctl_tx_data);
           if (response_partial.size() == 1) begin
             if (status_outstanding <= 0) bench.fail($sformatf("response byte %02h with no STATUS request outstanding", ctl_tx_data));
