@@ -897,11 +897,13 @@ Mutant survivors
 ~~~~~~~~~~~~~~~~
 
 The mutation run (``signoff run signoff/ollerton_eca.toml --only
-mutants -j 6``) draws 30 mutants over all modules and 20 more in control
+mutants -j 4``) draws 30 mutants over all modules and 20 more in control
 logic. Sign-off tries each survivor for equivalence and replaces one that
 its proof shows to change no output. The table gives every survivor of
-the default draw at commit a12db27, numbered as sign-off reports them.
-The benches catch 29 of 30 and 18 of 20. A mutant called equivalent here
+the default draw at commit aceeaab (the RTL of a12db27), numbered as
+sign-off reports them, and mutant 103, which survived until the interface
+specification defined ``ctl_tx_data`` while ``ctl_tx_valid`` is low.
+The benches catch 29 of 30 and 19 of 20. A mutant called equivalent here
 changes no port in any cycle, for the reason given. Sign-off itself
 proved two more mutants of the draw equivalent and replaced them: the
 ``PHASE_UPDATE`` match inverted in slot 1's ``following_step`` (21), and
@@ -945,11 +947,13 @@ with no mutant gave none.
        registers, whose products are written only under ``term_valid``.
    * - 103
      - ``tx_remaining == 0`` stuck at 0 in the logic of ``ctl_tx_data``
-     - Not killed. After the last byte of a status response,
+     - Caught. After the last byte of a status response,
        ``ctl_tx_data`` changes to 0x00 while ``ctl_tx_valid`` is low,
-       instead of holding the last byte. The interface specification
-       does not say what ``ctl_tx_data`` carries while ``ctl_tx_valid``
-       is low, so no test can fail it without a rule there.
+       instead of holding the last byte transferred as the interface
+       specification requires (section Status response). The testbench
+       compares the idle value with that rule in every ``ctl_clk``
+       cycle, and the ``ctl_reset`` run fails when the byte drops to
+       0x00 after a response.
 
 RTL freeze
 ----------

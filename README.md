@@ -61,8 +61,8 @@ the withdrawn RTL and stand only as the last whole sign-off run.
 | Readout latency | 5 cycles | 4 | `make bench` |
 | Bench runs | all pass | 12 of 12, and `start_launch`, `swap_delay`, `reset_solve` | `make bench` |
 | Solver unit bench | bit-exact and cycle-exact | 6 cases, last write at 6,807 cycles after launch as modelled | `make unit-test` |
-| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | `make coverage`, RTL of a12db27 |
-| Mutants | 85% (all), 70% (control) | 29 of 30, 18 of 20 (survivors below) | `signoff run --only mutants -j 6`, RTL of a12db27 |
+| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | `make coverage`, RTL of a12db27, testbench of aceeaab |
+| Mutants | 85% (all), 70% (control) | 29 of 30, 19 of 20 (survivors below) | `signoff run --only mutants -j 4`, RTL of a12db27, testbench of aceeaab |
 | Gate-level bench | all runs on both netlists | 12 of 12 on the area-script synthesized netlist of 66328fd; no final netlist yet | `signoff --only gatesim` |
 | Control outputs after reset | none unknown | none | `make xcheck` in CI, speed-script synthesized netlist |
 | Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 57,067 (speed script); 80,502 with the area script on 66328fd | `make flow-synth` |
@@ -118,13 +118,13 @@ Open:
   are gone. The tree has not been built again since, and the gates have
   not been through gate-level simulation or sign-off's checks yet.
 - Mutant survivors (the plan, section Mutant survivors): 1 and 91 change
-  no port, and each has its reason there. 103 changes `ctl_tx_data` only
-  while `ctl_tx_valid` is low, which the interface specification leaves
-  undefined, so it stays until the specification says what the port
-  carries then. Since the sequencer writes each slot's `issue` by its own
-  expression (a12db27), Yosys finds no combinational loop in the block,
-  and sign-off's proof of equivalent mutants runs. It proved 21 and 106
-  of the draw equivalent.
+  no port, and each has its reason there. 103, which changes
+  `ctl_tx_data` only while `ctl_tx_valid` is low, is caught since the
+  interface specification says that the port holds the last byte
+  transferred then and the testbench checks it. Since the sequencer
+  writes each slot's `issue` by its own expression (a12db27), Yosys finds
+  no combinational loop in the block, and sign-off's proof of equivalent
+  mutants runs. It proved 21 and 106 of the draw equivalent.
 - No routed database of the in-place RTL, so every layout check is open.
   `signoff/pending` lists route 02's misses, with its routing and clock
   rows brought to place 12.
