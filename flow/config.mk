@@ -74,6 +74,9 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/gpl_pre.tcl
 # and the global route overflowed more (73,342 against 25,154 free)
 export ECA_UNIT_REGIONS ?= 0
 export ECA_CHANNEL_BLOCKS ?= 0
+# Hold the north and south bands to a quarter of their rows, so they keep their tracks for the write wraps of
+# rows 1 and 3 (100 turns it off; place 15: overflow 40,159 to 33,653, and 528 and 552 to 18 and 34 in the bands themselves)
+export ECA_EDGE_BAND_DENSITY ?= 25
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Buffer the ports with buf_4, since the smallest buffer that the tool picks is the slow clkdlybuf4s25_1

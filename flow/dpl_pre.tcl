@@ -13,5 +13,15 @@ foreach region [$block getRegions] {
 }
 puts "dpl_pre: dropped $dropped placement regions"
 
+# Drop the partial blockages too, because the detailed placer takes any blockage as a full one
+set partial 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] < 100.0} {
+        odb::dbBlockage_destroy $blockage
+        incr partial
+    }
+}
+puts "dpl_pre: dropped $partial partial blockages"
+
 # Keep tie cells off their neighbours, because conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

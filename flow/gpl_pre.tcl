@@ -30,3 +30,8 @@ if {[info exists ::env(ECA_UNIT_REGIONS)] && $::env(ECA_UNIT_REGIONS)} {
 if {[info exists ::env(ECA_CHANNEL_BLOCKS)] && $::env(ECA_CHANNEL_BLOCKS)} {
     source [file join [file dirname [info script]] channel_blocks.tcl]
 }
+
+# Keep the north and south bands for the write wraps
+if {[info exists ::env(ECA_EDGE_BAND_DENSITY)] && $::env(ECA_EDGE_BAND_DENSITY) < 100} {
+    source [file join [file dirname [info script]] edge_bands.tcl]
+}

@@ -364,3 +364,73 @@ Runs
      - n/a
      -
      - place_12
+   * - place 13, write faces to the logic bands
+     - RTL of 4f8b108, outline 7582908, rows 1 R0, 2 MX, 3 MX, coefficient store R180 (scratch)
+     - detailed placement, global route (5 rounds)
+     - -0.716 (-1.583 at global route)
+     - -7.32 (-328.07 at global route)
+     - 
+     - 54,837 after 5 rounds
+     - n/a
+     - 
+     - place_13
+   * - place 14, one-level clock gates
+     - RTL of 9b0dde7, outline 7582908
+     - detailed placement, global route (5 rounds)
+     - +0.057 (-0.872 at global route)
+     - 0.00 (-5.49 at global route)
+     - 0.056 (ff, before the tree)
+     - 40,159 after 5 rounds
+     - n/a
+     - 620,314 placed (59,433 cells)
+     - place_14
+   * - cts 03, tree on place 14
+     - RTL of 9b0dde7, outline 7582908
+     - clock tree and its repair
+     - +0.001 (after ``cts_post.tcl``)
+     - 
+     - +0.05, 1,816 hold buffers
+     - n/a
+     - n/a
+     - 
+     - place_14
+   * - place 14, calibration on the die cap
+     - RTL of 9b0dde7, scratch outline at 37% (die 2,454.56 x 1,640.16 um)
+     - detailed placement, global route (5 rounds)
+     - -0.822 (-1.728 at global route)
+     - -4.66 (-29.58 at global route)
+     - 0.066 (ff, before the tree)
+     - 18,367 after 5 rounds
+     - n/a
+     - 623,124 placed (59,966 cells)
+     - place_14
+   * - place 15, north and south bands at 25%
+     - RTL of 9b0dde7, outline 7582908, ``ECA_EDGE_BAND_DENSITY = 25``
+     - detailed placement, global route (5 rounds)
+     - -0.096 (-1.011 at global route)
+     - -0.10 (-19.15 at global route)
+     - 0.071 (ff, before the tree)
+     - 33,653 after 5 rounds
+     - n/a
+     - 617,108 placed (59,040 cells)
+     - place_15
+   * - place 15, bands at 25% and every row turned
+     - RTL of 9b0dde7, outline 7582908, rows 1 R0, 2 MX, 3 MX (scratch)
+     - detailed placement, global route (5 rounds)
+     - -0.741 (-1.976 at global route)
+     - -6.22 (-192.03 at global route)
+     - 0.054 (ff, before the tree)
+     - 74,630 after 5 rounds
+     - n/a
+     - 627,896 placed (60,288 cells)
+     - place_15
+   * - place 15, first try
+     - RTL of 9b0dde7, outline 7582908, bands at 25% without the drop before detailed placement
+     - detailed placement failed (554 cells, DPL-0036)
+     - 
+     - 
+     - 
+     - not obtained
+     - n/a
+     - 
+     - place_15
