@@ -8,17 +8,18 @@ Cholesky factorization, and writes eight complex 16-bit taps per subband
 into a two-page coefficient store that the FPGA reads. It is one flat block
 in sky130hd at 81.92 MHz (ss_100C_1v60) with nine 512x32 SRAM macros.
 
-![Placement of the in-place RTL](runs/place_12.png)
+![Placement of the in-place RTL](runs/place_15.png)
 
-*Place 12 (`runs/place_12.rst`): the nine SRAM macros in a 3 by 3 grid,
-the solver (red) in band B, the west strip and the south-west corner,
-lanes 0 to 2 in the north channel and H1, lane 3 at the east end of
-band B.*
+*Place 15 (`runs/place_15.rst`): the nine SRAM macros in a 3 by 3 grid,
+the solver (red) in band B, the gaps beside rows 2 and 3 and the
+south-west corner, lanes 0 to 2 in H1 and the gaps beside row 1, lane 3
+at the east end of band B, and the north and south bands kept almost
+free for the write wraps.*
 
 ## Status
 
-The block is not signed off. The layout does not route yet, and the
-second RTL freeze has not been declared.
+The block is not signed off. The layout does not route, and the second
+RTL freeze has not been declared.
 
 The first freeze (commit 66123be) held each subband being solved in two
 register working sets. Its layout (route 02) went through the whole
@@ -29,30 +30,34 @@ withdrawn (the plan, section Change after the first freeze). The solver
 now factors each subband in place in the lane macros, over one shared
 bus with a normalizer in each lane (the plan, section Solver). It is
 verified against the bit-exact model and the schedule model at the
-top level and on its own, and it has been placed and globally routed
-(`runs/place_07.rst` to `runs/place_12.rst`), but not detail-routed.
+top level and on its own, and it has been placed, globally routed and
+given a clock tree (`runs/place_07.rst` to `runs/place_15.rst`), but not
+detail-routed.
 
-Since place 09 the lanes resolve their product in the accumulate stage,
-which took placed setup from -0.963 to +0.231 ns (place 10), and the
-solver is a quarter smaller with the same behaviour (29,894 to 21,992
-cells). The netlist is now 57,067 cells and 523,216 um2 with ABC's speed
-script, and `flow/outline.py` derives a die of 2,365.32 x 1,580.32 um at
-46.14% from it. Global routing keeps a quarter of met1 and a fifth of
-met2 for pin access, which halved the overflow of place 09 (place 11).
+The netlist of 9b0dde7 is 57,068 cells and 525,126 um2 with ABC's speed
+script, 46.30% of the core of the outline that `flow/outline.py` derived
+for place 12 (die 2,365.32 x 1,580.32 um). Every clock gate is now one
+level from `clk`, which removed the tree builder's delay chain and took
+setup after the tree from -3.00 to +0.001 ns (place 14). Placed setup is
+-0.096 ns at ss (place 15).
 
-The block still does not route. Place 12 leaves 43,958 of global-route
-overflow after five rounds, 21,221 of it on nets routed straight across
-macros. The placer puts a lane's cells on both sides of its macros,
-since it measures wires through them, and the global router does not
-detour those nets even beside empty gaps (place 12) or with each lane
-held in its column (place 11). The smaller netlist routes worse than the
-larger one (22,422 on place 10's database), because at 46% its die
-shrinks while the lanes and their crossing signals stay the same. Placed
-setup misses by 0.316 ns in the solver's MAC and operand select.
+The block does not route in its 3 by 3 arrangement. With the north and
+south bands kept for the write wraps, place 15 leaves 33,653 of
+global-route overflow after five rounds, 19,770 of it on nets routed
+straight across macros, most of them the lanes' write wraps. Every band
+is full along its length and every gap along its height (place 13): the
+logic of a lane or of the solver lies in channels 35 to 176 um wide and
+up to 2.2 mm long, and a net that must cross a macro row overflows the
+macro rather than a full band. At 46% the channels already hold 60% to
+78% of their rows after scan and repair, against the 65% of R15. Turning
+the rows so that only read data wraps made it worse (places 13 and 15),
+and even on the largest outline that the locked die cap allows (36.97%),
+18,367 of overflow remained (place 14).
 
-Figures of the RTL and its placement are from the RTL merged at 4f8b108
-and the outline of 7582908; the layout figures marked route 02 come from
-the withdrawn RTL and stand only as the last whole sign-off run.
+Figures of the RTL and its placement are from the RTL of 9b0dde7 and the
+outline of 7582908 unless the table says otherwise; the layout figures
+marked route 02 come from the withdrawn RTL and stand only as the last
+whole sign-off run.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -64,14 +69,16 @@ the withdrawn RTL and stand only as the last whole sign-off run.
 | Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | `make coverage`, RTL of a12db27, testbench of aceeaab |
 | Mutants | 85% (all), 70% (control) | 29 of 30, 19 of 20 (survivors below) | `signoff run --only mutants -j 4`, RTL of a12db27, testbench of aceeaab |
 | Gate-level bench | all runs on both netlists | 12 of 12 on the area-script synthesized netlist of 66328fd; no final netlist yet | `signoff --only gatesim` |
-| Control outputs after reset | none unknown | none | `make xcheck` in CI, speed-script synthesized netlist |
-| Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 57,067 (speed script); 80,502 with the area script on 66328fd | `make flow-synth` |
-| Outline | 3:2 at 46%, fixed at freeze | 2,365.32 x 1,580.32 um die, 46.14% (derived, not frozen) | `flow/outline.py`, `flow/check_targets.py` in CI |
-| Global route | no overflow | 43,958 after 5 rounds (open) | place 12 |
-| Setup, func, ss, placement | >= 0, with 5% margin before detailed routing | -0.316 ns (-0.765 ns with met1 to met3 capacitance +12%), -1.697 ns at global route (open) | place 12 |
-| Clock tree, trial on place 12 | balanced over flops and SRAM clock pins | about 6 ns insertion at ss, 5.06 ns setup skew against the solver's gate, -1.56 ns and 1,597 hold buffers after repair (open) | `make flow-cts`, place 12 |
-| Hold-buffer area | under 8% of cells | 1.37% | route 02 (`check_layout.tcl`) |
-| Link port-register spread at ss | 366 ps from the mean | 432 ps (open) | route 02 (`check_layout.tcl`, extracted) |
+| Control outputs after reset | none unknown | none | `make xcheck`, speed-script synthesized netlist of a12db27 |
+| Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 57,068 (speed script); 80,502 with the area script on 66328fd | `make flow-synth` |
+| Outline | 3:2 at 46%, fixed at freeze | 2,365.32 x 1,580.32 um die, 46.30% (derived for place 12, not frozen) | `flow/outline.py`, `flow/check_targets.py` |
+| Channel density after scan | 65% (R15) | 17% to 78%; west strip 77.8%, H1 73.3%, V1.2 77.5% (open) | place 15 |
+| Global route | no overflow | 33,653 after 5 rounds, 19,770 over macros (open) | place 15 |
+| Setup, func, ss, placement | >= 0, with 5% margin before detailed routing | -0.096 ns (-0.490 ns with met1 to met3 capacitance +12%), -1.011 ns at global route (open) | place 15 |
+| Clock tree | balanced over flops and SRAM clock pins | no delay buffers, 4.60 ns setup skew against a lane gate (met, +4.07 ns), about 6 ns insertion at ss, +0.001 ns and 1,816 hold buffers after repair | ORFS clock-tree step on place 14 |
+| Link port-register spread at ss | 366 ps from the mean | 341 ps on placement parasitics (tree of place 14); 432 ps extracted on route 02 (open) | `flow/cts_ports.tcl`, route 02 (`check_layout.tcl`) |
+| Shift-mode reset path at ss | >= 0 | -8.58 ns with a 12 ns bound; met (+9.48 ns worst of its group) with one shift period | OpenSTA on the tree of place 14, constraints of 340dcad |
+| Hold-buffer area | under 8% of cells | 0.6% after the tree of place 14; 1.37% on route 02 | `flow/cts_post.tcl`, route 02 (`check_layout.tcl`) |
 | Setup, func, ss | >= 0 | -2.698 ns (open) | whole run, route 02 |
 | Hold, func, ss / tt / ff | >= 0 | -0.168 / -0.160 / -0.100 ns (open) | whole run, route 02 |
 | Routing, antennas, DRC, LVS | clean | 36,170 markers, 1,329 nets, 115,971 violations, 2,112 shorts (open) | whole run, route 02 |
@@ -98,25 +105,24 @@ Closed:
   to fail on a damaged input.
 
 Open:
-- Routability of the in-place netlist (`runs/place_07.rst` to
-  `runs/place_12.rst`). The solver's area and the lanes' product adders
-  are done, and lane regions, empty gaps and a uniform density were
-  tried and not taken. Even on a 40% outline, placed as a calibration,
-  17,473 of overflow remained, 11,926 of it over macros. What is left is
-  a placement that keeps each lane's cells on one side of its macros, or
-  an arrangement whose lane loops do not wrap around a macro. The second
-  RTL freeze and the outline wait for a global route without overflow.
-- Placed setup in the solver (-0.316 ns at placement, -1.697 ns at
-  global route): the MAC's accumulate, the sequencer's operand select
-  and the normalizer's writes into the pivot-row entries.
-- The clock tree. On place 12 the tree builder gave each of the smaller
-  solver's 67 gated clocks a tree of its own, 5.06 ns of setup skew
-  against the main tree, whose insertion delay is about 6 ns at ss, and
-  1,597 hold buffers (`runs/place_12.rst`). Since commit decb681 every
-  clock gate is one level from `clk` (the plan, section Clock tree and
-  scan), so the two-gate branches that the builder's delay chain matched
-  are gone. The tree has not been built again since, and the gates have
-  not been through gate-level simulation or sign-off's checks yet.
+- Routability (`runs/place_07.rst` to `runs/place_15.rst`). Lane
+  regions, empty gaps beside rows 1 and 2, a uniform density, turned
+  rows and the edge bands were tried; only the edge bands were taken.
+  The overflow is set by channel capacity along the bands and the gaps,
+  and by the router's choice to cross a macro rather than a full band,
+  and it stays at 17,473 to 18,367 even on a 40% outline and on the die
+  cap. A layout that routes needs an arrangement with wider logic
+  regions or a smaller netlist against the same macros, and the second
+  RTL freeze and the outline wait for it.
+- Channel density after scan is over the 65% of R15 in the west strip,
+  H1 and V1.2 (place 15).
+- Setup at global route (-1.011 ns on place 15): lane 3's accumulate,
+  the sequencer's operand select into the MAC and lane 1's accumulate
+  from its read capture lead (place 14).
+- The clock tree's insertion delay, about 6 ns at ss. The gates are one
+  level deep since decb681 and the delay chain is gone, but the trees
+  have not been through detailed routing, gate-level simulation or
+  sign-off's checks.
 - Mutant survivors (the plan, section Mutant survivors): 1 and 91 change
   no port, and each has its reason there. 103, which changes
   `ctl_tx_data` only while `ctl_tx_valid` is low, is caught since the
@@ -125,17 +131,15 @@ Open:
   writes each slot's `issue` by its own expression (a12db27), Yosys finds
   no combinational loop in the block, and sign-off's proof of equivalent
   mutants runs. It proved 21 and 106 of the draw equivalent.
-- No routed database of the in-place RTL, so every layout check is open.
-  `signoff/pending` lists route 02's misses, with its routing and clock
-  rows brought to place 12.
-- The link port-register spread and the shift-mode reset path of route 02
-  (-9.17 ns) have not been revisited on a new layout.
+- No detail-routed database of the in-place RTL, so every layout check
+  is open. `signoff/pending` lists route 02's misses, with its routing,
+  clock and shift rows brought to places 14 and 15.
 - The ECO of the kit's late update (`make eco`, `make eco-checks`,
   `signoff/ollerton_eca_eco.toml`, guide `doc/eco.rst`) and the hand-off
   views (`make handoff`, guide `doc/integration.rst`) were proven on route
   02 only (`runs/eco_01.rst`). Their figures on a signed-off base are not
   measured yet.
-- `make signoff` from a clean checkout has not been run.
+- `make signoff` from a clean checkout has not been run to its end.
 
 ## Tools
 
