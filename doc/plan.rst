@@ -740,6 +740,22 @@ has about 56,000 um2 of rows for lane 0's 60,100 um2. The arrangement therefore
 has to change before the freeze, with fewer signals crossing row 2 and the
 N and S channels put to use, and be planned again with this script.
 
+The placements since then bear that out. On the netlist of 9b0dde7
+(525,126 um2 at synthesis) scan and repair bring the cells to about
+620,000 um2, 58% of the rows in the channels. The north and south bands
+are held to 25% in global placement, so they keep their tracks for the
+write wraps (``flow/edge_bands.tcl``), and the other channels then hold
+51% to 78%. Every band is full along its length and every gap along its
+height, and global routing leaves 33,653 of overflow, mostly the write
+wraps routed straight across the macros (``runs/place_15.rst``). Turning
+the rows so that only read data wraps, holding the lanes in their
+columns, emptying the gaps and a uniform density each did worse, and the
+largest outline within the die cap (36.97%) still left 18,367
+(``runs/place_14.rst``). With 84% of the free area needed for rows at
+65%, no channel can be left to routing alone, so the block needs wider
+logic regions or a smaller netlist against the same macros before it
+routes with signals on met1 to met4.
+
 Pins
 ~~~~
 
