@@ -751,10 +751,11 @@ wraps routed straight across the macros (``runs/place_15.rst``). Turning
 the rows so that only read data wraps, holding the lanes in their
 columns, emptying the gaps and a uniform density each did worse, and the
 largest outline within the die cap (36.97%) still left 18,367
-(``runs/place_14.rst``). With 84% of the free area needed for rows at
-65%, no channel can be left to routing alone, so the block needs wider
-logic regions or a smaller netlist against the same macros before it
-routes with signals on met1 to met4.
+(``runs/place_14.rst``). A smaller netlist did not help either, because
+at 46% the die shrinks with it while the wraps stay (place 12 against
+place 10). With 84% of the free area needed for rows at 65%, no channel
+can be left to routing alone, and within the 46% rule and the die cap the
+3 by 3 grid gives the block no layout that routes on met1 to met4.
 
 Pins
 ~~~~
