@@ -754,8 +754,8 @@ largest outline within the die cap (36.97%) still left 18,367
 (``runs/place_14.rst``). A smaller netlist did not help either, because
 at 46% the die shrinks with it while the wraps stay (place 12 against
 place 10). With 84% of the free area needed for rows at 65%, no channel
-can be left to routing alone, and within the 46% rule and the die cap the
-3 by 3 grid gives the block no layout that routes on met1 to met4.
+can be left to routing alone, and no placement of the 3 by 3 grid tried
+within the 46% rule and the die cap has routed on met1 to met4.
 
 Pins
 ~~~~
