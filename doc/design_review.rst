@@ -136,9 +136,9 @@ file is given.
        lane, and a track budget for every channel in the plan.
      - the floorplan's per-channel budget of crossing nets against free
        tracks; the trial placement's global route with no overflow in V1,
-       V2 and the west strip. Not met yet: place 12 left 43,958 of
-       overflow (21,221 of it over macros), and with the gaps beside rows
-       1 and 2 left empty the router still crossed the macros (48,286)
+       V2 and the west strip. Not met yet: place 15 left 33,653 of
+       overflow (19,770 of it over macros, most of it the lanes' write
+       wraps), and the die cap's outline still 18,367 (place 14)
    * - R15
      - At 46% the lanes, the solver and the write registers placed in the
        bands H1 and B come to about 73% after scan, over the 65% allowed.
@@ -149,8 +149,9 @@ file is given.
      - the floorplan's per-channel budget; the trial placement's density
        per channel after scan and its global-route overflow. Not met yet:
        the 3 by 3 grid's plan for the netlist of place 12 reaches 70.6%
-       in band B and 68.9% in the lanes' channels, and place 12 placed the
-       west strip at 75.3% and H1 at 68.8%
+       in band B and 68.9% in the lanes' channels, and place 15, with the
+       north and south bands kept for the wraps, placed the west strip at
+       77.8%, H1 at 73.3% and V1.2 at 77.5%
    * - R16
      - A swap flipping the page while a window is open makes part of the
        residual come from the old taps, and the incremental update then
