@@ -71,8 +71,8 @@ set_input_delay {*}$clk_outside -min 0.0 [get_ports rst_n]
 set_input_delay {*}$ctl_clk_outside -max 6.0 [get_ports ctl_rst_n]
 set_input_delay {*}$ctl_clk_outside -min 0.0 [get_ports ctl_rst_n]
 
-# Bound each asynchronous reset by the mode's reset_bound, because its assertion reaches the flops unclocked
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
+# Bound each asynchronous reset pin to 12 ns, because its assertion reaches the flops unclocked
+set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
 
 # Drop the hold check on the reset pins, because their release is synchronized in each domain
 set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]

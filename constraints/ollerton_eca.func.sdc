@@ -9,7 +9,4 @@ set_case_analysis 0 [get_ports scan_en]
 # Keep the reset synchronizers in the path, since test_mode is tied low in functional use
 set_case_analysis 0 [get_ports test_mode]
 
-# Bound a reset from its pin to the synchronizers it reaches within one core period
-set reset_bound 12.0
-
 source [file join [file dirname [info script]] ollerton_eca.common.sdc]

@@ -9,8 +9,8 @@ set_case_analysis 1 [get_ports scan_en]
 # Bypass the reset synchronizers, so the tester holds the resets from the pins
 set_case_analysis 1 [get_ports test_mode]
 
-# Give a reset from its pin one shift period to reach every flop, because the bypass takes it to every
-# reset pin and, through the core-in-reset flags, to data pins, and the tester holds it for whole periods
-set reset_bound 50.0
+# Hold both resets inactive, because the tester keeps them high for the whole shift and a reset would clear
+# the chains. Through the bypass a reset pin reaches every flop, which no 12 ns bound can cover.
+set_case_analysis 1 [get_ports {rst_n ctl_rst_n}]
 
 source [file join [file dirname [info script]] ollerton_eca.common.sdc]

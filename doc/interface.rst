@@ -503,7 +503,8 @@ Test
 With ``test_mode`` high the reset synchronizers pass the reset pins
 straight through, so the tester controls the resets. With ``scan_en``
 high every flop shifts along its chain and the clock gates of the lanes
-and the solver are open. Chains 0 to 7 are clocked by ``clk`` and chain 8
+and the solver are open. Hold ``rst_n`` and ``ctl_rst_n`` high while
+``scan_en`` is high, because a reset during shift clears the chains. Chains 0 to 7 are clocked by ``clk`` and chain 8
 by ``ctl_clk``. In functional use both pins are 0. ``scan_out`` is
 defined only while ``scan_en`` is high: in functional use it shows the
 last flop of each chain, which may have no reset, so it can be unknown

@@ -44,12 +44,12 @@ shift both run at 20 MHz (50 ns). Every path between them goes through a
 synchronizer or a qualified word, and is bounded by ``set_max_delay`` of
 12 ns in the constraints.
 
-A reset is bounded from its pin by ``set_max_delay`` as well. In
-functional mode it reaches only the reset synchronizers, and the bound is
-12 ns. In scan shift ``test_mode`` bypasses the synchronizers, so the
-reset reaches every reset pin and, through the core-in-reset flags, some
-data pins, and the bound is one shift period (50 ns), because the tester
-holds the resets for whole periods.
+A reset is bounded from its pin by ``set_max_delay`` of 12 ns as well,
+which in functional mode covers the reset synchronizers, the only flops
+that a reset pin reaches. In scan shift ``test_mode`` bypasses the
+synchronizers, so a reset pin would reach every flop, and the shift mode
+holds both reset pins high by case analysis, as the tester does for the
+whole shift.
 
 Port budgets
 ~~~~~~~~~~~~

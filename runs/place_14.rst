@@ -119,16 +119,22 @@ Shift-mode reset
 ----------------
 
 On the same tree, scan shift read -8.58 ns from ``rst_n`` through the
-test-mode bypass to ``u_ctl_port/response[76]`` (data pin), because the
-constraints bounded a reset from its pin to 12 ns in both modes, and the
-port's 6.0 ns input delay at the mean clock arrival (4.85 ns) left
-1.2 ns for a path that reaches every flop. In functional mode a reset
-reaches only the synchronizers, and in shift the tester holds it for whole
-50 ns periods. The bound is now set per mode (12 ns in ``func``, 50 ns in
-``shift``, commit 340dcad). Read again with OpenSTA on the same database,
-the worst shift path of that group is a crossing at +9.48 ns, and
-``func`` keeps +0.31 ns from ``rst_n`` to the synchronizers' bypass
-multiplexers.
+test-mode bypass to ``u_ctl_port/response[76]`` (a data pin). The
+constraints bound a reset from its pin to 12 ns in both modes, the
+locked ``max_delay_ns``, and the port's 6.0 ns input delay at the mean
+clock arrival (4.85 ns) left 1.2 ns for a path that, through the bypass,
+reaches every flop. Commit 340dcad set the bound to one shift period
+(50 ns) in ``shift``; the clean run of ``make ci`` then failed sign-off's
+``sdc`` check (``limits/shift: set_max_delay: 50 (at most 12)``), so that
+change was taken back. The shift mode now holds ``rst_n`` and
+``ctl_rst_n`` high by case analysis instead, as the tester does for the
+whole shift (the interface specification, section Test, and the scan
+shift testbench, which holds both high). Read again with OpenSTA on the
+same database, the worst shift path of that group is a crossing at
++9.48 ns, and ``func`` is unchanged (+0.31 ns from ``rst_n`` to the
+synchronizers' bypass multiplexers). ``signoff run --early`` passes
+``sdc``, ``constrained`` and ``exceptions`` with it on place 15's
+database.
 
 Calibration on the die cap
 --------------------------

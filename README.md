@@ -77,7 +77,7 @@ whole sign-off run.
 | Setup, func, ss, placement | >= 0, with 5% margin before detailed routing | -0.096 ns (-0.490 ns with met1 to met3 capacitance +12%), -1.011 ns at global route (open) | place 15 |
 | Clock tree | balanced over flops and SRAM clock pins | no delay buffers, 4.60 ns setup skew against a lane gate (met, +4.07 ns), about 6 ns insertion at ss, +0.001 ns and 1,816 hold buffers after repair | ORFS clock-tree step on place 14 |
 | Link port-register spread at ss | 366 ps from the mean | 341 ps on placement parasitics (tree of place 14); 432 ps extracted on route 02 (open) | `flow/cts_ports.tcl`, route 02 (`check_layout.tcl`) |
-| Shift-mode reset path at ss | >= 0 | -8.58 ns with a 12 ns bound; met (+9.48 ns worst of its group) with one shift period | OpenSTA on the tree of place 14, constraints of 340dcad |
+| Shift-mode reset path at ss | >= 0 | -8.58 ns through the test-mode bypass; no path since the shift mode holds both resets high (worst of the group +9.48 ns) | OpenSTA on the tree of place 14 |
 | Hold-buffer area | under 8% of cells | 0.6% after the tree of place 14; 1.37% on route 02 | `flow/cts_post.tcl`, route 02 (`check_layout.tcl`) |
 | Setup, func, ss | >= 0 | -2.698 ns (open) | whole run, route 02 |
 | Hold, func, ss / tt / ff | >= 0 | -0.168 / -0.160 / -0.100 ns (open) | whole run, route 02 |
