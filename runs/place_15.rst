@@ -88,6 +88,36 @@ overflow doubled. The orientation of place 12 stays.
 .. image:: place_15_turned_congestion.png
    :width: 600
 
+The placer's target density was also raised with the edge bands held,
+to see whether denser units with shorter wires route better
+(``PLACE_DENSITY``, 3 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target density
+     - 0.60 (place 15)
+     - 0.70
+     - 0.80
+   * - setup WNS at ss, placement / global route
+     - -0.096 / -1.011 ns
+     - -0.327 / -1.195 ns
+     - -0.547 / -1.074 ns
+   * - global-route overflow (over macros)
+     - 33,653 (19,770)
+     - 29,774 (19,078)
+     - 50,098 (21,601)
+   * - density, west / H1 / B / densest gap
+     - 77.8 / 73.3 / 59.7 / 77.5%
+     - 74.2 / 74.5 / 63.0 / 73.4%
+     - 84.1 / 69.7 / 56.5 / 70.3%
+
+At 0.70 the overflow fell by a ninth and setup at global route lost
+0.18 ns, and at 0.80 the west strip filled to 84% and the overflow rose
+by half. The over-macro part hardly moves with the density, and the
+difference at 0.70 is within what one placement to the next has shown,
+so 0.60 stays.
+
 ``flow/check_targets.py`` and ``flow/check_placed.tcl`` both pass on
 place 15's database. Place 15's settings go into the flow, and the
 clean-checkout run of 340dcad that was started before them keeps place

@@ -434,3 +434,23 @@ Runs
      - n/a
      - 
      - place_15
+   * - place 15, target density 0.70
+     - RTL of 9b0dde7, outline 7582908, bands at 25%, ``PLACE_DENSITY = 0.70`` (scratch)
+     - detailed placement, global route (5 rounds)
+     - -0.327 (-1.195 at global route)
+     - -0.53 (-20.83 at global route)
+     - 0.076 (ff, before the tree)
+     - 29,774 after 5 rounds
+     - n/a
+     - 616,514 placed (59,073 cells)
+     - place_15
+   * - place 15, target density 0.80
+     - RTL of 9b0dde7, outline 7582908, bands at 25%, ``PLACE_DENSITY = 0.80`` (scratch)
+     - detailed placement, global route (5 rounds)
+     - -0.547 (-1.074 at global route)
+     - -2.08 (-30.89 at global route)
+     - 0.063 (ff, before the tree)
+     - 50,098 after 5 rounds
+     - n/a
+     - 621,278 placed (59,530 cells)
+     - place_15
