@@ -118,6 +118,16 @@ by half. The over-macro part hardly moves with the density, and the
 difference at 0.70 is within what one placement to the next has shown,
 so 0.60 stays.
 
+Buffers in the gaps were tried once more on place 15's database, in a
+scratch script that puts a ``buf_4`` in the gap beside a macro, at the
+driver's end, for every driver and sink whose two L routes both cross
+that macro, then legalizes and routes (5 rounds, 6 threads). Only 46
+macro input pins are fed from across their macro; buffering them left
+35,264 of overflow. Buffering all 272 such connections of any net left
+39,815, 20,595 of it over macros. With both legs clear of the macro the
+router still takes the straight way across, as on place 12, so the
+crossings are not set by where the cells stand.
+
 ``flow/check_targets.py`` and ``flow/check_placed.tcl`` both pass on
 place 15's database. Place 15's settings go into the flow, and the
 clean-checkout run of 340dcad that was started before them keeps place
