@@ -125,8 +125,8 @@ that macro, then legalizes and routes (5 rounds, 6 threads). Only 46
 macro input pins are fed from across their macro; buffering them left
 35,264 of overflow. Buffering all 272 such connections of any net left
 39,815, 20,595 of it over macros. With both legs clear of the macro the
-router still takes the straight way across, as on place 12, so the
-crossings are not set by where the cells stand.
+router still takes the straight way across, as on place 12, so buffers
+alone do not move the crossings.
 
 ``flow/check_targets.py`` and ``flow/check_placed.tcl`` both pass on
 place 15's database. Place 15's settings go into the flow, and the
