@@ -810,6 +810,9 @@ eleven delay buffers (3.0 ns at ss) at the head of the register tree to
 match the two-gate branches. Every enable is launched from flops and
 must meet its gate's setup at the rising edge of the gate's clock pin,
 which the tree reaches earlier than the registers behind the gate.
+On place 14 the builder inserted no delay buffers, and the repair after
+the tree needed 13 resized cells and 1,816 hold buffers
+(``runs/place_14.rst``). The insertion delay is still about 6 ns at ss.
 
 Every flop is replaced by a scan flop after the floorplan and stitched by
 location after global placement into nine chains: chains 0 to 7 on
