@@ -3,6 +3,7 @@
 
 # Run as: openroad -python flow/check_targets.py [placed.odb]
 
+import csv
 import fnmatch
 import os
 import re
@@ -14,6 +15,7 @@ PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RESULTS = os.path.join(PROJECT, "build", "flow", "results", "sky130hd", "ollerton_eca", "base")
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 OUTLINE = os.path.join(PROJECT, "flow", "outline.mk")
+POWER_TOML = os.path.join(PROJECT, "signoff", "ollerton_eca.power.toml")
 UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.005
 ASPECT = 1.5
@@ -139,6 +141,25 @@ def main():
           f"utilization {100 * utilization:.2f}% is {100 * UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.1f} point")
     check(abs(core_width / core_height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
           f"core {core_width:.2f} x {core_height:.2f} um is 3:2 within {100 * ASPECT_TOLERANCE:.1f}% ({core_width / core_height:.4f})")
+
+    # Sign-off's supply feed points: the committed list must be the one the flow wrote for this outline
+    feed_csv = os.path.join(os.path.dirname(database).replace("/results/", "/reports/"), "power_sources.csv")
+    feed_toml = os.environ.get("CHECK_POWER_TOML", POWER_TOML)
+    with open(feed_csv) as source:
+        flow_points = {(row["net"], row["layer"], round(float(row["x_um"]), 3), round(float(row["y_um"]), 3))
+                       for row in csv.DictReader(source)}
+    committed = set()
+    net = None
+    for line in open(feed_toml):
+        header = re.match(r"^sources\.(\w+) = \[", line)
+        if header:
+            net = header.group(1)
+        point = re.match(r'^\s+\["(\w+)", ([\d.]+), ([\d.]+)\],', line)
+        if point:
+            committed.add((net, point.group(1), round(float(point.group(2)), 3), round(float(point.group(3)), 3)))
+    check(flow_points and committed == flow_points,
+          f"{len(committed)} feed points in {os.path.relpath(feed_toml, PROJECT)} against {len(flow_points)} "
+          f"in the flow's power_sources.csv ({len(committed - flow_points)} stale, {len(flow_points - committed)} missing)")
 
     # Macros: orientation, grid place, and cells kept out of the halo
     roles = {macro_role(inst.getName()): inst for inst in macros}
