@@ -241,4 +241,62 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 foreach net [lsort -unique $::replaced_nets] {
     remove_dead $net
 }
+
+# Drive scan_en from its pin through a tree of buffers, split by the median until a group is small, to the
+# chain buffers and the clock gates' test enables. Repair leaves this net alone, and left on the pin's own
+# net the gates spread over the die had 13 to 16 ns of slew at their SCE pins (routes 02 and 03).
+proc enable_split {name input loads} {
+    set box {1e9 1e9 -1e9 -1e9}
+    foreach load $loads {
+        lassign [location [$load getInst]] x y
+        set box [list [expr {min([lindex $box 0], $x)}] [expr {min([lindex $box 1], $y)}] \
+            [expr {max([lindex $box 2], $x)}] [expr {max([lindex $box 3], $y)}]]
+    }
+    lassign $box x1 y1 x2 y2
+    set net [odb::dbNet_create $::block $name]
+    if {[llength $loads] <= 16 && ($x2 - $x1) + ($y2 - $y1) <= 500.0} {
+        foreach load $loads {
+            $load connect $net
+        }
+        place_buffer "${name}_buffer" sky130_fd_sc_hd__buf_4 $input $net [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+        return 1
+    }
+    set axis [expr {($x2 - $x1) >= ($y2 - $y1) ? 0 : 1}]
+    set sorted [lsort -real -index 0 [lmap load $loads {list [lindex [location [$load getInst]] $axis] $load}]]
+    set half [expr {[llength $sorted] / 2}]
+    place_buffer "${name}_buffer" sky130_fd_sc_hd__buf_8 $input $net [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+    set count 1
+    incr count [enable_split "${name}_0" $net [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 1}]]
+    incr count [enable_split "${name}_1" $net [lmap pair [lrange $sorted $half end] {lindex $pair 1}]]
+    return $count
+}
+
+set scan_enable [[$::block findBTerm scan_en] getNet]
+set enable_loads {}
+foreach iterm [$scan_enable getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^scan_enable_chain[0-9]+_buffer$} [$inst getName]]} {
+        lappend enable_loads $iterm
+        continue
+    }
+
+    # Take each chain's leaf buffers into the tree in place of the chain buffer
+    set trunk [[$inst findITerm X] getNet]
+    foreach leaf [$trunk getITerms] {
+        if {[$leaf isInputSignal]} {
+            lappend enable_loads $leaf
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $trunk
+}
+set pin_box [[lindex [[$::block findBTerm scan_en] getBPins] 0] getBBox]
+set root_net [odb::dbNet_create $::block "scan_enable_root"]
+place_buffer "scan_enable_root_buffer" sky130_fd_sc_hd__buf_16 $scan_enable $root_net \
+    [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+set tree_buffers [enable_split "scan_enable_tree" $root_net $enable_loads]
+puts "scan_stitch: scan_en drives [llength $enable_loads] leaf buffers and clock gates through [expr {$tree_buffers + 1}] buffers"
 puts "scan_stitch: [llength $chains] chains, $total flops, [llength $first_stages] synchronizer first stages paired"
