@@ -454,3 +454,13 @@ Runs
      - n/a
      - 621,278 placed (59,530 cells)
      - place_15
+   * - route 03, clean-checkout make signoff
+     - commit 340dcad (RTL of 9b0dde7, outline 7582908, place 14's flow)
+     - GDS and the whole sign-off run
+     - -4.744 (ss, extracted)
+     - -218.6
+     - -0.575 (ss)
+     - 63,894 after 10 rounds
+     - 69,186 (32,915 router markers)
+     - 681,351 (final)
+     - route_03

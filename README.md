@@ -30,9 +30,15 @@ withdrawn (the plan, section Change after the first freeze). The solver
 now factors each subband in place in the lane macros, over one shared
 bus with a normalizer in each lane (the plan, section Solver). It is
 verified against the bit-exact model and the schedule model at the
-top level and on its own, and it has been placed, globally routed and
-given a clock tree (`runs/place_07.rst` to `runs/place_15.rst`), but not
-detail-routed.
+top level and on its own. It has been placed, globally routed and given a
+clock tree (`runs/place_07.rst` to `runs/place_15.rst`), and `make signoff`
+on a clean checkout of 340dcad took it to GDS and through the whole
+sign-off run (route 03, `runs/route_03.rst`): SIGNOFF FAIL. 19 checks
+passed, among them the final netlist's equivalence with the RTL and the
+bench on it. `rtl`, `ir` and `sdc` failed on a stale pending row, stale
+feed points and a 50 ns reset bound in shift, all three corrected since.
+The layout checks are open, because detailed routing started from a
+global route with 63,894 of overflow.
 
 The netlist of 9b0dde7 is 57,068 cells and 525,126 um2 with ABC's speed
 script, 46.30% of the core of the outline that `flow/outline.py` derived
@@ -44,7 +50,7 @@ setup after the tree from -3.00 to +0.001 ns (place 14). Placed setup is
 The block does not route in its 3 by 3 arrangement. With the north and
 south bands kept for the write wraps, place 15 leaves 33,653 of
 global-route overflow after five rounds, 19,770 of it on nets routed
-straight across macros, most of them the lanes' write wraps. Every band
+straight across macros, many of them the lanes' write wraps. Every band
 is full along its length and every gap along its height (place 13): the
 logic of a lane or of the solver lies in channels 35 to 176 um wide and
 up to 2.2 mm long, and a net that must cross a macro row overflows the
@@ -55,9 +61,9 @@ and even on the largest outline that the locked die cap allows (36.97%),
 18,367 of overflow remained (place 14).
 
 Figures of the RTL and its placement are from the RTL of 9b0dde7 and the
-outline of 7582908 unless the table says otherwise; the layout figures
-marked route 02 come from the withdrawn RTL and stand only as the last
-whole sign-off run.
+outline of 7582908 unless the table says otherwise. The layout figures
+marked route 03 come from `make signoff` on a clean checkout of 340dcad
+(`runs/signoff.csv`).
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -68,24 +74,26 @@ whole sign-off run.
 | Solver unit bench | bit-exact and cycle-exact | 6 cases, last write at 6,807 cycles after launch as modelled | `make unit-test` |
 | Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | `make coverage`, RTL of a12db27, testbench of aceeaab |
 | Mutants | 85% (all), 70% (control) | 29 of 30, 19 of 20 (survivors below) | `signoff run --only mutants -j 4`, RTL of a12db27, testbench of aceeaab |
-| Gate-level bench | all runs on both netlists | 12 of 12 on the area-script synthesized netlist of 66328fd; no final netlist yet | `signoff --only gatesim` |
-| Control outputs after reset | none unknown | none | `make xcheck`, speed-script synthesized netlist of a12db27 |
+| Gate-level bench | all runs on both netlists | 24 of 24 (12 runs on the synthesized and the final netlist) | route 03 (`gatesim`) |
+| Control outputs after reset | none unknown | none, on the synthesized and the final netlist | `make xcheck`, route 03 |
+| Scan shift | every chain | 9 chains pass | `make scan-shift`, route 03 |
+| Equivalence, final netlist against RTL | equal | equal (with `scan_en` and `test_mode` at 0) | route 03 (`equiv`, `rtl`) |
 | Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 57,068 (speed script); 80,502 with the area script on 66328fd | `make flow-synth` |
 | Outline | 3:2 at 46%, fixed at freeze | 2,365.32 x 1,580.32 um die, 46.30% (derived for place 12, not frozen) | `flow/outline.py`, `flow/check_targets.py` |
 | Channel density after scan | 65% (R15) | 17% to 78%; west strip 77.8%, H1 73.3%, V1.2 77.5% (open) | place 15 |
 | Global route | no overflow | 33,653 after 5 rounds, 19,770 over macros (open) | place 15 |
 | Setup, func, ss, placement | >= 0, with 5% margin before detailed routing | -0.096 ns (-0.490 ns with met1 to met3 capacitance +12%), -1.011 ns at global route (open) | place 15 |
 | Clock tree | balanced over flops and SRAM clock pins | no delay buffers, 4.60 ns setup skew against a lane gate (met, +4.07 ns), about 6 ns insertion at ss, +0.001 ns and 1,816 hold buffers after repair | ORFS clock-tree step on place 14 |
-| Link port-register spread at ss | 366 ps from the mean | 341 ps on placement parasitics (tree of place 14); 432 ps extracted on route 02 (open) | `flow/cts_ports.tcl`, route 02 (`check_layout.tcl`) |
+| Link port-register spread at ss | 366 ps from the mean | 353 ps on placement parasitics; 1,286 ps extracted on detoured clock routes (open) | route 03 (`check_layout.tcl`, `clocks`) |
 | Shift-mode reset path at ss | >= 0 | -8.58 ns through the test-mode bypass; no path since the shift mode holds both resets high (worst of the group +9.48 ns) | OpenSTA on the tree of place 14 |
-| Hold-buffer area | under 8% of cells | 0.6% after the tree of place 14; 1.37% on route 02 | `flow/cts_post.tcl`, route 02 (`check_layout.tcl`) |
-| Setup, func, ss | >= 0 | -2.698 ns (open) | whole run, route 02 |
-| Hold, func, ss / tt / ff | >= 0 | -0.168 / -0.160 / -0.100 ns (open) | whole run, route 02 |
-| Routing, antennas, DRC, LVS | clean | 36,170 markers, 1,329 nets, 115,971 violations, 2,112 shorts (open) | whole run, route 02 |
-| Slew and capacitance | Liberty and SDC limits | 695 and 172 pins over at ss (open) | whole run, route 02 |
-| Clock-pin slew at tt | 150 ps | 918 ps on 66 pins (open) | whole run, route 02 |
-| Power over the workload | | 159.9 mW, 95.1 mW of it in the macros (estimate: typical-only SRAM views) | whole run, route 02 |
-| Static IR drop | 3% | 0.53% | whole run, route 02 |
+| Hold-buffer area | under 8% of cells | 2.70% (1,816 buffers) | route 03 (`check_layout.tcl`) |
+| Setup, func, ss | >= 0 | -4.744 ns, 417 endpoints, on detoured routes (open) | route 03 |
+| Hold, func, ss / tt / ff | >= 0 | -0.575 / -0.403 / -0.255 ns (open) | route 03 |
+| Routing, antennas, DRC, LVS | clean | 32,915 markers, 1,188 nets, 69,186 violations, 1,263 shorts (open) | route 03 |
+| Slew and capacitance | Liberty and SDC limits | 1,825 and 405 pins over at ss (open) | route 03 |
+| Clock-pin slew at tt | 150 ps | 740 ps on 395 pins (open) | route 03 |
+| Power over the workload | | 158.1 mW (estimate: typical-only SRAM views) | route 03 |
+| Static IR drop | 3% | 0.30% VDD, 0.28% VSS (estimate), with the feed points regenerated for this outline; the run itself found no wire under the committed ones | route 03, `signoff run --only power,ir` |
 
 Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`, with the
@@ -98,6 +106,9 @@ Closed:
   bars.
 - The placer's divergence: a -6.0 ns slack read on the unstitched chain
   inputs (`runs/place_06.rst`).
+- The final netlist of route 03 is equivalent to the RTL, passes the
+  bench (`gatesim`), the scan shift of all nine chains and the
+  four-state check, and holds the hold buffers to 2.70% of cell area.
 - The own checks: `flow/check_targets.py` and `flow/check_layout.tcl`
   hold the outline to 46% within half a point and to 3:2,
   `tests/scan/run_scan_shift.sh`, `tests/xcheck/run_xcheck.sh`, and the
@@ -131,15 +142,19 @@ Open:
   writes each slot's `issue` by its own expression (a12db27), Yosys finds
   no combinational loop in the block, and sign-off's proof of equivalent
   mutants runs. It proved 21 and 106 of the draw equivalent.
-- No detail-routed database of the in-place RTL, so every layout check
-  is open. `signoff/pending` lists route 02's misses, with its routing,
-  clock and shift rows brought to places 14 and 15.
+- Route 03's layout checks: routing, antennas, DRC, LVS, slack,
+  slew and capacitance and the clocks, all from the overflowed global
+  route (`signoff/pending`, `runs/route_03.rst`). Its `sdc` failure (a
+  50 ns reset bound in shift) and its `ir` error (stale feed points) are
+  fixed in ce7d076 and f721abb, and its gate SCE slew by
+  c8dc4e4, none of them yet through a whole run.
 - The ECO of the kit's late update (`make eco`, `make eco-checks`,
   `signoff/ollerton_eca_eco.toml`, guide `doc/eco.rst`) and the hand-off
   views (`make handoff`, guide `doc/integration.rst`) were proven on route
   02 only (`runs/eco_01.rst`). Their figures on a signed-off base are not
   measured yet.
-- `make signoff` from a clean checkout has not been run to its end.
+- `make signoff` from a clean checkout ran at 340dcad (route 03), not at
+  the current commit.
 
 ## Tools
 
