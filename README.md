@@ -110,7 +110,8 @@ Closed:
   bench (`gatesim`), the scan shift of all nine chains and the
   four-state check, and holds the hold buffers to 2.70% of cell area.
 - The own checks: `flow/check_targets.py` and `flow/check_layout.tcl`
-  hold the outline to 46% within half a point and to 3:2,
+  hold the outline to 46% within half a point and to 3:2 (and
+  `check_targets.py` the sign-off feed points to the flow's),
   `tests/scan/run_scan_shift.sh`, `tests/xcheck/run_xcheck.sh`, and the
   ECO's `eco/check_eco.tcl` and `handoff/check_views.py`. Each was seen
   to fail on a damaged input.
