@@ -293,10 +293,8 @@ foreach iterm [$scan_enable getITerms] {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $trunk
 }
-set pin_box [[lindex [[$::block findBTerm scan_en] getBPins] 0] getBBox]
 set root_net [odb::dbNet_create $::block "scan_enable_root"]
-place_buffer "scan_enable_root_buffer" sky130_fd_sc_hd__buf_16 $scan_enable $root_net \
-    [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+place_buffer "scan_enable_root_buffer" sky130_fd_sc_hd__buf_16 $scan_enable $root_net [port_location [$::block findBTerm scan_en]]
 set tree_buffers [enable_split "scan_enable_tree" $root_net $enable_loads]
 puts "scan_stitch: scan_en drives [llength $enable_loads] leaf buffers and clock gates through [expr {$tree_buffers + 1}] buffers"
 puts "scan_stitch: [llength $chains] chains, $total flops, [llength $first_stages] synchronizer first stages paired"
