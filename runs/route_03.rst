@@ -122,7 +122,7 @@ macros, parasitics and the constraints passed. What failed:
    * - ``electrical``
      - 695 slew, 172 capacitance pins at ss
      - 1,825 slew (worst 16.38 ns at clock gates' SCE), 405 capacitance
-     - the scan enable reached the gates' SCE on the pin's own net; since c8dc4e4 it runs
+     - the scan enable reached the gates' SCE on the pin's own net; since f1991a7 it runs
        through a buffer tree (worst 0.63 ns on place 15's database)
    * - ``clocks``
      - clock-pin slew 918 ps at tt

@@ -148,7 +148,7 @@ Open:
   route (`signoff/pending`, `runs/route_03.rst`). Its `sdc` failure (a
   50 ns reset bound in shift) and its `ir` error (stale feed points) are
   fixed in ce7d076 and f721abb, and its gate SCE slew by
-  c8dc4e4, none of them yet through a whole run.
+  f1991a7, none of them yet through a whole run.
 - The ECO of the kit's late update (`make eco`, `make eco-checks`,
   `signoff/ollerton_eca_eco.toml`, guide `doc/eco.rst`) and the hand-off
   views (`make handoff`, guide `doc/integration.rst`) were proven on route
