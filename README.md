@@ -176,8 +176,9 @@ lock,design,bench`, `--only coverage` and `--only mutants`, the four-state
 check on the synthesized netlist (`make xcheck`), then the flow through
 placement, the placed-design checks (`flow/check_placed.tcl`,
 `flow/check_targets.py`) and `signoff run --early` on the placed database.
-On a clean checkout of commit ce7d076 with an empty HOME it passed in
-1,667 s.
+On a clean checkout of commit f1991a7 with an empty HOME it passed in
+1,578 s (later commits change only `runs/`, the documents and
+`signoff/pending`).
 
 `make signoff` builds the level from the sources to GDS (`make
 flow-final`), runs the own checks (`make check-layout`, `make scan-shift`
