@@ -584,6 +584,11 @@ point and the core to 3:2 within 0.5%.
      - 2,354.28 x 1,569.44
      - 46.14%
      - 3,737,963
+   * - second freeze, 9b0dde7 (place 16 and after)
+     - 525,126
+     - 2,357.96 x 1,572.16
+     - 45.81%
+     - 3,750,222
 
 The macros stand in a 3 by 3 grid. The top row is mirrored about the x
 axis (MX) so that rows 1 and 2 turn their read faces to channel H1, where
@@ -989,10 +994,18 @@ The RTL was first frozen at commit 66123be. Since then an RTL change
 needs a reason from a report, a review finding or a failing test, and its
 commit message gives that reason. The outline is derived again from the
 netlist of each freeze (Floorplan). The first freeze's outline is
-withdrawn (Change after the first freeze). The second freeze has not been
-declared, because no placement of the in-place netlist has yet given a
-global route without overflow (place 07 to place 12), and the outline in
-``flow/outline.mk`` is derived from the current netlist until then.
+withdrawn (Change after the first freeze).
+
+The second freeze is the in-place RTL of commit 9b0dde7, whose netlist
+(57,068 cells, 525,126 um2 with ABC's speed script) has been placed and
+routed since place 14 with no RTL change. The outline in
+``flow/outline.mk`` is derived from that netlist and fixed from the
+freeze on (Floorplan). The block does not yet route on it (Channel
+plan, place 15 and route 03). The ways that remain open are a larger
+outline, signals on met5, and another arrangement of the macros, and
+none of them needs an RTL change. If one of them does, the change will
+need a reason as above, and the freeze after it will derive the outline
+again.
 
 .. list-table::
    :header-rows: 1

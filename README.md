@@ -18,8 +18,9 @@ free for the write wraps.*
 
 ## Status
 
-The block is not signed off. The layout does not route, and the second
-RTL freeze has not been declared.
+The block is not signed off, because the layout does not route. The
+second RTL freeze is the in-place RTL of 9b0dde7, and the outline is
+derived from its netlist (2,369.00 x 1,583.04 um die, 45.81%).
 
 The first freeze (commit 66123be) held each subband being solved in two
 register working sets. Its layout (route 02) went through the whole
@@ -41,8 +42,8 @@ The layout checks are open, because detailed routing started from a
 global route with 63,894 of overflow.
 
 The netlist of 9b0dde7 is 57,068 cells and 525,126 um2 with ABC's speed
-script, 46.30% of the core of the outline that `flow/outline.py` derived
-for place 12 (die 2,365.32 x 1,580.32 um). Every clock gate is now one
+script. Up to place 15 and route 03 it stood on the outline that
+`flow/outline.py` derived for place 12 (die 2,365.32 x 1,580.32 um, 46.30%). Every clock gate is now one
 level from `clk`, which removed the tree builder's delay chain and took
 setup after the tree from -3.00 to +0.001 ns (place 14). Placed setup is
 -0.096 ns at ss (place 15).
@@ -79,7 +80,7 @@ marked route 03 come from `make signoff` on a clean checkout of 340dcad
 | Scan shift | every chain | 9 chains pass | `make scan-shift`, route 03 |
 | Equivalence, final netlist against RTL | equal | equal (with `scan_en` and `test_mode` at 0) | route 03 (`equiv`, `rtl`) |
 | Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 57,068 (speed script); 80,502 with the area script on 66328fd | `make flow-synth` |
-| Outline | 3:2 at 46%, fixed at freeze | 2,365.32 x 1,580.32 um die, 46.30% (derived for place 12, not frozen) | `flow/outline.py`, `flow/check_targets.py` |
+| Outline | 3:2 at 46%, fixed at freeze | 2,369.00 x 1,583.04 um die, 45.81% (second freeze, 9b0dde7) | `flow/outline.py`, `flow/check_targets.py` |
 | Channel density after scan | 65% (R15) | 17% to 78%; west strip 77.8%, H1 73.3%, V1.2 77.5% (open) | place 15 |
 | Global route | no overflow | 33,653 after 5 rounds, 19,770 over macros (open) | place 15 |
 | Setup, func, ss, placement | >= 0, with 5% margin before detailed routing | -0.096 ns (-0.490 ns with met1 to met3 capacitance +12%), -1.011 ns at global route (open) | place 15 |
@@ -124,8 +125,7 @@ Open:
   and by the router's choice to cross a macro rather than a full band,
   and it stays at 17,473 to 18,367 even on a 40% outline and on the die
   cap. A layout that routes needs an arrangement with wider logic
-  regions or a smaller netlist against the same macros, and the second
-  RTL freeze and the outline wait for it.
+  regions, a larger outline or signals on met5.
 - Channel density after scan is over the 65% of R15 in the west strip,
   H1 and V1.2 (place 15).
 - Setup at global route (-1.011 ns on place 15): lane 3's accumulate,
