@@ -464,3 +464,73 @@ Runs
      - 69,186 (32,915 router markers)
      - 681,351 (final)
      - route_03
+   * - place 16, frozen outline
+     - commit d752239 (RTL of 9b0dde7, outline d752239)
+     - detailed placement, global route (5 rounds)
+     - +0.279 (-1.270 at global route)
+     - 0.00 (-10.20 at global route)
+     - 0.072 (ff, before the tree)
+     - 31,149 after 5 rounds
+     - n/a
+     - 618,050 placed (59,181 cells)
+     - place_16
+   * - place 16, gaps 104 um, west strip 60 um
+     - d752239, macro columns moved (scratch)
+     - detailed placement, global route (5 rounds)
+     - +0.381 (-1.515 at global route)
+     - 0.00 (-21.39 at global route)
+     - 0.054 (ff, before the tree)
+     - 34,667 after 5 rounds
+     - n/a
+     - 619,002 placed (59,193 cells)
+     - place_16
+   * - place 16 study, die cap (36.97%), gaps 147 um, west strip 60 um
+     - d752239, outline by hand (scratch)
+     - detailed placement, global route (5 rounds)
+     - -0.334 (-1.263 at global route)
+     - -0.94 (-93.78 at global route)
+     - 0.053 (ff, before the tree)
+     - 13,762 after 5 rounds
+     - n/a
+     - 621,207 placed (59,577 cells)
+     - place_16
+   * - place 16 study, die cap (36.97%), gaps 127 um, west strip 100 um
+     - d752239, outline by hand (scratch)
+     - detailed placement, global route (5 rounds)
+     - -0.773 (-1.817 at global route)
+     - -1.01 (-8.34 at global route)
+     - 0.055 (ff, before the tree)
+     - 8,803 after 5 rounds
+     - n/a
+     - 623,489 placed (59,802 cells)
+     - place_16
+   * - place 16 study, 34.06%, gaps 145 um, west strip 100 um
+     - d752239, outline by hand (scratch)
+     - detailed placement, global route (5 rounds)
+     - -0.488 (-1.651 at global route)
+     - -0.72 (-9.13 at global route)
+     - 0.064 (ff, before the tree)
+     - 1,100 after 5 rounds
+     - n/a
+     - 616,884 placed (59,230 cells)
+     - place_16
+   * - place 16 study, 31.04%, gaps 167 um, west strip 100 um
+     - d752239, outline by hand (scratch)
+     - detailed placement, global route (5 rounds)
+     - -1.131 (-2.084 at global route)
+     - -2.84 (-17.29 at global route)
+     - 0.064 (ff, before the tree)
+     - 36 after 5 rounds
+     - n/a
+     - 618,578 placed (59,328 cells)
+     - place_16
+   * - place 16 study, 28.05%, gaps 194 um, west strip 100 um
+     - d752239, outline by hand (scratch)
+     - detailed placement, global route (5 rounds)
+     - -0.184 (-0.671 at global route)
+     - -0.18 (-8.85 at global route)
+     - 0.067 (ff, before the tree)
+     - 33 after 5 rounds
+     - n/a
+     - 617,476 placed (59,160 cells)
+     - place_16
