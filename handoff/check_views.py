@@ -11,6 +11,7 @@ TOP = "ollerton_eca"
 CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 MODES = ("func", "shift")
 TOLERANCE = 0.0015
+AREA_TOLERANCE = 0.01
 SPEED_RATIO = 1.25
 
 failures = []
@@ -411,8 +412,8 @@ def main():
         verdict(slowest and not short, f"Liberty: {len(ratios)} delay arcs, {len(short)} with the slow delay at most {SPEED_RATIO} times the fast one"
                 + (f", least ratio {ratios[slowest[0]]:.2f} ({slowest[0]})" if slowest else ""))
         die_area = (die[2] - die[0]) * (die[3] - die[1])
-        verdict(slow_area is not None and slow_area == fast_area and 0 < slow_area <= die_area,
-                f"Liberty: area {slow_area} and {fast_area} um2 at the two corners, die {die_area:.1f} um2")
+        verdict(slow_area is not None and slow_area == fast_area and abs(slow_area - die_area) < AREA_TOLERANCE,
+                f"Liberty: area {slow_area} and {fast_area} um2 at the two corners, outline {die_area:.3f} um2")
 
         # SPEF at each corner: ports and directions
         for corner in CORNERS:

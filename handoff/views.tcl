@@ -47,6 +47,20 @@ switch -- $kind {
         set_input_transition 0 [get_ports {clk ctl_clk}]
         set_clock_latency -source 0 [all_clocks]
         write_timing_model -library_name ollerton_eca_$corner $target
+
+        # Give the model the block's outline as its area, because the writer sums the areas of the cells inside
+        set die [$block getDieArea]
+        set outline_area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+        set file [open $target]
+        set text [read $file]
+        close $file
+        if {![regsub {(cell \("?ollerton_eca"?\) \{\s*area :) [0-9.]+} $text "\\1 $outline_area" text]} {
+            error "views: no cell area found in $target"
+        }
+        set file [open $target w]
+        puts -nonewline $file $text
+        close $file
+        puts "views: cell area set to the outline's $outline_area um2"
     }
     sdc {
         read_mode $project $::env(VIEW_MODE)
