@@ -30,10 +30,13 @@ file mkdir $output
 # Read the base with the late RC
 step "base $base_db"
 eco_load $project $base_db
-eco_read_mode $project flow
 source $views/layer_rc.tcl
 read_spef -corner slow $spef_slow
 read_spef -corner fast $spef_fast
+
+# Read the constraints after the parasitics, because they refer the port delays to the register nearest the
+# mean clock arrival, and without wires they pick another register
+eco_read_mode $project flow
 step "parasitics $spef_slow (slow), $spef_fast (fast), layer RC $views/layer_rc.tcl"
 
 set block [ord::get_db_block]

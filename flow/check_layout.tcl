@@ -81,8 +81,6 @@ if {[catch {
     read_liberty -corner fast $project/build/views/${sram}_fast.lib
     read_db $database
     note "database $database"
-    set ::clock_tree_built 1
-    read_sdc $project/constraints/ollerton_eca.func.sdc
 
     # Read extracted parasitics where given, else estimate them from placement
     if {[info exists ::env(CHECK_SPEF_SLOW)]} {
@@ -98,6 +96,11 @@ if {[catch {
         estimate_parasitics -placement
         note "parasitics: estimated from placement"
     }
+
+    # Read the constraints after the parasitics, because they refer the port delays to the register nearest the
+    # mean clock arrival, and without wires they pick another register
+    set ::clock_tree_built 1
+    read_sdc $project/constraints/ollerton_eca.func.sdc
     report_worst_slack -max
     report_worst_slack -min
 

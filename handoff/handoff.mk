@@ -15,7 +15,8 @@ define handoff_views
 	VIEW_DB=$(2)/6_final.odb VIEW_KIND=pins VIEW_OUT=$(HANDOFF)/$(1)/pins.tsv $(OPENROAD) -threads 1 handoff/views.tcl
 	VIEW_DB=$(2)/6_final.odb VIEW_KIND=lef VIEW_OUT=$(HANDOFF)/$(1)/ollerton_eca.lef $(OPENROAD) -threads 1 handoff/views.tcl
 	for mode in func shift; do \
-	    VIEW_DB=$(2)/6_final.odb VIEW_KIND=sdc VIEW_MODE=$$mode VIEW_OUT=$(HANDOFF)/$(1)/ollerton_eca.$$mode.sdc \
+	    VIEW_DB=$(2)/6_final.odb VIEW_KIND=sdc VIEW_MODE=$$mode VIEW_SPEF=$(HANDOFF)/$(1)/ollerton_eca.ss_100C_1v60.spef \
+	        VIEW_OUT=$(HANDOFF)/$(1)/ollerton_eca.$$mode.sdc \
 	        $(OPENROAD) -threads 1 handoff/views.tcl || exit 1; \
 	done
 	# Write each corner's model in a session of its own, since with both corners loaded the fast model gets the slow delays

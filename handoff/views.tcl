@@ -27,7 +27,8 @@ read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Read a mode's constraints with the built tree
+# Read a mode's constraints with the built tree. Read the parasitics before them, because the SDC refers the
+# port delays to the register nearest the mean clock arrival, and without wires it picks the wrong register.
 proc read_mode {project mode} {
     set ::env(CONSTRAINTS_DIR) $project/constraints
     set ::clock_tree_built 1
@@ -40,8 +41,8 @@ switch -- $kind {
         write_abstract_lef -bloat_occupied_layers $target
     }
     liberty {
-        read_mode $project func
         read_spef $::env(VIEW_SPEF)
+        read_mode $project func
 
         # Take the driving cell off the clock ports, which the model would count into every arc
         set_input_transition 0 [get_ports {clk ctl_clk}]
@@ -63,6 +64,7 @@ switch -- $kind {
         puts "views: cell area set to the outline's $outline_area um2"
     }
     sdc {
+        read_spef $::env(VIEW_SPEF)
         read_mode $project $::env(VIEW_MODE)
         write_sdc -no_timestamp $target
     }
