@@ -79,15 +79,18 @@ if {[catch {
     set removed 0
     set resized 0
     set moved 0
+    set resized_moved 0
     dict for {name record} $cells(eco) {
         if {![dict exists $cells(base) $name]} {
             incr added
             continue
         }
         set base_record [dict get $cells(base) $name]
+        set place_changed [expr {[lrange $record 1 end] ne [lrange $base_record 1 end]}]
         if {[lindex $record 0] ne [lindex $base_record 0]} {
             incr resized
-        } elseif {[lrange $record 1 end] ne [lrange $base_record 1 end]} {
+            incr resized_moved $place_changed
+        } elseif {$place_changed} {
             incr moved
         }
     }
@@ -106,8 +109,8 @@ if {[catch {
     set changed [expr {$added + $removed + $resized + $moved}]
     set share [expr {double($changed) / $base_count}]
     verdict [expr {$base_count > 0 && $share <= $limit}] [format \
-        "changed standard cells %d against %d logic cells of the base (%.2f%%: added %d, removed %d, resized %d, moved %d), limit %.0f%%" \
-        $changed $base_count [expr {100 * $share}] $added $removed $resized $moved [expr {100 * $limit}]]
+        "changed standard cells %d against %d logic cells of the base (%.2f%%: added %d, removed %d, resized %d of which %d also moved, moved %d), limit %.0f%%" \
+        $changed $base_count [expr {100 * $share}] $added $removed $resized $resized_moved $moved [expr {100 * $limit}]]
 
     # Macros at the base's place and orientation
     puts "check_eco: macros"
