@@ -150,29 +150,38 @@ What the ECO may change
 Footprint
 ---------
 
-The footprint is not yet measured on a signed-off base. The scripts were
-proven on an earlier routed database that still has routing shorts, so its
+The footprint is not yet measured on a signed-off base. The latest run of
+the scripts, ECO 02, started from route 03, which still has routing shorts,
+and was bounded to one repair pass and one detailed-routing round. Its
 figures say how the scripts behave and nothing about the ECO of the
-signed-off block. The table is filled from ``build/eco/eco.log`` and
-``build/eco_checks/check_eco.txt`` of the run on the signed-off base.
+signed-off block. The table is filled from ``build/eco/eco.log``,
+``build/eco_checks/check_eco.txt`` and ``build/eco/report_after.log``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - ECO 02 on route 03
+     - Signed-off base
    * - logic cells of the base
-     - not yet measured on a signed-off base
+     - 63,398
+     - not yet measured
    * - banned instances swapped or split
-     - not yet measured on a signed-off base
+     - none (route 03 holds no banned cell)
+     - not yet measured
    * - cells added, removed, resized, moved
-     - not yet measured on a signed-off base
+     - 366, 0, 764 (510 of them also moved), 0
+     - not yet measured
    * - share of logic cells changed
-     - not yet measured on a signed-off base
+     - 1.78%
+     - not yet measured
    * - nets rerouted
-     - not yet measured on a signed-off base
+     - 3,066 (366 new)
+     - not yet measured
    * - worst setup and hold slack, each mode and corner
-     - not yet measured on a signed-off base
+     - func: setup -5.114 ns (slow), met (fast); hold -0.017 ns (slow),
+       -0.092 ns (fast). Shift: setup met at both corners, hold as func
+     - not yet measured
 
 Testing the scripts
 -------------------

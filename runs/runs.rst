@@ -464,3 +464,13 @@ Runs
      - 69,186 (32,915 router markers)
      - 681,351 (final)
      - route_03
+   * - eco 02, ECO and hand-off scripts on route 03 (bounded: one pass, routing round 0)
+     - route 03's database (340dcad), scripts of 3ff9d8e
+     - ECO database and GDS, hand-off views of both
+     - -5.114 (func, ss, late-rule extraction)
+     - -180.9
+     - -0.017 (ss), -0.092 (ff)
+     - incremental global route left congestion (not counted)
+     - 358,303 router violations after round 0
+     - 687,813 (final)
+     - eco_02
