@@ -200,9 +200,32 @@ Checks
    check_layout: FAIL clk port registers at slow: 267, arrival mean 6.410 min 5.962 max 6.894 ns,
                  deviation 0.484 ns (u_ingest/port_data[196]$_DFFE_PP_/CLK), limit 0.366 ns
 
-Utilization at synthesis (46.27%), the outline, the trees and the
-``ctl_clk`` port registers (0.116 ns) passed. The worst slack that
-``check_layout.tcl`` read was -5.11 ns for setup and -0.09 ns for hold.
+Utilization at synthesis (46.27%), the outline and the trees passed.
+``flow/check_layout.tcl`` on route 03 with its late-rule parasitics (at
+1a1797d) shows that the base misses the ``clk`` port-register limit by as
+much:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (late rules)
+     - Route 03
+     - ECO 02
+   * - ``clk`` port registers' deviation at slow (limit 0.366 ns)
+     - 0.482 ns
+     - 0.484 ns
+   * - ``ctl_clk`` port registers' deviation at slow
+     - 0.032 ns
+     - 0.116 ns
+   * - hold buffers, share of cell area
+     - 1,816, 2.70%
+     - 2,094, 3.07%
+   * - worst setup and hold slack
+     - -5.85 ns, -0.55 ns
+     - -5.11 ns, -0.09 ns
+
+The growth of the ``ctl_clk`` spread was not traced. ``[frozen]`` finds
+the clock tree's cells, places and sinks unchanged.
 
 ``signoff run signoff/ollerton_eca_eco.toml --only
 lock,design,frozen,placement,macros -j 2 --out build/signoff_eco/r03``
