@@ -135,8 +135,8 @@ Timing
 ``eco/report.tcl`` timed both databases with their own late-rule
 extraction, in both modes at both corners. Route 03's sign-off read
 -4.744 ns with the kit's own rules, and the late rules take the same
-database to -5.852 ns. The "before" report, which
-ECO 01 did not run, is part of ``make eco`` (``eco-report``).
+database to -5.852 ns. The "before" report, which ECO 01 did not run, is
+part of ``make eco`` (``eco-report``).
 
 .. list-table::
    :header-rows: 1
@@ -179,8 +179,7 @@ ECO 01 did not run, is part of ``make eco`` (``eco-report``).
 
 One setup pass took TNS from -584.9 to -180.9 ns and hold nearly to zero.
 The slew misses fell at the slow corner but rose from 89 to 151 at the fast
-one, which was not traced. Shift reads the
-same hold as func, because the worst hold endpoints are scan data pins
+one, which was not traced. Shift reads the same hold as func, because the worst hold endpoints are scan data pins
 (``SCD``), which both modes time. A session that read the shift
 constraints alone gave the same after figures, so reading the modes one
 after the other in ``eco/report.tcl`` leaves nothing of the first behind.
@@ -310,7 +309,7 @@ What was not run
 ----------------
 
 Antenna repair, more than one detailed-routing round and the full repair
-passes were not run, so the result keeps 1,133 antenna nets and route 03's
-shorts. Sign-off's timing, routing, antenna, DRC and LVS checks were not
+passes were not run, so the result keeps 1,133 antenna nets, and the
+router reported 358,303 violations after its one round. Sign-off's timing, routing, antenna, DRC and LVS checks were not
 run on the ECO database. The ECO of a signed-off base is still not
 measured.
