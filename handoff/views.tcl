@@ -27,7 +27,8 @@ read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Read a mode's constraints with the built tree
+# Read a mode's constraints with the built tree. Read the parasitics before them, because the SDC refers the
+# port delays to the register nearest the mean clock arrival, and without wires it picks the wrong register.
 proc read_mode {project mode} {
     set ::env(CONSTRAINTS_DIR) $project/constraints
     set ::clock_tree_built 1
@@ -40,15 +41,30 @@ switch -- $kind {
         write_abstract_lef -bloat_occupied_layers $target
     }
     liberty {
-        read_mode $project func
         read_spef $::env(VIEW_SPEF)
+        read_mode $project func
 
         # Take the driving cell off the clock ports, which the model would count into every arc
         set_input_transition 0 [get_ports {clk ctl_clk}]
         set_clock_latency -source 0 [all_clocks]
         write_timing_model -library_name ollerton_eca_$corner $target
+
+        # Give the model the block's outline as its area, because the writer sums the areas of the cells inside
+        set die [$block getDieArea]
+        set outline_area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+        set file [open $target]
+        set text [read $file]
+        close $file
+        if {![regsub {(cell \("?ollerton_eca"?\) \{\s*area :) [0-9.]+} $text "\\1 $outline_area" text]} {
+            error "views: no cell area found in $target"
+        }
+        set file [open $target w]
+        puts -nonewline $file $text
+        close $file
+        puts "views: cell area set to the outline's $outline_area um2"
     }
     sdc {
+        read_spef $::env(VIEW_SPEF)
         read_mode $project $::env(VIEW_MODE)
         write_sdc -no_timestamp $target
     }
