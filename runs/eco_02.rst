@@ -313,3 +313,19 @@ passes were not run, so the result keeps 1,133 antenna nets, and the
 router reported 358,303 violations after its one round. Sign-off's timing, routing, antenna, DRC and LVS checks were not
 run on the ECO database. The ECO of a signed-off base is still not
 measured.
+
+Weaknesses found
+----------------
+
+- ``eco/kit_update.py`` maps ``dlygate4sd1_1`` and ``dlymetal6s4s_1`` to
+  ``bufbuf_8``, the cell nearest in delay at a light load. A strong
+  buffer in place of a delay cell can break hold and slew elsewhere. The
+  base has no delay cells, so the mapping was not exercised.
+- ``eco/eco.tcl`` reads the shift constraints for shift-mode hold repair
+  on top of the functional ones, and OpenSTA adds rather than replaces
+  them. The case analysis that holds the resets high in shift stays in
+  force when the functional constraints are read again. No timing step
+  runs after that today, but one added later would inherit it.
+- The first ``make handoff-eco`` stopped once in ``views.tcl`` (``can't
+  read "value"``) while that script was being edited, and did not fail
+  again. The cause was not found.
