@@ -145,11 +145,56 @@ The first picture is the die cap with 147 um gaps, and the second the
 placement at 28.05%, where the lanes' logic sits in H1 and the gaps of
 its own columns and the solver in band B.
 
+Routing at 28%
+--------------
+
+The 28.05% placement was taken on through the flow's clock-tree step and
+global route at 6 threads, with antenna repair off and timing repair at
+global route on (``SKIP_ANTENNA_REPAIR=1 SKIP_INCREMENTAL_REPAIR=0
+DETAILED_ROUTE_END_ITERATION=30`` on make's command line). A first try
+with antenna repair on stopped in global route (``GRT-0232``, routing
+congestion too high) when the repair's incremental route met the 162 of
+overflow that the clock tree's and repair's cells had brought. Without
+it, global route ended with 162 of overflow and 4.91 m of wire, and its
+timing repair left setup at +0.013 ns and one hold endpoint at -0.067 ns
+against the 0.05 ns margin (``g_lane[3].u_lane/in_word[2]``).
+
+Detailed routing converged slowly, so the run was stopped in its third
+round, for time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Violations
+     - met1 shorts
+     - met1 spacing
+   * - 0
+     - 66,429
+     - 33,950
+     - 8,521
+   * - 1
+     - 41,901
+     - 27,975
+     - 7,218
+
+After round 1, met1 carried 1.40 m of the 3.79 m of wire. The flow's
+global-route adjustments (0.25, 0.20, 0.10 and 0.10 on met1 to met4)
+leave met1 to the router, and its pin access among the dense cells
+fails. With the heavier adjustments that the kit's guidance gives for
+sky130hd blocks of this size (0.6, 0.45, 0.2 and 0.15), global route of
+the same tree database left 22,059 of overflow (met1 9,305, met2 5,497,
+met3 5,521, met4 1,736) and 5.50 m of wire. So at this netlist's wire
+demand even 28% has no room for the met1 reserve that detailed routing
+needs.
+
 What it means
 -------------
 
-With this netlist and the 3 by 3 arrangement, the block routes on an
-outline of about 4.3 mm2 (31% starting utilization, 6.4% over the die
+With this netlist and the 3 by 3 arrangement, global route ends without
+overflow from about 4.3 mm2 (31% starting utilization, 6.4% over the die
 cap) with gaps of about 170 um and a west strip of 100 um, and not on
-the cap itself. The 46% rule of the specification and the die cap
-cannot both be met with a routed layout. Neither is changed here.
+the cap itself. Even at 28% the first detailed-routing rounds leave tens
+of thousands of met1 shorts, so a larger outline alone is not enough: the
+netlist's wire demand (4.9 m at 57,068 cells) has to come down as well.
+The 46% rule of the specification and the die cap are not changed here.
