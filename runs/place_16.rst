@@ -59,6 +59,13 @@ the bands and gaps are full along their length (H1 73.5%, met1 and
 met2 at 72% and 76% over the whole block), not because of the topology
 of a few nets.
 
+By the driver's unit, the placed half-perimeter wire is 2.97 m over
+59,449 nets. The 2,716 nets driven from the top level (the placer's and
+repair's buffers on the buses and wraps between units, and the scan
+enable tree) carry 0.79 m of it, 289 um a net. The solver's own logic
+carries 0.86 m (its MAC 0.27 m, sequencer 0.14 m, normalizer 0.09 m) and
+each lane 0.24 to 0.29 m, 30 to 48 um a net.
+
 Wider gaps and larger outlines
 ------------------------------
 
