@@ -1,8 +1,8 @@
 Ollerton-ECA chip integration
 =============================
 
-Ollerton-ECA is one hard block, ``ollerton_eca``, of 2,365.32 by
-1,580.32 um on sky130hd. It holds nine 512x32 SRAM macros, its own power
+Ollerton-ECA is one hard block, ``ollerton_eca``, of 2,369.00 by
+1,583.04 um on sky130hd. It holds nine 512x32 SRAM macros, its own power
 grid up to met5, and two clocks. The link port is on the west edge, the
 controller port on the north edge at its west end, and the scan pins on the
 south edge. The block is delivered twice: the base database, and the ECO
@@ -150,8 +150,8 @@ The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V nominal
 the channels, and met5 straps across the whole block, 1.6 um wide, with
 ``VDD`` and ``VSS`` alternating every 6.8 um. Each met5 strap ends in a
 supply pin at the west and east edges, 3.4 um long. You feed the block at
-these strap ends, 115 pins for each net on each edge, from y = 11.44 um to
-y = 1,570.24 um, with met5 wires of the chip that reach the pins from
+these strap ends, 115 ``VDD`` and 116 ``VSS`` pins on each edge, from
+y = 11.44 um to y = 1,577.04 um, with met5 wires of the chip that reach the pins from
 outside the outline.
 
 The block's static drop limit is 3% of 1.60 V (48 mV) per rail at

@@ -8,9 +8,9 @@ Cholesky factorization, and writes eight complex 16-bit taps per subband
 into a two-page coefficient store that the FPGA reads. It is one flat block
 in sky130hd at 81.92 MHz (ss_100C_1v60) with nine 512x32 SRAM macros.
 
-![Placement of the in-place RTL](runs/place_15.png)
+![Placement of the in-place RTL](runs/place_16.png)
 
-*Place 15 (`runs/place_15.rst`): the nine SRAM macros in a 3 by 3 grid,
+*Place 16 (`runs/place_16.rst`): the nine SRAM macros in a 3 by 3 grid,
 the solver (red) in band B, the gaps beside rows 2 and 3 and the
 south-west corner, lanes 0 to 2 in H1 and the gaps beside row 1, lane 3
 at the east end of band B, and the north and south bands kept almost
@@ -32,7 +32,7 @@ now factors each subband in place in the lane macros, over one shared
 bus with a normalizer in each lane (the plan, section Solver). It is
 verified against the bit-exact model and the schedule model at the
 top level and on its own. It has been placed, globally routed and given a
-clock tree (`runs/place_07.rst` to `runs/place_15.rst`), and `make signoff`
+clock tree (`runs/place_07.rst` to `runs/place_16.rst`), and `make signoff`
 on a clean checkout of 340dcad took it to GDS and through the whole
 sign-off run (route 03, `runs/route_03.rst`): SIGNOFF FAIL. 19 checks
 passed, among them the final netlist's equivalence with the RTL and the
@@ -46,20 +46,24 @@ script. Up to place 15 and route 03 it stood on the outline that
 `flow/outline.py` derived for place 12 (die 2,365.32 x 1,580.32 um, 46.30%). Every clock gate is now one
 level from `clk`, which removed the tree builder's delay chain and took
 setup after the tree from -3.00 to +0.001 ns (place 14). Placed setup is
--0.096 ns at ss (place 15).
++0.279 ns at ss on the frozen outline (place 16).
 
-The block does not route in its 3 by 3 arrangement. With the north and
-south bands kept for the write wraps, place 15 leaves 33,653 of
-global-route overflow after five rounds, 19,770 of it on nets routed
-straight across macros, many of them the lanes' write wraps. Every band
-is full along its length and every gap along its height (place 13): the
-logic of a lane or of the solver lies in channels 35 to 176 um wide and
-up to 2.2 mm long, and a net that must cross a macro row overflows the
-macro rather than a full band. At 46% the channels already hold 60% to
-78% of their rows after scan and repair, against the 65% of R15. Turning
-the rows so that only read data wraps made it worse (places 13 and 15),
-and even on the largest outline that the locked die cap allows (36.97%),
-18,367 of overflow remained (place 14).
+The block does not route in its 3 by 3 arrangement at 46%. On the frozen
+outline, place 16 leaves 31,149 of global-route overflow after five
+rounds, 19,766 of it on nets routed straight across macros, where no
+track exists. Every band is full along its length and every gap along
+its height (place 13), and the channels hold 58% to 78% of their rows
+after scan and repair, against the 65% of R15. Turning the rows, lane
+regions, empty gaps, gap buffers and wider gaps at 46% did not help
+(places 11 to 16). Outlines beyond the specification's rules show what
+routing needs (`runs/place_16.rst`): on the locked die cap (36.97%) the
+best split leaves 8,803, at 34% 1,100, and from 31% (4.30 mm2, 6.4% over
+the cap, gaps of 170 um) global route ends without overflow. Even at 28%,
+detailed routing left 41,901 violations after two rounds, mostly met1
+shorts, because the netlist's wire (4.9 m routed, a quarter of it on the
+buses and wraps between units) leaves no met1 reserve. A routed layout
+therefore needs a decision above the block on the outline, the layers
+or the arrangement, and less wire in the netlist.
 
 Figures of the RTL and its placement are from the RTL of 9b0dde7 and the
 outline of 7582908 unless the table says otherwise. The layout figures
@@ -81,9 +85,9 @@ marked route 03 come from `make signoff` on a clean checkout of 340dcad
 | Equivalence, final netlist against RTL | equal | equal (with `scan_en` and `test_mode` at 0) | route 03 (`equiv`, `rtl`) |
 | Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 57,068 (speed script); 80,502 with the area script on 66328fd | `make flow-synth` |
 | Outline | 3:2 at 46%, fixed at freeze | 2,369.00 x 1,583.04 um die, 45.81% (second freeze, 9b0dde7) | `flow/outline.py`, `flow/check_targets.py` |
-| Channel density after scan | 65% (R15) | 17% to 78%; west strip 77.8%, H1 73.3%, V1.2 77.5% (open) | place 15 |
-| Global route | no overflow | 33,653 after 5 rounds, 19,770 over macros (open) | place 15 |
-| Setup, func, ss, placement | >= 0, with 5% margin before detailed routing | -0.096 ns (-0.490 ns with met1 to met3 capacitance +12%), -1.011 ns at global route (open) | place 15 |
+| Channel density after scan | 65% (R15) | 18% to 78%; west strip 78.1%, H1 73.5%, V1.2 75.9% (open) | place 16 |
+| Global route | no overflow | 31,149 after 5 rounds, 19,766 over macros (open); none from 31% starting utilization, beyond the rules | place 16 |
+| Setup, func, ss, placement | >= 0, with 5% margin before detailed routing | +0.279 ns (-0.240 ns with met1 to met3 capacitance +12%), -1.270 ns at global route (open) | place 16 |
 | Clock tree | balanced over flops and SRAM clock pins | no delay buffers, 4.60 ns setup skew against a lane gate (met, +4.07 ns), about 6 ns insertion at ss, +0.001 ns and 1,816 hold buffers after repair | ORFS clock-tree step on place 14 |
 | Link port-register spread at ss | 366 ps from the mean | 353 ps on placement parasitics; 1,286 ps extracted on detoured clock routes (open) | route 03 (`check_layout.tcl`, `clocks`) |
 | Shift-mode reset path at ss | >= 0 | -8.58 ns through the test-mode bypass; no path since the shift mode holds both resets high (worst of the group +9.48 ns) | OpenSTA on the tree of place 14 |
@@ -118,19 +122,21 @@ Closed:
   to fail on a damaged input.
 
 Open:
-- Routability (`runs/place_07.rst` to `runs/place_15.rst`). Lane
+- Routability (`runs/place_07.rst` to `runs/place_16.rst`). Lane
   regions, empty gaps beside rows 1 and 2, a uniform density, turned
-  rows and the edge bands were tried; only the edge bands were taken.
-  The overflow is set by channel capacity along the bands and the gaps,
-  and by the router's choice to cross a macro rather than a full band,
-  and it stays at 17,473 to 18,367 even on a 40% outline and on the die
-  cap. A layout that routes needs an arrangement with wider logic
-  regions, a larger outline or signals on met5.
+  rows, gap buffers, wider gaps and the edge bands were tried at 46%;
+  only the edge bands were taken. The overflow is set by channel
+  capacity along the bands and the gaps, and the router then crosses a
+  macro rather than a full band. It is 8,803 at best on the die cap, and
+  global route ends clean only from 31% starting utilization, where
+  detailed routing still leaves met1 shorts by the ten thousand. A
+  layout that routes needs a larger outline, signals on met5 or another
+  arrangement, and less wire in the netlist.
 - Channel density after scan is over the 65% of R15 in the west strip,
-  H1 and V1.2 (place 15).
-- Setup at global route (-1.011 ns on place 15): lane 3's accumulate,
-  the sequencer's operand select into the MAC and lane 1's accumulate
-  from its read capture lead (place 14).
+  H1 and V1.2 (place 16).
+- Setup at global route: -1.270 ns on place 16 in lane 1's product.
+  On place 14, lane 3's accumulate, the sequencer's operand select into
+  the MAC and lane 1's accumulate from its read capture led.
 - The clock tree's insertion delay, about 6 ns at ss. The gates are one
   level deep since decb681 and the delay chain is gone, but the trees
   have not been through detailed routing, gate-level simulation or
@@ -151,9 +157,13 @@ Open:
   f1991a7, none of them yet through a whole run.
 - The ECO of the kit's late update (`make eco`, `make eco-checks`,
   `signoff/ollerton_eca_eco.toml`, guide `doc/eco.rst`) and the hand-off
-  views (`make handoff`, guide `doc/integration.rst`) were proven on route
-  02 only (`runs/eco_01.rst`). Their figures on a signed-off base are not
-  measured yet.
+  views (`make handoff`, guide `doc/integration.rst`) ran on route 03's
+  database with one repair pass and one routing round (ECO 02,
+  `runs/eco_02.rst`): no banned cell, 1,130 of 63,398 cells changed
+  (1.78%), macros in place, sign-off's `frozen`, `placement` and
+  `macros` pass, the hand-off views pass their check. Setup stays at
+  -5.114 ns and the clk port registers spread 0.484 ns, as on the base.
+  The ECO of a signed-off base is not measured.
 - `make signoff` from a clean checkout ran at 340dcad (route 03), not at
   the current commit.
 
