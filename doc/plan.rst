@@ -762,6 +762,17 @@ place 10). With 84% of the free area needed for rows at 65%, no channel
 can be left to routing alone, and no placement of the 3 by 3 grid tried
 within the 46% rule and the die cap has routed on met1 to met4.
 
+On the frozen outline (place 16) the overflow is 31,149, and widening the
+gaps at the west strip's expense did not lower it. Outlines beyond the
+rules give the size that routing needs (``runs/place_16.rst``): with a
+100 um west strip and wide gaps, 8,803 remain on the die cap, 1,100 at
+34% and 36 at 31% (4.30 mm2, 6.4% over the cap). At 28% global routing
+ends clean, but detailed routing left 41,901 violations after two rounds,
+mostly met1 shorts, because the netlist's 4.9 m of wire leaves no met1
+reserve. A routed layout needs a larger outline, signals on met5 or
+another arrangement, and a netlist with less wire, and that decision
+lies above the block.
+
 Pins
 ~~~~
 

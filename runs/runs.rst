@@ -554,3 +554,13 @@ Runs
      - 358,303 router violations after round 0
      - 687,813 (final)
      - eco_02
+   * - route 04, clean-checkout make signoff
+     - commit d752239 (second freeze: RTL of 9b0dde7, outline d752239, place 15's flow)
+     - GDS and the whole sign-off run
+     - -8.406 (ss, extracted)
+     - -539.4
+     - -0.579 (ss)
+     - 76,244 after 10 rounds
+     - 87,725 (30,934 router markers)
+     - 678,693 (final)
+     - route_04

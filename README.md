@@ -33,13 +33,12 @@ bus with a normalizer in each lane (the plan, section Solver). It is
 verified against the bit-exact model and the schedule model at the
 top level and on its own. It has been placed, globally routed and given a
 clock tree (`runs/place_07.rst` to `runs/place_16.rst`), and `make signoff`
-on a clean checkout of 340dcad took it to GDS and through the whole
-sign-off run (route 03, `runs/route_03.rst`): SIGNOFF FAIL. 19 checks
-passed, among them the final netlist's equivalence with the RTL and the
-bench on it. `rtl`, `ir` and `sdc` failed on a stale pending row, stale
-feed points and a 50 ns reset bound in shift, all three corrected since.
-The layout checks are open, because detailed routing started from a
-global route with 63,894 of overflow.
+on a clean checkout of d752239, the second freeze, took it to GDS and
+through the whole sign-off run (route 04, `runs/route_04.rst`): SIGNOFF
+OPEN. 22 checks passed, among them the final netlist's equivalence with
+the RTL, the bench on it, the constraints of both modes and the static
+IR drop. The layout checks are open, because detailed routing started
+from a global route with 76,244 of overflow.
 
 The netlist of 9b0dde7 is 57,068 cells and 525,126 um2 with ABC's speed
 script. Up to place 15 and route 03 it stood on the outline that
@@ -66,9 +65,9 @@ therefore needs a decision above the block on the outline, the layers
 or the arrangement, and less wire in the netlist.
 
 Figures of the RTL and its placement are from the RTL of 9b0dde7 and the
-outline of 7582908 unless the table says otherwise. The layout figures
-marked route 03 come from `make signoff` on a clean checkout of 340dcad
-(`runs/signoff.csv`).
+frozen outline of d752239 unless the table says otherwise. The layout
+figures marked route 04 come from `make signoff` on a clean checkout of
+d752239 (`runs/signoff.csv`).
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -79,26 +78,26 @@ marked route 03 come from `make signoff` on a clean checkout of 340dcad
 | Solver unit bench | bit-exact and cycle-exact | 6 cases, last write at 6,807 cycles after launch as modelled | `make unit-test` |
 | Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | `make coverage`, RTL of a12db27, testbench of aceeaab |
 | Mutants | 85% (all), 70% (control) | 29 of 30, 19 of 20 (survivors below) | `signoff run --only mutants -j 4`, RTL of a12db27, testbench of aceeaab |
-| Gate-level bench | all runs on both netlists | 24 of 24 (12 runs on the synthesized and the final netlist) | route 03 (`gatesim`) |
-| Control outputs after reset | none unknown | none, on the synthesized and the final netlist | `make xcheck`, route 03 |
-| Scan shift | every chain | 9 chains pass | `make scan-shift`, route 03 |
-| Equivalence, final netlist against RTL | equal | equal (with `scan_en` and `test_mode` at 0) | route 03 (`equiv`, `rtl`) |
+| Gate-level bench | all runs on both netlists | 24 of 24 (12 runs on the synthesized and the final netlist) | route 04 (`gatesim`) |
+| Control outputs after reset | none unknown | none, on the synthesized and the final netlist | `make xcheck`, route 04 |
+| Scan shift | every chain | 9 chains pass | `make scan-shift`, route 04 |
+| Equivalence, final netlist against RTL | equal | equal (with `scan_en` and `test_mode` at 0) | route 04 (`equiv`, `rtl`) |
 | Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 57,068 (speed script); 80,502 with the area script on 66328fd | `make flow-synth` |
 | Outline | 3:2 at 46%, fixed at freeze | 2,369.00 x 1,583.04 um die, 45.81% (second freeze, 9b0dde7) | `flow/outline.py`, `flow/check_targets.py` |
 | Channel density after scan | 65% (R15) | 18% to 78%; west strip 78.1%, H1 73.5%, V1.2 75.9% (open) | place 16 |
 | Global route | no overflow | 31,149 after 5 rounds, 19,766 over macros (open); none from 31% starting utilization, beyond the rules | place 16 |
 | Setup, func, ss, placement | >= 0, with 5% margin before detailed routing | +0.279 ns (-0.240 ns with met1 to met3 capacitance +12%), -1.270 ns at global route (open) | place 16 |
 | Clock tree | balanced over flops and SRAM clock pins | no delay buffers, 4.60 ns setup skew against a lane gate (met, +4.07 ns), about 6 ns insertion at ss, +0.001 ns and 1,816 hold buffers after repair | ORFS clock-tree step on place 14 |
-| Link port-register spread at ss | 366 ps from the mean | 353 ps on placement parasitics; 1,286 ps extracted on detoured clock routes (open) | route 03 (`check_layout.tcl`, `clocks`) |
+| Link port-register spread at ss | 366 ps from the mean | 274 ps on placement parasitics; 1,143 ps extracted on detoured clock routes (open) | route 04 (`check_layout.tcl`, `clocks`) |
 | Shift-mode reset path at ss | >= 0 | -8.58 ns through the test-mode bypass; no path since the shift mode holds both resets high (worst of the group +9.48 ns) | OpenSTA on the tree of place 14 |
-| Hold-buffer area | under 8% of cells | 2.70% (1,816 buffers) | route 03 (`check_layout.tcl`) |
-| Setup, func, ss | >= 0 | -4.744 ns, 417 endpoints, on detoured routes (open) | route 03 |
-| Hold, func, ss / tt / ff | >= 0 | -0.575 / -0.403 / -0.255 ns (open) | route 03 |
-| Routing, antennas, DRC, LVS | clean | 32,915 markers, 1,188 nets, 69,186 violations, 1,263 shorts (open) | route 03 |
-| Slew and capacitance | Liberty and SDC limits | 1,825 and 405 pins over at ss (open) | route 03 |
-| Clock-pin slew at tt | 150 ps | 740 ps on 395 pins (open) | route 03 |
-| Power over the workload | | 158.1 mW (estimate: typical-only SRAM views) | route 03 |
-| Static IR drop | 3% | 0.30% VDD, 0.28% VSS (estimate), with the feed points regenerated for this outline; the run itself found no wire under the committed ones | route 03, `signoff run --only power,ir` |
+| Hold-buffer area | under 8% of cells | 2.81% (1,888 buffers) | route 04 (`check_layout.tcl`) |
+| Setup, func, ss | >= 0 | -8.406 ns, 345 endpoints, on detoured routes (open); recovery -0.635 ns at the reset synchronizer (open) | route 04 |
+| Hold, func and shift, ss / tt / ff | >= 0 | -0.579 / -0.371 / -0.240 ns (open) | route 04 |
+| Routing, antennas, DRC, LVS | clean | 30,934 markers, 1,249 nets, 87,725 violations, 1,103 shorts (open) | route 04 |
+| Slew and capacitance | Liberty and SDC limits | 2,118 and 503 pins over at ss (open); none at the clock gates' SCE | route 04 |
+| Clock-pin slew at tt | 150 ps | 1,544.8 ps on 453 pins (open) | route 04 |
+| Power over the workload | | 157.4 mW (estimate: typical-only SRAM views) | route 04 |
+| Static IR drop | 3% | 0.303% VDD, 0.293% VSS (estimate: typical-only SRAM views) | route 04 |
 
 Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`, with the
@@ -111,9 +110,10 @@ Closed:
   bars.
 - The placer's divergence: a -6.0 ns slack read on the unstitched chain
   inputs (`runs/place_06.rst`).
-- The final netlist of route 03 is equivalent to the RTL, passes the
+- The final netlist of route 04 is equivalent to the RTL, passes the
   bench (`gatesim`), the scan shift of all nine chains and the
-  four-state check, and holds the hold buffers to 2.70% of cell area.
+  four-state check, and holds the hold buffers to 2.81% of cell area.
+  Its constraints (`sdc`, both modes) and static IR drop pass.
 - The own checks: `flow/check_targets.py` and `flow/check_layout.tcl`
   hold the outline to 46% within half a point and to 3:2 (and
   `check_targets.py` the sign-off feed points to the flow's),
@@ -149,12 +149,10 @@ Open:
   writes each slot's `issue` by its own expression (a12db27), Yosys finds
   no combinational loop in the block, and sign-off's proof of equivalent
   mutants runs. It proved 21 and 106 of the draw equivalent.
-- Route 03's layout checks: routing, antennas, DRC, LVS, slack,
-  slew and capacitance and the clocks, all from the overflowed global
-  route (`signoff/pending`, `runs/route_03.rst`). Its `sdc` failure (a
-  50 ns reset bound in shift) and its `ir` error (stale feed points) are
-  fixed in ce7d076 and f721abb, and its gate SCE slew by
-  f1991a7, none of them yet through a whole run.
+- Route 04's layout checks: routing, antennas, DRC, LVS, slack (with a
+  reset recovery miss of -0.635 ns at `u_core_reset_sync`), slew and
+  capacitance and the clocks, all from the overflowed global route
+  (`signoff/pending`, `runs/route_04.rst`).
 - The ECO of the kit's late update (`make eco`, `make eco-checks`,
   `signoff/ollerton_eca_eco.toml`, guide `doc/eco.rst`) and the hand-off
   views (`make handoff`, guide `doc/integration.rst`) ran on route 03's
@@ -164,8 +162,9 @@ Open:
   `macros` pass, the hand-off views pass their check. Setup stays at
   -5.114 ns and the clk port registers spread 0.484 ns, as on the base.
   The ECO of a signed-off base is not measured.
-- `make signoff` from a clean checkout ran at 340dcad (route 03), not at
-  the current commit.
+- `make signoff` from a clean checkout ran at d752239 (route 04). Later
+  commits change the ECO, hand-off and layout-check scripts, the
+  documents and the records, not the flow that builds the level.
 
 ## Tools
 
@@ -186,9 +185,8 @@ lock,design,bench`, `--only coverage` and `--only mutants`, the four-state
 check on the synthesized netlist (`make xcheck`), then the flow through
 placement, the placed-design checks (`flow/check_placed.tcl`,
 `flow/check_targets.py`) and `signoff run --early` on the placed database.
-On a clean checkout of commit f1991a7 with an empty HOME it passed in
-1,578 s (later commits change only `runs/`, the documents and
-`signoff/pending`).
+On a clean checkout of commit d752239 with an empty HOME it passed in
+1,848 s on a shared machine.
 
 `make signoff` builds the level from the sources to GDS (`make
 flow-final`), runs the own checks (`make check-layout`, `make scan-shift`
