@@ -125,9 +125,26 @@ The scan enable tree took the worst slew off the clock gates' SCE pins
 overflowed global route: shorted and detoured nets give the DRC and LVS
 counts, the slew and capacitance misses and the long setup paths, and the
 shorted clock nets the clock-pin slew. The reset recovery miss at
-``u_core_reset_sync/stage1`` is new. The port ``rst_n`` is held to the
-locked 12 ns bound alone, and its route crosses the west strip, whose
-shorts and detours this run made worse. It was not traced further.
+``u_core_reset_sync/stage1`` is new, and its cause is the constraint, not
+the wire. The port's 6 ns input delay is referred to the clock arrival of
+a register, here a solver register at 5.430 ns behind a delay chain of
+the tree, so the external edge lands at 11.430 ns. The 12 ns bound on
+``rst_n`` then leaves 0.570 ns for the port buffer and the wire (1.534 ns
+used), less the flop's 0.329 ns recovery time:
+
+.. code-block:: text
+
+                              6.0000   11.4299 ^ input external delay
+     1  127.4312    0.9636    0.7484   12.1784 ^ rst_n (in)
+     6   80.0576    0.3582    0.7763   12.9546 ^ input304/X (sky130_fd_sc_hd__buf_4)
+                    0.3585    0.0090   12.9636 ^ u_core_reset_sync/stage1$_DFF_PN0_/RESET_B
+                             12.0000   12.0000   max_delay
+                              0.3287   12.3287   library recovery time
+                                       -0.6349   slack (VIOLATED)
+
+Route 03's tree put that register about 0.6 ns earlier, so the path
+passed. The reset ports' bound therefore rests on the tree's insertion
+delay, which is open (clocks).
 
 What was not run
 ----------------
