@@ -125,8 +125,7 @@ The scan enable tree took the worst slew off the clock gates' SCE pins
 overflowed global route: shorted and detoured nets give the DRC and LVS
 counts, the slew and capacitance misses and the long setup paths, and the
 shorted clock nets the clock-pin slew. The reset recovery miss at
-``u_core_reset_sync/stage1`` is new, and its cause is the constraint, not
-the wire. The port's 6 ns input delay is referred to the clock arrival of
+``u_core_reset_sync/stage1`` is new. The port's 6 ns input delay is referred to the clock arrival of
 a register, here a solver register at 5.430 ns behind a delay chain of
 the tree, so the external edge lands at 11.430 ns. The 12 ns bound on
 ``rst_n`` then leaves 0.570 ns for the port buffer and the wire (1.534 ns
@@ -142,9 +141,10 @@ used), less the flop's 0.329 ns recovery time:
                               0.3287   12.3287   library recovery time
                                        -0.6349   slack (VIOLATED)
 
-Route 03's tree put that register about 0.6 ns earlier, so the path
-passed. The reset ports' bound therefore rests on the tree's insertion
-delay, which is open (clocks).
+On route 03 the reference register was clocked at 5.222 ns and the port
+and its buffer took 1.084 ns (83 fF on the port against 127 fF here), so
+the path passed by 0.065 ns. The reset ports' bound therefore rests on
+the tree's insertion delay and on the reset net's length, both open.
 
 What was not run
 ----------------
