@@ -43,8 +43,11 @@ from a global route with 76,244 of overflow.
 The netlist of 9b0dde7 is 57,068 cells and 525,126 um2 with ABC's speed
 script. Up to place 15 and route 03 it stood on the outline that
 `flow/outline.py` derived for place 12 (die 2,365.32 x 1,580.32 um, 46.30%). Every clock gate is now one
-level from `clk`, which removed the tree builder's delay chain and took
-setup after the tree from -3.00 to +0.001 ns (place 14). Placed setup is
+level from `clk`. In the tree step on place 14 that removed the tree
+builder's delay chain and took setup after the tree from -3.00 to
++0.001 ns, but in the whole runs the builder again put in delay buffers
+(55 in route 03, 52 in route 04, eight of them in a chain at the head of
+the register tree). Placed setup is
 +0.279 ns at ss on the frozen outline (place 16).
 
 The block does not route in its 3 by 3 arrangement at 46%. On the frozen
@@ -137,10 +140,11 @@ Open:
 - Setup at global route: -1.270 ns on place 16 in lane 1's product.
   On place 14, lane 3's accumulate, the sequencer's operand select into
   the MAC and lane 1's accumulate from its read capture led.
-- The clock tree's insertion delay, about 6 ns at ss. The gates are one
-  level deep since decb681 and the delay chain is gone, but the trees
-  have not been through detailed routing, gate-level simulation or
-  sign-off's checks.
+- The clock tree's insertion delay: 5.118 ns mean at ss, 4.256 to
+  6.275 ns, in route 04. The gates are one level deep since decb681, but
+  the tree builder still adds delay buffers in the whole flow (52 in
+  route 04), and the reset ports' 12 ns bound, whose input delay is
+  referred to a register's clock, then misses recovery by 0.635 ns.
 - Mutant survivors (the plan, section Mutant survivors): 1 and 91 change
   no port, and each has its reason there. 103, which changes
   `ctl_tx_data` only while `ctl_tx_valid` is low, is caught since the
