@@ -90,7 +90,7 @@ d752239 (`runs/signoff.csv`).
 | Channel density after scan | 65% (R15) | 18% to 78%; west strip 78.1%, H1 73.5%, V1.2 75.9% (open) | place 16 |
 | Global route | no overflow | 31,149 after 5 rounds, 19,766 over macros (open); none from 31% starting utilization, beyond the rules | place 16 |
 | Setup, func, ss, placement | >= 0, with 5% margin before detailed routing | +0.279 ns (-0.240 ns with met1 to met3 capacitance +12%), -1.270 ns at global route (open) | place 16 |
-| Clock tree | balanced over flops and SRAM clock pins | no delay buffers, 4.60 ns setup skew against a lane gate (met, +4.07 ns), about 6 ns insertion at ss, +0.001 ns and 1,816 hold buffers after repair | ORFS clock-tree step on place 14 |
+| Clock tree | balanced over flops and SRAM clock pins | tree step on place 14: no delay buffers, +0.001 ns and 1,816 hold buffers after repair; route 04: 52 delay buffers, insertion 5.118 ns mean (4.256 to 6.275 ns) at ss, SRAM clock pins 0.852 ns after the registers' mean | place 14, route 04 (`check_layout.tcl`) |
 | Link port-register spread at ss | 366 ps from the mean | 274 ps on placement parasitics; 1,143 ps extracted on detoured clock routes (open) | route 04 (`check_layout.tcl`, `clocks`) |
 | Shift-mode reset path at ss | >= 0 | -8.58 ns through the test-mode bypass; no path since the shift mode holds both resets high (worst of the group +9.48 ns) | OpenSTA on the tree of place 14 |
 | Hold-buffer area | under 8% of cells | 2.81% (1,888 buffers) | route 04 (`check_layout.tcl`) |
