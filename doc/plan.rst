@@ -766,12 +766,11 @@ On the frozen outline (place 16) the overflow is 31,149, and widening the
 gaps at the west strip's expense did not lower it. Outlines beyond the
 rules give the size that routing needs (``runs/place_16.rst``): with a
 100 um west strip and wide gaps, 8,803 remain on the die cap, 1,100 at
-34% and 36 at 31% (4.30 mm2, 6.4% over the cap). At 28% global routing
-ends clean, but detailed routing left 41,901 violations after two rounds,
-mostly met1 shorts, because the netlist's 4.9 m of wire leaves no met1
-reserve. A routed layout needs a larger outline, signals on met5 or
-another arrangement, and a netlist with less wire, and that decision
-lies above the block.
+34% and 36 at 31% (4.30 mm2, 6.4% over the cap). At 28% detailed routing
+converges (10,786 violations after four rounds, mostly met1 shorts),
+with no met1 reserve left by the netlist's 4.9 m of wire. A routed
+layout needs a larger outline, signals on met5 or another arrangement,
+or a netlist with less wire, and that decision lies above the block.
 
 Pins
 ~~~~

@@ -166,8 +166,10 @@ it, global route ended with 162 of overflow and 4.91 m of wire, and its
 timing repair left setup at +0.013 ns and one hold endpoint at -0.067 ns
 against the 0.05 ns margin (``g_lane[3].u_lane/in_word[2]``).
 
-Detailed routing converged slowly, so the run was stopped in its third
-round, for time:
+Detailed routing was stopped for time in its third round, and then run
+again from the saved global route at 10 threads with
+``DETAILED_ROUTE_END_ITERATION=6``. Rounds 0 and 1 repeated exactly, and
+that run was stopped after round 3, again for time:
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +186,14 @@ round, for time:
      - 41,901
      - 27,975
      - 7,218
+   * - 2
+     - 40,016
+     - 27,009
+     - 6,777
+   * - 3
+     - 10,786
+     - 5,923
+     - 2,957
 
 After round 1, met1 carried 1.40 m of the 3.79 m of wire. The flow's
 global-route adjustments (0.25, 0.20, 0.10 and 0.10 on met1 to met4)
@@ -191,9 +201,10 @@ leave met1 to the router, and its pin access among the dense cells
 fails. With the heavier adjustments that the kit's guidance gives for
 sky130hd blocks of this size (0.6, 0.45, 0.2 and 0.15), global route of
 the same tree database left 22,059 of overflow (met1 9,305, met2 5,497,
-met3 5,521, met4 1,736) and 5.50 m of wire. So at this netlist's wire
-demand even 28% has no room for the met1 reserve that detailed routing
-needs.
+met3 5,521, met4 1,736) and 5.50 m of wire. Round 3, whose repair
+windows are wider, cut the violations to a sixth, so detailed routing
+does converge at 28%, but whether it reaches zero, and in how many
+rounds, was not seen.
 
 What it means
 -------------
@@ -201,7 +212,8 @@ What it means
 With this netlist and the 3 by 3 arrangement, global route ends without
 overflow from about 4.3 mm2 (31% starting utilization, 6.4% over the die
 cap) with gaps of about 170 um and a west strip of 100 um, and not on
-the cap itself. Even at 28% the first detailed-routing rounds leave tens
-of thousands of met1 shorts, so a larger outline alone is not enough: the
-netlist's wire demand (4.9 m at 57,068 cells) has to come down as well.
-The 46% rule of the specification and the die cap are not changed here.
+the cap itself. At 28% detailed routing converges (10,786 violations
+after four rounds, mostly met1 shorts), but met1 has none of the reserve
+that the kit's guidance leaves, so the netlist's wire (4.9 m at 57,068
+cells) sets how far the outline must grow. The 46% rule of the
+specification and the die cap are not changed here.

@@ -534,14 +534,14 @@ Runs
      - n/a
      - 617,476 placed (59,160 cells)
      - place_16
-   * - place 16 study, 28.05%, clock tree, global route and detailed route (stopped in round 2)
+   * - place 16 study, 28.05%, clock tree, global route and detailed route (stopped after round 3)
      - d752239, outline by hand (scratch)
-     - detailed routing, round 1
+     - detailed routing, round 3
      - +0.013 (global route, after repair)
      - n/a
      - -0.067 against the 0.05 ns margin, one endpoint (global route)
      - 162 after 10 rounds
-     - 41,901 router violations after round 1 (27,975 met1 shorts)
+     - 10,786 router violations after round 3 (5,923 met1 shorts)
      - n/a
      - place_16
    * - eco 02, ECO and hand-off scripts on route 03 (bounded: one pass, routing round 0)

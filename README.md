@@ -60,12 +60,14 @@ regions, empty gaps, gap buffers and wider gaps at 46% did not help
 (places 11 to 16). Outlines beyond the specification's rules show what
 routing needs (`runs/place_16.rst`): on the locked die cap (36.97%) the
 best split leaves 8,803, at 34% 1,100, and from 31% (4.30 mm2, 6.4% over
-the cap, gaps of 170 um) global route ends without overflow. Even at 28%,
-detailed routing left 41,901 violations after two rounds, mostly met1
-shorts, because the netlist's wire (4.9 m routed, a quarter of it on the
-buses and wraps between units) leaves no met1 reserve. A routed layout
-therefore needs a decision above the block on the outline, the layers
-or the arrangement, and less wire in the netlist.
+the cap, gaps of 170 um) global route ends without overflow. At 28%
+detailed routing converges (66,429 violations after its first round,
+10,786 after its fourth, mostly met1 shorts, stopped for time), with
+none of the met1 reserve that the kit's guidance leaves, because of the
+netlist's wire (4.9 m routed, a quarter of it on the buses and wraps
+between units). A routed layout therefore needs a decision above the
+block on the outline, the layers or the arrangement, or a netlist with
+less wire.
 
 Figures of the RTL and its placement are from the RTL of 9b0dde7 and the
 frozen outline of d752239 unless the table says otherwise. The layout
@@ -131,10 +133,10 @@ Open:
   only the edge bands were taken. The overflow is set by channel
   capacity along the bands and the gaps, and the router then crosses a
   macro rather than a full band. It is 8,803 at best on the die cap, and
-  global route ends clean only from 31% starting utilization, where
-  detailed routing still leaves met1 shorts by the ten thousand. A
-  layout that routes needs a larger outline, signals on met5 or another
-  arrangement, and less wire in the netlist.
+  global route ends clean only from 31% starting utilization. At 28%
+  detailed routing converges (10,786 violations after four rounds,
+  stopped for time). A layout that routes needs a larger outline,
+  signals on met5 or another arrangement, or less wire in the netlist.
 - Channel density after scan is over the 65% of R15 in the west strip,
   H1 and V1.2 (place 16).
 - Setup at global route: -1.270 ns on place 16 in lane 1's product.
