@@ -192,7 +192,7 @@ check on the synthesized netlist (`make xcheck`), then the flow through
 placement, the placed-design checks (`flow/check_placed.tcl`,
 `flow/check_targets.py`) and `signoff run --early` on the placed database.
 On a clean checkout of commit c0c6544 with an empty HOME it passed in
-1,650 s (later commits change only `runs/` and the README).
+1,650 s (later commits change only `runs/`, the README and the plan).
 
 `make signoff` builds the level from the sources to GDS (`make
 flow-final`), runs the own checks (`make check-layout`, `make scan-shift`
