@@ -1,6 +1,7 @@
 # Ollerton-ECA build
 
 SIGNOFF_CONFIG := signoff/ollerton_eca.toml
+ECO_SIGNOFF_CONFIG := signoff/ollerton_eca_eco.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 export TMPDIR := /tmp
@@ -9,7 +10,7 @@ include flow/flow.mk
 include eco/eco.mk
 include handoff/handoff.mk
 
-.PHONY: all test ci model-test unit-test bench mutants coverage xcheck scan-shift check-layout signoff clean
+.PHONY: all test ci model-test unit-test bench mutants coverage xcheck scan-shift check-layout signoff signoff-base signoff-eco release clean
 
 all: test
 
@@ -53,14 +54,38 @@ check-layout:
 	CHECK_DB=$(FLOW_RESULTS)/6_final.odb CHECK_OUT=build/own_checks \
 	    openroad -threads $(FLOW_THREADS) -no_init -exit flow/check_layout.tcl
 
-# The level from the sources to GDS, the own checks, then the whole sign-off run.
+# The base level from the sources to GDS, the own checks, then its whole sign-off run.
 # Every own check runs even when an earlier one fails, and the target fails if any did.
-signoff: flow-final
+signoff-base: flow-final
 	status=0; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	tests/xcheck/run_xcheck.sh $(FLOW_RESULTS)/6_final.v || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	exit $$status
+
+# The ECO level from the base's routed database, its own checks, then its whole sign-off run
+signoff-eco: $(ECO_BASE_DB)
+	status=0; \
+	$(MAKE) --no-print-directory eco || exit 1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	tests/scan/run_scan_shift.sh $(ECO_RESULTS)/6_final.v || status=1; \
+	tests/xcheck/run_xcheck.sh $(ECO_RESULTS)/6_final.v || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	exit $$status
+
+# Both levels, the ECO after the base, even when the base's checks fail
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# The release bars on both levels: nothing may be open
+release:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release || status=1; \
 	exit $$status
 
 clean:

@@ -5,7 +5,7 @@ KIT_UPDATE := $(CURDIR)/build/kit_update
 ECO_WORK := $(CURDIR)/build/eco
 ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/ollerton_eca/eco
 ECO_BASE_DB ?= $(FLOW_RESULTS)/6_final.odb
-ECO_THREADS ?= 3
+ECO_THREADS ?= $(FLOW_THREADS)
 export ECO_SETUP_PASSES ECO_HOLD_PASSES ECO_REPAIR_TNS ECO_DRT_END_ITERATION ECO_ANTENNA_ROUNDS ECO_ALLOW_CONGESTION
 OPENROAD = openroad -no_init -exit
 
