@@ -185,7 +185,13 @@ foreach inst [$block getInsts] {
     }
 }
 step "[expr {[llength $locked] / 2}] base cells locked"
-detailed_placement
+
+# Legalize again with a wider reach where a grown cell finds no gap near it among the locked cells
+if {[catch {detailed_placement} message]} {
+    set reach [setting ECO_WIDE_DISPLACEMENT {1000 600}]
+    step "detailed placement failed within the default reach ($message), again within $reach um"
+    detailed_placement -max_displacement $reach
+}
 foreach {inst status} $locked {
     $inst setPlacementStatus $status
 }
