@@ -186,11 +186,33 @@ foreach inst [$block getInsts] {
 }
 step "[expr {[llength $locked] / 2}] base cells locked"
 
-# Legalize again with a wider reach where a grown cell finds no gap near it among the locked cells
-if {[catch {detailed_placement} message]} {
-    set reach [setting ECO_WIDE_DISPLACEMENT {1000 600}]
-    step "detailed placement failed within the default reach ($message), again within $reach um"
-    detailed_placement -max_displacement $reach
+# Give a resized cell its base master and place back where it finds no site among the locked cells (DPL-0036).
+# Legalizing it within a wider reach moved such cells 357 um on route 04 and stretched their nets.
+utl::teeStringBegin
+set failed [catch {detailed_placement} message]
+set placement_log [utl::teeStringEnd]
+if {$failed} {
+    set reverted 0
+    foreach {match name} [regexp -all -inline {DPL-0035\]\s+(\S+)} $placement_log] {
+        set name [string map {"\\" ""} $name]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![dict exists $base_cells $name]} {
+            continue
+        }
+        lassign [dict get $base_cells $name] master x y orient
+        $inst swapMaster [$db findMaster $master]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr reverted
+    }
+    step "detailed placement failed ($message), $reverted resized cells given back their base master and place"
+
+    # Legalize a new cell that still finds no site within a wider reach
+    if {[catch {detailed_placement} message]} {
+        set reach [setting ECO_WIDE_DISPLACEMENT {1000 600}]
+        step "detailed placement failed again ($message), now within $reach um"
+        detailed_placement -max_displacement $reach
+    }
 }
 foreach {inst status} $locked {
     $inst setPlacementStatus $status
