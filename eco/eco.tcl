@@ -188,18 +188,24 @@ step "[expr {[llength $locked] / 2}] base cells locked"
 
 # Give a resized cell its base master and place back where it finds no site among the locked cells (DPL-0036).
 # Legalizing it within a wider reach moved such cells 357 um on route 04 and stretched their nets.
-utl::teeStringBegin
-set failed [catch {detailed_placement} message]
-set placement_log [utl::teeStringEnd]
-if {$failed} {
+# A cell given back can take space that another grown cell held, so this repeats a few times.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_placement} message]
+    set placement_log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
     set reverted 0
     foreach {match name} [regexp -all -inline {DPL-0035\]\s+(\S+)} $placement_log] {
-        set name [string map {"\\" ""} $name]
         set inst [$block findInst $name]
         if {$inst eq "NULL" || ![dict exists $base_cells $name]} {
             continue
         }
         lassign [dict get $base_cells $name] master x y orient
+        if {$master eq [[$inst getMaster] getName]} {
+            continue
+        }
         $inst swapMaster [$db findMaster $master]
         $inst setOrient $orient
         $inst setLocation $x $y
@@ -208,10 +214,11 @@ if {$failed} {
     step "detailed placement failed ($message), $reverted resized cells given back their base master and place"
 
     # Legalize a new cell that still finds no site within a wider reach
-    if {[catch {detailed_placement} message]} {
+    if {$reverted == 0 || $attempt == 5} {
         set reach [setting ECO_WIDE_DISPLACEMENT {1000 600}]
-        step "detailed placement failed again ($message), now within $reach um"
+        step "legalizing within $reach um"
         detailed_placement -max_displacement $reach
+        break
     }
 }
 foreach {inst status} $locked {
