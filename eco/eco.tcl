@@ -188,7 +188,7 @@ step "[expr {[llength $locked] / 2}] base cells locked"
 
 # Give a resized cell its base master and place back where it finds no site among the locked cells (DPL-0036).
 # Legalizing it within a wider reach moved such cells 357 um on route 04 and stretched their nets.
-# A cell given back can take space that another grown cell held, so this repeats a few times.
+# A cell given back is locked at its base place, and another grown cell may then find no site, so this repeats.
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_placement} message]
@@ -209,6 +209,8 @@ for {set attempt 1} {1} {incr attempt} {
         $inst swapMaster [$db findMaster $master]
         $inst setOrient $orient
         $inst setLocation $x $y
+        lappend locked $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
         incr reverted
     }
     step "detailed placement failed ($message), $reverted resized cells given back their base master and place"
