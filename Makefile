@@ -8,6 +8,7 @@ export TMPDIR := /tmp
 
 include flow/flow.mk
 include eco/eco.mk
+include flow/close.mk
 include handoff/handoff.mk
 
 .PHONY: all test ci model-test unit-test bench mutants coverage xcheck scan-shift check-layout signoff signoff-base signoff-eco release clean

@@ -7,6 +7,7 @@ set eco_path [expr {[info exists ::env(CHECK_ECO_DB)] ? $::env(CHECK_ECO_DB) :
     "$project/build/flow/results/sky130hd/ollerton_eca/eco/6_final.odb"}]
 set banned_path [expr {[info exists ::env(CHECK_BANNED)] ? $::env(CHECK_BANNED) : "$project/build/kit_update/banned_cells.txt"}]
 set output [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "$project/build/eco_checks"}]
+set no_banned [expr {[info exists ::env(CHECK_NO_BANNED)] && $::env(CHECK_NO_BANNED) eq "1"}]
 set limit 0.05
 file mkdir $output
 set summary [open $output/check_eco.txt w]
@@ -50,7 +51,11 @@ if {[catch {
     set file [open $banned_path]
     set banned [split [string trim [read $file]] "\n"]
     close $file
-    if {[llength $banned] == 0} {
+    # The closure stage on the kit's own views bans nothing, and says so by CHECK_NO_BANNED
+    if {$no_banned && [llength $banned] != 0} {
+        error "CHECK_NO_BANNED is set, yet $banned_path lists [llength $banned] cells"
+    }
+    if {!$no_banned && [llength $banned] == 0} {
         error "no banned cell listed in $banned_path"
     }
     foreach {role path} [list base $base_path eco $eco_path] {
@@ -65,13 +70,17 @@ if {[catch {
 
     # No banned instance
     puts "check_eco: banned cells"
-    set found {}
-    dict for {name record} $cells(eco) {
-        if {[lindex $record 0] in $banned} {
-            lappend found "$name ([lindex $record 0])"
+    if {$no_banned} {
+        note "no cell is banned, so none was looked for"
+    } else {
+        set found {}
+        dict for {name record} $cells(eco) {
+            if {[lindex $record 0] in $banned} {
+                lappend found "$name ([lindex $record 0])"
+            }
         }
+        verdict [expr {[llength $found] == 0}] "banned instances: [llength $found] of [llength $banned] banned cells' kinds[expr {[llength $found] ? ", first [lindex $found 0]" : ""}]"
     }
-    verdict [expr {[llength $found] == 0}] "banned instances: [llength $found] of [llength $banned] banned cells' kinds[expr {[llength $found] ? ", first [lindex $found 0]" : ""}]"
 
     # Share of standard cells added, removed, resized or moved
     puts "check_eco: footprint"

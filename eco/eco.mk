@@ -2,8 +2,13 @@
 
 SHELL := /bin/bash
 KIT_UPDATE := $(CURDIR)/build/kit_update
+KIT_UPDATE_ARGS :=
+ECO_RULES := $(KIT_UPDATE)/rules.openrcx.sky130A_late
+ECO_VARIANT := eco
 ECO_WORK := $(CURDIR)/build/eco
-ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/ollerton_eca/eco
+ECO_CHECKS := build/eco_checks
+ECO_NO_BANNED :=
+ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/ollerton_eca/$(ECO_VARIANT)
 ECO_BASE_DB ?= $(FLOW_RESULTS)/6_final.odb
 ECO_THREADS ?= $(FLOW_THREADS)
 export ECO_SETUP_PASSES ECO_HOLD_PASSES ECO_REPAIR_TNS ECO_DRT_END_ITERATION ECO_ANTENNA_ROUNDS ECO_ALLOW_CONGESTION
@@ -21,14 +26,14 @@ endef
 .PHONY: kit-update eco eco-extract-base eco-run eco-final eco-extract eco-report eco-checks
 
 kit-update:
-	python3 eco/kit_update.py $(KIT_UPDATE)
+	python3 eco/kit_update.py $(KIT_UPDATE_ARGS) $(KIT_UPDATE)
 
 # Build the base first when its database is missing
 $(FLOW_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory flow-final
 
 eco-extract-base: flow-views kit-update $(ECO_BASE_DB)
-	$(call extract,$(ECO_BASE_DB),$(KIT_UPDATE)/rules.openrcx.sky130A_late.max.calibre,$(KIT_UPDATE)/rules.openrcx.sky130A_late.min.calibre,$(ECO_WORK)/base_spef)
+	$(call extract,$(ECO_BASE_DB),$(ECO_RULES).max.calibre,$(ECO_RULES).min.calibre,$(ECO_WORK)/base_spef)
 
 eco-run: eco-extract-base
 	mkdir -p $(ECO_RESULTS)
@@ -36,20 +41,21 @@ eco-run: eco-extract-base
 	    ECO_SPEF_SLOW=$(ECO_WORK)/base_spef/max.spef ECO_SPEF_FAST=$(ECO_WORK)/base_spef/min.spef \
 	    $(OPENROAD) -threads $(ECO_THREADS) eco/eco.tcl 2>&1 | tee $(ECO_WORK)/eco.log
 
-# Final report and GDS of the ECO variant, with the late RC
+# Final report and GDS of the ECO variant, with the views' RC
 eco-final:
-	mkdir -p $(FLOW_WORK)/logs/sky130hd/ollerton_eca/eco $(FLOW_WORK)/reports/sky130hd/ollerton_eca/eco $(FLOW_WORK)/objects/sky130hd/ollerton_eca/eco
-	$(ORFS) FLOW_VARIANT=eco LAYER_PARASITICS_FILE=$(KIT_UPDATE)/layer_rc.tcl \
-	    RCX_RULES=$(KIT_UPDATE)/rules.openrcx.sky130A_late.max.calibre do-6_report do-gds
+	mkdir -p $(FLOW_WORK)/logs/sky130hd/ollerton_eca/$(ECO_VARIANT) $(FLOW_WORK)/reports/sky130hd/ollerton_eca/$(ECO_VARIANT) \
+	    $(FLOW_WORK)/objects/sky130hd/ollerton_eca/$(ECO_VARIANT)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) LAYER_PARASITICS_FILE=$(KIT_UPDATE)/layer_rc.tcl \
+	    RCX_RULES=$(ECO_RULES).max.calibre do-6_report do-gds
 
 eco-extract:
-	$(call extract,$(ECO_RESULTS)/6_final.odb,$(KIT_UPDATE)/rules.openrcx.sky130A_late.max.calibre,$(KIT_UPDATE)/rules.openrcx.sky130A_late.min.calibre,$(ECO_WORK)/eco_spef)
+	$(call extract,$(ECO_RESULTS)/6_final.odb,$(ECO_RULES).max.calibre,$(ECO_RULES).min.calibre,$(ECO_WORK)/eco_spef)
 
-# Both modes at both corners, before and after, on the late rules' parasitics
+# Both modes at both corners, before and after, on the views' parasitics
 eco-report:
-	set -o pipefail; REPORT_DB=$(ECO_BASE_DB) REPORT_LABEL=before REPORT_SPEF=$(ECO_WORK)/base_spef \
+	set -o pipefail; REPORT_DB=$(ECO_BASE_DB) REPORT_LABEL=before REPORT_SPEF=$(ECO_WORK)/base_spef REPORT_VIEWS=$(KIT_UPDATE) \
 	    $(OPENROAD) -threads $(ECO_THREADS) eco/report.tcl 2>&1 | tee $(ECO_WORK)/report_before.log
-	set -o pipefail; REPORT_DB=$(ECO_RESULTS)/6_final.odb REPORT_LABEL=after REPORT_SPEF=$(ECO_WORK)/eco_spef \
+	set -o pipefail; REPORT_DB=$(ECO_RESULTS)/6_final.odb REPORT_LABEL=after REPORT_SPEF=$(ECO_WORK)/eco_spef REPORT_VIEWS=$(KIT_UPDATE) \
 	    $(OPENROAD) -threads $(ECO_THREADS) eco/report.tcl 2>&1 | tee $(ECO_WORK)/report_after.log
 	grep -h "^eco: \(before\|after\) " $(ECO_WORK)/report_before.log $(ECO_WORK)/report_after.log
 
@@ -62,10 +68,10 @@ eco: eco-run
 eco-checks:
 	status=0; \
 	CHECK_BASE_DB=$(ECO_BASE_DB) CHECK_ECO_DB=$(ECO_RESULTS)/6_final.odb CHECK_BANNED=$(KIT_UPDATE)/banned_cells.txt \
-	    CHECK_OUT=build/eco_checks $(OPENROAD) -threads 1 eco/check_eco.tcl || status=1; \
-	mkdir -p $(FLOW_WORK)/reports/sky130hd/ollerton_eca/eco; \
-	cp $(FLOW_REPORTS)/synth_stat.txt $(FLOW_WORK)/reports/sky130hd/ollerton_eca/eco/ || status=1; \
-	CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_OUT=build/eco_checks/layout \
+	    CHECK_NO_BANNED=$(ECO_NO_BANNED) CHECK_OUT=$(ECO_CHECKS) $(OPENROAD) -threads 1 eco/check_eco.tcl || status=1; \
+	mkdir -p $(FLOW_WORK)/reports/sky130hd/ollerton_eca/$(ECO_VARIANT); \
+	cp $(FLOW_REPORTS)/synth_stat.txt $(FLOW_WORK)/reports/sky130hd/ollerton_eca/$(ECO_VARIANT)/ || status=1; \
+	CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_OUT=$(ECO_CHECKS)/layout \
 	    CHECK_SPEF_SLOW=$(ECO_WORK)/eco_spef/max.spef CHECK_SPEF_FAST=$(ECO_WORK)/eco_spef/min.spef \
 	    $(OPENROAD) -threads $(FLOW_THREADS) flow/check_layout.tcl || status=1; \
 	exit $$status

@@ -27,7 +27,7 @@ set antenna_rounds [setting ECO_ANTENNA_ROUNDS 3]
 set allow_congestion [setting ECO_ALLOW_CONGESTION 0]
 file mkdir $output
 
-# Read the base with the late RC
+# Read the base with the views' RC
 step "base $base_db"
 eco_load $project $base_db
 source $views/layer_rc.tcl

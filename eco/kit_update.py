@@ -28,7 +28,7 @@ def write(target, text):
         output.write(text)
 
 
-def scale_rules(source, target):
+def scale_rules(source, target, scale):
     scaled = 0
     metal = None
     table = None
@@ -44,29 +44,31 @@ def scale_rules(source, target):
               and all(re.fullmatch(r"[-+.\deE]+", word) for word in words)):
             # Columns: distance, coupling, fringe, resistance. Scale both capacitances, keep the resistance
             distance, coupling, fringe, resistance = words
-            line = f"{distance} {float(coupling) * SCALE:.6g} {float(fringe) * SCALE:.6g} {resistance}\n"
+            if scale != 1:
+                line = f"{distance} {float(coupling) * scale:.6g} {float(fringe) * scale:.6g} {resistance}\n"
             scaled += 1
         lines.append(line)
     if scaled == 0:
         sys.exit(f"kit_update: no capacitance row of metals 2 to 4 found in {source}")
     write(target, "".join(lines))
-    print(f"kit_update: {target}: {scaled} capacitance rows of met1 to met3 scaled by {SCALE}")
+    print(f"kit_update: {target}: {scaled} capacitance rows of met1 to met3 scaled by {scale}")
 
 
-def scale_layer_rc(source, target):
+def scale_layer_rc(source, target, scale):
     found = set()
     lines = []
     pattern = re.compile(r"^(set_layer_rc -layer (\S+) -capacitance )(\S+)( .*)$")
     for line in open(source):
         match = pattern.match(line.rstrip("\n"))
         if match and match[2] in SCALED_LAYERS:
-            line = f"{match[1]}{float(match[3]) * SCALE:.6g}{match[4]}\n"
+            if scale != 1:
+                line = f"{match[1]}{float(match[3]) * scale:.6g}{match[4]}\n"
             found.add(match[2])
         lines.append(line)
     if found != set(SCALED_LAYERS):
         sys.exit(f"kit_update: {source} sets no capacitance for {sorted(set(SCALED_LAYERS) - found)}")
     write(target, "".join(lines))
-    print(f"kit_update: {target}: capacitance of {', '.join(SCALED_LAYERS)} scaled by {SCALE}")
+    print(f"kit_update: {target}: capacitance of {', '.join(SCALED_LAYERS)} scaled by {scale}")
 
 
 def liberty_cells(path):
@@ -144,12 +146,22 @@ def banned_cells(target):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("output", help="folder for the run-time views")
+    parser.add_argument("--own", action="store_true",
+                        help="the kit's own views: RC unscaled, no banned cell and no replacement")
     args = parser.parse_args()
     os.makedirs(args.output, exist_ok=True)
 
+    # Keep the kit's file names for its own rules, so they are never taken for the late ones
+    scale = 1 if args.own else SCALE
+    name = "sky130A" if args.own else "sky130A_late"
     for rc in ("min", "nom", "max"):
-        scale_rules(RULES.format(rc=rc), os.path.join(args.output, f"rules.openrcx.sky130A_late.{rc}.calibre"))
-    scale_layer_rc(LAYER_RC, os.path.join(args.output, "layer_rc.tcl"))
+        scale_rules(RULES.format(rc=rc), os.path.join(args.output, f"rules.openrcx.{name}.{rc}.calibre"), scale)
+    scale_layer_rc(LAYER_RC, os.path.join(args.output, "layer_rc.tcl"), scale)
+    if args.own:
+        write(os.path.join(args.output, "banned_cells.txt"), "")
+        write(os.path.join(args.output, "replacements.txt"), "")
+        print(f"kit_update: {args.output}: no banned cell, no replacement")
+        return
     banned = banned_cells(os.path.join(args.output, "banned_cells.txt"))
     replacements(LIBERTY.format(corner=CORNERS[0]), banned, os.path.join(args.output, "replacements.txt"))
 

@@ -5,11 +5,12 @@ source $project/eco/timing.tcl
 set database $::env(REPORT_DB)
 set label $::env(REPORT_LABEL)
 set spef $::env(REPORT_SPEF)
+set views [expr {[info exists ::env(REPORT_VIEWS)] ? $::env(REPORT_VIEWS) : "$project/build/kit_update"}]
 
-# Load the database with the late RC and its extracted parasitics
+# Load the database with the views' RC and its extracted parasitics
 eco_load $project $database
-puts "eco: $label: $database, parasitics $spef/max.spef (slow) and $spef/min.spef (fast)"
-source $project/build/kit_update/layer_rc.tcl
+puts "eco: $label: $database, parasitics $spef/max.spef (slow) and $spef/min.spef (fast), layer RC $views/layer_rc.tcl"
+source $views/layer_rc.tcl
 read_spef -corner slow $spef/max.spef
 read_spef -corner fast $spef/min.spef
 
