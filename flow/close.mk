@@ -2,6 +2,7 @@
 
 CLOSE_VIEWS := $(CURDIR)/build/kit_own
 CLOSE_WORK := $(CURDIR)/build/close
+CLOSE_RESULTS := $(FLOW_WORK)/results/sky130hd/ollerton_eca/close
 
 # Run the ECO targets with the kit's own views into the variant close
 CLOSE_STAGE = $(MAKE) --no-print-directory KIT_UPDATE=$(CLOSE_VIEWS) KIT_UPDATE_ARGS=--own \
@@ -22,9 +23,11 @@ close-final:
 close-report:
 	$(CLOSE_STAGE) eco-extract eco-report
 
-# The closed database under the late kit update's rules, next to the base under them
-close-late:
-	$(MAKE) --no-print-directory ECO_VARIANT=close ECO_WORK=$(CLOSE_WORK)/late eco-extract-base eco-extract eco-report
+# Time the closed database under the late kit update's rules
+close-late: kit-update
+	$(call extract,$(CLOSE_RESULTS)/6_final.odb,$(ECO_RULES).max.calibre,$(ECO_RULES).min.calibre,$(CLOSE_WORK)/late_spef)
+	set -o pipefail; REPORT_DB=$(CLOSE_RESULTS)/6_final.odb REPORT_LABEL=late REPORT_SPEF=$(CLOSE_WORK)/late_spef REPORT_VIEWS=$(KIT_UPDATE) \
+	    $(OPENROAD) -threads $(ECO_THREADS) eco/report.tcl 2>&1 | tee $(CLOSE_WORK)/report_late.log
 
 close-checks:
 	$(CLOSE_STAGE) eco-checks
