@@ -564,3 +564,13 @@ Runs
      - 87,725 (30,934 router markers)
      - 678,693 (final)
      - route_04
+   * - close 01, closure stage on route 04 with the kit's own RC (bounded: one setup pass, routing round 0)
+     - route 04's database (d752239), scripts of ebdd869
+     - closed database and GDS
+     - -37.426 (func, ss, extracted; -8.418 before)
+     - -2,950.8
+     - -0.653 (ss), -0.167 (ff)
+     - incremental global route left congestion (not counted)
+     - 882,308 router violations after round 0
+     - 686,071 (final)
+     - close_01
