@@ -220,7 +220,24 @@ endpoints are worse than before (-0.653 ns at ss), and the fast corner's
 slew misses grew from 29 to 305. With 882,308 router violations after
 round 0, the rerouted nets are shorted, detoured or open, so these
 figures measure the router's unfinished state rather than the repair.
-The worst paths were not traced.
+
+The worst path, from ``u_ctl_cdc/core_cmd_word[17]`` to
+``u_coef_store/swap_waiting`` (one session of ``report_checks`` on the
+same parasitics, after the run), crosses three rerouted nets of about
+1 pF each, with one load or a few:
+
+.. code-block:: text
+
+   Fanout  Cap    Slew    Delay   Time
+        9  1.102   9.913   5.539  12.123 v u_ctl_cdc/core_cmd_word[17]$_DFFE_PN0P_/Q (sdfrtp_1)
+        1  0.906  13.832  19.701  31.824 ^ u_core_ctrl/_1267_/Y (nor3_4)
+        2  0.504   4.805   9.839  41.664 v u_core_ctrl/_1268_/Y (a31oi_4)
+        1  0.954   9.100   8.545  50.208 ^ u_core_ctrl/_1269_/Y (nor2_4)
+                                 -37.426   slack (VIOLATED)
+
+These are cells of the crowded west edge, whose nets the congested
+incremental global route sent on long detours. Only this path was
+looked at.
 
 The late kit update would face the closed database with met1 to met3
 capacitance 12% up. ``make close-late`` extracted it with the late rules
@@ -307,9 +324,12 @@ What failed or went unchecked
   after its ten rounds. Antenna repair was not run, so 1,229 nets break
   an antenna rule.
 - The closed database misses setup far worse than route 04 (-37.426 ns
-  against -8.418 ns at ss). Its worst paths were not traced, so whether
-  the cause is shorted or detoured wires of the rerouted nets, or the
-  1,236 cells that the unlocked legalization moved, is not known.
+  against -8.418 ns at ss). The worst path runs on rerouted nets of about
+  1 pF. Whether detours of the congested global route, shorts or the
+  1,236 cells that the unlocked legalization moved cause the rest was
+  not traced. An incremental global route that may end with congestion
+  (``ECO_ALLOW_CONGESTION=1``) is therefore no safe bound on this
+  database.
 - The retry's 10 um tiles reached 99.7% of the locked cells, so the
   second legalization locked almost nothing. Smaller tiles
   (``ECO_UNLOCK_TILE``) were not tried.
