@@ -103,7 +103,9 @@ The final report of the variant took 4 min 46 s. The GDS merge that
 followed was stopped by a signal from outside the run
 (``do-gds-merged ... Terminated``) after KLayout had written
 ``6_1_merged.gds``. ``do-gds`` was run again alone with the same
-settings, and took 15 s.
+settings, and took 15 s. The rest of ``make close`` then ran as ``make
+close-report``: the closed database's extraction and ``eco/report.tcl``
+before and after, 5 min in all.
 
 Changes
 -------
