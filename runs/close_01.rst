@@ -23,8 +23,9 @@ that may end with congestion. ``make close`` writes the kit's own views
 (``eco/kit_update.py --own``, in ``build/kit_own``), extracts the base,
 runs ``eco/eco.tcl`` into the variant, then writes its final report and
 GDS, extracts it and times both databases with ``eco/report.tcl``. The
-run used a clone of commit ad86ecb with the legalization retry of ebdd869
-(the same ``eco/eco.tcl``), in a build folder that held route 04's
+run used a clone of commit 2feccbf with a legalization retry in
+``eco/eco.tcl`` that unlocked tiles of base cells (described below, and
+since replaced), in a build folder that held route 04's
 ``6_final.*`` (the clean-checkout ``make signoff`` of d752239, whose base
 flow inputs are unchanged since). Every step ran with at most 4 threads,
 on a machine shared with other runs.
@@ -32,7 +33,7 @@ on a machine shared with other runs.
 Steps and times
 ---------------
 
-The first attempt, at ad86ecb, stopped in the locked legalization after
+The first attempt, at 2feccbf, stopped in the locked legalization after
 4 min 39 s:
 
 .. code-block:: text
@@ -46,9 +47,9 @@ Nine of the ten are scan flops of ``u_core_ctrl`` and ``u_ctl_cdc``
 that setup repair had resized, and they sit at the west edge (x 30 to
 46 um, y 981 to 1,011 um), where cells fill 97.5% of a 60 um square
 around ``window_count[11]``. With every unchanged cell locked, none found
-a site within the legalizer's reach. ``eco/eco.tcl`` now unlocks the base
-cells in the 10 um tiles around every changed cell when the locked
-legalization fails, and legalizes once more (ebdd869). Here the tiles
+a site within the legalizer's reach. For this run ``eco/eco.tcl`` unlocked
+the base cells in the 10 um tiles around every changed cell when the
+locked legalization failed, and legalized once more. Here the tiles
 reached 62,401 of the 62,575 locked cells, so the second legalization was
 in effect an unlocked one. It moved cells by 0.3 um on average and by
 134.1 um at most.
@@ -333,8 +334,9 @@ What failed or went unchecked
   (``ECO_ALLOW_CONGESTION=1``) is therefore no safe bound on this
   database.
 - The retry's 10 um tiles reached 99.7% of the locked cells, so the
-  second legalization locked almost nothing. Smaller tiles
-  (``ECO_UNLOCK_TILE``) were not tried.
+  second legalization locked almost nothing. The project's ``eco/eco.tcl``
+  no longer unlocks tiles: it gives a resized cell that finds no site its
+  base master and place back and locks it there (15aff62, ECO 03).
 - The GDS merge of ``make close`` was stopped from outside, and ``do-gds``
   was run again by hand. ``make close`` as a whole has therefore not
   finished in one go.
