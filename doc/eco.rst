@@ -80,8 +80,11 @@ base, and the bounds are only for trials on a database that is not clean.
      - 0
      - let incremental global routing finish with overflow
    * - ``ECO_THREADS``
-     - 3
+     - ``FLOW_THREADS``
      - threads of the ECO session
+   * - ``ECO_WIDE_DISPLACEMENT``
+     - 1000 600
+     - reach in um for a new cell that finds no site near its place
 
 The steps
 ---------
@@ -99,7 +102,11 @@ The steps
    cells are on the don't-use list, so no repair brings them back.
 #. Every base cell whose master and place are unchanged is set ``LOCKED``
    for ``detailed_placement``, so only new and resized cells move, and is
-   set back to its own status afterwards.
+   set back to its own status afterwards. Where a resized cell finds no
+   site near its place among the locked cells, it gets its base master
+   and place back and is locked there, and legalization runs again, up to
+   five times. A new cell that still finds no site is then legalized
+   within ``ECO_WIDE_DISPLACEMENT``.
 #. Each net whose pins changed, or that reaches a changed cell, loses its
    old wires. Incremental global routing closes, and ``detailed_route``
    routes those nets.
