@@ -565,7 +565,7 @@ Runs
      - 678,693 (final)
      - route_04
    * - close 01, closure stage on route 04 with the kit's own RC (bounded: one setup pass, routing round 0)
-     - route 04's database (d752239), scripts of ebdd869
+     - route 04's database (d752239), scripts of 2feccbf with a tile-unlocking legalization retry (since replaced)
      - closed database and GDS
      - -37.426 (func, ss, extracted; -8.418 before)
      - -2,950.8
