@@ -157,11 +157,11 @@ What the ECO may change
 Footprint
 ---------
 
-The footprint is not yet measured on a signed-off base. The latest run of
-the scripts, ECO 02, started from route 03, which still has routing shorts,
-and was bounded to one repair pass and one detailed-routing round. Its
-figures say how the scripts behave and nothing about the ECO of the
-signed-off block. The table is filled from ``build/eco/eco.log``,
+The footprint is not yet measured on a signed-off base. Release 1.0's ECO
+level, ECO 03, started from route 04, the best routed base there is,
+which still has 1,103 shorts and a congested global route. ECO 02 started
+from route 03. Both were bounded to one setup pass and one
+detailed-routing round. The table is filled from ``build/eco/eco.log``,
 ``build/eco_checks/check_eco.txt`` and ``build/eco/report_after.log``.
 
 .. list-table::
@@ -169,26 +169,35 @@ signed-off block. The table is filled from ``build/eco/eco.log``,
 
    * - Figure
      - ECO 02 on route 03
-     - Signed-off base
+     - ECO 03 on route 04 (release 1.0)
    * - logic cells of the base
      - 63,398
-     - not yet measured
+     - 63,212
    * - banned instances swapped or split
-     - none (route 03 holds no banned cell)
-     - not yet measured
+     - none (the base holds no banned cell)
+     - none (the base holds no banned cell)
    * - cells added, removed, resized, moved
      - 366, 0, 764 (510 of them also moved), 0
-     - not yet measured
+     - 564 (473 hold buffers), 0, 905 (659 of them also moved), 0
    * - share of logic cells changed
      - 1.78%
-     - not yet measured
+     - 2.32%
    * - nets rerouted
      - 3,066 (366 new)
-     - not yet measured
-   * - worst setup and hold slack, each mode and corner
-     - func: setup -5.114 ns (slow), met (fast); hold -0.017 ns (slow),
-       -0.092 ns (fast). Shift: setup met at both corners, hold as func
-     - not yet measured
+     - 3,584 (564 new)
+   * - macros, pins, outline
+     - unchanged
+     - unchanged
+   * - worst setup and hold slack with the late rules, func
+     - setup -5.114 ns (slow), met (fast); hold -0.017 ns (slow),
+       -0.092 ns (fast)
+     - setup -68.791 ns (slow), -11.496 ns (fast); hold met (slow),
+       -0.053 ns (fast)
+
+On route 04 setup collapsed, because every net that reaches a changed
+cell is routed again through a global route that is already full, and
+the detours give nets of 0.5 to 1.1 pF (``runs/eco_03.rst``). The ECO
+keeps to its 5% and leaves macros and pins in place on both bases.
 
 Testing the scripts
 -------------------

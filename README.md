@@ -8,66 +8,70 @@ Cholesky factorization, and writes eight complex 16-bit taps per subband
 into a two-page coefficient store that the FPGA reads. It is one flat block
 in sky130hd at 81.92 MHz (ss_100C_1v60) with nine 512x32 SRAM macros.
 
-![Placement of the in-place RTL](runs/place_16.png)
+![Layout of the ECO level of release 1.0](runs/release_1_0_layout.png)
 
-*Place 16 (`runs/place_16.rst`): the nine SRAM macros in a 3 by 3 grid,
-the solver (red) in band B, the gaps beside rows 2 and 3 and the
-south-west corner, lanes 0 to 2 in H1 and the gaps beside row 1, lane 3
-at the east end of band B, and the north and south bands kept almost
-free for the write wraps.*
+*The GDS of the ECO level of release 1.0 (ECO 03, `runs/eco_03.rst`,
+drawn by `flow/gds_image.py`): the nine SRAM macros (red) in a 3 by 3
+grid, with the logic and its wiring in the bands and gaps between
+them.*
+
+## Release 1.0
+
+Release 1.0 is tagged `release-1.0` in this repository. **The block is
+not signed off.** Both levels are built, extracted and run through the
+whole sign-off, and the release goes on from the best routed database
+there is, with every miss listed in `signoff/pending`:
+
+- The base level `ollerton_eca` is route 04 (`runs/route_04.rst`),
+  `make signoff` on a clean checkout of d752239, the second freeze.
+  Sign-off ends SIGNOFF OPEN with 22 checks passed, and the release bars
+  (`signoff run --release`) fail routing, antenna, drc, lvs, slack,
+  clocks and electrical (`runs/release_1_0.rst`).
+- The ECO level `ollerton_eca_eco` is ECO 03 (`runs/eco_03.rst`), the
+  kit's late update taken by `make signoff-eco` on route 04's database.
+  «ECO SIGNOFF SUMMARY»
+
+The layout checks of both levels are open for one cause: at the
+specification's 46% inside the locked die cap, and with signals on met1
+to met4, the 3 by 3 arrangement does not route (Status below). Closing
+them needs a decision above the block.
 
 ## Status
 
-The block is not signed off, because the layout does not route. The
-second RTL freeze is the in-place RTL of 9b0dde7, and the outline is
-derived from its netlist (2,369.00 x 1,583.04 um die, 45.81%).
-
-The first freeze (commit 66123be) held each subband being solved in two
-register working sets. Its layout (route 02) went through the whole
-sign-off run in `func` and `shift` (SIGNOFF OPEN, 22 passed, 8 open), but
-global routing needed 83% to 96% of every met1 to met4 track and detailed
-routing left shorts across the block. That netlist and its outline are
-withdrawn (the plan, section Change after the first freeze). The solver
-now factors each subband in place in the lane macros, over one shared
-bus with a normalizer in each lane (the plan, section Solver). It is
-verified against the bit-exact model and the schedule model at the
-top level and on its own. It has been placed, globally routed and given a
-clock tree (`runs/place_07.rst` to `runs/place_16.rst`), and `make signoff`
-on a clean checkout of d752239, the second freeze, took it to GDS and
-through the whole sign-off run (route 04, `runs/route_04.rst`): SIGNOFF
-OPEN. 22 checks passed, among them the final netlist's equivalence with
-the RTL, the bench on it, the constraints of both modes and the static
-IR drop. The layout checks are open, because detailed routing started
-from a global route with 76,244 of overflow.
+The second RTL freeze is the in-place RTL of 9b0dde7, and the outline is
+derived from its netlist (2,369.00 x 1,583.04 um die, 45.81%). The first
+freeze (66123be) held each subband being solved in two register working
+sets and needed 83% to 96% of every met1 to met4 track. That netlist and
+its outline are withdrawn (the plan, section Change after the first
+freeze). The solver now factors each subband in place in the lane
+macros, over one shared bus with a normalizer in each lane (the plan,
+section Solver). It is verified against the bit-exact model and the
+schedule model at the top level and on its own.
 
 The netlist of 9b0dde7 is 57,068 cells and 525,126 um2 with ABC's speed
-script. Up to place 15 and route 03 it stood on the outline that
-`flow/outline.py` derived for place 12 (die 2,365.32 x 1,580.32 um, 46.30%). Every clock gate is now one
-level from `clk`. In the tree step on place 14 that removed the tree
-builder's delay chain and took setup after the tree from -3.00 to
-+0.001 ns, but in the whole runs the builder again put in delay buffers
-(55 in route 03, 52 in route 04, eight of them in a chain at the head of
-the register tree). Placed setup is
-+0.279 ns at ss on the frozen outline (place 16).
+script. Placed setup is +0.279 ns at ss on the frozen outline (place 16).
+The block does not route in its 3 by 3 arrangement at 46%. Place 16
+leaves 31,149 of global-route overflow after five rounds, 19,766 of it on
+nets routed straight across macros, where no track exists. Every band is
+full along its length and every gap along its height (place 13), and the
+channels hold 58% to 78% of their rows after scan and repair, against
+the 65% of R15. Turning the rows, lane regions, empty gaps, gap buffers
+and wider gaps at 46% did not help (places 11 to 16). Outlines beyond the
+specification's rules show what routing needs (`runs/place_16.rst`): on
+the locked die cap (36.97%) the best split leaves 8,803, at 34% 1,100,
+and from 31% (4.30 mm2, 6.4% over the cap, gaps of 170 um) global route
+ends without overflow. At 28% detailed routing converges (66,429
+violations after its first round, 10,786 after its fourth, mostly met1
+shorts, stopped for time). The netlist's wire (4.9 m routed, a quarter
+of it on the buses and wraps between units) fills the channels. A
+routed layout therefore needs a decision above the block on the outline,
+the layers or the arrangement, or a netlist with less wire.
 
-The block does not route in its 3 by 3 arrangement at 46%. On the frozen
-outline, place 16 leaves 31,149 of global-route overflow after five
-rounds, 19,766 of it on nets routed straight across macros, where no
-track exists. Every band is full along its length and every gap along
-its height (place 13), and the channels hold 58% to 78% of their rows
-after scan and repair, against the 65% of R15. Turning the rows, lane
-regions, empty gaps, gap buffers and wider gaps at 46% did not help
-(places 11 to 16). Outlines beyond the specification's rules show what
-routing needs (`runs/place_16.rst`): on the locked die cap (36.97%) the
-best split leaves 8,803, at 34% 1,100, and from 31% (4.30 mm2, 6.4% over
-the cap, gaps of 170 um) global route ends without overflow. At 28%
-detailed routing converges (66,429 violations after its first round,
-10,786 after its fourth, mostly met1 shorts, stopped for time), with
-none of the met1 reserve that the kit's guidance leaves, because of the
-netlist's wire (4.9 m routed, a quarter of it on the buses and wraps
-between units). A routed layout therefore needs a decision above the
-block on the outline, the layers or the arrangement, or a netlist with
-less wire.
+Repair after routing does not help on this database. The closure stage
+(`make close`, `runs/close_01.rst`) and the ECO (`runs/eco_03.rst`) both
+repair hold, but every net they change is routed again through a global
+route that is already full, and the detours take setup at ss from
+-8.418 ns to -37.426 ns (closure stage) and «ECO SETUP» (ECO).
 
 Figures of the RTL and its placement are from the RTL of 9b0dde7 and the
 frozen outline of d752239 unless the table says otherwise. The layout
