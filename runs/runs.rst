@@ -574,3 +574,23 @@ Runs
      - 882,308 router violations after round 0
      - 686,071 (final)
      - close_01
+   * - eco 03, first attempt, wider legalization reach (bounded: one pass, routing round 0)
+     - route 04's database (d752239), scripts of 1448b30
+     - ECO database and GDS; sign-off stopped
+     - -32.862 (func, ss, late-rule extraction; -10.061 before)
+     - -2,108.7
+     - 0.000 (ss), -0.051 (ff)
+     - incremental global route left congestion (not counted)
+     - 728,197 router violations after round 0
+     - 688,149 (final, check_layout)
+     - eco_03
+   * - eco 03, release 1.0's ECO level (bounded: one pass, routing round 0)
+     - route 04's database (d752239), scripts of 15aff62
+     - ECO database and GDS, own checks, whole sign-off run, hand-off views
+     - -68.791 (func, ss, late-rule extraction; -10.061 before)
+     - -2,230.2
+     - 0.000 (ss), -0.053 (ff)
+     - incremental global route left congestion (not counted)
+     - 738,922 router violations after round 0
+     - 688,061 (final, check_layout)
+     - eco_03

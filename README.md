@@ -71,7 +71,8 @@ Repair after routing does not help on this database. The closure stage
 (`make close`, `runs/close_01.rst`) and the ECO (`runs/eco_03.rst`) both
 repair hold, but every net they change is routed again through a global
 route that is already full, and the detours take setup at ss from
--8.418 ns to -37.426 ns (closure stage) and «ECO SETUP» (ECO).
+-8.418 ns to -37.426 ns (closure stage, kit rules) and from -10.061 ns to
+-68.791 ns (ECO, late rules).
 
 Figures of the RTL and its placement are from the RTL of 9b0dde7 and the
 frozen outline of d752239 unless the table says otherwise. The layout
@@ -163,18 +164,23 @@ Open:
   reset recovery miss of -0.635 ns at `u_core_reset_sync`), slew and
   capacitance and the clocks, all from the overflowed global route
   (`signoff/pending`, `runs/route_04.rst`).
-- The ECO of the kit's late update (`make eco`, `make eco-checks`,
-  `signoff/ollerton_eca_eco.toml`, guide `doc/eco.rst`) and the hand-off
-  views (`make handoff`, guide `doc/integration.rst`) ran on route 03's
-  database with one repair pass and one routing round (ECO 02,
-  `runs/eco_02.rst`): no banned cell, 1,130 of 63,398 cells changed
-  (1.78%), macros in place, sign-off's `frozen`, `placement` and
-  `macros` pass, the hand-off views pass their check. Setup stays at
-  -5.114 ns and the clk port registers spread 0.484 ns, as on the base.
-  The ECO of a signed-off base is not measured.
-- `make signoff` from a clean checkout ran at d752239 (route 04). Later
-  commits change the ECO, hand-off and layout-check scripts, the
-  documents and the records, not the flow that builds the level.
+- The ECO level (ECO 03, `runs/eco_03.rst`): on route 04 it changes
+  1,469 of 63,212 cells (2.32%), leaves no banned cell, keeps the macros,
+  pins and outline, repairs hold at ss and keeps hold buffers at 3.46%,
+  but setup at ss falls to -68.791 ns with the late rules, because the
+  nets it changes are routed again along detours through the full global
+  route. Its layout checks are open for the base's reasons. Keeping the
+  wires of nets whose only change is a cell resized in place, and the
+  clock nets, was not tried.
+- The closure stage on the base (`make close`, `runs/close_01.rst`) ran
+  once on route 04 and ended the same way (hold TNS -22.83 to -0.80 ns,
+  setup -8.418 to -37.426 ns). It is not part of `make signoff`.
+- `make signoff` builds and signs off both levels since 0e114ab. Its
+  base part ran on a clean checkout of d752239 (route 04, 4 h 5 min),
+  and its ECO part (`make signoff-eco`) ran at 15aff62 in a clone whose
+  build folder held route 04's base, since no base flow input changed
+  in between. One clean-checkout run of both levels end to end, about
+  5.5 hours, has not been run.
 
 ## Tools
 
