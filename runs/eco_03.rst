@@ -227,7 +227,56 @@ rerouted too, and the latest register clock moved from 6.275 to 8.311 ns.
 Sign-off
 --------
 
-«ECO SIGNOFF»
+``signoff run signoff/ollerton_eca_eco.toml -j 8 --record``, inside
+``make signoff-eco`` (``runs/eco_03_signoff.txt``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN ollerton_eca_eco (not signed off): 23 passed; open: routing, antenna, drc, lvs, slack,
+   clocks, electrical; not applicable: rebuilt, levels, faults, record
+
+``frozen`` passes: the ports, logic, clock tree, pins, pin order and
+outline are the base's. ``equiv``, ``rtl``, ``gatesim`` (24 of 24),
+``crossings``, ``macros``, ``placement``, ``power`` (160.7 mW, estimate)
+and ``ir`` (0.316% on VDD, 0.305% on VSS, estimate) pass too. The open
+checks, against the base's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Route 04
+     - ECO 03
+   * - ``routing``
+     - 30,934 markers
+     - 32,831 markers
+   * - ``drc``
+     - 87,725
+     - 153,706 (m1.2 46,873, m1.7 27,947 and more)
+   * - ``lvs``
+     - 1,103 shorts, 176,304 macro-edge faults
+     - 915 shorts, 308,335 macro-edge faults
+   * - ``antenna``
+     - 1,249 nets
+     - 1,195 nets
+   * - ``slack``, setup at ss (func)
+     - -8.406 ns, 345 endpoints
+     - -68.923 ns, 429 endpoints (shift -31.130 ns)
+   * - ``slack``, hold at ss / tt / ff
+     - -0.579 / -0.371 / -0.240 ns
+     - met / -0.081 / -0.053 ns
+   * - ``slack``, recovery at ss
+     - -0.635 ns
+     - -1.828 ns
+   * - ``electrical``, slew / capacitance at ss
+     - 2,118 / 503 pins
+     - 2,171 / 396 pins
+   * - ``clocks``
+     - clock-pin slew 1,544.8 ps at tt, port registers 1.143 ns at ss
+     - clock-pin slew 1,705.6 ps at tt, port registers 1.273 ns at ss
+
+The base's figures are with the kit's rules and the ECO's with the late
+rules.
 
 What failed or went unchecked
 -----------------------------

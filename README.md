@@ -29,7 +29,10 @@ there is, with every miss listed in `signoff/pending`:
   clocks and electrical (`runs/release_1_0.rst`).
 - The ECO level `ollerton_eca_eco` is ECO 03 (`runs/eco_03.rst`), the
   kit's late update taken by `make signoff-eco` on route 04's database.
-  «ECO SIGNOFF SUMMARY»
+  It changes 2.32% of the cells and leaves no banned cell. Sign-off ends
+  SIGNOFF OPEN with 23 checks passed (the `frozen` table among them), and
+  the release bars fail the same seven checks and `record`, which ran
+  before the level's figures were recorded.
 
 The layout checks of both levels are open for one cause: at the
 specification's 46% inside the locked die cap, and with signals on met1
@@ -75,39 +78,44 @@ route that is already full, and the detours take setup at ss from
 -68.791 ns (ECO, late rules).
 
 Figures of the RTL and its placement are from the RTL of 9b0dde7 and the
-frozen outline of d752239 unless the table says otherwise. The layout
-figures marked route 04 come from `make signoff` on a clean checkout of
-d752239 (`runs/signoff.csv`).
+frozen outline of d752239 unless the table says otherwise. The base
+level's layout figures come from route 04, `make signoff` on a clean
+checkout of d752239. The ECO level's come from ECO 03, `make signoff-eco`
+at 15aff62 on route 04's database, with the late rules (met1 to met3
+capacitance 12% up). `runs/signoff.csv` holds both runs' figures. Rows
+that the ECO does not touch (the RTL, its bench and the outline) have no
+ECO entry.
 
-| Target | Requirement | Measured | Source |
-|---|---|---|---|
-| Regressor interval | 11 cycles | 11 | `make bench`, in-place RTL |
-| Solve, window close to last write | 8,000 cycles | 6,849 (bench, upper bound), 6,842 (schedule model) | `make bench`, `python3 model/eca_schedule.py` |
-| Readout latency | 5 cycles | 4 | `make bench` |
-| Bench runs | all pass | 12 of 12, and `start_launch`, `swap_delay`, `reset_solve` | `make bench` |
-| Solver unit bench | bit-exact and cycle-exact | 6 cases, last write at 6,807 cycles after launch as modelled | `make unit-test` |
-| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | `make coverage`, RTL of a12db27, testbench of aceeaab |
-| Mutants | 85% (all), 70% (control) | 29 of 30, 19 of 20 (survivors below) | `signoff run --only mutants -j 4`, RTL of a12db27, testbench of aceeaab |
-| Gate-level bench | all runs on both netlists | 24 of 24 (12 runs on the synthesized and the final netlist) | route 04 (`gatesim`) |
-| Control outputs after reset | none unknown | none, on the synthesized and the final netlist | `make xcheck`, route 04 |
-| Scan shift | every chain | 9 chains pass | `make scan-shift`, route 04 |
-| Equivalence, final netlist against RTL | equal | equal (with `scan_en` and `test_mode` at 0) | route 04 (`equiv`, `rtl`) |
-| Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 57,068 (speed script); 80,502 with the area script on 66328fd | `make flow-synth` |
-| Outline | 3:2 at 46%, fixed at freeze | 2,369.00 x 1,583.04 um die, 45.81% (second freeze, 9b0dde7) | `flow/outline.py`, `flow/check_targets.py` |
-| Channel density after scan | 65% (R15) | 18% to 78%; west strip 78.1%, H1 73.5%, V1.2 75.9% (open) | place 16 |
-| Global route | no overflow | 31,149 after 5 rounds, 19,766 over macros (open); none from 31% starting utilization, beyond the rules | place 16 |
-| Setup, func, ss, placement | >= 0, with 5% margin before detailed routing | +0.279 ns (-0.240 ns with met1 to met3 capacitance +12%), -1.270 ns at global route (open) | place 16 |
-| Clock tree | balanced over flops and SRAM clock pins | tree step on place 14: no delay buffers, +0.001 ns and 1,816 hold buffers after repair; route 04: 52 delay buffers, insertion 5.118 ns mean (4.256 to 6.275 ns) at ss, SRAM clock pins 0.852 ns after the registers' mean | place 14, route 04 (`check_layout.tcl`) |
-| Link port-register spread at ss | 366 ps from the mean | 274 ps on placement parasitics; 1,143 ps extracted on detoured clock routes (open) | route 04 (`check_layout.tcl`, `clocks`) |
-| Shift-mode reset path at ss | >= 0 | -8.58 ns through the test-mode bypass; no path since the shift mode holds both resets high (worst of the group +9.48 ns) | OpenSTA on the tree of place 14 |
-| Hold-buffer area | under 8% of cells | 2.81% (1,888 buffers) | route 04 (`check_layout.tcl`) |
-| Setup, func, ss | >= 0 | -8.406 ns, 345 endpoints, on detoured routes (open); recovery -0.635 ns at the reset synchronizer (open) | route 04 |
-| Hold, func and shift, ss / tt / ff | >= 0 | -0.579 / -0.371 / -0.240 ns (open) | route 04 |
-| Routing, antennas, DRC, LVS | clean | 30,934 markers, 1,249 nets, 87,725 violations, 1,103 shorts (open) | route 04 |
-| Slew and capacitance | Liberty and SDC limits | 2,118 and 503 pins over at ss (open); none at the clock gates' SCE | route 04 |
-| Clock-pin slew at tt | 150 ps | 1,544.8 ps on 453 pins (open) | route 04 |
-| Power over the workload | | 157.4 mW (estimate: typical-only SRAM views) | route 04 |
-| Static IR drop | 3% | 0.303% VDD, 0.293% VSS (estimate: typical-only SRAM views) | route 04 |
+| Target | Requirement | Base level (route 04) | ECO level (ECO 03) | Source |
+|---|---|---|---|---|
+| Regressor interval | 11 cycles | 11 |  | `make bench`, in-place RTL |
+| Solve, window close to last write | 8,000 cycles | 6,849 (bench, upper bound), 6,842 (schedule model) |  | `make bench`, `python3 model/eca_schedule.py` |
+| Readout latency | 5 cycles | 4 |  | `make bench` |
+| Bench runs | all pass | 12 of 12, and `start_launch`, `swap_delay`, `reset_solve` |  | `make bench` |
+| Solver unit bench | bit-exact and cycle-exact | 6 cases, last write at 6,807 cycles after launch as modelled |  | `make unit-test` |
+| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches |  | `make coverage`, RTL of a12db27, testbench of aceeaab |
+| Mutants | 85% (all), 70% (control) | 29 of 30, 19 of 20 (survivors below) |  | `signoff run --only mutants -j 4`, RTL of a12db27, testbench of aceeaab |
+| Gate-level bench | all runs on both netlists | 24 of 24 (12 runs on the synthesized and the final netlist) | 24 of 24 | route 04, ECO 03 (`gatesim`) |
+| Control outputs after reset | none unknown | none, on the synthesized and the final netlist | none on the ECO netlist (`make signoff-eco`) | `make xcheck`, route 04, ECO 03 |
+| Scan shift | every chain | 9 chains pass | 9 chains pass on the ECO netlist | `make scan-shift`, route 04, ECO 03 |
+| Equivalence, final netlist against RTL | equal | equal (with `scan_en` and `test_mode` at 0) | equal (with `scan_en` and `test_mode` at 0) | route 04, ECO 03 (`equiv`, `rtl`) |
+| Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 57,068 (speed script); 80,502 with the area script on 66328fd |  | `make flow-synth` |
+| Outline | 3:2 at 46%, fixed at freeze | 2,369.00 x 1,583.04 um die, 45.81% (second freeze, 9b0dde7) |  | `flow/outline.py`, `flow/check_targets.py` |
+| Channel density after scan | 65% (R15) | 18% to 78%; west strip 78.1%, H1 73.5%, V1.2 75.9% (open) |  | place 16 |
+| Global route | no overflow | 31,149 after 5 rounds, 19,766 over macros (open); none from 31% starting utilization, beyond the rules |  | place 16 |
+| Setup, func, ss, placement | >= 0, with 5% margin before detailed routing | +0.279 ns (-0.240 ns with met1 to met3 capacitance +12%), -1.270 ns at global route (open) |  | place 16 |
+| Clock tree | balanced over flops and SRAM clock pins | tree step on place 14: no delay buffers, +0.001 ns and 1,816 hold buffers after repair; route 04: 52 delay buffers, insertion 5.118 ns mean (4.256 to 6.275 ns) at ss, SRAM clock pins 0.852 ns after the registers' mean | tree kept; insertion 5.683 ns mean (4.610 to 8.311 ns) at ss with the late rules | place 14, route 04, ECO 03 (`check_layout.tcl`) |
+| Link port-register spread at ss | 366 ps from the mean | 274 ps on placement parasitics; 1,143 ps extracted on detoured clock routes (open) | 1,273 ps (open) | route 04, ECO 03 (`check_layout.tcl`, `clocks`) |
+| Shift-mode reset path at ss | >= 0 | -8.58 ns through the test-mode bypass; no path since the shift mode holds both resets high (worst of the group +9.48 ns) |  | OpenSTA on the tree of place 14 |
+| Hold-buffer area | under 8% of cells | 2.81% (1,888 buffers) | 3.46% (2,361 buffers) | route 04, ECO 03 (`check_layout.tcl`) |
+| Setup, func, ss | >= 0 | -8.406 ns, 345 endpoints, on detoured routes (open); recovery -0.635 ns at the reset synchronizer (open) | -68.923 ns, 429 endpoints (open); recovery -1.828 ns (open) | route 04, ECO 03 |
+| Hold, func and shift, ss / tt / ff | >= 0 | -0.579 / -0.371 / -0.240 ns (open) | met / -0.081 / -0.053 ns (open) | route 04, ECO 03 |
+| Routing, antennas, DRC, LVS | clean | 30,934 markers, 1,249 nets, 87,725 violations, 1,103 shorts (open) | 32,831 markers, 1,195 nets, 153,706 violations, 915 shorts (open) | route 04, ECO 03 |
+| Slew and capacitance | Liberty and SDC limits | 2,118 and 503 pins over at ss (open); none at the clock gates' SCE | 2,171 and 396 pins over at ss (open) | route 04, ECO 03 |
+| Clock-pin slew at tt | 150 ps | 1,544.8 ps on 453 pins (open) | 1,705.6 ps on 754 pins (open) | route 04, ECO 03 |
+| Power over the workload |  | 157.4 mW (estimate: typical-only SRAM views) | 160.7 mW (estimate) | route 04, ECO 03 |
+| Static IR drop | 3% | 0.303% VDD, 0.293% VSS (estimate: typical-only SRAM views) | 0.316% VDD, 0.305% VSS (estimate) | route 04, ECO 03 |
+| Banned cells, ECO footprint | none; at most 5% of cells changed, macros and pins unmoved | | none; 1,469 of 63,212 cells (2.32%), macros and pins in place | ECO 03 (`eco/check_eco.tcl`, `frozen`) |
 
 Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`, with the
