@@ -132,6 +132,14 @@ Closed:
   bench (`gatesim`), the scan shift of all nine chains and the
   four-state check, and holds the hold buffers to 2.81% of cell area.
   Its constraints (`sdc`, both modes) and static IR drop pass.
+- The ECO level's own limits on ECO 03: no banned instance, 1,469 of
+  63,212 cells changed (2.32%, limit 5%), macros, pins, pin order and
+  outline unchanged (`eco/check_eco.tcl` and sign-off's `frozen`), hold
+  buffers at 3.46%, and its netlist passes equivalence, the bench, the
+  scan shift and the four-state check.
+- The hand-off views of both release databases (`make handoff`): GDS,
+  abstract LEF, Liberty at both corners, netlist, SPEF and SDC of both
+  modes, read back by `handoff/check_views.py` (`runs/release_1_0.rst`).
 - The own checks: `flow/check_targets.py` and `flow/check_layout.tcl`
   hold the outline to 46% within half a point and to 3:2 (and
   `check_targets.py` the sign-off feed points to the flow's),
@@ -209,13 +217,22 @@ lock,design,bench`, `--only coverage` and `--only mutants`, the four-state
 check on the synthesized netlist (`make xcheck`), then the flow through
 placement, the placed-design checks (`flow/check_placed.tcl`,
 `flow/check_targets.py`) and `signoff run --early` on the placed database.
-On a clean checkout of commit c0c6544 with an empty HOME it passed in
-1,650 s (later commits change only `runs/`, the README and the plan).
+On a clean checkout of commit d380e40 with an empty HOME it passed in
+1,617 s. Later commits change the ECO script, the documents and the
+records, which `make ci` does not use.
 
-`make signoff` builds the level from the sources to GDS (`make
-flow-final`), runs the own checks (`make check-layout`, `make scan-shift`
-and the four-state check on the final netlist) and then the whole
-`signoff run signoff/ollerton_eca.toml`. Other targets: `make bench`,
+`make signoff` builds and signs off both levels. `make signoff-base`
+builds the base from the sources to GDS (`make flow-final`), runs the
+own checks (`make check-layout`, `make scan-shift` and the four-state
+check on the final netlist) and the whole `signoff run
+signoff/ollerton_eca.toml --record`. `make signoff-eco` then takes the
+late kit update on the base's database (`make eco`), runs the ECO's own
+checks (`make eco-checks`, the scan shift and the four-state check on
+the ECO netlist) and `signoff run signoff/ollerton_eca_eco.toml
+--record`. `make release` runs the release bars on both levels, and `make
+handoff` writes and checks the hand-off views of both databases
+(`doc/integration.rst`). `make close` runs the closure stage on the
+base's routed database (`runs/close_01.rst`). Other targets: `make bench`,
 `make mutants`, `make coverage`, `make flow-place-report` (channel
 densities, timing at both corners and the layout picture), `make
 flow-cts` and `make flow-route`. The picture of a final GDS is drawn by
