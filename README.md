@@ -28,7 +28,8 @@ there is, with every miss listed in `signoff/pending`:
   (`signoff run --release`) fail routing, antenna, drc, lvs, slack,
   clocks and electrical (`runs/release_1_0.rst`).
 - The ECO level `ollerton_eca_eco` is ECO 03 (`runs/eco_03.rst`), the
-  kit's late update taken by `make signoff-eco` on route 04's database.
+  kit's late update taken by `make signoff-eco` at 15aff62 on route 04's
+  database.
   It changes 2.32% of the cells and leaves no banned cell. Sign-off ends
   SIGNOFF OPEN with 23 checks passed (the `frozen` table among them), and
   the release bars fail the same seven checks and `record`, which ran
