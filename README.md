@@ -218,9 +218,9 @@ lock,design,bench`, `--only coverage` and `--only mutants`, the four-state
 check on the synthesized netlist (`make xcheck`), then the flow through
 placement, the placed-design checks (`flow/check_placed.tcl`,
 `flow/check_targets.py`) and `signoff run --early` on the placed database.
-On a clean checkout of commit d380e40 with an empty HOME it passed in
-1,617 s. Later commits change the ECO script, the documents and the
-records, which `make ci` does not use.
+On a clean checkout of commit df1046d with an empty HOME it passed in
+1,678 s. Later commits change only the pending list's wording, the
+README and the records.
 
 `make signoff` builds and signs off both levels. `make signoff-base`
 builds the base from the sources to GDS (`make flow-final`), runs the
