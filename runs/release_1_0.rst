@@ -22,16 +22,17 @@ kit's late update, ECO 03, with every miss listed in ``signoff/pending``.
      - ECO 03: ``make signoff-eco`` at 15aff62 on route 04's database
        (``runs/eco_03.rst``)
      - SIGNOFF OPEN, 23 passed (``runs/eco_03_signoff.txt``)
-     - SIGNOFF FAIL, 23 passed; failed routing, antenna, drc, lvs, slack,
-       clocks, electrical and record (``runs/release_1_0_eco.txt``)
+     - SIGNOFF FAIL, 24 passed; failed routing, antenna, drc, lvs, slack,
+       clocks, electrical (``runs/release_1_0_eco.txt``)
 
 The release bars read the same databases as the sign-off runs, with
 nothing allowed to stay open, so each fails the checks that its run lists
-as open. On the base, ``record`` passes: the figures of
-``runs/signoff.csv`` equal the run's. On the ECO level it fails with
-"runs/signoff.csv has no row for ollerton_eca_eco", because the release
-bars ran side by side with the recorded run, before its figures were
-written. They were not run again once the figures were committed.
+as open. On both levels ``record`` passes: the figures of
+``runs/signoff.csv`` equal the run's. A first run of the ECO level's bars
+(at 15aff62) failed ``record`` as well, with "runs/signoff.csv has no row
+for ollerton_eca_eco", because it ran side by side with the recorded run,
+before its figures were written. It was run again at f238a0e, once the
+figures were committed, and ``record`` passed (18 of 18 items).
 
 How it was run
 --------------
@@ -42,9 +43,13 @@ How it was run
   --release``). No base flow input changed between d752239 and 0e114ab.
 - ECO level: ``make signoff-eco FLOW_THREADS=10 SIGNOFF_JOBS=8
   ECO_SETUP_PASSES=1 ECO_DRT_END_ITERATION=0 ECO_ANTENNA_ROUNDS=0
-  ECO_ALLOW_CONGESTION=1`` at 15aff62 in the same kind of clone. The
-  release bars ran on a copy of its build folder, side by side with the
-  recorded run (``-j 6``).
+  ECO_ALLOW_CONGESTION=1`` at 15aff62 in the same kind of clone. Its
+  release bars ran at f238a0e in that clone and build folder
+  (``signoff run signoff/ollerton_eca_eco.toml -j 3 --release``, 68
+  minutes). Between 15aff62 and f238a0e the ECO script changed in one
+  comment, ``eco/eco.mk`` in the names of its variables, and the
+  kit-update, report and check scripts gained the options of the closure
+  stage, with their default behaviour unchanged.
 - Hand-off: ``make handoff FLOW_THREADS=2`` at 15aff62 built the views of
   both databases (GDS, abstract LEF, Liberty at ss_100C_1v60 and
   ff_n40C_1v95 each in a session of its own, netlist, SPEF of both
@@ -57,8 +62,9 @@ How it was run
 What was not run
 ----------------
 
-- One ``make signoff`` of both levels on a clean checkout, end to end.
-  The base takes about 3 h 20 min to GDS at 8 threads and 45 minutes of
-  sign-off, the ECO level about 1 h 15 min and another 50 minutes.
+- One ``make signoff`` of both levels on a clean checkout, end to end,
+  at the release commit. The base takes about 3 h 20 min to GDS at 8
+  threads and 45 minutes of sign-off, the ECO level about 1 h 15 min and
+  another 50 minutes.
 - The views were built from databases that fail the layout checks, so
   they serve integration trials only.
