@@ -32,8 +32,8 @@ there is, with every miss listed in `signoff/pending`:
   database.
   It changes 2.32% of the cells and leaves no banned cell. Sign-off ends
   SIGNOFF OPEN with 23 checks passed (the `frozen` table among them), and
-  the release bars fail the same seven checks and `record`, which ran
-  before the level's figures were recorded.
+  the release bars fail the same seven checks (24 passed, `record`
+  among them).
 
 The layout checks of both levels are open for one cause: at the
 specification's 46% inside the locked die cap, and with signals on met1
