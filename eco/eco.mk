@@ -64,11 +64,12 @@ eco: eco-run
 	$(MAKE) --no-print-directory eco-extract
 	$(MAKE) --no-print-directory eco-report
 
-# No banned cell, the footprint share, the macros, then the base level's own layout checks on the ECO database
+# No banned cell, the footprint share, the macros, every pin reached by its wire, then the base level's own layout checks on the ECO database
 eco-checks:
 	status=0; \
 	CHECK_BASE_DB=$(ECO_BASE_DB) CHECK_ECO_DB=$(ECO_RESULTS)/6_final.odb CHECK_BANNED=$(KIT_UPDATE)/banned_cells.txt \
 	    CHECK_NO_BANNED=$(ECO_NO_BANNED) CHECK_OUT=$(ECO_CHECKS) $(OPENROAD) -threads 1 eco/check_eco.tcl || status=1; \
+	CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_OUT=$(ECO_CHECKS) $(OPENROAD) -threads 1 eco/check_wires.tcl || status=1; \
 	mkdir -p $(FLOW_WORK)/reports/sky130hd/ollerton_eca/$(ECO_VARIANT); \
 	cp $(FLOW_REPORTS)/synth_stat.txt $(FLOW_WORK)/reports/sky130hd/ollerton_eca/$(ECO_VARIANT)/ || status=1; \
 	CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_OUT=$(ECO_CHECKS)/layout \

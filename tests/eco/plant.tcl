@@ -5,6 +5,7 @@ set target $::env(PLANT_TO)
 set count [expr {[info exists ::env(PLANT_BANNED)] ? $::env(PLANT_BANNED) : 0}]
 set move_share [expr {[info exists ::env(PLANT_MOVE_SHARE)] ? $::env(PLANT_MOVE_SHARE) : 0}]
 set move_macro [expr {[info exists ::env(PLANT_MACRO)] ? $::env(PLANT_MACRO) : 0}]
+set open_count [expr {[info exists ::env(PLANT_OPEN)] ? $::env(PLANT_OPEN) : 0}]
 
 read_db $source
 set db [ord::get_db]
@@ -77,6 +78,19 @@ if {$move_macro} {
             puts "plant: moved macro [$inst getName] by 10 um"
             break
         }
+    }
+}
+
+# Leave pins apart: grow gates under their wires, and remove the wires of some inverters' outputs
+if {$open_count > 0} {
+    foreach inst [take nand2_1 $open_count] {
+        $inst swapMaster [$db findMaster sky130_fd_sc_hd__nand2_8]
+        puts "plant: [$inst getName] nand2_1 -> nand2_8 under its wires"
+    }
+    foreach inst [take inv_2 $open_count] {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbWire_destroy [$net getWire]
+        puts "plant: removed the wire of [$net getName]"
     }
 }
 
