@@ -85,6 +85,22 @@ base, and the bounds are only for trials on a database that is not clean.
    * - ``ECO_WIDE_DISPLACEMENT``
      - 1000 600
      - reach in um for a new cell that finds no site near its place
+   * - ``ECO_KEEP_WIRES``
+     - 1
+     - keep the wires of nets whose only change is a cell resized in place
+   * - ``ECO_RESIZE_IN_PLACE``
+     - 1
+     - give a resized cell its base master back when it must leave its
+       base place
+   * - ``ECO_HOLD_CLOCK_SINKS``
+     - 1
+     - keep flops and clock gates at their size during repair
+   * - ``ECO_ROUTE_ITERATIONS``
+     - the router's own
+     - congestion rounds of the incremental global route
+   * - ``ECO_STOP_AFTER_GLOBAL_ROUTE``
+     - 0
+     - stop after the global-route report, for trials
 
 The steps
 ---------
@@ -99,19 +115,32 @@ The steps
 #. ``repair_design`` repairs slew and capacitance, ``repair_timing``
    repairs setup and hold (hold margin 0.05 ns) with the repair
    constraints, and hold again with the scan shift constraints. The banned
-   cells are on the don't-use list, so no repair brings them back.
+   cells are on the don't-use list, so no repair brings them back. The
+   families of the flops and clock gates are don't-use during repair too,
+   so that no clock net reaches a changed cell.
 #. Every base cell whose master and place are unchanged is set ``LOCKED``
    for ``detailed_placement``, so only new and resized cells move, and is
    set back to its own status afterwards. Where a resized cell finds no
-   site near its place among the locked cells, it gets its base master
-   and place back and is locked there, and legalization runs again, up to
-   five times. A new cell that still finds no site is then legalized
-   within ``ECO_WIDE_DISPLACEMENT``.
-#. Each net whose pins changed, or that reaches a changed cell, loses its
-   old wires. Incremental global routing closes, and ``detailed_route``
-   routes those nets.
+   site near its place among the locked cells, or had to leave its base
+   place, it gets its base master and place back and is locked there, and
+   legalization runs again. A new cell that still finds no site after five
+   failed rounds is legalized within ``ECO_WIDE_DISPLACEMENT``.
+#. Each net whose pins changed, or that reaches a changed cell, is sorted
+   as new, split (its pins changed), moved (it reaches a moved cell) or
+   resized (it reaches only cells resized at their base place). A resized
+   net keeps its wire where the old wire lands on each new pin and touches
+   no other pin or obstruction of the resized cell. Every other such net
+   loses its old wire. Incremental global routing closes, with the kept
+   wires taken off their nets meanwhile, since it removes the wire of each
+   net that it routes again. Each touched net's kind, base length and
+   global-route length (from its guides) go to ``eco_nets.csv`` in the
+   results folder, and the timing is printed on global-route parasitics.
+#. ``detailed_route`` routes the rerouted nets.
 #. Antennas are checked and repaired (``ECO_ANTENNA_ROUNDS``, three
    rounds at most), each round with another detailed route.
+#. Each touched net is checked for pins that its wire leaves apart, and
+   the ECO stops on any such pin, with the nets in ``eco_open_nets.txt``.
+   The routed lengths go to ``eco_nets_routed.csv``.
 #. Fillers are placed again and supplies connected. The result is written
    as ``6_1_fill.odb`` of the flow variant ``eco``, whose final report and
    GDS the flow then makes with the late rules and layer RC.
@@ -205,6 +234,19 @@ Testing the scripts
 ``tests/eco/plant.tcl`` writes a bad copy of a database. It can swap
 buffers for banned buffers, rebuild two-input gates as 2111 gates of the
 same function (``A`` on the first input pair, ``B`` on the rest), shift
-a share of the cells by one site and move a macro by 10 um. A planted
-base exercises the swaps and splits of the ECO, and a planted ECO database
-must fail every check of ``eco/check_eco.tcl``.
+a share of the cells by one site, move a macro by 10 um, and with
+``PLANT_OPEN`` grow gates under their wires and remove the wires of some
+nets. A planted base exercises the swaps and splits of the ECO, and a
+planted ECO database must fail every check of ``eco/check_eco.tcl``.
+
+``eco/check_wires.tcl`` finds the pins that a net's wire leaves apart
+from its first pin. It joins the shapes of each via and the touching
+shapes on each layer, and is the check that ``eco/eco.tcl`` makes on
+every touched net after routing. ``make eco-checks`` runs it on every
+signal net of the ECO database. On route 04 with ``PLANT_OPEN=3`` it
+fails, as it must::
+
+    check_wires: FAIL 63201 nets checked, 9 leave 56 pins apart
+
+These are the three nets whose wires were removed and the six nets of
+the three grown gates. The other 63,192 nets of route 04 pass.

@@ -2,6 +2,7 @@
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 source $project/eco/timing.tcl
+source $project/eco/wires.tcl
 set start [clock seconds]
 
 proc step {text} {
@@ -25,6 +26,10 @@ set spef_fast [setting ECO_SPEF_FAST $project/build/eco/base_spef/min.spef]
 set drt_end_iteration [setting ECO_DRT_END_ITERATION 64]
 set antenna_rounds [setting ECO_ANTENNA_ROUNDS 3]
 set allow_congestion [setting ECO_ALLOW_CONGESTION 0]
+set keep_wires [setting ECO_KEEP_WIRES 1]
+set hold_clock_sinks [setting ECO_HOLD_CLOCK_SINKS 1]
+set route_iterations [setting ECO_ROUTE_ITERATIONS ""]
+set stop_after_global_route [setting ECO_STOP_AFTER_GLOBAL_ROUTE 0]
 file mkdir $output
 
 # Read the base with the views' RC
@@ -96,6 +101,34 @@ set before [eco_timing before]
 remove_fillers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
+
+# Keep the flops and clock gates at their size, so that no clock net reaches a changed cell: their
+# families are don't-use during repair. Instance dont_touch would stop hold buffers at their inputs (RSZ-3006).
+# ECO 03 resized 69 flops, rerouted their clock nets and moved the latest register clock from 6.275 to 8.311 ns.
+set held_cells {}
+if {$hold_clock_sinks} {
+    set families {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && [regexp {^(sky130_fd_sc_hd__(e|s|se)?d[fl]\w*?)_\d+$} [$master getName] -> family]} {
+                lappend families $family
+            }
+        }
+    }
+    foreach family [lsort -unique $families] {
+        foreach cell [get_lib_cells ${family}_*] {
+            if {[get_name $cell] ni $dont_use} {
+                lappend held_cells $cell
+            }
+        }
+    }
+    set_dont_use $held_cells
+    step "[llength $held_cells] flop and clock gate cells set don't-use for repair ([join [lsort -unique $families] " "])"
+}
 
 # Swap banned cells for their replacements, or split a 2111 gate into a 211 gate and a two-input gate
 set replacements [dict create]
@@ -170,6 +203,9 @@ eco_read_mode $project shift
 repair_timing -hold -hold_margin 0.05 -max_passes [setting ECO_HOLD_PASSES 10000]
 step "hold repair done (shift)"
 eco_read_mode $project flow
+if {[llength $held_cells] > 0} {
+    unset_dont_use $held_cells
+}
 
 # Legalize only new and resized cells: lock every cell whose master and place are the base's
 set locked {}
@@ -186,37 +222,67 @@ foreach inst [$block getInsts] {
 }
 step "[expr {[llength $locked] / 2}] base cells locked"
 
+# Give a resized cell its base master and place back, and lock it there
+proc give_back {inst} {
+    global base_cells db locked
+    lassign [dict get $base_cells [$inst getName]] master x y orient
+    $inst swapMaster [$db findMaster $master]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    lappend locked $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
+
 # Give a resized cell its base master and place back where it finds no site among the locked cells (DPL-0036).
 # Legalizing it within a wider reach moved such cells 357 um on route 04 and stretched their nets.
+# Give one back too where it had to leave its base place: each net of a moved cell is routed again, and on
+# the congested base ECO 03 routed 1,789 such nets 1.73 times their base length, up to 6.9 mm.
 # A cell given back is locked at its base place, and another grown cell may then find no site, so this repeats.
+set resize_in_place [setting ECO_RESIZE_IN_PLACE 1]
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_placement} message]
     set placement_log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
     set reverted 0
+    if {!$failed} {
+        if {!$resize_in_place} {
+            break
+        }
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $base_cells $name]} {
+                continue
+            }
+            lassign [dict get $base_cells $name] master x y orient
+            if {$master ne [[$inst getMaster] getName] && ([list $x $y] ne [$inst getLocation] || $orient ne [$inst getOrient])} {
+                give_back $inst
+                incr reverted
+            }
+        }
+        if {$reverted == 0} {
+            break
+        }
+        if {$attempt >= 20} {
+            error "eco: resized cells still leave their base place after $attempt legalizations"
+        }
+        step "$reverted resized cells left their base place and were given back their base master and place"
+        continue
+    }
     foreach {match name} [regexp -all -inline {DPL-0035\]\s+(\S+)} $placement_log] {
         set inst [$block findInst $name]
         if {$inst eq "NULL" || ![dict exists $base_cells $name]} {
             continue
         }
-        lassign [dict get $base_cells $name] master x y orient
-        if {$master eq [[$inst getMaster] getName]} {
+        if {[lindex [dict get $base_cells $name] 0] eq [[$inst getMaster] getName]} {
             continue
         }
-        $inst swapMaster [$db findMaster $master]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        lappend locked $inst [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
+        give_back $inst
         incr reverted
     }
     step "detailed placement failed ($message), $reverted resized cells given back their base master and place"
 
     # Legalize a new cell that still finds no site within a wider reach
-    if {$reverted == 0 || $attempt == 5} {
+    if {$reverted == 0 || $attempt >= 5} {
         set reach [setting ECO_WIDE_DISPLACEMENT {1000 600}]
         step "legalizing within $reach um"
         detailed_placement -max_displacement $reach
@@ -266,28 +332,47 @@ dict for {name record} $base_cells {
     }
 }
 
-# Find the nets whose pins changed, or that reach a changed cell
+# Find the nets whose pins changed, or that reach a changed cell, and sort them by cause:
+# new, split by a buffer, reaching a moved cell, or reaching only cells resized at their base place
 set touched {}
 set new_nets 0
+set net_kinds [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
     set name [$net getName]
-    set pins [net_pins $net]
-    set reaches_change 0
+    set reached {}
     foreach iterm [$net getITerms] {
-        if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-            set reaches_change 1
-            break
+        set inst_name [[$iterm getInst] getName]
+        if {[dict exists $changed_cells $inst_name]} {
+            lappend reached $inst_name
         }
     }
     if {![dict exists $base_nets $name]} {
         incr new_nets
-        lappend touched $net
-    } elseif {$reaches_change || [dict get $base_nets $name] ne $pins} {
-        lappend touched $net
+        set kind new
+    } elseif {[dict get $base_nets $name] ne [net_pins $net]} {
+        set kind split
+    } elseif {[llength $reached] == 0} {
+        continue
+    } else {
+        set kind resized
+        foreach inst_name $reached {
+            if {$inst_name ni $resized} {
+                set kind moved
+                break
+            }
+            lassign [dict get $base_cells $inst_name] master x y orient
+            set inst [$block findInst $inst_name]
+            if {[list $x $y] ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+                set kind moved
+                break
+            }
+        }
     }
+    lappend touched $net
+    dict set net_kinds $name $kind
 }
 
 # Layers that a net's wire runs on
@@ -303,10 +388,56 @@ proc wire_layers {wire} {
     return [lsort -unique $found]
 }
 
-# Drop the old wires of every touched net, so the router connects them afresh
+# Keep the wire of a net whose only change is a cell resized at its base place, where the old wire
+# still lands on each new pin and touches no other pin or obstruction of that cell
+proc wire_fits {net} {
+    global changed_cells
+    set rects [wire_rects [$net getWire]]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $changed_cells [$inst getName]]} {
+            continue
+        }
+        if {![wire_reaches $rects [iterm_rects $iterm]]} {
+            return 0
+        }
+        foreach other [$inst getITerms] {
+            if {$other ne $iterm && [[$other getMTerm] getSigType] in {SIGNAL CLOCK}
+                && [wire_reaches $rects [iterm_rects $other]]} {
+                return 0
+            }
+        }
+        if {[wire_reaches $rects [obstruction_rects $inst]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set kept {}
+set rerouted {}
+set base_length [dict create]
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        dict set base_length [$net getName] [wire_length $wire]
+    }
+    if {$keep_wires && $wire ne "NULL" && [dict get $net_kinds [$net getName]] eq "resized" && [wire_fits $net]} {
+        lappend kept $net
+    } else {
+        lappend rerouted $net
+    }
+}
+set kind_counts [dict create]
+dict for {name kind} $net_kinds {
+    dict incr kind_counts $kind
+}
+step "[llength $touched] nets reach a change: [join [lmap {kind count} $kind_counts {format "%s %d" $kind $count}] ", "], [llength $kept] kept with their wires"
+
+# Drop the old wires of the other nets, so the router connects them afresh
 set wires_destroyed 0
 set layers [dict create]
-foreach net $touched {
+foreach net $rerouted {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         foreach layer [wire_layers $wire] {
@@ -316,13 +447,66 @@ foreach net $touched {
         incr wires_destroyed
     }
 }
-step "[llength $touched] nets to reroute ($new_nets new, $wires_destroyed old wires removed)"
-if {$allow_congestion} {
-    global_route -end_incremental -allow_congestion
-} else {
-    global_route -end_incremental
+
+step "[llength $rerouted] nets to reroute ($new_nets new, $wires_destroyed old wires removed)"
+
+# Take the kept wires off their nets during the global route, because it removes the wire of each net
+# that it routes again, and the nets of a resized cell are among those
+set kept_wires [dict create]
+foreach net $kept {
+    set wire [$net getWire]
+    $wire detach
+    dict set kept_wires [$net getName] $wire
 }
+set route_options {}
+if {$allow_congestion} {
+    lappend route_options -allow_congestion
+}
+if {$route_iterations ne ""} {
+    lappend route_options -congestion_iterations $route_iterations
+}
+global_route -end_incremental {*}$route_options -verbose -congestion_report_file $output/eco_congestion.rpt
 step "incremental global route done"
+dict for {name wire} $kept_wires {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        error "eco: $name got a wire from the global route"
+    }
+    $wire attach $net
+}
+
+# Report the rerouted nets' lengths and the timing on global-route parasitics
+set file [open $output/eco_nets.csv w]
+puts $file "net,kind,clock,pins,base_um,global_route_um"
+set global_total 0
+set global_worst {0 none}
+foreach net [concat $rerouted $kept] {
+    set name [$net getName]
+    set kind [expr {$net in $kept ? "kept" : [dict get $net_kinds $name]}]
+    set length [expr {[dict exists $base_length $name] ? [dict get $base_length $name] / double($dbu) : ""}]
+    set global [expr {[guide_length $net] / double($dbu)}]
+    if {$kind ne "kept"} {
+        set global_total [expr {$global_total + $global}]
+        if {$global > [lindex $global_worst 0]} {
+            set global_worst [list $global $name]
+        }
+    }
+    puts $file [format "\"%s\",%s,%d,%d,%s,%.1f" $name $kind [expr {[$net getSigType] eq "CLOCK"}] [llength [$net getITerms]] $length $global]
+}
+close $file
+step [format "rerouted nets' guides: %.0f um in all, longest %.0f um (%s)" $global_total {*}$global_worst]
+estimate_parasitics -global_routing
+eco_timing "global route"
+if {$stop_after_global_route} {
+    step "stopped after global route"
+    exit
+}
+
+# Record the kept wires, to tell afterwards whether the router left them as they were
+set kept_shapes [dict create]
+foreach net $kept {
+    dict set kept_shapes [$net getName] [lsort [wire_rects [$net getWire]]]
+}
 
 # Route the touched nets, bounded in rounds where the base still has violations
 set_thread_count [setting ECO_THREADS 3]
@@ -338,6 +522,42 @@ for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
 }
 set antenna_nets [check_antennas -report_file $output/eco_antennas.log]
 step "$antenna_nets nets break an antenna rule"
+
+# Stop on any pin that the routed wires leave apart, kept nets and rerouted ones alike
+set open_nets {}
+foreach net $touched {
+    set open [open_pins $net]
+    if {[llength $open] > 0} {
+        lappend open_nets "[$net getName] ([expr {$net in $kept ? "kept" : "rerouted"}]): [join $open]"
+    }
+}
+if {[llength $open_nets] > 0} {
+    set file [open $output/eco_open_nets.txt w]
+    puts $file [join $open_nets "\n"]
+    close $file
+    write_db $output/eco_open.odb
+    error "eco: [llength $open_nets] routed nets leave pins apart, listed in $output/eco_open_nets.txt"
+}
+step "[llength $touched] nets checked, none leaves a pin apart"
+
+# Report the routed lengths, and the kept wires that the router changed
+set unchanged 0
+dict for {name shapes} $kept_shapes {
+    if {[lsort [wire_rects [[$block findNet $name] getWire]]] eq $shapes} {
+        incr unchanged
+    }
+}
+step "$unchanged of [dict size $kept_shapes] kept wires left as they were by the router"
+set file [open $output/eco_nets_routed.csv w]
+puts $file "net,kind,clock,pins,base_um,routed_um"
+foreach net [concat $rerouted $kept] {
+    set name [$net getName]
+    set kind [expr {$net in $kept ? "kept" : [dict get $net_kinds $name]}]
+    set length [expr {[dict exists $base_length $name] ? [dict get $base_length $name] / double($dbu) : ""}]
+    set routed [expr {[$net getWire] eq "NULL" ? "" : [wire_length [$net getWire]] / double($dbu)}]
+    puts $file [format "\"%s\",%s,%d,%d,%s,%s" $name $kind [expr {[$net getSigType] eq "CLOCK"}] [llength [$net getITerms]] $length $routed]
+}
+close $file
 
 # Count the touched nets on each layer, after routing
 set routed_layers [dict create]
@@ -375,7 +595,7 @@ puts [format "eco:   added %d (%d antenna diodes), removed %d, resized %d, moved
 foreach kind [lsort [dict keys $kinds]] {
     puts [format "eco:   %-60s %d" $kind [dict get $kinds $kind]]
 }
-puts "eco: nets rerouted [llength $touched] ($new_nets new)"
+puts "eco: nets rerouted [llength $rerouted] ($new_nets new), kept with their wires [llength $kept]"
 foreach layer [lsort [dict keys $layers]] {
     puts "eco:   nets on $layer before: [dict get $layers $layer]"
 }
