@@ -1,5 +1,5 @@
 ECO 04 (the late kit update on route 04, keeping the base's routing)
-===================================================================
+====================================================================
 
 ECO 04 takes the same late kit update on the same base as ECO 03
 (``runs/eco_03.rst``), route 04's routed database, with the same bounds:
