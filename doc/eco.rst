@@ -191,9 +191,10 @@ Footprint
 
 The footprint is not yet measured on a signed-off base. Release 1.0's ECO
 level, ECO 03, started from route 04, the best routed base there is,
-which still has 1,103 shorts and a congested global route. ECO 02 started
-from route 03. Both were bounded to one setup pass and one
-detailed-routing round. The table is filled from ``build/eco/eco.log``,
+which still has 1,103 shorts and a congested global route. ECO 04 started
+from route 04 too, with the flops held at their size
+(``ECO_HOLD_CLOCK_SINKS=1``). ECO 02 started from route 03. All three were
+bounded to one setup pass and one detailed-routing round. The table is filled from ``build/eco/eco.log``,
 ``build/eco_checks/check_eco.txt`` and ``build/eco/report_after.log``.
 
 .. list-table::
@@ -202,22 +203,29 @@ detailed-routing round. The table is filled from ``build/eco/eco.log``,
    * - Figure
      - ECO 02 on route 03
      - ECO 03 on route 04 (release 1.0)
+     - ECO 04 on route 04
    * - logic cells of the base
      - 63,398
      - 63,212
+     - 63,212
    * - banned instances swapped or split
+     - none (the base holds no banned cell)
      - none (the base holds no banned cell)
      - none (the base holds no banned cell)
    * - cells added, removed, resized, moved
      - 366, 0, 764 (510 of them also moved), 0
      - 564 (473 hold buffers), 0, 905 (659 of them also moved), 0
+     - 617 (468 hold buffers), 0, 210 (none moved), 0
    * - share of logic cells changed
      - 1.78%
      - 2.32%
+     - 1.31%
    * - nets rerouted
      - 3,066 (366 new)
      - 3,584 (564 new)
+     - 1,515 (617 new), 319 more kept their wires
    * - macros, pins, outline
+     - unchanged
      - unchanged
      - unchanged
    * - worst setup and hold slack with the late rules, func
@@ -225,11 +233,15 @@ detailed-routing round. The table is filled from ``build/eco/eco.log``,
        -0.092 ns (fast)
      - setup -68.791 ns (slow), -11.496 ns (fast); hold met (slow),
        -0.053 ns (fast)
+     - setup -10.862 ns (slow), met (fast); hold met (slow), met (fast)
 
-On route 04 setup collapsed, because every net that reaches a changed
-cell is routed again through a global route that is already full, and
-the detours give nets of 0.5 to 1.1 pF (``runs/eco_03.rst``). The ECO
-keeps to its 5% and leaves macros and pins in place on both bases.
+In ECO 03 setup collapsed, because every net that reached a changed cell
+was routed again through a global route that is already full, and the
+detours gave nets of 0.5 to 1.1 pF (``runs/eco_03.rst``). ECO 04 keeps the
+wires that the update leaves valid and gives back resizes that would move
+a cell, which leaves func setup at the slow corner 0.8 ns below the base's
+(``runs/eco_04.rst``). The ECO keeps to its 5% and leaves macros and
+pins in place on both bases.
 
 Testing the scripts
 -------------------
