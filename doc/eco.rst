@@ -85,6 +85,22 @@ base, and the bounds are only for trials on a database that is not clean.
    * - ``ECO_WIDE_DISPLACEMENT``
      - 1000 600
      - reach in um for a new cell that finds no site near its place
+   * - ``ECO_KEEP_WIRES``
+     - 1
+     - keep the wires of nets whose only change is a cell resized in place
+   * - ``ECO_RESIZE_IN_PLACE``
+     - 1
+     - give a resized cell its base master back when it must leave its
+       base place
+   * - ``ECO_HOLD_CLOCK_SINKS``
+     - 0
+     - keep flops and clock gates at their size during repair
+   * - ``ECO_ROUTE_ITERATIONS``
+     - the router's own
+     - congestion rounds of the incremental global route
+   * - ``ECO_STOP_AFTER_GLOBAL_ROUTE``
+     - 0
+     - stop after the global-route report, for trials
 
 The steps
 ---------
@@ -99,19 +115,35 @@ The steps
 #. ``repair_design`` repairs slew and capacitance, ``repair_timing``
    repairs setup and hold (hold margin 0.05 ns) with the repair
    constraints, and hold again with the scan shift constraints. The banned
-   cells are on the don't-use list, so no repair brings them back.
+   cells are on the don't-use list, so no repair brings them back. With
+   ``ECO_HOLD_CLOCK_SINKS=1`` the families of the flops and clock gates
+   are don't-use during repair too, so that no clock net reaches a changed
+   cell. Without it, a flop resized at its base place keeps its clock
+   wire where the wire still lands on the new clock pin, like any other
+   kept net.
 #. Every base cell whose master and place are unchanged is set ``LOCKED``
    for ``detailed_placement``, so only new and resized cells move, and is
    set back to its own status afterwards. Where a resized cell finds no
-   site near its place among the locked cells, it gets its base master
-   and place back and is locked there, and legalization runs again, up to
-   five times. A new cell that still finds no site is then legalized
-   within ``ECO_WIDE_DISPLACEMENT``.
-#. Each net whose pins changed, or that reaches a changed cell, loses its
-   old wires. Incremental global routing closes, and ``detailed_route``
-   routes those nets.
+   site near its place among the locked cells, or had to leave its base
+   place, it gets its base master and place back and is locked there, and
+   legalization runs again. A new cell that still finds no site after five
+   failed rounds is legalized within ``ECO_WIDE_DISPLACEMENT``.
+#. Each net whose pins changed, or that reaches a changed cell, is sorted
+   as new, split (its pins changed), moved (it reaches a moved cell) or
+   resized (it reaches only cells resized at their base place). A resized
+   net keeps its wire where the old wire lands on each new pin and touches
+   no other pin or obstruction of the resized cell. Every other such net
+   loses its old wire. Incremental global routing closes, with the kept
+   wires taken off their nets meanwhile, since it removes the wire of each
+   net that it routes again. Each touched net's kind, base length and
+   global-route length (from its guides) go to ``eco_nets.csv`` in the
+   results folder, and the timing is printed on global-route parasitics.
+#. ``detailed_route`` routes the rerouted nets.
 #. Antennas are checked and repaired (``ECO_ANTENNA_ROUNDS``, three
    rounds at most), each round with another detailed route.
+#. Each touched net is checked for pins that its wire leaves apart, and
+   the ECO stops on any such pin, with the nets in ``eco_open_nets.txt``.
+   The routed lengths go to ``eco_nets_routed.csv``.
 #. Fillers are placed again and supplies connected. The result is written
    as ``6_1_fill.odb`` of the flow variant ``eco``, whose final report and
    GDS the flow then makes with the late rules and layer RC.
@@ -159,9 +191,10 @@ Footprint
 
 The footprint is not yet measured on a signed-off base. Release 1.0's ECO
 level, ECO 03, started from route 04, the best routed base there is,
-which still has 1,103 shorts and a congested global route. ECO 02 started
-from route 03. Both were bounded to one setup pass and one
-detailed-routing round. The table is filled from ``build/eco/eco.log``,
+which still has 1,103 shorts and a congested global route. ECO 04 started
+from route 04 too, with the flops held at their size
+(``ECO_HOLD_CLOCK_SINKS=1``). ECO 02 started from route 03. All three were
+bounded to one setup pass and one detailed-routing round. The table is filled from ``build/eco/eco.log``,
 ``build/eco_checks/check_eco.txt`` and ``build/eco/report_after.log``.
 
 .. list-table::
@@ -170,22 +203,29 @@ detailed-routing round. The table is filled from ``build/eco/eco.log``,
    * - Figure
      - ECO 02 on route 03
      - ECO 03 on route 04 (release 1.0)
+     - ECO 04 on route 04
    * - logic cells of the base
      - 63,398
      - 63,212
+     - 63,212
    * - banned instances swapped or split
+     - none (the base holds no banned cell)
      - none (the base holds no banned cell)
      - none (the base holds no banned cell)
    * - cells added, removed, resized, moved
      - 366, 0, 764 (510 of them also moved), 0
      - 564 (473 hold buffers), 0, 905 (659 of them also moved), 0
+     - 617 (468 hold buffers), 0, 210 (none moved), 0
    * - share of logic cells changed
      - 1.78%
      - 2.32%
+     - 1.31%
    * - nets rerouted
      - 3,066 (366 new)
      - 3,584 (564 new)
+     - 1,515 (617 new), 319 more kept their wires
    * - macros, pins, outline
+     - unchanged
      - unchanged
      - unchanged
    * - worst setup and hold slack with the late rules, func
@@ -193,11 +233,15 @@ detailed-routing round. The table is filled from ``build/eco/eco.log``,
        -0.092 ns (fast)
      - setup -68.791 ns (slow), -11.496 ns (fast); hold met (slow),
        -0.053 ns (fast)
+     - setup -10.862 ns (slow), met (fast); hold met (slow), met (fast)
 
-On route 04 setup collapsed, because every net that reaches a changed
-cell is routed again through a global route that is already full, and
-the detours give nets of 0.5 to 1.1 pF (``runs/eco_03.rst``). The ECO
-keeps to its 5% and leaves macros and pins in place on both bases.
+In ECO 03 setup collapsed, because every net that reached a changed cell
+was routed again through a global route that is already full, and the
+detours gave nets of 0.5 to 1.1 pF (``runs/eco_03.rst``). ECO 04 keeps the
+wires that the update leaves valid and gives back resizes that would move
+a cell, which leaves func setup at the slow corner 0.8 ns below the base's
+(``runs/eco_04.rst``). The ECO keeps to its 5% and leaves macros and
+pins in place on both bases.
 
 Testing the scripts
 -------------------
@@ -205,6 +249,19 @@ Testing the scripts
 ``tests/eco/plant.tcl`` writes a bad copy of a database. It can swap
 buffers for banned buffers, rebuild two-input gates as 2111 gates of the
 same function (``A`` on the first input pair, ``B`` on the rest), shift
-a share of the cells by one site and move a macro by 10 um. A planted
-base exercises the swaps and splits of the ECO, and a planted ECO database
-must fail every check of ``eco/check_eco.tcl``.
+a share of the cells by one site, move a macro by 10 um, and with
+``PLANT_OPEN`` grow gates under their wires and remove the wires of some
+nets. A planted base exercises the swaps and splits of the ECO, and a
+planted ECO database must fail every check of ``eco/check_eco.tcl``.
+
+``eco/check_wires.tcl`` finds the pins that a net's wire leaves apart
+from its first pin. It joins the shapes of each via and the touching
+shapes on each layer, and is the check that ``eco/eco.tcl`` makes on
+every touched net after routing. ``make eco-checks`` runs it on every
+signal net of the ECO database. On route 04 with ``PLANT_OPEN=3`` it
+fails, as it must::
+
+    check_wires: FAIL 63201 nets checked, 9 leave 56 pins apart
+
+These are the three nets whose wires were removed and the six nets of
+the three grown gates. The other 63,192 nets of route 04 pass.
