@@ -93,7 +93,7 @@ base, and the bounds are only for trials on a database that is not clean.
      - give a resized cell its base master back when it must leave its
        base place
    * - ``ECO_HOLD_CLOCK_SINKS``
-     - 0
+     - 1
      - keep flops and clock gates at their size during repair
    * - ``ECO_ROUTE_ITERATIONS``
      - the router's own
@@ -115,12 +115,9 @@ The steps
 #. ``repair_design`` repairs slew and capacitance, ``repair_timing``
    repairs setup and hold (hold margin 0.05 ns) with the repair
    constraints, and hold again with the scan shift constraints. The banned
-   cells are on the don't-use list, so no repair brings them back. With
-   ``ECO_HOLD_CLOCK_SINKS=1`` the families of the flops and clock gates
-   are don't-use during repair too, so that no clock net reaches a changed
-   cell. Without it, a flop resized at its base place keeps its clock
-   wire where the wire still lands on the new clock pin, like any other
-   kept net.
+   cells are on the don't-use list, so no repair brings them back. The
+   families of the flops and clock gates are don't-use during repair too,
+   so that no clock net reaches a changed cell.
 #. Every base cell whose master and place are unchanged is set ``LOCKED``
    for ``detailed_placement``, so only new and resized cells move, and is
    set back to its own status afterwards. Where a resized cell finds no

@@ -27,7 +27,7 @@ set drt_end_iteration [setting ECO_DRT_END_ITERATION 64]
 set antenna_rounds [setting ECO_ANTENNA_ROUNDS 3]
 set allow_congestion [setting ECO_ALLOW_CONGESTION 0]
 set keep_wires [setting ECO_KEEP_WIRES 1]
-set hold_clock_sinks [setting ECO_HOLD_CLOCK_SINKS 0]
+set hold_clock_sinks [setting ECO_HOLD_CLOCK_SINKS 1]
 set route_iterations [setting ECO_ROUTE_ITERATIONS ""]
 set stop_after_global_route [setting ECO_STOP_AFTER_GLOBAL_ROUTE 0]
 file mkdir $output
@@ -102,10 +102,9 @@ remove_fillers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
 
-# Keep the flops and clock gates at their size on request, so that no clock net reaches a changed cell: their
+# Keep the flops and clock gates at their size, so that no clock net reaches a changed cell: their
 # families are don't-use during repair. Instance dont_touch would stop hold buffers at their inputs (RSZ-3006).
-# It is off by default, because a flop resized in place keeps its clock wire (18 of 18 clock nets on route 04),
-# and holding the flops left func setup at ss 1.5 ns worse at the global route.
+# ECO 03 resized 69 flops, rerouted their clock nets and moved the latest register clock from 6.275 to 8.311 ns.
 set held_cells {}
 if {$hold_clock_sinks} {
     set families {}

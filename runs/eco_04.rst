@@ -107,8 +107,7 @@ needs none:
   ``sdlclkp``) are don't-use during repair, so no flop is resized and no
   clock net reaches a changed cell. Instance ``dont_touch`` is no use here,
   since hold repair then stops with RSZ-3006 at the first flop input.
-  17ed32e keeps this as ``ECO_HOLD_CLOCK_SINKS=1`` and turns it off by
-  default (see below).
+  ``ECO_HOLD_CLOCK_SINKS=0`` lets them resize (see below).
 - A resized cell that had to leave its base place gets its base master
   and place back and is locked there, as a cell that finds no site
   already did. Legalization repeats until no resized cell moves.
@@ -186,9 +185,9 @@ worse (-0.663 ns at ss in both runs) than it is.
 With the flops free, every clock net that reached a resized flop kept its
 wire (18 of 18), since the flops that had to move were given back their
 base master. Holding the flops then only costs setup, 1.5 ns at the
-global route, and 17ed32e turns it off by default. That setting was not
-run through detailed routing, so the whole run below is e9d80d6's, with
-the flops held.
+global route. 17ed32e made the flops free by default, but its whole run
+stopped in detailed routing (below), so the default is back to holding
+them, and the whole run below is e9d80d6's, with the flops held.
 
 In the run with ECO 03's method, the lengths of 1,000 of its 3,571 nets
 could be read back (``report_wire_length`` does not find the others by
@@ -434,6 +433,29 @@ on route 04 with its own late-rule SPEF gives a latest register clock of
 slow corner, so the port-register check fails on the base already. ECO 03
 had 8.311 ns, 3.700 ns and 0.545 ns.
 
+A whole run with the flops free
+-------------------------------
+
+17ed32e's setting (``ECO_HOLD_CLOCK_SINKS=0``) ran as ``make eco
+FLOW_THREADS=4 ECO_SETUP_PASSES=1 ECO_DRT_END_ITERATION=0
+ECO_ANTENNA_ROUNDS=0 ECO_ALLOW_CONGESTION=1`` in a clone at f105088 with
+route 04's base. Up to the global route it repeated the trial above
+(1,851 nets touched, 430 wires kept, 1,421 rerouted, 206.1 mm of guides,
+longest 2.05 mm). Detailed routing then stopped 44 minutes into round 0:
+
+.. code-block:: text
+
+   Completing 70% with 291097 violations.
+   [ERROR DRT-1231] Pin u_solver/u_cmac/place8190/X does not have access point
+
+``place8190`` is a ``buf_2`` of route 04 that repair resized at its
+base place, and both its nets (``_01770_`` and ``net8189``) kept their
+wires. The router found no access point for the new master's output
+among the kept wires around it. The same can happen with the flops held,
+where it did not on route 04. No database was written, so the default
+went back to holding the flops. Giving such a cell its base master back,
+or removing the wires of its nets, and routing again was not tried.
+
 What failed or went unchecked
 -----------------------------
 
@@ -443,6 +465,9 @@ What failed or went unchecked
   outputs instead, as on the worst path. A resized cell given back (654
   of them) loses its repair, and 2,266 slew misses remain at the slow
   corner.
+- A resized cell whose nets keep their wires can leave the router
+  without an access point to its new pin (DRT-1231), which stopped the
+  whole run with the flops free. The ECO does not catch it yet.
 - Only one detailed-routing round ran (531,090 violations after it) and
   no antenna round (1,242 nets break an antenna rule). The base's shorts
   stay.
