@@ -314,6 +314,13 @@ The rerouted nets total 272.0 mm routed, against 1,153.7 mm for ECO 03's
 3,584, and the longest is ``g_lane[1].u_lane/rd_addr[8]`` at 3.35 mm
 (1.20 mm on route 04), against 6.93 mm.
 
+.. image:: eco_04_layout.png
+   :width: 600
+
+ECO 04's GDS, drawn by ``flow/gds_image.py`` at 800 pixels: the nine
+SRAM macros (red) in a 3 by 3 grid, with the logic and its wiring in the
+bands and gaps between them.
+
 Changes
 -------
 
@@ -426,6 +433,15 @@ Checks
    check_layout: FAIL clk port registers at slow: 267, arrival mean 6.392 min 6.050 max 6.914 ns,
                  deviation 0.521 ns (u_ingest/port_data[3]$_DFFE_PP_/CLK), limit 0.366 ns
    check_layout: clk at slow: 9545 registers, insertion delay mean 5.628 min 4.549 max 7.901 ns, skew 3.352 ns
+
+The scan shift and the four-state check ran on ECO 04's netlist
+afterwards (``tests/scan/run_scan_shift.sh`` and
+``tests/xcheck/run_xcheck.sh`` on ``eco/6_final.v``) and passed:
+
+.. code-block:: text
+
+   scan_shift: PASS, 9 chains
+   xcheck: PASS
 
 No clock net was rerouted, and the clock is the base's. The same check
 on route 04 with its own late-rule SPEF gives a latest register clock of

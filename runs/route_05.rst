@@ -1,0 +1,99 @@
+Route 05 and ECO 05 (clean-checkout ``make signoff`` of both levels)
+====================================================================
+
+Route 05 is the base level and ECO 05 the ECO level of one ``make
+signoff`` on a clean checkout of f238a0e (release 1.0) with an empty
+build folder::
+
+    make signoff FLOW_THREADS=12 SIGNOFF_JOBS=8 ECO_SETUP_PASSES=1 \
+        ECO_DRT_END_ITERATION=0 ECO_ANTENNA_ROUNDS=0 ECO_ALLOW_CONGESTION=1
+
+The ECO settings are ECO 03's bounds (one setup pass, one detailed-routing
+round, no antenna round, congestion allowed in the incremental global
+route), since the base has the same overflow. The ECO script is the one
+of release 1.0, which reroutes every net of a changed cell, not ECO 04's
+(``runs/eco_04.rst``). ``runs/signoff.csv`` holds the figures that the
+run recorded for both levels.
+
+Base level
+----------
+
+The flow took 2 h 58 min at 12 threads (10,675 s, 8,678 s of it detailed
+routing), the own checks 7 minutes and sign-off 41 minutes. Up to the
+global route, route 05 repeats route 04 at 8 threads exactly: 52 delay
+buffers in the tree, -1.66 ns after the tree's repair with 1,055 hold
+buffers, and a global route of 6,019,801 um with 76,244 overflow (met1
+20,348, met2 38,334, met3 8,893, met4 8,669). Detailed routing differs
+with the thread count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route 04 (d752239, 8 threads)
+     - Route 05 (f238a0e, 12 threads)
+   * - router's violations after rounds 0 and 1
+     - 482,379 and 467,565
+     - 492,958 and 463,345
+   * - ``routing`` markers
+     - 30,934
+     - 30,918
+   * - ``drc`` markers in the report database
+     - 87,873
+     - 86,598
+   * - ``lvs`` shorts
+     - 1,103
+     - 1,104 (one between VDD and VSS)
+   * - ``antenna``
+     - 1,249 nets
+     - 1,188 nets
+   * - setup at ss (func)
+     - -8.406 ns, 345 endpoints, TNS -539.4 ns
+     - -8.070 ns, 340 endpoints, TNS -505.1 ns (``u_core_ctrl/phase[1]``
+       to ``window_count[11]``)
+   * - hold at ss / tt / ff
+     - -0.579 / -0.371 / -0.240 ns
+     - -0.560 / -0.362 / -0.234 ns (lane 2's ``din0[20]``)
+   * - recovery at ss
+     - -0.635 ns
+     - -0.716 ns, ``rst_n`` to ``u_core_reset_sync/stage1``
+   * - slew / capacitance at ss
+     - 2,118 / 503 pins
+     - 2,021 / 496 pins
+   * - clock-pin slew at tt, port registers at ss
+     - 1,544.8 ps, 1.143 ns
+     - 1,570.1 ps (455 pins), 1.130 ns
+   * - power, IR drop (estimates)
+     - 157.4 mW, 0.303%
+     - 157.4 mW, worst drop 4.85 mV on VDD (0.30%) and 4.69 mV on VSS (0.29%)
+
+The drc figure counts the items of sign-off's report database for both
+routes, the same way. The own checks all passed (``make check-layout``,
+``make scan-shift``, the four-state check):
+
+.. code-block:: text
+
+   check_layout: pass hold buffers 1888, 19076 um2, 2.81% of 678693 um2 of cells, limit 8.00%
+   check_layout: pass clk port registers at slow: 267, arrival mean 5.679 min 5.438 max 5.953 ns, deviation 0.274 ns
+   check_layout: clk at slow: 9545 registers, insertion delay mean 5.118 min 4.256 max 6.275 ns, skew 2.020 ns
+   scan_shift: PASS, 9 chains
+   xcheck: PASS
+
+Sign-off (``runs/route_05_signoff.txt``) ends as route 04's did:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ollerton_eca (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack,
+   clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+ECO level
+---------
+
+ECO_LEVEL_TEXT
+
+What was not run
+----------------
+
+- The release bars (``make release``) on route 05 and ECO 05. The bars of
+  release 1.0 ran on route 04 and ECO 03 (``runs/release_1_0.rst``).
+- The hand-off views of route 05 and ECO 05.

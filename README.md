@@ -71,12 +71,16 @@ of it on the buses and wraps between units) fills the channels. A
 routed layout therefore needs a decision above the block on the outline,
 the layers or the arrangement, or a netlist with less wire.
 
-Repair after routing does not help on this database. The closure stage
-(`make close`, `runs/close_01.rst`) and the ECO (`runs/eco_03.rst`) both
-repair hold, but every net they change is routed again through a global
-route that is already full, and the detours take setup at ss from
+Repair after routing must keep the base's wires on this database. The
+closure stage (`make close`, `runs/close_01.rst`) and release 1.0's ECO
+(`runs/eco_03.rst`) route every net of a changed cell again through a
+global route that is already full, and the detours take setup at ss from
 -8.418 ns to -37.426 ns (closure stage, kit rules) and from -10.061 ns to
--68.791 ns (ECO, late rules).
+-68.791 ns (ECO, late rules). Since e9d80d6 the ECO keeps the flops at
+their size, gives a resized cell that had to move its base master back,
+and keeps the wire of each net whose only change is a cell resized in
+place. ECO 04 (`runs/eco_04.rst`) then routes 1,515 nets instead of
+3,584, and setup at ss ends at -10.862 ns with hold met at every corner.
 
 Figures of the RTL and its placement are from the RTL of 9b0dde7 and the
 frozen outline of d752239 unless the table says otherwise. The base
@@ -181,14 +185,17 @@ Open:
   reset recovery miss of -0.635 ns at `u_core_reset_sync`), slew and
   capacitance and the clocks, all from the overflowed global route
   (`signoff/pending`, `runs/route_04.rst`).
-- The ECO level (ECO 03, `runs/eco_03.rst`): on route 04 it changes
-  1,469 of 63,212 cells (2.32%), leaves no banned cell, keeps the macros,
-  pins and outline, repairs hold at ss and keeps hold buffers at 3.46%,
-  but setup at ss falls to -68.791 ns with the late rules, because the
-  nets it changes are routed again along detours through the full global
-  route. Its layout checks are open for the base's reasons. Keeping the
-  wires of nets whose only change is a cell resized in place, and the
-  clock nets, was not tried.
+- The ECO level on route 04. ECO 03 (`runs/eco_03.rst`, release 1.0)
+  rerouted every net of a changed cell and took setup at ss to
+  -68.791 ns. ECO 04 (`runs/eco_04.rst`, e9d80d6) keeps the base's
+  wires where the update needs none: 827 cells changed (1.31%), hold met
+  at every corner, setup at ss -10.862 ns against the base's -10.061 ns
+  with the late rules, because repair sizes new buffers on estimated
+  parasitics and the resized cells that had to move lose their repair.
+  Its layout checks are open for the base's reasons. With the flops free
+  to resize (17ed32e), setup at the global route was -0.902 ns, but the
+  whole run stopped in detailed routing (DRT-1231 at a cell resized in
+  place whose nets kept their wires), so the flops are held by default.
 - The closure stage on the base (`make close`, `runs/close_01.rst`) ran
   once on route 04 and ended the same way (hold TNS -22.83 to -0.80 ns,
   setup -8.418 to -37.426 ns). It is not part of `make signoff`.
