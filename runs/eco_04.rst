@@ -505,9 +505,20 @@ What failed or went unchecked
 Sign-off
 --------
 
-The timing checks of the ECO configuration ran on this database,
-``signoff run signoff/ollerton_eca_eco.toml --only slack,clocks,electrical
---out build/signoff_eco_only -j 2``:
+The whole ECO configuration then ran on this database, ``signoff run
+signoff/ollerton_eca_eco.toml -j 4 --out build/signoff_eco04`` in the
+same clone (49 minutes, ``runs/eco_04_signoff.txt``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL ollerton_eca_eco (not signed off): 23 passed; failed: record; open: routing, antenna,
+   drc, lvs, slack, clocks, electrical; not applicable: rebuilt, levels, faults
+
+``record`` fails because ``runs/signoff.csv`` holds the figures of the
+recorded ECO runs (setup -68.923 ns, 4.943 m of wire), and this run was
+not recorded. The 23 passed checks include ``frozen``, ``equiv``,
+``rtl``, ``gatesim`` (24 of 24), ``power`` (160.0 mW, estimate) and
+``ir`` (5.04 mV on VDD and 4.87 mV on VSS, 0.31% and 0.30%, estimate).
 
 .. list-table::
    :header-rows: 1
@@ -517,13 +528,11 @@ The timing checks of the ECO configuration ran on this database,
      - ECO 04
    * - ``slack``, setup at ss (func)
      - -68.923 ns, 429 endpoints
-     - -10.872 ns, 640 endpoints, 1,498 ns in all
-   * - ``slack``, setup at ss (shift)
-     - -31.130 ns
-     - met
+     - -10.872 ns, 640 endpoints, 1,498 ns in all (lane 1's
+       ``operand_b[20]`` to ``g_product[1].sum_row[14]``)
    * - ``slack``, hold at ss / tt / ff
      - met / -0.081 / -0.053 ns
-     - met / met / met
+     - met / met / met (worst +0.019 ns)
    * - ``slack``, recovery at ss
      - -1.828 ns
      - -1.045 ns (``rst_n`` to ``u_core_reset_sync/stage1``), 4 endpoints
@@ -534,13 +543,25 @@ The timing checks of the ECO configuration ran on this database,
      - clock-pin slew 1,705.6 ps at tt, port registers 1.273 ns at ss
      - clock-pin slew 1,695.2 ps at tt (696 pins), port registers
        1.224 ns at ss
+   * - ``routing`` markers
+     - 32,831
+     - 30,914
+   * - ``drc`` items in the report database
+     - 153,956
+     - 91,449
+   * - ``lvs`` shorts
+     - 915
+     - 954 (one between VDD and VSS, the base's)
+   * - ``antenna``
+     - 1,195 nets
+     - 1,242 nets
+   * - wire length
+     - 4.943 m
+     - 4.595 m
 
-.. code-block:: text
-
-   SIGNOFF PARTIAL ollerton_eca_eco (not signed off): 0 passed; open: slack, clocks, electrical
-
-The three checks are open, each on the pending list that ECO 03 left.
-Hold is met in both modes at every corner (worst 0.019 ns). The clock
-figures are the base tree's with the late rules, since no clock net was
-rerouted. Recovery is worse than route 04's -0.635 ns (kit rules), and
-its cause was not looked into. The other checks did not run.
+The layout checks are open for the base's reasons, as on ECO 03, and
+each stands on the pending list that ECO 03 left. The clock figures are
+the base tree's with the late rules, since no clock net was rerouted.
+Recovery is worse than route 04's -0.635 ns (kit rules), and its cause
+was not looked into. ECO 03's drc figure is counted the same way, from
+the report database of its release bars.

@@ -89,7 +89,50 @@ Sign-off (``runs/route_05_signoff.txt``) ends as route 04's did:
 ECO level
 ---------
 
-ECO_LEVEL_TEXT
+``make signoff-eco`` then took the late kit update on route 05 with
+release 1.0's ECO script. ``eco.tcl`` took 1 h 1 min (48 minutes of it
+detailed routing at 12 threads), and its figures follow ECO 03's on
+route 04 closely:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 03 (route 04, 15aff62)
+     - ECO 05 (route 05, f238a0e)
+   * - cells changed (of 63,212)
+     - 1,469 (2.32%)
+     - 1,447 (2.29%): 553 added (459 hold buffers), 894 resized, 652 of
+       them moved
+   * - nets rerouted
+     - 3,584
+     - 3,530 (553 new)
+   * - router's violations after round 0
+     - 738,922
+     - 717,342
+   * - nets breaking an antenna rule
+     - 1,195
+     - 1,141
+   * - func setup at ss, before and after (``eco/report.tcl``)
+     - -10.061 and -68.791 ns
+     - -9.704 and -41.977 ns (TNS -2,414.7 ns)
+   * - func hold at ss / ff, before and after
+     - -0.620 / -0.228 ns and met / -0.053 ns
+     - -0.584 / -0.223 ns and met / met
+   * - func setup at ff, shift setup at ss, after
+     - -11.496 ns, -30.998 ns
+     - -4.266 ns, -4.184 ns
+   * - hold-buffer area
+     - 3.46%
+     - 3.43% (2,347 buffers)
+
+The own checks: ``check_eco`` passed (no banned instance, 2.29% changed,
+the nine macros unmoved), as did the scan shift (9 chains) and the
+four-state check on the ECO netlist. ``check_layout`` failed on the clk
+port registers at ss, 0.550 ns from their mean against 0.366 ns, since
+the moved cells' clock nets were routed again.
+
+ECO_SIGNOFF_TEXT
 
 What was not run
 ----------------
