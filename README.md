@@ -85,13 +85,17 @@ place. ECO 04 (`runs/eco_04.rst`) then routes 1,515 nets instead of
 Figures of the RTL and its placement are from the RTL of 9b0dde7 and the
 frozen outline of d752239 unless the table says otherwise. The base
 level's layout figures come from route 04, `make signoff` on a clean
-checkout of d752239. The ECO level's come from ECO 03, `make signoff-eco`
-at 15aff62 on route 04's database, with the late rules (met1 to met3
-capacitance 12% up). `runs/signoff.csv` holds both runs' figures. Rows
-that the ECO does not touch (the RTL, its bench and the outline) have no
-ECO entry.
+checkout of d752239, which release 1.0 goes on from. The ECO level's
+come from ECO 04, the ECO script of e9d80d6 on route 04's database with
+the late rules (met1 to met3 capacitance 12% up), and its whole sign-off
+run (`runs/eco_04.rst`). Release 1.0's own ECO level, ECO 03, is in
+`runs/release_1_0.rst`. The DRC figure of ECO 04 counts the items of
+sign-off's report database. `runs/signoff.csv` holds the figures that
+the clean-checkout `make signoff` of release 1.0 recorded (route 05 and
+ECO 05, `runs/route_05.rst`). Rows that the ECO does not touch (the RTL,
+its bench and the outline) have no ECO entry.
 
-| Target | Requirement | Base level (route 04) | ECO level (ECO 03) | Source |
+| Target | Requirement | Base level (route 04) | ECO level (ECO 04) | Source |
 |---|---|---|---|---|
 | Regressor interval | 11 cycles | 11 |  | `make bench`, in-place RTL |
 | Solve, window close to last write | 8,000 cycles | 6,849 (bench, upper bound), 6,842 (schedule model) |  | `make bench`, `python3 model/eca_schedule.py` |
@@ -100,27 +104,27 @@ ECO entry.
 | Solver unit bench | bit-exact and cycle-exact | 6 cases, last write at 6,807 cycles after launch as modelled |  | `make unit-test` |
 | Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches |  | `make coverage`, RTL of a12db27, testbench of aceeaab |
 | Mutants | 85% (all), 70% (control) | 29 of 30, 19 of 20 (survivors below) |  | `signoff run --only mutants -j 4`, RTL of a12db27, testbench of aceeaab |
-| Gate-level bench | all runs on both netlists | 24 of 24 (12 runs on the synthesized and the final netlist) | 24 of 24 | route 04, ECO 03 (`gatesim`) |
-| Control outputs after reset | none unknown | none, on the synthesized and the final netlist | none on the ECO netlist (`make signoff-eco`) | `make xcheck`, route 04, ECO 03 |
-| Scan shift | every chain | 9 chains pass | 9 chains pass on the ECO netlist | `make scan-shift`, route 04, ECO 03 |
-| Equivalence, final netlist against RTL | equal | equal (with `scan_en` and `test_mode` at 0) | equal (with `scan_en` and `test_mode` at 0) | route 04, ECO 03 (`equiv`, `rtl`) |
+| Gate-level bench | all runs on both netlists | 24 of 24 (12 runs on the synthesized and the final netlist) | 24 of 24 | route 04, ECO 04 (`gatesim`) |
+| Control outputs after reset | none unknown | none, on the synthesized and the final netlist | none on the ECO netlist | `make xcheck`, route 04, ECO 04 |
+| Scan shift | every chain | 9 chains pass | 9 chains pass on the ECO netlist | `make scan-shift`, route 04, ECO 04 |
+| Equivalence, final netlist against RTL | equal | equal (with `scan_en` and `test_mode` at 0) | equal (with `scan_en` and `test_mode` at 0) | route 04, ECO 04 (`equiv`, `rtl`) |
 | Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 57,068 (speed script); 80,502 with the area script on 66328fd |  | `make flow-synth` |
 | Outline | 3:2 at 46%, fixed at freeze | 2,369.00 x 1,583.04 um die, 45.81% (second freeze, 9b0dde7) |  | `flow/outline.py`, `flow/check_targets.py` |
 | Channel density after scan | 65% (R15) | 18% to 78%; west strip 78.1%, H1 73.5%, V1.2 75.9% (open) |  | place 16 |
 | Global route | no overflow | 31,149 after 5 rounds, 19,766 over macros (open); none from 31% starting utilization, beyond the rules |  | place 16 |
 | Setup, func, ss, placement | >= 0, with 5% margin before detailed routing | +0.279 ns (-0.240 ns with met1 to met3 capacitance +12%), -1.270 ns at global route (open) |  | place 16 |
-| Clock tree | balanced over flops and SRAM clock pins | tree step on place 14: no delay buffers, +0.001 ns and 1,816 hold buffers after repair; route 04: 52 delay buffers, insertion 5.118 ns mean (4.256 to 6.275 ns) at ss, SRAM clock pins 0.852 ns after the registers' mean | tree kept; insertion 5.683 ns mean (4.610 to 8.311 ns) at ss with the late rules | place 14, route 04, ECO 03 (`check_layout.tcl`) |
-| Link port-register spread at ss | 366 ps from the mean | 274 ps on placement parasitics; 1,143 ps extracted on detoured clock routes (open) | 1,273 ps (open) | route 04, ECO 03 (`check_layout.tcl`, `clocks`) |
+| Clock tree | balanced over flops and SRAM clock pins | tree step on place 14: no delay buffers, +0.001 ns and 1,816 hold buffers after repair; route 04: 52 delay buffers, insertion 5.118 ns mean (4.256 to 6.275 ns) at ss, SRAM clock pins 0.852 ns after the registers' mean | tree kept, no clock net rerouted; insertion 5.628 ns mean (4.549 to 7.901 ns) at ss with the late rules | place 14, route 04, ECO 04 (`check_layout.tcl`) |
+| Link port-register spread at ss | 366 ps from the mean | 274 ps on placement parasitics; 1,143 ps extracted on detoured clock routes (open) | 1,224 ps (open) | route 04, ECO 04 (`check_layout.tcl`, `clocks`) |
 | Shift-mode reset path at ss | >= 0 | -8.58 ns through the test-mode bypass; no path since the shift mode holds both resets high (worst of the group +9.48 ns) |  | OpenSTA on the tree of place 14 |
-| Hold-buffer area | under 8% of cells | 2.81% (1,888 buffers) | 3.46% (2,361 buffers) | route 04, ECO 03 (`check_layout.tcl`) |
-| Setup, func, ss | >= 0 | -8.406 ns, 345 endpoints, on detoured routes (open); recovery -0.635 ns at the reset synchronizer (open) | -68.923 ns, 429 endpoints (open); recovery -1.828 ns (open) | route 04, ECO 03 |
-| Hold, func and shift, ss / tt / ff | >= 0 | -0.579 / -0.371 / -0.240 ns (open) | met / -0.081 / -0.053 ns (open) | route 04, ECO 03 |
-| Routing, antennas, DRC, LVS | clean | 30,934 markers, 1,249 nets, 87,725 violations, 1,103 shorts (open) | 32,831 markers, 1,195 nets, 153,706 violations, 915 shorts (open) | route 04, ECO 03 |
-| Slew and capacitance | Liberty and SDC limits | 2,118 and 503 pins over at ss (open); none at the clock gates' SCE | 2,171 and 396 pins over at ss (open) | route 04, ECO 03 |
-| Clock-pin slew at tt | 150 ps | 1,544.8 ps on 453 pins (open) | 1,705.6 ps on 754 pins (open) | route 04, ECO 03 |
-| Power over the workload |  | 157.4 mW (estimate: typical-only SRAM views) | 160.7 mW (estimate) | route 04, ECO 03 |
-| Static IR drop | 3% | 0.303% VDD, 0.293% VSS (estimate: typical-only SRAM views) | 0.316% VDD, 0.305% VSS (estimate) | route 04, ECO 03 |
-| Banned cells, ECO footprint | none; at most 5% of cells changed, macros and pins unmoved | | none; 1,469 of 63,212 cells (2.32%), macros and pins in place | ECO 03 (`eco/check_eco.tcl`, `frozen`) |
+| Hold-buffer area | under 8% of cells | 2.81% (1,888 buffers) | 3.46% (2,355 buffers) | route 04, ECO 04 (`check_layout.tcl`) |
+| Setup, func, ss | >= 0 | -8.406 ns, 345 endpoints, on detoured routes (open); recovery -0.635 ns at the reset synchronizer (open) | -10.872 ns, 640 endpoints (open); recovery -1.045 ns (open) | route 04, ECO 04 |
+| Hold, func and shift, ss / tt / ff | >= 0 | -0.579 / -0.371 / -0.240 ns (open) | met / met / met (worst +0.019 ns) | route 04, ECO 04 |
+| Routing, antennas, DRC, LVS | clean | 30,934 markers, 1,249 nets, 87,725 violations, 1,103 shorts (open) | 30,914 markers, 1,242 nets, 91,449 violations, 954 shorts (open) | route 04, ECO 04 |
+| Slew and capacitance | Liberty and SDC limits | 2,118 and 503 pins over at ss (open); none at the clock gates' SCE | 2,272 and 593 pins over at ss (open) | route 04, ECO 04 |
+| Clock-pin slew at tt | 150 ps | 1,544.8 ps on 453 pins (open) | 1,695.2 ps on 696 pins (open) | route 04, ECO 04 |
+| Power over the workload |  | 157.4 mW (estimate: typical-only SRAM views) | 160.0 mW (estimate) | route 04, ECO 04 |
+| Static IR drop | 3% | 0.303% VDD, 0.293% VSS (estimate: typical-only SRAM views) | 0.315% VDD, 0.304% VSS (estimate) | route 04, ECO 04 |
+| Banned cells, ECO footprint | none; at most 5% of cells changed, macros and pins unmoved | | none; 827 of 63,212 cells (1.31%), macros and pins in place | ECO 04 (`eco/check_eco.tcl`, `frozen`) |
 
 Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`, with the
@@ -137,11 +141,13 @@ Closed:
   bench (`gatesim`), the scan shift of all nine chains and the
   four-state check, and holds the hold buffers to 2.81% of cell area.
   Its constraints (`sdc`, both modes) and static IR drop pass.
-- The ECO level's own limits on ECO 03: no banned instance, 1,469 of
-  63,212 cells changed (2.32%, limit 5%), macros, pins, pin order and
-  outline unchanged (`eco/check_eco.tcl` and sign-off's `frozen`), hold
-  buffers at 3.46%, and its netlist passes equivalence, the bench, the
-  scan shift and the four-state check.
+- The ECO level's own limits on ECO 03, ECO 04 and ECO 05: no banned
+  instance, at most 1,469 of 63,212 cells changed (2.32%, limit 5%;
+  ECO 04 827, 1.31%), macros, pins, pin order and outline unchanged
+  (`eco/check_eco.tcl` and sign-off's `frozen`), hold buffers at most
+  3.46%, and each netlist passes equivalence, the bench, the scan shift
+  and the four-state check. Since e9d80d6 `eco/check_wires.tcl` finds
+  no pin left apart on any of ECO 04's 63,818 nets.
 - The hand-off views of both release databases (`make handoff`): GDS,
   abstract LEF, Liberty at both corners, netlist, SPEF and SDC of both
   modes, read back by `handoff/check_views.py` (`runs/release_1_0.rst`).
@@ -149,7 +155,7 @@ Closed:
   hold the outline to 46% within half a point and to 3:2 (and
   `check_targets.py` the sign-off feed points to the flow's),
   `tests/scan/run_scan_shift.sh`, `tests/xcheck/run_xcheck.sh`, and the
-  ECO's `eco/check_eco.tcl` and `handoff/check_views.py`. Each was seen
+  ECO's `eco/check_eco.tcl` and `eco/check_wires.tcl`, and `handoff/check_views.py`. Each was seen
   to fail on a damaged input.
 
 Open:
