@@ -62,9 +62,8 @@ How it was run
 What was not run
 ----------------
 
-- One ``make signoff`` of both levels on a clean checkout, end to end,
-  at the release commit. The base takes about 3 h 20 min to GDS at 8
-  threads and 45 minutes of sign-off, the ECO level about 1 h 15 min and
-  another 50 minutes.
+- The release bars on route 05 and ECO 05, the clean-checkout ``make
+  signoff`` of both levels at the release commit (``runs/route_05.rst``,
+  5 h 58 min at 12 threads), which ended as the runs above did.
 - The views were built from databases that fail the layout checks, so
   they serve integration trials only.

@@ -132,7 +132,62 @@ four-state check on the ECO netlist. ``check_layout`` failed on the clk
 port registers at ss, 0.550 ns from their mean against 0.366 ns, since
 the moved cells' clock nets were routed again.
 
-ECO_SIGNOFF_TEXT
+Sign-off (``runs/eco_05_signoff.txt``) took 50 minutes:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ollerton_eca_eco (not signed off): 23 passed; open: routing, antenna, drc, lvs, slack,
+   clocks, electrical; not applicable: rebuilt, levels, faults, record
+
+The 23 passed checks include ``frozen``, ``equiv``, ``rtl``, ``gatesim``
+(24 of 24), ``power`` (160.8 mW, estimate) and ``ir`` (5.04 mV on VDD
+and 4.88 mV on VSS, estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ECO 03 (route 04)
+     - ECO 05 (route 05)
+   * - ``slack``, setup at ss (func)
+     - -68.923 ns, 429 endpoints
+     - -41.928 ns, 590 endpoints, 2,419 ns in all
+       (``u_core_ctrl/window_count[0]`` to ``phase[0]``)
+   * - ``slack``, setup at tt / ff (func), ss (shift)
+     - 
+     - -24.002 / -4.437 ns, -4.135 ns
+   * - ``slack``, hold at ss / tt / ff
+     - met / -0.081 / -0.053 ns
+     - met / -0.019 / -0.0001 ns
+   * - ``slack``, recovery at ss
+     - -1.828 ns
+     - -0.782 ns, 23 endpoints (``rst_n`` to ``u_core_reset_ctl_sync``)
+   * - ``electrical``, slew / capacitance at ss
+     - 2,171 / 396 pins
+     - 2,563 / 405 pins (worst 1,349 fF on ``u_core_ctrl/window_count[11]``)
+   * - ``clocks``
+     - 1,705.6 ps at tt, port registers 1.273 ns at ss
+     - 1,716.8 ps at tt (743 pins), port registers 1.258 ns at ss
+   * - ``routing`` markers
+     - 32,831
+     - 32,889
+   * - ``drc`` items in the report database
+     - 153,956
+     - 150,824
+   * - ``lvs`` shorts
+     - 915
+     - 927 (one between VDD and VSS)
+   * - ``antenna``
+     - 1,195 nets
+     - 1,141 nets
+
+``make signoff`` ended with exit status 2 after 5 h 58 min, as it must
+while an own check fails (``check_layout`` on the ECO database). The
+rerouting of every net of a changed cell, which ECO 04 takes out, again
+sets the ECO level's setup: the core controller's counters at the west
+edge drive nets of over 1 pF. ECO 04 is better on setup, hold, slew and
+DRC, and ECO 05 on recovery (-0.782 against -1.045 ns) and capacitance
+(405 against 593 pins at ss).
 
 What was not run
 ----------------

@@ -594,3 +594,43 @@ Runs
      - 738,922 router violations after round 0
      - 688,061 (final, check_layout)
      - eco_03
+   * - route 05, clean-checkout make signoff of both levels (base level)
+     - commit f238a0e (release 1.0; flow inputs of d752239), 12 threads
+     - GDS, own checks and the whole sign-off run
+     - -8.070 (ss, extracted)
+     - -505.1
+     - -0.560 (ss)
+     - 76,244 after 10 rounds (as route 04)
+     - 86,598 report items (30,918 router markers)
+     - 678,693 (final)
+     - route_05
+   * - eco 04, ECO keeping the base's wires (bounded: one pass, routing round 0)
+     - route 04's database (d752239), scripts of e9d80d6
+     - ECO database and GDS, own checks, whole sign-off run
+     - -10.862 (func, ss, late-rule extraction; -10.061 before)
+     - -1,497.4
+     - 0.000 (ss), 0.000 (ff)
+     - 47 in the incremental global route
+     - 531,090 router violations after round 0
+     - 685,004 (final, check_layout)
+     - eco_04
+   * - eco 04 setting with flops free to resize (bounded as above)
+     - route 04's database (d752239), scripts of f105088 (17ed32e's default)
+     - stopped in detailed routing, DRT-1231 at a resized cell whose nets kept their wires
+     - -0.902 (func, ss, global-route parasitics, trial)
+     - -3.5
+     - 
+     - 1 in the incremental global route
+     - 291,097 router violations at 70% of round 0
+     - 
+     - eco_04
+   * - eco 05, clean-checkout make signoff of both levels (ECO level; bounded like ECO 03)
+     - route 05's database (f238a0e), release 1.0's ECO script
+     - ECO database and GDS, own checks, whole sign-off run
+     - -41.977 (func, ss, late-rule extraction; -9.704 before)
+     - -2,414.7
+     - 0.000 (ss), 0.000 (ff)
+     - incremental global route left congestion (not counted)
+     - 717,342 router violations after round 0
+     - 687,882 (final, check_layout)
+     - route_05

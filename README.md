@@ -34,6 +34,16 @@ there is, with every miss listed in `signoff/pending`:
   SIGNOFF OPEN with 23 checks passed (the `frozen` table among them), and
   the release bars fail the same seven checks (24 passed, `record`
   among them).
+- One clean-checkout `make signoff` of both levels at the release commit
+  rebuilt them end to end in 5 h 58 min (route 05 and ECO 05,
+  `runs/route_05.rst`) and ended as route 04 and ECO 03 did.
+  `runs/signoff.csv` holds its figures.
+
+After release 1.0, the ECO keeps the base's wires where the update needs
+none (e9d80d6). On route 04 it changes 1.31% of the cells, meets hold at
+every corner with the late rules, and leaves setup at ss at -10.872 ns
+against the base's -10.061 ns, where ECO 03 reached -68.923 ns (ECO 04,
+`runs/eco_04.rst`). The table below gives ECO 04 as the ECO level.
 
 The layout checks of both levels are open for one cause: at the
 specification's 46% inside the locked die cap, and with signals on met1
@@ -205,12 +215,12 @@ Open:
 - The closure stage on the base (`make close`, `runs/close_01.rst`) ran
   once on route 04 and ended the same way (hold TNS -22.83 to -0.80 ns,
   setup -8.418 to -37.426 ns). It is not part of `make signoff`.
-- `make signoff` builds and signs off both levels since 0e114ab. Its
-  base part ran on a clean checkout of d752239 (route 04, 4 h 5 min),
-  and its ECO part (`make signoff-eco`) ran at 15aff62 in a clone whose
-  build folder held route 04's base, since no base flow input changed
-  in between. One clean-checkout run of both levels end to end, about
-  5.5 hours, has not been run.
+- `make signoff` builds and signs off both levels. On a clean checkout
+  of f238a0e (release 1.0) it ran end to end in 5 h 58 min at 12 threads
+  (`runs/route_05.rst`). Route 05 repeats route 04 up to the global route
+  and ends the same way (setup -8.070 ns, SIGNOFF OPEN, 22 passed), and
+  ECO 05, with release 1.0's ECO script, ends at -41.928 ns (SIGNOFF OPEN,
+  23 passed). The release bars were not run on these two databases.
 
 ## Tools
 
