@@ -241,9 +241,8 @@ lock,design,bench`, `--only coverage` and `--only mutants`, the four-state
 check on the synthesized netlist (`make xcheck`), then the flow through
 placement, the placed-design checks (`flow/check_placed.tcl`,
 `flow/check_targets.py`) and `signoff run --early` on the placed database.
-On a clean checkout of commit df1046d with an empty HOME it passed in
-1,678 s. Later commits change only the pending list's wording, the
-README and the records.
+On a clean checkout of commit 3e8e12b with an empty HOME it passed in
+1,578 s. Later commits change only the README and the records.
 
 `make signoff` builds and signs off both levels. `make signoff-base`
 builds the base from the sources to GDS (`make flow-final`), runs the
