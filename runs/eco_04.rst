@@ -12,7 +12,7 @@ Where ECO 03's nets got long
 ----------------------------
 
 Every net that ECO 03 touched was compared between route 04 and ECO 03's
-database (``6_1_fill.odb`` of the release run), wire against wire. The
+database (its ``6_1_fill.odb``, from the run recorded in ``runs/eco_03.rst``), wire against wire. The
 nets are sorted by what reached them: a new net, a net whose pins changed
 (split by a buffer), a net that reaches a resized cell that had to move,
 or a net that reaches only cells resized at their base place.
