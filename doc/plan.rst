@@ -545,7 +545,7 @@ snaps the core to the site and row grid at the utilization nearest 46%,
 places the macro grid and sizes its channels (below), and writes the die,
 the core and the macro positions to ``flow/outline.mk``, which
 ``flow/config.mk`` includes. It stops if the die exceeds the locked cap of
-4,038,600 um2, the first outline's die. You rerun it with ``make
+3,750,222 um2, the die of the second freeze. You rerun it with ``make
 flow-outline`` on the netlist of each RTL freeze and commit the include
 with that freeze. ``flow/check_targets.py`` and ``flow/check_layout.tcl``
 hold the database to the include, the utilization to 46% within half a

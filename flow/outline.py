@@ -21,7 +21,7 @@ CELL_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 # Outline rule and the die cap of the locked limits
 UTILIZATION = 0.46
 ASPECT = 1.5
-DIE_CAP = 4038600.0
+DIE_CAP = 3750222.0
 
 # Site, rows and die margins
 SITE_WIDTH = 0.46

@@ -97,7 +97,7 @@ max = 8000
 figure = "bench_readout_latency"
 max = 5
 
-# Outline: no larger than the die fixed at the first RTL freeze (2,458.24 x 1,642.88 um)
+# Outline: no larger than the die fixed at the second RTL freeze (2,369.00 x 1,583.04 um)
 [[goal]]
 figure = "die_area_um2"
-max = 4038600
+max = 3750222
