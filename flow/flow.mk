@@ -4,12 +4,13 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/ollerton_eca/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/ollerton_eca/base
+FLOW_LOGS := $(FLOW_WORK)/logs/sky130hd/ollerton_eca/base
 FLOW_THREADS ?= 4
 ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && TMPDIR=/tmp $(MAKE) --no-print-directory \
     -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_THREADS)
 
 .PHONY: flow-views flow-synth flow-outline flow-floorplan flow-place flow-place-report flow-checks flow-early flow-ci flow-clean \
-    flow-cts flow-route flow-final
+    flow-cts flow-route flow-final flow-attempt-report
 
 flow-views:
 	python3 flow/make_views.py build/views
@@ -32,6 +33,14 @@ flow-place: flow-floorplan
 flow-place-report: flow-place
 	PLACE_REPORT_DB=$(FLOW_RESULTS)/3_place.odb PLACE_REPORT_DIR=$(FLOW_REPORTS)/place \
 	    openroad -threads $(FLOW_THREADS) -no_init -exit flow/place_report.tcl
+
+# Judge an attempt at the global route after the tree and repair, from the build's results as they stand
+ATTEMPT_LOG ?= $(FLOW_LOGS)/5_1_grt.log
+ATTEMPT_CONGESTION ?= $(FLOW_REPORTS)/congestion.rpt
+ATTEMPT_DIR ?= $(FLOW_REPORTS)/attempt
+flow-attempt-report:
+	ATTEMPT_RESULTS=$(FLOW_RESULTS) ATTEMPT_LOG=$(ATTEMPT_LOG) ATTEMPT_CONGESTION=$(ATTEMPT_CONGESTION) \
+	    ATTEMPT_DIR=$(ATTEMPT_DIR) openroad -threads $(FLOW_THREADS) -no_init -exit flow/attempt_report.tcl
 
 flow-checks: flow-place
 	openroad -threads $(FLOW_THREADS) -no_init -exit flow/check_placed.tcl
