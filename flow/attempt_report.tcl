@@ -84,6 +84,9 @@ foreach inst [$block getInsts] {
     puts $layout "$kind,$unit,[$master getName],$box"
 }
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
     foreach bpin [$bterm getBPins] {
         puts $layout "pin,[$bterm getName],,[box_um [$bpin getBBox]]"
     }
