@@ -258,7 +258,9 @@ handoff` writes and checks the hand-off views of both databases
 base's routed database (`runs/close_01.rst`). Other targets: `make bench`,
 `make mutants`, `make coverage`, `make flow-place-report` (channel
 densities, timing at both corners and the layout picture), `make
-flow-cts` and `make flow-route`. The picture of a final GDS is drawn by
+flow-attempt-report` (an attempt's figures at the global route after the
+tree and repair, `runs/attempt_00.rst`), `make flow-cts` and `make
+flow-route`. The picture of a final GDS is drawn by
 `$PYTHON_EXE flow/gds_image.py GDS PNG` with the klayout module.
 
 ## Layout
