@@ -247,12 +247,12 @@ def read_guides(path, layers):
     return array, names
 
 
-def crossings(channels, guides, pitch):
+def crossings(channels, guides, pitch_x, pitch_y):
     """Nets that cross each gcell boundary along every channel, from the guides' segment ends"""
     net = guides[:, 0].astype(int)
     x1, y1, x2, y2 = (guides[:, k] for k in range(1, 5))
-    vertical = (y2 - y1) > pitch * 1.5
-    horizontal = (x2 - x1) > pitch * 1.5
+    vertical = (y2 - y1) > pitch_y * 1.5
+    horizontal = (x2 - x1) > pitch_x * 1.5
     results = {}
     for name, boxes in channels.items():
         bx1 = min(b[0] for b in boxes)
@@ -260,16 +260,19 @@ def crossings(channels, guides, pitch):
         bx2 = max(b[2] for b in boxes)
         by2 = max(b[3] for b in boxes)
         along_y = (by2 - by1) >= (bx2 - bx1)
+        # A segment's wire runs between the centres of its end gcells
         if along_y:
             centre = (x1 + x2) / 2
             chosen = vertical & (centre > bx1) & (centre < bx2)
+            pitch = pitch_y
             low, high, start, end = y1[chosen] + pitch / 2, y2[chosen] - pitch / 2, by1, by2
         else:
             centre = (y1 + y2) / 2
             chosen = horizontal & (centre > by1) & (centre < by2)
+            pitch = pitch_x
             low, high, start, end = x1[chosen] + pitch / 2, x2[chosen] - pitch / 2, bx1, bx2
         owners = net[chosen]
-        cuts = numpy.arange(numpy.ceil(start / pitch) * pitch + pitch / 2, end, pitch)
+        cuts = numpy.arange(numpy.ceil(start / pitch) * pitch, end, pitch)
         if len(cuts) == 0:
             cuts = numpy.array([(start + end) / 2])
         counts = numpy.array([len(numpy.unique(owners[(low < cut) & (high > cut)])) for cut in cuts])
@@ -285,7 +288,7 @@ def tables(output, guide_path):
     box = lambda row: tuple(float(row[key]) for key in ("x1", "y1", "x2", "y2"))
     core = next(box(row) for row in layout if row["kind"] == "core")
     die = next(box(row) for row in layout if row["kind"] == "die")
-    pitch = next(float(row["x2"]) for row in layout if row["kind"] == "gcell")
+    pitch_x, pitch_y = next((float(row["x2"]), float(row["y2"])) for row in layout if row["kind"] == "gcell")
     macro_rows = [row for row in layout if row["kind"] == "macro"]
     if not macro_rows:
         fail("no macros in the database")
@@ -355,7 +358,7 @@ def tables(output, guide_path):
 
     # Crossing nets along each channel
     guides, guide_nets = read_guides(guide_path, SIGNAL_LAYERS)
-    crossing = crossings(plan.channels, guides, pitch)
+    crossing = crossings(plan.channels, guides, pitch_x, pitch_y)
 
     with open(os.path.join(output, "channel_table.csv"), "w") as target:
         target.write("channel,x1,y1,x2,y2,row_area_um2,cell_area_um2,density_pct,overflow,"
