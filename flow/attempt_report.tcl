@@ -17,7 +17,14 @@ foreach path [list $database $route_log $congestion $project/build/views/${sram}
         error "attempt_report: missing input $path"
     }
 }
+
+# Remove the last run's files, so none of them is taken for this run's
 file mkdir $output
+foreach name {attempt_summary.txt layers.csv route_totals.csv layout.csv nets.csv gcells.csv route.guide routed.txt
+    setup_path_kit.rpt setup_path_raised.rpt channels.csv macros.csv channel_table.csv channel_units.csv
+    overflow_tiles.csv unit_wire.csv placement_boxes.csv placement.png congestion.png} {
+    file delete $output/$name
+}
 set summary_path $output/attempt_summary.txt
 set summary [open $summary_path w]
 puts $summary "attempt database: $database"
