@@ -7,7 +7,7 @@ step ``5_1_grt``, ten rounds, commit d752239), with the macros in the 3
 by 3 grid of the plan and the solver along band 2|3. Route 04's
 ``5_1_grt.odb``, ``route.guide``, ``5_1_grt.log`` and ``congestion.rpt``
 were copied into an empty build folder and measured by ``make
-flow-attempt-report FLOW_THREADS=2`` at commit d36ac94. The report reads
+flow-attempt-report FLOW_THREADS=2`` at commit e85d90b. The report reads
 the same files from the build folder of any attempt, so you run it after
 ``make flow-route`` has passed ``5_1_grt``, and it writes
 ``attempt_summary.txt``, the CSV tables and the two pictures to
@@ -91,27 +91,27 @@ length, counted at every gcell boundary along it.
      - 119.6 x 1,572.2
      - 85.9%
      - 16,331
-     - 248 / 617
+     - 238 / 617
    * - north
      - 2,198.3 x 37.7
      - 24.2%
      - 62
-     - 85 / 91
+     - 87 / 91
    * - band 1|2
      - 2,198.3 x 81.2
      - 79.1%
      - 4,500
-     - 233 / 263
+     - 226 / 263
    * - band 2|3
      - 2,198.3 x 176.4
      - 63.1%
      - 2,799
-     - 346 / 501
+     - 352 / 501
    * - gap r1 c1|c2
      - 74.5 x 416.5
      - 64.8%
      - 122
-     - 164 / 183
+     - 164 / 195
    * - gap r1 c2|c3
      - 74.5 x 416.5
      - 60.2%
@@ -121,35 +121,35 @@ length, counted at every gcell boundary along it.
      - 74.5 x 416.5
      - 91.8%
      - 467
-     - 180 / 207
+     - 173 / 207
    * - gap r2 c2|c3
      - 74.5 x 416.5
      - 67.1%
      - 287
-     - 155 / 173
+     - 144 / 192
    * - gap r3 c1|c2
      - 74.5 x 416.5
      - 53.5%
      - 93
-     - 116 / 186
+     - 117 / 186
    * - gap r3 c2|c3
      - 74.5 x 416.5
      - 57.9%
      - 287
-     - 139 / 177
+     - 135 / 177
    * - south
      - 2,198.3 x 27.2
      - 20.7%
      - 168
-     - 48 / 77
+     - 51 / 77
    * - east
      - 40.0 x 1,572.2
      - 71.6%
      - 295
-     - 81 / 93
+     - 82 / 93
 
 The west strip is the worst channel. It holds 16,331 of the overflow,
-at 85.9% density, and 617 nets cross its cut at y = 1,217.8 um, beside
+at 85.9% density, and 617 nets cross its cut at y = 1,214.4 um, beside
 the row 1 macro of column 1, against about 390 vertical tracks on met2
 and met4 in its 119.6 um before the power straps. Band 1|2 and gap r2
 c1|c2 are the other channels above the 65% that the plan allows.

@@ -635,7 +635,7 @@ Runs
      - 687,882 (final, check_layout)
      - route_05
    * - attempt 00, route 04's global route after the tree and repair, read by the attempt report
-     - route 04's database (d752239), report of d36ac94, 2 threads
+     - route 04's database (d752239), report of e85d90b, 2 threads
      - global route after the tree and repair (5_1_grt)
      - -3.114 (func, ss, global-route parasitics; -4.147 with met1-met3 capacitance +12%)
      - -79.34
