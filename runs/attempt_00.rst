@@ -2,9 +2,9 @@ Attempt 00 (the 3 by 3 arrangement as built)
 ============================================
 
 Attempt 00 is the baseline against which every later placement attempt
-is judged: route 04's global route after the clock tree and repair (ORFS
-step ``5_1_grt``, ten rounds, commit d752239), with the macros in the 3
-by 3 grid of the plan and the solver along band 2|3. Route 04's
+is judged. It is route 04's global route after the clock tree and repair
+(ORFS step ``5_1_grt``, ten rounds, commit d752239), with the macros in
+the 3 by 3 grid of the plan and the solver along band 2|3. Route 04's
 ``5_1_grt.odb``, ``route.guide``, ``5_1_grt.log`` and ``congestion.rpt``
 were copied into an empty build folder and measured by ``make
 flow-attempt-report FLOW_THREADS=2`` at commit e85d90b. The report reads
@@ -151,8 +151,9 @@ length, counted at every gcell boundary along it.
 The west strip is the worst channel. It holds 16,331 of the overflow,
 at 85.9% density, and 617 nets cross its cut at y = 1,214.4 um, beside
 the row 1 macro of column 1, against about 390 vertical tracks on met2
-and met4 in its 119.6 um before the power straps. Band 1|2 and gap r2
-c1|c2 are the other channels above the 65% that the plan allows.
+and met4 in its 119.6 um before the power straps. Band 1|2 (79.1%), the
+east strip (71.6%) and the gaps r2 c1|c2 (91.8%) and r2 c2|c3 (67.1%) are
+also above the 65% that the plan allows.
 
 .. image:: attempt_00.png
    :width: 600
@@ -295,8 +296,8 @@ closely but not exactly.
      - -1.270 / -2.108 ns
      - -3.114 / -4.147 ns
 
-Place 16's over-macro figure came from the congestion report, which is
-cut at 10,000 tiles of each direction, so it may be low.
+Place 16's over-macro figure came from the congestion report, which
+lists at most 10,000 tiles of each direction, so it may be low.
 
 What was not checked
 --------------------
@@ -305,9 +306,10 @@ What was not checked
   arrangement was run through the whole report on a copy of this
   database with only the macros moved, which checks the channel names
   and rectangles but gives no meaningful figure. On that copy OpenROAD
-  aborted in the global router's destructor (``free(): invalid
-  pointer``) after every file had been written, so make reported a
-  failure. It was not seen on route 04's own database.
+  stopped in the global router's destructor in both of two runs
+  (``free(): invalid pointer``, then a segmentation fault) after every
+  file had been written, so make reported a failure. It was not seen in
+  four runs on route 04's own database.
 - With no guides in the database, the report reads ``route.guide`` for
   the wire and crossings and times on placement parasitics, because the
   router cannot estimate parasitics from a guide file (``GRT-0008``).
