@@ -4,6 +4,7 @@
 # Run as: python3 flow/outline.py SYNTH_STAT [--solver-cells N] [--write flow/outline.mk]
 
 import argparse
+import itertools
 import math
 import os
 import re
@@ -34,27 +35,38 @@ HALO_X = 4.6
 HALO_Y = 2.72
 ROW_MIN = 14.0
 
-# Put each macro top edge 0.8 um above a multiple of the 6.9 um route tile, because 2.5 and 3.6 overflowed
+# Put each macro top edge 0.8 um above a multiple of the 6.9 um route tile, because 2.5 and 3.6 overflowed.
+# A turned macro is 683.1 um, exactly 99 tiles, tall, so its bottom edge lands on the same offset.
 TILE = 6.9
 TOP_RESIDUE = 0.8
 TOP_TOLERANCE = 0.8
+
+# Put each turned macro's west edge 5.3 to 6.0 um above a tile line, so both long faces, which the lanes use,
+# cut their outer tiles with at least 5.3 um of the tile left free
+WEST_RESIDUE = (5.3, 6.0)
 
 # Channel limits: every channel holds rows with taps, and macros stand 60 um apart where the area allows
 EDGE_MIN = 14.0 + HALO_Y
 GAP_MIN = 40.0
 GAP_WANTED = 60.0
+WEST_MIN = 23.2
 DENSITY_LIMIT = 0.65
 TRAFFIC_LIMIT = 0.7
 
-# Routing: pitch and direction of met1 to met4, global-route adjustment (grt_pre.tcl), share taken by the grid.
-# Met4 straps are pairs of 1.6 um at 27.14 um, each blocking about three met4 tracks and four met2 tracks with
-# its via stacks down to the rails.
+# Routing layers: pitch and preferred direction
 LAYERS = {
-    "met1": {"pitch": 0.34, "direction": "horizontal", "adjustment": 0.45, "grid": 0.30},
-    "met2": {"pitch": 0.46, "direction": "vertical", "adjustment": 0.35, "grid": 8 / 59.0},
-    "met3": {"pitch": 0.68, "direction": "horizontal", "adjustment": 0.10, "grid": 0.0},
-    "met4": {"pitch": 0.92, "direction": "vertical", "adjustment": 0.10, "grid": 6 / 29.5},
+    "met1": (0.34, "horizontal"),
+    "met2": (0.46, "vertical"),
+    "met3": (0.68, "horizontal"),
+    "met4": (0.92, "vertical"),
 }
+
+# Global-route layer adjustments, the kit's heavier figures until measured ones are set
+ADJUSTMENTS = {"met1": 0.6, "met2": 0.45, "met3": 0.2, "met4": 0.15}
+
+# Share of each layer's tracks that the power grid takes: the met1 rails, and the met4 straps (pairs of
+# 1.6 um at 27.14 um), each blocking about three met4 tracks and four met2 tracks with its via stacks
+GRID_SHARE = {"met1": 0.30, "met2": 8 / 59.0, "met3": 0.0, "met4": 6 / 29.5}
 
 # Crossing traffic in signals: each macro's write wrap (din0, wmask0, addr0, csb0, web0 and addr1[8:7]),
 # the solver's shared lane bus, the controller pins from their flops at the north end of the west strip to
@@ -66,7 +78,6 @@ CONTROLLER_PINS = 22
 LANE_STATUS = 28
 BROADCAST = 29
 COEF_WRITE = 47
-
 
 def master_areas(path):
     text = open(path).read()
@@ -124,32 +135,181 @@ def outline(cell_area, macro_area):
     return best
 
 
+def lane_traffic(first, last, solver_bus=True):
+    """Signals along the middle band to the lanes first..last: the shared solver bus, the broadcast, their status"""
+    lanes = last - first + 1
+    if lanes <= 0:
+        return []
+    flows = [("regressor broadcast", BROADCAST), (f"status of lanes {first}-{last}", LANE_STATUS * lanes // 4)]
+    if solver_bus:
+        flows.insert(0, ("solver lane bus", SOLVER_BUS))
+    return flows
+
+
+# Arrangements. Slots give each macro's column (1 west) and row (1 north); an empty slot holds logic.
+# Bands run north to south, and the one between the last two rows takes the height that is left.
+# Band segments (turned arrangements) are named by the column they start at and run to the next column.
+# Pools are channels that share one density; contents are (label, units, write stages added).
+ARRANGEMENTS = {
+    "grid": {
+        "title": "3 by 3 grid, R0, MX and MY, solver along band B (second freeze)",
+        "turned": False,
+        "columns": 3,
+        "rows": 3,
+        "bands": ["N", "H1", "B", "S"],
+        "segments": False,
+        "slots": {
+            "lane0_i": (1, 1), "lane1_i": (2, 1), "lane2_i": (3, 1),
+            "lane0_q": (1, 2), "lane1_q": (2, 2), "lane2_q": (3, 2),
+            "coef": (1, 3), "lane3_i": (2, 3), "lane3_q": (3, 3),
+        },
+        "empty": [],
+        # The split of the second freeze, kept so that the frozen grid stays where it is
+        "widths": [{"N": 37.70, "H1": 81.22, "S": 27.20, "V1": 74.52, "V2": 74.52, "V3": 40.02}],
+        "pools": {
+            "west": (["W"], [("ingest", ["ingest"], 0), ("controller port", ["controller port"], 0),
+                             ("coefficient store", ["coefficient store"], -1), ("top and resets", ["top and resets"], 0)]),
+            "north": (["N"], [("lanes 0-2 I write stages", [], 3)]),
+            "lanes": (["H1", "V1.1", "V1.2", "V2.1", "V2.2", "V3.1", "V3.2"],
+                      [("lanes 0-2 less write stages", ["lane 0", "lane 1", "lane 2"], -6)]),
+            "band B": (["B", "V1.3", "V2.3", "V3.3"],
+                       [("solver", ["solver"], 0), ("core control", ["core control"], 0),
+                        ("lane 3 less write stages", ["lane 3"], -2), ("lanes 0-2 Q write stages", [], 3)]),
+            "south": (["S"], [("lane 3 and coefficient write stages", [], 3)]),
+        },
+        "traffic": {
+            "W.1": [("lane 0 I write wrap", WRAP), ("controller pins", CONTROLLER_PINS)],
+            "W.2": [("lane 0 Q write wrap", WRAP), ("controller pins", CONTROLLER_PINS),
+                    ("regressor broadcast", BROADCAST), ("lane status to core control", LANE_STATUS)],
+            "V1.1": [("lane 1 I write wrap", WRAP)],
+            "V1.2": [("lane 1 Q write wrap", WRAP), ("solver lane bus, reads", SOLVER_BUS // 2)],
+            "V1.3": [("lane 3 I write wrap", WRAP), ("coefficient write wrap", COEF_WRITE)],
+            "V2.1": [("lane 2 I write wrap", WRAP)],
+            "V2.2": [("lane 2 Q write wrap", WRAP), ("solver lane bus, writes", SOLVER_BUS - SOLVER_BUS // 2)],
+            "V2.3": [("lane 3 Q write wrap", WRAP)],
+            "N": [("one row-1 write wrap at a time", WRAP)],
+            "H1": [("solver lane bus", SOLVER_BUS), ("regressor broadcast", BROADCAST)],
+            "B": [("solver lane bus to lane 3", SOLVER_BUS), ("regressor broadcast to lane 3", BROADCAST)],
+            "S": [("one row-3 write wrap at a time", WRAP)],
+        },
+    },
+    "turned": {
+        "title": "five turned columns by two rows, a lane in each column, solver in the west slot",
+        "turned": True,
+        "columns": 5,
+        "rows": 2,
+        "bands": ["N", "H", "S"],
+        "segments": True,
+        "slots": {
+            "coef": (1, 2),
+            "lane0_i": (2, 1), "lane1_i": (3, 1), "lane2_i": (4, 1), "lane3_i": (5, 1),
+            "lane0_q": (2, 2), "lane1_q": (3, 2), "lane2_q": (4, 2), "lane3_q": (5, 2),
+        },
+        "empty": [(1, 1)],
+        # Each lane reads into the gap east of its column; the gap east of the coefficient store holds solver cells
+        "gap_classes": {"west gap": ["V1"], "lane gaps": ["V2", "V3", "V4"], "east strip": ["V5"]},
+        "pools": {
+            "west": (["W", "S.1"], [("ingest", ["ingest"], 0), ("controller port", ["controller port"], 0),
+                                    ("coefficient store", ["coefficient store"], -1),
+                                    ("top and resets", ["top and resets"], 0)]),
+            "solver": (["slot", "N.1", "H.1", "V1.1", "V1.2"],
+                       [("solver", ["solver"], 0), ("core control", ["core control"], 0),
+                        ("coefficient write stage", [], 1)]),
+            "lane 0": (["V2.1", "V2.2", "H.2"], [("lane 0 less write stages", ["lane 0"], -2)]),
+            "lane 1": (["V3.1", "V3.2", "H.3"], [("lane 1 less write stages", ["lane 1"], -2)]),
+            "lane 2": (["V4.1", "V4.2", "H.4"], [("lane 2 less write stages", ["lane 2"], -2)]),
+            "lane 3": (["V5.1", "V5.2", "H.5"], [("lane 3 less write stages", ["lane 3"], -2)]),
+            "north": (["N.2", "N.3", "N.4", "N.5"], [("lanes 0-3 I write stages", [], 4)]),
+            "south": (["S.2", "S.3", "S.4", "S.5"], [("lanes 0-3 Q write stages", [], 4)]),
+        },
+        "traffic": {
+            "H.1": lane_traffic(0, 3), "H.2": lane_traffic(1, 3), "H.3": lane_traffic(2, 3), "H.4": lane_traffic(3, 3),
+            **{f"N.{column}": [(f"lane {column - 2} I write wrap", WRAP)] for column in range(2, 6)},
+            **{f"S.{column}": [(f"lane {column - 2} Q write wrap", WRAP)] for column in range(2, 6)},
+            **{f"V{column}.1": [(f"lane {column - 2} I write wrap", WRAP)] for column in range(2, 6)},
+            **{f"V{column}.2": [(f"lane {column - 2} Q write wrap", WRAP)] for column in range(2, 6)},
+        },
+    },
+    "paired": {
+        "title": "five turned columns by two rows, each lane's two macros facing one gap, solver in the west slot",
+        "turned": True,
+        "columns": 5,
+        "rows": 2,
+        "bands": ["N", "H", "S"],
+        "segments": True,
+        "slots": {
+            "coef": (1, 2),
+            "lane0_i": (2, 1), "lane0_q": (3, 1), "lane1_i": (4, 1), "lane1_q": (5, 1),
+            "lane2_i": (2, 2), "lane2_q": (3, 2), "lane3_i": (4, 2), "lane3_q": (5, 2),
+        },
+        "empty": [(1, 1)],
+        "gap_classes": {"west gap": ["V1"], "read gaps": ["V2", "V4"], "write gap": ["V3"], "east strip": ["V5"]},
+        "pools": {
+            "west": (["W", "S.1"], [("ingest", ["ingest"], 0), ("controller port", ["controller port"], 0),
+                                    ("coefficient store", ["coefficient store"], -1),
+                                    ("top and resets", ["top and resets"], 0)]),
+            "solver": (["slot", "N.1", "H.1", "V1.1", "V1.2"],
+                       [("solver", ["solver"], 0), ("core control", ["core control"], 0),
+                        ("coefficient write stage", [], 1)]),
+            "lanes 0 and 2": (["V2.1", "V2.2", "H.2", "H.3"],
+                              [("lanes 0 and 2 less write stages", ["lane 0", "lane 2"], -4)]),
+            "lanes 1 and 3": (["V4.1", "V4.2", "H.4", "H.5"],
+                              [("lanes 1 and 3 less write stages", ["lane 1", "lane 3"], -4)]),
+            "north": (["N.2", "N.3", "N.4", "N.5", "V3.1", "V5.1"], [("lanes 0 and 1 write stages", [], 4)]),
+            "south": (["S.2", "S.3", "S.4", "S.5", "V3.2", "V5.2"], [("lanes 2 and 3 write stages", [], 4)]),
+        },
+        "traffic": {
+            "H.1": lane_traffic(0, 3), "H.2": lane_traffic(1, 3), "H.3": lane_traffic(1, 3),
+            **{f"N.{column}": [("one row-1 write wrap", WRAP)] for column in range(2, 6)},
+            **{f"S.{column}": [("one row-2 write wrap", WRAP)] for column in range(2, 6)},
+            "V2.1": [("lane 0 I and Q write wraps", 2 * WRAP)], "V2.2": [("lane 2 I and Q write wraps", 2 * WRAP)],
+            "V4.1": [("lane 1 I and Q write wraps", 2 * WRAP)], "V4.2": [("lane 3 I and Q write wraps", 2 * WRAP)],
+        },
+    },
+}
+
+
 class Floorplan:
-    """Macro grid and channels for given channel widths, in um"""
+    """Macro columns, rows and channels of an arrangement for given channel widths, in um"""
 
-    def __init__(self, core_width, core_height, macro, widths):
+    def __init__(self, arrangement, core_width, core_height, macro, widths):
+        self.arrangement = arrangement
         self.core = (MARGIN_X, MARGIN_Y, MARGIN_X + core_width, MARGIN_Y + core_height)
-        self.macro = macro
-        width, height = macro
+        self.macro = (macro[1], macro[0]) if arrangement["turned"] else macro
+        width, height = self.macro
         x1, y1, x2, y2 = self.core
+        count = arrangement["columns"]
+        bands = arrangement["bands"]
 
-        # Pack the columns from the east edge on the site grid
-        east = x2 - widths["V3"]
+        # Pack the columns from the east edge on the site grid; the west strip takes what is left
+        east = x2 - widths[f"V{count}"]
         self.columns = []
-        for gap in ("V2", "V1", None):
-            x = east - width
-            x = x1 + math.floor((x - x1) / SITE_WIDTH + 1e-6) * SITE_WIDTH
-            self.columns.insert(0, x)
+        for gap in [f"V{index}" for index in range(count - 1, 0, -1)] + [None]:
+            self.columns.insert(0, self.snap_column(east - width))
             if gap:
-                east = x - widths[gap]
+                east = self.columns[0] - widths[gap]
 
-        # Hang rows 1 and 2 from the north edge and stand row 3 on the south channel, each top edge on its
-        # route-tile offset; band B takes what is left
-        row_1 = self.snap_row(y2 - widths["N"] - height, -1)
-        row_2 = self.snap_row(row_1 - widths["H1"] - height, -1)
-        row_3 = self.snap_row(y1 + widths["S"], 1)
-        self.rows = [row_1, row_2, row_3]
-        self.valid = self.columns[0] >= x1 and row_2 - row_3 - height >= GAP_MIN
+        # Hang the rows but the last from the north edge and stand the last on the south band, each top edge on
+        # its route-tile offset; the band above the last row takes what is left
+        self.rows = []
+        top = y2
+        for band in bands[:-2]:
+            self.rows.append(self.snap_row(top - widths[band] - height, -1))
+            top = self.rows[-1]
+        self.rows.append(self.snap_row(y1 + widths[bands[-1]], 1))
+        self.valid = (self.columns[0] - x1 >= WEST_MIN and self.rows[-2] - self.rows[-1] - height >= GAP_MIN)
+        self.slot_boxes = None
+
+    def snap_column(self, target):
+        """Nearest site at or west of target, with a turned macro's west edge on its tile offset"""
+        x1 = self.core[0]
+        sites = math.floor((target - x1) / SITE_WIDTH + 1e-6)
+        for step in range(40):
+            x = x1 + (sites - step) * SITE_WIDTH
+            residue = math.fmod(x, TILE)
+            if not self.arrangement["turned"] or WEST_RESIDUE[0] <= residue <= WEST_RESIDUE[1]:
+                return x
+        raise SystemExit(f"outline: no site near {target:.2f} puts a macro's west edge on its tile offset")
 
     def snap_row(self, target, direction):
         """Nearest row at or beyond target in the given direction whose macro top is on its tile offset"""
@@ -162,160 +322,213 @@ class Floorplan:
                 return bottom
         raise SystemExit(f"outline: no row near {target:.2f} puts a macro top on its tile offset")
 
+    def slots(self):
+        """Box of each macro slot by role, and of each empty slot"""
+        if self.slot_boxes:
+            return self.slot_boxes
+        width, height = self.macro
+        boxes = {}
+        for role, (column, row) in self.arrangement["slots"].items():
+            x, y = self.columns[column - 1], self.rows[row - 1]
+            boxes[role] = (x, y, x + width, y + height)
+        empty = []
+        for column, row in self.arrangement["empty"]:
+            x, y = self.columns[column - 1], self.rows[row - 1]
+            empty.append((x, y, x + width, y + height))
+        self.slot_boxes = (boxes, empty)
+        return self.slot_boxes
+
     def channels(self):
-        """Channel rectangles: the west strip, four bands and the gaps beside each row"""
+        """Channel rectangles: the west strip, the bands (whole or by column), the gaps beside each row, the empty slot"""
         width, height = self.macro
         x1, y1, x2, y2 = self.core
         grid_x1 = self.columns[0]
+        bands = self.arrangement["bands"]
         tops = [row + height for row in self.rows]
-        boxes = {
-            "W": (x1, y1, grid_x1, y2),
-            "N": (grid_x1, tops[0], x2, y2),
-            "H1": (grid_x1, tops[1], x2, self.rows[0]),
-            "B": (grid_x1, tops[2], x2, self.rows[1]),
-            "S": (grid_x1, y1, x2, self.rows[2]),
-        }
-        edges = [column + width for column in self.columns] + [x2]
-        starts = self.columns[1:] + [None]
-        for index, name in enumerate(("V1", "V2", "V3")):
-            right = starts[index] if starts[index] is not None else x2
-            for row in range(3):
-                boxes[f"{name}.{row + 1}"] = (edges[index], self.rows[row], right, tops[row])
+        spans = [(tops[0], y2)] + [(tops[index + 1], self.rows[index]) for index in range(len(self.rows) - 1)]
+        spans.append((y1, self.rows[-1]))
+        boxes = {"W": (x1, y1, grid_x1, y2)}
+        starts = self.columns + [x2]
+        for band, (bottom, top) in zip(bands, spans):
+            if self.arrangement["segments"]:
+                for index in range(len(self.columns)):
+                    boxes[f"{band}.{index + 1}"] = (starts[index], bottom, starts[index + 1], top)
+            else:
+                boxes[band] = (grid_x1, bottom, x2, top)
+        for index in range(len(self.columns)):
+            right = starts[index + 1] if index + 1 < len(self.columns) else x2
+            for row in range(len(self.rows)):
+                boxes[f"V{index + 1}.{row + 1}"] = (self.columns[index] + width, self.rows[row], right, tops[row])
+        for number, box in enumerate(self.slots()[1]):
+            boxes["slot" if number == 0 else f"slot{number + 1}"] = box
         return boxes
 
     def placeable(self, name, box):
         """Row area in a channel less the macro halos, or nothing where rows would be too short"""
         bx1, by1, bx2, by2 = box
         width, height = bx2 - bx1, by2 - by1
+        macros, empty = self.slots()
+        occupied = list(macros.values())
+
+        def faces_macro(x):
+            return any(abs(x - mx1) < 1e-3 or abs(x - mx2) < 1e-3 for mx1, my1, mx2, my2 in occupied
+                       if my1 < by2 and by1 < my2)
+
+        if name.startswith("slot"):
+            return width * height
         if name.startswith("V"):
-            width -= 2 * HALO_X
+            width -= HALO_X * (faces_macro(bx1) + faces_macro(bx2))
             if width < ROW_MIN:
                 return 0.0
-        elif name == "W":
-            width -= HALO_X
-        else:
-            height -= HALO_Y if name in ("N", "S") else 2 * HALO_Y
+            return width * height
+        if name == "W":
+            beside = sum(min(by2, my2) - max(by1, my1) for mx1, my1, mx2, my2 in occupied if abs(mx1 - bx2) < 1e-3)
+            return max(width, 0.0) * height - HALO_X * beside
+        edge = name.split(".")[0] in (self.arrangement["bands"][0], self.arrangement["bands"][-1])
+        height -= HALO_Y if edge else 2 * HALO_Y
         return max(width, 0.0) * max(height, 0.0)
 
 
 def free_tracks(length, direction):
     """Signal tracks across a channel of the given length, after adjustment and grid"""
     total = 0.0
-    for layer in LAYERS.values():
-        if layer["direction"] == direction:
-            total += length / layer["pitch"] * (1 - layer["adjustment"]) * (1 - layer["grid"])
+    for layer, (pitch, heading) in LAYERS.items():
+        if heading == direction:
+            total += length / pitch * (1 - ADJUSTMENTS[layer]) * (1 - GRID_SHARE[layer])
     return total
 
 
-def traffic():
-    """Signals that cross each channel, by what they carry"""
-    wraps = {
-        "W.1": [("lane 0 I write wrap", WRAP), ("controller pins", CONTROLLER_PINS)],
-        "W.2": [("lane 0 Q write wrap", WRAP), ("controller pins", CONTROLLER_PINS),
-                ("regressor broadcast", BROADCAST), ("lane status to core control", LANE_STATUS)],
-        "W.3": [],
-        "V1.1": [("lane 1 I write wrap", WRAP)],
-        "V1.2": [("lane 1 Q write wrap", WRAP), ("solver lane bus, reads", SOLVER_BUS // 2)],
-        "V1.3": [("lane 3 I write wrap", WRAP), ("coefficient write wrap", COEF_WRITE)],
-        "V2.1": [("lane 2 I write wrap", WRAP)],
-        "V2.2": [("lane 2 Q write wrap", WRAP), ("solver lane bus, writes", SOLVER_BUS - SOLVER_BUS // 2)],
-        "V2.3": [("lane 3 Q write wrap", WRAP)],
-        "V3.1": [], "V3.2": [], "V3.3": [],
-        "N": [("one row-1 write wrap at a time", WRAP)],
-        "H1": [("solver lane bus", SOLVER_BUS), ("regressor broadcast", BROADCAST)],
-        "B": [("solver lane bus to lane 3", SOLVER_BUS), ("regressor broadcast to lane 3", BROADCAST)],
-        "S": [("one row-3 write wrap at a time", WRAP)],
-    }
-    return wraps
-
-
-def pools(units, write_stage):
+def pools(arrangement, units, write_stage):
     """Area after scan that each pool of channels holds, and the channels of each pool"""
-    def after_scan(name):
-        return units[name]["area"] + units[name]["scan"]
-
-    lanes_0_2 = sum(after_scan(f"lane {lane}") for lane in range(3))
-    return {
-        "west": (["W"], [("ingest", after_scan("ingest")), ("controller port", after_scan("controller port")),
-                         ("coefficient store", after_scan("coefficient store") - write_stage),
-                         ("top and resets", after_scan("top and resets"))]),
-        "north": (["N"], [("lanes 0-2 I write stages", 3 * write_stage)]),
-        "lanes": (["H1", "V1.1", "V1.2", "V2.1", "V2.2", "V3.1", "V3.2"],
-                  [("lanes 0-2 less write stages", lanes_0_2 - 6 * write_stage)]),
-        "band B": (["B", "V1.3", "V2.3", "V3.3"],
-                   [("solver", after_scan("solver")), ("core control", after_scan("core control")),
-                    ("lane 3 less write stages", after_scan("lane 3") - 2 * write_stage),
-                    ("lanes 0-2 Q write stages", 3 * write_stage)]),
-        "south": (["S"], [("lane 3 and coefficient write stages", 3 * write_stage)]),
-    }
+    result = {}
+    for pool, (names, contents) in arrangement["pools"].items():
+        held = []
+        for label, members, stages in contents:
+            area = sum(units[member]["area"] + units[member]["scan"] for member in members)
+            held.append((label, area + stages * write_stage))
+        result[pool] = (names, held)
+    return result
 
 
-def evaluate(plan, units, write_stage):
+def evaluate(arrangement, plan, units, write_stage):
     """Density of each pool and traffic ratio of each channel"""
     boxes = plan.channels()
     placeable = {name: plan.placeable(name, box) for name, box in boxes.items()}
     rows = []
     ratios_all = []
-    flows = traffic()
-    for pool, (names, contents) in pools(units, write_stage).items():
+    flows = arrangement["traffic"]
+    pooled = set()
+    for pool, (names, contents) in pools(arrangement, units, write_stage).items():
         area = sum(value for _, value in contents)
         room = sum(placeable[name] for name in names)
         density = area / room if room > 0 else float("inf")
         ratios_all.append(density / DENSITY_LIMIT)
         for name in names:
+            pooled.add(name)
             rows.append({"channel": name, "pool": pool, "box": boxes[name], "placeable": placeable[name],
                          "density": density, "contents": contents if name == names[0] else []})
+    for name in boxes:
+        if name not in pooled:
+            rows.append({"channel": name, "pool": "none", "box": boxes[name], "placeable": placeable[name],
+                         "density": 0.0, "contents": []})
 
-    # Vertical channels: the west strip in three pieces beside the rows, then the gaps
+    # Vertical channels: the west strip in pieces beside the rows, then the gaps; bands across their height
     width, height = plan.macro
-    tops = [row + height for row in plan.rows]
     ratios = {}
     for name, box in boxes.items():
         bx1, by1, bx2, by2 = box
+        if name.startswith("slot"):
+            continue
         if name == "W":
-            for row in range(3):
+            for row in range(len(plan.rows)):
                 piece = f"W.{row + 1}"
-                crossing = sum(count for _, count in flows[piece])
+                crossing = sum(count for _, count in flows.get(piece, []))
                 ratios[piece] = (crossing, free_tracks(bx2 - bx1, "vertical"))
         elif name.startswith("V"):
-            crossing = sum(count for _, count in flows[name])
+            crossing = sum(count for _, count in flows.get(name, []))
             ratios[name] = (crossing, free_tracks(bx2 - bx1, "vertical"))
         else:
-            crossing = sum(count for _, count in flows[name])
+            crossing = sum(count for _, count in flows.get(name, []))
             ratios[name] = (crossing, free_tracks(by2 - by1, "horizontal"))
     for crossing, tracks in ratios.values():
-        ratios_all.append((crossing / tracks if tracks > 0 else float("inf")) / TRAFFIC_LIMIT)
+        if crossing:
+            ratios_all.append((crossing / tracks if tracks > 0 else float("inf")) / TRAFFIC_LIMIT)
 
     # Score every limit at once, so that one channel over its limit does not hide the others
     score = sum(max(0.0, ratio - 1.0) ** 2 for ratio in ratios_all) + 0.01 * max(ratios_all)
     return score, rows, ratios
 
 
-def search(core_width, core_height, macro, units, write_stage):
-    """Channel widths with the lowest worst density or traffic ratio against its limit"""
-    width, height = macro
-    spare_x = core_width - 3 * width
-    spare_y = core_height - 3 * height
+def candidates(arrangement, core_width, core_height, macro):
+    """Channel widths to try: the arrangement's own, or a grid of band heights and gap widths"""
+    if "widths" in arrangement:
+        yield from arrangement["widths"]
+        return
+    width = macro[1] if arrangement["turned"] else macro[0]
+    spare_x = core_width - arrangement["columns"] * width
+    edges = [EDGE_MIN + ROW_HEIGHT * step for step in range(0, 12, 2)]
+    gaps = [round(TILE * step - width, 2) for step in range(61, 76)]
+    gaps = [gap for gap in gaps if gap >= 14.0]
+    classes = list(arrangement["gap_classes"].items())
+    for north in edges:
+        for south in edges:
+            for choice in itertools.product(gaps, repeat=len(classes)):
+                widths = {"N": north, "S": south}
+                for (_, members), gap in zip(classes, choice):
+                    for member in members:
+                        widths[member] = gap
+                if sum(widths[f"V{index}"] for index in range(1, arrangement["columns"] + 1)) > spare_x - WEST_MIN:
+                    continue
+                yield widths
+
+
+def search(arrangement, core_width, core_height, macro, units, write_stage):
+    """Channel widths with the lowest score against the limits"""
     best = None
-    steps = [EDGE_MIN + ROW_HEIGHT * step for step in range(0, 16)]
-    for north in steps:
-        for south in steps:
-            for h1 in [GAP_MIN + ROW_HEIGHT * step for step in range(int((spare_y - north - south - 2 * GAP_MIN) / ROW_HEIGHT) + 1)]:
-                for east in [EDGE_MIN + 4.6 * step for step in range(6)]:
-                    for gap in [GAP_MIN + 2.3 * step for step in range(16)]:
-                        west = spare_x - east - 2 * gap
-                        if west < EDGE_MIN + HALO_X:
-                            continue
-                        widths = {"N": north, "H1": h1, "S": south, "V1": gap, "V2": gap, "V3": east}
-                        plan = Floorplan(core_width, core_height, macro, widths)
-                        if not plan.valid:
-                            continue
-                        score, _, _ = evaluate(plan, units, write_stage)
-                        # Prefer 60 um gaps where the score allows
-                        key = (round(score, 4), -min(gap, GAP_WANTED))
-                        if best is None or key < best[0]:
-                            best = (key, widths, plan)
+    for widths in candidates(arrangement, core_width, core_height, macro):
+        plan = Floorplan(arrangement, core_width, core_height, macro, widths)
+        if not plan.valid:
+            continue
+        score, _, _ = evaluate(arrangement, plan, units, write_stage)
+        gaps = [widths[f"V{index}"] for index in range(1, arrangement["columns"])]
+        key = (round(score, 4), -min(min(gaps), GAP_WANTED))
+        if best is None or key < best[0]:
+            best = (key, widths, plan)
     return best
+
+
+def report(name, arrangement, plan, units, write_stage):
+    """Print the channel table of one arrangement and return its rows, ratios and failing channels"""
+    score, rows, ratios = evaluate(arrangement, plan, units, write_stage)
+    flows = arrangement["traffic"]
+    print(f"outline: arrangement {name}: {arrangement['title']}")
+    print("outline: channels (um, um2)")
+    print(f"  {'channel':<8} {'x1':>8} {'y1':>8} {'width':>8} {'height':>8} {'placeable':>10} {'density':>8}  pool")
+    for row in rows:
+        x1, y1, x2, y2 = row["box"]
+        print(f"  {row['channel']:<8} {x1:>8.2f} {y1:>8.2f} {x2 - x1:>8.2f} {y2 - y1:>8.2f} {row['placeable']:>10.0f} "
+              f"{100 * row['density']:>7.1f}%  {row['pool']}")
+        for content, area in row["contents"]:
+            print(f"  {'':<8} holds {content}: {area:.0f} um2")
+    print("outline: crossing signals against free tracks")
+    for channel, (crossing, tracks) in ratios.items():
+        what = ", ".join(f"{label} {count}" for label, count in flows.get(channel, [])) or "none"
+        print(f"  {channel:<6} {crossing:>4} of {tracks:>6.0f} tracks ({100 * crossing / tracks if tracks else 0:5.1f}%): {what}")
+    failing = [row["channel"] for row in rows if row["density"] > DENSITY_LIMIT]
+    failing += [channel for channel, (crossing, tracks) in ratios.items()
+                if crossing and (tracks <= 0 or crossing / tracks > TRAFFIC_LIMIT) and channel not in failing]
+    print(f"outline: {name} columns at x {' '.join(f'{x:.2f}' for x in plan.columns)}, "
+          f"rows at y {' '.join(f'{y:.2f}' for y in plan.rows)}")
+    print(f"outline: {name} {'over the limits in ' + ', '.join(failing) if failing else 'within the limits in every channel'}"
+          f" (score {score:.4f})")
+    return rows, ratios, failing
+
+
+def parse_layers(text, option):
+    values = [float(value) for value in text.split(",")]
+    if len(values) != len(LAYERS):
+        sys.exit(f"outline: {option} takes {len(LAYERS)} figures, met1 to met4")
+    return dict(zip(LAYERS, values))
 
 
 def main():
@@ -323,9 +536,18 @@ def main():
     parser.add_argument("stat", help="synth_stat.txt of the flow's synthesis")
     parser.add_argument("--solver-cells", type=int, default=0,
                         help="take the solver as this many cells (an estimate) instead of its synthesized area")
-    parser.add_argument("--write", help="write the outline and macro grid as a make include")
-    parser.add_argument("--rst", help="write the channel table as reStructuredText")
+    parser.add_argument("--arrangement", action="append", choices=sorted(ARRANGEMENTS),
+                        help="plan only this arrangement (repeatable); every one by default")
+    parser.add_argument("--adjustments", help="global-route adjustments of met1 to met4, comma separated")
+    parser.add_argument("--grid-share", help="share of the tracks of met1 to met4 that the grid takes, comma separated")
+    parser.add_argument("--write", help="write the outline and each arrangement's macro places as a make include")
+    parser.add_argument("--rst", help="write the channel tables as reStructuredText")
+    parser.add_argument("--channels", help="write each arrangement's channel boxes to DIR/channels_NAME.csv")
     args = parser.parse_args()
+    if args.adjustments:
+        ADJUSTMENTS.update(parse_layers(args.adjustments, "--adjustments"))
+    if args.grid_share:
+        GRID_SHARE.update(parse_layers(args.grid_share, "--grid-share"))
 
     areas = master_areas(CELL_LEF)
     macro_text = open(MACRO_LEF).read()
@@ -346,80 +568,85 @@ def main():
     print(f"outline: die {die[0]:.2f} x {die[1]:.2f} um, {die[0] * die[1]:.0f} um2 against the cap of {DIE_CAP:.0f}")
     if die[0] * die[1] > DIE_CAP:
         sys.exit("outline: the die exceeds the cap")
-
-    # One write stage a macro: a scan flop for every wrapped signal
-    write_stage = WRAP * areas["sky130_fd_sc_hd__sdfxtp_1"]
-    found = search(core_width, core_height, macro, units, write_stage)
-    if found is None:
-        sys.exit("outline: no channel widths fit")
-    key, widths, plan = found
-    score, rows, ratios = evaluate(plan, units, write_stage)
-
+    print("outline: adjustments " + ", ".join(f"{layer} {value:.2f}" for layer, value in ADJUSTMENTS.items()) +
+          "; grid share " + ", ".join(f"{layer} {value:.3f}" for layer, value in GRID_SHARE.items()))
     print("outline: units (um2)")
     for name, unit in units.items():
         mark = " estimate" if unit["estimate"] else ""
         print(f"  {name:<20} {unit['cells']:>7} cells {unit['area']:>10.0f} at synthesis {unit['area'] + unit['scan']:>10.0f} after scan{mark}")
-    print("outline: channels (um, um2)")
-    print(f"  {'channel':<8} {'x1':>8} {'y1':>8} {'width':>8} {'height':>8} {'placeable':>10} {'density':>8}  pool")
-    for row in rows:
-        x1, y1, x2, y2 = row["box"]
-        print(f"  {row['channel']:<8} {x1:>8.2f} {y1:>8.2f} {x2 - x1:>8.2f} {y2 - y1:>8.2f} {row['placeable']:>10.0f} "
-              f"{100 * row['density']:>7.1f}%  {row['pool']}")
-        for content, area in row["contents"]:
-            print(f"  {'':<8} holds {content}: {area:.0f} um2")
-    print("outline: crossing signals against free tracks")
-    flows = traffic()
-    for name, (crossing, tracks) in ratios.items():
-        what = ", ".join(f"{label} {count}" for label, count in flows[name]) or "none"
-        print(f"  {name:<6} {crossing:>4} of {tracks:>6.0f} tracks ({100 * crossing / tracks if tracks else 0:5.1f}%): {what}")
-    failing = [row["channel"] for row in rows if row["density"] > DENSITY_LIMIT]
-    failing += [name for name, (crossing, tracks) in ratios.items() if tracks <= 0 or crossing / tracks > TRAFFIC_LIMIT]
-    print(f"outline: columns at x {' '.join(f'{x:.2f}' for x in plan.columns)}, rows at y {' '.join(f'{y:.2f}' for y in plan.rows)}")
-    print(f"outline: {'channels over their limits: ' + ', '.join(failing) if failing else 'every channel within its limits'}")
+
+    # One write stage a macro: a scan flop for every wrapped signal
+    write_stage = WRAP * areas["sky130_fd_sc_hd__sdfxtp_1"]
+    planned = {}
+    for name in args.arrangement or list(ARRANGEMENTS):
+        arrangement = ARRANGEMENTS[name]
+        found = search(arrangement, core_width, core_height, macro, units, write_stage)
+        if found is None:
+            sys.exit(f"outline: no channel widths fit the {name} arrangement")
+        _, widths, plan = found
+        rows, ratios, failing = report(name, arrangement, plan, units, write_stage)
+        planned[name] = (plan, rows, ratios, failing)
 
     if args.write:
-        core = plan.core
+        core = next(iter(planned.values()))[0].core
         with open(args.write, "w") as include:
-            include.write("# Outline and macro grid, written by flow/outline.py from the synthesized netlist\n")
+            include.write("# Outline and macro places, written by flow/outline.py from the synthesized netlist\n")
             arguments = [os.path.relpath(word, PROJECT) if word.startswith(PROJECT + os.sep) else word
                          for word in sys.argv[1:]]
             include.write(f"# python3 flow/outline.py {' '.join(arguments)}\n")
             include.write(f"# {cell_area:.0f} um2 of cells at synthesis{estimate}, utilization {100 * utilization:.2f}%\n")
             include.write(f"export DIE_AREA = 0 0 {die[0]:.2f} {die[1]:.2f}\n")
             include.write(f"export CORE_AREA = {core[0]:.2f} {core[1]:.2f} {core[2]:.2f} {core[3]:.2f}\n")
-            include.write(f"export ECA_MACRO_COLUMNS = {' '.join(f'{x:.2f}' for x in plan.columns)}\n")
-            include.write(f"export ECA_MACRO_ROWS = {' '.join(f'{y:.2f}' for y in plan.rows)}\n")
+            for name, (plan, _, _, failing) in planned.items():
+                include.write(f"# {name}: {ARRANGEMENTS[name]['title']}"
+                              f"{', over the limits in ' + ', '.join(failing) if failing else ''}\n")
+                include.write(f"ECA_MACRO_COLUMNS_{name} = {' '.join(f'{x:.2f}' for x in plan.columns)}\n")
+                include.write(f"ECA_MACRO_ROWS_{name} = {' '.join(f'{y:.2f}' for y in plan.rows)}\n")
+            include.write("export ECA_MACRO_COLUMNS = $(ECA_MACRO_COLUMNS_$(ECA_ARRANGEMENT))\n")
+            include.write("export ECA_MACRO_ROWS = $(ECA_MACRO_ROWS_$(ECA_ARRANGEMENT))\n")
         print(f"outline: wrote {args.write}")
+    if args.channels:
+        os.makedirs(args.channels, exist_ok=True)
+        for name, (plan, rows, _, _) in planned.items():
+            path = os.path.join(args.channels, f"channels_{name}.csv")
+            with open(path, "w") as target:
+                target.write("channel,pool,x1,y1,x2,y2,placeable_um2,density_pct\n")
+                for row in rows:
+                    target.write(f"{row['channel']},{row['pool']},{','.join(f'{value:.2f}' for value in row['box'])},"
+                                 f"{row['placeable']:.0f},{100 * row['density']:.1f}\n")
+            print(f"outline: wrote {path}")
     if args.rst:
-        write_table(args.rst, rows, ratios, flows, units, widths)
+        with open(args.rst, "w") as table:
+            for name, (plan, rows, ratios, failing) in planned.items():
+                write_table(table, name, rows, ratios, ARRANGEMENTS[name], units)
         print(f"outline: wrote {args.rst}")
-    return 1 if failing else 0
+    return 1 if any(entry[3] for entry in planned.values()) else 0
 
 
-def write_table(path, rows, ratios, flows, units, widths):
-    """Channel table for the plan, in reStructuredText"""
+def write_table(table, name, rows, ratios, arrangement, units):
+    """Channel table of one arrangement, in reStructuredText"""
     def cell(text):
         return f"     - {text}\n"
 
-    with open(path, "w") as table:
-        table.write(".. list-table::\n   :header-rows: 1\n\n")
-        table.write("   * - Channel\n" + cell("Size (um)") + cell("Placeable (um2)") + cell("Units") +
-                    cell("Density after scan") + cell("Crossing signals / free tracks"))
-        contents = {}
-        for row in rows:
-            contents.setdefault(row["pool"], [])
-            contents[row["pool"]].extend(label for label, _ in row["contents"])
-        for row in rows:
-            x1, y1, x2, y2 = row["box"]
-            name = row["channel"]
-            if name == "W":
-                pieces = [f"{piece}: {ratios[piece][0]} / {ratios[piece][1]:.0f}" for piece in ratios if piece.startswith("W.")]
-            else:
-                pieces = [f"{ratios[name][0]} / {ratios[name][1]:.0f}"]
-            table.write(f"   * - {name}\n" + cell(f"{x2 - x1:.1f} x {y2 - y1:.1f}") + cell(f"{row['placeable']:,.0f}") +
-                        cell(", ".join(label + (" (estimate)" if label == "solver" and units["solver"]["estimate"] else "")
-                             for label, _ in row["contents"]) or f"shares {row['pool']}") +
-                        cell(f"{100 * row['density']:.1f}%") + cell(", ".join(pieces) or "none"))
+    table.write(f"{arrangement['title'][0].upper() + arrangement['title'][1:]} (``{name}``):\n\n")
+    table.write(".. list-table::\n   :header-rows: 1\n\n")
+    table.write("   * - Channel\n" + cell("Size (um)") + cell("Placeable (um2)") + cell("Units") +
+                cell("Density after scan") + cell("Crossing signals / free tracks"))
+    for row in rows:
+        x1, y1, x2, y2 = row["box"]
+        channel = row["channel"]
+        if channel == "W":
+            pieces = [f"{piece}: {ratios[piece][0]} / {ratios[piece][1]:.0f}" for piece in ratios if piece.startswith("W.")]
+        elif channel in ratios:
+            pieces = [f"{ratios[channel][0]} / {ratios[channel][1]:.0f}"]
+        else:
+            pieces = []
+        units_text = ", ".join(label + (" (estimate)" if label == "solver" and units["solver"]["estimate"] else "")
+                               for label, _ in row["contents"]) or (f"shares {row['pool']}" if row["pool"] != "none" else "none")
+        table.write(f"   * - {channel}\n" + cell(f"{x2 - x1:.1f} x {y2 - y1:.1f}") + cell(f"{row['placeable']:,.0f}") +
+                    cell(units_text) + cell(f"{100 * row['density']:.1f}%" if row["pool"] != "none" else "") +
+                    cell(", ".join(pieces) or "none"))
+    table.write("\n")
 
 
 if __name__ == "__main__":
