@@ -73,7 +73,10 @@ if {[catch {
         pass "check_setup is clean"
     }
 
-    # Macros: placed and fixed, inside the core, on the site and row grid, mirrored only, and apart
+    # Macros: placed and fixed, inside the core, on the site and row grid, in the orientations of the
+    # arrangement (mirrored only in the grid, turned in the others), and apart
+    set arrangement [expr {[info exists ::env(ECA_ARRANGEMENT)] ? $::env(ECA_ARRANGEMENT) : "grid"}]
+    set orientations [expr {$arrangement eq "grid" ? {R0 MX MY R180} : {R90 R270 MXR90 MYR90}}]
     set core [$block getCoreArea]
     set row [lindex [$block getRows] 0]
     set site_width [[$row getSite] getWidth]
@@ -95,8 +98,8 @@ if {[catch {
         if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
             fail "macro $name is off the site and row grid"
         }
-        if {[$inst getOrient] ni {R0 MX MY R180}} {
-            fail "macro $name is turned [$inst getOrient]"
+        if {[$inst getOrient] ni $orientations} {
+            fail "macro $name is [$inst getOrient], not one of $orientations of the $arrangement arrangement"
         }
     }
     for {set first 0} {$first < [llength $macros]} {incr first} {
@@ -111,7 +114,7 @@ if {[catch {
     if {[llength $macros] != 9} {
         fail "[llength $macros] macros, expected 9"
     } else {
-        pass "9 macros checked"
+        pass "9 macros checked, $arrangement arrangement"
     }
     if {[catch {check_placement -verbose} placement_errors] || ($placement_errors ne "" && $placement_errors != 0)} {
         fail "check_placement: $placement_errors"

@@ -24,12 +24,25 @@ HALO_X = 4.6
 HALO_Y = 2.72
 BANNED = ["*__a2111o_*", "*__a2111oi_*", "*__o2111a_*", "*__o2111ai_*", "*__dlygate4sd*", "*__dlymetal6s*", "*__clkbuf_1"]
 
-# Orientation and grid place (column 1 west, row 1 north) of each macro, as the plan's floorplan gives them
+# Orientation and place (column 1 west, row 1 north) of each macro in each arrangement of the plan's floorplan
 MACRO_SLOTS = {
-    "lane0_i": ("MX", 1, 1), "lane1_i": ("MX", 2, 1), "lane2_i": ("MX", 3, 1),
-    "lane0_q": ("R0", 1, 2), "lane1_q": ("R0", 2, 2), "lane2_q": ("R0", 3, 2),
-    "coef": ("MY", 1, 3), "lane3_i": ("R0", 2, 3), "lane3_q": ("R0", 3, 3),
+    "grid": {
+        "lane0_i": ("MX", 1, 1), "lane1_i": ("MX", 2, 1), "lane2_i": ("MX", 3, 1),
+        "lane0_q": ("R0", 1, 2), "lane1_q": ("R0", 2, 2), "lane2_q": ("R0", 3, 2),
+        "coef": ("MY", 1, 3), "lane3_i": ("R0", 2, 3), "lane3_q": ("R0", 3, 3),
+    },
+    "turned": {
+        "coef": ("MYR90", 1, 2),
+        "lane0_i": ("R270", 2, 1), "lane1_i": ("R270", 3, 1), "lane2_i": ("R270", 4, 1), "lane3_i": ("R270", 5, 1),
+        "lane0_q": ("MXR90", 2, 2), "lane1_q": ("MXR90", 3, 2), "lane2_q": ("MXR90", 4, 2), "lane3_q": ("MXR90", 5, 2),
+    },
+    "paired": {
+        "coef": ("MYR90", 1, 2),
+        "lane0_i": ("R270", 2, 1), "lane0_q": ("MYR90", 3, 1), "lane1_i": ("R270", 4, 1), "lane1_q": ("MYR90", 5, 1),
+        "lane2_i": ("MXR90", 2, 2), "lane2_q": ("R90", 3, 2), "lane3_i": ("MXR90", 4, 2), "lane3_q": ("R90", 5, 2),
+    },
 }
+ARRANGEMENT = os.environ.get("ECA_ARRANGEMENT", "grid")
 
 failures = []
 
@@ -161,19 +174,22 @@ def main():
           f"{len(committed)} feed points in {os.path.relpath(feed_toml, PROJECT)} against {len(flow_points)} "
           f"in the flow's power_sources.csv ({len(committed - flow_points)} stale, {len(flow_points - committed)} missing)")
 
-    # Macros: orientation, grid place, and cells kept out of the halo
+    # Macros: orientation and place in the arrangement, and cells kept out of the halo
+    slots = MACRO_SLOTS.get(ARRANGEMENT)
+    check(slots is not None, f"arrangement {ARRANGEMENT} is one of {', '.join(MACRO_SLOTS)}")
+    slots = slots or {}
     roles = {macro_role(inst.getName()): inst for inst in macros}
-    check(sorted(roles) == sorted(MACRO_SLOTS), f"macros found: {', '.join(sorted(str(role) for role in roles))}")
+    check(sorted(roles) == sorted(slots), f"macros found: {', '.join(sorted(str(role) for role in roles))}")
     columns = sorted({inst.getBBox().xMin() for inst in macros})
     rows = sorted({inst.getBBox().yMin() for inst in macros}, reverse=True)
-    for role, (orient, column, row) in MACRO_SLOTS.items():
+    for role, (orient, column, row) in slots.items():
         inst = roles.get(role)
         if inst is None:
             continue
         box = inst.getBBox()
         placed = (columns.index(box.xMin()) + 1, rows.index(box.yMin()) + 1)
         check(inst.getOrient() == orient and placed == (column, row),
-              f"{role} is {inst.getOrient()} at column {placed[0]}, row {placed[1]}")
+              f"{role} is {inst.getOrient()} at column {placed[0]}, row {placed[1]} ({ARRANGEMENT}: {orient} at {column}, {row})")
     halo_x, halo_y = int(HALO_X * 1000), int(HALO_Y * 1000)
     intruders = 0
     for inst in block.getInsts():

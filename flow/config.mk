@@ -51,7 +51,10 @@ export ABC_AREA = 0
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS =
 
-# Floorplan: 3:2 outline at 46% of the free area and the macro grid, written by outline.py from the frozen netlist
+# Floorplan: 3:2 outline at 46% of the free area and the macro places, written by outline.py from the frozen netlist.
+# ECA_ARRANGEMENT picks the macro arrangement: grid (3 by 3, the second freeze's), turned (five turned columns by two
+# rows, solver in the west slot) or paired (as turned, each lane's two macros facing one gap).
+export ECA_ARRANGEMENT ?= grid
 include $(FLOW_DIR)/outline.mk
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl

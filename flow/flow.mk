@@ -9,7 +9,7 @@ ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && TMPDIR=/tmp $(MAKE) --no-prin
     -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_THREADS)
 
 .PHONY: flow-views flow-synth flow-outline flow-floorplan flow-place flow-place-report flow-checks flow-early flow-ci flow-clean \
-    flow-cts flow-route flow-final
+    flow-cts flow-grt flow-route flow-final
 
 flow-views:
 	python3 flow/make_views.py build/views
@@ -19,9 +19,11 @@ flow-synth: flow-views
 	python3 flow/unit_cells.py $(FLOW_REPORTS)/synth_stat.txt | tee $(FLOW_REPORTS)/unit_cells.txt
 
 # Derive the outline and macro grid from the frozen netlist; commit flow/outline.mk with the netlist's freeze.
-# OUTLINE_ARGS may give --solver-cells N to plan with an estimate before the netlist exists.
+# OUTLINE_ARGS may give --solver-cells N to plan with an estimate before the netlist exists, and --adjustments
+# or --grid-share to score with other track figures.
 flow-outline: flow-synth
-	python3 flow/outline.py $(FLOW_REPORTS)/synth_stat.txt $(OUTLINE_ARGS) --write flow/outline.mk --rst $(FLOW_REPORTS)/channel_plan.rst
+	python3 flow/outline.py $(FLOW_REPORTS)/synth_stat.txt $(OUTLINE_ARGS) --write flow/outline.mk --rst $(FLOW_REPORTS)/channel_plan.rst \
+	    --channels $(FLOW_REPORTS)
 
 flow-floorplan: flow-synth
 	$(ORFS) floorplan
@@ -44,6 +46,10 @@ flow-ci: flow-checks flow-early
 
 flow-cts: flow-place
 	$(ORFS) cts
+
+# Stop after global route, which judges an arrangement after the clock tree and repair
+flow-grt: flow-cts
+	$(ORFS) grt
 
 flow-route: flow-cts
 	$(ORFS) route
