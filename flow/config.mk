@@ -85,6 +85,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Buffer the ports with buf_4, since the smallest buffer that the tool picks is the slow clkdlybuf4s25_1
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/dpl_pre.tcl
+# Leave out the placement improver with turned macros: after a clean legalization it found 8,918 overlaps and
+# 7,236 cells off their sites and stopped on "bad optional access"
+ifneq ($(ECA_ARRANGEMENT),grid)
+export ENABLE_DPO = 0
+endif
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
@@ -103,6 +108,7 @@ export TNS_END_PERCENT = 100
 # Global route leaves overflow at this cell count (94,771 after ten rounds, with 85% of all tracks in use),
 # so the run carries it into detailed routing, and timing repair waits for the routed database.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 # No antenna repair while overflow is left: after inserting 3,530 diodes the router spent over 30 minutes, twice,
