@@ -612,8 +612,11 @@ Channel plan
 ~~~~~~~~~~~~
 
 Each channel's units, density and crossing traffic are derived by
-``flow/outline.py``, which searches the channel widths on a grid (V1
-and V2 equal) and keeps the split closest to both limits:
+``flow/outline.py`` for every arrangement that it holds as data (macro
+slots, channels, the pools of channels that each unit fills and the
+signals that cross each channel). It searches the channel widths of an
+arrangement on a grid and keeps the split closest to both limits. The 3
+by 3 grid is kept at the widths of the second freeze:
 
 - Density is the units' area after scan over the row area of the
   channel, with halos and rows shorter than 14 um left out. The scan
@@ -629,10 +632,13 @@ and V2 equal) and keeps the split closest to both limits:
   saturation signals from the lanes to core control, and the regressor
   broadcast (29).
 - Free tracks are met2 and met4 across a vertical channel, met1 and met3
-  along a horizontal one, less the global-route adjustments of
-  ``flow/grt_layers.tcl`` and the tracks under the met4 straps and their
-  via stacks. Crossing signals may take at most 70% of them, to leave
-  the rest to the nets of the cells placed there (R14).
+  along a horizontal one, less the global-route adjustments and the
+  tracks under the met4 straps and their via stacks. Until the measured
+  adjustments are set, the script takes the kit's heavier ones (0.6,
+  0.45, 0.2 and 0.15 on met1 to met4), and the grid's share of each
+  layer is set in one place in the script. Both can be given on its
+  command line. Crossing signals may take at most 70% of the free
+  tracks, to leave the rest to the nets of the cells placed there (R14).
 
 With the solver at its estimate, the best 3 by 3 split is:
 

@@ -623,30 +623,51 @@ def main():
     return 1 if any(entry[3] for entry in planned.values()) else 0
 
 
-def write_table(table, name, rows, ratios, arrangement, units):
-    """Channel table of one arrangement, in reStructuredText"""
-    def cell(text):
-        return f"     - {text}\n"
+def simple_table(table, header, lines):
+    """One reStructuredText simple table"""
+    widths = [max(len(str(row[index])) for row in [header] + lines) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    table.write(rule + "\n" + "  ".join(str(text).ljust(width) for text, width in zip(header, widths)).rstrip() + "\n")
+    table.write(rule + "\n")
+    for row in lines:
+        table.write("  ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip() + "\n")
+    table.write(rule + "\n\n")
 
+
+def write_table(table, name, rows, ratios, arrangement, units):
+    """Pool and channel tables of one arrangement, in reStructuredText"""
     table.write(f"{arrangement['title'][0].upper() + arrangement['title'][1:]} (``{name}``):\n\n")
-    table.write(".. list-table::\n   :header-rows: 1\n\n")
-    table.write("   * - Channel\n" + cell("Size (um)") + cell("Placeable (um2)") + cell("Units") +
-                cell("Density after scan") + cell("Crossing signals / free tracks"))
+    pools_seen = {}
+    for row in rows:
+        if row["pool"] == "none":
+            continue
+        entry = pools_seen.setdefault(row["pool"], {"channels": [], "placeable": 0.0, "density": row["density"],
+                                                    "contents": []})
+        entry["channels"].append(row["channel"])
+        entry["placeable"] += row["placeable"]
+        entry["contents"].extend(row["contents"])
+    lines = []
+    for pool, entry in pools_seen.items():
+        area = sum(value for _, value in entry["contents"])
+        held = ", ".join(label + (" (estimate)" if label == "solver" and units["solver"]["estimate"] else "")
+                         for label, _ in entry["contents"])
+        lines.append([pool, " ".join(entry["channels"]), held, f"{area:,.0f}", f"{entry['placeable']:,.0f}",
+                      f"{100 * entry['density']:.1f}%"])
+    simple_table(table, ["Pool", "Channels", "Units", "After scan (um2)", "Placeable (um2)", "Density"], lines)
+    lines = []
     for row in rows:
         x1, y1, x2, y2 = row["box"]
         channel = row["channel"]
         if channel == "W":
-            pieces = [f"{piece}: {ratios[piece][0]} / {ratios[piece][1]:.0f}" for piece in ratios if piece.startswith("W.")]
-        elif channel in ratios:
-            pieces = [f"{ratios[channel][0]} / {ratios[channel][1]:.0f}"]
+            crossing = ", ".join(f"{piece} {ratios[piece][0]} / {ratios[piece][1]:.0f}" for piece in ratios
+                                 if piece.startswith("W."))
+        elif channel in ratios and ratios[channel][0]:
+            count, tracks = ratios[channel]
+            crossing = f"{count} / {tracks:.0f} ({100 * count / tracks:.0f}%)"
         else:
-            pieces = []
-        units_text = ", ".join(label + (" (estimate)" if label == "solver" and units["solver"]["estimate"] else "")
-                               for label, _ in row["contents"]) or (f"shares {row['pool']}" if row["pool"] != "none" else "none")
-        table.write(f"   * - {channel}\n" + cell(f"{x2 - x1:.1f} x {y2 - y1:.1f}") + cell(f"{row['placeable']:,.0f}") +
-                    cell(units_text) + cell(f"{100 * row['density']:.1f}%" if row["pool"] != "none" else "") +
-                    cell(", ".join(pieces) or "none"))
-    table.write("\n")
+            crossing = ""
+        lines.append([channel, f"{x2 - x1:.1f} x {y2 - y1:.1f}", f"{row['placeable']:,.0f}", row["pool"], crossing])
+    simple_table(table, ["Channel", "Size (um)", "Placeable (um2)", "Pool", "Crossing / free tracks"], lines)
 
 
 if __name__ == "__main__":
