@@ -25,6 +25,7 @@ foreach inst [$block getInsts] {
         dict set macro_insts $lane$part $inst
     } elseif {[regexp {coef} [$inst getName]]} {
         dict set macros coef [$inst getBBox]
+        dict set macro_insts coef $inst
     }
 }
 if {[dict size $macros] != 9} {
@@ -142,9 +143,12 @@ foreach lane [dict keys $boxes] {
     set group [odb::dbGroup_create $region $name]
     set members 0
 
-    # Put the lane's own macros in its group too, because the placer takes a region as its bounding box and
-    # sees as fixed only the group's own fixed cells; without them it spread 23,358 cells over the macros
-    if {$lane ne "solver"} {
+    # Put the macros inside the region's bounding box in its group too, because the placer takes a region as
+    # its bounding box and sees as fixed only the group's own fixed cells; without them it spread 23,358 cells
+    # over the macros, and 9,627 solver cells over the coefficient store below the slot
+    if {$lane eq "solver"} {
+        $group addInst [dict get $macro_insts coef]
+    } else {
         foreach part {i q} {
             $group addInst [dict get $macro_insts $lane$part]
         }
