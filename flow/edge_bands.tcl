@@ -15,7 +15,13 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set macro_bottom [expr {min($macro_bottom, [$box yMin])}]
     set macro_top [expr {max($macro_top, [$box yMax])}]
-    set grid_left [expr {min($grid_left, [$box xMin])}]
+
+    # Start the bands at the lane columns, which the write wraps cross; with turned macros the band over the
+    # solver's slot stays free, since global placement counts a partial blockage in full against a region
+    # whose bounding box it touches
+    if {[regexp {lane[^0-9/]*[0-9]+.*acc_} [$inst getName]]} {
+        set grid_left [expr {min($grid_left, [$box xMin])}]
+    }
 }
 set density $::env(ECA_EDGE_BAND_DENSITY)
 set north [odb::dbBlockage_create $block $grid_left $macro_top [$core xMax] [$core yMax]]

@@ -129,6 +129,14 @@ proc row_area {boxes} {
     return $area
 }
 
+# Hold only the solver and core control when ECA_UNIT_REGIONS is solver
+if {$::env(ECA_UNIT_REGIONS) eq "solver"} {
+    if {![dict exists $boxes solver]} {
+        error "unit_regions: the $arrangement arrangement has no solver region"
+    }
+    set boxes [dict create solver [dict get $boxes solver]]
+}
+
 # Make one region and group a unit, and put the unit's cells in it by name
 set density_limit 0.65
 foreach lane [dict keys $boxes] {
