@@ -778,6 +778,91 @@ with no met1 reserve left by the netlist's 4.9 m of wire. A routed
 layout needs a larger outline, signals on met5 or another arrangement,
 or a netlist with less wire, and that decision lies above the block.
 
+Turned arrangement
+~~~~~~~~~~~~~~~~~~
+
+The macros can also stand turned in five columns and two rows (2,082.7 x
+1,366.2 um of macros), which you select with ``ECA_ARRANGEMENT=turned``
+on make's command line. The 3 by 3 grid stays the default until a global
+route shows the turned arrangement better. Column 1 holds the
+coefficient store in row 2 and leaves row 1 empty, a 416.5 x 683.1 um
+slot beside the link strip for the solver and core control. Each of
+columns 2 to 5 holds one lane, its I macro in row 1 and its Q macro in
+row 2. ``flow/macro_place.tcl`` picks each orientation by turning the
+named pins to their faces:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Read data (``dout1``)
+     - Read address (``addr1[6:2]``, ``csb1``)
+     - Write port
+   * - lane I, row 1
+     - R270
+     - east face, lane gap
+     - south face, middle band
+     - north face and the upper west face
+   * - lane Q, row 2
+     - MXR90
+     - east face, lane gap
+     - north face, middle band
+     - south face and the lower west face
+   * - coefficient store
+     - MYR90
+     - west face, link strip
+     - south face
+     - north face (toward the solver) and the upper east face
+
+Each lane reads into the gap east of its column and runs its MAC there
+and in the middle band under its column. Its write wraps cross only the
+north or south channel over its own column, and the solver bus, the
+regressor broadcast and the lane status run along the middle band. The
+pins keep their places, because the readout pins already lie beside the
+store's read faces and the regressor bus beside the middle band.
+
+A turned macro is 683.1 um tall, exactly 99 route tiles, so a top edge
+0 to 1.6 um above a tile line puts the bottom edge there too. Each west
+edge lies 5.3 to 6.0 um above a tile line, so both long faces, which the
+lanes use, leave at least 5.3 um of their outer tiles free. The turned
+macros' met4 supply bars run along the met5 straps, so the macro grid
+must lay a met5 strap on every bar. With the grid of this plan every
+turned ``vccd1`` connects and no turned ``vssd1`` does, and
+``flow/check_placed.tcl`` fails on it.
+
+With the kit's heavier adjustments the channel plan scores the three
+arrangements as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Densest pool after scan
+     - Largest crossing share of free tracks
+     - Channels over the limits
+   * - 3 by 3 grid (``grid``)
+     - band B, 70.7%
+     - S, 86%
+     - 12
+   * - turned, a lane in each column (``turned``)
+     - solver, 64.4%
+     - N over each lane column, 62%
+     - none
+   * - turned, each lane's macros facing one gap (``paired``)
+     - solver, 69.1%
+     - N over each lane column, 62%
+     - 9
+
+Only the turned arrangement meets both limits, but it does not route
+better. After the tree and repair its global route left 109,716 of
+overflow against the grid's 76,244, with 3.41 m of placed wire against
+2.97 m, because a turned lane's pins lie on both long faces and its I and
+Q read data about 800 um apart, so its logic spreads along the whole
+column (``runs/place_17.rst``). The paired arrangement and regions that
+hold the units to their pools did worse still, so the grid stays the
+default.
+
 Pins
 ~~~~
 

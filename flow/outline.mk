@@ -3,7 +3,7 @@
 # 525126 um2 of cells at synthesis, utilization 45.81%
 export DIE_AREA = 0 0 2369.00 1583.04
 export CORE_AREA = 5.52 5.44 2363.48 1577.60
-# grid: 3 by 3 grid, R0, MX and MY, solver along band B (second freeze), over the limits in H1, V1.1, V1.2, V2.1, V2.2, V3.1, V3.2, B, V1.3, V2.3, V3.3, S
+# grid: 3 by 3 grid of the second freeze, R0, MX and MY, solver along band B, over the limits in H1, V1.1, V1.2, V2.1, V2.2, V3.1, V3.2, B, V1.3, V2.3, V3.3, S
 ECA_MACRO_COLUMNS_grid = 125.12 882.74 1640.36
 ECA_MACRO_ROWS_grid = 1123.36 625.60 32.64
 # turned: five turned columns by two rows, a lane in each column, solver in the west slot

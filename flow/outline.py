@@ -152,7 +152,7 @@ def lane_traffic(first, last, solver_bus=True):
 # Pools are channels that share one density; contents are (label, units, write stages added).
 ARRANGEMENTS = {
     "grid": {
-        "title": "3 by 3 grid, R0, MX and MY, solver along band B (second freeze)",
+        "title": "3 by 3 grid of the second freeze, R0, MX and MY, solver along band B",
         "turned": False,
         "columns": 3,
         "rows": 3,

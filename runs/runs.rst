@@ -634,3 +634,43 @@ Runs
      - 717,342 router violations after round 0
      - 687,882 (final, check_layout)
      - route_05
+   * - place 17 A, turned macros (five columns by two rows), tree and global route
+     - ce28309's flow files, ``ECA_ARRANGEMENT=turned``, 4 threads
+     - global route (10 rounds)
+     - -1.098 placed, -0.45 after the tree's repair (-2.254 at global route)
+     - -3.03 placed (-107.34 at global route)
+     - 0.05 after the tree's repair (-0.208 ff at global route)
+     - 109,716 after 10 rounds
+     - n/a
+     - 683,739 at global route
+     - place_17
+   * - place 17 B, turned, lane and solver regions
+     - 6378ac4, ``turned``, ``ECA_UNIT_REGIONS=1 ECA_EDGE_BAND_DENSITY=100``, 4 threads
+     - stopped in the tree's legalization (DPL-0036)
+     - -3.231 placed
+     - -54.99 placed
+     - 0.117 (ff, before the tree)
+     - n/a
+     - n/a
+     - n/a
+     - place_17
+   * - place 17 C, paired turned macros, tree and global route
+     - 6378ac4, ``ECA_ARRANGEMENT=paired``, 4 threads
+     - global route (10 rounds)
+     - -1.427 placed, -2.31 after the tree's repair (-4.146 at global route)
+     - -2.22 placed (-87.36 at global route)
+     - 0.05 after the tree's repair (-0.055 ff at global route)
+     - 116,615 after 10 rounds
+     - n/a
+     - 686,595 at global route
+     - place_17
+   * - place 17 D, turned, solver region, tree and global route
+     - 1639c77, ``turned``, ``ECA_UNIT_REGIONS=solver``, 4 threads
+     - global route (10 rounds)
+     - -2.644 placed, -0.27 after the tree's repair (-1.480 at global route)
+     - -71.61 placed (-109.51 at global route)
+     - 0.05 after the tree's repair (-0.637 ff at global route)
+     - 123,151 after 10 rounds
+     - n/a
+     - 678,314 at global route
+     - place_17
