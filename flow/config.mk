@@ -75,6 +75,9 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/gpl_pre.tcl
 # Lane regions are off: held in their columns (place 11), the lanes left the solver 67% of its free area
 # and the global route overflowed more (73,342 against 25,154 free)
+# With turned macros, solver holds only the solver and core control to their slot, and lane regions need
+# ECA_EDGE_BAND_DENSITY=100, because global placement counts a band in full against a region that touches it.
+# Neither routed better than no regions (place 17: 123,151 with the solver held against 109,716).
 export ECA_UNIT_REGIONS ?= 0
 export ECA_CHANNEL_BLOCKS ?= 0
 # Hold the north and south bands to a quarter of their rows, so they keep their tracks for the write wraps of

@@ -508,6 +508,8 @@ What failed or went unchecked
   lane 0 spilled into it.
 - The lane regions failed in the tree's legalization (DPL-0036 on
   ``u_ingest`` flops), so trial B has no global route.
+- The turned macros' west-edge tile rule follows from the top-edge rule
+  and was not tried against other offsets.
 - Detailed routing, antenna repair and sign-off were not run on any
   trial, and the track adjustments remain the kit's heavier ones until
   the measured figures are read from ``flow/grt_layers.tcl``.
