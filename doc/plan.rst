@@ -612,8 +612,11 @@ Channel plan
 ~~~~~~~~~~~~
 
 Each channel's units, density and crossing traffic are derived by
-``flow/outline.py``, which searches the channel widths on a grid (V1
-and V2 equal) and keeps the split closest to both limits:
+``flow/outline.py`` for every arrangement that it holds as data (macro
+slots, channels, the pools of channels that each unit fills and the
+signals that cross each channel). It searches the channel widths of an
+arrangement on a grid and keeps the split closest to both limits. The 3
+by 3 grid is kept at the widths of the second freeze:
 
 - Density is the units' area after scan over the row area of the
   channel, with halos and rows shorter than 14 um left out. The scan
@@ -629,10 +632,13 @@ and V2 equal) and keeps the split closest to both limits:
   saturation signals from the lanes to core control, and the regressor
   broadcast (29).
 - Free tracks are met2 and met4 across a vertical channel, met1 and met3
-  along a horizontal one, less the global-route adjustments of
-  ``flow/grt_layers.tcl`` and the tracks under the met4 straps and their
-  via stacks. Crossing signals may take at most 70% of them, to leave
-  the rest to the nets of the cells placed there (R14).
+  along a horizontal one, less the global-route adjustments and the
+  tracks under the met4 straps and their via stacks. Until the measured
+  adjustments are set, the script takes the kit's heavier ones (0.6,
+  0.45, 0.2 and 0.15 on met1 to met4), and the grid's share of each
+  layer is set in one place in the script. Both can be given on its
+  command line. Crossing signals may take at most 70% of the free
+  tracks, to leave the rest to the nets of the cells placed there (R14).
 
 With the solver at its estimate, the best 3 by 3 split is:
 
@@ -771,6 +777,91 @@ converges (10,786 violations after four rounds, mostly met1 shorts),
 with no met1 reserve left by the netlist's 4.9 m of wire. A routed
 layout needs a larger outline, signals on met5 or another arrangement,
 or a netlist with less wire, and that decision lies above the block.
+
+Turned arrangement
+~~~~~~~~~~~~~~~~~~
+
+The macros can also stand turned in five columns and two rows (2,082.7 x
+1,366.2 um of macros), which you select with ``ECA_ARRANGEMENT=turned``
+on make's command line. The 3 by 3 grid stays the default until a global
+route shows the turned arrangement better. Column 1 holds the
+coefficient store in row 2 and leaves row 1 empty, a 416.5 x 683.1 um
+slot beside the link strip for the solver and core control. Each of
+columns 2 to 5 holds one lane, its I macro in row 1 and its Q macro in
+row 2. ``flow/macro_place.tcl`` picks each orientation by turning the
+named pins to their faces:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Read data (``dout1``)
+     - Read address (``addr1[6:2]``, ``csb1``)
+     - Write port
+   * - lane I, row 1
+     - R270
+     - east face, lane gap
+     - south face, middle band
+     - north face and the upper west face
+   * - lane Q, row 2
+     - MXR90
+     - east face, lane gap
+     - north face, middle band
+     - south face and the lower west face
+   * - coefficient store
+     - MYR90
+     - west face, link strip
+     - south face
+     - north face (toward the solver) and the upper east face
+
+Each lane reads into the gap east of its column and runs its MAC there
+and in the middle band under its column. Its write wraps cross only the
+north or south channel over its own column, and the solver bus, the
+regressor broadcast and the lane status run along the middle band. The
+pins keep their places, because the readout pins already lie beside the
+store's read faces and the regressor bus beside the middle band.
+
+A turned macro is 683.1 um tall, exactly 99 route tiles, so a top edge
+0 to 1.6 um above a tile line puts the bottom edge there too. Each west
+edge lies 5.3 to 6.0 um above a tile line, so both long faces, which the
+lanes use, leave at least 5.3 um of their outer tiles free. The turned
+macros' met4 supply bars run along the met5 straps, so the macro grid
+must lay a met5 strap on every bar. With the grid of this plan every
+turned ``vccd1`` connects and no turned ``vssd1`` does, and
+``flow/check_placed.tcl`` fails on it.
+
+With the kit's heavier adjustments the channel plan scores the three
+arrangements as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Densest pool after scan
+     - Largest crossing share of free tracks
+     - Channels over the limits
+   * - 3 by 3 grid (``grid``)
+     - band B, 70.7%
+     - S, 86%
+     - 12
+   * - turned, a lane in each column (``turned``)
+     - solver, 64.4%
+     - N over each lane column, 62%
+     - none
+   * - turned, each lane's macros facing one gap (``paired``)
+     - solver, 69.1%
+     - N over each lane column, 62%
+     - 9
+
+Only the turned arrangement meets both limits, but it does not route
+better. After the tree and repair its global route left 109,716 of
+overflow against the grid's 76,244, with 3.41 m of placed wire against
+2.97 m, because a turned lane's pins lie on both long faces and its I and
+Q read data about 800 um apart, so its logic spreads along the whole
+column (``runs/place_17.rst``). The paired arrangement and regions that
+hold the units to their pools did worse still, so the grid stays the
+default.
 
 Pins
 ~~~~

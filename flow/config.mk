@@ -51,7 +51,10 @@ export ABC_AREA = 0
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS =
 
-# Floorplan: 3:2 outline at 46% of the free area and the macro grid, written by outline.py from the frozen netlist
+# Floorplan: 3:2 outline at 46% of the free area and the macro places, written by outline.py from the frozen netlist.
+# ECA_ARRANGEMENT picks the macro arrangement: grid (3 by 3, the second freeze's), turned (five turned columns by two
+# rows, solver in the west slot) or paired (as turned, each lane's two macros facing one gap).
+export ECA_ARRANGEMENT ?= grid
 include $(FLOW_DIR)/outline.mk
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
@@ -72,6 +75,9 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/gpl_pre.tcl
 # Lane regions are off: held in their columns (place 11), the lanes left the solver 67% of its free area
 # and the global route overflowed more (73,342 against 25,154 free)
+# With turned macros, solver holds only the solver and core control to their slot, and lane regions need
+# ECA_EDGE_BAND_DENSITY=100, because global placement counts a band in full against a region that touches it.
+# Neither routed better than no regions (place 17: 123,151 with the solver held against 109,716).
 export ECA_UNIT_REGIONS ?= 0
 export ECA_CHANNEL_BLOCKS ?= 0
 # Hold the north and south bands to a quarter of their rows, so they keep their tracks for the write wraps of
@@ -82,6 +88,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Buffer the ports with buf_4, since the smallest buffer that the tool picks is the slow clkdlybuf4s25_1
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/dpl_pre.tcl
+# Leave out the placement improver with turned macros: after a clean legalization it found 8,918 overlaps and
+# 7,236 cells off their sites and stopped on "bad optional access"
+ifneq ($(ECA_ARRANGEMENT),grid)
+export ENABLE_DPO = 0
+endif
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
@@ -100,6 +111,7 @@ export TNS_END_PERCENT = 100
 # Global route leaves overflow at this cell count (94,771 after ten rounds, with 85% of all tracks in use),
 # so the run carries it into detailed routing, and timing repair waits for the routed database.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 # No antenna repair while overflow is left: after inserting 3,530 diodes the router spent over 30 minutes, twice,
