@@ -8,7 +8,7 @@ FLOW_THREADS ?= 4
 ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && TMPDIR=/tmp $(MAKE) --no-print-directory \
     -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: flow-views flow-synth flow-outline flow-floorplan flow-place flow-place-report flow-checks flow-early flow-ci flow-clean \
+.PHONY: flow-views flow-synth flow-outline flow-floorplan flow-place flow-place-report flow-supply flow-checks flow-early flow-ci flow-clean \
     flow-cts flow-route flow-final
 
 flow-views:
@@ -33,8 +33,13 @@ flow-place-report: flow-place
 	PLACE_REPORT_DB=$(FLOW_RESULTS)/3_place.odb PLACE_REPORT_DIR=$(FLOW_REPORTS)/place \
 	    openroad -threads $(FLOW_THREADS) -no_init -exit flow/place_report.tcl
 
+# Check that every SRAM supply bar has vias to the grid of its net
+flow-supply: flow-floorplan
+	SUPPLY_DB=$(FLOW_RESULTS)/2_floorplan.odb openroad -threads $(FLOW_THREADS) -no_init -exit flow/check_supply.tcl
+
 flow-checks: flow-place
 	openroad -threads $(FLOW_THREADS) -no_init -exit flow/check_placed.tcl
+	SUPPLY_DB=$(FLOW_RESULTS)/3_place.odb openroad -threads $(FLOW_THREADS) -no_init -exit flow/check_supply.tcl
 	openroad -python -exit flow/check_targets.py
 
 flow-early: flow-place
