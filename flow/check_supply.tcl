@@ -92,7 +92,7 @@ foreach inst [$block getInsts] {
             puts "check_supply: FAIL [$inst getName] ([$inst getOrient]) $pin_name $where: no via to [$net getName]"
             incr failures
         } else {
-            puts "check_supply: [$inst getName] ([$inst getOrient]) $pin_name $where: $vias vias, $cuts cuts"
+            puts "check_supply: [$inst getName] ([$inst getOrient]) $pin_name $where: vias $vias, cuts $cuts"
         }
     }
 }
