@@ -153,7 +153,11 @@ and five rounds, gives:
 The grid gives back 9.4% of the tracks (16.6% of met2 and 18.7% of met4).
 The overflow falls by 28%. Most of what remains lies over the macros,
 where no track exists (19,143 and 17,050 in the congestion report's
-tiles, against 1,885 and 1,382 in H1 and 812 and 510 in band B).
+tiles, against 1,885 and 1,382 in H1 and 812 and 510 in band B). The
+placement of commit 7f0ce32, whose flow differs from route 04's only in
+the grid, gives 18,870 with the same settings (met1 6,251, met2 9,848,
+met3 1,653, met4 1,118), because its routability-driven placement sees
+the new capacities.
 
 Tracks per channel
 ------------------
@@ -366,7 +370,11 @@ Not checked
   files.odb: there is no file .../6_final.odb``). The drop of the next
   routed run is open.
 - Detailed routing was not run. The met2 straps cover the cells under
-  them, whose pins then have met1 alone to reach a via.
+  them, whose pins then have met1 alone to reach a via. On the placement
+  of commit 7f0ce32, 3,210 cells with 5,301 signal pins lie partly under
+  a strap. A placement blockage under each pair would keep them out, at
+  the cost of about 24,000 um2 of rows (2.1% of the free area, and 5%
+  of a 74.5 um gap).
 - The SRAM current is drawn at one point per pin, so the via4 figure
   above is the analysis's, not the macro's.
 - The turned floorplan was built by hand for these tests, with no
