@@ -271,10 +271,11 @@ Current density
 ---------------
 
 The kit gives its limits in the technology LEF
-(``sky130_fd_sc_hd__nom.tlef``, ``DCCURRENTDENSITY AVERAGE``), for a
-junction at 90 C. The sign-off corner is at 100 C, and the kit gives no
-figure for it, so a margin below the 90 C limit is kept. The worst
-segment of each kind, with sign-off's SRAM power:
+(``$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef``,
+``DCCURRENTDENSITY AVERAGE``), for a junction at 90 C. The sign-off
+corner is at 100 C, for which the kit gives no figure, so the shares
+below are against the 90 C limits and the margin that the 10 C take is
+not known. The worst segment of each kind, with sign-off's SRAM power:
 
 .. list-table::
    :header-rows: 1
@@ -319,12 +320,11 @@ With 6 mW for each SRAM the same via4 carries 4.04 mA (2.02 mA a cut,
 81%). This figure comes from how the analysis draws an SRAM's current:
 it takes it at one point of each supply pin, the middle of a bar, and
 joins the macro's bars through that point. The via4 nearest it carries
-most of the macro's current, and current that crosses the macro from
-one bar to the other on top. The
-previous grid read 2.16 mA on the one-cut via4 at its worst SRAM bar
-(87%). Spread over the 12 via4 cuts that join each SRAM's VDD bars, the
-macro's 6.6 mA is 0.55 mA a cut (22%). The met4 bar itself reads 4.33
-mA/um (64%) next to that point.
+most of the macro's current, and current that crosses the macro from one
+bar to the other on top. The previous grid read 2.16 mA on the one-cut
+via4 at its worst SRAM bar (87%). Spread over the 12 via4 cuts that join
+each SRAM's VDD bars, the macro's 6.6 mA is 0.55 mA a cut (22%). The
+met4 bar itself reads 4.33 mA/um (64%) next to that point.
 
 Turned macros
 -------------
@@ -373,8 +373,8 @@ Not checked
   them, whose pins then have met1 alone to reach a via. On the placement
   of commit 7f0ce32, 3,210 cells with 5,301 signal pins lie partly under
   a strap. A placement blockage under each pair would keep them out, at
-  the cost of about 24,000 um2 of rows (2.1% of the free area, and 5%
-  of a 74.5 um gap).
+  the cost of about 24,000 um2 of rows (2.1% of the free area, and 6%
+  of the rows of a 74.5 um gap).
 - The SRAM current is drawn at one point per pin, so the via4 figure
   above is the analysis's, not the macro's.
 - The turned floorplan was built by hand for these tests, with no
