@@ -374,7 +374,13 @@ Not checked
   of commit 7f0ce32, 3,210 cells with 5,301 signal pins lie partly under
   a strap. A placement blockage under each pair would keep them out, at
   the cost of about 24,000 um2 of rows (2.1% of the free area, and 6%
-  of the rows of a 74.5 um gap).
+  of the rows of a 74.5 um gap). The router's ``pin_access`` gives the
+  same figures with either grid on route 04's placement (680 unique cell
+  patterns, 8 pins without an access point), so it does not see the
+  straps above a cell, and these pins stay unchecked until detailed
+  routing.
+- The grid's own shapes were checked for connection (``check_power_grid``
+  and the analysis) but not against the DRC deck, which needs a GDS.
 - The SRAM current is drawn at one point per pin, so the via4 figure
   above is the analysis's, not the macro's.
 - The turned floorplan was built by hand for these tests, with no
