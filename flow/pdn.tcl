@@ -62,6 +62,15 @@ foreach x $straps {
     add_pdn_stripe -grid core_grid -layer met2 -width 1.6 -spacing 0.6 -pitch 10.0 -number_of_straps 1 \
         -offset [format %.3f [expr {$x - $core_x1 - 1.1}]]
 }
+
+# Keep cells out from under each strap pair, since a met1 pin there has no way up to met2
+foreach x $straps {
+    set blockage_x1 [expr {round(($x - 1.1 - 0.46) * $dbu)}]
+    set blockage_x2 [expr {round(($x + 2.7 + 0.46) * $dbu)}]
+    odb::dbBlockage_create $block $blockage_x1 [$core yMin] $blockage_x2 [$core yMax]
+}
+puts "pdn: [llength $straps] met2 strap pairs, each over a placement blockage"
+
 add_pdn_stripe -grid core_grid -layer met5 -width 3.2 -pitch 122.4 -offset 61.2 -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {met1 met2}
 add_pdn_connect -grid core_grid -layers {met2 met5}
