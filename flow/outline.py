@@ -46,14 +46,26 @@ GAP_WANTED = 60.0
 DENSITY_LIMIT = 0.65
 TRAFFIC_LIMIT = 0.7
 
-# Routing: pitch and direction of met1 to met4, global-route adjustment (grt_pre.tcl), share taken by the grid.
+
+def layer_adjustments(path=os.path.join(PROJECT, "flow", "grt_layers.tcl")):
+    """Global-route adjustment of met1 to met4, as grt_layers.tcl sets them"""
+    pattern = r"^\s*set_global_routing_layer_adjustment\s+(met[1-4])\s+([0-9.]+)\s*$"
+    found = {layer: float(value) for layer, value in re.findall(pattern, open(path).read(), re.M)}
+    missing = [layer for layer in ("met1", "met2", "met3", "met4") if layer not in found]
+    if missing:
+        sys.exit(f"outline: {path} sets no global-route adjustment for {', '.join(missing)}")
+    return found
+
+
+# Routing: pitch and direction of met1 to met4, global-route adjustment (grt_layers.tcl), share taken by the grid.
 # Met4 straps are pairs of 1.6 um at 27.14 um, each blocking about three met4 tracks and four met2 tracks with
 # its via stacks down to the rails.
+ADJUSTMENTS = layer_adjustments()
 LAYERS = {
-    "met1": {"pitch": 0.34, "direction": "horizontal", "adjustment": 0.45, "grid": 0.30},
-    "met2": {"pitch": 0.46, "direction": "vertical", "adjustment": 0.35, "grid": 8 / 59.0},
-    "met3": {"pitch": 0.68, "direction": "horizontal", "adjustment": 0.10, "grid": 0.0},
-    "met4": {"pitch": 0.92, "direction": "vertical", "adjustment": 0.10, "grid": 6 / 29.5},
+    "met1": {"pitch": 0.34, "direction": "horizontal", "adjustment": ADJUSTMENTS["met1"], "grid": 0.30},
+    "met2": {"pitch": 0.46, "direction": "vertical", "adjustment": ADJUSTMENTS["met2"], "grid": 8 / 59.0},
+    "met3": {"pitch": 0.68, "direction": "horizontal", "adjustment": ADJUSTMENTS["met3"], "grid": 0.0},
+    "met4": {"pitch": 0.92, "direction": "vertical", "adjustment": ADJUSTMENTS["met4"], "grid": 6 / 29.5},
 }
 
 # Crossing traffic in signals: each macro's write wrap (din0, wmask0, addr0, csb0, web0 and addr1[8:7]),
