@@ -9,7 +9,7 @@ ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && TMPDIR=/tmp $(MAKE) --no-prin
     -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_THREADS)
 
 .PHONY: flow-views flow-synth flow-outline flow-floorplan flow-place flow-place-report flow-checks flow-early flow-ci flow-clean \
-    flow-cts flow-route flow-final
+    flow-cts flow-route flow-final flow-tracks
 
 flow-views:
 	python3 flow/make_views.py build/views
@@ -50,6 +50,27 @@ flow-route: flow-cts
 
 flow-final: flow-route
 	$(ORFS) finish
+
+# Track capacity trial: cut a window from the tree database and route it at each set of layer adjustments.
+# It reads the guides of the flow's global route. TRACK_SETS holds sets in braces, and with TRACK_DETAIL=1 the
+# last set is also routed in detail and its track use reported.
+TRACK_WORK := $(FLOW_WORK)/tracks
+TRACK_NAME ?= h1
+TRACK_WINDOW ?= 962.32 1042.14 1505.12 1123.36
+TRACK_SHARE ?= 1
+TRACK_SETS ?= {0.25 0.20 0.10 0.10} {0.6 0.45 0.2 0.15}
+TRACK_DETAIL ?= 0
+TRACK_CONGESTION ?= 0
+
+flow-tracks:
+	mkdir -p $(TRACK_WORK)
+	TRACK_SOURCE=$(FLOW_RESULTS)/4_cts.odb TRACK_GUIDES=$(FLOW_RESULTS)/route.guide TRACK_WINDOW="$(TRACK_WINDOW)" \
+	    TRACK_SHARE=$(TRACK_SHARE) TRACK_OUTPUT=$(TRACK_WORK)/$(TRACK_NAME).odb openroad -python -exit flow/track_window.py
+	TRACK_DB=$(TRACK_WORK)/$(TRACK_NAME).odb TRACK_SETS="$(TRACK_SETS)" TRACK_DETAIL=$(TRACK_DETAIL) \
+	    TRACK_CONGESTION=$(TRACK_CONGESTION) TRACK_DIR=$(TRACK_WORK)/$(TRACK_NAME) TRACK_THREADS=$(FLOW_THREADS) \
+	    openroad -no_init -exit flow/track_trial.tcl
+	if [ "$(TRACK_DETAIL)" = 1 ]; then \
+	    TRACK_ROUTED=$(TRACK_WORK)/$(TRACK_NAME)/routed.odb openroad -python -exit flow/track_use.py; fi
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
