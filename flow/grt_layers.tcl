@@ -1,10 +1,12 @@
 # Global-route layer adjustments
 
-# Reserve a quarter of met1 and a fifth of met2 for pin access and the rails, and a tenth of met3 and met4.
-# On place 09's database the first five rounds left 51,270 of overflow with 0.45 and 0.35 on met1 and met2,
-# 56,314 after thirty rounds, 28,593 with the kit's 0.2 on every layer and 25,154 with these figures (place 11).
-# They are set before global routing only, because the placer reads them too and then inflates cells.
-set_global_routing_layer_adjustment met1 0.25
+# Set from the track trial (runs/tracks_01.rst). A 543 um stretch of band H1 routed clean in detail with no
+# adjustment and with these figures, and in its densest tiles the router used 67% to 76% of the met1 tracks,
+# 62% to 65% of met2 and 90% of met3, against the 67%, 87% and 94% that global route counts as free.
+# Band B globally routed clean with no adjustment still had 12,865 violations after four detailed rounds, and
+# with these figures its global route overflows instead. Met4 was never loaded past 30% there, so its figure is
+# not measured. They are set before global routing only, because the placer reads them too and then inflates cells.
+set_global_routing_layer_adjustment met1 0.10
 set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10

@@ -18,6 +18,15 @@ columns = (die.xMax() - die.xMin()) // TILE
 rows = (die.yMax() - die.yMin()) // TILE
 
 
+# Find the tile of a position, the last tile taking the remainder as global route's grid does
+def tile_of(position, low, tiles):
+    return min((position - low) // TILE, tiles - 1)
+
+
+def tile_length(index, tiles, span):
+    return span - (tiles - 1) * TILE if index == tiles - 1 else TILE
+
+
 # Count the tracks of each layer that run through each tile row or column
 def tracks_per_tile(layer):
     grid = block.findTrackGrid(tech.findLayer(layer))
@@ -27,31 +36,35 @@ def tracks_per_tile(layer):
     tiles = rows if horizontal else columns
     result = [0] * tiles
     for index in range(count):
-        tile = (origin + index * step - low) // TILE
-        if 0 <= tile < tiles:
-            result[tile] += 1
+        position = origin + index * step
+        if position >= low:
+            result[tile_of(position, low, tiles)] += 1
     return horizontal, result
 
 
 # Add a wire's length to the tiles that it runs through, split at tile edges
-def add_wire(lengths, box):
+def add_wire(lengths, box, along_x):
     x0, y0, x1, y1 = box
-    along_x = x1 - x0 >= y1 - y0
     start, end = (x0, x1) if along_x else (y0, y1)
     fixed = (y0 + y1) // 2 if along_x else (x0 + x1) // 2
     origin = die.xMin() if along_x else die.yMin()
+    tiles = columns if along_x else rows
     position = start
     while position < end:
-        tile = (position - origin) // TILE
-        stop = min(end, origin + (tile + 1) * TILE)
-        column, row = (tile, (fixed - die.yMin()) // TILE) if along_x else ((fixed - die.xMin()) // TILE, tile)
-        if 0 <= column < columns and 0 <= row < rows:
-            lengths[(column, row)] = lengths.get((column, row), 0) + stop - position
+        tile = tile_of(position, origin, tiles)
+        stop = end if tile == tiles - 1 else min(end, origin + (tile + 1) * TILE)
+        if along_x:
+            column, row = tile, tile_of(fixed, die.yMin(), rows)
+        else:
+            column, row = tile_of(fixed, die.xMin(), columns), tile
+        lengths[(column, row)] = lengths.get((column, row), 0) + stop - position
         position = stop
 
 
-# Walk the signal wires
+# Walk the signal wires. Only wires in the layer's own direction are counted, as global route counts them;
+# the short wrong-way stubs of pin access are left out.
 lengths = {layer: {} for layer in LAYERS}
+horizontal_layers = {layer for layer in LAYERS if tech.findLayer(layer).getDirection() == "HORIZONTAL"}
 path = odb.dbWirePath()
 shape = odb.dbWirePathShape()
 for net in block.getNets():
@@ -62,9 +75,13 @@ for net in block.getNets():
     while paths.getNextPath(path):
         while paths.getNextShape(shape):
             item = shape.shape
-            if item.isVia() or shape.layer.getName() not in LAYERS:
+            name = shape.layer.getName()
+            if item.isVia() or name not in LAYERS:
                 continue
-            add_wire(lengths[shape.layer.getName()], (item.xMin(), item.yMin(), item.xMax(), item.yMax()))
+            box = (item.xMin(), item.yMin(), item.xMax(), item.yMax())
+            along_x = box[2] - box[0] > box[3] - box[1]
+            if along_x == (name in horizontal_layers):
+                add_wire(lengths[name], box, along_x)
 
 # Report each layer's use of its tracks over the window and in its densest tiles
 print(f"track_use: {os.environ['TRACK_ROUTED']}, {columns} x {rows} tiles of {TILE / dbu} um")
@@ -75,11 +92,14 @@ for layer in LAYERS:
     shares = []
     for column in range(columns):
         for row in range(rows):
-            capacity = tracks[row if horizontal else column] * TILE
+            if horizontal:
+                capacity = tracks[row] * tile_length(column, columns, die.dx())
+            else:
+                capacity = tracks[column] * tile_length(row, rows, die.dy())
             shares.append(lengths[layer].get((column, row), 0) / capacity)
     shares.sort()
     total = sum(lengths[layer].values())
-    capacity = sum(tracks) * TILE * (columns if horizontal else rows)
+    capacity = sum(tracks) * (die.dx() if horizontal else die.dy())
     picks = [shares[min(len(shares) - 1, int(fraction * len(shares)))] for fraction in (0.5, 0.9, 0.98)]
     edges = sum(tracks) * ((columns if horizontal else rows) - 1)
     print(f"track_use: {layer:6} {edges:7} {total / dbu:10.0f} {100 * total / capacity:6.1f}%"
