@@ -53,6 +53,16 @@ WEST_MIN = 23.2
 DENSITY_LIMIT = 0.65
 TRAFFIC_LIMIT = 0.7
 
+def layer_adjustments(path=os.path.join(PROJECT, "flow", "grt_layers.tcl")):
+    """Global-route adjustment of met1 to met4, as grt_layers.tcl sets them"""
+    pattern = r"^\s*set_global_routing_layer_adjustment\s+(met[1-4])\s+([0-9.]+)\s*$"
+    found = {layer: float(value) for layer, value in re.findall(pattern, open(path).read(), re.M)}
+    missing = [layer for layer in ("met1", "met2", "met3", "met4") if layer not in found]
+    if missing:
+        sys.exit(f"outline: {path} sets no global-route adjustment for {', '.join(missing)}")
+    return found
+
+
 # Routing layers: pitch and preferred direction
 LAYERS = {
     "met1": (0.34, "horizontal"),
@@ -61,12 +71,12 @@ LAYERS = {
     "met4": (0.92, "vertical"),
 }
 
-# Global-route layer adjustments, the kit's heavier figures until measured ones are set
-ADJUSTMENTS = {"met1": 0.6, "met2": 0.45, "met3": 0.2, "met4": 0.15}
+# Global-route layer adjustments, as the track trial set them in grt_layers.tcl
+ADJUSTMENTS = layer_adjustments()
 
-# Share of each layer's tracks that the power grid takes: the met1 rails, and the met4 straps (pairs of
-# 1.6 um at 27.14 um), each blocking about three met4 tracks and four met2 tracks with its via stacks
-GRID_SHARE = {"met1": 0.30, "met2": 8 / 59.0, "met3": 0.0, "met4": 6 / 29.5}
+# Share of each layer's tracks that the power grid takes along a channel: the met1 rails, the met2 strap pairs
+# in the vertical channels and the strap stacks, as grid_tracks.tcl measured them (runs/grid_01.rst)
+GRID_SHARE = {"met1": 0.30, "met2": 0.059, "met3": 0.001, "met4": 0.006}
 
 # Crossing traffic in signals: each macro's write wrap (din0, wmask0, addr0, csb0, web0 and addr1[8:7]),
 # the solver's shared lane bus, the controller pins from their flops at the north end of the west strip to
@@ -78,6 +88,7 @@ CONTROLLER_PINS = 22
 LANE_STATUS = 28
 BROADCAST = 29
 COEF_WRITE = 47
+
 
 def master_areas(path):
     text = open(path).read()
