@@ -8,6 +8,8 @@ set core [$block getCoreArea]
 set macro_bottom [$core yMax]
 set macro_top [$core yMin]
 set grid_left [$core xMax]
+set macro_left [$core xMax]
+set macro_rows {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -15,6 +17,8 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set macro_bottom [expr {min($macro_bottom, [$box yMin])}]
     set macro_top [expr {max($macro_top, [$box yMax])}]
+    set macro_left [expr {min($macro_left, [$box xMin])}]
+    lappend macro_rows [list [$box yMin] [$box yMax]]
 
     # Start the bands at the lane columns, which the write wraps cross; with turned macros the band over the
     # solver's slot stays free, since global placement counts a partial blockage in full against a region
@@ -30,3 +34,28 @@ set south [odb::dbBlockage_create $block $grid_left [$core yMin] [$core xMax] $m
 $south setMaxDensity $density
 puts [format "edge_bands: north and south bands held to %s%% from x %.2f, y above %.2f and below %.2f um" \
     $density [expr {double($grid_left) / $dbu}] [expr {double($macro_top) / $dbu}] [expr {double($macro_bottom) / $dbu}]]
+
+# Cap the west strip, where the link logic meets lane 0 and the solver's west end
+if {[info exists ::env(ECA_WEST_STRIP_DENSITY)] && $::env(ECA_WEST_STRIP_DENSITY) < 100} {
+    set west [odb::dbBlockage_create $block [$core xMin] [$core yMin] $macro_left [$core yMax]]
+    $west setMaxDensity $::env(ECA_WEST_STRIP_DENSITY)
+    puts [format "edge_bands: west strip held to %s%% up to x %.2f um" $::env(ECA_WEST_STRIP_DENSITY) \
+        [expr {double($macro_left) / $dbu}]]
+}
+
+# Cap the bands between macro rows, which otherwise fill with the lanes and the solver while the edge
+# bands stay nearly empty
+if {[info exists ::env(ECA_BAND_DENSITY)] && $::env(ECA_BAND_DENSITY) < 100} {
+    set macro_rows [lsort -integer -index 0 [lsort -unique $macro_rows]]
+    foreach lower [lrange $macro_rows 0 end-1] upper [lrange $macro_rows 1 end] {
+        set band_bottom [lindex $lower 1]
+        set band_top [lindex $upper 0]
+        if {$band_top <= $band_bottom} {
+            continue
+        }
+        set band [odb::dbBlockage_create $block $macro_left $band_bottom [$core xMax] $band_top]
+        $band setMaxDensity $::env(ECA_BAND_DENSITY)
+        puts [format "edge_bands: band from y %.2f to %.2f um held to %s%%" [expr {double($band_bottom) / $dbu}] \
+            [expr {double($band_top) / $dbu}] $::env(ECA_BAND_DENSITY)]
+    }
+}
