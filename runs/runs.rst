@@ -634,3 +634,13 @@ Runs
      - 717,342 router violations after round 0
      - 687,882 (final, check_layout)
      - route_05
+   * - tracks 01, band windows of route 04's tree database routed at several layer adjustments
+     - d752239's database, trial scripts of 2fcecc0, 2 threads
+     - detailed route of the windows
+     -
+     -
+     -
+     - H1 at 30% of its traffic: 0 at none and at 0.10 0.20 0.10 0.10, 51 at the old figures; band B: 0 at none
+     - H1: 0 at none, at 0.10 0.20 0.10 0.10 and (own nets only) at the old figures; band B: 10,961 router violations after round 4, stopped
+     -
+     - tracks_01
