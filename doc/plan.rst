@@ -513,7 +513,7 @@ Budgets
      - counted at the first synthesis
    * - static IR drop
      - 3% per rail
-     - grid sized for about 2%
+     - grid sized for about 1.5% (1.32% on route 04's placement)
    * - hold buffers
      - under 8% of cell area
      - measured at each stage
@@ -876,13 +876,35 @@ hand-off.
 Power grid
 ----------
 
-Each standard-cell row has met1 rails. Met4 straps (1.6 um, 27.14 um
-pitch) run in the channels and met5 straps (1.6 um, 13.6 um pitch) cross
-the whole block, so both nets cross even the 14 um rows of the north and
-south channels. A macro grid joins the met5 straps to each SRAM's met4
-``vccd1`` and ``vssd1`` pins. The block is fed at the west and east ends of
-its met5 straps, where the chip grid joins. The drop budget is 3% of 1.60 V
-(48 mV) per rail at ss_100C_1v60 with 6 mW per macro.
+The grid is sized to its drop budget rather than to the rows, so that it
+takes as few routing tracks as it can. Each standard-cell row has met1
+rails. A pair of met2 straps (1.6 um, 0.6 um apart) runs down the middle
+of every column that no macro covers, found from the placed macros, with
+more pairs wherever a stretch between them is wider than 800 um, so no
+rail runs more than 400 um to a strap. Each rail meets a strap with one
+via1 array. Met5 straps of 3.2 um, 122.4 um apart per net, cross the whole
+block, and a via stack joins a met2 strap to met5 only where the two
+cross. No channel carries a met4 strap, and no rail carries a via stack
+above met2. Cells are kept out from under each strap pair by a placement
+blockage, since a met1 pin there has no way up to met2.
+
+A macro grid joins the met5 straps to each SRAM's met4 ``vccd1`` and
+``vssd1`` bars. An SRAM turned R90 or R270 has its bars along met5, so the
+grid lays a met5 strap on every bar of a turned macro, from edge to edge.
+``flow/check_supply.tcl`` (``make flow-supply``, and part of ``make
+flow-checks``) fails unless every supply bar of every SRAM has a via of
+its own net.
+
+The block is fed at the west and east ends of its met5 straps, where the
+chip grid joins. The drop budget is 3% of 1.60 V (48 mV) per rail at
+ss_100C_1v60 with 6 mW per macro, and the grid is sized for about 1.5%.
+On route 04's placement it reads 1.32% on VDD and 1.25% on VSS with 6 mW
+per SRAM and the logic's sign-off power, where the previous grid (met4
+straps every 27.14 um, each tied to every rail by a via stack) read
+0.22%. It gives global route 9.4% more tracks (met2 16.6%, met4 18.7%).
+The current densities are within the limits of the kit's technology LEF
+except at the via4 cuts on an SRAM bar, where the analysis draws the
+macro's whole current through one point (``runs/grid_01.rst``).
 
 Clock tree and scan
 -------------------

@@ -80,9 +80,13 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/gpl_pre.tcl
 # Neither routed better than no regions (place 17: 123,151 with the solver held against 109,716).
 export ECA_UNIT_REGIONS ?= 0
 export ECA_CHANNEL_BLOCKS ?= 0
-# Hold the north and south bands to a quarter of their rows, so they keep their tracks for the write wraps of
-# rows 1 and 3 (100 turns it off; place 15: overflow 40,159 to 33,653, and 528 and 552 to 18 and 34 in the bands themselves)
-export ECA_EDGE_BAND_DENSITY ?= 25
+# Spread the rows evenly over the channels in global placement (100 turns a cap off). With the sized grid and
+# the north and south bands held to 25%, the west strip filled to 85.9% and the bands to 79%, while the edge
+# bands held 20% (attempt 01, 56,473 overflow). Held as below, no channel but the gaps passes 70% and global
+# route leaves 41,528 (attempt 04). The edge bands keep room for the write wraps of rows 1 and 3.
+export ECA_EDGE_BAND_DENSITY ?= 50
+export ECA_WEST_STRIP_DENSITY ?= 60
+export ECA_BAND_DENSITY ?= 68
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Buffer the ports with buf_4, since the smallest buffer that the tool picks is the slow clkdlybuf4s25_1
