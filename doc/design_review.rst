@@ -9,7 +9,9 @@ the change made, and the test or run that covers it. Rows S1 to S5 come
 from a second reading of the plan, made after the first fixes. Rows R13 to
 R16 come from the review of the solver's change to factorization in place
 in the lane macros, made after the first layout, together with the outline
-derived again at 46%.
+derived again at 46%. Rows R17 to R21 come from the review of the routing
+change at the frozen outline (the plan, section Routing at the frozen
+outline).
 
 Test names are runs of the top-level testbench (``+test=NAME``) unless a
 file is given.
@@ -162,6 +164,62 @@ file is given.
      - ``swap_delay``: ten windows with a fixed echo, a start sent during
        each solve and the swap delayed by none, half and a whole window,
        the taps converging within two windows
+   * - R17
+     - The tree and repair took place 16's global-route overflow from
+       31,149 to 76,244, so an attempt judged at placement's global route
+       would not stay clean.
+     - serious
+     - Every attempt builds the clock tree and runs its repair before the
+       global route that judges it (``make flow-grt``), and ``make
+       flow-attempt-report`` reads that route.
+     - ``runs/attempt_00.rst`` (route 04 read by the report, 76,244),
+       ``runs/place_17.rst`` and ``runs/attempt_01.rst``, each after the
+       tree and repair
+   * - R18
+     - Routing-only vertical gaps cannot hold the solver: the block's
+       cells need about 954,000 of the 1,146,000 um2 free at 65%.
+     - serious
+     - Every arrangement keeps rows in its channels. The turned
+       arrangement (five columns by two rows, the solver in a west slot)
+       and a paired variant were scored by the channel plan and built.
+     - ``runs/place_17.rst``: turned 109,716 and paired 116,615 after the
+       tree and repair, against 76,244 for the 3 by 3 grid, because a
+       turned lane has pins on both long faces; the grid is kept
+   * - R19
+     - Turned R90 or R270, an SRAM's met4 supply bars run along the met5
+       straps and join them only by chance, and port 0's address is on
+       the west face.
+     - serious
+     - ``flow/pdn.tcl`` lays a met5 strap on every bar of a turned macro,
+       and ``flow/check_supply.tcl`` fails any SRAM bar without a via of
+       its net. The solver keeps its reads on port 1 (no RTL change).
+     - ``runs/grid_01.rst``: the check fails on all 36 bars without the
+       bar straps and passes with them on a turned floorplan, 6.0 to
+       13.7 mV per SRAM. Open: on place 17's turned floorplan 12 bars of
+       the row-1 macros still get no via
+   * - R20
+     - The channel plan scored with layer adjustments that the routing
+       change rejects, and without ``-allow_congestion`` a global route
+       with overflow gives no database.
+     - serious
+     - The adjustments are set from detailed routes of band windows and
+       the channel plan reads them from ``flow/grt_layers.tcl``. While
+       global route overflows, the flow keeps ``-allow_congestion`` and
+       two detailed-route rounds to build the best database.
+     - ``runs/tracks_01.rst`` (met1 0.10, met2 0.20, met3 0.10, met4
+       0.10), ``runs/attempt_01.rst`` (41,528 at best, so the capped
+       variant stays)
+   * - R21
+     - A third freeze that only cuts cells repeats a measured dead end,
+       since the outline shrinks with the netlist while the wraps and
+       buses stay.
+     - serious
+     - A third freeze aims at crossing signals per free track (the
+       solver's lane bus, the regressor broadcast and the wraps), scored
+       by the channel plan before the freeze.
+     - not run yet. The global routes of the sized grid, the measured
+       adjustments and the density caps still leave 41,528
+       (``runs/attempt_01.rst``), so this freeze is the next step
    * - S1
      - A swap during an open window made the visible taps change under the
        solve, so the same correction was applied twice.

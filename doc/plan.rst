@@ -632,12 +632,10 @@ by 3 grid is kept at the widths of the second freeze:
   saturation signals from the lanes to core control, and the regressor
   broadcast (29).
 - Free tracks are met2 and met4 across a vertical channel, met1 and met3
-  along a horizontal one, less the global-route adjustments and the
-  tracks under the met4 straps and their via stacks. Until the measured
-  adjustments are set, the script takes the kit's heavier ones (0.6,
-  0.45, 0.2 and 0.15 on met1 to met4), and the grid's share of each
-  layer is set in one place in the script. Both can be given on its
-  command line. Crossing signals may take at most 70% of the free
+  along a horizontal one, less the global-route adjustments, which the
+  script reads from ``flow/grt_layers.tcl``, and the share of each layer
+  that the sized grid takes (``runs/grid_01.rst``), set in one place in
+  the script. Both can be given on its command line. Crossing signals may take at most 70% of the free
   tracks, to leave the rest to the nets of the cells placed there (R14).
 
 With the solver at its estimate, the best 3 by 3 split is:
@@ -862,6 +860,54 @@ Q read data about 800 um apart, so its logic spreads along the whole
 column (``runs/place_17.rst``). The paired arrangement and regions that
 hold the units to their pools did worse still, so the grid stays the
 default.
+
+Routing at the frozen outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline rule, the second freeze's die and the layer rule stand, so
+routing is worked on through the routing settings, the power grid, the
+arrangement and, if those are not enough, the netlist's crossing
+traffic, in that order. Each attempt builds the clock tree and runs its
+repair before the global route that judges it (``make flow-grt``), since
+on place 16 the tree and repair took the overflow from 31,149 to 76,244.
+``make flow-attempt-report`` then gives the overflow by layer, over the
+macros and by channel, track use, wire by unit, density and crossing nets
+per channel, setup at ss with the kit's RC and with met1 to met3
+capacitance raised by 12%, and the two pictures.
+
+- Track capacity. The global-route adjustments are set from detailed
+  routes of windows cut from band H1 and band B (``runs/tracks_01.rst``):
+  met1 0.10, met2 0.20, met3 0.10 and met4 0.10. The kit's figures (0.6,
+  0.45, 0.2, 0.15) overflow every window, and an H1 window that global
+  route passes at the chosen figures routes clean in detail.
+  ``flow/outline.py`` reads them from ``flow/grt_layers.tcl``.
+- Power grid. The grid is sized to about 1.5% of drop (section Power
+  grid), which gives global route 9.4% more tracks
+  (``runs/grid_01.rst``).
+- Arrangement. The channel plan scores the 3 by 3 grid, the macros
+  turned in five columns by two rows with the solver in a west slot, and
+  the same with each lane's macros facing one gap. The turned
+  arrangements score within the limits, but after the tree and repair
+  they leave 109,716 and 116,615 of overflow against the grid's 76,244,
+  because a turned lane has pins on both long faces and its I and Q read
+  data lie about 800 um apart (``runs/place_17.rst``). The plan's scores
+  count units' area and planned crossings, not each unit's own wire,
+  which is most of the demand. The 3 by 3 grid is kept
+  (``ECA_ARRANGEMENT=grid``).
+- Density. With the sized grid the west strip filled to 86% and the
+  bands to 79% while the edge bands held 20%. Global placement now holds
+  the bands between macro rows to 68%, the west strip to 60% and the edge
+  bands to 50% (``flow/edge_bands.tcl``).
+
+Together these take the overflow after the tree and repair from 76,244
+to 41,528 (``runs/attempt_01.rst``, attempt 04), two thirds of it still
+over the macros around the centre column, with 66% of all tracks in use.
+Global route therefore still overflows, and the flow keeps
+``-allow_congestion`` and two detailed-route rounds to build the best
+database. The next step is a third freeze that lowers the crossing
+signals per free track (the solver's lane bus, the regressor broadcast
+and the wraps), scored by the channel plan before the freeze, with the
+bit-exact model, the bench and its cases unchanged.
 
 Pins
 ~~~~
