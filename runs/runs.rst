@@ -694,3 +694,53 @@ Runs
      - H1: 0 at none, at 0.10 0.20 0.10 0.10 and (own nets only) at the old figures; band B: 10,961 router violations after round 4, stopped
      -
      - tracks_01
+   * - grid 01, the sized power grid rebuilt on route 04's placement
+     - d752239's placement, grid of 3884ebb, 3 threads
+     - global route (5 rounds) of the placement
+     -
+     -
+     -
+     - 22,213 (31,044 with the previous grid)
+     - n/a
+     - 1.32% / 1.25% static drop (VDD / VSS)
+     - grid_01
+   * - attempt 01, the sized grid
+     - b159286's flow with a2d493b's grid, 4 threads
+     - global route after the tree and repair (10 rounds)
+     - -4.880 (global-route parasitics; -6.195 with +12%)
+     - -88.09
+     - -0.01 after the tree's repair
+     - 56,473 (37,018 over macros)
+     - n/a
+     -
+     - attempt_01
+   * - attempt 02, the west strip held to 60%, edge bands 40%
+     - attempt 01 with 8ed649f's west-strip cap, 4 threads
+     - global route after the tree and repair (10 rounds)
+     - -1.511 (-2.129 with +12%)
+     - -420.97
+     - 0.05 after the tree's repair
+     - 42,956 (32,942 over macros)
+     - n/a
+     -
+     - attempt_01
+   * - attempt 03, measured adjustments and strap blockages
+     - 8ed649f, ``ECA_EDGE_BAND_DENSITY=40 ECA_WEST_STRIP_DENSITY=60``, 4 threads
+     - global route after the tree and repair (10 rounds)
+     - -3.843 (-4.970 with +12%)
+     - -118.65
+     - 0.05 after the tree's repair
+     - 50,979 (39,914 over macros)
+     - n/a
+     -
+     - attempt_01
+   * - attempt 04, the bands between macro rows held to 68%
+     - 8ed649f, ``ECA_EDGE_BAND_DENSITY=50 ECA_WEST_STRIP_DENSITY=60 ECA_BAND_DENSITY=68`` (9524bb9's defaults), 4 threads
+     - global route after the tree and repair (10 rounds)
+     - -0.905 (-1.554 with +12%)
+     - -16.69
+     - 0.02 after the tree's repair
+     - 41,528 (33,823 over macros)
+     - n/a
+     -
+     - attempt_01

@@ -46,9 +46,38 @@ against the base's -10.061 ns, where ECO 03 reached -68.923 ns (ECO 04,
 `runs/eco_04.rst`). The table below gives ECO 04 as the ECO level.
 
 The layout checks of both levels are open for one cause: at the
-specification's 46% inside the locked die cap, and with signals on met1
-to met4, the 3 by 3 arrangement does not route (Status below). Closing
-them needs a decision above the block.
+specification's 46% on the frozen die (now the die goal, 3,750,222
+um2), with signals on met1 to met4, global route overflows.
+
+## Routing at the frozen outline
+
+Since release 1.0 each routing attempt builds the clock tree and runs its
+repair before the global route that judges it (`make flow-grt`), and
+`make flow-attempt-report` measures it (the plan, section Routing at the
+frozen outline). On the frozen netlist and outline:
+
+- The global-route layer adjustments are set from detailed routes of
+  band windows (met1 0.10, met2 0.20, met3 0.10, met4 0.10,
+  `runs/tracks_01.rst`).
+- The power grid is sized to about 1.5% of static drop: met2 strap pairs
+  in the free columns and met5 straps at 122.4 um instead of met4 straps
+  tied to every rail. On route 04's placement it reads 1.32% / 1.25%
+  (VDD / VSS) and gives global route 9.4% more tracks
+  (`runs/grid_01.rst`).
+- Two arrangements of turned macros (five columns by two rows, the
+  solver in a west slot) score within the channel plan's limits but
+  overflow more than the 3 by 3 grid after the tree and repair (109,716
+  and 116,615 against 76,244, `runs/place_17.rst`), so the grid is kept.
+- Global placement holds the bands between macro rows to 68%, the west
+  strip to 60% and the edge bands to 50%.
+
+Together these take the overflow after the tree and repair from 76,244
+(route 04) to 41,528 (attempt 04 at 9524bb9, `runs/attempt_01.rst`), two
+thirds of it over the macros, with 66% of all tracks in use. The block
+still does not route, and the next step is a third freeze that lowers
+the crossing signals per free track. No database has been routed with
+these changes yet, so the layout figures in the table below are still
+route 04's.
 
 ## Status
 
@@ -120,9 +149,9 @@ its bench and the outline) have no ECO entry.
 | Equivalence, final netlist against RTL | equal | equal (with `scan_en` and `test_mode` at 0) | equal (with `scan_en` and `test_mode` at 0) | route 04, ECO 04 (`equiv`, `rtl`) |
 | Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 57,068 (speed script); 80,502 with the area script on 66328fd |  | `make flow-synth` |
 | Outline | 3:2 at 46%, fixed at freeze | 2,369.00 x 1,583.04 um die, 45.81% (second freeze, 9b0dde7) |  | `flow/outline.py`, `flow/check_targets.py` |
-| Channel density after scan | 65% (R15) | 18% to 78%; west strip 78.1%, H1 73.5%, V1.2 75.9% (open) |  | place 16 |
-| Global route | no overflow | 31,149 after 5 rounds, 19,766 over macros (open); none from 31% starting utilization, beyond the rules |  | place 16 |
-| Setup, func, ss, placement | >= 0, with 5% margin before detailed routing | +0.279 ns (-0.240 ns with met1 to met3 capacitance +12%), -1.270 ns at global route (open) |  | place 16 |
+| Channel density after scan | 65% (R15) | 50.7% to 94.2%: bands 70.1% and 64.1%, west strip 62.5%, gaps beside row 2 94.2% and 82.8% (open) |  | attempt 04 (`runs/attempt_01.rst`) |
+| Global route after the tree and repair | no overflow | 41,528 after 10 rounds, 33,823 over macros (open); route 04 76,244 |  | attempt 04, route 04 |
+| Setup, func, ss, before detailed routing | >= 0, within 5% of the period | -0.905 ns at global route after the tree and repair (-1.554 ns with met1 to met3 capacitance +12%) (open); place 16 +0.279 ns placed |  | attempt 04, place 16 |
 | Clock tree | balanced over flops and SRAM clock pins | tree step on place 14: no delay buffers, +0.001 ns and 1,816 hold buffers after repair; route 04: 52 delay buffers, insertion 5.118 ns mean (4.256 to 6.275 ns) at ss, SRAM clock pins 0.852 ns after the registers' mean | tree kept, no clock net rerouted; insertion 5.628 ns mean (4.549 to 7.901 ns) at ss with the late rules | place 14, route 04, ECO 04 (`check_layout.tcl`) |
 | Link port-register spread at ss | 366 ps from the mean | 274 ps on placement parasitics; 1,143 ps extracted on detoured clock routes (open) | 1,224 ps (open) | route 04, ECO 04 (`check_layout.tcl`, `clocks`) |
 | Shift-mode reset path at ss | >= 0 | -8.58 ns through the test-mode bypass; no path since the shift mode holds both resets high (worst of the group +9.48 ns) |  | OpenSTA on the tree of place 14 |
@@ -133,13 +162,13 @@ its bench and the outline) have no ECO entry.
 | Slew and capacitance | Liberty and SDC limits | 2,118 and 503 pins over at ss (open); none at the clock gates' SCE | 2,272 and 593 pins over at ss (open) | route 04, ECO 04 |
 | Clock-pin slew at tt | 150 ps | 1,544.8 ps on 453 pins (open) | 1,695.2 ps on 696 pins (open) | route 04, ECO 04 |
 | Power over the workload |  | 157.4 mW (estimate: typical-only SRAM views) | 160.0 mW (estimate) | route 04, ECO 04 |
-| Static IR drop | 3% | 0.303% VDD, 0.293% VSS (estimate: typical-only SRAM views) | 0.315% VDD, 0.304% VSS (estimate) | route 04, ECO 04 |
+| Static IR drop | 3% | 0.303% VDD, 0.293% VSS with the previous grid (estimate: typical-only SRAM views); sized grid 1.32% / 1.25% on route 04's placement (analysis, not yet signed off) | 0.315% VDD, 0.304% VSS (estimate) | route 04, ECO 04, `runs/grid_01.rst` |
 | Banned cells, ECO footprint | none; at most 5% of cells changed, macros and pins unmoved | | none; 827 of 63,212 cells (1.31%), macros and pins in place | ECO 04 (`eco/check_eco.tcl`, `frozen`) |
 
 Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`, with the
   in-place solver, its bus, latencies and schedule) and review table
-  (`doc/design_review.rst`, R1 to R16).
+  (`doc/design_review.rst`, R1 to R21).
 - Bit-exact reference model with the in-place storage view, and the
   schedule model with the RTL's macro latencies.
 - The in-place solver RTL, its three assertions (each seen to fire on a
@@ -166,24 +195,31 @@ Closed:
   `check_targets.py` the sign-off feed points to the flow's),
   `tests/scan/run_scan_shift.sh`, `tests/xcheck/run_xcheck.sh`, and the
   ECO's `eco/check_eco.tcl` and `eco/check_wires.tcl`, and `handoff/check_views.py`. Each was seen
-  to fail on a damaged input.
+  to fail on a damaged input. Since release 1.0 also `flow/check_supply.tcl`
+  (every SRAM supply bar joined to its grid, in `make flow-checks`),
+  seen to fail on a turned floorplan without the bar straps.
+- The power grid sized to its drop budget (1.32% / 1.25% on route 04's
+  placement, `runs/grid_01.rst`) and the global-route adjustments set
+  from the track trial (`runs/tracks_01.rst`).
 
 Open:
-- Routability (`runs/place_07.rst` to `runs/place_16.rst`). Lane
-  regions, empty gaps beside rows 1 and 2, a uniform density, turned
-  rows, gap buffers, wider gaps and the edge bands were tried at 46%;
-  only the edge bands were taken. The overflow is set by channel
-  capacity along the bands and the gaps, and the router then crosses a
-  macro rather than a full band. It is 8,803 at best on the die cap, and
-  global route ends clean only from 31% starting utilization. At 28%
-  detailed routing converges (10,786 violations after four rounds,
-  stopped for time). A layout that routes needs a larger outline,
-  signals on met5 or another arrangement, or less wire in the netlist.
-- Channel density after scan is over the 65% of R15 in the west strip,
-  H1 and V1.2 (place 16).
-- Setup at global route: -1.270 ns on place 16 in lane 1's product.
-  On place 14, lane 3's accumulate, the sequencer's operand select into
-  the MAC and lane 1's accumulate from its read capture led.
+- Routability at the frozen outline. The measured adjustments, the
+  sized grid, another arrangement and the density caps leave 41,528 of
+  overflow after the tree and repair (attempt 04), against 76,244 on
+  route 04 (`runs/attempt_01.rst`, `runs/place_17.rst`). A third freeze
+  that lowers crossing traffic is next (R21); detailed routing waits for
+  a global route without overflow.
+- Channel density after scan is over the 65% of R15 in the gaps beside
+  row 2 (94.2% and 82.8%) and in band 1|2 (70.1%, attempt 04).
+- Setup at global route: -0.905 ns on attempt 04, in the solver's
+  reciprocal square root.
+- The turned arrangement's supply: on place 17's turned floorplan 12 of
+  the 36 SRAM supply bars (the row-1 macros) get no via from the bar
+  straps (`flow/check_supply.tcl`). The arrangement is not used.
+- The sized grid's via4 cuts on the SRAM bars read 131% of the kit's
+  current-density limit in the analysis, which draws each macro's
+  current through one point of its bar (`runs/grid_01.rst`); spread over
+  the bar's 12 cuts it would be 22%, which is not verified.
 - The clock tree's insertion delay: 5.118 ns mean at ss, 4.256 to
   6.275 ns, in route 04. The gates are one level deep since decb681, but
   the tree builder still adds delay buffers in the whole flow (52 in
@@ -258,9 +294,13 @@ handoff` writes and checks the hand-off views of both databases
 base's routed database (`runs/close_01.rst`). Other targets: `make bench`,
 `make mutants`, `make coverage`, `make flow-place-report` (channel
 densities, timing at both corners and the layout picture), `make
-flow-attempt-report` (an attempt's figures at the global route after the
-tree and repair, `runs/attempt_00.rst`), `make flow-cts` and `make
-flow-route`. The picture of a final GDS is drawn by
+flow-grt` (the flow up to the global route after the tree and repair),
+`make flow-attempt-report` (an attempt's figures at that global route,
+`runs/attempt_00.rst`), `make flow-supply` (every SRAM supply bar joined
+to the grid), `make flow-tracks` (the track trial on a band window,
+`runs/tracks_01.rst`), `make flow-cts` and `make flow-route`.
+`ECA_ARRANGEMENT=turned` or `paired` builds the arrangements of
+`runs/place_17.rst`. The picture of a final GDS is drawn by
 `$PYTHON_EXE flow/gds_image.py GDS PNG` with the klayout module.
 
 ## Layout
