@@ -175,5 +175,11 @@ Not checked
 - Each attempt is one placement. Placements of this netlist differ by
   several thousand of overflow from one setting to the next, and no
   attempt was repeated.
-- Clock-tree targets (insertion delay and port-register spread) were not
-  measured on these trees. The trees had 48 to 52 delay buffers.
+- The clock tree was measured on attempt 04 only, by
+  ``flow/check_layout.tcl`` on its ``5_1_grt.odb`` with placement
+  parasitics (the script's own fallback without SPEF): the ``clk`` port
+  registers lie within 0.240 ns of their mean at ss and 0.105 ns at ff
+  (limit 0.366 ns), insertion delay 4.801 ns mean at ss (4.130 to
+  6.308 ns) with 52 delay buffers, the SRAM clock pins 0.960 ns after the
+  registers' mean, and hold buffers 3.06% of cell area. The other trees
+  had 48 to 50 delay buffers and were not measured.
