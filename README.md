@@ -72,7 +72,8 @@ frozen outline). On the frozen netlist and outline:
   strip to 60% and the edge bands to 50%.
 
 Together these take the overflow after the tree and repair from 76,244
-(route 04) to 41,528 (attempt 04 at 9524bb9, `runs/attempt_01.rst`), two
+(route 04) to 41,528 (attempt 04, 8ed649f with the settings that 9524bb9
+made the defaults, `runs/attempt_01.rst`), two
 thirds of it over the macros, with 66% of all tracks in use. The block
 still does not route, and the next step is a third freeze that lowers
 the crossing signals per free track. No database has been routed with
