@@ -10,7 +10,7 @@ ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && TMPDIR=/tmp $(MAKE) --no-prin
     -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_THREADS)
 
 .PHONY: flow-views flow-synth flow-outline flow-floorplan flow-place flow-place-report flow-supply flow-checks flow-early flow-ci flow-clean \
-    flow-cts flow-grt flow-route flow-final flow-attempt-report flow-tracks
+    flow-cts flow-grt flow-route flow-final flow-attempt-report flow-traffic flow-tracks
 
 flow-views:
 	python3 flow/make_views.py build/views
@@ -43,6 +43,14 @@ ATTEMPT_DIR ?= $(FLOW_REPORTS)/attempt
 flow-attempt-report:
 	ATTEMPT_RESULTS=$(FLOW_RESULTS) ATTEMPT_LOG=$(ATTEMPT_LOG) ATTEMPT_CONGESTION=$(ATTEMPT_CONGESTION) \
 	    ATTEMPT_DIR=$(ATTEMPT_DIR) openroad -threads $(FLOW_THREADS) -no_init -exit flow/attempt_report.tcl
+
+# Name the signal groups across each channel and over the macros, from a global route and its attempt report
+TRAFFIC_DB ?= $(FLOW_RESULTS)/5_1_grt.odb
+TRAFFIC_ATTEMPT ?= $(ATTEMPT_DIR)
+TRAFFIC_DIR ?= $(FLOW_REPORTS)/traffic
+flow-traffic:
+	TRAFFIC_DB=$(TRAFFIC_DB) TRAFFIC_ATTEMPT=$(TRAFFIC_ATTEMPT) TRAFFIC_DIR=$(TRAFFIC_DIR) \
+	    openroad -threads $(FLOW_THREADS) -python -no_init -exit flow/crossing_groups.py
 
 # Check that every SRAM supply bar has vias to the grid of its net
 flow-supply: flow-floorplan
