@@ -744,3 +744,13 @@ Runs
      - n/a
      -
      - attempt_01
+   * - traffic 01, signal groups across the channels of attempt 04's global route
+     - attempt 04's database read by d74374f's ``make flow-traffic``, 3 threads
+     - global route (read only)
+     -
+     -
+     -
+     - 41,528 (33,823 over macros; lane return 38% of the 9,453 over the centre macro)
+     - n/a
+     -
+     - traffic_01
