@@ -52,19 +52,8 @@ if {[info exists ::env(REPORT_PLACEMENT_TIMING)] && $::env(REPORT_PLACEMENT_TIMI
     estimate_parasitics -placement
     timing_line "timing placement:"
     report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $output/setup_paths_placement.rpt
-    set rc_file [open $platform/setRC.tcl]
-    set rc_lines [split [read $rc_file] "\n"]
-    close $rc_file
-    foreach line $rc_lines {
-        if {[regexp {set_layer_rc -layer (met[123]) -capacitance (\S+) -resistance (\S+)} $line -> layer capacitance resistance]} {
-            set_layer_rc -layer $layer -capacitance [expr {$capacitance * 1.12}] -resistance $resistance
-        }
-    }
-    foreach line $rc_lines {
-        if {[regexp {^\s*set_wire_rc } $line]} {
-            eval $line
-        }
-    }
+    source $project/flow/raised_rc.tcl
+    raise_capacitance $platform/setRC.tcl
     estimate_parasitics -placement
     timing_line "timing placement, met1-met3 capacitance +12%:"
     source $platform/setRC.tcl

@@ -203,25 +203,7 @@ if {$guide_count > 0} {
     note "route guides: none in the database, read from $guide_source"
 }
 
-# Raise met1 to met3 capacitance by 12%, as the later kit update does
-proc raise_capacitance {} {
-    set rc_file [open $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl]
-    foreach line [split [read $rc_file] "\n"] {
-        if {[regexp {set_layer_rc -layer (met[123]) -capacitance (\S+) -resistance (\S+)} $line -> layer capacitance resistance]} {
-            set_layer_rc -layer $layer -capacitance [expr {$capacitance * 1.12}] -resistance $resistance
-        }
-    }
-    close $rc_file
-
-    # Take the placement wire model from the raised layers again, since set_wire_rc copies a layer's values
-    set rc_file [open $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl]
-    foreach line [split [read $rc_file] "\n"] {
-        if {[regexp {^\s*set_wire_rc } $line]} {
-            eval $line
-        }
-    }
-    close $rc_file
-}
+source $project/flow/raised_rc.tcl
 
 # Report the worst setup slack at ss, its total and the worst path's ends
 proc setup_lines {label report} {
@@ -251,7 +233,7 @@ estimate_parasitics -$parasitics
 set ::clock_tree_built 1
 read_sdc $project/constraints/ollerton_eca.func.sdc
 setup_lines "kit RC" $output/setup_path_kit.rpt
-raise_capacitance
+raise_capacitance $platform/setRC.tcl
 estimate_parasitics -$parasitics
 setup_lines "met1-met3 capacitance +12%" $output/setup_path_raised.rpt
 source $platform/setRC.tcl

@@ -20,19 +20,8 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance sl
 report_checks -path_delay max -group_path_count 50 -format end > $::env(REPORTS_DIR)/grt_setup_endpoints.rpt
 
 # Raise met1 to met3 capacitance by 12%, as the later kit update does, then put the kit's figures back
-set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
-set rc_lines [split [read $rc_file] "\n"]
-close $rc_file
-foreach line $rc_lines {
-    if {[regexp {set_layer_rc -layer (met[123]) -capacitance (\S+) -resistance (\S+)} $line -> layer capacitance resistance]} {
-        set_layer_rc -layer $layer -capacitance [expr {$capacitance * 1.12}] -resistance $resistance
-    }
-}
-foreach line $rc_lines {
-    if {[regexp {^\s*set_wire_rc } $line]} {
-        eval $line
-    }
-}
+source [file join [file dirname [info script]] raised_rc.tcl]
+raise_capacitance $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -global_routing
 grt_timing "met1-met3 capacitance +12%:"
 source $::env(PLATFORM_DIR)/setRC.tcl

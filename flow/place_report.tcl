@@ -159,25 +159,7 @@ foreach {name box} $channels {
 }
 close $channel_file
 
-# Raise met1 to met3 capacitance by 12%, as the later kit update does
-proc raise_capacitance {} {
-    set rc_file [open $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl]
-    foreach line [split [read $rc_file] "\n"] {
-        if {[regexp {set_layer_rc -layer (met[123]) -capacitance (\S+) -resistance (\S+)} $line -> layer capacitance resistance]} {
-            set_layer_rc -layer $layer -capacitance [expr {$capacitance * 1.12}] -resistance $resistance
-        }
-    }
-    close $rc_file
-
-    # Take the placement wire model from the raised layers again, since set_wire_rc copies a layer's values
-    set rc_file [open $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl]
-    foreach line [split [read $rc_file] "\n"] {
-        if {[regexp {^\s*set_wire_rc } $line]} {
-            eval $line
-        }
-    }
-    close $rc_file
-}
+source $project/flow/raised_rc.tcl
 
 # Count the slew and capacitance violations and give the worst slew margin
 proc electrical_line {label} {
@@ -192,7 +174,7 @@ electrical_line "electrical placement:"
 report_checks -path_delay max -group_path_count 20 -format end > $output/setup_endpoints_slow.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $output/setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $output/hold_endpoints.rpt
-raise_capacitance
+raise_capacitance $platform/setRC.tcl
 estimate_parasitics -placement
 timing_line "timing placement, met1-met3 capacitance +12%:"
 electrical_line "electrical placement, met1-met3 capacitance +12%:"
@@ -246,7 +228,7 @@ timing_line "timing global route:"
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $output/setup_paths_grt.rpt
 
 electrical_line "electrical global route:"
-raise_capacitance
+raise_capacitance $platform/setRC.tcl
 estimate_parasitics -global_routing
 timing_line "timing global route, met1-met3 capacitance +12%:"
 electrical_line "electrical global route, met1-met3 capacitance +12%:"
