@@ -117,6 +117,10 @@ Results
      - -3.843 / -4.970 ns
      - -0.905 / -1.554 ns
 
+Hold at global route, before any repair on routed parasitics, was read by
+``flow/grt_post.tcl`` in attempts 03 and 04 only: -0.211 ns at ss and
+-0.155 ns at ff on attempt 04, and -0.288 and -0.264 ns on attempt 03.
+
 Attempt 00's figures are those of its own record; its hold-buffer count
 is place 17's figure for route 04.
 
