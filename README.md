@@ -76,7 +76,11 @@ Together these take the overflow after the tree and repair from 76,244
 made the defaults, `runs/attempt_01.rst`), two
 thirds of it over the macros, with 66% of all tracks in use. The block
 still does not route, and the next step is a third freeze that lowers
-the crossing signals per free track. No database has been routed with
+the crossing signals per free track. `runs/traffic_01.rst` names the
+signals that cross each channel of attempt 04: over the centre macro the
+lanes' read results returning to the solver take 38% of the overflow and
+the solver's lane bus 19%, while each unit's own nets are still the
+largest share of every channel cut. No database has been routed with
 these changes yet, so the layout figures in the table below are still
 route 04's.
 
