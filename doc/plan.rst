@@ -907,7 +907,14 @@ Global route therefore still overflows, and the flow keeps
 database. The next step is a third freeze that lowers the crossing
 signals per free track (the solver's lane bus, the regressor broadcast
 and the wraps), scored by the channel plan before the freeze, with the
-bit-exact model, the bench and its cases unchanged.
+bit-exact model, the bench and its cases unchanged. On attempt 04 the
+lanes' read results returning to the solver take 38% of the overflow
+over the centre macro and the solver's lane bus 19%, because the merge of
+the four returns sits beside row 2 and the solver in band B, so the
+returned bits cross row 2 twice (``runs/traffic_01.rst``). Each unit's
+own nets remain the largest share of every channel cut, so the freeze
+also has to shorten them, for example by keeping the solver's
+reciprocal square root and MAC out of the gaps beside row 2.
 
 Pins
 ~~~~
