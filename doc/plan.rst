@@ -912,9 +912,9 @@ lanes' read results returning to the solver take 38% of the overflow
 over the centre macro and the solver's lane bus 19%, because the merge of
 the four returns sits beside row 2 and the solver in band B, so the
 returned bits cross row 2 twice (``runs/traffic_01.rst``). Each unit's
-own nets remain the largest share of every channel cut, so the freeze
-also has to shorten them, for example by keeping the solver's
-reciprocal square root and MAC out of the gaps beside row 2.
+own nets remain the largest share of every channel cut (the solver's
+reciprocal square root alone puts 57 nets across the gap beside row 2
+in column 1), so the placement must also keep each unit compact.
 
 Pins
 ~~~~
