@@ -282,8 +282,8 @@ lock,design,bench`, `--only coverage` and `--only mutants`, the four-state
 check on the synthesized netlist (`make xcheck`), then the flow through
 placement, the placed-design checks (`flow/check_placed.tcl`,
 `flow/check_targets.py`) and `signoff run --early` on the placed database.
-On a clean checkout of commit 3e8e12b with an empty HOME it passed in
-1,578 s. Later commits change only the README and the records.
+On a clean checkout of commit 9524bb9 with an empty HOME it passed in
+1,726 s.
 
 `make signoff` builds and signs off both levels. `make signoff-base`
 builds the base from the sources to GDS (`make flow-final`), runs the
