@@ -169,11 +169,47 @@ The first picture is attempt 04's placement coloured by unit with the
 channels named, and the second its overflow by route tile (yellow and
 red are the fullest).
 
+Detailed routing of attempt 04
+------------------------------
+
+To see whether the sized grid, its strap blockages and the lighter met1
+adjustment suit the detailed router, attempt 04's global route was taken
+into ORFS's detailed-route step at 10 threads (``do-5_2_route``, the
+flow's two rounds), and its first round was read before the run was
+stopped for time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round 0
+     - Route 05 (route 04's flow, 12 threads)
+     - Attempt 04 (10 threads)
+   * - violations
+     - 492,958
+     - 241,178
+   * - shorts, met1 / met2 / met3 / met4
+     - 147,770 / 141,408 / 97,748 / 24,311
+     - 96,989 / 42,007 / 33,942 / 16,592
+   * - metal spacing, met1 / met2 / met3 / met4
+     - 16,279 / 14,129 / 12,773 / 6,598
+     - 14,431 / 3,796 / 5,081 / 5,533
+   * - wire
+     - 4.52 m
+     - 4.34 m
+   * - elapsed
+     - 1 h 17 min
+     - 39 min
+
+Round 0 leaves half the violations of route 05's, and a third of its
+met2 shorts. The rounds after it were not run, so whether they converge
+is not known, and with 41,528 of global-route overflow they are not
+expected to reach zero.
+
 Not checked
 -----------
 
-- Detailed routing was not run on any attempt, since none reached a
-  global route without overflow.
+- Detailed routing beyond its first round was not run on any attempt,
+  since none reached a global route without overflow.
 - The sign-off IR check needs a routed database. The sized grid's drop
   is the analysis of ``runs/grid_01.rst`` on route 04's placement.
 - Each attempt is one placement. Placements of this netlist differ by

@@ -80,9 +80,10 @@ the crossing signals per free track. `runs/traffic_01.rst` names the
 signals that cross each channel of attempt 04: over the centre macro the
 lanes' read results returning to the solver take 38% of the overflow and
 the solver's lane bus 19%, while each unit's own nets are still the
-largest share of every channel cut. No database has been routed with
-these changes yet, so the layout figures in the table below are still
-route 04's.
+largest share of every channel cut. The first detailed-route round on
+attempt 04 leaves 241,178 violations against route 05's 492,958, but
+no database has been routed to the end with these changes, so the layout
+figures in the table below are still route 04's.
 
 ## Status
 
@@ -282,8 +283,8 @@ lock,design,bench`, `--only coverage` and `--only mutants`, the four-state
 check on the synthesized netlist (`make xcheck`), then the flow through
 placement, the placed-design checks (`flow/check_placed.tcl`,
 `flow/check_targets.py`) and `signoff run --early` on the placed database.
-On a clean checkout of commit 9524bb9 with an empty HOME it passed in
-1,726 s.
+On a clean checkout of commit dd182bf with an empty HOME it passed in
+1,875 s. Later commits change only the README and the records.
 
 `make signoff` builds and signs off both levels. `make signoff-base`
 builds the base from the sources to GDS (`make flow-final`), runs the
