@@ -17,6 +17,7 @@
     "rtl/eca_core_ctrl.sv",
     "rtl/eca_ctl_port.sv",
     "rtl/eca_ctl_cdc.sv",
+    "rtl/eca_return_merge.sv",
     "rtl/ollerton_eca.sv"
   ],
   "inc": [],

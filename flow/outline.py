@@ -81,9 +81,14 @@ GRID_SHARE = {"met1": 0.30, "met2": 0.059, "met3": 0.001, "met4": 0.006}
 # Crossing traffic in signals: each macro's write wrap (din0, wmask0, addr0, csb0, web0 and addr1[8:7]),
 # the solver's shared lane bus, the controller pins from their flops at the north end of the west strip to
 # the controller logic beside band B, core control's idle and saturation signals from the lanes, and the
-# regressor broadcast from ingest to the lanes
+# regressor broadcast from ingest to the lanes.
+# The lane bus by its parts, as the RTL's widths give them: reads (valid, lane, address, shift: 1 + 2 + 9 + 6),
+# writes (valid, lane, address, data: 1 + 2 + 9 + 36) and the return of the lane that was read (42).
 WRAP = 47
-SOLVER_BUS = 80
+SOLVER_READ = 18
+SOLVER_WRITE = 48
+LANE_RETURN = 42
+SOLVER_BUS = SOLVER_READ + SOLVER_WRITE + LANE_RETURN
 CONTROLLER_PINS = 22
 LANE_STATUS = 28
 BROADCAST = 29
@@ -101,7 +106,7 @@ def plan_units(stat, areas, solver_cells):
     groups = {
         "ingest": ["u_ingest"], "coefficient store": ["u_coef_store"], "core control": ["u_core_ctrl"],
         "controller port": ["u_ctl_port", "u_ctl_cdc", "u_ctl_reset_sync", "u_ctl_reset_core_sync"],
-        "top and resets": ["(top level)", "u_core_reset_sync", "u_core_reset_ctl_sync"],
+        "top and resets": ["(top level)", "u_core_reset_sync", "u_core_reset_ctl_sync", "u_return_rows_1_2"],
         "solver": ["u_solver"],
     }
     for lane in range(4):
@@ -144,6 +149,22 @@ def outline(cell_area, macro_area):
             if best is None or abs(utilization - UTILIZATION) < abs(best[2] - UTILIZATION):
                 best = (core_width, core_height, utilization)
     return best
+
+
+# Where the lanes' returns merge (grid): at one place beside row 2, where three of the four lanes are, so that
+# lane 3's return crosses row 2 to the merge and the merged bus crosses back (second freeze), or lanes 0 to 2
+# among themselves and lane 3 beside the solver in band B, so that one merged bus crosses row 2 (third freeze).
+# Either way the returns run along H1 to their merge and lane 3's runs along band B.
+RETURN_MERGES = {
+    "together": [("lane 3 return up to the merge", LANE_RETURN), ("merged return down", LANE_RETURN)],
+    "by-row": [("merged return of lanes 0-2 down", LANE_RETURN)],
+}
+RETURN_MERGE = "by-row"
+
+
+def gap_beside_row_2(merge):
+    """Traffic of the grid's gap between columns 1 and 2 beside row 2, with the returns merged as given"""
+    return [("lane 1 Q write wrap", WRAP), ("solver lane bus, reads", SOLVER_READ), *RETURN_MERGES[merge]]
 
 
 def lane_traffic(first, last, solver_bus=True):
@@ -193,10 +214,10 @@ ARRANGEMENTS = {
             "W.2": [("lane 0 Q write wrap", WRAP), ("controller pins", CONTROLLER_PINS),
                     ("regressor broadcast", BROADCAST), ("lane status to core control", LANE_STATUS)],
             "V1.1": [("lane 1 I write wrap", WRAP)],
-            "V1.2": [("lane 1 Q write wrap", WRAP), ("solver lane bus, reads", SOLVER_BUS // 2)],
+            "V1.2": gap_beside_row_2(RETURN_MERGE),
             "V1.3": [("lane 3 I write wrap", WRAP), ("coefficient write wrap", COEF_WRITE)],
             "V2.1": [("lane 2 I write wrap", WRAP)],
-            "V2.2": [("lane 2 Q write wrap", WRAP), ("solver lane bus, writes", SOLVER_BUS - SOLVER_BUS // 2)],
+            "V2.2": [("lane 2 Q write wrap", WRAP), ("solver lane bus, writes", SOLVER_WRITE)],
             "V2.3": [("lane 3 Q write wrap", WRAP)],
             "N": [("one row-1 write wrap at a time", WRAP)],
             "H1": [("solver lane bus", SOLVER_BUS), ("regressor broadcast", BROADCAST)],
@@ -551,10 +572,13 @@ def main():
                         help="plan only this arrangement (repeatable); every one by default")
     parser.add_argument("--adjustments", help="global-route adjustments of met1 to met4, comma separated")
     parser.add_argument("--grid-share", help="share of the tracks of met1 to met4 that the grid takes, comma separated")
+    parser.add_argument("--return-merge", choices=sorted(RETURN_MERGES), default=RETURN_MERGE,
+                        help="where the lanes' returns merge in the grid arrangement (by-row since the third freeze)")
     parser.add_argument("--write", help="write the outline and each arrangement's macro places as a make include")
     parser.add_argument("--rst", help="write the channel tables as reStructuredText")
     parser.add_argument("--channels", help="write each arrangement's channel boxes to DIR/channels_NAME.csv")
     args = parser.parse_args()
+    ARRANGEMENTS["grid"]["traffic"]["V1.2"] = gap_beside_row_2(args.return_merge)
     if args.adjustments:
         ADJUSTMENTS.update(parse_layers(args.adjustments, "--adjustments"))
     if args.grid_share:

@@ -228,13 +228,26 @@ module ollerton_eca
         );
     end
 
-    // Merge the lanes' returns, only the lane that was read drives ones
-    always_comb begin
-        bus_return = '0;
-        for (int k = 0; k < LANES; k++) begin
-            bus_return = bus_return | lane_return[k];
-        end
+    // Merge the lanes' returns where the lanes sit. Lanes 0 to 2 lie between macro rows 1 and 2 and are merged
+    // among themselves, so one bus crosses row 2 to the solver in band B, where lane 3's return joins it. With
+    // the four merged at one place, lane 3's return crossed row 2 to the merge and the merged bus crossed it
+    // back (the plan, section Routing at the frozen outline). The first stage is a unit of its own, which
+    // synthesis keeps apart; the merge is the same OR of the four returns.
+    logic [RETURN_BITS-1:0] return_rows_1_2;
+
+    if (LANES != 4) begin : g_merge_check
+        $error("ollerton_eca: the return merge is written for four lanes");
     end
+
+    eca_return_merge #(
+        .WIDTH (RETURN_BITS),
+        .COUNT (3)
+    ) u_return_rows_1_2 (
+        .returns ({lane_return[2], lane_return[1], lane_return[0]}),
+        .merged  (return_rows_1_2)
+    );
+
+    assign bus_return = return_rows_1_2 | lane_return[3];
 
     // Solver
     eca_solver u_solver (
