@@ -224,7 +224,9 @@ The solver reaches the lanes over one bus. Each end has a register: the
 solver's output register drives the lanes' input registers, and each
 lane's output register drives the merged return into the solver's input
 register. An unselected lane returns zeros, so the return is the OR of the
-lanes.
+lanes. The OR is split where the lanes sit: ``eca_return_merge`` merges
+lanes 0 to 2 between macro rows 1 and 2, and lane 3's return joins the
+merged bus beside the solver in band B, so one 42-bit bus crosses row 2.
 
 .. list-table::
    :header-rows: 1
@@ -588,6 +590,11 @@ point and the core to 3:2 within 0.5%.
      - 525,126
      - 2,357.96 x 1,572.16
      - 45.81%
+     - 3,750,222
+   * - third freeze, 46c7ee1 (attempt 05 and after)
+     - 526,402
+     - 2,357.96 x 1,572.16
+     - 45.92%
      - 3,750,222
 
 The macros stand in a 3 by 3 grid. The top row is mirrored about the x
@@ -1183,6 +1190,23 @@ none of them needs an RTL change. If one of them does, the change will
 need a reason as above, and the freeze after it will derive the outline
 again.
 
+The third freeze is commit 46c7ee1. Global route still overflowed after
+the measured layer adjustments, the sized grid, the density caps and two
+other arrangements (Routing at the frozen outline), so the freeze lowers
+crossing signals per free track. It changes only where the lanes' returns
+are merged, which the channel plan scores before the freeze: the gap
+beside row 2 between columns 1 and 2 goes from 149 to 107 of its 194 free
+tracks (``python3 flow/outline.py SYNTH_STAT --return-merge together``
+against the default ``by-row``). The bit-exact model, the testbench and
+its cases are unchanged. On the frozen RTL the locked bench (16 items and
+the three extra runs), the unit bench, the core smoke test, coverage (4 of
+4), the mutants (2 of 2) and the four-state check on the synthesized
+netlist pass, and sign-off's
+gate-level runs on that netlist pass 12 of 12 (its final-netlist item
+waits for the routed database). The netlist has 57,104 cells and 526,402
+um2, and ``flow/outline.py`` gives the second freeze's core and die at
+45.92% (429b73d).
+
 .. list-table::
    :header-rows: 1
 
@@ -1230,6 +1254,14 @@ again.
      - 57,068 cells and 525,126 um2 at a12db27, against 57,067 and
        523,216 at 98e5d6a (+513 um2 of it in ``eca_norm``, whose RTL did
        not change)
+   * - third freeze: the lanes' returns merged where the lanes sit,
+       lanes 0 to 2 in ``eca_return_merge`` and lane 3 beside the solver
+     - traffic 01: with the four returns merged beside row 2, lane 3's
+       return crossed row 2 to the merge and the merged bus crossed back,
+       38% of the overflow over the centre macro
+     - 57,104 cells and 526,402 um2 at 46c7ee1 (+42 ``or3`` in the new
+       unit, the 42 top-level ``or4`` now ``or2``; ``eca_ingest`` -6
+       cells and +908 um2 with its RTL unchanged, not traced)
 
 Change after the first freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
