@@ -87,7 +87,7 @@ export ECA_CHANNEL_BLOCKS ?= 0
 export ECA_EDGE_BAND_DENSITY ?= 50
 export ECA_WEST_STRIP_DENSITY ?= 60
 export ECA_BAND_DENSITY ?= 68
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/gpl_post.tcl
 
 # Buffer the ports with buf_4, since the smallest buffer that the tool picks is the slow clkdlybuf4s25_1
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4

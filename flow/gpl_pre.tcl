@@ -21,9 +21,6 @@ foreach clock [all_clocks] {
 }
 puts "gpl_pre: input delay taken off [llength $dangling] ports without a load: [join $dangling {, }]"
 
-# Hold the reset synchronizers beside their reset pins
-source [file join [file dirname [info script]] reset_regions.tcl]
-
 # Hold the lanes beside their macros, and the solver to its slot
 if {[info exists ::env(ECA_UNIT_REGIONS)] && $::env(ECA_UNIT_REGIONS) ni {0 ""}} {
     source [file join [file dirname [info script]] unit_regions.tcl]
