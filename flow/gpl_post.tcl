@@ -1,7 +1,10 @@
 # Global placement, after placing
 
+# Source each step in a scope of its own, since both name locals alike
+set steps [file dirname [info script]]
+
 # Move the reset synchronizers to their pins
-source [file join [file dirname [info script]] reset_place.tcl]
+apply {{script} {source $script}} [file join $steps reset_place.tcl]
 
 # Stitch the scan chains
-source [file join [file dirname [info script]] scan_stitch.tcl]
+apply {{script} {source $script}} [file join $steps scan_stitch.tcl]
