@@ -217,9 +217,12 @@ file is given.
      - A third freeze aims at crossing signals per free track (the
        solver's lane bus, the regressor broadcast and the wraps), scored
        by the channel plan before the freeze.
-     - not run yet. The global routes of the sized grid, the measured
-       adjustments and the density caps still leave 41,528
-       (``runs/attempt_01.rst``), so this freeze is the next step
+     - ``runs/attempt_05.rst``: the third freeze (46c7ee1) merges lanes
+       0 to 2's returns apart from lane 3's, scored at 107 against 149 of
+       194 free tracks in the gap beside row 2. On its global route the
+       nets across row 2's gaps fell (224 to 183, 168 to 142), but the
+       total rose to 51,594 with the solver's own nets in the gap beside
+       row 3, so routing stays open
    * - S1
      - A swap during an open window made the visible taps change under the
        solve, so the same correction was applied twice.

@@ -23,7 +23,7 @@ MACRO_PORT = {"u_acc_i": "I", "u_acc_q": "Q", "u_coef": "coef"}
 # Families that the channel table is summed into, by the group's signal or pin
 FAMILIES = (
     ("lane bus", r"^bus_(read|write)_"),
-    ("lane return", r"^(lane_return|bus_return)"),
+    ("lane return", r"^(lane_return|bus_return|return_rows_1_2)"),
     ("broadcast", r"^broadcast_"),
     ("write wraps", r" (din0|wmask0|addr0|csb0|web0)"),
     ("read address", r" (addr1|csb1)"),

@@ -754,3 +754,13 @@ Runs
      - n/a
      -
      - traffic_01
+   * - attempt 05, the third freeze at attempt 04's settings
+     - 607cd02 (third freeze 46c7ee1), the global route of its clean-checkout ``make signoff-base``, 12 threads
+     - global route after the tree and repair (10 rounds)
+     - -1.654 (-2.523 with +12%)
+     - -50.08
+     - -1.187 at global route (+0.02 on placement parasitics)
+     - 51,594 (41,582 over macros)
+     - n/a
+     - 682,427 cells and 17,820 taps
+     - attempt_05
