@@ -75,17 +75,35 @@ Together these take the overflow after the tree and repair from 76,244
 (route 04) to 41,528 (attempt 04, 8ed649f with the settings that 9524bb9
 made the defaults, `runs/attempt_01.rst`), two
 thirds of it over the macros, with 66% of all tracks in use. The block
-still does not route, and the next step is a third freeze that lowers
-the crossing signals per free track. `runs/traffic_01.rst` names the
-signals that cross each channel of attempt 04: over the centre macro the
-lanes' read results returning to the solver take 38% of the overflow and
-the solver's lane bus 19%, while each unit's own nets are still the
-largest share of every channel cut. The first detailed-route round on
+still does not route. `runs/traffic_01.rst` names the signals that
+cross each channel of attempt 04: over the centre macro the lanes' read
+results returning to the solver take 38% of the overflow and the
+solver's lane bus 19%, while each unit's own nets are still the largest
+share of every channel cut. The third freeze (46c7ee1) therefore merges
+the returns where the lanes sit. On its global route (attempt 05,
+`runs/attempt_05.rst`, the clean-checkout `make signoff-base` of
+607cd02) the nets across the gaps beside row 2 fall from 224 to 183 and
+from 168 to 142, and the overflow over the centre macro from 9,453 to
+7,236, but the total is 51,594: that placement put more of the solver's
+own registers into the gap beside row 3 (283 nets across it against
+118), and the overflow over lane 3's I macro grew from 5,225 to 12,990.
+After scan and the tree's repair the rows hold 65.9% of their area, so
+capping one channel moves the cells into the next. The first detailed-route round on
 attempt 04 leaves 241,178 violations against route 05's 492,958, but
 no database has been routed to the end with these changes, so the layout
 figures in the table below are still route 04's.
 
 ## Status
+
+The third RTL freeze is commit 46c7ee1 (the plan, section RTL freeze). It
+changes only where the lanes' read results are merged on their way to the
+solver: lanes 0 to 2 in a unit of their own between macro rows 1 and 2,
+lane 3 beside the solver, so one merged bus crosses row 2 where two did.
+The channel plan scores it at 107 of 194 free tracks in the gap beside row
+2 (149 before). On it the bench, the unit bench, coverage, the mutants,
+the four-state check and sign-off's gate-level runs on the synthesized
+netlist pass. Its netlist is 57,104 cells and 526,402 um2, and the
+outline stays the second freeze's die at 45.92% (429b73d).
 
 The second RTL freeze is the in-place RTL of 9b0dde7, and the outline is
 derived from its netlist (2,369.00 x 1,583.04 um die, 45.81%). The first
@@ -154,7 +172,7 @@ its bench and the outline) have no ECO entry.
 | Scan shift | every chain | 9 chains pass | 9 chains pass on the ECO netlist | `make scan-shift`, route 04, ECO 04 |
 | Equivalence, final netlist against RTL | equal | equal (with `scan_en` and `test_mode` at 0) | equal (with `scan_en` and `test_mode` at 0) | route 04, ECO 04 (`equiv`, `rtl`) |
 | Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 57,068 (speed script); 80,502 with the area script on 66328fd |  | `make flow-synth` |
-| Outline | 3:2 at 46%, fixed at freeze | 2,369.00 x 1,583.04 um die, 45.81% (second freeze, 9b0dde7) |  | `flow/outline.py`, `flow/check_targets.py` |
+| Outline | 3:2 at 46%, fixed at freeze | 2,369.00 x 1,583.04 um die, 45.92% (third freeze, 46c7ee1; 45.81% at the second) |  | `flow/outline.py`, `flow/check_targets.py` |
 | Channel density after scan | 65% (R15) | 50.7% to 94.2%: bands 70.1% and 64.1%, west strip 62.5%, gaps beside row 2 94.2% and 82.8% (open) |  | attempt 04 (`runs/attempt_01.rst`) |
 | Global route after the tree and repair | no overflow | 41,528 after 10 rounds, 33,823 over macros (open); route 04 76,244 |  | attempt 04, route 04 |
 | Setup, func, ss, before detailed routing | >= 0, within 5% of the period | -0.905 ns at global route after the tree and repair (-1.554 ns with met1 to met3 capacitance +12%) (open); place 16 +0.279 ns placed |  | attempt 04, place 16 |
@@ -212,9 +230,10 @@ Open:
 - Routability at the frozen outline. The measured adjustments, the
   sized grid, another arrangement and the density caps leave 41,528 of
   overflow after the tree and repair (attempt 04), against 76,244 on
-  route 04 (`runs/attempt_01.rst`, `runs/place_17.rst`). A third freeze
-  that lowers crossing traffic is next (R21); detailed routing waits for
-  a global route without overflow.
+  route 04 (`runs/attempt_01.rst`, `runs/place_17.rst`). The third
+  freeze lowers the nets across row 2 but leaves 51,594 on its one
+  placement (attempt 05, R21). The flow keeps `-allow_congestion` and
+  two detailed-route rounds to build the best database.
 - Channel density after scan is over the 65% of R15 in the gaps beside
   row 2 (94.2% and 82.8%) and in band 1|2 (70.1%, attempt 04).
 - Setup at global route: -0.905 ns on attempt 04, in the solver's
