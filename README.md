@@ -165,13 +165,13 @@ its bench and the outline) have no ECO entry.
 | Readout latency | 5 cycles | 4 |  | `make bench` |
 | Bench runs | all pass | 12 of 12, and `start_launch`, `swap_delay`, `reset_solve` |  | `make bench` |
 | Solver unit bench | bit-exact and cycle-exact | 6 cases, last write at 6,807 cycles after launch as modelled |  | `make unit-test` |
-| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches |  | `make coverage`, RTL of a12db27, testbench of aceeaab |
-| Mutants | 85% (all), 70% (control) | 29 of 30, 19 of 20 (survivors below) |  | `signoff run --only mutants -j 4`, RTL of a12db27, testbench of aceeaab |
+| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches |  | `make coverage`, third freeze (46c7ee1), testbench of aceeaab |
+| Mutants | 85% (all), 70% (control) | 29 of 30, 19 of 20 (survivors below) |  | `signoff run --only mutants -j 3`, third freeze (46c7ee1), testbench of aceeaab |
 | Gate-level bench | all runs on both netlists | 24 of 24 (12 runs on the synthesized and the final netlist) | 24 of 24 | route 04, ECO 04 (`gatesim`) |
 | Control outputs after reset | none unknown | none, on the synthesized and the final netlist | none on the ECO netlist | `make xcheck`, route 04, ECO 04 |
 | Scan shift | every chain | 9 chains pass | 9 chains pass on the ECO netlist | `make scan-shift`, route 04, ECO 04 |
 | Equivalence, final netlist against RTL | equal | equal (with `scan_en` and `test_mode` at 0) | equal (with `scan_en` and `test_mode` at 0) | route 04, ECO 04 (`equiv`, `rtl`) |
-| Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 57,068 (speed script); 80,502 with the area script on 66328fd |  | `make flow-synth` |
+| Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 57,104 (speed script, third freeze; 57,068 at the second); 80,502 with the area script on 66328fd |  | `make flow-synth` |
 | Outline | 3:2 at 46%, fixed at freeze | 2,369.00 x 1,583.04 um die, 45.92% (third freeze, 46c7ee1; 45.81% at the second) |  | `flow/outline.py`, `flow/check_targets.py` |
 | Channel density after scan | 65% (R15) | 50.7% to 94.2%: bands 70.1% and 64.1%, west strip 62.5%, gaps beside row 2 94.2% and 82.8% (open) |  | attempt 04 (`runs/attempt_01.rst`) |
 | Global route after the tree and repair | no overflow | 41,528 after 10 rounds, 33,823 over macros (open); route 04 76,244 |  | attempt 04, route 04 |
