@@ -60,6 +60,8 @@ proc port_spread {label registers} {
 
 # Move each port register that strays more than 0.2 ns from the mean to the nearby leaf whose arrival is nearest the mean.
 # The port budgets count from the mean arrival, so a register far from it eats its own port's budget.
+# A leaf takes at most four moved registers within 300 um. Without a cap, 141 registers went to one leaf 800 um
+# away (clknet_leaf_99_clk_regs, 154 sinks), which then arrived 0.3 ns late and pulled the mean with it.
 set registers [link_port_registers]
 if {[llength $registers] == 0} {
     error "cts_ports: no link port registers found"
@@ -78,6 +80,7 @@ foreach leaf [clock_leaf_nets [$block findNet clknet_root_clk]] {
     }
 }
 set moved 0
+array set added {}
 foreach name $registers {
     set time [slow_clock_arrival [get_pins $name]]
     if {$time eq {} || abs($time - $mean) <= 0.2} {
@@ -91,7 +94,7 @@ foreach name $registers {
     foreach candidate $leaves {
         lassign $candidate leaf leaf_time leaf_x leaf_y
         set distance [expr {double(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu}]
-        if {$distance > 800.0} {
+        if {$distance > 300.0 || ([info exists added($leaf)] && $added($leaf) >= 4)} {
             continue
         }
         set error [expr {abs($leaf_time + 0.05 - $mean)}]
@@ -101,10 +104,11 @@ foreach name $registers {
         }
     }
     if {$best eq {}} {
-        puts [format "cts_ports: %s at %.3f ns has no leaf within 800 um nearer the mean" $name $time]
+        puts [format "cts_ports: %s at %.3f ns has no free leaf within 300 um nearer the mean" $name $time]
     } else {
         $iterm disconnect
         $iterm connect $best
+        incr added($best)
         incr moved
     }
 }

@@ -29,7 +29,8 @@ buffer_clock_port $block clk
 buffer_clock_port $block ctl_clk
 
 # Collect the leaf nets of a clock tree, through buffers and inverters only, so gated branches stay out.
-# A leaf is a net whose every sink is a flip-flop clock pin.
+# A leaf is a net whose sinks are flip-flop clock pins and dummy loads. The tree builder hangs a dummy load
+# (an inverter with no output net) on most leaf nets, and counting it as a branch left 19 of the 96 leaves of clk.
 proc clock_leaf_nets {root_net} {
     set leaves {}
     set queue [list $root_net]
@@ -38,6 +39,7 @@ proc clock_leaf_nets {root_net} {
         set queue [lrange $queue 1 end]
         set sinks 0
         set flops 0
+        set loads 0
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} {
                 continue
@@ -45,16 +47,21 @@ proc clock_leaf_nets {root_net} {
             incr sinks
             set master_name [[[$iterm getInst] getMaster] getName]
             if {[regexp {__(clkbuf|clkinv|buf|inv)_} $master_name]} {
+                set driven 0
                 foreach out [[$iterm getInst] getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend queue [$out getNet]
+                        set driven 1
                     }
+                }
+                if {!$driven} {
+                    incr loads
                 }
             } elseif {[regexp {__s?df} $master_name]} {
                 incr flops
             }
         }
-        if {$sinks > 0 && $flops == $sinks} {
+        if {$flops > 0 && $flops + $loads == $sinks} {
             lappend leaves $net
         }
     }
