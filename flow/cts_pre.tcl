@@ -4,7 +4,7 @@
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Take the SRAM clock pins off the clock net, so the tree builder does not give them a macro tree of their own.
-# cts_post.tcl hangs each pin on the nearest leaf of the register tree, which balances them with the flops.
+# cts_post.tcl hangs each pin on a buffer chain from the ungated tree, timed to the registers' mean arrival.
 set block [ord::get_db_block]
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
