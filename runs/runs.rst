@@ -764,3 +764,13 @@ Runs
      - n/a
      - 682,427 cells and 17,820 taps
      - attempt_05
+   * - clock tree 02, SRAM clock chains and port registers capped to their leaves
+     - 4ad6f1e on 607cd02's placement, 3 threads
+     - clock tree and its repair
+     - -0.360
+     - -2.12
+     - +0.13
+     - n/a
+     - n/a
+     -
+     - cts_02
