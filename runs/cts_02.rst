@@ -83,6 +83,28 @@ Results
 The tree was built twice from the committed scripts, and the two
 databases were byte-identical.
 
+Global route
+------------
+
+The same build was taken through the flow's global route (``make
+flow-grt FLOW_THREADS=3``, ten rounds) and read by ``flow/grt_post.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (global-route parasitics)
+     - Attempt 05's tree
+     - Clock tree 02
+   * - overflow
+     - 51,594
+     - 51,687
+   * - setup at ss, kit RC / +12%
+     - -1.654 / -2.523 ns
+     - -1.574 / -2.387 ns
+   * - hold at ss / ff, kit RC
+     - -1.187 / -0.819 ns
+     - -0.633 / -0.608 ns
+
 Open
 ----
 
@@ -96,5 +118,5 @@ Open
 - The chain's delay model was fitted to 18 trial chains on this
   placement (within 0.18 ns). Another placement may need it fitted
   again; the correction rounds cover part of that.
-- No route was run on this tree here. Clock-pin slew at tt was not
+- No detailed route was run on this tree. Clock-pin slew at tt was not
   measured.
