@@ -774,3 +774,13 @@ Runs
      - n/a
      -
      - cts_02
+   * - route 06, clean-checkout ``make signoff-base`` of the third freeze
+     - 607cd02, 12 threads, ``-allow_congestion``, two detailed-route rounds
+     - GDS and sign-off (SIGNOFF OPEN, 21 passed)
+     - -3.370
+     - -194.6
+     - -1.676
+     - 51,594 (global route); 35,889 router markers
+     - 61,518
+     - 682,427
+     - route_06

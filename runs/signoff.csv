@@ -2,19 +2,19 @@ name,figure,value
 ollerton_eca,bench_readout_latency,4
 ollerton_eca,bench_regressor_cycles,11
 ollerton_eca,bench_solve_cycles,6849
-ollerton_eca,cell_area_um2,678693
+ollerton_eca,cell_area_um2,682427
 ollerton_eca,core_area_um2,3.70709e+06
 ollerton_eca,die_area_um2,3.75022e+06
 ollerton_eca,excepted_endpoints,696
 ollerton_eca,exceptions,11
-ollerton_eca,hold_slack_ns,-0.559646
+ollerton_eca,hold_slack_ns,-1.67599
 ollerton_eca,max_delays_ns,12
 ollerton_eca,period_ns,12.207
-ollerton_eca,power_mw,157.365
-ollerton_eca,setup_slack_ns,-8.06969
-ollerton_eca,synth_cells,57068
+ollerton_eca,power_mw,157.774
+ollerton_eca,setup_slack_ns,-3.36965
+ollerton_eca,synth_cells,57104
 ollerton_eca,timed_endpoints,41992
-ollerton_eca,wire_length_um,4.49861e+06
+ollerton_eca,wire_length_um,4.38488e+06
 ollerton_eca_eco,bench_readout_latency,4
 ollerton_eca_eco,bench_regressor_cycles,11
 ollerton_eca_eco,bench_solve_cycles,6849
