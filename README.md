@@ -88,10 +88,14 @@ from 168 to 142, and the overflow over the centre macro from 9,453 to
 own registers into the gap beside row 3 (283 nets across it against
 118), and the overflow over lane 3's I macro grew from 5,225 to 12,990.
 After scan and the tree's repair the rows hold 65.9% of their area, so
-capping one channel moves the cells into the next. The first detailed-route round on
-attempt 04 leaves 241,178 violations against route 05's 492,958, but
-no database has been routed to the end with these changes, so the layout
-figures in the table below are still route 04's.
+capping one channel moves the cells into the next.
+
+Route 06 (`runs/route_06.rst`), the clean-checkout `make signoff-base`
+of 607cd02, is the first database routed to the end with these changes:
+sign-off's DRC falls from 86,598 (route 05) to 61,518, setup at ss from
+-8.070 to -3.370 ns, and the reset recovery miss is gone with the
+synchronizers at their pins. Static drop on the sized grid is 2.01% /
+1.82%. Sign-off still ends SIGNOFF OPEN on the seven layout checks.
 
 ## Status
 
@@ -145,20 +149,20 @@ and keeps the wire of each net whose only change is a cell resized in
 place. ECO 04 (`runs/eco_04.rst`) then routes 1,515 nets instead of
 3,584, and setup at ss ends at -10.862 ns with hold met at every corner.
 
-Figures of the RTL and its placement are from the RTL of 9b0dde7 and the
-frozen outline of d752239 unless the table says otherwise. The base
-level's layout figures come from route 04, `make signoff` on a clean
-checkout of d752239, which release 1.0 goes on from. The ECO level's
-come from ECO 04, the ECO script of e9d80d6 on route 04's database with
+Figures of the RTL and its placement are from the third freeze (46c7ee1)
+and the frozen outline unless the table says otherwise. The base
+level's layout figures come from route 06, `make signoff-base` on a
+clean checkout of 607cd02 (`runs/route_06.rst`). The ECO level has not
+been run on route 06, so its figures still come from ECO 04, the ECO script of e9d80d6 on route 04's database with
 the late rules (met1 to met3 capacitance 12% up), and its whole sign-off
 run (`runs/eco_04.rst`). Release 1.0's own ECO level, ECO 03, is in
 `runs/release_1_0.rst`. The DRC figure of ECO 04 counts the items of
-sign-off's report database. `runs/signoff.csv` holds the figures that
-the clean-checkout `make signoff` of release 1.0 recorded (route 05 and
-ECO 05, `runs/route_05.rst`). Rows that the ECO does not touch (the RTL,
+sign-off's report database. `runs/signoff.csv` holds the base figures
+that route 06 recorded and the ECO figures that ECO 05 recorded
+(`runs/route_05.rst`). Rows that the ECO does not touch (the RTL,
 its bench and the outline) have no ECO entry.
 
-| Target | Requirement | Base level (route 04) | ECO level (ECO 04) | Source |
+| Target | Requirement | Base level (route 06) | ECO level (ECO 04, on route 04) | Source |
 |---|---|---|---|---|
 | Regressor interval | 11 cycles | 11 |  | `make bench`, in-place RTL |
 | Solve, window close to last write | 8,000 cycles | 6,849 (bench, upper bound), 6,842 (schedule model) |  | `make bench`, `python3 model/eca_schedule.py` |
@@ -167,26 +171,26 @@ its bench and the outline) have no ECO entry.
 | Solver unit bench | bit-exact and cycle-exact | 6 cases, last write at 6,807 cycles after launch as modelled |  | `make unit-test` |
 | Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches |  | `make coverage`, third freeze (46c7ee1), testbench of aceeaab |
 | Mutants | 85% (all), 70% (control) | 29 of 30, 19 of 20 (survivors below) |  | `signoff run --only mutants -j 3`, third freeze (46c7ee1), testbench of aceeaab |
-| Gate-level bench | all runs on both netlists | 24 of 24 (12 runs on the synthesized and the final netlist) | 24 of 24 | route 04, ECO 04 (`gatesim`) |
-| Control outputs after reset | none unknown | none, on the synthesized and the final netlist | none on the ECO netlist | `make xcheck`, route 04, ECO 04 |
-| Scan shift | every chain | 9 chains pass | 9 chains pass on the ECO netlist | `make scan-shift`, route 04, ECO 04 |
-| Equivalence, final netlist against RTL | equal | equal (with `scan_en` and `test_mode` at 0) | equal (with `scan_en` and `test_mode` at 0) | route 04, ECO 04 (`equiv`, `rtl`) |
+| Gate-level bench | all runs on both netlists | 24 of 24 (12 runs on the synthesized and the final netlist) | 24 of 24 | route 06, ECO 04 (`gatesim`) |
+| Control outputs after reset | none unknown | none, on the synthesized and the final netlist | none on the ECO netlist | `make xcheck`, route 06, ECO 04 |
+| Scan shift | every chain | 9 chains pass | 9 chains pass on the ECO netlist | `make scan-shift`, route 06, ECO 04 |
+| Equivalence, final netlist against RTL | equal | equal (with `scan_en` and `test_mode` at 0) | equal (with `scan_en` and `test_mode` at 0) | route 06, ECO 04 (`equiv`, `rtl`) |
 | Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 57,104 (speed script, third freeze; 57,068 at the second); 80,502 with the area script on 66328fd |  | `make flow-synth` |
 | Outline | 3:2 at 46%, fixed at freeze | 2,369.00 x 1,583.04 um die, 45.92% (third freeze, 46c7ee1; 45.81% at the second) |  | `flow/outline.py`, `flow/check_targets.py` |
-| Channel density after scan | 65% (R15) | 50.7% to 94.2%: bands 70.1% and 64.1%, west strip 62.5%, gaps beside row 2 94.2% and 82.8% (open) |  | attempt 04 (`runs/attempt_01.rst`) |
-| Global route after the tree and repair | no overflow | 41,528 after 10 rounds, 33,823 over macros (open); route 04 76,244 |  | attempt 04, route 04 |
-| Setup, func, ss, before detailed routing | >= 0, within 5% of the period | -0.905 ns at global route after the tree and repair (-1.554 ns with met1 to met3 capacitance +12%) (open); place 16 +0.279 ns placed |  | attempt 04, place 16 |
-| Clock tree | balanced over flops and SRAM clock pins | tree step on place 14: no delay buffers, +0.001 ns and 1,816 hold buffers after repair; route 04: 52 delay buffers, insertion 5.118 ns mean (4.256 to 6.275 ns) at ss, SRAM clock pins 0.852 ns after the registers' mean | tree kept, no clock net rerouted; insertion 5.628 ns mean (4.549 to 7.901 ns) at ss with the late rules | place 14, route 04, ECO 04 (`check_layout.tcl`) |
-| Link port-register spread at ss | 366 ps from the mean | 274 ps on placement parasitics; 1,143 ps extracted on detoured clock routes (open) | 1,224 ps (open) | route 04, ECO 04 (`check_layout.tcl`, `clocks`) |
+| Channel density after scan | 65% (R15) | 49.3% to 91.8%: bands 68.6% and 64.0%, west strip 61.7%, gaps beside rows 2 and 3 up to 91.8% and 89.4% (open) |  | attempt 05 (`runs/attempt_05.rst`) |
+| Global route after the tree and repair | no overflow | 51,594 after 10 rounds, 41,582 over macros (open); second freeze 41,528 (attempt 04), route 04 76,244 |  | attempt 05 (route 06), attempt 04, route 04 |
+| Setup, func, ss, before detailed routing | >= 0, within 5% of the period | -1.654 ns at global route after the tree and repair (-2.523 ns with met1 to met3 capacitance +12%) (open); -0.311 ns after the tree's repair |  | attempt 05, place 16 |
+| Clock tree | balanced over flops and SRAM clock pins | route 06: insertion 4.997 ns mean (4.392 to 6.325 ns) at ss, SRAM clock pins 0.822 ns after the registers' mean (open); clock tree 02 (not yet routed): SRAM pins 0.029 ns before the mean, insertion 4.990 ns mean | tree kept, no clock net rerouted; insertion 5.628 ns mean (4.549 to 7.901 ns) at ss with the late rules | route 06, `runs/cts_02.rst`, ECO 04 (`check_layout.tcl`) |
+| Link port-register spread at ss | 366 ps from the mean | 462 ps on placement parasitics (193 ps with clock tree 02); 2,656 ps extracted, the coefficient store's registers on a late routed clock (open) | 1,224 ps (open) | route 06, `runs/cts_02.rst`, ECO 04 (`check_layout.tcl`, `clocks`) |
 | Shift-mode reset path at ss | >= 0 | -8.58 ns through the test-mode bypass; no path since the shift mode holds both resets high (worst of the group +9.48 ns) |  | OpenSTA on the tree of place 14 |
-| Hold-buffer area | under 8% of cells | 2.81% (1,888 buffers) | 3.46% (2,355 buffers) | route 04, ECO 04 (`check_layout.tcl`) |
-| Setup, func, ss | >= 0 | -8.406 ns, 345 endpoints, on detoured routes (open); recovery -0.635 ns at the reset synchronizer (open) | -10.872 ns, 640 endpoints (open); recovery -1.045 ns (open) | route 04, ECO 04 |
-| Hold, func and shift, ss / tt / ff | >= 0 | -0.579 / -0.371 / -0.240 ns (open) | met / met / met (worst +0.019 ns) | route 04, ECO 04 |
-| Routing, antennas, DRC, LVS | clean | 30,934 markers, 1,249 nets, 87,725 violations, 1,103 shorts (open) | 30,914 markers, 1,242 nets, 91,449 violations, 954 shorts (open) | route 04, ECO 04 |
-| Slew and capacitance | Liberty and SDC limits | 2,118 and 503 pins over at ss (open); none at the clock gates' SCE | 2,272 and 593 pins over at ss (open) | route 04, ECO 04 |
-| Clock-pin slew at tt | 150 ps | 1,544.8 ps on 453 pins (open) | 1,695.2 ps on 696 pins (open) | route 04, ECO 04 |
-| Power over the workload |  | 157.4 mW (estimate: typical-only SRAM views) | 160.0 mW (estimate) | route 04, ECO 04 |
-| Static IR drop | 3% | 0.303% VDD, 0.293% VSS with the previous grid (estimate: typical-only SRAM views); sized grid 1.32% / 1.25% on route 04's placement (analysis, not yet signed off) | 0.315% VDD, 0.304% VSS (estimate) | route 04, ECO 04, `runs/grid_01.rst` |
+| Hold-buffer area | under 8% of cells | 3.09% (2,095 buffers) | 3.46% (2,355 buffers) | route 06, ECO 04 (`check_layout.tcl`) |
+| Setup, func, ss | >= 0 | -3.370 ns, 136 endpoints, on detoured routes (open); recovery met with the synchronizers at their pins | -10.872 ns, 640 endpoints (open); recovery -1.045 ns (open) | route 06, ECO 04 |
+| Hold, func and shift, ss / tt / ff | >= 0 | -1.676 / -1.041 / -0.625 ns at the coefficient store's write-data registers, on a late routed clock (open) | met / met / met (worst +0.019 ns) | route 06, ECO 04 |
+| Routing, antennas, DRC, LVS | clean | 35,889 markers, 1,080 nets, 61,518 violations, 1,307 shorts (open) | 30,914 markers, 1,242 nets, 91,449 violations, 954 shorts (open) | route 06, ECO 04 |
+| Slew and capacitance | Liberty and SDC limits | 716 and 233 pins over at ss (open) | 2,272 and 593 pins over at ss (open) | route 06, ECO 04 |
+| Clock-pin slew at tt | 150 ps | 852.2 ps on 1,287 pins (open) | 1,695.2 ps on 696 pins (open) | route 06, ECO 04 |
+| Power over the workload |  | 157.8 mW (estimate: typical-only SRAM views) | 160.0 mW (estimate) | route 06, ECO 04 |
+| Static IR drop | 3% | 2.01% VDD, 1.82% VSS on the sized grid (estimate: typical-only SRAM views) | 0.315% VDD, 0.304% VSS with the previous grid (estimate) | route 06, ECO 04 |
 | Banned cells, ECO footprint | none; at most 5% of cells changed, macros and pins unmoved | | none; 827 of 63,212 cells (1.31%), macros and pins in place | ECO 04 (`eco/check_eco.tcl`, `frozen`) |
 
 Closed:
@@ -200,10 +204,11 @@ Closed:
   bars.
 - The placer's divergence: a -6.0 ns slack read on the unstitched chain
   inputs (`runs/place_06.rst`).
-- The final netlist of route 04 is equivalent to the RTL, passes the
+- The final netlist of route 06 is equivalent to the RTL, passes the
   bench (`gatesim`), the scan shift of all nine chains and the
-  four-state check, and holds the hold buffers to 2.81% of cell area.
-  Its constraints (`sdc`, both modes) and static IR drop pass.
+  four-state check, and holds the hold buffers to 3.09% of cell area.
+  Its constraints (`sdc`, both modes) and static IR drop (2.01%, sized
+  grid) pass, and the reset ports meet recovery.
 - The ECO level's own limits on ECO 03, ECO 04 and ECO 05: no banned
   instance, at most 1,469 of 63,212 cells changed (2.32%, limit 5%;
   ECO 04 827, 1.31%), macros, pins, pin order and outline unchanged
@@ -223,8 +228,13 @@ Closed:
   (every SRAM supply bar joined to its grid, in `make flow-checks`),
   seen to fail on a turned floorplan without the bar straps.
 - The power grid sized to its drop budget (1.32% / 1.25% on route 04's
-  placement, `runs/grid_01.rst`) and the global-route adjustments set
-  from the track trial (`runs/tracks_01.rst`).
+  placement, `runs/grid_01.rst`; 2.01% / 1.82% in sign-off on route 06)
+  and the global-route adjustments set from the track trial
+  (`runs/tracks_01.rst`).
+- The third RTL freeze (46c7ee1) with its reruns, and the clock tree's
+  SRAM pins and link port registers on placement parasitics
+  (`runs/cts_02.rst`: SRAM pins 0.029 ns before the registers' mean,
+  port registers 0.193 ns from theirs).
 
 Open:
 - Routability at the frozen outline. The measured adjustments, the
@@ -235,9 +245,10 @@ Open:
   placement (attempt 05, R21). The flow keeps `-allow_congestion` and
   two detailed-route rounds to build the best database.
 - Channel density after scan is over the 65% of R15 in the gaps beside
-  row 2 (94.2% and 82.8%) and in band 1|2 (70.1%, attempt 04).
-- Setup at global route: -0.905 ns on attempt 04, in the solver's
-  reciprocal square root.
+  rows 2 and 3 (up to 91.8% and 89.4%, attempt 05); over all channels
+  the rows hold 65.9% after scan and the tree's repair.
+- Setup at global route: -1.654 ns on attempt 05, in the solver's
+  normalizer (-0.905 ns on attempt 04).
 - The turned arrangement's supply: on place 17's turned floorplan 12 of
   the 36 SRAM supply bars (the row-1 macros) get no via from the bar
   straps (`flow/check_supply.tcl`). The arrangement is not used.
@@ -245,11 +256,13 @@ Open:
   current-density limit in the analysis, which draws each macro's
   current through one point of its bar (`runs/grid_01.rst`); spread over
   the bar's 12 cuts it would be 22%, which is not verified.
-- The clock tree's insertion delay: 5.118 ns mean at ss, 4.256 to
-  6.275 ns, in route 04. The gates are one level deep since decb681, but
-  the tree builder still adds delay buffers in the whole flow (52 in
-  route 04), and the reset ports' 12 ns bound, whose input delay is
-  referred to a register's clock, then misses recovery by 0.635 ns.
+- The clock tree: 4.997 ns mean insertion at ss on route 06, with the
+  ungated registers 0.78 ns after the gated ones behind the tree
+  builder's delay buffers. The SRAM clock chains and capped port moves
+  of `runs/cts_02.rst` (0.05 ns of setup lost after the tree's repair)
+  have been through global route only (51,687 overflow, hold at ss
+  -1.187 to -0.633 ns on global-route parasitics), not through a
+  routed run.
 - Mutant survivors (the plan, section Mutant survivors): 1 and 91 change
   no port, and each has its reason there. 103, which changes
   `ctl_tx_data` only while `ctl_tx_valid` is low, is caught since the
@@ -258,11 +271,12 @@ Open:
   writes each slot's `issue` by its own expression (a12db27), Yosys finds
   no combinational loop in the block, and sign-off's proof of equivalent
   mutants runs. It proved 21 and 106 of the draw equivalent.
-- Route 04's layout checks: routing, antennas, DRC, LVS, slack (with a
-  reset recovery miss of -0.635 ns at `u_core_reset_sync`), slew and
-  capacitance and the clocks, all from the overflowed global route
-  (`signoff/pending`, `runs/route_04.rst`).
-- The ECO level on route 04. ECO 03 (`runs/eco_03.rst`, release 1.0)
+- Route 06's layout checks: routing, antennas, DRC, LVS, slack (hold
+  -1.676 ns at ss at the coefficient store's write-data registers, whose
+  routed clock arrives 2.656 ns after the mean), slew and capacitance
+  and the clocks, all from the overflowed global route
+  (`signoff/pending`, `runs/route_06.rst`).
+- The ECO level has not been run on route 06. On route 04, ECO 03 (`runs/eco_03.rst`, release 1.0)
   rerouted every net of a changed cell and took setup at ss to
   -68.791 ns. ECO 04 (`runs/eco_04.rst`, e9d80d6) keeps the base's
   wires where the update needs none: 827 cells changed (1.31%), hold met
@@ -275,13 +289,17 @@ Open:
   place whose nets kept their wires), so the flops are held by default.
 - The closure stage on the base (`make close`, `runs/close_01.rst`) ran
   once on route 04 and ended the same way (hold TNS -22.83 to -0.80 ns,
-  setup -8.418 to -37.426 ns). It is not part of `make signoff`.
+  setup -8.418 to -37.426 ns). It is not part of `make signoff` and was
+  not run on route 06.
 - `make signoff` builds and signs off both levels. On a clean checkout
   of f238a0e (release 1.0) it ran end to end in 5 h 58 min at 12 threads
   (`runs/route_05.rst`). Route 05 repeats route 04 up to the global route
   and ends the same way (setup -8.070 ns, SIGNOFF OPEN, 22 passed), and
   ECO 05, with release 1.0's ECO script, ends at -41.928 ns (SIGNOFF OPEN,
-  23 passed). The release bars were not run on these two databases.
+  23 passed). The release bars were not run on these two databases. On
+  the third freeze only the base level has been run (route 06, 2 h 28
+  min); release 1.1 waits for the ECO level, the hand-off views and the
+  release bars on the new base.
 
 ## Tools
 
