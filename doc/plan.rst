@@ -911,17 +911,21 @@ to 41,528 (``runs/attempt_01.rst``, attempt 04), two thirds of it still
 over the macros around the centre column, with 66% of all tracks in use.
 Global route therefore still overflows, and the flow keeps
 ``-allow_congestion`` and two detailed-route rounds to build the best
-database. The next step is a third freeze that lowers the crossing
-signals per free track (the solver's lane bus, the regressor broadcast
-and the wraps), scored by the channel plan before the freeze, with the
-bit-exact model, the bench and its cases unchanged. On attempt 04 the
-lanes' read results returning to the solver take 38% of the overflow
-over the centre macro and the solver's lane bus 19%, because the merge of
-the four returns sits beside row 2 and the solver in band B, so the
-returned bits cross row 2 twice (``runs/traffic_01.rst``). Each unit's
-own nets remain the largest share of every channel cut (the solver's
-reciprocal square root alone puts 57 nets across the gap beside row 2
-in column 1), so the placement must also keep each unit compact.
+database. On attempt 04 the lanes' read results returning to the solver
+took 38% of the overflow over the centre macro, because the merge of the
+four returns sat beside row 2 and the solver in band B, so the returned
+bits crossed row 2 twice (``runs/traffic_01.rst``). The third freeze
+(RTL freeze) merges them where the lanes sit. On its global route the
+nets across the gaps beside row 2 fall from 224 to 183 and from 168 to
+142, and the overflow over the centre macro from 9,453 to 7,236, but the
+total is 51,594, because that placement put more of the solver's own
+registers into the gap beside row 3 (``runs/attempt_05.rst``). After scan
+and the tree's repair the rows hold 65.9% of their area over all the
+channels, above the 65% of R15, so a cap on one channel moves cells into
+the next. Each unit's own nets remain the largest share of every channel
+cut. The database is built with ``-allow_congestion`` and two
+detailed-route rounds, and route 06 is the first routed with the sized
+grid (``runs/route_06.rst``).
 
 Pins
 ~~~~
@@ -977,11 +981,20 @@ registers must stay within 366 ps (3% of the period) of the mean arrival.
 The flow's tree builder makes the branches, and three steps of the
 project's own go around it. The SRAM clock pins are taken off the clock
 before the tree is built, because the builder would give them a macro
-tree of their own, and each gets a buffer beside it fed at leaf depth
-afterwards. Each clock is buffered at its pin, because the builder puts
-its first buffer at the centre of the sinks. Link port registers more
-than 0.2 ns from the mean arrival are moved to nearby leaves nearer the
-mean. The SDC is then read again with propagated clocks, so the port
+tree of their own. Afterwards each is fed by a chain of ``clkbuf_16``
+from the ungated part of the tree, from the tap whose arrival brings the
+pin nearest the registers' mean at ss and ff, because the ungated
+registers arrive about 0.8 ns after the gated ones (``runs/cts_02.rst``).
+Each clock is buffered at its pin, because the builder puts its first
+buffer at the centre of the sinks. Link port registers more than 0.2 ns
+from the mean arrival are moved to nearby leaves nearer the mean, at most
+four to a leaf within 300 um.
+
+The reset synchronizers are moved to their reset pins after global
+placement (``flow/reset_place.tcl``). The reset ports' input delay is
+referred to the mean clock arrival of about 5 ns, so their 12 ns bound
+leaves under 1 ns for the port, its buffer and the wire to the first
+stage. The SDC is then read again with propagated clocks, so the port
 budgets follow the tree, and setup and hold are repaired.
 
 Every clock gate is one level from ``clk``, and no gate is clocked by
