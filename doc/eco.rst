@@ -52,8 +52,14 @@ You run the ECO from the base's routed database with::
 
 ``make eco`` builds the base first if
 ``build/flow/results/sky130hd/ollerton_eca/base/6_final.odb`` is missing.
-These variables change a run. Their defaults are meant for the signed-off
-base, and the bounds are only for trials on a database that is not clean.
+These variables change a run. The script's own defaults are meant for a
+clean base. While the base's global route leaves overflow (the fallback
+of the flow, ``flow/config.mk``), ``eco/eco.mk`` sets the four routing and
+repair bounds that ECO 04 ran with, so ``make eco`` and ``make signoff``
+route as the base's flow does: one setup pass, detailed routing to round
+0, no antenna round, and an incremental global route that may end with
+congestion. Set them on make's command line to run the script's own
+defaults.
 
 .. list-table::
    :header-rows: 1
@@ -64,20 +70,23 @@ base, and the bounds are only for trials on a database that is not clean.
    * - ``ECO_BASE_DB``
      - the base's ``6_final.odb``
      - another start database
-   * - ``ECO_SETUP_PASSES``, ``ECO_HOLD_PASSES``
+   * - ``ECO_SETUP_PASSES``
+     - 10000 (make: 1)
+     - bound the setup repair passes
+   * - ``ECO_HOLD_PASSES``
      - 10000
-     - bound the repair passes
+     - bound the hold repair passes
    * - ``ECO_REPAIR_TNS``
      - 100
      - share of violating endpoints that setup repair works on (%)
    * - ``ECO_DRT_END_ITERATION``
-     - 64
+     - 64 (make: 0)
      - last detailed-routing round
    * - ``ECO_ANTENNA_ROUNDS``
-     - 3
+     - 3 (make: 0)
      - antenna repair rounds
    * - ``ECO_ALLOW_CONGESTION``
-     - 0
+     - 0 (make: 1)
      - let incremental global routing finish with overflow
    * - ``ECO_THREADS``
      - ``FLOW_THREADS``
