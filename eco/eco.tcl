@@ -30,6 +30,8 @@ set keep_wires [setting ECO_KEEP_WIRES 1]
 set hold_clock_sinks [setting ECO_HOLD_CLOCK_SINKS 1]
 set route_iterations [setting ECO_ROUTE_ITERATIONS ""]
 set stop_after_global_route [setting ECO_STOP_AFTER_GLOBAL_ROUTE 0]
+set detour_guard [setting ECO_DETOUR_GUARD 0]
+set dont_touch_file [setting ECO_DONT_TOUCH ""]
 file mkdir $output
 
 # Read the base with the views' RC
@@ -189,6 +191,24 @@ foreach inst [$block getInsts] {
     incr split
 }
 step "banned cells: $swapped swapped, $split split"
+
+# Hold off repair on the base nets that an earlier run of this ECO found detoured (see the detour guard below)
+set dont_touch_nets {}
+if {$dont_touch_file ne ""} {
+    set file [open $dont_touch_file]
+    set dont_touch_nets [lsort -unique [split [string trim [read $file]] "\n"]]
+    close $file
+    set objects {}
+    foreach name $dont_touch_nets {
+        set net [get_nets -quiet $name]
+        if {[llength $net] != 1} {
+            error "eco: net $name of $dont_touch_file is not in the base"
+        }
+        lappend objects $net
+    }
+    set_dont_touch $objects
+    step "[llength $dont_touch_nets] base nets set dont-touch for repair ($dont_touch_file)"
+}
 
 # Repair slew, capacitance, setup and hold under the late RC
 repair_design
@@ -495,6 +515,92 @@ foreach net [concat $rerouted $kept] {
 }
 close $file
 step [format "rerouted nets' guides: %.0f um in all, longest %.0f um (%s)" $global_total {*}$global_worst]
+
+# Detour guard. On a congested base the incremental global route can send a changed net far round the full
+# regions: on route 06 the closure stage split seven nets with buffers and their guides came out 3 to 24
+# times their base length (y_value[17], 147 um to 3,505 um and 0.768 pF), which took setup at ss from -3.367
+# to -8.435 ns. A net is detoured where its guides exceed three times, and by more than 500 um, its base
+# wire (split nets) or the half-perimeter of its pins (new nets). The base nets behind each detoured net
+# (the net itself, or the base nets that its new cells join) are written out, and with ECO_DETOUR_GUARD
+# the run stops (status 3) so that make runs it again with them dont-touch (ECO_DONT_TOUCH).
+proc pins_half_perimeter {net} {
+    set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+    if {[llength $boxes] < 2} {
+        return 0
+    }
+    set xs {}
+    set ys {}
+    foreach box $boxes {
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc behind {net} {
+    global base_nets base_cells
+    set found {}
+    set seen [dict create [$net getName] 1]
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current]
+        if {[dict exists $base_nets [$current getName]]} {
+            lappend found [$current getName]
+            continue
+        }
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[dict exists $base_cells [$inst getName]]} {
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set next [$other getNet]
+                if {$next eq "NULL" || [$next isSpecial] || [dict exists $seen [$next getName]]} {
+                    continue
+                }
+                dict set seen [$next getName] 1
+                lappend queue $next
+            }
+        }
+    }
+    return $found
+}
+set detoured {}
+set detour_nets {}
+foreach net $rerouted {
+    set name [$net getName]
+    set kind [dict get $net_kinds $name]
+    if {$kind eq "new"} {
+        set reference [pins_half_perimeter $net]
+    } elseif {[dict exists $base_length $name]} {
+        set reference [dict get $base_length $name]
+    } else {
+        continue
+    }
+    set global [guide_length $net]
+    if {$global > 3 * $reference && $global - $reference > 500 * $dbu} {
+        lappend detoured [format "%s %s %.1f %.1f" $name $kind [expr {$reference / double($dbu)}] [expr {$global / double($dbu)}]]
+        lappend detour_nets {*}[behind $net]
+    }
+}
+set file [open $output/eco_detours.txt w]
+puts $file "# net kind reference_um guides_um"
+foreach line $detoured {
+    puts $file $line
+}
+close $file
+set detour_nets [lsort -unique $detour_nets]
+step "detour guard: [llength $detoured] rerouted nets detoured, behind them [llength $detour_nets] base nets ($output/eco_detours.txt)"
+if {$detour_guard && [llength $detour_nets] > 0} {
+    set all [lsort -unique [concat $dont_touch_nets $detour_nets]]
+    if {[llength $all] == [llength $dont_touch_nets]} {
+        error "eco: the detoured nets' base nets are dont-touch already, so another run would detour them again"
+    }
+    set file [open $output/eco_dont_touch.txt w]
+    puts $file [join $all "\n"]
+    close $file
+    step "detour guard: [llength $all] base nets to hold off in the next run ($output/eco_dont_touch.txt)"
+    exit 3
+}
 estimate_parasitics -global_routing
 eco_timing "global route"
 if {$stop_after_global_route} {
