@@ -521,7 +521,7 @@ step [format "rerouted nets' guides: %.0f um in all, longest %.0f um (%s)" $glob
 # times their base length (y_value[17], 147 um to 3,505 um and 0.768 pF), which took setup at ss from -3.367
 # to -8.435 ns. A net is detoured where its guides exceed three times, and by more than 500 um, its base
 # wire (split nets) or the half-perimeter of its pins (new nets). The base nets behind each detoured net
-# (the net itself, or the base nets that its new cells join) are written out, and with ECO_DETOUR_GUARD
+# (the net itself, or the base net that the new cells driving it split) are written out, and with ECO_DETOUR_GUARD
 # the run stops (status 3) so that make runs it again with them dont-touch (ECO_DONT_TOUCH).
 proc pins_half_perimeter {net} {
     set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
@@ -538,31 +538,32 @@ proc pins_half_perimeter {net} {
 }
 proc behind {net} {
     global base_nets base_cells
-    set found {}
-    set seen [dict create [$net getName] 1]
-    set queue [list $net]
-    while {[llength $queue] > 0} {
-        set queue [lassign $queue current]
-        if {[dict exists $base_nets [$current getName]]} {
-            lappend found [$current getName]
-            continue
+    # Walk up from the net through the new cells that drive it to the base net that they split
+    for {set depth 0} {$depth < 20} {incr depth} {
+        if {[dict exists $base_nets [$net getName]]} {
+            return [list [$net getName]]
         }
-        foreach iterm [$current getITerms] {
-            set inst [$iterm getInst]
-            if {[dict exists $base_cells [$inst getName]]} {
-                continue
-            }
-            foreach other [$inst getITerms] {
-                set next [$other getNet]
-                if {$next eq "NULL" || [$next isSpecial] || [dict exists $seen [$next getName]]} {
-                    continue
-                }
-                dict set seen [$next getName] 1
-                lappend queue $next
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
             }
         }
+        if {$driver eq "" || [dict exists $base_cells [$driver getName]]} {
+            return {}
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return {}
+        }
+        set net [lindex $inputs 0]
     }
-    return $found
+    return {}
 }
 set detoured {}
 set detour_nets {}
