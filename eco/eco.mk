@@ -17,7 +17,6 @@ ECO_ALLOW_CONGESTION ?= 1
 ECO_DRT_END_ITERATION ?= 0
 ECO_ANTENNA_ROUNDS ?= 0
 ECO_SETUP_PASSES ?= 1
-ECO_DETOUR_ROUNDS ?= 3
 export ECO_SETUP_PASSES ECO_HOLD_PASSES ECO_REPAIR_TNS ECO_DRT_END_ITERATION ECO_ANTENNA_ROUNDS ECO_ALLOW_CONGESTION
 OPENROAD = openroad -no_init -exit
 
@@ -42,23 +41,11 @@ $(FLOW_RESULTS)/6_final.odb:
 eco-extract-base: flow-views kit-update $(ECO_BASE_DB)
 	$(call extract,$(ECO_BASE_DB),$(ECO_RULES).max.calibre,$(ECO_RULES).min.calibre,$(ECO_WORK)/base_spef)
 
-# The detour guard (eco/eco.tcl): a run that finds changed nets sent far round the full regions by the
-# incremental global route stops with status 3 and names their base nets, and the next run holds repair
-# off them. After ECO_DETOUR_ROUNDS such runs the last one runs without the guard and lists what is left.
 eco-run: eco-extract-base
 	mkdir -p $(ECO_RESULTS)
-	set -o pipefail; dont_touch=; rm -f $(ECO_WORK)/eco_run*.log $(ECO_WORK)/dont_touch_*.txt; \
-	for run in $$(seq 1 $$(($(ECO_DETOUR_ROUNDS) + 1))); do \
-	    guard=$$(( run <= $(ECO_DETOUR_ROUNDS) )); \
-	    ECO_BASE_DB=$(ECO_BASE_DB) ECO_RESULTS=$(ECO_RESULTS) ECO_VIEWS=$(KIT_UPDATE) ECO_THREADS=$(ECO_THREADS) \
-	        ECO_SPEF_SLOW=$(ECO_WORK)/base_spef/max.spef ECO_SPEF_FAST=$(ECO_WORK)/base_spef/min.spef \
-	        ECO_DETOUR_GUARD=$$guard ECO_DONT_TOUCH=$$dont_touch \
-	        $(OPENROAD) -threads $(ECO_THREADS) eco/eco.tcl 2>&1 | tee $(ECO_WORK)/eco.log; status=$$?; \
-	    test $$status -eq 3 || exit $$status; \
-	    mv $(ECO_WORK)/eco.log $(ECO_WORK)/eco_run$$run.log; \
-	    cp $(ECO_RESULTS)/eco_dont_touch.txt $(ECO_WORK)/dont_touch_$$run.txt; \
-	    dont_touch=$(ECO_WORK)/dont_touch_$$run.txt; \
-	done
+	set -o pipefail; ECO_BASE_DB=$(ECO_BASE_DB) ECO_RESULTS=$(ECO_RESULTS) ECO_VIEWS=$(KIT_UPDATE) ECO_THREADS=$(ECO_THREADS) \
+	    ECO_SPEF_SLOW=$(ECO_WORK)/base_spef/max.spef ECO_SPEF_FAST=$(ECO_WORK)/base_spef/min.spef \
+	    $(OPENROAD) -threads $(ECO_THREADS) eco/eco.tcl 2>&1 | tee $(ECO_WORK)/eco.log
 
 # Final report and GDS of the ECO variant, with the views' RC
 eco-final:

@@ -30,8 +30,7 @@ set keep_wires [setting ECO_KEEP_WIRES 1]
 set hold_clock_sinks [setting ECO_HOLD_CLOCK_SINKS 1]
 set route_iterations [setting ECO_ROUTE_ITERATIONS ""]
 set stop_after_global_route [setting ECO_STOP_AFTER_GLOBAL_ROUTE 0]
-set detour_guard [setting ECO_DETOUR_GUARD 0]
-set dont_touch_file [setting ECO_DONT_TOUCH ""]
+set detour_guard [setting ECO_DETOUR_GUARD 1]
 file mkdir $output
 
 # Read the base with the views' RC
@@ -191,24 +190,6 @@ foreach inst [$block getInsts] {
     incr split
 }
 step "banned cells: $swapped swapped, $split split"
-
-# Hold off repair on the base nets that an earlier run of this ECO found detoured (see the detour guard below)
-set dont_touch_nets {}
-if {$dont_touch_file ne ""} {
-    set file [open $dont_touch_file]
-    set dont_touch_nets [lsort -unique [split [string trim [read $file]] "\n"]]
-    close $file
-    set objects {}
-    foreach name $dont_touch_nets {
-        set net [get_nets -quiet $name]
-        if {[llength $net] != 1} {
-            error "eco: net $name of $dont_touch_file is not in the base"
-        }
-        lappend objects $net
-    }
-    set_dont_touch $objects
-    step "[llength $dont_touch_nets] base nets set dont-touch for repair ($dont_touch_file)"
-}
 
 # Repair slew, capacitance, setup and hold under the late RC
 repair_design
@@ -457,13 +438,20 @@ step "[llength $touched] nets reach a change: [join [lmap {kind count} $kind_cou
 # Drop the old wires of the other nets, so the router connects them afresh
 set wires_destroyed 0
 set layers [dict create]
+set split_wires [dict create]
 foreach net $rerouted {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         foreach layer [wire_layers $wire] {
             dict incr layers $layer
         }
-        odb::dbWire_destroy $wire
+        # A split net's base wire is kept aside, for the detour guard below
+        if {$detour_guard && [dict get $net_kinds [$net getName]] eq "split"} {
+            $wire detach
+            dict set split_wires [$net getName] $wire
+        } else {
+            odb::dbWire_destroy $wire
+        }
         incr wires_destroyed
     }
 }
@@ -520,28 +508,42 @@ step [format "rerouted nets' guides: %.0f um in all, longest %.0f um (%s)" $glob
 # regions: on route 06 the closure stage split seven nets with buffers and their guides came out 3 to 24
 # times their base length (y_value[17], 147 um to 3,505 um and 0.768 pF), which took setup at ss from -3.367
 # to -8.435 ns. A net is detoured where its guides exceed three times, and by more than 500 um, its base
-# wire (split nets) or the half-perimeter of its pins (new nets). The base nets behind each detoured net
-# (the net itself, or the base net that the new cells driving it split) are written out, and with ECO_DETOUR_GUARD
-# the run stops (status 3) so that make runs it again with them dont-touch (ECO_DONT_TOUCH).
+# wire (split nets) or the half-perimeter of its pins (new nets). For each, the base net that was split
+# (the net itself, or the one above the new cells that drive it) gets its base pins back: the new buffers
+# below it are removed, and its base wire is attached again, so the router leaves it as it was. Only a
+# split whose new cells are all buffers, on a net whose other cells are unchanged, is taken back; the
+# others are listed. A repair taken back is lost: the endpoint keeps its miss.
 proc pins_half_perimeter {net} {
-    set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
-    if {[llength $boxes] < 2} {
-        return 0
-    }
     set xs {}
     set ys {}
-    foreach box $boxes {
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
         lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
         lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
+    if {[llength $xs] < 2} {
+        return 0
+    }
     return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
-proc behind {net} {
+proc signal_iterms {inst direction} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+            continue
+        }
+        if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+# The base net above a net: itself, or the one that the new cells driving it split
+proc split_base_net {net} {
     global base_nets base_cells
-    # Walk up from the net through the new cells that drive it to the base net that they split
     for {set depth 0} {$depth < 20} {incr depth} {
         if {[dict exists $base_nets [$net getName]]} {
-            return [list [$net getName]]
+            return $net
         }
         set driver ""
         foreach iterm [$net getITerms] {
@@ -550,23 +552,36 @@ proc behind {net} {
             }
         }
         if {$driver eq "" || [dict exists $base_cells [$driver getName]]} {
-            return {}
+            return ""
         }
-        set inputs {}
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend inputs [$iterm getNet]
-            }
-        }
+        set inputs [signal_iterms $driver in]
         if {[llength $inputs] != 1} {
-            return {}
+            return ""
         }
-        set net [lindex $inputs 0]
+        set net [[lindex $inputs 0] getNet]
     }
-    return {}
+    return ""
+}
+# The new cells below a net, the deepest first; an error where one of them is not a buffer
+proc buffers_below {net} {
+    global base_cells
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $base_cells [$inst getName]] || ![$iterm isInputSignal]} {
+            continue
+        }
+        set outputs [signal_iterms $inst out]
+        if {![regexp {__(buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+$} [[$inst getMaster] getName]]
+            || [llength [signal_iterms $inst in]] != 1 || [llength $outputs] != 1} {
+            error "[$inst getName] ([[$inst getMaster] getName]) is not a buffer"
+        }
+        lappend found {*}[buffers_below [[lindex $outputs 0] getNet]] $inst
+    }
+    return $found
 }
 set detoured {}
-set detour_nets {}
+set split_nets {}
 foreach net $rerouted {
     set name [$net getName]
     set kind [dict get $net_kinds $name]
@@ -579,29 +594,109 @@ foreach net $rerouted {
     }
     set global [guide_length $net]
     if {$global > 3 * $reference && $global - $reference > 500 * $dbu} {
-        lappend detoured [format "%s %s %.1f %.1f" $name $kind [expr {$reference / double($dbu)}] [expr {$global / double($dbu)}]]
-        lappend detour_nets {*}[behind $net]
+        set base_net [split_base_net $net]
+        lappend detoured [list $name $kind [expr {$reference / double($dbu)}] [expr {$global / double($dbu)}] \
+            [expr {$base_net eq "" ? "-" : [$base_net getName]}]]
+        if {$base_net ne "" && [$base_net getName] ni [lmap n $split_nets {$n getName}]} {
+            lappend split_nets $base_net
+        }
     }
+}
+set taken_back {}
+set not_taken_back {}
+set removed_buffers 0
+if {$detour_guard} {
+    foreach net $split_nets {
+        set name [$net getName]
+        if {![dict exists $split_wires $name]} {
+            lappend not_taken_back "$name: no base wire kept ([dict get $net_kinds $name])"
+            continue
+        }
+        if {[catch {buffers_below $net} buffers]} {
+            lappend not_taken_back "$name: $buffers"
+            continue
+        }
+        set changed_base {}
+        foreach iterm [$net getITerms] {
+            set inst_name [[$iterm getInst] getName]
+            if {[dict exists $base_cells $inst_name] && [dict exists $changed_cells $inst_name]} {
+                lappend changed_base $inst_name
+            }
+        }
+        if {[llength $changed_base] > 0} {
+            lappend not_taken_back "$name: base cells changed on it ([join $changed_base])"
+            continue
+        }
+        foreach buffer $buffers {
+            set input_net [[lindex [signal_iterms $buffer in] 0] getNet]
+            set output_iterm [lindex [signal_iterms $buffer out] 0]
+            set output_net [$output_iterm getNet]
+            foreach iterm [$output_net getITerms] {
+                if {$iterm ne $output_iterm} {
+                    $iterm disconnect
+                    $iterm connect $input_net
+                }
+            }
+            set buffer_name [$buffer getName]
+            set master [[$buffer getMaster] getName]
+            set output_name [$output_net getName]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output_net
+            set added [lsearch -all -inline -not -exact $added $buffer_name]
+            dict incr kinds "added $master" -1
+            if {[dict get $kinds "added $master"] == 0} {
+                dict unset kinds "added $master"
+            }
+            dict unset changed_cells $buffer_name
+            dict unset net_kinds $output_name
+            incr new_nets -1
+            incr removed_buffers
+        }
+        if {[net_pins $net] ne [dict get $base_nets $name]} {
+            error "eco: $name does not have its base pins after its buffers were removed"
+        }
+        [dict get $split_wires $name] attach $net
+        dict unset split_wires $name
+        dict set net_kinds $name reverted
+        lappend taken_back $name
+        incr wires_destroyed -1
+    }
+}
+dict for {name wire} $split_wires {
+    odb::dbWire_destroy $wire
+}
+# Keep only the nets that still exist; a net taken back keeps its base wire, as a kept net does
+set live_nets [lmap net [$block getNets] {$net getName}]
+set live [dict create]
+foreach name $live_nets {
+    dict set live $name 1
+}
+set rerouted [lmap net $rerouted {
+    if {![dict exists $live [$net getName]] || [$net getName] in $taken_back} {
+        continue
+    }
+    set net
+}]
+set touched [lmap net $touched {
+    if {![dict exists $live [$net getName]]} {
+        continue
+    }
+    set net
+}]
+foreach name $taken_back {
+    lappend kept [$block findNet $name]
 }
 set file [open $output/eco_detours.txt w]
-puts $file "# net kind reference_um guides_um"
+puts $file "# net kind reference_um guides_um base_net"
 foreach line $detoured {
-    puts $file $line
+    puts $file [format "%s %s %.1f %.1f %s" {*}$line]
+}
+puts $file "# taken back: [join $taken_back]"
+foreach line $not_taken_back {
+    puts $file "# not taken back: $line"
 }
 close $file
-set detour_nets [lsort -unique $detour_nets]
-step "detour guard: [llength $detoured] rerouted nets detoured, behind them [llength $detour_nets] base nets ($output/eco_detours.txt)"
-if {$detour_guard && [llength $detour_nets] > 0} {
-    set all [lsort -unique [concat $dont_touch_nets $detour_nets]]
-    if {[llength $all] == [llength $dont_touch_nets]} {
-        error "eco: the detoured nets' base nets are dont-touch already, so another run would detour them again"
-    }
-    set file [open $output/eco_dont_touch.txt w]
-    puts $file [join $all "\n"]
-    close $file
-    step "detour guard: [llength $all] base nets to hold off in the next run ($output/eco_dont_touch.txt)"
-    exit 3
-}
+step "detour guard: [llength $detoured] rerouted nets detoured above [llength $split_nets] split base nets; [llength $taken_back] taken back ($removed_buffers buffers removed, base wires attached again), [llength $not_taken_back] not ($output/eco_detours.txt)"
 estimate_parasitics -global_routing
 eco_timing "global route"
 if {$stop_after_global_route} {
@@ -659,7 +754,7 @@ set file [open $output/eco_nets_routed.csv w]
 puts $file "net,kind,clock,pins,base_um,routed_um"
 foreach net [concat $rerouted $kept] {
     set name [$net getName]
-    set kind [expr {$net in $kept ? "kept" : [dict get $net_kinds $name]}]
+    set kind [expr {[dict get $net_kinds $name] eq "reverted" ? "reverted" : $net in $kept ? "kept" : [dict get $net_kinds $name]}]
     set length [expr {[dict exists $base_length $name] ? [dict get $base_length $name] / double($dbu) : ""}]
     set routed [expr {[$net getWire] eq "NULL" ? "" : [wire_length [$net getWire]] / double($dbu)}]
     puts $file [format "\"%s\",%s,%d,%d,%s,%s" $name $kind [expr {[$net getSigType] eq "CLOCK"}] [llength [$net getITerms]] $length $routed]
