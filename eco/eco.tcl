@@ -551,7 +551,7 @@ proc split_base_net {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || [dict exists $base_cells [$driver getName]]} {
+        if {$driver eq "" || [dict exists $base_cells [$driver getName]] || [[$driver getMaster] isBlock]} {
             return ""
         }
         set inputs [signal_iterms $driver in]
@@ -568,7 +568,7 @@ proc buffers_below {net} {
     set found {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[dict exists $base_cells [$inst getName]] || ![$iterm isInputSignal]} {
+        if {[dict exists $base_cells [$inst getName]] || [[$inst getMaster] isBlock] || ![$iterm isInputSignal]} {
             continue
         }
         set outputs [signal_iterms $inst out]
