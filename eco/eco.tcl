@@ -713,13 +713,53 @@ foreach net $kept {
 # Route the touched nets, bounded in rounds where the base still has violations
 set_thread_count [setting ECO_THREADS 3]
 set route_start [clock seconds]
-detailed_route -output_drc $output/eco_route_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
+
+# Detailed routing can stop with DRT-1231 (a pin without an access point) at a cell whose nets the ECO did not
+# touch: on route 07 at place6593/X, seven minutes in. The nets of that cell then lose their wires too and are
+# routed again from their guides, and the router runs again, at most ECO_ACCESS_RETRIES times.
+proc eco_detailed_route {} {
+    global output drt_end_iteration block touched net_kinds
+    set retries [setting ECO_ACCESS_RETRIES 5]
+    for {set attempt 0} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $output/eco_route_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1} message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+        if {[llength $pins] == 0 || $attempt >= $retries} {
+            error "eco: detailed route failed: $message"
+        }
+        set freed {}
+        foreach {match pin} $pins {
+            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: DRT-1231 names $pin, which is not in the database"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+                    continue
+                }
+                odb::dbWire_destroy [$net getWire]
+                lappend freed [$net getName]
+                if {$net ni $touched} {
+                    lappend touched $net
+                    dict set net_kinds [$net getName] access
+                }
+            }
+        }
+        step "detailed route stopped (DRT-1231 at [join [lmap {m pin} $pins {set pin}]]); wires of [llength $freed] nets removed ([join $freed]), routing again"
+    }
+}
+eco_detailed_route
 step "detailed route done in [expr {[clock seconds] - $route_start}] s"
 
 # Repair antennas, each round with another detailed route
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas -iterations 5 -ratio_margin 30
-    detailed_route -output_drc $output/eco_route_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
+    eco_detailed_route
     step "antenna round $round done"
 }
 set antenna_nets [check_antennas -report_file $output/eco_antennas.log]
