@@ -107,6 +107,12 @@ defaults.
    * - ``ECO_ROUTE_ITERATIONS``
      - the router's own
      - congestion rounds of the incremental global route
+   * - ``ECO_DETOUR_GUARD``
+     - 1
+     - take back a split whose incremental global route is detoured
+   * - ``ECO_ACCESS_RETRIES``
+     - 5
+     - detailed routes run again after DRT-1231
    * - ``ECO_STOP_AFTER_GLOBAL_ROUTE``
      - 0
      - stop after the global-route report, for trials
@@ -144,7 +150,22 @@ The steps
    net that it routes again. Each touched net's kind, base length and
    global-route length (from its guides) go to ``eco_nets.csv`` in the
    results folder, and the timing is printed on global-route parasitics.
-#. ``detailed_route`` routes the rerouted nets.
+#. The detour guard: a rerouted net whose guides come out over three
+   times, and more than 500 um longer than, its base wire (a split net) or
+   the half-perimeter of its pins (a new net) is detoured. The base net
+   that was split (the net itself, or the one above the new cells that
+   drive it) gets its base pins back where its new cells are all buffers
+   and its other cells are unchanged: the buffers are removed and its
+   base wire, kept aside for this, is attached again, so that the router
+   leaves it as it was. The repair that those buffers made is lost.
+   ``eco_detours.txt`` in the results folder lists the detoured nets and
+   what was taken back. Nets set don't-touch for repair were still split
+   by hold repair in a trial, so the split is taken back after the
+   global route instead.
+#. ``detailed_route`` routes the rerouted nets. Where it stops with
+   DRT-1231 (a pin without an access point), the nets of that pin's cell
+   lose their wires and are routed again from their guides, and the
+   router runs again (``ECO_ACCESS_RETRIES`` times at most).
 #. Antennas are checked and repaired (``ECO_ANTENNA_ROUNDS``, three
    rounds at most), each round with another detailed route.
 #. Each touched net is checked for pins that its wire leaves apart, and
