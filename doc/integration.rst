@@ -14,7 +14,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each database into
-``build/handoff/base`` and ``build/handoff/eco`` and reads them back.
+``build/handoff/base`` and ``build/handoff/eco`` and reads them back. The
+views of release 1.1 are those of route 07 and ECO 06, both read back
+without a miss (``runs/release_1_1.rst``); neither database is signed
+off, and their open items are in the project's README.
 
 .. list-table::
    :header-rows: 1

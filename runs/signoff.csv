@@ -2,32 +2,32 @@ name,figure,value
 ollerton_eca,bench_readout_latency,4
 ollerton_eca,bench_regressor_cycles,11
 ollerton_eca,bench_solve_cycles,6849
-ollerton_eca,cell_area_um2,682427
+ollerton_eca,cell_area_um2,675225
 ollerton_eca,core_area_um2,3.70709e+06
 ollerton_eca,die_area_um2,3.75022e+06
 ollerton_eca,excepted_endpoints,696
 ollerton_eca,exceptions,11
-ollerton_eca,hold_slack_ns,-1.67599
+ollerton_eca,hold_slack_ns,-1.41586
 ollerton_eca,max_delays_ns,12
 ollerton_eca,period_ns,12.207
-ollerton_eca,power_mw,157.774
-ollerton_eca,setup_slack_ns,-3.36965
+ollerton_eca,power_mw,159.114
+ollerton_eca,setup_slack_ns,-3.03314
 ollerton_eca,synth_cells,57104
 ollerton_eca,timed_endpoints,41992
-ollerton_eca,wire_length_um,4.38488e+06
+ollerton_eca,wire_length_um,4.38385e+06
 ollerton_eca_eco,bench_readout_latency,4
 ollerton_eca_eco,bench_regressor_cycles,11
 ollerton_eca_eco,bench_solve_cycles,6849
-ollerton_eca_eco,cell_area_um2,687882
+ollerton_eca_eco,cell_area_um2,677711
 ollerton_eca_eco,core_area_um2,3.70709e+06
 ollerton_eca_eco,die_area_um2,3.75022e+06
 ollerton_eca_eco,excepted_endpoints,696
 ollerton_eca_eco,exceptions,11
-ollerton_eca_eco,hold_slack_ns,-0.019133
+ollerton_eca_eco,hold_slack_ns,-0.038232
 ollerton_eca_eco,max_delays_ns,12
 ollerton_eca_eco,period_ns,12.207
-ollerton_eca_eco,power_mw,160.763
-ollerton_eca_eco,setup_slack_ns,-41.9281
-ollerton_eca_eco,synth_cells,57068
+ollerton_eca_eco,power_mw,161.342
+ollerton_eca_eco,setup_slack_ns,-4.064
+ollerton_eca_eco,synth_cells,57104
 ollerton_eca_eco,timed_endpoints,41992
-ollerton_eca_eco,wire_length_um,4.93447e+06
+ollerton_eca_eco,wire_length_um,4.40004e+06

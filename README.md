@@ -8,46 +8,58 @@ Cholesky factorization, and writes eight complex 16-bit taps per subband
 into a two-page coefficient store that the FPGA reads. It is one flat block
 in sky130hd at 81.92 MHz (ss_100C_1v60) with nine 512x32 SRAM macros.
 
-![Layout of the ECO level of release 1.0](runs/release_1_0_layout.png)
+![Layout of the ECO level of release 1.1](runs/eco_06_layout.png)
 
-*The GDS of the ECO level of release 1.0 (ECO 03, `runs/eco_03.rst`,
+*The GDS of the ECO level of release 1.1 (ECO 06, `runs/eco_06.rst`,
 drawn by `flow/gds_image.py`): the nine SRAM macros (red) in a 3 by 3
 grid, with the logic and its wiring in the bands and gaps between
 them.*
 
+## Release 1.1
+
+Release 1.1 is tagged `release-1.1` in this repository. **The block is
+not signed off.** Global route still overflows at the specification's
+outline, so the flow builds the best database it can with
+`-allow_congestion` and two detailed-route rounds (the fallback, named in
+`flow/config.mk`, and for the ECO in `eco/eco.mk`), and every layout check
+that fails stands in `signoff/pending` with its figure, cause and the
+attempts made:
+
+- The base level `ollerton_eca` is route 07 (`runs/route_07.rst`):
+  `make signoff` on a clean checkout of 385dd03 (the third freeze with
+  clock tree 02). Sign-off ends SIGNOFF OPEN with 22 checks passed; the
+  release bars (`signoff run --release`) fail routing, antenna, drc, lvs,
+  slack, clocks and electrical, with 23 passed (`runs/release_1_1.rst`).
+  Setup at ss -3.033 ns, hold -1.416 / -0.895 / -0.537 ns at ss / tt /
+  ff, DRC 57,466, 1,210 shorts.
+- The ECO level `ollerton_eca_eco` is ECO 06 (`runs/eco_06.rst`): the
+  late kit update by ECO 04's method on route 07's database, run by `make
+  signoff-eco` at 154e732 after the first run at 385dd03 stopped on
+  DRT-1231. It changes 0.55% of the cells, leaves no banned cell, meets
+  hold at ss (-0.022 ns at ff) and leaves setup at ss at -4.060 ns with
+  the late rules against the base's -3.984 ns. Sign-off ends SIGNOFF OPEN
+  with 23 checks passed and the same seven open; RELEASE_ECO_LINE
+- The hand-off views of both databases are rebuilt and read back
+  (`make handoff`); the link pin table is unchanged.
+- The closure stage (`make close`) ran on route 06 (close 02,
+  `runs/close_02.rst`: hold met at every corner, setup at ss -3.367 to
+  -8.435 ns from seven split nets that the incremental global route
+  detoured by 1.7 to 3.5 mm) and, with the ECO's detour guard that this
+  found, on route 07 (close 03, `runs/close_03.rst`: hold met at every
+  corner, setup at ss -3.033 to -3.206 ns, one detoured split taken back).
+  The closure stage is not part of `make signoff`.
+
+`runs/signoff.csv` holds both levels' recorded figures. The lead figures
+of the table below name their run; the records name their commits.
+
 ## Release 1.0
 
-Release 1.0 is tagged `release-1.0` in this repository. **The block is
-not signed off.** Both levels are built, extracted and run through the
-whole sign-off, and the release goes on from the best routed database
-there is, with every miss listed in `signoff/pending`:
-
-- The base level `ollerton_eca` is route 04 (`runs/route_04.rst`),
-  `make signoff` on a clean checkout of d752239, the second freeze.
-  Sign-off ends SIGNOFF OPEN with 22 checks passed, and the release bars
-  (`signoff run --release`) fail routing, antenna, drc, lvs, slack,
-  clocks and electrical (`runs/release_1_0.rst`).
-- The ECO level `ollerton_eca_eco` is ECO 03 (`runs/eco_03.rst`), the
-  kit's late update taken by `make signoff-eco` at 15aff62 on route 04's
-  database.
-  It changes 2.32% of the cells and leaves no banned cell. Sign-off ends
-  SIGNOFF OPEN with 23 checks passed (the `frozen` table among them), and
-  the release bars fail the same seven checks (24 passed, `record`
-  among them).
-- One clean-checkout `make signoff` of both levels at the release commit
-  rebuilt them end to end in 5 h 58 min (route 05 and ECO 05,
-  `runs/route_05.rst`) and ended as route 04 and ECO 03 did.
-  `runs/signoff.csv` holds its figures.
-
-After release 1.0, the ECO keeps the base's wires where the update needs
-none (e9d80d6). On route 04 it changes 1.31% of the cells, meets hold at
-every corner with the late rules, and leaves setup at ss at -10.872 ns
-against the base's -10.061 ns, where ECO 03 reached -68.923 ns (ECO 04,
-`runs/eco_04.rst`). The table below gives ECO 04 as the ECO level.
-
-The layout checks of both levels are open for one cause: at the
-specification's 46% on the frozen die (now the die goal, 3,750,222
-um2), with signals on met1 to met4, global route overflows.
+Release 1.0 (tag `release-1.0`) was built from route 04 and ECO 03 on the
+second freeze and is not signed off (`runs/release_1_0.rst`). Its base
+ended SIGNOFF OPEN with 22 checks passed, setup at ss -8.406 ns and
+76,244 of global-route overflow; its ECO level rerouted every net of a
+changed cell and took setup to -68.923 ns. ECO 04 (`runs/eco_04.rst`)
+then kept the base's wires where the update needs none (-10.872 ns).
 
 ## Routing at the frozen outline
 
@@ -97,6 +109,16 @@ sign-off's DRC falls from 86,598 (route 05) to 61,518, setup at ss from
 synchronizers at their pins. Static drop on the sized grid is 2.01% /
 1.82%. Sign-off still ends SIGNOFF OPEN on the seven layout checks.
 
+Route 07 (`runs/route_07.rst`), the clean-checkout `make signoff` of
+385dd03, adds clock tree 02 (`runs/cts_02.rst`: SRAM clock chains timed
+to the registers' mean, port-register moves capped): hold buffers fall
+from 2,095 to 1,286, the own port-register check passes (0.193 ns on
+placement estimates), and DRC, shorts, setup and hold improve by 7% to
+17% (setup at ss -3.033 ns, DRC 57,466). The routed clock to the
+coefficient store's write-data registers in the south-west corner still
+arrives 2.3 ns after the mean, which makes both the hold miss and the
+port-skew miss of sign-off.
+
 ## Status
 
 The third RTL freeze is commit 46c7ee1 (the plan, section RTL freeze). It
@@ -139,30 +161,32 @@ routed layout therefore needs a decision above the block on the outline,
 the layers or the arrangement, or a netlist with less wire.
 
 Repair after routing must keep the base's wires on this database. The
-closure stage (`make close`, `runs/close_01.rst`) and release 1.0's ECO
-(`runs/eco_03.rst`) route every net of a changed cell again through a
-global route that is already full, and the detours take setup at ss from
--8.418 ns to -37.426 ns (closure stage, kit rules) and from -10.061 ns to
--68.791 ns (ECO, late rules). Since e9d80d6 the ECO keeps the flops at
-their size, gives a resized cell that had to move its base master back,
-and keeps the wire of each net whose only change is a cell resized in
-place. ECO 04 (`runs/eco_04.rst`) then routes 1,515 nets instead of
-3,584, and setup at ss ends at -10.862 ns with hold met at every corner.
+closure stage and release 1.0's ECO (`runs/close_01.rst`,
+`runs/eco_03.rst`) routed every net of a changed cell again through a
+global route that is already full, and setup at ss fell to -37.426 ns
+and -68.791 ns. Since e9d80d6 the ECO keeps the flops at their size,
+gives a resized cell that had to move its base master back, and keeps
+the wire of each net whose only change is a cell resized in place: ECO
+04 on route 04 ended at -10.862 ns, ECO 06 on route 07 at -4.060 ns
+against the base's -3.984 ns with the late rules. The closure stage on
+route 06 (`runs/close_02.rst`) showed a second cause: the incremental
+global route sent seven nets that a buffer had split round the full
+regions, 1.7 to 3.5 mm longer than in the base, and setup at ss went from
+-3.367 to -8.435 ns while hold was met. Since e11e4e9 (with 37fa740) the ECO script
+takes such a split back (the buffers removed, the base wire attached
+again) and lists it in `eco_detours.txt`.
 
 Figures of the RTL and its placement are from the third freeze (46c7ee1)
-and the frozen outline unless the table says otherwise. The base
-level's layout figures come from route 06, `make signoff-base` on a
-clean checkout of 607cd02 (`runs/route_06.rst`). The ECO level has not
-been run on route 06, so its figures still come from ECO 04, the ECO script of e9d80d6 on route 04's database with
-the late rules (met1 to met3 capacitance 12% up), and its whole sign-off
-run (`runs/eco_04.rst`). Release 1.0's own ECO level, ECO 03, is in
-`runs/release_1_0.rst`. The DRC figure of ECO 04 counts the items of
-sign-off's report database. `runs/signoff.csv` holds the base figures
-that route 06 recorded and the ECO figures that ECO 05 recorded
-(`runs/route_05.rst`). Rows that the ECO does not touch (the RTL,
-its bench and the outline) have no ECO entry.
+and the frozen outline unless the table says otherwise. The base level's
+layout figures come from route 07, `make signoff` on a clean checkout of
+385dd03 (`runs/route_07.rst`); the ECO level's from ECO 06, `make
+signoff-eco` at 154e732 on route 07's database with the late rules
+(met1 to met3 capacitance 12% up, `runs/eco_06.rst`). The DRC figures
+count the items of sign-off's report database. `runs/signoff.csv` holds
+the figures that both runs recorded. Rows that the ECO does not touch
+(the RTL, its bench and the outline) have no ECO entry.
 
-| Target | Requirement | Base level (route 06) | ECO level (ECO 04, on route 04) | Source |
+| Target | Requirement | Base level (route 07) | ECO level (ECO 06, on route 07) | Source |
 |---|---|---|---|---|
 | Regressor interval | 11 cycles | 11 |  | `make bench`, in-place RTL |
 | Solve, window close to last write | 8,000 cycles | 6,849 (bench, upper bound), 6,842 (schedule model) |  | `make bench`, `python3 model/eca_schedule.py` |
@@ -171,27 +195,27 @@ its bench and the outline) have no ECO entry.
 | Solver unit bench | bit-exact and cycle-exact | 6 cases, last write at 6,807 cycles after launch as modelled |  | `make unit-test` |
 | Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches |  | `make coverage`, third freeze (46c7ee1), testbench of aceeaab |
 | Mutants | 85% (all), 70% (control) | 29 of 30, 19 of 20 (survivors below) |  | `signoff run --only mutants -j 3`, third freeze (46c7ee1), testbench of aceeaab |
-| Gate-level bench | all runs on both netlists | 24 of 24 (12 runs on the synthesized and the final netlist) | 24 of 24 | route 06, ECO 04 (`gatesim`) |
-| Control outputs after reset | none unknown | none, on the synthesized and the final netlist | none on the ECO netlist | `make xcheck`, route 06, ECO 04 |
-| Scan shift | every chain | 9 chains pass | 9 chains pass on the ECO netlist | `make scan-shift`, route 06, ECO 04 |
-| Equivalence, final netlist against RTL | equal | equal (with `scan_en` and `test_mode` at 0) | equal (with `scan_en` and `test_mode` at 0) | route 06, ECO 04 (`equiv`, `rtl`) |
+| Gate-level bench | all runs on both netlists | 24 of 24 (12 runs on the synthesized and the final netlist) | 24 of 24 | route 07, ECO 06 (`gatesim`) |
+| Control outputs after reset | none unknown | none, on the synthesized and the final netlist | none on the ECO netlist | `make xcheck`, route 07, ECO 06 |
+| Scan shift | every chain | 9 chains pass | 9 chains pass on the ECO netlist | `make scan-shift`, route 07, ECO 06 |
+| Equivalence, final netlist against RTL | equal | equal (with `scan_en` and `test_mode` at 0) | equal (with `scan_en` and `test_mode` at 0) | route 07, ECO 06 (`equiv`, `rtl`) |
 | Cells | about 37,000 (size check: at most 111,000 without buffers and ties) | 57,104 (speed script, third freeze; 57,068 at the second); 80,502 with the area script on 66328fd |  | `make flow-synth` |
 | Outline | 3:2 at 46%, fixed at freeze | 2,369.00 x 1,583.04 um die, 45.92% (third freeze, 46c7ee1; 45.81% at the second) |  | `flow/outline.py`, `flow/check_targets.py` |
 | Channel density after scan | 65% (R15) | 49.3% to 91.8%: bands 68.6% and 64.0%, west strip 61.7%, gaps beside rows 2 and 3 up to 91.8% and 89.4% (open) |  | attempt 05 (`runs/attempt_05.rst`) |
-| Global route after the tree and repair | no overflow | 51,594 after 10 rounds, 41,582 over macros (open); second freeze 41,528 (attempt 04), route 04 76,244 |  | attempt 05 (route 06), attempt 04, route 04 |
-| Setup, func, ss, before detailed routing | >= 0, within 5% of the period | -1.654 ns at global route after the tree and repair (-2.523 ns with met1 to met3 capacitance +12%) (open); -0.311 ns after the tree's repair |  | attempt 05, place 16 |
-| Clock tree | balanced over flops and SRAM clock pins | route 06: insertion 4.997 ns mean (4.392 to 6.325 ns) at ss, SRAM clock pins 0.822 ns after the registers' mean (open); clock tree 02 (not yet routed): SRAM pins 0.029 ns before the mean, insertion 4.990 ns mean | tree kept, no clock net rerouted; insertion 5.628 ns mean (4.549 to 7.901 ns) at ss with the late rules | route 06, `runs/cts_02.rst`, ECO 04 (`check_layout.tcl`) |
-| Link port-register spread at ss | 366 ps from the mean | 462 ps on placement parasitics (193 ps with clock tree 02); 2,656 ps extracted, the coefficient store's registers on a late routed clock (open) | 1,224 ps (open) | route 06, `runs/cts_02.rst`, ECO 04 (`check_layout.tcl`, `clocks`) |
+| Global route after the tree and repair | no overflow | 51,687 after 10 rounds (open); 51,594 on attempt 05 (41,582 over macros), second freeze 41,528 (attempt 04), route 04 76,244 |  | route 07, attempts 05 and 04, route 04 |
+| Setup, func, ss, before detailed routing | >= 0, within 5% of the period | -1.574 ns at global route after the tree and repair (-2.387 ns with met1 to met3 capacitance +12%) (open); -0.360 ns after the tree's repair |  | route 07, `runs/cts_02.rst` |
+| Clock tree | balanced over flops and SRAM clock pins | insertion 4.990 ns mean (4.388 to 6.047 ns) at ss on placement estimates, SRAM clock pins 0.029 ns before the registers' mean; routed, the south-west corner's registers arrive up to 7.538 ns (open) | tree kept, no clock net rerouted; insertion 5.669 ns mean (5.035 to 8.393 ns) at ss with the late rules, SRAM pins 0.217 ns before the mean | route 07, ECO 06 (`check_layout.tcl`) |
+| Link port-register spread at ss | 366 ps from the mean | 193 ps on placement estimates (own check, link port); sign-off's port skew over every port's registers 2,329 ps, the coefficient store's write-data registers on a late routed clock (open) | 307 ps extracted with the late rules (own check); sign-off 2,565 ps (open) | route 07, ECO 06 (`check_layout.tcl`, `clocks`) |
 | Shift-mode reset path at ss | >= 0 | -8.58 ns through the test-mode bypass; no path since the shift mode holds both resets high (worst of the group +9.48 ns) |  | OpenSTA on the tree of place 14 |
-| Hold-buffer area | under 8% of cells | 3.09% (2,095 buffers) | 3.46% (2,355 buffers) | route 06, ECO 04 (`check_layout.tcl`) |
-| Setup, func, ss | >= 0 | -3.370 ns, 136 endpoints, on detoured routes (open); recovery met with the synchronizers at their pins | -10.872 ns, 640 endpoints (open); recovery -1.045 ns (open) | route 06, ECO 04 |
-| Hold, func and shift, ss / tt / ff | >= 0 | -1.676 / -1.041 / -0.625 ns at the coefficient store's write-data registers, on a late routed clock (open) | met / met / met (worst +0.019 ns) | route 06, ECO 04 |
-| Routing, antennas, DRC, LVS | clean | 35,889 markers, 1,080 nets, 61,518 violations, 1,307 shorts (open) | 30,914 markers, 1,242 nets, 91,449 violations, 954 shorts (open) | route 06, ECO 04 |
-| Slew and capacitance | Liberty and SDC limits | 716 and 233 pins over at ss (open) | 2,272 and 593 pins over at ss (open) | route 06, ECO 04 |
-| Clock-pin slew at tt | 150 ps | 852.2 ps on 1,287 pins (open) | 1,695.2 ps on 696 pins (open) | route 06, ECO 04 |
-| Power over the workload |  | 157.8 mW (estimate: typical-only SRAM views) | 160.0 mW (estimate) | route 06, ECO 04 |
-| Static IR drop | 3% | 2.01% VDD, 1.82% VSS on the sized grid (estimate: typical-only SRAM views) | 0.315% VDD, 0.304% VSS with the previous grid (estimate) | route 06, ECO 04 |
-| Banned cells, ECO footprint | none; at most 5% of cells changed, macros and pins unmoved | | none; 827 of 63,212 cells (1.31%), macros and pins in place | ECO 04 (`eco/check_eco.tcl`, `frozen`) |
+| Hold-buffer area | under 8% of cells | 1.91% (1,286 buffers) | 2.16% (1,465 buffers) | route 07, ECO 06 (`check_layout.tcl`) |
+| Setup, func, ss | >= 0 | -3.033 ns, 139 endpoints (open); recovery met | -4.064 ns, 220 endpoints (open); recovery met | route 07, ECO 06 |
+| Hold, func and shift, ss / tt / ff | >= 0 | -1.416 / -0.895 / -0.537 ns at the coefficient store's write-data registers, on a late routed clock (open) | met / -0.038 / -0.038 ns, 3 and 1 endpoints (open) | route 07, ECO 06 |
+| Routing, antennas, DRC, LVS | clean | 36,007 markers, 1,014 nets, 57,466 violations, 1,210 shorts (open) | 35,912 markers, 1,000 nets, 58,444 violations, 1,101 shorts (open) | route 07, ECO 06 |
+| Slew and capacitance | Liberty and SDC limits | 713 and 221 pins over at ss (open) | 832 and 236 pins over at ss (open) | route 07, ECO 06 |
+| Clock-pin slew at tt | 150 ps | 674.5 ps on 1,149 pins (open) | 755.8 ps on 1,249 pins (open) | route 07, ECO 06 |
+| Power over the workload |  | 159.1 mW (estimate: typical-only SRAM views) | 161.3 mW (estimate) | route 07, ECO 06 |
+| Static IR drop | 3% | 1.97% VDD, 1.93% VSS on the sized grid (estimate: typical-only SRAM views) | 2.04% VDD, 2.05% VSS on the sized grid (estimate) | route 07, ECO 06 |
+| Banned cells, ECO footprint | none; at most 5% of cells changed, macros and pins unmoved | | none; 348 of 62,730 cells (0.55%), macros and pins in place | ECO 06 (`eco/check_eco.tcl`, `frozen`) |
 
 Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`, with the
@@ -204,21 +228,24 @@ Closed:
   bars.
 - The placer's divergence: a -6.0 ns slack read on the unstitched chain
   inputs (`runs/place_06.rst`).
-- The final netlist of route 06 is equivalent to the RTL, passes the
-  bench (`gatesim`), the scan shift of all nine chains and the
-  four-state check, and holds the hold buffers to 3.09% of cell area.
-  Its constraints (`sdc`, both modes) and static IR drop (2.01%, sized
-  grid) pass, and the reset ports meet recovery.
-- The ECO level's own limits on ECO 03, ECO 04 and ECO 05: no banned
-  instance, at most 1,469 of 63,212 cells changed (2.32%, limit 5%;
-  ECO 04 827, 1.31%), macros, pins, pin order and outline unchanged
-  (`eco/check_eco.tcl` and sign-off's `frozen`), hold buffers at most
-  3.46%, and each netlist passes equivalence, the bench, the scan shift
-  and the four-state check. Since e9d80d6 `eco/check_wires.tcl` finds
-  no pin left apart on any of ECO 04's 63,818 nets.
+- The final netlists of route 07 and ECO 06 are equivalent to the RTL,
+  pass the bench (`gatesim`, 24 of 24 each), the scan shift of all nine
+  chains and the four-state check, and hold the hold buffers to 1.91% and
+  2.16% of cell area. Their constraints (`sdc`, both modes) and static
+  IR drop (1.97% and 2.05%, sized grid) pass, and the reset ports meet
+  recovery.
+- The ECO level's own limits on ECO 03 to ECO 06: no banned instance,
+  at most 1,469 of 63,212 cells changed (ECO 03, 2.32%, limit 5%; ECO 06
+  348 of 62,730, 0.55%), macros, pins, pin order and outline unchanged
+  (`eco/check_eco.tcl` and sign-off's `frozen`), and each netlist passes
+  equivalence, the bench, the scan shift and the four-state check.
+  `eco/check_wires.tcl` finds no pin left apart on any of ECO 06's
+  62,928 nets, and `flow/check_layout.tcl` passes on ECO 06 with its
+  late-rule parasitics (link port registers 0.307 ns from their mean).
 - The hand-off views of both release databases (`make handoff`): GDS,
-  abstract LEF, Liberty at both corners, netlist, SPEF and SDC of both
-  modes, read back by `handoff/check_views.py` (`runs/release_1_0.rst`).
+  abstract LEF, Liberty at both corners (each corner in a session of its
+  own), netlist, SPEF and SDC of both modes, read back by
+  `handoff/check_views.py` (`runs/release_1_1.rst`, route 07 and ECO 06).
 - The own checks: `flow/check_targets.py` and `flow/check_layout.tcl`
   hold the outline to 46% within half a point and to 3:2 (and
   `check_targets.py` the sign-off feed points to the flow's),
@@ -228,13 +255,15 @@ Closed:
   (every SRAM supply bar joined to its grid, in `make flow-checks`),
   seen to fail on a turned floorplan without the bar straps.
 - The power grid sized to its drop budget (1.32% / 1.25% on route 04's
-  placement, `runs/grid_01.rst`; 2.01% / 1.82% in sign-off on route 06)
+  placement, `runs/grid_01.rst`; 1.97% / 1.93% in sign-off on route 07)
   and the global-route adjustments set from the track trial
   (`runs/tracks_01.rst`).
-- The third RTL freeze (46c7ee1) with its reruns, and the clock tree's
-  SRAM pins and link port registers on placement parasitics
-  (`runs/cts_02.rst`: SRAM pins 0.029 ns before the registers' mean,
-  port registers 0.193 ns from theirs).
+- The third RTL freeze (46c7ee1) with its reruns, and clock tree 02
+  through a routed run (route 07): SRAM clock pins 0.029 ns before the
+  registers' mean and link port registers 0.193 ns from theirs on
+  placement estimates, hold buffers 1,286.
+- The closure stage keeps hold met without the detours that took setup
+  down (close 03 on route 07, `runs/close_03.rst`).
 
 Open:
 - Routability at the frozen outline. The measured adjustments, the
@@ -256,13 +285,13 @@ Open:
   current-density limit in the analysis, which draws each macro's
   current through one point of its bar (`runs/grid_01.rst`); spread over
   the bar's 12 cuts it would be 22%, which is not verified.
-- The clock tree: 4.997 ns mean insertion at ss on route 06, with the
-  ungated registers 0.78 ns after the gated ones behind the tree
-  builder's delay buffers. The SRAM clock chains and capped port moves
-  of `runs/cts_02.rst` (0.05 ns of setup lost after the tree's repair)
-  have been through global route only (51,687 overflow, hold at ss
-  -1.187 to -0.633 ns on global-route parasitics), not through a
-  routed run.
+- The clock tree: 4.990 ns mean insertion at ss on route 07's placement
+  estimates, with the ungated registers behind the tree builder's delay
+  buffers later than the gated ones. Routed, the coefficient store's
+  write-data registers in the congested south-west corner get their
+  clock at 7.538 ns at ss against a mean of 5.209 ns, which gives both
+  the hold miss and sign-off's port-skew miss; the clock routes there
+  were not traced further. Clock-pin slew at tt is 674.5 ps (limit 150).
 - Mutant survivors (the plan, section Mutant survivors): 1 and 91 change
   no port, and each has its reason there. 103, which changes
   `ctl_tx_data` only while `ctl_tx_valid` is low, is caught since the
@@ -271,35 +300,25 @@ Open:
   writes each slot's `issue` by its own expression (a12db27), Yosys finds
   no combinational loop in the block, and sign-off's proof of equivalent
   mutants runs. It proved 21 and 106 of the draw equivalent.
-- Route 06's layout checks: routing, antennas, DRC, LVS, slack (hold
-  -1.676 ns at ss at the coefficient store's write-data registers, whose
-  routed clock arrives 2.656 ns after the mean), slew and capacitance
+- Route 07's and ECO 06's layout checks: routing, antennas, DRC, LVS,
+  slack (setup -3.033 and -4.064 ns at ss; hold -1.416 ns at ss on the
+  base, -0.038 ns at tt and ff on the ECO level), slew and capacitance
   and the clocks, all from the overflowed global route
-  (`signoff/pending`, `runs/route_06.rst`).
-- The ECO level has not been run on route 06. On route 04, ECO 03 (`runs/eco_03.rst`, release 1.0)
-  rerouted every net of a changed cell and took setup at ss to
-  -68.791 ns. ECO 04 (`runs/eco_04.rst`, e9d80d6) keeps the base's
-  wires where the update needs none: 827 cells changed (1.31%), hold met
-  at every corner, setup at ss -10.862 ns against the base's -10.061 ns
-  with the late rules, because repair sizes new buffers on estimated
-  parasitics and the resized cells that had to move lose their repair.
-  Its layout checks are open for the base's reasons. With the flops free
-  to resize (17ed32e), setup at the global route was -0.902 ns, but the
-  whole run stopped in detailed routing (DRT-1231 at a cell resized in
-  place whose nets kept their wires), so the flops are held by default.
-- The closure stage on the base (`make close`, `runs/close_01.rst`) ran
-  once on route 04 and ended the same way (hold TNS -22.83 to -0.80 ns,
-  setup -8.418 to -37.426 ns). It is not part of `make signoff` and was
-  not run on route 06.
-- `make signoff` builds and signs off both levels. On a clean checkout
-  of f238a0e (release 1.0) it ran end to end in 5 h 58 min at 12 threads
-  (`runs/route_05.rst`). Route 05 repeats route 04 up to the global route
-  and ends the same way (setup -8.070 ns, SIGNOFF OPEN, 22 passed), and
-  ECO 05, with release 1.0's ECO script, ends at -41.928 ns (SIGNOFF OPEN,
-  23 passed). The release bars were not run on these two databases. On
-  the third freeze only the base level has been run (route 06, 2 h 28
-  min); release 1.1 waits for the ECO level, the hand-off views and the
-  release bars on the new base.
+  (`signoff/pending`, `runs/route_07.rst`, `runs/eco_06.rst`). The
+  release bars fail these seven on both levels (`runs/release_1_1.rst`).
+- The closure stage (`make close`) is a trial on the base, not part of
+  `make signoff`: on route 07 it meets hold at every corner but leaves
+  setup at ss at -3.206 ns (close 03). Close 02 on route 06 showed the
+  incremental global route detouring split nets; the ECO script takes
+  such splits back since e11e4e9.
+- Detailed routing of the base, the ECO and the closure stage is bounded
+  (two rounds and one round) and antenna repair is off, as the fallback
+  for an overflowed global route needs; both ECO 06 and close 03 needed
+  one retry after DRT-1231 at a cell that they did not touch.
+- `make signoff` on a clean checkout of 385dd03 built both levels in
+  4 h 20 min (14:48 to 19:08 at 12 and 8 threads, route 07 and ECO 06,
+  the ECO's first run stopped on DRT-1231 and its second at 154e732
+  included, `runs/release_1_1.rst`).
 
 ## Tools
 
@@ -320,8 +339,9 @@ lock,design,bench`, `--only coverage` and `--only mutants`, the four-state
 check on the synthesized netlist (`make xcheck`), then the flow through
 placement, the placed-design checks (`flow/check_placed.tcl`,
 `flow/check_targets.py`) and `signoff run --early` on the placed database.
-On a clean checkout of commit dd182bf with an empty HOME it passed in
-1,875 s. Later commits change only the README and the records.
+On a clean checkout of commit 2c06fb1 with an empty HOME it passed in
+1,876 s. Later commits change only the README, the documents and the
+records.
 
 `make signoff` builds and signs off both levels. `make signoff-base`
 builds the base from the sources to GDS (`make flow-final`), runs the
@@ -334,7 +354,7 @@ the ECO netlist) and `signoff run signoff/ollerton_eca_eco.toml
 --record`. `make release` runs the release bars on both levels, and `make
 handoff` writes and checks the hand-off views of both databases
 (`doc/integration.rst`). `make close` runs the closure stage on the
-base's routed database (`runs/close_01.rst`). Other targets: `make bench`,
+base's routed database (`runs/close_03.rst`). Other targets: `make bench`,
 `make mutants`, `make coverage`, `make flow-place-report` (channel
 densities, timing at both corners and the layout picture), `make
 flow-grt` (the flow up to the global route after the tree and repair),
