@@ -23,8 +23,9 @@ every miss listed in ``signoff/pending``.
    * - ``ollerton_eca_eco``
      - ECO 06: ``make signoff-eco`` at 154e732 on route 07's database
        (``runs/eco_06.rst``)
-     - ECO_RECORD
-     - ECO_RELEASE
+     - SIGNOFF OPEN, 23 passed (``runs/eco_06_signoff.txt``)
+     - SIGNOFF FAIL, 24 passed; failed routing, antenna, drc, lvs, slack,
+       clocks, electrical (``runs/release_1_1_eco.txt``)
 
 The release bars read the same databases as the sign-off runs, with
 nothing allowed to stay open, so each fails the checks that its run lists
@@ -48,7 +49,10 @@ lock, with its build folder in an empty scratch folder:
   154e732.
 - The base's release bars: ``signoff run signoff/ollerton_eca.toml -j 3
   --release`` after the base's recorded run, beside the ECO level.
-- The ECO level's release bars: ECO_RELEASE_HOW
+- The ECO level's release bars: ``signoff run
+  signoff/ollerton_eca_eco.toml -j 14 --release`` after the ECO level's
+  recorded run, alone on the machine but for the closure stage's checks
+  (41 minutes).
 - Hand-off: ``make -o flow-views handoff-base`` and ``make -o flow-views
   -o kit-update handoff-eco`` (the views and the kit update that the
   sign-off runs were reading were not written again). Both passed

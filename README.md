@@ -38,7 +38,8 @@ attempts made:
   DRT-1231. It changes 0.55% of the cells, leaves no banned cell, meets
   hold at ss (-0.022 ns at ff) and leaves setup at ss at -4.060 ns with
   the late rules against the base's -3.984 ns. Sign-off ends SIGNOFF OPEN
-  with 23 checks passed and the same seven open; RELEASE_ECO_LINE
+  with 23 checks passed and the same seven open; the release bars fail
+  those seven, with 24 passed (`record` among them).
 - The hand-off views of both databases are rebuilt and read back
   (`make handoff`); the link pin table is unchanged.
 - The closure stage (`make close`) ran on route 06 (close 02,
