@@ -51,8 +51,7 @@ lock, with its build folder in an empty scratch folder:
   --release`` after the base's recorded run, beside the ECO level.
 - The ECO level's release bars: ``signoff run
   signoff/ollerton_eca_eco.toml -j 14 --release`` after the ECO level's
-  recorded run, alone on the machine but for the closure stage's checks
-  (41 minutes).
+  recorded run, with nothing else running (41 minutes).
 - Hand-off: ``make -o flow-views handoff-base`` and ``make -o flow-views
   -o kit-update handoff-eco`` (the views and the kit update that the
   sign-off runs were reading were not written again). Both passed

@@ -36,8 +36,9 @@ attempts made:
   late kit update by ECO 04's method on route 07's database, run by `make
   signoff-eco` at 154e732 after the first run at 385dd03 stopped on
   DRT-1231. It changes 0.55% of the cells, leaves no banned cell, meets
-  hold at ss (-0.022 ns at ff) and leaves setup at ss at -4.060 ns with
-  the late rules against the base's -3.984 ns. Sign-off ends SIGNOFF OPEN
+  hold at ss (sign-off: -0.038 ns at tt and ff, four endpoints in all)
+  and leaves setup at ss at -4.064 ns with the late rules against the
+  base's -3.984 ns. Sign-off ends SIGNOFF OPEN
   with 23 checks passed and the same seven open; the release bars fail
   those seven, with 24 passed (`record` among them).
 - The hand-off views of both databases are rebuilt and read back
