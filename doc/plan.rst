@@ -925,7 +925,8 @@ channels, above the 65% of R15, so a cap on one channel moves cells into
 the next. Each unit's own nets remain the largest share of every channel
 cut. The database is built with ``-allow_congestion`` and two
 detailed-route rounds, and route 06 is the first routed with the sized
-grid (``runs/route_06.rst``).
+grid (``runs/route_06.rst``). Route 07 adds clock tree 02 and is the base
+level of release 1.1 (``runs/route_07.rst``, 51,687 overflow).
 
 Pins
 ~~~~
