@@ -195,11 +195,17 @@ the same guides (172,855 um in all, longest 4,575 um) and timing.
 What is open
 ------------
 
-- The stage trades a hold miss for a larger setup miss. A net whose
+- The stage traded a hold miss for a larger setup miss. A net whose
   global route comes out several times its base length needs its change
-  taken back (the cell's base master, or the hold buffer removed and the
-  base wire attached again), or room made where it runs; neither is in
-  ``eco/eco.tcl`` yet.
+  taken back, or room made where it runs. Since e11e4e9 (with 37fa740)
+  ``eco/eco.tcl`` takes such a split back in the run (its buffers
+  removed, its base wire attached again); a first form that set the nets
+  don't-touch and ran again left the guides exactly as they were, since
+  hold repair still split them. On this database, stopped after the
+  global route, the guard took back all 11 base nets behind the 12
+  detoured ones (14 buffers) and global-route setup at ss went from
+  -3.500 to -2.569 ns; the whole stage with the guard ran on route 07
+  (``runs/close_03.rst``), not again on route 06.
 - Detailed routing ran one round, so the router's violations stay at
   route 06's level (331,217 after round 0), and 1,072 nets break an
   antenna rule.
