@@ -51,11 +51,19 @@ export ABC_AREA = 0
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS =
 
-# Floorplan: 3:2 outline at 46% of the free area and the macro places, written by outline.py from the frozen netlist.
+# Floorplan: the outline and the macro places, written by outline.py from the frozen netlist. ECA_OUTLINE selects
+# the outline with its pins, its sign-off feed points and its floorplan check: derivative (the default, the 3:2
+# outline on which the netlist routes, doc/plan.rst) or spec (the specification's 46% outline, which global route
+# overflows; release 1.1 was built on it). ECA_OUTLINE_MK may name another include, for an outline trial.
 # ECA_ARRANGEMENT picks the macro arrangement: grid (3 by 3, the second freeze's), turned (five turned columns by two
 # rows, solver in the west slot) or paired (as turned, each lane's two macros facing one gap).
+export ECA_OUTLINE ?= derivative
+ifeq ($(filter $(ECA_OUTLINE),derivative spec),)
+$(error ECA_OUTLINE is $(ECA_OUTLINE): derivative or spec)
+endif
 export ECA_ARRANGEMENT ?= grid
-include $(FLOW_DIR)/outline.mk
+ECA_OUTLINE_MK ?= $(FLOW_DIR)/outline_$(ECA_OUTLINE).mk
+include $(ECA_OUTLINE_MK)
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
@@ -112,19 +120,29 @@ export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
 # Global route
-# Global route leaves overflow at this cell count (94,771 after ten rounds, with 85% of all tracks in use),
-# so the run carries it into detailed routing, and timing repair waits for the routed database.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
-# No antenna repair while overflow is left: after inserting 3,530 diodes the router spent over 30 minutes, twice,
-# searching for nets near the overflow, and never finished
-export SKIP_ANTENNA_REPAIR = 1
-
-# Detailed route
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_pre.tcl
-# Bound the rounds and leave antenna repair to global route, since each repair here is another full detailed route.
-# An end iteration of 1 runs rounds 0 and 1 (3 h 23 min in route 02) while global route leaves overflow.
+ifeq ($(ECA_OUTLINE),spec)
+# The specification's outline: global route leaves overflow at this cell count (94,771 after ten rounds, with 85% of
+# all tracks in use), so the run carries it into detailed routing, and timing repair waits for the routed database.
+# No antenna repair while overflow is left: after inserting 3,530 diodes the router spent over 30 minutes, twice,
+# searching for nets near the overflow, and never finished. Detailed routing is bounded and leaves antenna repair
+# to global route, since each repair there is another full detailed route; an end iteration of 1 runs rounds 0 and
+# 1 (3 h 23 min in route 02) while global route leaves overflow.
+export ECA_ALLOW_CONGESTION ?= 1
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+else
+# The derivative: the sign-off settings. Global route must leave no overflow, timing and antennas are repaired on
+# its parasitics, and detailed routing runs its rounds to convergence with antenna repair after it. An outline
+# trial sets ECA_ALLOW_CONGESTION=1 only so that the overflow is measured.
+export ECA_ALLOW_CONGESTION ?= 0
+export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_ANTENNA_REPAIR = 0
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+endif
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose \
+    $(if $(filter 1,$(ECA_ALLOW_CONGESTION)),-allow_congestion)

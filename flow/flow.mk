@@ -19,11 +19,11 @@ flow-synth: flow-views
 	$(ORFS) synth
 	python3 flow/unit_cells.py $(FLOW_REPORTS)/synth_stat.txt | tee $(FLOW_REPORTS)/unit_cells.txt
 
-# Derive the outline and macro grid from the frozen netlist; commit flow/outline.mk with the netlist's freeze.
+# Derive the outline and macro grid from the frozen netlist; commit flow/outline_$(ECA_OUTLINE).mk with the netlist's freeze.
 # OUTLINE_ARGS may give --solver-cells N to plan with an estimate before the netlist exists, and --adjustments
 # or --grid-share to score with other track figures.
 flow-outline: flow-synth
-	python3 flow/outline.py $(FLOW_REPORTS)/synth_stat.txt $(OUTLINE_ARGS) --write flow/outline.mk --rst $(FLOW_REPORTS)/channel_plan.rst \
+	python3 flow/outline.py $(FLOW_REPORTS)/synth_stat.txt $(OUTLINE_ARGS) --write flow/outline_$(ECA_OUTLINE).mk --rst $(FLOW_REPORTS)/channel_plan.rst \
 	    --channels $(FLOW_REPORTS)
 
 flow-floorplan: flow-synth

@@ -17,8 +17,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "grt_pre: took the non-default rule off $ndr_nets clock nets"
 
-# Carry on past overflow in the incremental rounds too, since the flow passes -allow_congestion to the first round only
-if {[info commands ::stock_global_route] eq ""} {
+# Where overflow is allowed (the specification's outline, or an outline trial that measures it), carry on past it
+# in the incremental rounds too, since the flow passes -allow_congestion to the first round only
+if {[info exists ::env(ECA_ALLOW_CONGESTION)] && $::env(ECA_ALLOW_CONGESTION) eq "1" &&
+    [info commands ::stock_global_route] eq ""} {
     rename ::global_route ::stock_global_route
     proc ::global_route {args} {
         if {"-end_incremental" in $args && "-allow_congestion" ni $args} {

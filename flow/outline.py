@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 """Block outline and channel plan"""
 
-# Run as: python3 flow/outline.py SYNTH_STAT [--solver-cells N] [--write flow/outline.mk]
+# Run as: python3 flow/outline.py SYNTH_STAT [--solver-cells N] [--utilization U] [--write flow/outline_NAME.mk]
+#
+# At the specification's 46% the grid keeps the channel widths of the second freeze and the die stays under the
+# locked cap (flow/outline_spec.mk). Any other utilization lays out a derivative outline: no die cap, and the
+# grid's channel widths are searched against the cells after scan, the tree and repair (flow/outline_derivative.mk).
 
 import argparse
 import itertools
@@ -23,6 +27,11 @@ CELL_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 UTILIZATION = 0.46
 ASPECT = 1.5
 DIE_CAP = 3750222.0
+
+# Standard-cell area after scan, the clock tree and repair, measured on attempt 05 (runs/attempt_05.rst) for the
+# third freeze's netlist; the pools of a derivative outline are scored with each unit's area after scan scaled
+# up to it, since the tree's and repair's cells sit where the units' cells are
+AFTER_REPAIR = 682427.0
 
 # Site, rows and die margins
 SITE_WIDTH = 0.46
@@ -135,18 +144,18 @@ def plan_units(stat, areas, solver_cells):
     return units
 
 
-def outline(cell_area, macro_area):
-    core = cell_area / UTILIZATION + macro_area
+def outline(cell_area, macro_area, target=UTILIZATION):
+    core = cell_area / target + macro_area
     height = math.sqrt(core / ASPECT)
 
-    # Snap to sites and rows, keeping the utilization nearest 46%
+    # Snap to sites and rows, keeping the utilization nearest the target
     best = None
     for rows in (math.floor(height / ROW_HEIGHT), math.ceil(height / ROW_HEIGHT)):
         core_height = rows * ROW_HEIGHT
         for sites in (math.floor(core_height * ASPECT / SITE_WIDTH), math.ceil(core_height * ASPECT / SITE_WIDTH)):
             core_width = sites * SITE_WIDTH
             utilization = cell_area / (core_width * core_height - macro_area)
-            if best is None or abs(utilization - UTILIZATION) < abs(best[2] - UTILIZATION):
+            if best is None or abs(utilization - target) < abs(best[2] - target):
                 best = (core_width, core_height, utilization)
     return best
 
@@ -196,8 +205,11 @@ ARRANGEMENTS = {
             "coef": (1, 3), "lane3_i": (2, 3), "lane3_q": (3, 3),
         },
         "empty": [],
-        # The split of the second freeze, kept so that the frozen grid stays where it is
+        # The split of the second freeze, kept so that the frozen grid stays where it is at the specification's
+        # outline; a derivative outline searches the gaps, the east strip and the bands N, H1 and S
         "widths": [{"N": 37.70, "H1": 81.22, "S": 27.20, "V1": 74.52, "V2": 74.52, "V3": 40.02}],
+        "gap_classes": {"gaps": ["V1", "V2"], "east strip": ["V3"]},
+        "inner_bands": ["H1"],
         "pools": {
             "west": (["W"], [("ingest", ["ingest"], 0), ("controller port", ["controller port"], 0),
                              ("coefficient store", ["coefficient store"], -1), ("top and resets", ["top and resets"], 0)]),
@@ -431,12 +443,13 @@ def free_tracks(length, direction):
 
 
 def pools(arrangement, units, write_stage):
-    """Area after scan that each pool of channels holds, and the channels of each pool"""
+    """Area after scan, the tree and repair that each pool of channels holds, and the channels of each pool"""
     result = {}
     for pool, (names, contents) in arrangement["pools"].items():
         held = []
         for label, members, stages in contents:
-            area = sum(units[member]["area"] + units[member]["scan"] for member in members)
+            area = sum(units[member]["area"] + units[member]["scan"] + units[member].get("repair", 0.0)
+                       for member in members)
             held.append((label, area + stages * write_stage))
         result[pool] = (names, held)
     return result
@@ -491,33 +504,49 @@ def evaluate(arrangement, plan, units, write_stage):
     return score, rows, ratios
 
 
-def candidates(arrangement, core_width, core_height, macro):
-    """Channel widths to try: the arrangement's own, or a grid of band heights and gap widths"""
-    if "widths" in arrangement:
+def candidates(arrangement, core_width, core_height, macro, derivative=False):
+    """Channel widths to try: the arrangement's own at the specification's outline, or a grid of band heights and
+    gap widths. A derivative outline searches the grid's widths too: its gaps and east strip, and the bands north
+    of row 1 (N), between rows 1 and 2 (H1) and south of row 3 (S); band B between rows 2 and 3 and the west strip
+    take what is left."""
+    if "widths" in arrangement and not derivative:
         yield from arrangement["widths"]
         return
     width = macro[1] if arrangement["turned"] else macro[0]
     spare_x = core_width - arrangement["columns"] * width
     edges = [EDGE_MIN + ROW_HEIGHT * step for step in range(0, 12, 2)]
-    gaps = [round(TILE * step - width, 2) for step in range(61, 76)]
+    if derivative:
+        # Column pitches on the route tile, from a 14 um gap up to 200 um
+        first = math.ceil((width + 14.0) / TILE)
+        gaps = [round(TILE * step - width, 2) for step in range(first, first + 28)]
+    else:
+        gaps = [round(TILE * step - width, 2) for step in range(61, 76)]
     gaps = [gap for gap in gaps if gap >= 14.0]
     classes = list(arrangement["gap_classes"].items())
+    inner = [(band, [2 * HALO_Y + ROW_HEIGHT * step for step in range(16, 88, 4)])
+             for band in arrangement.get("inner_bands", [])]
     for north in edges:
         for south in edges:
-            for choice in itertools.product(gaps, repeat=len(classes)):
-                widths = {"N": north, "S": south}
-                for (_, members), gap in zip(classes, choice):
-                    for member in members:
-                        widths[member] = gap
-                if sum(widths[f"V{index}"] for index in range(1, arrangement["columns"] + 1)) > spare_x - WEST_MIN:
-                    continue
-                yield widths
+            for heights in itertools.product(*[values for _, values in inner]):
+                for choice in itertools.product(gaps, repeat=len(classes)):
+                    widths = {"N": north, "S": south}
+                    widths.update({band: height for (band, _), height in zip(inner, heights)})
+                    for (_, members), gap in zip(classes, choice):
+                        for member in members:
+                            widths[member] = gap
+                    if sum(widths[f"V{index}"] for index in range(1, arrangement["columns"] + 1)) > spare_x - WEST_MIN:
+                        continue
+                    # The east strip carries no crossing traffic: keep it no wider than the gaps, so that the
+                    # lanes' area goes where their wraps and the solver's bus cross
+                    if derivative and widths.get("V3", 0.0) > widths.get("V1", 0.0) and "inner_bands" in arrangement:
+                        continue
+                    yield widths
 
 
-def search(arrangement, core_width, core_height, macro, units, write_stage):
+def search(arrangement, core_width, core_height, macro, units, write_stage, derivative=False):
     """Channel widths with the lowest score against the limits"""
     best = None
-    for widths in candidates(arrangement, core_width, core_height, macro):
+    for widths in candidates(arrangement, core_width, core_height, macro, derivative):
         plan = Floorplan(arrangement, core_width, core_height, macro, widths)
         if not plan.valid:
             continue
@@ -572,6 +601,11 @@ def main():
                         help="plan only this arrangement (repeatable); every one by default")
     parser.add_argument("--adjustments", help="global-route adjustments of met1 to met4, comma separated")
     parser.add_argument("--grid-share", help="share of the tracks of met1 to met4 that the grid takes, comma separated")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="starting utilization of the core less the macros; other than 0.46 lays out a derivative "
+                             "outline with no die cap and searched channel widths")
+    parser.add_argument("--after-repair", type=float, default=AFTER_REPAIR,
+                        help="standard-cell area after scan, the tree and repair (um2), to which the pools are scaled")
     parser.add_argument("--return-merge", choices=sorted(RETURN_MERGES), default=RETURN_MERGE,
                         help="where the lanes' returns merge in the grid arrangement (by-row since the third freeze)")
     parser.add_argument("--write", help="write the outline and each arrangement's macro places as a make include")
@@ -594,28 +628,38 @@ def main():
     cell_area = sum(unit["area"] for unit in units.values())
     scan_area = sum(unit["scan"] for unit in units.values())
     macro_area = 9 * macro[0] * macro[1]
-    core_width, core_height, utilization = outline(cell_area, macro_area)
+    derivative = abs(args.utilization - UTILIZATION) > 1e-9
+    core_width, core_height, utilization = outline(cell_area, macro_area, args.utilization)
     die = (core_width + 2 * MARGIN_X, core_height + 2 * MARGIN_Y)
     estimate = " (solver estimated)" if args.solver_cells else ""
-    print(f"outline: standard cells {cell_area:.0f} um2 at synthesis, {cell_area + scan_area:.0f} um2 after scan{estimate}")
+    share = args.after_repair / (cell_area + scan_area)
+    for unit in units.values():
+        unit["repair"] = (unit["area"] + unit["scan"]) * (share - 1.0)
+    print(f"outline: standard cells {cell_area:.0f} um2 at synthesis, {cell_area + scan_area:.0f} um2 after scan{estimate}, "
+          f"{args.after_repair:.0f} um2 after the tree and repair (x{share:.4f} on each unit)")
     print(f"outline: core {core_width:.2f} x {core_height:.2f} um, utilization {100 * utilization:.2f}%, "
           f"aspect {core_width / core_height:.4f}")
-    print(f"outline: die {die[0]:.2f} x {die[1]:.2f} um, {die[0] * die[1]:.0f} um2 against the cap of {DIE_CAP:.0f}")
-    if die[0] * die[1] > DIE_CAP:
-        sys.exit("outline: the die exceeds the cap")
+    if derivative:
+        print(f"outline: die {die[0]:.2f} x {die[1]:.2f} um, {die[0] * die[1]:.0f} um2, a derivative outline "
+              f"({100 * (die[0] * die[1] / DIE_CAP - 1):+.1f}% against the cap of {DIE_CAP:.0f}, which it does not hold)")
+    else:
+        print(f"outline: die {die[0]:.2f} x {die[1]:.2f} um, {die[0] * die[1]:.0f} um2 against the cap of {DIE_CAP:.0f}")
+        if die[0] * die[1] > DIE_CAP:
+            sys.exit("outline: the die exceeds the cap")
     print("outline: adjustments " + ", ".join(f"{layer} {value:.2f}" for layer, value in ADJUSTMENTS.items()) +
           "; grid share " + ", ".join(f"{layer} {value:.3f}" for layer, value in GRID_SHARE.items()))
     print("outline: units (um2)")
     for name, unit in units.items():
         mark = " estimate" if unit["estimate"] else ""
-        print(f"  {name:<20} {unit['cells']:>7} cells {unit['area']:>10.0f} at synthesis {unit['area'] + unit['scan']:>10.0f} after scan{mark}")
+        print(f"  {name:<20} {unit['cells']:>7} cells {unit['area']:>10.0f} at synthesis {unit['area'] + unit['scan']:>10.0f} "
+              f"after scan {unit['area'] + unit['scan'] + unit['repair']:>10.0f} after repair{mark}")
 
     # One write stage a macro: a scan flop for every wrapped signal
     write_stage = WRAP * areas["sky130_fd_sc_hd__sdfxtp_1"]
     planned = {}
     for name in args.arrangement or list(ARRANGEMENTS):
         arrangement = ARRANGEMENTS[name]
-        found = search(arrangement, core_width, core_height, macro, units, write_stage)
+        found = search(arrangement, core_width, core_height, macro, units, write_stage, derivative)
         if found is None:
             sys.exit(f"outline: no channel widths fit the {name} arrangement")
         _, widths, plan = found

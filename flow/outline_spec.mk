@@ -1,5 +1,5 @@
 # Outline and macro places, written by flow/outline.py from the synthesized netlist
-# python3 flow/outline.py build/flow/reports/sky130hd/ollerton_eca/base/synth_stat.txt --write flow/outline.mk --rst build/flow/reports/sky130hd/ollerton_eca/base/channel_plan.rst --channels build/flow/reports/sky130hd/ollerton_eca/base
+# python3 flow/outline.py build/flow/reports/sky130hd/ollerton_eca/base/synth_stat.txt --write flow/outline_spec.mk --rst build/flow/reports/sky130hd/ollerton_eca/base/channel_plan.rst --channels build/flow/reports/sky130hd/ollerton_eca/base
 # 526402 um2 of cells at synthesis, utilization 45.92%
 export DIE_AREA = 0 0 2369.00 1583.04
 export CORE_AREA = 5.52 5.44 2363.48 1577.60
