@@ -11,12 +11,16 @@ ECO_NO_BANNED :=
 ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/ollerton_eca/$(ECO_VARIANT)
 ECO_BASE_DB ?= $(FLOW_RESULTS)/6_final.odb
 ECO_THREADS ?= $(FLOW_THREADS)
-# While global route leaves overflow, the ECO routes as the base's flow does (flow/config.mk): congestion
-# allowed, detailed routing bounded to round 0, no antenna rounds, and one setup pass (ECO 04's settings)
+# On the specification's outline, where global route leaves overflow, the ECO routes as the base's flow does
+# (flow/config.mk): congestion allowed, detailed routing bounded to round 0, no antenna rounds, and one setup pass
+# (ECO 04's settings). On the derivative it keeps eco.tcl's sign-off settings: no overflow, detailed routing to
+# convergence, antenna rounds and full setup repair.
+ifeq ($(ECA_OUTLINE),spec)
 ECO_ALLOW_CONGESTION ?= 1
 ECO_DRT_END_ITERATION ?= 0
 ECO_ANTENNA_ROUNDS ?= 0
 ECO_SETUP_PASSES ?= 1
+endif
 export ECO_SETUP_PASSES ECO_HOLD_PASSES ECO_REPAIR_TNS ECO_DRT_END_ITERATION ECO_ANTENNA_ROUNDS ECO_ALLOW_CONGESTION
 OPENROAD = openroad -no_init -exit
 

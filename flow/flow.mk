@@ -6,6 +6,8 @@ FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/ollerton_eca/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/ollerton_eca/base
 FLOW_LOGS := $(FLOW_WORK)/logs/sky130hd/ollerton_eca/base
 FLOW_THREADS ?= 4
+# Outline: derivative or spec (flow/config.mk)
+export ECA_OUTLINE ?= derivative
 ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && TMPDIR=/tmp $(MAKE) --no-print-directory \
     -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_THREADS)
 
