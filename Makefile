@@ -27,14 +27,14 @@ unit-test:
 # twelve that design.json may hold are an extra bench, which sign-off's
 # bench check leaves to coverage and mutants, so they run here as well.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 	tests/run_bench.sh start_launch swap_delay reset_solve
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out $(SIGNOFF_OUT)/mutants
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only mutants -j 8 --out $(SIGNOFF_OUT)/mutants
 
 coverage:
-	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only coverage --out $(SIGNOFF_OUT)/coverage
 
 # Everything that runs on the sources
 test: model-test unit-test bench coverage mutants
@@ -62,7 +62,7 @@ signoff-base: flow-final
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	tests/xcheck/run_xcheck.sh $(FLOW_RESULTS)/6_final.v || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
 
 # The ECO level from the base's routed database, its own checks, then its whole sign-off run
@@ -72,7 +72,7 @@ signoff-eco: $(ECO_BASE_DB)
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	tests/scan/run_scan_shift.sh $(ECO_RESULTS)/6_final.v || status=1; \
 	tests/xcheck/run_xcheck.sh $(ECO_RESULTS)/6_final.v || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
 
 # Both levels, the ECO after the base, even when the base's checks fail
@@ -85,8 +85,8 @@ signoff:
 # The release bars on both levels: nothing may be open
 release:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --release || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --release || status=1; \
 	exit $$status
 
 clean:

@@ -6,10 +6,17 @@ FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/ollerton_eca/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/ollerton_eca/base
 FLOW_LOGS := $(FLOW_WORK)/logs/sky130hd/ollerton_eca/base
 FLOW_THREADS ?= 4
+
+# Outline, as flow/config.mk selects it; sign-off and the own checks read the feed points and include of the same one
+export ECA_OUTLINE ?= derivative
+ifeq ($(filter $(ECA_OUTLINE),derivative spec),)
+$(error ECA_OUTLINE is $(ECA_OUTLINE): derivative or spec)
+endif
+SIGNOFF_VARS = -D outline=$(ECA_OUTLINE)
 ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && TMPDIR=/tmp $(MAKE) --no-print-directory \
     -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: flow-views flow-synth flow-outline flow-floorplan flow-place flow-place-report flow-supply flow-checks flow-early flow-ci flow-clean \
+.PHONY: flow-views flow-synth flow-outline flow-floorplan flow-power-sources flow-place flow-place-report flow-supply flow-checks flow-early flow-ci flow-clean \
     flow-cts flow-grt flow-route flow-final flow-attempt-report flow-traffic flow-tracks
 
 flow-views:
@@ -28,6 +35,11 @@ flow-outline: flow-synth
 
 flow-floorplan: flow-synth
 	$(ORFS) floorplan
+
+# Write sign-off's feed points for the outline from the floorplan's strap ends; commit them with the outline
+flow-power-sources: flow-floorplan
+	python3 flow/power_sources.py $(FLOW_REPORTS)/power_sources.csv flow/outline_$(ECA_OUTLINE).mk \
+	    signoff/ollerton_eca.power.$(ECA_OUTLINE).toml
 
 flow-place: flow-floorplan
 	$(ORFS) place
@@ -62,7 +74,7 @@ flow-checks: flow-place
 	openroad -python -exit flow/check_targets.py
 
 flow-early: flow-place
-	signoff run signoff/ollerton_eca.toml --early $(FLOW_RESULTS)/3_place.odb
+	signoff run signoff/ollerton_eca.toml $(SIGNOFF_VARS) --early $(FLOW_RESULTS)/3_place.odb
 
 flow-ci: flow-checks flow-early
 

@@ -1,8 +1,12 @@
 # Ollerton-ECA sign-off configuration
 
-include = ["signoff/ollerton_eca.limits.toml", "signoff/ollerton_eca.power.toml"]
+include = ["signoff/ollerton_eca.limits.toml", "signoff/ollerton_eca.power.$outline.toml"]
 design = "design.json"
 patience = 4
+
+# Outline of the feed points, as ECA_OUTLINE selects it in the flow: derivative or spec
+[vars]
+outline = "derivative"
 
 [files]
 synth = "build/flow/results/sky130hd/ollerton_eca/base/1_2_yosys.v"

@@ -1,8 +1,12 @@
 # Ollerton-ECA ECO sign-off configuration
 
-include = ["signoff/ollerton_eca_eco.limits.toml", "signoff/ollerton_eca.power.toml"]
+include = ["signoff/ollerton_eca_eco.limits.toml", "signoff/ollerton_eca.power.$outline.toml"]
 design = "design.json"
 patience = 4
+
+# Outline of the feed points, as ECA_OUTLINE selects it in the flow: derivative or spec
+[vars]
+outline = "derivative"
 
 # The ECO changes no logic, so the base's synthesized netlist stays the reference
 [files]
