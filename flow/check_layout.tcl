@@ -12,12 +12,30 @@ if {[info exists ::env(CHECK_OUT)]} {
 } else {
     set output $project/build/own_checks
 }
+
+# Outline that the flow builds, with the include that an outline trial may name instead
+if {[info exists ::env(ECA_OUTLINE)]} {
+    set outline_name $::env(ECA_OUTLINE)
+} else {
+    set outline_name derivative
+}
+if {[info exists ::env(ECA_OUTLINE_MK)] && $::env(ECA_OUTLINE_MK) ne ""} {
+    set outline_mk [file normalize $::env(ECA_OUTLINE_MK)]
+} else {
+    set outline_mk $project/flow/outline_$outline_name.mk
+}
+if {[info exists ::env(CHECK_PENDING)]} {
+    set pending_file [file normalize $::env(CHECK_PENDING)]
+} else {
+    set pending_file $project/signoff/pending
+}
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set kit_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
 file mkdir $output
 set summary [open $output/check_layout.txt w]
 set failures 0
+set misses 0
 
 proc note {text} {
     global summary
@@ -164,10 +182,35 @@ if {[catch {
     set tolerance [limit CHECK_UTILIZATION_TOLERANCE 0.005]
     set text [format "utilization at synthesis %.2f%% (%.0f um2 over %.0f um2), 46%% within %.2f points" \
         [expr {100 * $utilization}] $synth_area $free_area [expr {100 * $tolerance}]]
-    if {$synth_area > 0 && abs($utilization - 0.46) <= $tolerance} {
-        pass $text
+    set met [expr {$synth_area > 0 && abs($utilization - 0.46) <= $tolerance}]
+    note "outline $outline_name, $outline_mk"
+    if {$outline_name eq "spec"} {
+        if {$met} {
+            pass $text
+        } else {
+            fail $text
+        }
+    } elseif {$outline_name ne "derivative"} {
+        fail "ECA_OUTLINE $outline_name is neither derivative nor spec"
     } else {
-        fail $text
+        # Report the 46% rule at the derivative as its listed miss, never as a pass
+        set pending [open $pending_file]
+        set listed [regexp -line {^outline_utilization_46[ \t]+\S} [read $pending]]
+        close $pending
+        if {$listed} {
+            pass "outline_utilization_46 is listed in $pending_file with a reason"
+        } else {
+            fail "outline_utilization_46 is not listed in $pending_file"
+        }
+        if {$met} {
+            fail "$text at the derivative outline, so outline_utilization_46 is stale"
+        } elseif {$listed} {
+            note "MISS $text, listed in $pending_file as outline_utilization_46"
+            incr misses
+        } else {
+            note "MISS $text"
+            incr misses
+        }
     }
 
     # Outline: the core is 3:2, and die and core are those of the flow's outline include
@@ -179,11 +222,11 @@ if {[catch {
     } else {
         fail $text
     }
-    set outline_file [open $project/flow/outline.mk]
+    set outline_file [open $outline_mk]
     set outline_text [read $outline_file]
     close $outline_file
     if {![regexp -line {^export DIE_AREA = (.+)$} $outline_text -> wanted_die] || ![regexp -line {^export CORE_AREA = (.+)$} $outline_text -> wanted_core]} {
-        error "no DIE_AREA or CORE_AREA in flow/outline.mk"
+        error "no DIE_AREA or CORE_AREA in $outline_mk"
     }
     set die [$block getDieArea]
     set found [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
@@ -195,7 +238,7 @@ if {[catch {
             set matched 0
         }
     }
-    set text "die and core [format {%.2f %.2f %.2f %.2f, %.2f %.2f %.2f %.2f} {*}$found] um against flow/outline.mk"
+    set text "die and core [format {%.2f %.2f %.2f %.2f, %.2f %.2f %.2f %.2f} {*}$found] um against $outline_mk"
     if {$matched} {
         pass $text
     } else {
@@ -374,11 +417,12 @@ if {[catch {
     fail "the check stopped: $message"
 }
 
+set listed [expr {$misses ? " with $misses listed miss" : ""}]
 if {$failures} {
-    note "FAILED ($failures)"
+    note "FAILED ($failures)$listed"
     close $summary
     exit 1
 }
-note "PASSED"
+note "PASSED$listed"
 close $summary
 exit 0

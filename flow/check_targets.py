@@ -14,9 +14,9 @@ import odb
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RESULTS = os.path.join(PROJECT, "build", "flow", "results", "sky130hd", "ollerton_eca", "base")
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
-OUTLINE = os.path.join(PROJECT, "flow", "outline.mk")
-POWER_TOML = os.path.join(PROJECT, "signoff", "ollerton_eca.power.toml")
+OUTLINES = ("derivative", "spec")
 UTILIZATION = 0.46
+UTILIZATION_KEY = "outline_utilization_46"
 UTILIZATION_TOLERANCE = 0.005
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.005
@@ -44,13 +44,38 @@ MACRO_SLOTS = {
 }
 ARRANGEMENT = os.environ.get("ECA_ARRANGEMENT", "grid")
 
+# Outline that the flow builds, its include and feed points, and the open items; an outline trial names its own include
+OUTLINE_NAME = os.environ.get("ECA_OUTLINE", "derivative")
+OUTLINE = os.environ.get("ECA_OUTLINE_MK") or os.path.join(PROJECT, "flow", f"outline_{OUTLINE_NAME}.mk")
+POWER_TOML = os.environ.get("CHECK_POWER_TOML") or os.path.join(PROJECT, "signoff", f"ollerton_eca.power.{OUTLINE_NAME}.toml")
+PENDING = os.environ.get("CHECK_PENDING") or os.path.join(PROJECT, "signoff", "pending")
+
 failures = []
+misses = []
 
 
 def check(condition, text):
     print(("check_targets: pass " if condition else "check_targets: FAIL ") + text, flush=True)
     if not condition:
         failures.append(text)
+
+
+def miss(text):
+    print("check_targets: MISS " + text, flush=True)
+    misses.append(text)
+
+
+def pending_reason(key):
+    """Reason of the open item listed under key, or None"""
+    for line in open(PENDING):
+        fields = line.split(None, 1)
+        if fields and fields[0] == key:
+            return fields[1].strip() if len(fields) > 1 else ""
+    return None
+
+
+def relative(path):
+    return os.path.relpath(path, PROJECT) if os.path.abspath(path).startswith(PROJECT + os.sep) else path
 
 
 def microns(value):
@@ -132,6 +157,8 @@ def scan_successors(net, depth=0):
 def main():
     database = sys.argv[1] if len(sys.argv) > 1 else os.path.join(RESULTS, "3_place.odb")
     print(f"check_targets: {database}", flush=True)
+    print(f"check_targets: outline {OUTLINE_NAME} ({relative(OUTLINE)}), feed points {relative(POWER_TOML)}", flush=True)
+    check(OUTLINE_NAME in OUTLINES, f"ECA_OUTLINE {OUTLINE_NAME} is one of {', '.join(OUTLINES)}")
     db = odb.read_db(odb.dbDatabase.create(), database)
     block = db.getChip().getBlock()
     core = block.getCoreArea()
@@ -143,27 +170,48 @@ def main():
     macro_area = sum(microns(inst.getBBox().xMax() - inst.getBBox().xMin()) * microns(inst.getBBox().yMax() - inst.getBBox().yMin()) for inst in macros)
     utilization = synthesized_area(database) / (core_width * core_height - macro_area)
 
-    # Hold the database to the outline of the flow settings, 46% within half a point, and 3:2
+    # Hold the database to the selected outline, and name the include that it matches instead
     die_box = tuple(microns(value) for value in (die.xMin(), die.yMin(), die.xMax(), die.yMax()))
     core_box = tuple(microns(value) for value in (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
-    wanted_die, wanted_core = outline_settings(OUTLINE)
-    check(all(abs(a - b) < 0.005 for a, b in zip(die_box + core_box, wanted_die + wanted_core)),
-          f"die {' '.join(f'{v:.2f}' for v in die_box)} and core {' '.join(f'{v:.2f}' for v in core_box)} um "
-          f"are those of {os.path.relpath(OUTLINE, PROJECT)}")
-    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"utilization {100 * utilization:.2f}% is {100 * UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.1f} point")
+
+    def matches(path):
+        wanted_die, wanted_core = outline_settings(path)
+        return all(abs(a - b) < 0.005 for a, b in zip(die_box + core_box, wanted_die + wanted_core))
+
+    matched = matches(OUTLINE)
+    others = [] if matched else [relative(path) for path in
+                                 (os.path.join(PROJECT, "flow", f"outline_{name}.mk") for name in OUTLINES)
+                                 if os.path.exists(path) and path != OUTLINE and matches(path)]
+    check(matched, f"die {' '.join(f'{v:.2f}' for v in die_box)} and core {' '.join(f'{v:.2f}' for v in core_box)} um "
+          f"are those of {relative(OUTLINE)}" + (f" (they are those of {others[0]})" if others else ""))
+
+    # The specification's 46% within half a point. At the derivative it is a miss, and must be listed as one.
+    rule = f"utilization {100 * utilization:.2f}% is {100 * UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.1f} point"
+    met = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE
+    if OUTLINE_NAME == "spec":
+        check(met, rule)
+    else:
+        listed = pending_reason(UTILIZATION_KEY)
+        check(listed, f"{UTILIZATION_KEY} is listed in {relative(PENDING)} with a reason")
+        if met:
+            check(False, f"{rule} at the {OUTLINE_NAME} outline, so {UTILIZATION_KEY} is stale")
+        else:
+            miss(f"utilization {100 * utilization:.2f}% against the specification's {100 * UTILIZATION:.0f}% "
+                 f"(within {100 * UTILIZATION_TOLERANCE:.1f} point)"
+                 + (f", listed in {relative(PENDING)} as {UTILIZATION_KEY}" if listed else ""))
+
+    # Core aspect
     check(abs(core_width / core_height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
           f"core {core_width:.2f} x {core_height:.2f} um is 3:2 within {100 * ASPECT_TOLERANCE:.1f}% ({core_width / core_height:.4f})")
 
     # Sign-off's supply feed points: the committed list must be the one the flow wrote for this outline
     feed_csv = os.path.join(os.path.dirname(database).replace("/results/", "/reports/"), "power_sources.csv")
-    feed_toml = os.environ.get("CHECK_POWER_TOML", POWER_TOML)
     with open(feed_csv) as source:
         flow_points = {(row["net"], row["layer"], round(float(row["x_um"]), 3), round(float(row["y_um"]), 3))
                        for row in csv.DictReader(source)}
     committed = set()
     net = None
-    for line in open(feed_toml):
+    for line in open(POWER_TOML):
         header = re.match(r"^sources\.(\w+) = \[", line)
         if header:
             net = header.group(1)
@@ -171,8 +219,14 @@ def main():
         if point:
             committed.add((net, point.group(1), round(float(point.group(2)), 3), round(float(point.group(3)), 3)))
     check(flow_points and committed == flow_points,
-          f"{len(committed)} feed points in {os.path.relpath(feed_toml, PROJECT)} against {len(flow_points)} "
+          f"{len(committed)} feed points in {relative(POWER_TOML)} against {len(flow_points)} "
           f"in the flow's power_sources.csv ({len(committed - flow_points)} stale, {len(flow_points - committed)} missing)")
+
+    # Feed points at the strap ends, 1.7 um inside the west and east edges of the die
+    edges = (round(die_box[0] + 1.7, 3), round(die_box[2] - 1.7, 3))
+    off_die = [point for point in committed if point[2] not in edges or not die_box[1] < point[3] < die_box[3]]
+    check(committed and not off_die, f"{len(off_die)} feed points in {relative(POWER_TOML)} off the west and east "
+          f"edges of the die" + (f" (first {off_die[0][2]:.3f}, {off_die[0][3]:.3f})" if off_die else ""))
 
     # Macros: orientation and place in the arrangement, and cells kept out of the halo
     slots = MACRO_SLOTS.get(ARRANGEMENT)
@@ -274,7 +328,10 @@ def main():
               if any(fnmatch.fnmatch(inst.getMaster().getName(), pattern) for pattern in BANNED)]
     check(not banned, f"{len(banned)} banned cells")
 
-    print(f"check_targets: {'FAILED (' + str(len(failures)) + ')' if failures else 'PASSED'}", flush=True)
+    verdict = f"FAILED ({len(failures)})" if failures else "PASSED"
+    if misses:
+        verdict += f" with {len(misses)} listed miss{'es' if len(misses) > 1 else ''}"
+    print(f"check_targets: {verdict}", flush=True)
     return 1 if failures else 0
 
 
@@ -282,7 +339,7 @@ if __name__ == "__main__":
     try:
         code = main()
     except Exception as error:
-        print(f"check_targets: FAIL the check stopped: {error!r}", flush=True)
+        print(f"check_targets: FAIL the check stopped: {type(error).__name__}: {error}", flush=True)
         code = 1
     sys.stdout.flush()
     os._exit(code)

@@ -65,7 +65,7 @@ set plan [dict get $slot_table $arrangement]
 # Columns (west to east) and rows (north to south), from the outline include that outline.py writes
 foreach {name count} [list ECA_MACRO_COLUMNS [dict get $plan columns] ECA_MACRO_ROWS [dict get $plan rows]] {
     if {![info exists ::env($name)] || [llength $::env($name)] != $count} {
-        error "macro_place: $name must give $count positions for the $arrangement arrangement (flow/outline.mk)"
+        error "macro_place: $name must give $count positions for the $arrangement arrangement (the outline include)"
     }
 }
 
