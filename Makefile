@@ -11,7 +11,7 @@ include eco/eco.mk
 include flow/close.mk
 include handoff/handoff.mk
 
-.PHONY: all test ci model-test unit-test bench mutants coverage xcheck scan-shift check-layout signoff signoff-base signoff-eco release clean
+.PHONY: all test ci model-test unit-test bench mutants coverage xcheck floorplan-test scan-shift check-layout signoff signoff-base signoff-eco release clean
 
 all: test
 
@@ -43,8 +43,12 @@ test: model-test unit-test bench coverage mutants
 xcheck: flow-synth
 	tests/xcheck/run_xcheck.sh $(FLOW_RESULTS)/1_2_yosys.v
 
+# The floorplan check on a die of neither outline, a feed point off the die, and the 46% rule missed or unlisted
+floorplan-test: flow-place
+	FLOW_THREADS=$(FLOW_THREADS) tests/floorplan/run_bad_inputs.sh $(FLOW_RESULTS)/3_place.odb
+
 # Continuous integration: the sources, then the flow through placement
-ci: test xcheck flow-ci
+ci: test xcheck flow-ci floorplan-test
 
 # Scan shift through every chain of the final netlist
 scan-shift:
