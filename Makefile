@@ -11,7 +11,7 @@ include eco/eco.mk
 include flow/close.mk
 include handoff/handoff.mk
 
-.PHONY: all test ci model-test unit-test bench mutants coverage xcheck scan-shift check-layout signoff signoff-base signoff-eco release clean
+.PHONY: all test ci model-test unit-test bench mutants coverage xcheck floorplan-test scan-shift check-layout signoff signoff-base signoff-eco release clean
 
 all: test
 
@@ -27,14 +27,14 @@ unit-test:
 # twelve that design.json may hold are an extra bench, which sign-off's
 # bench check leaves to coverage and mutants, so they run here as well.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 	tests/run_bench.sh start_launch swap_delay reset_solve
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out $(SIGNOFF_OUT)/mutants
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only mutants -j 8 --out $(SIGNOFF_OUT)/mutants
 
 coverage:
-	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only coverage --out $(SIGNOFF_OUT)/coverage
 
 # Everything that runs on the sources
 test: model-test unit-test bench coverage mutants
@@ -43,8 +43,12 @@ test: model-test unit-test bench coverage mutants
 xcheck: flow-synth
 	tests/xcheck/run_xcheck.sh $(FLOW_RESULTS)/1_2_yosys.v
 
+# The floorplan check on a die of neither outline, a feed point off the die, and the 46% rule missed or unlisted
+floorplan-test: flow-place
+	FLOW_THREADS=$(FLOW_THREADS) tests/floorplan/run_bad_inputs.sh $(FLOW_RESULTS)/3_place.odb
+
 # Continuous integration: the sources, then the flow through placement
-ci: test xcheck flow-ci
+ci: test xcheck flow-ci floorplan-test
 
 # Scan shift through every chain of the final netlist
 scan-shift:
@@ -62,7 +66,7 @@ signoff-base: flow-final
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	tests/xcheck/run_xcheck.sh $(FLOW_RESULTS)/6_final.v || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
 
 # The ECO level from the base's routed database, its own checks, then its whole sign-off run
@@ -72,7 +76,7 @@ signoff-eco: $(ECO_BASE_DB)
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	tests/scan/run_scan_shift.sh $(ECO_RESULTS)/6_final.v || status=1; \
 	tests/xcheck/run_xcheck.sh $(ECO_RESULTS)/6_final.v || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
 
 # Both levels, the ECO after the base, even when the base's checks fail
@@ -85,8 +89,8 @@ signoff:
 # The release bars on both levels: nothing may be open
 release:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --release || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --release || status=1; \
 	exit $$status
 
 clean:
