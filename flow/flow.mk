@@ -12,7 +12,7 @@ ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && TMPDIR=/tmp $(MAKE) --no-prin
     -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_THREADS)
 
 .PHONY: flow-views flow-synth flow-outline flow-floorplan flow-place flow-place-report flow-supply flow-checks flow-early flow-ci flow-clean \
-    flow-cts flow-grt flow-route flow-final flow-attempt-report flow-traffic flow-tracks
+    flow-cts flow-grt flow-route flow-final flow-attempt-report flow-traffic flow-tracks grid-em
 
 flow-views:
 	python3 flow/make_views.py build/views
@@ -67,6 +67,13 @@ flow-early: flow-place
 	signoff run signoff/ollerton_eca.toml --early $(FLOW_RESULTS)/3_place.odb
 
 flow-ci: flow-checks flow-early
+
+# Via4 current on the SRAM supply bars of a routed database, with sign-off's power of each instance
+GRID_EM_DB ?= $(FLOW_RESULTS)/6_final.odb
+GRID_EM_OUT ?= build/grid_em
+GRID_EM_POWER ?= $(SIGNOFF_OUT)/ollerton_eca/power/instances.tsv
+grid-em:
+	python3 flow/grid_em.py $(GRID_EM_DB) $(GRID_EM_OUT) --power $(GRID_EM_POWER) --threads $(FLOW_THREADS) $(GRID_EM_ARGS)
 
 flow-cts: flow-place
 	$(ORFS) cts
