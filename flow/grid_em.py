@@ -485,7 +485,7 @@ def main():
                     fail(f"{net}: the via at ({x / 1000:.3f}, {y / 1000:.3f}) spreads its {cuts} cuts over {span:.1f} um, "
                          "so one current a cut can't be given")
                 owner = next(b for b in bars if any(bar in s["nodes"] for s in b[2] if s["top"]))
-                rows.append({"model": model, "instance": owner[0], "net": net, "pin": owner[1],
+                rows.append({"model": model, "instance": owner[0].replace("\\", ""), "net": net, "pin": owner[1],
                              "x_um": f"{x / 1000:.3f}", "y_um": f"{y / 1000:.3f}", "cuts": cuts,
                              "current_ma": f"{abs(amps) * 1e3:.4f}", "per_cut_ma": f"{abs(amps) * 1e3 / cuts:.4f}",
                              "limit_ma": limit, "share_pct": f"{100.0 * abs(amps) * 1e3 / cuts / limit:.1f}"})

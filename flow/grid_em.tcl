@@ -89,10 +89,12 @@ if {abs($unmatched_watts) > 0.01 * $table_watts} {
     puts "grid_em: logic power scaled by [format %.4f $scale] to the table's total"
 }
 
-# Set each instance's power, the macros with sign-off's addition per cell
+# Set each instance's power, the macros with sign-off's addition per cell. An instance without a
+# figure draws nothing, since the analysis would otherwise ask timing for one it has no Liberty for.
 set total 0.0
 foreach inst [$block getInsts] {
     if {![info exists power([$inst getName])]} {
+        psm::set_inst_power $inst [sta::cmd_scene] 0.0
         continue
     }
     set value $power([$inst getName])
