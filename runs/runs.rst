@@ -784,3 +784,13 @@ Runs
      - 61,518
      - 682,427
      - route_06
+   * - grid 02, via4 current on the SRAM supply bars of route 07
+     - route 07's routed database (385dd03), script of eb957cd, 2 threads
+     - analysis of the routed grid
+     -
+     -
+     -
+     -
+     -
+     - worst via4 cut 37.9% of its limit drawn along the bars (133.9% at one point)
+     - grid_02
