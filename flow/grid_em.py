@@ -467,7 +467,14 @@ def main():
 
         # Give each via its cut count from the database, and check it against the analysis's resistance
         landings = vias[(net, order[order.index(cut_layer) - 1])]
+        on_bars = set()
+        for index, row in enumerate(landings):
+            x1, y1, x2, y2 = (round(float(row[key]) * 1000) for key in ("cut_x1", "cut_y1", "cut_x2", "cut_y2"))
+            if any(shape["top"] and x1 < shape["box"][2] and x2 > shape["box"][0] and y1 < shape["box"][3]
+                   and y2 > shape["box"][1] for bar in bars for shape in bar[2]):
+                on_bars.add(index)
         for model, currents in (("one point", one_point), ("spread", spread)):
+            found = set()
             for bar, top_node, resistance, amps in currents:
                 _, x, y = node_point(bar)
                 via = next((row for row in landings
@@ -476,6 +483,7 @@ def main():
                            None)
                 if via is None:
                     fail(f"{net}: no {cut_layer} via in the database at ({x / 1000:.3f}, {y / 1000:.3f})")
+                found.add(landings.index(via))
                 cuts = int(via["cuts"])
                 if abs(resistance * cuts - cut_ohms) > 0.01 * cut_ohms:
                     fail(f"{net}: the via at ({x / 1000:.3f}, {y / 1000:.3f}) has {cuts} cuts but "
@@ -489,6 +497,10 @@ def main():
                              "x_um": f"{x / 1000:.3f}", "y_um": f"{y / 1000:.3f}", "cuts": cuts,
                              "current_ma": f"{abs(amps) * 1e3:.4f}", "per_cut_ma": f"{abs(amps) * 1e3 / cuts:.4f}",
                              "limit_ma": limit, "share_pct": f"{100.0 * abs(amps) * 1e3 / cuts / limit:.1f}"})
+            if on_bars - found:
+                row = landings[min(on_bars - found)]
+                fail(f"{net}: {len(on_bars - found)} {cut_layer} vias on the bars have no current in the {model} solve, "
+                     f"e.g. at ({row['x']}, {row['y']})")
         say(f"{net}: {cut_layer} limit {limit} mA a cut, {len(spread)} vias on {len(bars)} macro pins")
 
     # Write the table and report the worst cut of each macro and of the block
