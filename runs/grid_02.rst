@@ -60,7 +60,7 @@ voltages that the bars see.
 The script fails when a figure can't be read, a macro has no power, the
 table's power does not belong to the database, a source lies on no wire,
 a node reaches no source, the solve does not converge, a via has no cut
-count, or the one-point solve disagrees with the analysis's own via
+count, a via on a bar carries no current in the solve, or the one-point solve disagrees with the analysis's own via
 currents by more than 1%. The last check is run with the analysis's own
 feed: in this database the analysis takes only the west sources, whose
 pins hold a node of its grid (its east node lies at 2,365.0 um, outside
@@ -70,7 +70,7 @@ How it ran
 ----------
 
 On route 07's routed database (``6_final.odb`` of 385dd03, read in place)
-with route 07's sign-off power table, at commit eb957cd::
+with route 07's sign-off power table, at commit 315834f::
 
     make grid-em FLOW_THREADS=2 GRID_EM_DB=.../base/6_final.odb \
         GRID_EM_OUT=build/grid_em_route07 GRID_EM_POWER=.../signoff/ollerton_eca/power/instances.tsv

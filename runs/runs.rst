@@ -785,7 +785,7 @@ Runs
      - 682,427
      - route_06
    * - grid 02, via4 current on the SRAM supply bars of route 07
-     - route 07's routed database (385dd03), script of eb957cd, 2 threads
+     - route 07's routed database (385dd03), script of 315834f, 2 threads
      - analysis of the routed grid
      -
      -
