@@ -142,10 +142,22 @@ carry 6.60 mA, all into the macro, and the largest share lands on the
 crossings nearest the bar ends, which collect the bar beyond them (the
 worst, at 923.44 um, has 117 um of bar above it).
 
-Two variants, run from scratch copies of the script on the same database,
-bound the ring model. Without the met3 sides (bars joined only through the
-grid) the worst cut is 0.721 mA (28.9%); with the current drawn along the
-whole ring, met3 sides included, it is 0.972 mA (39.0%).
+Variants of the draw, run from scratch copies of the script on the same
+database, give these worst cuts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Worst cut
+   * - bars joined only through the grid (no met3 sides)
+     - 0.721 mA (28.9%)
+   * - current drawn along the whole ring, met3 sides included
+     - 0.972 mA (39.0%)
+   * - all of each macro's current drawn along the lower half of its bars
+     - 1.483 mA (59.5%)
+   * - all of it drawn along the upper half
+     - 1.513 mA (60.8%)
 
 Static drop
 -----------
@@ -201,8 +213,8 @@ Not checked
 -----------
 
 - The current is drawn evenly along the bars. The macro's abstract gives
-  no current map, and a draw gathered near one crossing would raise that
-  crossing's share, at most to the one-point case.
+  no current map. A draw gathered on one half of the bars reads 61%, and
+  one gathered at a single crossing would approach the one-point case.
 - The limit is the kit's at 90 C. The sign-off corner is at 100 C, for
   which the kit gives no figure.
 - The joins between a pin's met3 and met4 shapes inside the macro are
