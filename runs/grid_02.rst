@@ -60,11 +60,12 @@ voltages that the bars see.
 The script fails when a figure can't be read, a macro has no power, the
 table's power does not belong to the database, a source lies on no wire,
 a node reaches no source, the solve does not converge, a via has no cut
-count, a via on a bar carries no current in the solve, or the one-point solve disagrees with the analysis's own via
-currents by more than 1%. The last check is run with the analysis's own
-feed: in this database the analysis takes only the west sources, whose
-pins hold a node of its grid (its east node lies at 2,365.0 um, outside
-the pin), while the script and sign-off feed both ends.
+count, a via on a bar carries no current in the solve, or the one-point
+solve disagrees with the analysis's own via currents by more than 1%.
+The last check is run with the analysis's own feed: in this database the
+analysis takes only the west sources, whose pins hold a node of its grid
+(the east node lies at 2,365.0 um, outside the pin), while the script and
+sign-off feed both ends.
 
 How it ran
 ----------
