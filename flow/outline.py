@@ -44,11 +44,14 @@ HALO_X = 4.6
 HALO_Y = 2.72
 ROW_MIN = 14.0
 
-# Put each macro top edge 0.8 um above a multiple of the 6.9 um route tile, because 2.5 and 3.6 overflowed.
+# Put each macro top edge 0.3 to 0.8 um above a multiple of the 6.9 um route tile. At 2.5 and 3.6 um the global
+# route overflowed, and on the 28% outline trial every one of its 124 overflows lay in the tiles along row 2's top
+# edge at 1.16 um, where the SRAM's met4 pins of port 1 end, while rows 1 and 3 at 0.46 and 0.48 um had none.
+# The specification's outline (flow/outline_spec.mk) was laid out with the earlier window of 0 to 1.6 um.
 # A turned macro is 683.1 um, exactly 99 tiles, tall, so its bottom edge lands on the same offset.
 TILE = 6.9
-TOP_RESIDUE = 0.8
-TOP_TOLERANCE = 0.8
+TOP_RESIDUE = 0.55
+TOP_TOLERANCE = 0.25
 
 # Put each turned macro's west edge 5.3 to 6.0 um above a tile line, so both long faces, which the lanes use,
 # cut their outer tiles with at least 5.3 um of the tile left free
