@@ -59,3 +59,33 @@ if {[info exists ::env(ECA_BAND_DENSITY)] && $::env(ECA_BAND_DENSITY) < 100} {
             [expr {double($band_top) / $dbu}] $::env(ECA_BAND_DENSITY)]
     }
 }
+
+# Cap the gaps beside the last macro row and their mouths into the band above it. The solver spreads into them
+# from band B, and on the 28% outline trial its nets filled the mouth of the gap between the coefficient store
+# and lane 3 (18 to 21 tracks a tile, every one in use) and left the global route's last overflow there.
+if {[info exists ::env(ECA_ROW3_GAP_DENSITY)] && $::env(ECA_ROW3_GAP_DENSITY) < 100} {
+    set last_bottom [$core yMax]
+    foreach row $macro_rows {
+        set last_bottom [expr {min($last_bottom, [lindex $row 0])}]
+    }
+    set last_row {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == $last_bottom} {
+            lappend last_row [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]]
+        }
+    }
+    set last_row [lsort -integer -index 0 $last_row]
+    set mouth [expr {int(20.0 * $dbu)}]
+    foreach left [lrange $last_row 0 end] right [concat [lrange $last_row 1 end] [list [list [$core xMax] 0 0]]] {
+        set x1 [lindex $left 1]
+        set x2 [lindex $right 0]
+        if {$x2 <= $x1} {
+            continue
+        }
+        set gap [odb::dbBlockage_create $block $x1 [$core yMin] $x2 [expr {[lindex $left 2] + $mouth}]]
+        $gap setMaxDensity $::env(ECA_ROW3_GAP_DENSITY)
+        puts [format "edge_bands: gap beside the last row from x %.2f to %.2f um, up to %.2f um, held to %s%%" \
+            [expr {double($x1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double([lindex $left 2] + $mouth) / $dbu}] \
+            $::env(ECA_ROW3_GAP_DENSITY)]
+    }
+}
