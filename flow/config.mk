@@ -140,6 +140,9 @@ else
 # its parasitics, and detailed routing runs its rounds to convergence with antenna repair after it. An outline
 # trial sets ECA_ALLOW_CONGESTION=1 only so that the overflow is measured.
 export ECA_ALLOW_CONGESTION ?= 0
+# Cap the gaps beside macro row 3 and their mouths: without it the solver's nets left the last overflow of the
+# 28%, 31% and 34% trials there, and antenna repair then stopped on GRT-0232 (runs/outline_01.rst)
+export ECA_ROW3_GAP_DENSITY ?= 30
 export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
