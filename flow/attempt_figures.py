@@ -67,8 +67,11 @@ def route_log(path, output):
         for name in SIGNAL_LAYERS + ("Total",):
             resource, demand, usage, _, _, overflow = layers[name]
             target.write(f"{name},{resource},{demand},{usage},{overflow}\n")
+    # Incremental rounds of the repair after the last full route change the guides but print no totals
+    last_total = max(match.end() for match in re.finditer(r"\[INFO GRT-0014\] Routed nets: \d+", text))
+    incremental = int("global_route -end_incremental" in text[last_total:])
     with open(os.path.join(output, "route_totals.csv"), "w") as target:
-        target.write(f"wire_um,nets\n{int(wire[-1])},{int(nets[-1])}\n")
+        target.write(f"wire_um,nets,incremental\n{int(wire[-1])},{int(nets[-1])},{incremental}\n")
     note(output, f"route log: {path} ({len(tables)} GRT-0096 report(s), the last one read)")
     note(output, f"overflow total: {int(layers['Total'][5])}")
     for name in SIGNAL_LAYERS:
@@ -352,6 +355,28 @@ def tables(output, guide_path):
         note(output, f"overflow in the gcell grid, {layer if layer != 'Total' else 'all layers'}: {stored:.0f}")
         if abs(stored - logged[layer]) > max(0.01 * logged[layer], 100):
             fail(f"the database's {layer} overflow {stored:.0f} is not the log's {logged[layer]}")
+    # Track use of each channel by layer, from the router's stored capacity and usage of every tile
+    capacity = collections.defaultdict(collections.Counter)
+    usage = collections.defaultdict(collections.Counter)
+    for row in read_csv(os.path.join(output, "gcell_use.csv")):
+        name = plan.lookup(float(row["x"]), float(row["y"]))
+        if name is None:
+            continue
+        capacity[name][row["layer"]] += float(row["capacity"])
+        usage[name][row["layer"]] += float(row["usage"])
+    if not capacity:
+        fail("no tile of gcell_use.csv lies in a channel")
+    with open(os.path.join(output, "channel_tracks.csv"), "w") as target:
+        target.write("channel," + ",".join(f"{layer}_use_pct" for layer in SIGNAL_LAYERS) + "\n")
+        for name in plan.channels:
+            shares = [100 * usage[name][layer] / capacity[name][layer] if capacity[name][layer] else 0.0
+                      for layer in SIGNAL_LAYERS]
+            target.write(f"{name}," + ",".join(f"{share:.1f}" for share in shares) + "\n")
+    for layer in SIGNAL_LAYERS:
+        fullest = max((name for name in capacity if capacity[name][layer]),
+                      key=lambda name: usage[name][layer] / capacity[name][layer])
+        note(output, f"track use {layer}, fullest channel: {fullest} "
+                     f"{100 * usage[fullest][layer] / capacity[fullest][layer]:.1f}%")
     note(output, f"overflow over macros: {sum(overflow['over macros'].values()):.0f}")
     for layer in SIGNAL_LAYERS:
         note(output, f"overflow over macros, {layer}: {overflow['over macros'][layer]:.0f}")
@@ -414,10 +439,17 @@ def tables(output, guide_path):
     if routed:
         fail(f"{len(routed)} routed nets are not in the net list, first {next(iter(routed))}")
     totals = read_csv(os.path.join(output, "route_totals.csv"))[0]
-    if abs(routed_total - float(totals["wire_um"])) > 0.01 * float(totals["wire_um"]):
-        fail(f"the database's guides give {routed_total:.0f} um, the log {totals['wire_um']} um")
-    if routed_nets != int(totals["nets"]):
-        fail(f"the database's guides route {routed_nets} nets, the log {totals['nets']}")
+    if totals["incremental"] == "1":
+        # The repair's rounds added buffers and diodes after the log's totals, so the guides can only hold more
+        note(output, f"routed after the repair's incremental rounds: {routed_nets} nets, {routed_total:.0f} um "
+                     f"(first route in the log: {totals['nets']} nets, {totals['wire_um']} um)")
+        if routed_nets < int(totals["nets"]):
+            fail(f"the database's guides route {routed_nets} nets, fewer than the log's first route {totals['nets']}")
+    else:
+        if abs(routed_total - float(totals["wire_um"])) > 0.01 * float(totals["wire_um"]):
+            fail(f"the database's guides give {routed_total:.0f} um, the log {totals['wire_um']} um")
+        if routed_nets != int(totals["nets"]):
+            fail(f"the database's guides route {routed_nets} nets, the log {totals['nets']}")
     note(output, f"nets with two or more pins and no global route: {unrouted}")
     with open(os.path.join(output, "unit_wire.csv"), "w") as target:
         target.write("unit,nets,hpwl_um,routed_um,routed_over_hpwl\n")

@@ -20,7 +20,7 @@ foreach path [list $database $route_log $congestion $project/build/views/${sram}
 
 # Remove the last run's files, so none of them is taken for this run's
 file mkdir $output
-foreach name {attempt_summary.txt layers.csv route_totals.csv layout.csv nets.csv gcells.csv route.guide routed.txt
+foreach name {attempt_summary.txt layers.csv route_totals.csv layout.csv nets.csv gcells.csv gcell_use.csv route.guide routed.txt
     setup_path_kit.rpt setup_path_raised.rpt channels.csv macros.csv channel_table.csv channel_units.csv
     overflow_tiles.csv unit_wire.csv placement_boxes.csv placement.png congestion.png} {
     file delete $output/$name
@@ -152,6 +152,8 @@ lappend grid_x [[$block getDieArea] xMax]
 lappend grid_y [[$block getDieArea] yMax]
 set gcell_file [open $output/gcells.csv w]
 puts $gcell_file "layer,x1,y1,x2,y2,capacity,usage"
+set use_file [open $output/gcell_use.csv w]
+puts $use_file "layer,x,y,capacity,usage"
 foreach name {met1 met2 met3 met4} {
     set layer [[ord::get_db_tech] findLayer $name]
     set capacity 0.0
@@ -162,6 +164,9 @@ foreach name {met1 met2 met3 met4} {
             set tile_capacity [$grid getCapacity $layer $column $row]
             set tile_usage [$grid getUsage $layer $column $row]
             set capacity [expr {$capacity + $tile_capacity}]
+            if {$tile_capacity > 0 || $tile_usage > 0} {
+                puts $use_file "$name,[um [expr {([lindex $grid_x $column] + [lindex $grid_x [expr {$column + 1}]]) / 2}]],[um [expr {([lindex $grid_y $row] + [lindex $grid_y [expr {$row + 1}]]) / 2}]],$tile_capacity,$tile_usage"
+            }
             if {$tile_usage > $tile_capacity} {
                 puts $gcell_file "$name,$x1,[um [lindex $grid_y $row]],$x2,[um [lindex $grid_y [expr {$row + 1}]]],$tile_capacity,$tile_usage"
             }
@@ -172,6 +177,7 @@ foreach name {met1 met2 met3 met4} {
     }
 }
 close $gcell_file
+close $use_file
 
 # Write the route guides, from the database or else from the flow's guide file
 set guide_count 0
