@@ -735,7 +735,7 @@ def write_table(table, name, rows, ratios, arrangement, units):
                          for label, _ in entry["contents"])
         lines.append([pool, " ".join(entry["channels"]), held, f"{area:,.0f}", f"{entry['placeable']:,.0f}",
                       f"{100 * entry['density']:.1f}%"])
-    simple_table(table, ["Pool", "Channels", "Units", "After scan (um2)", "Placeable (um2)", "Density"], lines)
+    simple_table(table, ["Pool", "Channels", "Units", "After scan and repair (um2)", "Placeable (um2)", "Density"], lines)
     lines = []
     for row in rows:
         x1, y1, x2, y2 = row["box"]
