@@ -11,7 +11,8 @@ R16 come from the review of the solver's change to factorization in place
 in the lane macros, made after the first layout, together with the outline
 derived again at 46%. Rows R17 to R21 come from the review of the routing
 change at the frozen outline (the plan, section Routing at the frozen
-outline).
+outline). Rows R22 to R28 come from the review of the derivative outline
+(the plan, section Derivative outline).
 
 Test names are runs of the top-level testbench (``+test=NAME``) unless a
 file is given.
@@ -223,6 +224,72 @@ file is given.
        nets across row 2's gaps fell (224 to 183, 168 to 142), but the
        total rose to 51,594 with the solver's own nets in the gap beside
        row 3, so routing stays open
+   * - R22
+     - The outline search could end with none: the channel plan does not
+       predict routing, and the tree and repair multiplied place 16's
+       overflow 2.5 to 5 times.
+     - serious
+     - Trials at 40%, 34% and 28% bracket the outline, one more splits
+       the bracket, and the search ends at 28%.
+     - ``runs/outline_01.rst``: 40% overflows everywhere (10,476), 34%,
+       31% and 28% leave local overflow in the mouths of the gaps beside
+       row 3; with those gaps held to 30% the 28% trial leaves none
+   * - R23
+     - A larger outline made setup worse on place 16 as the solver spread
+       along a wider band B, and the rule looked only at routing.
+     - serious
+     - The channel search gives band B the height that its pool needs
+       (252.58 um at 28% against 176.42 um at 46%), so the solver is not
+       stretched along it, and the outline taken must have setup at ss
+       within 5% of the period on global-route parasitics.
+     - ``runs/outline_01.rst``: -0.048 ns with the kit's RC and -0.498 ns
+       with +12% capacitance after repair at 28%. The routed run's
+       figures are in ``runs/route_08.rst``
+   * - R24
+     - The derivative gives up the die goal, which the 46% outline meets,
+       and moves every pin of the abstract.
+     - serious
+     - The derivative is a proposal to the chip team. The 46% outline
+       stays in the limits and its die goal is listed as missed on both
+       levels, and ``ECA_OUTLINE=spec`` still builds release 1.1's
+       outline.
+     - The die goal's pending rows of both levels; the integration notes
+       give both abstracts
+   * - R25
+     - The miss named 41,528 as the best figure, which is the second
+       freeze's netlist.
+     - minor
+     - The pending rows and README give 51,594 (attempt 05) for the
+       shipped netlist and name 41,528 with its netlist.
+     - ``signoff/pending``
+   * - R26
+     - ``flow/outline.py`` stopped at the die cap, kept the grid's channel
+       widths and counted cells after scan only.
+     - serious
+     - ``--utilization`` lays out a derivative with no die cap, searches
+       the gaps, the east strip and the bands N, H1 and S, and scores
+       pools with the area after scan, the tree and repair.
+     - ``runs/outline_01_plan.rst`` and the trials' includes in
+       ``runs/outline_01.rst``
+   * - R27
+     - The sign-off power configuration held one outline's feed points
+       and the floorplan check compared them exactly, so the other
+       outline failed its check and got feed points off its die.
+     - serious
+     - ``ECA_OUTLINE`` selects the outline include, the feed points
+       (``signoff run -D outline=NAME``) and the floorplan check
+       together.
+     - ``make floorplan-test`` (``tests/floorplan/run_bad_inputs.sh``):
+       the check fails on a die of neither outline, on a feed point off
+       the die and without the 46% rule's pending row
+   * - R28
+     - The trials' global route ran with antenna and incremental repair
+       off, unlike the sign-off flow.
+     - serious
+     - The trials run the derivative's repair settings and keep
+       ``-allow_congestion`` only to measure the overflow.
+     - ``runs/outline_01.rst``: every trial from 34% down with overflow
+       stopped in antenna repair on GRT-0232
    * - S1
      - A swap during an open window made the visible taps change under the
        solve, so the same correction was applied twice.

@@ -1,14 +1,40 @@
 Ollerton-ECA chip integration
 =============================
 
-Ollerton-ECA is one hard block, ``ollerton_eca``, of 2,369.00 by
-1,583.04 um on sky130hd. It holds nine 512x32 SRAM macros, its own power
-grid up to met5, and two clocks. The link port is on the west edge, the
-controller port on the north edge at its west end, and the scan pins on the
-south edge. The block is delivered twice: the base database, and the ECO
-database that takes the kit's late update (see the ECO guide). Both have
-the same outline, pins and pin order, so you can build the chip around
-either abstract.
+Ollerton-ECA is one hard block, ``ollerton_eca``, on sky130hd. It holds
+nine 512x32 SRAM macros, its own power grid up to met5, and two clocks.
+The link port is on the west edge, the controller port on the north edge
+at its west end, and the scan pins on the south edge. The block is
+delivered twice: the base database, and the ECO database that takes the
+kit's late update (see the ECO guide). Both have the same outline, pins
+and pin order, so you can build the chip around either abstract.
+
+Outlines
+--------
+
+The block has two abstracts. The specification's outline is 2,369.00 by
+1,583.04 um (3,750,222 um2), and the block does not route on it: release
+1.1 was built there and is not signed off. The derivative outline is
+2,593.48 by 1,732.64 um (4,493,567 um2, 19.8% larger, the same 3:2
+aspect), on which the netlist's global route leaves no overflow (the
+plan, section Derivative outline). The derivative is a proposal to the
+chip team, and the block is built on it by default; ``make
+ECA_OUTLINE=spec`` builds the specification's outline.
+
+Only the free area grows. The macros keep their 3 by 3 arrangement and
+orientations, and every pin keeps its edge, layer and order. The
+controller pins move up with the north edge, the regressor bus and the
+core clock and reset move up by half the height change so that they stay
+centred, and the readout and scan pins stay where they are. The supply
+pins are the met5 strap ends on the west and east edges, 28 of each net
+on the derivative (24 VDD and 26 VSS on the specification's outline), and
+the east ones move out with the east edge by 224.48 um.
+
+.. include:: integration_pin_moves.rst
+
+``make pin-moves`` writes this table from the two floorplans' pin orders.
+The ``lnk_rx`` group holds ``rst_n`` and ``clk`` between the two halves
+of the regressor bus.
 
 Hand-off views
 --------------

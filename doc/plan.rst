@@ -928,6 +928,45 @@ detailed-route rounds, and route 06 is the first routed with the sized
 grid (``runs/route_06.rst``). Route 07 adds clock tree 02 and is the base
 level of release 1.1 (``runs/route_07.rst``, 51,687 overflow).
 
+Derivative outline
+~~~~~~~~~~~~~~~~~~
+
+Because the netlist does not route at the 46% outline, the block is also
+built on a derivative outline, which is put to the chip team as a
+proposal. The 46% outline stays the specification's, and its die goal
+(3,750,222 um2) is listed as missed. ``ECA_OUTLINE`` selects the outline
+together with its pins, its sign-off feed points
+(``signoff/ollerton_eca.power.NAME.toml``, chosen with ``signoff run -D
+outline=NAME``) and its floorplan check. ``derivative`` is the default,
+and ``spec`` rebuilds release 1.1's outline with its fallback routing
+settings (``-allow_congestion``, two detailed-route rounds, no antenna or
+incremental repair). On the derivative, global route must leave no
+overflow, timing and antennas are repaired on its parasitics, and
+detailed routing runs its rounds to convergence.
+
+Only the free area grows, since the macros and edge margins stay, so the
+die is 2,603,900 + 526,402 / u um2 at a starting utilization u.
+``flow/outline.py --utilization U`` lays out each trial with no die cap.
+It searches the gaps, the east strip and the bands north of row 1,
+between rows 1 and 2 and south of row 3, and scores each pool with its
+units' area after scan, the tree and repair (682,427 um2 on attempt 05).
+Band B and the west strip take the rest. The east strip is kept no wider
+than the gaps, and each macro's top edge lies 0.3 to 0.8 um above a route
+tile line.
+
+Trials at 40%, 34%, 31% and 28% (``runs/outline_01.rst``) were routed
+through the tree and repair. From 34% down the overflow was local, in the
+mouths of the gaps beside row 3, where the solver's own nets crowd, and
+antenna repair then stopped on GRT-0232. With those gaps and 20 um of
+their mouths held to 30% (``ECA_ROW3_GAP_DENSITY``), the 28% trial's
+global route left no overflow before or after repair, with no channel
+above 82.3% of its tracks on any layer and setup at ss of -0.048 ns with
+the kit's RC (-0.498 ns with met1 to met3 capacitance raised by 12%).
+The 31% and 34% trials still overflowed with the cap (621 and 214). The
+derivative is therefore the 28% outline: 2,593.48 x 1,732.64 um
+(4,493,567 um2, 19.8% over the die goal), 27.92% at synthesis,
+``flow/outline_derivative.mk``.
+
 Pins
 ~~~~
 

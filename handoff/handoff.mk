@@ -27,7 +27,7 @@ define handoff_views
 	$(PYTHON_EXE) handoff/check_views.py $(HANDOFF)/$(1)
 endef
 
-.PHONY: handoff handoff-base handoff-eco handoff-check pin-table
+.PHONY: handoff handoff-base handoff-eco handoff-check pin-table pin-moves
 
 handoff-base: flow-views
 	$(call handoff_views,base,$(FLOW_RESULTS),$(KIT_RULES).max.calibre,$(KIT_RULES).min.calibre)
@@ -47,3 +47,9 @@ handoff: handoff-base handoff-eco
 pin-table: flow-views
 	VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_KIND=pins VIEW_OUT=$(HANDOFF)/base/pins.tsv $(OPENROAD) -threads 1 handoff/views.tcl
 	python3 handoff/pin_table.py $(HANDOFF)/base/pins.tsv doc/integration_pins.rst
+
+# How each pin moves from the specification's outline to the derivative, from each floorplan's pin order
+PIN_ORDER_SPEC ?= build/spec/flow/reports/sky130hd/ollerton_eca/base/pin_order.csv
+PIN_ORDER_DERIVATIVE ?= $(FLOW_REPORTS)/pin_order.csv
+pin-moves:
+	python3 handoff/pin_moves.py $(PIN_ORDER_SPEC) $(PIN_ORDER_DERIVATIVE) doc/integration_pin_moves.rst
