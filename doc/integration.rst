@@ -175,13 +175,15 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V nominal
-(1.60 V at the sign-off corner). The grid has met1 rails, met4 straps in
-the channels, and met5 straps across the whole block, 1.6 um wide, with
-``VDD`` and ``VSS`` alternating every 6.8 um. Each met5 strap ends in a
-supply pin at the west and east edges, 3.4 um long. You feed the block at
-these strap ends, 115 ``VDD`` and 116 ``VSS`` pins on each edge, from
-y = 11.44 um to y = 1,577.04 um, with met5 wires of the chip that reach the pins from
-outside the outline.
+(1.60 V at the sign-off corner). The grid has met1 rails in every row,
+pairs of met2 straps in the columns that no macro covers, and met5 straps
+3.2 um wide across the whole block, 122.4 um apart per net, which join
+each SRAM's met4 supply bars where they cross them. Each met5 strap ends
+in a supply pin at the west and east edges, 3.4 um long. You feed the
+block at these strap ends with met5 wires of the chip that reach the pins
+from outside the outline: 28 ``VDD`` and 28 ``VSS`` pins on each edge of
+the derivative, 24 and 26 on the specification's outline
+(``signoff/ollerton_eca.power.NAME.toml`` lists their centres).
 
 The block's static drop limit is 3% of 1.60 V (48 mV) per rail at
 ss_100C_1v60, with every strap end held at the supply. The drop of the
