@@ -794,3 +794,13 @@ Runs
      -
      - worst via4 cut 37.9% of its limit drawn along the bars (133.9% at one point)
      - grid_02
+   * - outline trials 40%, 34%, 31% and 28%, and with the gaps beside row 3 held
+     - 79afaee to afb8c50, 4 or 5 threads, derivative repair settings with ``-allow_congestion`` to measure
+     - global route after the tree and repair
+     - -0.048 (28%, gaps held, after repair)
+     - -0.07
+     - +0.006
+     - 10,476 / 598 / 350 / 124 / 116; none at 28% with the gaps held
+     -
+     -
+     - outline_01
