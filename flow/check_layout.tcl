@@ -280,9 +280,16 @@ if {[catch {
         set starts [get_fanin -to [get_ports -filter "direction == output" $ports] -startpoints_only -flat]
         set registers {}
         set strays {}
+        set diodes 0
         foreach pin [concat $ends $starts] {
             if {[get_property $pin is_port]} {
                 lappend strays [get_full_name $pin]
+                continue
+            }
+
+            # Antenna diodes hang on port nets as loads with no output; they end no path
+            if {[string match sky130_fd_sc_hd__diode_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                incr diodes
                 continue
             }
             set clock_pins [lmap candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
@@ -298,6 +305,9 @@ if {[catch {
             lappend registers {*}$clock_pins
         }
         set registers [lsort -unique $registers]
+        if {$diodes} {
+            note "$clock ports: $diodes antenna diode pins on port nets left out"
+        }
         if {[llength $strays]} {
             fail "$clock ports: [llength $strays] port paths end on no register, first [lindex $strays 0]"
         }
