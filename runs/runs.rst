@@ -804,3 +804,13 @@ Runs
      -
      -
      - outline_01
+   * - route 08, the derivative outline routed in detail
+     - the 28% trial's build (afb8c50 flow), 14 threads, sign-off settings; sign-off at ca47f71 without ``--record``
+     - GDS and sign-off
+     - -0.595
+     - -3.876
+     - -0.005
+     - none (global route); 0 router violations
+     - see route_08
+     - 690,652
+     - route_08

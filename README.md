@@ -8,12 +8,55 @@ Cholesky factorization, and writes eight complex 16-bit taps per subband
 into a two-page coefficient store that the FPGA reads. It is one flat block
 in sky130hd at 81.92 MHz (ss_100C_1v60) with nine 512x32 SRAM macros.
 
-![Layout of the ECO level of release 1.1](runs/eco_06_layout.png)
+![Layout of route 08 on the derivative outline](runs/route_08_layout.png)
 
-*The GDS of the ECO level of release 1.1 (ECO 06, `runs/eco_06.rst`,
-drawn by `flow/gds_image.py`): the nine SRAM macros (red) in a 3 by 3
-grid, with the logic and its wiring in the bands and gaps between
-them.*
+*The GDS of route 08 (`runs/route_08.rst`, drawn by
+`flow/gds_image.py`), the base level on the derivative outline: the nine
+SRAM macros (red) in a 3 by 3 grid, with the logic and its wiring in the
+bands and gaps between them. Release 1.1's ECO level is in
+`runs/eco_06_layout.png`.*
+
+## Outline
+
+**The specification's outline is missed, so the block is not signed off
+at it.** The third freeze's netlist does not route at the 46% outline
+(2,369.00 x 1,583.04 um, 3,750,222 um2): global route after the tree and
+repair leaves 51,594 overflow (attempt 05; route 07 51,687), and every
+layout check of release 1.1 is open from it. The block is therefore also
+built on a derivative outline, which is a proposal to the chip team:
+2,593.48 x 1,732.64 um (4,493,567 um2, 19.8% over the die goal, 27.92%
+starting utilization), the same 3:2 aspect, arrangement, layers and pin
+order (the plan, section Derivative outline; `doc/integration.rst` gives
+both abstracts and each pin's move). It is the densest of the outline
+trials at 40%, 34%, 31% and 28% whose global route leaves no overflow
+after the tree and repair, with the gaps beside macro row 3 held to 30%
+of their rows (`runs/outline_01.rst`): no channel above 82.3% of its
+tracks on any layer, setup at ss on global-route parasitics -0.048 ns
+with the kit's RC and -0.498 ns with met1 to met3 capacitance raised by
+12%. The die goal stands in `signoff/pending` on both levels, and the
+project's floorplan check reports the 46% rule as a listed miss
+(`outline_utilization_46`).
+
+`make` builds the derivative by default; `make ECA_OUTLINE=spec` builds
+the specification's outline with release 1.1's fallback routing
+settings.
+
+Route 08 (`runs/route_08.rst`) is the derivative's base level, routed in
+detail from the 28% trial with the sign-off settings (no
+`-allow_congestion`, antenna and incremental repair on): detailed routing
+converged to no violations after twelve rounds, and again after each of
+five antenna rounds. Its sign-off run (without `--record`, at ca47f71 and
+89c0ddd) passes routing, ir, power, gatesim, equiv and every check on the
+sources, and leaves open on this base level: one antenna net, setup at
+ss -0.595 ns (16 endpoints), hold -0.005 ns at tt and ff, slew and
+capacitance on longer wires, clock-pin slew at tt (474.2 ps) and the
+link port registers' spread (1.071 ns at ss). Sign-off's DRC had not
+finished when the run was stopped for this landing, so DRC on route 08
+is not known. These are what the
+closure stage on the routed database, the clock tree's settings for the
+larger die and the ECO level on this base still have to close. Release
+2.0 (both levels signed off but for the die goal, from one clean-checkout
+`make signoff`) is not built yet.
 
 ## Release 1.1
 
@@ -267,7 +310,32 @@ Closed:
 - The closure stage keeps hold met without the detours that took setup
   down (close 03 on route 07, `runs/close_03.rst`).
 
+- The derivative outline (`runs/outline_01.rst`): global route without
+  overflow after the tree and repair, and route 08's detailed route with
+  no violations; sign-off passes routing, lvs, ir, power and gatesim on
+  it (`runs/route_08.rst`). The sign-off feed points, the floorplan check
+  and the ECO's routing settings follow `ECA_OUTLINE`, and `make
+  floorplan-test` shows the check failing on a die of neither outline,
+  a feed point off the die and a missing 46% row.
+- The via4 cuts on the SRAM bars carry at most 37.9% of the kit's limit
+  on route 07 with each macro's current drawn along its bars (133.9% at
+  the analysis's one point, `runs/grid_02.rst`), so the grid is kept.
+
 Open:
+- The specification's outline: the die goal is missed on both levels by
+  the derivative (19.8% larger), listed in `signoff/pending` with the
+  figures and attempts at 46%.
+- Route 08, the derivative's base level: one antenna net, setup at ss
+  -0.595 ns and hold -0.005 ns at tt and ff, 1,290 slew and 85
+  capacitance misses at ss, clock-pin slew at tt up to 474.2 ps and the
+  link port registers 1.071 ns from their mean at ss in sign-off (0.177
+  ns in the own check, which reads placement estimates). Sign-off's DRC on it did not finish. The closure
+  stage and the ECO level have not run on it, and no clean-checkout
+  `make signoff` of the derivative has run. `flow/grid_em.py` has not
+  run on it.
+- A denser derivative: the 31% trial's channel search left band H1 at
+  73 um, and it failed with and without the row-3 gap cap; a search
+  that keeps H1 wide was not tried.
 - Routability at the frozen outline. The measured adjustments, the
   sized grid, another arrangement and the density caps leave 41,528 of
   overflow after the tree and repair (attempt 04), against 76,244 on
@@ -283,10 +351,6 @@ Open:
 - The turned arrangement's supply: on place 17's turned floorplan 12 of
   the 36 SRAM supply bars (the row-1 macros) get no via from the bar
   straps (`flow/check_supply.tcl`). The arrangement is not used.
-- The sized grid's via4 cuts on the SRAM bars read 131% of the kit's
-  current-density limit in the analysis, which draws each macro's
-  current through one point of its bar (`runs/grid_01.rst`); spread over
-  the bar's 12 cuts it would be 22%, which is not verified.
 - The clock tree: 4.990 ns mean insertion at ss on route 07's placement
   estimates, with the ungated registers behind the tree builder's delay
   buffers later than the gated ones. Routed, the coefficient store's
