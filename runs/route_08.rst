@@ -93,10 +93,11 @@ Open on route 08:
            fail slew/func/tt_025C_1v80: 474.23 ps (at most 150), u_solver/u_norm/shift_entry[10]$_DFF_P_/CLK;
            810 of 9903 pins over
 
-Sign-off's DRC (KLayout with the kit's deck) had reached line 547 of
-the deck's 912 after 22 minutes when the run was stopped before this
-record landed, so DRC on route 08 is not known. The router's own check
-reports no violation.
+Sign-off's DRC (KLayout with the kit's deck) had reached line 605 of
+the deck's 912 after 28 minutes when the run was stopped by hand before
+this record landed, so DRC on route 08 is not known. The router's own
+check reports no violation. The checks that had not reported by then
+(drc, goals, levels, faults and record) were not judged.
 
 Against route 07 (release 1.1's base, the specification's outline):
 
