@@ -103,8 +103,10 @@ module eca_core_ctrl
     // A held start opens once the engine is idle and no swap waits
     assign held_open = start_held & ~busy & ~swap_pending;
 
-    // A swap held over a solve goes ahead and a start held with it is dropped
-    assign swap_arm = (cmd_swap & ~swap_pending & ~busy) | (swap_held & ~busy);
+    // A swap held over a solve goes ahead and a start held with it is dropped.
+    // A swap that arrives as a held start opens its window is held like one
+    // that arrives while busy, so the page cannot flip inside that window.
+    assign swap_arm = (cmd_swap & ~swap_pending & ~busy & ~held_open) | (swap_held & ~busy);
     assign held_discard = swap_held & ~busy & start_held;
     assign swap_discard = cmd_swap & swap_pending;
     assign window_discard = cmd_set_window & (cmd_payload == '0);
@@ -123,7 +125,7 @@ module eca_core_ctrl
             end
             if (swap_held && !busy) begin
                 swap_held <= 1'b0;
-            end else if (cmd_swap && !swap_pending && busy) begin
+            end else if (cmd_swap && !swap_pending && (busy || held_open)) begin
                 swap_held <= 1'b1;
             end
         end
@@ -283,6 +285,7 @@ module eca_core_ctrl
     // Control checks
     assert property (@(posedge clk) disable iff (!rst_n) !(solver_launch && swap_waiting));
     assert property (@(posedge clk) disable iff (!rst_n) !(window_clear && busy));
+    assert property (@(posedge clk) disable iff (!rst_n) !(window_clear && swap_arm));
     assert property (@(posedge clk) disable iff (!rst_n) !(solver_launch && solver_busy));
 
 endmodule

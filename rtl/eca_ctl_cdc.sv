@@ -5,11 +5,11 @@ module eca_ctl_cdc
 (
     input  logic                   ctl_clk,
     input  logic                   ctl_rst_n,
-    input  logic                   core_rst_n_ctl,
+    input  logic                   core_up_ctl,
 
     input  logic                   clk,
     input  logic                   rst_n,
-    input  logic                   ctl_rst_n_core,
+    input  logic                   ctl_up_core,
 
     input  logic                   cmd_send,
     input  logic [CMD_BITS-1:0]    cmd_word,
@@ -24,9 +24,6 @@ module eca_ctl_cdc
     output logic                   status_update
 );
 
-    logic                   ctl_half_rst_n;
-    logic                   core_half_rst_n;
-
     logic                   cmd_toggle;
     logic [CMD_BITS-1:0]    cmd_hold;
     logic                   cmd_toggle_core;
@@ -39,13 +36,17 @@ module eca_ctl_cdc
     logic                   status_ack;
     logic                   status_ack_core;
 
-    // Either reset clears both halves of every crossing
-    assign ctl_half_rst_n = ctl_rst_n & core_rst_n_ctl;
-    assign core_half_rst_n = rst_n & ctl_rst_n_core;
+    // Each half is reset asynchronously by its own domain's reset alone, and
+    // cleared at its own clock's edges while the other domain's flag shows
+    // that domain in reset. A word cleared by the controller reset reads as
+    // kind 0, which the core decodes as no command.
 
     // Command, controller half
-    always_ff @(posedge ctl_clk or negedge ctl_half_rst_n) begin
-        if (!ctl_half_rst_n) begin
+    always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
+        if (!ctl_rst_n) begin
+            cmd_toggle <= 1'b0;
+            cmd_hold <= '0;
+        end else if (!core_up_ctl) begin
             cmd_toggle <= 1'b0;
             cmd_hold <= '0;
         end else if (cmd_send && !cmd_busy) begin
@@ -56,7 +57,7 @@ module eca_ctl_cdc
 
     eca_sync u_cmd_ack_sync (
         .clk   (ctl_clk),
-        .rst_n (ctl_half_rst_n),
+        .rst_n (ctl_rst_n),
         .d     (cmd_ack),
         .q     (cmd_ack_ctl)
     );
@@ -66,13 +67,17 @@ module eca_ctl_cdc
     // Command, core half: the synchronized toggle enables the capture
     eca_sync u_cmd_req_sync (
         .clk   (clk),
-        .rst_n (core_half_rst_n),
+        .rst_n (rst_n),
         .d     (cmd_toggle),
         .q     (cmd_toggle_core)
     );
 
-    always_ff @(posedge clk or negedge core_half_rst_n) begin
-        if (!core_half_rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cmd_ack <= 1'b0;
+            core_cmd_valid <= 1'b0;
+            core_cmd_word <= '0;
+        end else if (!ctl_up_core) begin
             cmd_ack <= 1'b0;
             core_cmd_valid <= 1'b0;
             core_cmd_word <= '0;
@@ -88,13 +93,16 @@ module eca_ctl_cdc
     // Status, core half: take a new snapshot once the last one is acknowledged
     eca_sync u_status_ack_sync (
         .clk   (clk),
-        .rst_n (core_half_rst_n),
+        .rst_n (rst_n),
         .d     (status_ack),
         .q     (status_ack_core)
     );
 
-    always_ff @(posedge clk or negedge core_half_rst_n) begin
-        if (!core_half_rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_toggle <= 1'b0;
+            status_hold <= '0;
+        end else if (!ctl_up_core) begin
             status_toggle <= 1'b0;
             status_hold <= '0;
         end else if (status_toggle == status_ack_core) begin
@@ -106,13 +114,17 @@ module eca_ctl_cdc
     // Status, controller half
     eca_sync u_status_req_sync (
         .clk   (ctl_clk),
-        .rst_n (ctl_half_rst_n),
+        .rst_n (ctl_rst_n),
         .d     (status_toggle),
         .q     (status_toggle_ctl)
     );
 
-    always_ff @(posedge ctl_clk or negedge ctl_half_rst_n) begin
-        if (!ctl_half_rst_n) begin
+    always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
+        if (!ctl_rst_n) begin
+            status_ack <= 1'b0;
+            status_update <= 1'b0;
+            status_copy <= '0;
+        end else if (!core_up_ctl) begin
             status_ack <= 1'b0;
             status_update <= 1'b0;
             status_copy <= '0;

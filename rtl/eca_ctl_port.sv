@@ -6,6 +6,7 @@ module eca_ctl_port
     input  logic                   ctl_clk,
     input  logic                   ctl_rst_n,
     input  logic                   core_rst_n_ctl,
+    input  logic                   core_up_ctl,
 
     input  logic                   ctl_rx_valid,
     output logic                   ctl_rx_ready,
@@ -42,6 +43,8 @@ module eca_ctl_port
     logic                        status_pending;
     logic                        status_pending_next;
     logic [1:0]                  fresh_wait;
+    logic                        reset_answer;
+    logic                        reset_seen;
     logic                        response_start;
 
     logic                        tx_active;
@@ -49,7 +52,9 @@ module eca_ctl_port
     logic [4:0]                  tx_remaining;
     logic [RESPONSE_BITS-1:0]    response;
 
-    // Receive port flops, one bubble after every byte
+    // Receive port flops, one bubble after every byte. ctl_rx_ready falls at
+    // once with either reset, so the core reset clears its flop directly; the
+    // rest of the port takes the core reset only through core_up_ctl.
     assign ready_rst_n = ctl_rst_n & core_rst_n_ctl;
 
     always_ff @(posedge ctl_clk or negedge ready_rst_n) begin
@@ -66,7 +71,7 @@ module eca_ctl_port
             rx_data_q <= '0;
         end else begin
             rx_valid_q <= ctl_rx_valid & rx_ready_q;
-            if (rx_ready_q) begin
+            if (ctl_rx_valid) begin
                 rx_data_q <= ctl_rx_data;
             end
         end
@@ -127,17 +132,22 @@ module eca_ctl_port
         end
     end
 
-    // Wait for a status snapshot taken after every earlier command
-    assign response_start = status_pending & ~tx_active & ((fresh_wait == 2'd0) | ~core_rst_n_ctl);
+    // Wait for a status snapshot taken after every earlier command. A STATUS
+    // that waits while the core is in reset is answered as a reset response,
+    // even when its response starts after the core has left reset.
+    assign reset_answer = ~core_up_ctl | reset_seen;
+    assign response_start = status_pending & ~tx_active & ((fresh_wait == 2'd0) | reset_answer);
     assign status_pending_next = status_now | (status_pending & ~response_start);
 
     always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
         if (!ctl_rst_n) begin
             status_pending <= 1'b0;
+            reset_seen <= 1'b0;
             fresh_wait <= '0;
         end else begin
             status_pending <= status_pending_next;
-            if (status_now || !core_rst_n_ctl) begin
+            reset_seen <= (reset_seen & ~response_start) | (~core_up_ctl & status_pending_next);
+            if (status_now || !core_up_ctl) begin
                 fresh_wait <= FRESH_SNAPSHOTS;
             end else if (status_update && fresh_wait != 2'd0) begin
                 fresh_wait <= fresh_wait - 1'b1;
@@ -175,9 +185,11 @@ module eca_ctl_port
     end
 
     always_ff @(posedge ctl_clk) begin
-        if (response_start) begin
+        if (response_start && reset_answer) begin
+            response <= {{STATUS_FLAG_BITS{1'b0}}, 1'b1, {(STATUS_BITS-STATUS_FLAG_BITS){1'b0}}};
+        end else if (response_start) begin
             response <= {status_copy[STATUS_BITS-1 -: STATUS_FLAG_BITS],
-                         ~core_rst_n_ctl,
+                         1'b0,
                          status_copy[STATUS_BITS-STATUS_FLAG_BITS-1:0]};
         end else if (tx_sent && tx_remaining != '0) begin
             response <= {response[RESPONSE_BITS-9:0], 8'h00};

@@ -35,6 +35,8 @@ module ollerton_eca
     logic                            ctl_rst_n_sync;
     logic                            core_rst_n_ctl;
     logic                            ctl_rst_n_core;
+    logic                            core_up_ctl;
+    logic                            ctl_up_core;
 
     logic                            cmd_send;
     logic [CMD_BITS-1:0]             cmd_word;
@@ -120,11 +122,29 @@ module ollerton_eca
         .rst_n_out (ctl_rst_n_core)
     );
 
+    // Each reset as a flag in the other domain: 1 once that domain's logic
+    // runs, changing only at an edge of the receiving clock. The crossings and
+    // the controller port take the other domain's reset only through these.
+    eca_sync u_core_up_ctl_sync (
+        .clk   (ctl_clk),
+        .rst_n (ctl_rst_n_sync),
+        .d     (core_rst_n_ctl),
+        .q     (core_up_ctl)
+    );
+
+    eca_sync u_ctl_up_core_sync (
+        .clk   (clk),
+        .rst_n (core_rst_n),
+        .d     (ctl_rst_n_core),
+        .q     (ctl_up_core)
+    );
+
     // Controller port and crossings
     eca_ctl_port u_ctl_port (
         .ctl_clk        (ctl_clk),
         .ctl_rst_n      (ctl_rst_n_sync),
         .core_rst_n_ctl (core_rst_n_ctl),
+        .core_up_ctl    (core_up_ctl),
         .ctl_rx_valid   (ctl_rx_valid),
         .ctl_rx_ready   (ctl_rx_ready),
         .ctl_rx_data    (ctl_rx_data),
@@ -141,10 +161,10 @@ module ollerton_eca
     eca_ctl_cdc u_ctl_cdc (
         .ctl_clk        (ctl_clk),
         .ctl_rst_n      (ctl_rst_n_sync),
-        .core_rst_n_ctl (core_rst_n_ctl),
+        .core_up_ctl    (core_up_ctl),
         .clk            (clk),
         .rst_n          (core_rst_n),
-        .ctl_rst_n_core (ctl_rst_n_core),
+        .ctl_up_core    (ctl_up_core),
         .cmd_send       (cmd_send),
         .cmd_word       (cmd_word),
         .cmd_busy       (cmd_busy),
