@@ -212,10 +212,11 @@ Pacing
 ~~~~~~
 
 The engine accepts beats at a steady rate of one every 11 ``clk`` cycles.
-After an idle spell it can accept two beats in quick succession, because
-the port register and a holding register form a two-entry buffer. With
-``lnk_rx_valid`` held high, the interval between accepted beats settles
-at exactly 11 cycles and no beat is lost. The same pacing applies whether
+A beat taken 21 or more cycles after the one before it can be followed by
+a second at the next edge, because the port register and a holding
+register form a two-entry buffer. With ``lnk_rx_valid`` held high, every
+interval between accepted beats is at most 12 cycles and exactly 11 from
+the third interval on, and no beat is lost. The same pacing applies whether
 or not a window is open.
 
 A beat accepted while no window is open, or while the engine is busy with
@@ -281,16 +282,21 @@ The window length and loading code are copied into the window when it
 opens, so a change while a window is open takes effect at the next one.
 After a core reset the length is 1024 and the loading code is 16.
 
-``ctl_rx_ready`` is low while either reset is active, and while the port
-holds a complete command that the core has not yet taken. A command takes
-effect in the core at most 10 ``ctl_clk`` cycles after its last byte is
-transferred.
+``ctl_rx_ready`` is low while either reset is active, while the port
+holds a complete command that the core has not yet taken, and from a
+``STATUS`` until its response starts. After any other command it is high
+again at most 8 ``ctl_clk`` cycles after the last byte. A command, an
+unknown opcode included, takes effect in the core at most 10 ``ctl_clk``
+cycles after its last byte is transferred.
 
 Status response
 ~~~~~~~~~~~~~~~
 
 A ``STATUS`` command is answered with 19 bytes on ``ctl_tx``. The response
-reflects every command transferred before the ``STATUS`` opcode. Masks
+reflects every command transferred before the ``STATUS`` opcode, an
+unknown opcode included, and none after it. ``ctl_tx_valid`` rises at most
+12 ``ctl_clk`` cycles after the ``STATUS`` byte is transferred, or 2 cycles
+after the last byte of the response before it, whichever is later. Masks
 describe the last completed solve, with bit n for subband n.
 
 .. list-table::
@@ -353,7 +359,7 @@ accumulators. For each subband it writes all eight taps of the back page:
      - ``empty_mask`` bit
    * - an accumulator saturated
      - w_visible
-     - ``sat_mask`` bit
+     - ``sat_mask`` bit only (the subband is not solved)
    * - a pivot at or below the minimum
      - w_visible
      - ``singular_mask`` bit
@@ -423,17 +429,21 @@ Requests that meet
    * - ``START`` while idle, no swap waiting
      - the window opens
    * - ``START`` while busy (window open, draining or solving)
-     - held; opens the next window when the solve ends
+     - held; opens the next window at the edge after the solve ends
    * - ``START`` while a start is already held
      - discarded, counted in ``discarded_commands``
    * - ``START`` while a swap waits for its flip point
-     - held until the page has flipped
+     - held until the page has flipped; opens its window at the next edge
    * - ``SWAP`` while busy
-     - held until the solve ends, then waits for a flip point
+     - held until the solve ends, then waits for a flip point from the next
+       edge
+   * - ``SWAP`` as a held ``START`` opens its window
+     - held as a ``SWAP`` while busy
    * - ``SWAP`` while a swap is held or waiting
      - discarded, counted
    * - a start and a swap both held when the solve ends
-     - the swap goes ahead; the start is discarded and counted, because
+     - the swap goes ahead; the start is discarded at the edge after the
+       solve ends and counted, because
        the FPGA has not loaded the new page yet; send ``START`` again
        after the FPGA has loaded it
    * - ``SET_WINDOW`` or ``SET_LOADING`` at any time
@@ -480,8 +490,8 @@ other domain, where it clears that domain's half of every crossing.
      - 80 ns
      - packet parser, response builder (a response in progress stops),
        the controller half of the crossings
-     - window, solve, readout and ingest; a command still crossing is
-       lost
+     - window, solve, readout and ingest, settings, counters and masks; a
+       command still crossing is lost
    * - both
      - 80 ns each, in any order or overlap
      - everything above
@@ -489,11 +499,11 @@ other domain, where it clears that domain's half of every crossing.
 
 While ``rst_n`` is low, ``lnk_rx_ready`` is low, ``lnk_rd_valid`` is low
 and read requests are ignored. While either reset is low,
-``ctl_rx_ready`` is low. After a reset is released, its ports stay
-closed until the synchronizer has released the logic: an access in the
-first two cycles of the released clock is ignored (a read request gives
-no data, ``lnk_rx_ready`` and ``ctl_rx_ready`` are still low). From the
-third rising edge after release, the ports work normally.
+``ctl_rx_ready`` is low. A read request is served from the third rising
+edge after release. ``lnk_rx_ready`` and ``ctl_rx_ready`` are high from
+the fourth (for ``ctl_rx_ready``, the fourth ``ctl_clk`` edge after the
+release of either reset) unless another rule holds them low, so the first
+beat or byte is taken at the fourth edge.
 Accumulator and coefficient memories keep their contents over a reset;
 the valid bits make them unreadable.
 

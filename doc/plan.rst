@@ -72,17 +72,23 @@ Resets
 
 ``rst_n`` resets the core domain and ``ctl_rst_n`` the controller domain.
 Each is asserted asynchronously and released through ``eca_reset_sync``
-(two flops) in its own domain. Each is also passed through a second
-``eca_reset_sync`` in the other domain, where it clears that domain's half
-of both crossings. A reset of one domain alone therefore never leaves a
-toggle handshake half done: the other side sees the reset within two of
-its own cycles and drops its half too.
+(two flops) in its own domain. Each half of both crossings is reset
+asynchronously by its own domain's reset alone. The other domain's reset
+reaches it as a flag (``core_up_ctl``, ``ctl_up_core``): that reset passed
+through an ``eca_reset_sync`` and then an ``eca_sync`` of the receiving
+clock, so it changes only at that clock's edges, within three of them of
+the assertion and four of the release. While the flag is low the half is
+cleared at its own edges, so no register of one domain is cleared between
+the other domain's edges, and a reset of one domain alone never leaves a
+toggle handshake half done. The controller port takes the core reset as
+data only through ``core_up_ctl``; the flop of ``ctl_rx_ready`` alone keeps
+the core reset as an asynchronous clear, since the port must close at once.
 
 The minimum low time of each reset is 80 ns, which is 4 ``ctl_clk``
-cycles and 7 ``clk`` cycles. Assertion is asynchronous everywhere, so the
-length is set by release: both synchronizers of a reset (its own domain's
-and the other domain's) must have seen it, which takes two cycles of the
-slower clock, and the rest is margin for the asynchronous phase. No
+cycles and 7 ``clk`` cycles. Its own domain is cleared at once; the other
+domain's half of the crossings is cleared once the flag has fallen, which
+takes at most three cycles of the slower clock (60 ns), so the reset must
+last that long. The rest is margin for the asynchronous phase. No
 pipeline needs clock cycles inside a reset to clear, because every pipeline
 stage that matters is qualified by a valid bit with an asynchronous reset.
 The memories are not cleared: per-subband valid bits and page valid bits
@@ -468,7 +474,9 @@ otherwise.
 
 Accuracy against a double-precision solve (``model/test_model.py``): the
 error of each tap part is at most 2 + 2^-14 k max|c| LSB, where k is the
-condition number of the normalized, loaded R. On the listed cases an
+2-norm condition number (largest over smallest eigenvalue) of the
+normalized, loaded R, and max|c| is the largest part of the subband's
+correction, in LSB. On the listed cases an
 identity matrix gives 0.6 LSB and correlated taps with k of about 7 give
 1.6 LSB. A closed loop of three windows with a fixed complex echo lands
 within 2.1e-3 of the echo after the first window and 6e-4 after the second
