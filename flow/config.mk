@@ -146,6 +146,26 @@ export ECA_ROW3_GAP_DENSITY ?= 30
 export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+# Margins for the routed wires. Route 08 lost 0.55 ns of setup at ss from global route to sign-off on the solver's
+# sequencer-to-multiplier paths and missed hold by 5 ps at tt, a corner that the flow does not repair; its slew and
+# capacitance misses lay on nets with long routes and diodes. grt_post.tcl repairs slew and capacitance again after
+# antenna repair with its own margins.
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.08
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+# Split clock leaves whose sinks lie far apart (flow/clock_split.tcl): 702 clock pins of the tree over 150 ps at tt
+# on placement estimates, 30 after splitting the leaves over 0.20 ns at ss into groups of 12 within 120 um
+export ECA_CLOCK_SPLIT_SLEW ?= 0.14
+# The fourth freeze's placement left 142 overflow after ten rounds of global route, at most 4 a tile, around one
+# mouth of the gap between macro columns 1 and 2 under row 1; forty rounds routed it with none
+export ECA_GRT_ITERATIONS ?= 40
 endif
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose \
+export ECA_GRT_ITERATIONS ?= 10
+export ECA_CLOCK_SPLIT_SLEW ?= 0
+export ECA_CLOCK_SPLIT_SINKS ?= 12
+export ECA_CLOCK_SPLIT_SPAN ?= 120
+export ECA_GRT_SLEW_MARGIN ?= 20
+export ECA_GRT_CAP_MARGIN ?= 20
+export GLOBAL_ROUTE_ARGS = -congestion_iterations $(ECA_GRT_ITERATIONS) -congestion_report_iter_step 10 -verbose \
     $(if $(filter 1,$(ECA_ALLOW_CONGESTION)),-allow_congestion)

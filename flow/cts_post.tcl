@@ -104,6 +104,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
 
+# Split the leaves that reach far, before the SRAM pins and port registers are timed to the registers' mean
+if {$::env(ECA_CLOCK_SPLIT_SLEW) > 0} {
+    source [file join [file dirname $::env(ECA_FLOW_SDC)] clock_split.tcl]
+    clock_split_leaves
+    estimate_parasitics -placement
+    report_worst_slack -max
+}
+
 # Find the registers' mean clk arrival at each corner, the target for the SRAM clock pins
 set corners {slow fast}
 set totals [dict create slow 0.0 fast 0.0]

@@ -1,5 +1,25 @@
 # Global route, after routing
 
+# Repair slew and capacitance once more, after antenna repair and with the test inputs free.
+# Antenna repair follows the flow's repair_design, and its diodes (up to 55 on one SRAM address net) left such nets
+# at 2.1 ns of slew at ss. The functional SDC holds scan_en and test_mode by case analysis, which keeps
+# repair_design off their nets (2.0 ns at the reset synchronizers' test_mode pins, 1.7 ns on the scan enables).
+proc grt_second_repair {} {
+    set tests [get_ports {scan_en test_mode}]
+    unset_case_analysis $tests
+    estimate_parasitics -global_routing
+    repair_design -verbose -slew_margin $::env(ECA_GRT_SLEW_MARGIN) -cap_margin $::env(ECA_GRT_CAP_MARGIN)
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
+    set_case_analysis 0 $tests
+    if {!$::env(SKIP_ANTENNA_REPAIR)} {
+        repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+        check_placement -verbose
+        check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_second.log
+    }
+}
+
 # Report setup and hold on global-route parasitics at each corner
 proc grt_timing {label} {
     set line "grt_post: $label"
@@ -14,6 +34,9 @@ proc grt_timing {label} {
     puts $line
 }
 
+if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
+    grt_second_repair
+}
 estimate_parasitics -global_routing
 grt_timing "kit RC:"
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $::env(REPORTS_DIR)/grt_setup_paths.rpt
