@@ -24,11 +24,13 @@ unit-test:
 	tests/unit/run_solver.sh
 
 # Lock, design description and every testbench run. The runs beyond the
-# twelve that design.json may hold are an extra bench, which sign-off's
-# bench check leaves to coverage and mutants, so they run here as well.
+# twelve that design.json may hold, and the meeting-request testbench, are
+# extra benches, which sign-off's bench check leaves to coverage and
+# mutants, so they run here as well.
 bench:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 	tests/run_bench.sh start_launch swap_delay reset_solve
+	tests/run_meet_bench.sh
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only mutants -j 8 --out $(SIGNOFF_OUT)/mutants

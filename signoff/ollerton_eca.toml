@@ -63,6 +63,13 @@ files = ["tb/eca_tb_pkg.sv", "tb/ollerton_eca_tb.sv"]
 plusargs = ["+test=start_launch", "+test=swap_delay", "+test=reset_solve"]
 timescale = "1ns/1ps"
 
+# Requests that meet at a held start, a flip and a core reset, on their own testbench
+[[extra_bench]]
+top = "ollerton_eca_meet_tb"
+files = ["tb/eca_tb_pkg.sv", "tb/ollerton_eca_meet_tb.sv"]
+plusargs = ["+test=held_swap", "+test=flip_swap", "+test=status_reset"]
+timescale = "1ns/1ps"
+
 # Code that no functional stimulus reaches
 [[coverage.exclude]]
 module = "eca_reset_sync"
