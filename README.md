@@ -16,6 +16,43 @@ SRAM macros (red) in a 3 by 3 grid, with the logic and its wiring in the
 bands and gaps between them. Release 1.1's ECO level is in
 `runs/eco_06_layout.png`.*
 
+## Fourth freeze
+
+The fourth RTL freeze is commit a7a0a1f. It fixes four defects against
+the interface specification at their cause, and changes nothing else:
+
+- A `SWAP` that reached the core in the cycle in which a held `START`
+  opened its window was armed at once, so the page could flip inside that
+  window; the same at a flip that released a held `START`. Such a `SWAP`
+  is now held as one that arrives while busy (the specification, section
+  Requests that meet).
+- A `STATUS` waiting behind a response in progress when the core was
+  reset was answered after the release with live data. It is now
+  answered with `core_in_reset` set and every other field zero.
+- The core reset was data in the controller port, and each reset cleared
+  both halves of the command and status crossings asynchronously, so a
+  reset of one domain could leave registers of the other partly cleared
+  between its edges. Each half is now reset asynchronously by its own
+  domain's reset alone and cleared at its own clock's edges by a
+  synchronized flag of the other reset (`core_up_ctl`, `ctl_up_core`; the
+  plan, section Resets). `ctl_rx_ready` alone keeps the core reset as an
+  asynchronous clear, because the specification has it fall at once.
+
+The first two have runs in `tb/ollerton_eca_meet_tb.sv` (`held_swap`,
+`flip_swap`, `status_reset`, `tests/run_meet_bench.sh`, part of `make
+bench`), an extra bench of the same top beside the locked one: all three
+fail on the RTL of 0462f9b and pass on the fourth freeze. The other two
+cannot fail in a simulation, which resolves a reset edge in every flop at
+once; they rest on reading the RTL. On the fourth freeze the fifteen
+runs of the main bench, the three new runs, the solver unit bench and the
+unit smoke bench pass, coverage is 100.0% of lines and 99.8% of branches,
+and the mutant bars pass (93.3% of all, 95.0% of control, survivors 1 and
+91 as before), `signoff run --only mutants,coverage -j 3` at bec2e52.
+
+The layouts in this README (route 08, route 07, ECO 06) were built from
+the third freeze; the fourth freeze's layout and its sign-off are not in
+this README yet.
+
 ## Outline
 
 **The specification's outline is missed, so the block is not signed off
