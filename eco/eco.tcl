@@ -627,6 +627,25 @@ if {$detour_guard} {
             lappend not_taken_back "$name: base cells changed on it ([join $changed_base])"
             continue
         }
+        # The pins the net would have with its buffers gone; a repair that moved a pin elsewhere leaves the split
+        set buffer_names [lmap buffer $buffers {$buffer getName}]
+        set predicted {}
+        foreach below [concat [list $net] [lmap buffer $buffers {[lindex [signal_iterms $buffer out] 0] getNet}]] {
+            foreach iterm [$below getITerms] {
+                set inst_name [[$iterm getInst] getName]
+                if {$inst_name ni $buffer_names} {
+                    lappend predicted $inst_name/[[$iterm getMTerm] getName]
+                }
+            }
+        }
+        set predicted [lsort $predicted]
+        set base_pins [dict get $base_nets $name]
+        if {$predicted ne $base_pins} {
+            set extra [lmap pin $predicted {expr {$pin in $base_pins ? [continue] : $pin}}]
+            set missing [lmap pin $base_pins {expr {$pin in $predicted ? [continue] : $pin}}]
+            lappend not_taken_back "$name: without its buffers it would not have its base pins (extra: [join $extra], missing: [join $missing])"
+            continue
+        }
         foreach buffer $buffers {
             set input_net [[lindex [signal_iterms $buffer in] 0] getNet]
             set output_iterm [lindex [signal_iterms $buffer out] 0]
