@@ -814,3 +814,13 @@ Runs
      - see route_08
      - 690,652
      - route_08
+   * - route 09, the fourth freeze on the derivative outline
+     - bec2e52, clean clone, 14 threads; ``make signoff-base`` with ``--record``
+     - GDS and sign-off
+     - -0.464
+     - -1.871
+     - +0.002
+     - none (global route); 0 router violations
+     - pass
+     - 704,378
+     - route_09

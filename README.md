@@ -8,10 +8,10 @@ Cholesky factorization, and writes eight complex 16-bit taps per subband
 into a two-page coefficient store that the FPGA reads. It is one flat block
 in sky130hd at 81.92 MHz (ss_100C_1v60) with nine 512x32 SRAM macros.
 
-![Layout of route 08 on the derivative outline](runs/route_08_layout.png)
+![Layout of route 09 on the derivative outline](runs/route_09_layout.png)
 
-*The GDS of route 08 (`runs/route_08.rst`, drawn by
-`flow/gds_image.py`), the base level on the derivative outline: the nine
+*The GDS of route 09 (`runs/route_09.rst`, drawn by
+`flow/gds_image.py`), the fourth freeze's base level on the derivative outline: the nine
 SRAM macros (red) in a 3 by 3 grid, with the logic and its wiring in the
 bands and gaps between them. Release 1.1's ECO level is in
 `runs/eco_06_layout.png`.*
@@ -49,9 +49,34 @@ unit smoke bench pass, coverage is 100.0% of lines and 99.8% of branches,
 and the mutant bars pass (93.3% of all, 95.0% of control, survivors 1 and
 91 as before), `signoff run --only mutants,coverage -j 3` at bec2e52.
 
-The layouts in this README (route 08, route 07, ECO 06) were built from
-the third freeze; the fourth freeze's layout and its sign-off are not in
-this README yet.
+Route 09 (`runs/route_09.rst`) is the fourth freeze's base level on the
+derivative outline, built by `make flow-final` and `make signoff-base`
+on a clean clone of bec2e52. The flow now splits clock leaves whose
+registers lie far apart (`flow/clock_split.tcl`), repairs slew and
+capacitance once more after antenna repair with the test inputs free of
+case analysis, and keeps margins for the routed wires (`flow/config.mk`).
+Global route leaves no overflow; detailed routing converges to no
+violations and again after each of five antenna rounds. Sign-off passes
+DRC, LVS, routing, ir, power, gatesim (24 of 24), equiv, rtl, mutants,
+coverage, the bench and every other check but these, which stand in
+`signoff/pending`:
+
+- antenna: one net into lane 0's I macro (`addr1[6]`), 0.7% over;
+- slack: setup at ss -0.464 ns on 10 endpoints (the sequencer to
+  multiplier paths); hold is met at every corner in both modes;
+- electrical: 7 slew and 1 capacitance misses at ss (route 08: 1,290
+  and 85);
+- clocks: clock-pin slew at tt up to 649.7 ps on 9 of 9,908 pins
+  (route 08: 810 pins), and sign-off's port skew 1.159 ns at ss, led by
+  the controller reset's synchronizer in the `clk` domain at the
+  `ctl_rst_n` pin (10 of 283 registers over); the own check reads the
+  link port registers within 0.269 ns of their mean on the extracted
+  parasitics;
+- goals: the derivative's die (the specification's outline is missed).
+
+The ECO level on route 09 is described under Status. The other layouts
+in this README (route 08, route 07, ECO 06) were built from the third
+freeze.
 
 ## Outline
 
@@ -362,14 +387,20 @@ Open:
 - The specification's outline: the die goal is missed on both levels by
   the derivative (19.8% larger), listed in `signoff/pending` with the
   figures and attempts at 46%.
-- Route 08, the derivative's base level: one antenna net, setup at ss
-  -0.595 ns and hold -0.005 ns at tt and ff, 1,290 slew and 85
-  capacitance misses at ss, clock-pin slew at tt up to 474.2 ps and the
-  link port registers 1.071 ns from their mean at ss in sign-off (0.177
-  ns in the own check, which reads placement estimates). Sign-off's DRC on it did not finish. The closure
-  stage and the ECO level have not run on it, and no clean-checkout
-  `make signoff` of the derivative has run. `flow/grid_em.py` has not
-  run on it.
+- Route 09, the fourth freeze's base level on the derivative: one
+  antenna net, setup at ss -0.464 ns (10 endpoints), 7 slew and 1
+  capacitance misses at ss, clock-pin slew at tt on 9 pins (649.7 ps)
+  and sign-off's port skew (1.159 ns at ss, the controller reset's
+  synchronizer in the `clk` domain). The closure stage has not run on it,
+  and no single uninterrupted clean-checkout `make signoff` of the
+  derivative has run (route 09's flow, own checks and sign-off ran as
+  `make flow-final` and `make signoff-base` in one clean clone).
+  `flow/grid_em.py` has not run on it.
+- The controller port's `ctl_rx_ready` falls at once with `rst_n`, as
+  the specification asks, so its flop keeps the core reset as an
+  asynchronous clear; if `rst_n` falls within a flop's setup window of a
+  `ctl_clk` edge at which a byte is offered, `rx_valid_q` may take either
+  value, as the sender may. Found by reading the RTL; not simulated.
 - A denser derivative: the 31% trial's channel search left band H1 at
   73 um, and it failed with and without the row-3 gap cap; a search
   that keeps H1 wide was not tried.
@@ -442,9 +473,8 @@ lock,design,bench`, `--only coverage` and `--only mutants`, the four-state
 check on the synthesized netlist (`make xcheck`), then the flow through
 placement, the placed-design checks (`flow/check_placed.tcl`,
 `flow/check_targets.py`) and `signoff run --early` on the placed database.
-On a clean checkout of commit 2c06fb1 with an empty HOME it passed in
-1,876 s. Later commits change only the README, the documents and the
-records.
+On a clean checkout of commit bec2e52 with an empty HOME it passed in
+1,248 s.
 
 `make signoff` builds and signs off both levels. `make signoff-base`
 builds the base from the sources to GDS (`make flow-final`), runs the
