@@ -155,9 +155,11 @@ The steps
    the half-perimeter of its pins (a new net) is detoured. The base net
    that was split (the net itself, or the one above the new cells that
    drive it) gets its base pins back where its new cells are all buffers
-   and its other cells are unchanged: the buffers are removed and its
-   base wire, kept aside for this, is attached again, so that the router
-   leaves it as it was. The repair that those buffers made is lost.
+   and its other cells are unchanged, and where the net would have
+   exactly its base pins with the buffers gone: the buffers are removed
+   and its base wire, kept aside for this, is attached again, so that the
+   router leaves it as it was. The repair that those buffers made is
+   lost. A split that fails any of these stays as routed and is listed.
    ``eco_detours.txt`` in the results folder lists the detoured nets and
    what was taken back. Nets set don't-touch for repair were still split
    by hold repair in a trial, so the split is taken back after the

@@ -144,3 +144,14 @@ corner, away from the tree; the link port registers are within 0.269 ns
 in the own check. The setup miss is on the sequencer-to-multiplier
 paths, repaired to +0.214 ns on global-route parasitics. The closure
 stage on the routed database has not run on route 09.
+
+Via4 current per cut
+--------------------
+
+``make grid-em`` on route 09's database with sign-off's power table
+(``power/instances.tsv`` of this sign-off run, 100.03 mA per rail at
+FLOW_THREADS=2): with each macro drawing along its bars, the worst via4
+cut carries 0.806 mA (32.4% of the kit's 2.49 mA, lane 0's Q macro,
+VSS); at the analysis's one point 3.369 mA (135.3%), as on route 07.
+Static drop in the same model 1.58% / 1.63% (VDD / VSS) spread, 1.39% /
+1.43% at one point.
