@@ -42,8 +42,10 @@ Hand-off views
 ``make handoff`` writes the views of each database into
 ``build/handoff/base`` and ``build/handoff/eco`` and reads them back. The
 views of release 1.1 are those of route 07 and ECO 06, both read back
-without a miss (``runs/release_1_1.rst``); neither database is signed
-off, and their open items are in the project's README.
+without a miss (``runs/release_1_1.rst``). The base views of route 09,
+the fourth freeze on the derivative, were written and read back without
+a miss (``make handoff-base``, bec2e52). No database is signed off; the open items are in the
+project's README.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +90,9 @@ Link pin order
 --------------
 
 Every link pin is on met3 at the west edge, 1.0 um deep and 0.3 um wide.
-The order from south to north is below. The readout port sits beside the
+The order from south to north on the derivative outline (route 09's
+database, ``make pin-table``) is below; on the specification's outline
+each group moves as the table of moves above gives. The readout port sits beside the
 coefficient store in the south-west corner, and the regressor bus is split
 around the core clock and reset at mid height.
 
