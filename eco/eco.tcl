@@ -747,10 +747,27 @@ proc eco_detailed_route {} {
             return
         }
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-        if {[llength $pins] == 0 || $attempt >= $retries} {
+        set broken [regexp -all -inline {checkConnectivity break, net (\S+)} $route_log]
+        if {([llength $pins] == 0 && [llength $broken] == 0) || $attempt >= $retries} {
             error "eco: detailed route failed: $message"
         }
         set freed {}
+        # A net that the router leaves unconnected (DRT-0206, on route 09's ECO a kept wire at a resized driver)
+        # loses its wire and is routed again from its guides
+        foreach {match name} $broken {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco: DRT-0206 names net $name, which is not in the database"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            lappend freed $name
+            if {$net ni $touched} {
+                lappend touched $net
+                dict set net_kinds $name access
+            }
+        }
         foreach {match pin} $pins {
             set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
             if {$inst eq "NULL"} {
@@ -769,7 +786,7 @@ proc eco_detailed_route {} {
                 }
             }
         }
-        step "detailed route stopped (DRT-1231 at [join [lmap {m pin} $pins {set pin}]]); wires of [llength $freed] nets removed ([join $freed]), routing again"
+        step "detailed route stopped (DRT-1231 at [join [lmap {m pin} $pins {set pin}]], DRT-0206 on [join [lmap {m name} $broken {set name}]]); wires of [llength $freed] nets removed ([join $freed]), routing again"
     }
 }
 eco_detailed_route
