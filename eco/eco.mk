@@ -20,8 +20,12 @@ ECO_ALLOW_CONGESTION ?= 1
 ECO_DRT_END_ITERATION ?= 0
 ECO_ANTENNA_ROUNDS ?= 0
 ECO_SETUP_PASSES ?= 1
+else
+# The derivative routes every touched net again: on route 09 the router stopped with DRT-0206 at the end of its
+# rounds on a kept wire (net362) whose resized driver's pin it did not reach, although the wire touches the pin
+ECO_KEEP_WIRES ?= 0
 endif
-export ECO_SETUP_PASSES ECO_HOLD_PASSES ECO_REPAIR_TNS ECO_DRT_END_ITERATION ECO_ANTENNA_ROUNDS ECO_ALLOW_CONGESTION
+export ECO_SETUP_PASSES ECO_HOLD_PASSES ECO_REPAIR_TNS ECO_DRT_END_ITERATION ECO_ANTENNA_ROUNDS ECO_ALLOW_CONGESTION ECO_KEEP_WIRES
 OPENROAD = openroad -no_init -exit
 
 # Extract one database at the slow and fast corners, one session each: $(call extract,DB,RULES_MAX,RULES_MIN,FOLDER)

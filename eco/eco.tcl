@@ -736,9 +736,29 @@ set route_start [clock seconds]
 # Detailed routing can stop with DRT-1231 (a pin without an access point) at a cell whose nets the ECO did not
 # touch: on route 07 at place6593/X, seven minutes in. The nets of that cell then lose their wires too and are
 # routed again from their guides, and the router runs again, at most ECO_ACCESS_RETRIES times.
+# Touched nets whose wire leaves a pin apart (a kept wire at a cell whose pin moved with its new size) lose the
+# wire and are routed again; without this the router stopped on route 09's ECO with DRT-0206 after 20 minutes
+proc free_open_wires {} {
+    global touched net_kinds
+    set freed {}
+    foreach net $touched {
+        if {[$net getWire] eq "NULL" || [llength [open_pins $net]] == 0} {
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        dict set net_kinds [$net getName] access
+        lappend freed [$net getName]
+    }
+    return $freed
+}
+
 proc eco_detailed_route {} {
     global output drt_end_iteration block touched net_kinds
     set retries [setting ECO_ACCESS_RETRIES 5]
+    set opened [free_open_wires]
+    if {[llength $opened] > 0} {
+        step "wires of [llength $opened] touched nets left pins apart and were removed ([join $opened])"
+    }
     for {set attempt 0} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $output/eco_route_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1} message]
@@ -747,25 +767,21 @@ proc eco_detailed_route {} {
             return
         }
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-        set broken [regexp -all -inline {checkConnectivity break, net (\S+)} $route_log]
-        if {([llength $pins] == 0 && [llength $broken] == 0) || $attempt >= $retries} {
+        set broken [expr {[string match *DRT-0206* $message] || [string match *DRT-0206* $route_log]}]
+        if {([llength $pins] == 0 && !$broken) || $attempt >= $retries} {
             error "eco: detailed route failed: $message"
         }
         set freed {}
-        # A net that the router leaves unconnected (DRT-0206, on route 09's ECO a kept wire at a resized driver)
-        # loses its wire and is routed again from its guides
-        foreach {match name} $broken {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                error "eco: DRT-0206 names net $name, which is not in the database"
-            }
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            lappend freed $name
-            if {$net ni $touched} {
-                lappend touched $net
-                dict set net_kinds $name access
+        # A net that the router leaves unconnected (DRT-0206): the kept wires, and any touched net whose wire
+        # leaves a pin apart, are removed and routed again from their guides
+        if {$broken} {
+            lappend freed {*}[free_open_wires]
+            foreach net $touched {
+                if {[dict get $net_kinds [$net getName]] eq "resized" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    dict set net_kinds [$net getName] access
+                    lappend freed [$net getName]
+                }
             }
         }
         foreach {match pin} $pins {
@@ -786,7 +802,7 @@ proc eco_detailed_route {} {
                 }
             }
         }
-        step "detailed route stopped (DRT-1231 at [join [lmap {m pin} $pins {set pin}]], DRT-0206 on [join [lmap {m name} $broken {set name}]]); wires of [llength $freed] nets removed ([join $freed]), routing again"
+        step "detailed route stopped (DRT-1231 at [join [lmap {m pin} $pins {set pin}]][expr {$broken ? ", DRT-0206" : ""}]); wires of [llength $freed] nets removed ([join $freed]), routing again"
     }
 }
 eco_detailed_route
