@@ -74,9 +74,43 @@ coverage, the bench and every other check but these, which stand in
   parasitics;
 - goals: the derivative's die (the specification's outline is missed).
 
-The ECO level on route 09 is described under Status. The other layouts
-in this README (route 08, route 07, ECO 06) were built from the third
+The ECO level (the late kit update) has not been rebuilt on route 09:
+ECO 07 (`runs/eco_07.rst`) stopped twice on router errors that its
+script now handles, and its fourth attempt's detailed routing stopped
+falling at 1,166 violations, mostly met1 shorts, whose cause is not
+traced. The ECO level's figures and pending rows are still ECO 06's, on
+route 07 (third freeze, specification's outline). The other layouts in
+this README (route 08, route 07, ECO 06) were built from the third
 freeze.
+Figures of the fourth freeze's layout come from route 09 (`make
+flow-final` and `make signoff-base` on a clean clone of bec2e52, sign-off
+with `--record`); `runs/signoff.csv` holds the base level's figures from
+that run (its ECO level's lines are still ECO 06's).
+
+| Target | Requirement | Route 09 | Source |
+|---|---|---|---|
+| Regressor interval, solve, readout | 11 cycles, 8,000 cycles, 5 cycles | 11, 6,849, 4 | `make bench`, fourth freeze |
+| Bench runs | all pass | 15 of 15, and the meeting-request bench's 3 of 3 | `make bench` |
+| Solver unit bench | bit-exact and cycle-exact | 6 cases pass, last write at 6,807 cycles | `make unit-test` |
+| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | sign-off `coverage` |
+| Mutants | 85% (all), 70% (control) | 96.7% all, 95.0% control (93.3% all by the main bench alone); survivors 1 and 91 | sign-off `mutants` |
+| Gate-level bench | all runs on both netlists | 24 of 24 | `gatesim` |
+| Control outputs after reset, scan shift | none unknown; every chain | pass; 9 chains pass | `make xcheck`, `make scan-shift` |
+| Equivalence, final netlist against RTL | equal | equal (with `scan_en` and `test_mode` at 0) | `equiv`, `rtl` |
+| Cells | about 37,000 (size check: at most 111,000) | 57,617 at synthesis | `size` |
+| Outline | 3:2 at 46% | derivative 2,593.48 x 1,732.64 um, 27.82% at synthesis (46% missed, listed) | `flow/check_targets.py`, `check_layout.tcl` |
+| Global route after the tree and repair | no overflow | none (10 of 40 rounds) | route 09 |
+| Setup, func, ss, at global route | >= 0 | +0.214 ns (-0.187 ns with met1 to met3 capacitance +12%) | route 09 (`grt_post.tcl`) |
+| Setup, func, ss | >= 0 | -0.464 ns, 10 endpoints (open) | sign-off `slack` |
+| Hold, func and shift, every corner | >= 0 | met (+0.002 ns at ff) | sign-off `slack` |
+| Routing, antennas, DRC, LVS | clean | 0 router violations, 1 antenna net (open), DRC pass, LVS pass | sign-off |
+| Slew and capacitance | Liberty and SDC limits | 7 and 1 pins over at ss (open) | sign-off `electrical` |
+| Clock-pin slew at tt | 150 ps | 649.7 ps on 9 of 9,908 pins (open) | sign-off `clocks` |
+| Port registers' spread at ss | 366 ps (plan), 500 ps (sign-off) | link ports 0.269 ns (own check, extracted); sign-off 1.159 ns over every port's registers, 10 of 283 over (open) | `check_layout.tcl`, `clocks` |
+| Hold-buffer area | under 8% of cells | 2.39% (1,678 buffers) | `check_layout.tcl` |
+| Power over the workload |  | 160.05 mW (estimate: typical-only SRAM views) | sign-off `power` |
+| Static IR drop | 3% | 1.43% (sign-off); via4 cuts at most 32.4% of their limit with each macro drawing along its bars | sign-off `ir`, `make grid-em` |
+| Banned cells, ECO footprint | none; at most 5% of cells changed |  | `eco/check_eco.tcl`, `frozen` |
 
 ## Outline
 
@@ -228,6 +262,10 @@ port-skew miss of sign-off.
 
 ## Status
 
+This section and its table describe the third freeze and release 1.1
+(route 07 and ECO 06); the fourth freeze's figures are in the section
+Fourth freeze above.
+
 The third RTL freeze is commit 46c7ee1 (the plan, section RTL freeze). It
 changes only where the lanes' read results are merged on their way to the
 solver: lanes 0 to 2 in a unit of their own between macro rows 1 and 2,
@@ -325,6 +363,13 @@ the figures that both runs recorded. Rows that the ECO does not touch
 | Banned cells, ECO footprint | none; at most 5% of cells changed, macros and pins unmoved | | none; 348 of 62,730 cells (0.55%), macros and pins in place | ECO 06 (`eco/check_eco.tcl`, `frozen`) |
 
 Closed:
+- The fourth RTL freeze (a7a0a1f): the swap at a held start's opening,
+  the status answer after a core reset and the reset crossings fixed,
+  the meeting-request bench failing before and passing after, and every
+  bench, coverage, the mutant bars and gatesim passing on it.
+- Route 09 on the derivative: global route without overflow, detailed
+  routing without violations, sign-off's DRC, LVS, routing, hold at every
+  corner, IR drop and the own checks (`runs/route_09.rst`).
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`, with the
   in-place solver, its bus, latencies and schedule) and review table
   (`doc/design_review.rst`, R1 to R21).
@@ -401,6 +446,14 @@ Open:
   asynchronous clear; if `rst_n` falls within a flop's setup window of a
   `ctl_clk` edge at which a byte is offered, `rx_valid_q` may take either
   value, as the sender may. Found by reading the RTL; not simulated.
+- The ECO level on the fourth freeze: ECO 07 on route 09 did not reach
+  sign-off (`runs/eco_07.rst`); its last attempt's detailed routing
+  stopped at 1,166 violations, mostly met1 shorts, whose cause is not
+  traced. Its setup on global-route parasitics was -3.906 ns behind one
+  split net (`net355`) that the detour guard could not take back. The
+  ECO level's rows in `signoff/pending` and `runs/signoff.csv` are
+  still ECO 06's. The hand-off views of an ECO database on the fourth
+  freeze are therefore not built.
 - A denser derivative: the 31% trial's channel search left band H1 at
   73 um, and it failed with and without the row-3 gap cap; a search
   that keeps H1 wide was not tried.
@@ -473,8 +526,10 @@ lock,design,bench`, `--only coverage` and `--only mutants`, the four-state
 check on the synthesized netlist (`make xcheck`), then the flow through
 placement, the placed-design checks (`flow/check_placed.tcl`,
 `flow/check_targets.py`) and `signoff run --early` on the placed database.
-On a clean checkout of commit bec2e52 with an empty HOME it passed in
-1,248 s.
+On a clean checkout of commit b68153f with an empty HOME it passed in
+865 s (and at bec2e52 in 1,248 s); the commits after b68153f change the
+ECO scripts, which `make ci` does not run, the documents, the records
+and the pending rows.
 
 `make signoff` builds and signs off both levels. `make signoff-base`
 builds the base from the sources to GDS (`make flow-final`), runs the
