@@ -137,22 +137,11 @@ project's floorplan check reports the 46% rule as a listed miss
 the specification's outline with release 1.1's fallback routing
 settings.
 
-Route 08 (`runs/route_08.rst`) is the derivative's base level, routed in
-detail from the 28% trial with the sign-off settings (no
-`-allow_congestion`, antenna and incremental repair on): detailed routing
-converged to no violations after twelve rounds, and again after each of
-five antenna rounds. Its sign-off run (without `--record`, at ca47f71 and
-89c0ddd) passes routing, ir, power, gatesim, equiv and every check on the
-sources, and leaves open on this base level: one antenna net, setup at
-ss -0.595 ns (16 endpoints), hold -0.005 ns at tt and ff, slew and
-capacitance on longer wires, clock-pin slew at tt (474.2 ps) and the
-link port registers' spread (1.071 ns at ss). Sign-off's DRC had not
-finished when the run was stopped for this landing, so DRC on route 08
-is not known. These are what the
-closure stage on the routed database, the clock tree's settings for the
-larger die and the ECO level on this base still have to close. Release
-2.0 (both levels signed off but for the die goal, from one clean-checkout
-`make signoff`) is not built yet.
+Route 08 (`runs/route_08.rst`) was the third freeze's base level on the
+derivative (sign-off without `--record`, DRC not finished); route 09,
+the fourth freeze's, replaces it (section Fourth freeze). Release 2.0
+(both levels signed off but for the die goal, from one clean-checkout
+`make signoff`) is not built.
 
 ## Release 1.1
 
