@@ -57,4 +57,7 @@ neither of which the ECO touched, and route 09 has no violation there
 (sign-off's DRC and LVS pass on it). So the router's search and repair
 changed wires of untouched nets around the rerouted ones and could not
 clear them again; why was not traced further in this session. Attempt
-4 was still in its antenna rounds when this record was written.
+4's first antenna round started a further detailed route at 57,509,
+23,011 and 20,192 violations after its first three rounds; it was
+stopped there by hand before this record landed, and wrote no
+database.
