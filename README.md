@@ -515,10 +515,9 @@ lock,design,bench`, `--only coverage` and `--only mutants`, the four-state
 check on the synthesized netlist (`make xcheck`), then the flow through
 placement, the placed-design checks (`flow/check_placed.tcl`,
 `flow/check_targets.py`) and `signoff run --early` on the placed database.
-On a clean checkout of commit b68153f with an empty HOME it passed in
-865 s (and at bec2e52 in 1,248 s); the commits after b68153f change the
-ECO scripts, which `make ci` does not run, the documents, the records
-and the pending rows.
+On a clean checkout of commit 942f38a with an empty HOME it passed in
+1,200 s (and at b68153f in 865 s, at bec2e52 in 1,248 s); the commits
+after 942f38a change only a run record and this README.
 
 `make signoff` builds and signs off both levels. `make signoff-base`
 builds the base from the sources to GDS (`make flow-final`), runs the
