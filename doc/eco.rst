@@ -110,9 +110,9 @@ defaults.
    * - ``ECO_DETOUR_GUARD``
      - 1
      - take back a split whose incremental global route is detoured
-   * - ``ECO_ACCESS_RETRIES``
-     - 5
-     - detailed routes run again after DRT-1231
+   * - ``ECO_ROUTE_SESSIONS``
+     - 8
+     - routing sessions at most, a new one after each router stop
    * - ``ECO_STOP_AFTER_GLOBAL_ROUTE``
      - 0
      - stop after the global-route report, for trials
@@ -164,10 +164,21 @@ The steps
    what was taken back. Nets set don't-touch for repair were still split
    by hold repair in a trial, so the split is taken back after the
    global route instead.
-#. ``detailed_route`` routes the rerouted nets. Where it stops with
-   DRT-1231 (a pin without an access point), the nets of that pin's cell
-   lose their wires and are routed again from their guides, and the
-   router runs again (``ECO_ACCESS_RETRIES`` times at most).
+#. ``eco/eco.tcl`` writes the database with its global route
+   (``eco_route.odb``) and the state of the edit (``eco_route_state.tcl``),
+   and ``eco/eco_route.tcl`` routes in a session of its own.
+   ``detailed_route`` routes the rerouted nets. Where it stops with
+   DRT-1231 (a pin without an access point) or DRT-0206 (a net left
+   unconnected), the nets of that pin's cell, or the kept wires and any
+   touched wire that leaves a pin apart, lose their wires, the database and
+   state are written again, and a new session routes from them
+   (``ECO_ROUTE_SESSIONS`` sessions at most). The router keeps its own copy
+   of the design between calls in one session, and a call after a stopped
+   one started from that copy with the stopped call's partial routes in
+   it: on route 09 the retry in the same session found 1,166 violations,
+   mostly met1 shorts of untouched nets, where the stopped call had
+   reached, and did not converge (ECO 07). In new sessions the same two
+   stops on route 09 were followed by routing to convergence.
 #. Antennas are checked and repaired (``ECO_ANTENNA_ROUNDS``, three
    rounds at most), each round with another detailed route.
 #. Each touched net is checked for pins that its wire leaves apart, and

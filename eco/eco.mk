@@ -37,7 +37,7 @@ define extract
 	test $$max_status -eq 0 && test $$min_status -eq 0
 endef
 
-.PHONY: kit-update eco eco-extract-base eco-run eco-final eco-extract eco-report eco-checks
+.PHONY: kit-update eco eco-extract-base eco-run eco-route eco-final eco-extract eco-report eco-checks
 
 kit-update:
 	python3 eco/kit_update.py $(KIT_UPDATE_ARGS) $(KIT_UPDATE)
@@ -49,11 +49,24 @@ $(FLOW_RESULTS)/6_final.odb:
 eco-extract-base: flow-views kit-update $(ECO_BASE_DB)
 	$(call extract,$(ECO_BASE_DB),$(ECO_RULES).max.calibre,$(ECO_RULES).min.calibre,$(ECO_WORK)/base_spef)
 
+# The edit in one session, then the routing in sessions of their own: a routing session that the router stops
+# with DRT-1231 or DRT-0206 writes its database and state again and exits with status 3, and a new session
+# takes over, at most ECO_ROUTE_SESSIONS in all (eco/eco_route.tcl says why)
+ECO_ROUTE_SESSIONS ?= 8
+ECO_ENV = ECO_BASE_DB=$(ECO_BASE_DB) ECO_RESULTS=$(ECO_RESULTS) ECO_VIEWS=$(KIT_UPDATE) ECO_THREADS=$(ECO_THREADS) \
+    ECO_SPEF_SLOW=$(ECO_WORK)/base_spef/max.spef ECO_SPEF_FAST=$(ECO_WORK)/base_spef/min.spef
+
 eco-run: eco-extract-base
 	mkdir -p $(ECO_RESULTS)
-	set -o pipefail; ECO_BASE_DB=$(ECO_BASE_DB) ECO_RESULTS=$(ECO_RESULTS) ECO_VIEWS=$(KIT_UPDATE) ECO_THREADS=$(ECO_THREADS) \
-	    ECO_SPEF_SLOW=$(ECO_WORK)/base_spef/max.spef ECO_SPEF_FAST=$(ECO_WORK)/base_spef/min.spef \
-	    $(OPENROAD) -threads $(ECO_THREADS) eco/eco.tcl 2>&1 | tee $(ECO_WORK)/eco.log
+	set -o pipefail; $(ECO_ENV) $(OPENROAD) -threads $(ECO_THREADS) eco/eco.tcl 2>&1 | tee $(ECO_WORK)/eco.log
+	if [ "$${ECO_STOP_AFTER_GLOBAL_ROUTE:-0}" != 1 ]; then $(MAKE) --no-print-directory eco-route; fi
+
+eco-route:
+	test -f $(ECO_RESULTS)/eco_route_state.tcl || { echo "eco: no routing state (stopped after global route?)"; exit 1; }
+	set -o pipefail; for session in $$(seq 1 $(ECO_ROUTE_SESSIONS)); do \
+	    $(ECO_ENV) $(OPENROAD) -threads $(ECO_THREADS) eco/eco_route.tcl 2>&1 | tee -a $(ECO_WORK)/eco.log; status=$$?; \
+	    test $$status -eq 3 || exit $$status; \
+	done; echo "eco: detailed route still stopped after $(ECO_ROUTE_SESSIONS) sessions" | tee -a $(ECO_WORK)/eco.log; exit 1
 
 # Final report and GDS of the ECO variant, with the views' RC
 eco-final:

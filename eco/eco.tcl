@@ -3,20 +3,7 @@
 set project [file normalize [file join [file dirname [info script]] ..]]
 source $project/eco/timing.tcl
 source $project/eco/wires.tcl
-set start [clock seconds]
-
-proc step {text} {
-    global start
-    set elapsed [expr {[clock seconds] - $start}]
-    puts [format "eco: %d:%02d:%02d %s" [expr {$elapsed / 3600}] [expr {$elapsed / 60 % 60}] [expr {$elapsed % 60}] $text]
-}
-
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
+source $project/eco/session.tcl
 
 set base_db [setting ECO_BASE_DB $project/build/flow/results/sky130hd/ollerton_eca/base/6_final.odb]
 set output [setting ECO_RESULTS $project/build/flow/results/sky130hd/ollerton_eca/eco]
@@ -32,6 +19,7 @@ set route_iterations [setting ECO_ROUTE_ITERATIONS ""]
 set stop_after_global_route [setting ECO_STOP_AFTER_GLOBAL_ROUTE 0]
 set detour_guard [setting ECO_DETOUR_GUARD 1]
 file mkdir $output
+file delete -force $output/eco_route.odb $output/eco_route_state.tcl
 
 # Read the base with the views' RC
 step "base $base_db"
@@ -376,19 +364,6 @@ foreach net [$block getNets] {
     dict set net_kinds $name $kind
 }
 
-# Layers that a net's wire runs on
-proc wire_layers {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set found {}
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-            lappend found [[$decoder getLayer] getName]
-        }
-    }
-    return [lsort -unique $found]
-}
-
 # Keep the wire of a net whose only change is a cell resized at its base place, where the old wire
 # still lands on each new pin and touches no other pin or obstruction of that cell
 proc wire_fits {net} {
@@ -729,172 +704,9 @@ foreach net $kept {
     dict set kept_shapes [$net getName] [lsort [wire_rects [$net getWire]]]
 }
 
-# Route the touched nets, bounded in rounds where the base still has violations
-set_thread_count [setting ECO_THREADS 3]
-set route_start [clock seconds]
-
-# Detailed routing can stop with DRT-1231 (a pin without an access point) at a cell whose nets the ECO did not
-# touch: on route 07 at place6593/X, seven minutes in. The nets of that cell then lose their wires too and are
-# routed again from their guides, and the router runs again, at most ECO_ACCESS_RETRIES times.
-# Touched nets whose wire leaves a pin apart (a kept wire at a cell whose pin moved with its new size) lose the
-# wire and are routed again; without this the router stopped on route 09's ECO with DRT-0206 after 20 minutes
-proc free_open_wires {} {
-    global touched net_kinds
-    set freed {}
-    foreach net $touched {
-        if {[$net getWire] eq "NULL" || [llength [open_pins $net]] == 0} {
-            continue
-        }
-        odb::dbWire_destroy [$net getWire]
-        dict set net_kinds [$net getName] access
-        lappend freed [$net getName]
-    }
-    return $freed
-}
-
-proc eco_detailed_route {} {
-    global output drt_end_iteration block touched net_kinds
-    set retries [setting ECO_ACCESS_RETRIES 5]
-    set opened [free_open_wires]
-    if {[llength $opened] > 0} {
-        step "wires of [llength $opened] touched nets left pins apart and were removed ([join $opened])"
-    }
-    for {set attempt 0} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $output/eco_route_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1} message]
-        set route_log [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-        set broken [expr {[string match *DRT-0206* $message] || [string match *DRT-0206* $route_log]}]
-        if {([llength $pins] == 0 && !$broken) || $attempt >= $retries} {
-            error "eco: detailed route failed: $message"
-        }
-        set freed {}
-        # A net that the router leaves unconnected (DRT-0206): the kept wires, and any touched net whose wire
-        # leaves a pin apart, are removed and routed again from their guides
-        if {$broken} {
-            lappend freed {*}[free_open_wires]
-            foreach net $touched {
-                if {[dict get $net_kinds [$net getName]] eq "resized" && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    dict set net_kinds [$net getName] access
-                    lappend freed [$net getName]
-                }
-            }
-        }
-        foreach {match pin} $pins {
-            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-            if {$inst eq "NULL"} {
-                error "eco: DRT-1231 names $pin, which is not in the database"
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-                    continue
-                }
-                odb::dbWire_destroy [$net getWire]
-                lappend freed [$net getName]
-                if {$net ni $touched} {
-                    lappend touched $net
-                    dict set net_kinds [$net getName] access
-                }
-            }
-        }
-        step "detailed route stopped (DRT-1231 at [join [lmap {m pin} $pins {set pin}]][expr {$broken ? ", DRT-0206" : ""}]); wires of [llength $freed] nets removed ([join $freed]), routing again"
-    }
-}
-eco_detailed_route
-step "detailed route done in [expr {[clock seconds] - $route_start}] s"
-
-# Repair antennas, each round with another detailed route
-for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
-    repair_antennas -iterations 5 -ratio_margin 30
-    eco_detailed_route
-    step "antenna round $round done"
-}
-set antenna_nets [check_antennas -report_file $output/eco_antennas.log]
-step "$antenna_nets nets break an antenna rule"
-
-# Stop on any pin that the routed wires leave apart, kept nets and rerouted ones alike
-set open_nets {}
-foreach net $touched {
-    set open [open_pins $net]
-    if {[llength $open] > 0} {
-        lappend open_nets "[$net getName] ([expr {$net in $kept ? "kept" : "rerouted"}]): [join $open]"
-    }
-}
-if {[llength $open_nets] > 0} {
-    set file [open $output/eco_open_nets.txt w]
-    puts $file [join $open_nets "\n"]
-    close $file
-    write_db $output/eco_open.odb
-    error "eco: [llength $open_nets] routed nets leave pins apart, listed in $output/eco_open_nets.txt"
-}
-step "[llength $touched] nets checked, none leaves a pin apart"
-
-# Report the routed lengths, and the kept wires that the router changed
-set unchanged 0
-dict for {name shapes} $kept_shapes {
-    if {[lsort [wire_rects [[$block findNet $name] getWire]]] eq $shapes} {
-        incr unchanged
-    }
-}
-step "$unchanged of [dict size $kept_shapes] kept wires left as they were by the router"
-set file [open $output/eco_nets_routed.csv w]
-puts $file "net,kind,clock,pins,base_um,routed_um"
-foreach net [concat $rerouted $kept] {
-    set name [$net getName]
-    set kind [expr {[dict get $net_kinds $name] eq "reverted" ? "reverted" : $net in $kept ? "kept" : [dict get $net_kinds $name]}]
-    set length [expr {[dict exists $base_length $name] ? [dict get $base_length $name] / double($dbu) : ""}]
-    set routed [expr {[$net getWire] eq "NULL" ? "" : [wire_length [$net getWire]] / double($dbu)}]
-    puts $file [format "\"%s\",%s,%d,%d,%s,%s" $name $kind [expr {[$net getSigType] eq "CLOCK"}] [llength [$net getITerms]] $length $routed]
-}
-close $file
-
-# Count the touched nets on each layer, after routing
-set routed_layers [dict create]
-foreach net $touched {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    foreach layer [wire_layers $wire] {
-        dict incr routed_layers $layer
-    }
-}
-
-# Fill and connect supplies
-filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-global_connect
-
-# Write the database as the fill stage of the ECO variant
-write_db $output/6_1_fill.odb
-file copy -force [file join [file dirname $base_db] 6_final.sdc] $output/6_1_fill.sdc
-step "wrote $output/6_1_fill.odb"
-
-# Report the changes against the base's logic cells, taps left out
+# Hand the edit to the routing sessions (eco/eco_route.tcl): the database with its global route, and the state
 set base_count [expr {[dict size $base_cells] - $base_taps}]
-set diodes 0
-foreach name $added {
-    if {[regexp {__diode_} [[[$block findInst $name] getMaster] getName]]} {
-        incr diodes
-    }
-}
-set changes [expr {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved]}]
-puts "eco: changes against $base_count logic cells of the base"
-puts [format "eco:   added %d (%d antenna diodes), removed %d, resized %d, moved %d: %d, %.2f%%" \
-    [llength $added] $diodes [llength $removed] [llength $resized] [llength $moved] $changes [expr {100.0 * $changes / $base_count}]]
-foreach kind [lsort [dict keys $kinds]] {
-    puts [format "eco:   %-60s %d" $kind [dict get $kinds $kind]]
-}
-puts "eco: nets rerouted [llength $rerouted] ($new_nets new), kept with their wires [llength $kept]"
-foreach layer [lsort [dict keys $layers]] {
-    puts "eco:   nets on $layer before: [dict get $layers $layer]"
-}
-
-foreach layer [lsort [dict keys $routed_layers]] {
-    puts "eco:   nets on $layer after: [dict get $routed_layers $layer]"
-}
-step "done"
+set route_round 0
+write_db $output/eco_route.odb
+write_route_state $output/eco_route_state.tcl
+step "wrote $output/eco_route.odb and its routing state"

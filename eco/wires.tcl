@@ -223,3 +223,16 @@ proc open_pins {net} {
     }
     return $open
 }
+
+# Layers that a net's wire runs on
+proc wire_layers {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set found {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            lappend found [[$decoder getLayer] getName]
+        }
+    }
+    return [lsort -unique $found]
+}
