@@ -50,8 +50,9 @@ You run the ECO from the base's routed database with::
     make eco-checks     # the project's own ECO checks
     signoff run signoff/ollerton_eca_eco.toml
 
-``make eco`` builds the base first if
-``build/flow/results/sky130hd/ollerton_eca/base/6_final.odb`` is missing.
+``make eco`` builds the base level first if its database,
+``build/flow/results/sky130hd/ollerton_eca/close/6_final.odb`` (the flow's
+routed database after the closure stage), is missing.
 These variables change a run. The script's own defaults are meant for a
 clean base. While the base's global route leaves overflow (the fallback
 of the flow, ``flow/config.mk``), ``eco/eco.mk`` sets the four routing and
@@ -180,7 +181,14 @@ The steps
    reached, and did not converge (ECO 07). In new sessions the same two
    stops on route 09 were followed by routing to convergence.
 #. Antennas are checked and repaired (``ECO_ANTENNA_ROUNDS``, three
-   rounds at most), each round with another detailed route.
+   rounds at most), each round with another detailed route. Each round
+   repairs against the kit's rule on the routed wires, one iteration, as
+   the flow does after detailed routing; the flow's global-route setting
+   (a 30% ratio margin, five iterations) found 897 violations where the
+   check found 2 nets on route 09's closure stage, inserted 5,454 diodes
+   and started the next detailed route at 54,497 violations. After each
+   detailed route the database and state are written again, so a new
+   session starts from the last routed round.
 #. Each touched net is checked for pins that its wire leaves apart, and
    the ECO stops on any such pin, with the nets in ``eco_open_nets.txt``.
    The routed lengths go to ``eco_nets_routed.csv``.

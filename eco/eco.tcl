@@ -707,6 +707,7 @@ foreach net $kept {
 # Hand the edit to the routing sessions (eco/eco_route.tcl): the database with its global route, and the state
 set base_count [expr {[dict size $base_cells] - $base_taps}]
 set route_round 0
+set routed 0
 write_db $output/eco_route.odb
 write_route_state $output/eco_route_state.tcl
 step "wrote $output/eco_route.odb and its routing state"

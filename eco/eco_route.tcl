@@ -145,19 +145,32 @@ proc eco_detailed_route {} {
     save_session "detailed route stopped (DRT-1231 at [join [lmap {m pin} $pins {set pin}]][expr {$broken ? ", DRT-0206" : ""}]); wires of [llength $freed] nets removed ([join $freed])"
 }
 
-# Route round 0, then repair antennas, each round with another detailed route. A session that starts in
-# round N > 0 finds that round's diodes in place and routes them.
-if {$route_round == 0} {
+# Route round 0, then repair antennas, each round with another detailed route. The state names the round whose
+# routing the session starts with (route_round) and whether that routing is done (routed); after each routing
+# the database and state are written, so a later session starts from the last routed round.
+# Antennas are repaired against the kit's rule as the router's wires give it, one iteration a round, as the
+# flow does after detailed routing. With a ratio margin of 30% and five iterations (the flow's setting at
+# global route) the closure stage on route 09 found 897 violations where check_antennas found 2 nets, inserted
+# 5,454 diodes in five iterations (and jumpers on 50 nets), and the next detailed route began at 54,497 violations.
+proc checkpoint {} {
+    global session_db state_file
+    note_added_cells
+    write_db $session_db
+    write_route_state $state_file
+}
+if {!$routed} {
     eco_detailed_route
-    step "detailed route done in [expr {[clock seconds] - $route_start}] s"
-} else {
-    eco_detailed_route
-    step "antenna round $route_round done"
+    set routed 1
+    checkpoint
+    step [expr {$route_round == 0 ? "detailed route done in [expr {[clock seconds] - $route_start}] s" : "antenna round $route_round done"}]
 }
 for {set round [expr {$route_round + 1}]} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
-    repair_antennas -iterations 5 -ratio_margin 30
+    repair_antennas
     set route_round $round
+    set routed 0
     eco_detailed_route
+    set routed 1
+    checkpoint
     step "antenna round $round done"
 }
 note_added_cells

@@ -19,7 +19,7 @@ proc setting {name default} {
 proc write_route_state {file_name} {
     set file [open $file_name w]
     puts $file "# ECO routing state, written by eco/eco.tcl and eco/eco_route.tcl"
-    foreach name {net_kinds kept_shapes base_length layers base_count added removed resized moved kinds new_nets route_round} {
+    foreach name {net_kinds kept_shapes base_length layers base_count added removed resized moved kinds new_nets route_round routed} {
         puts $file [list set $name [set ::$name]]
     }
     foreach name {touched kept rerouted} {
