@@ -52,22 +52,24 @@ floorplan-test: flow-place
 # Continuous integration: the sources, then the flow through placement
 ci: test xcheck flow-ci floorplan-test
 
-# Scan shift through every chain of the final netlist
+# Scan shift through every chain of the base level's final netlist
 scan-shift:
-	tests/scan/run_scan_shift.sh $(FLOW_RESULTS)/6_final.v
+	tests/scan/run_scan_shift.sh $(BASE_RESULTS)/6_final.v
 
-# Utilization, hold buffers, port-register skew and insertion delay of the final database
+# Utilization, hold buffers, port-register skew and insertion delay of the base level's final database
 check-layout:
-	CHECK_DB=$(FLOW_RESULTS)/6_final.odb CHECK_OUT=build/own_checks \
+	CHECK_DB=$(BASE_RESULTS)/6_final.odb CHECK_OUT=build/own_checks \
 	    openroad -threads $(FLOW_THREADS) -no_init -exit flow/check_layout.tcl
 
-# The base level from the sources to GDS, the own checks, then its whole sign-off run.
-# Every own check runs even when an earlier one fails, and the target fails if any did.
+# The base level from the sources to GDS and its closure stage, the own checks, then its whole sign-off run.
+# Every own check runs even when an earlier one fails, and the target fails if any did. The closure stage's
+# checks (flow/close.mk) hold the layout check on its extracted parasitics.
 signoff-base: flow-final
+	$(MAKE) --no-print-directory close
 	status=0; \
-	$(MAKE) --no-print-directory check-layout || status=1; \
+	$(MAKE) --no-print-directory close-checks || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
-	tests/xcheck/run_xcheck.sh $(FLOW_RESULTS)/6_final.v || status=1; \
+	tests/xcheck/run_xcheck.sh $(BASE_RESULTS)/6_final.v || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
 

@@ -59,8 +59,17 @@ of the flow, ``flow/config.mk``), ``eco/eco.mk`` sets the four routing and
 repair bounds that ECO 04 ran with, so ``make eco`` and ``make signoff``
 route as the base's flow does: one setup pass, detailed routing to round
 0, no antenna round, and an incremental global route that may end with
-congestion. Set them on make's command line to run the script's own
-defaults.
+congestion. On the derivative outline, where global route leaves no
+overflow, ``eco/eco.mk`` keeps the script's detailed-routing and antenna
+defaults and sets four others: every touched net is routed again
+(``ECO_KEEP_WIRES`` 0), a resized cell may leave its place
+(``ECO_RESIZE_IN_PLACE`` 0; on route 09 the closure stage's setup and slew
+repairs were undone when grown cells were given back their base master),
+setup is repaired to 0.05 ns (``ECO_SETUP_MARGIN``), and the incremental
+global route may end with a few gcells over, which detailed routing
+clears (``ECO_ALLOW_CONGESTION`` 1; 4 on route 09's closure stage once
+resized cells moved). Set them on make's command line to run the
+script's own defaults.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +78,7 @@ defaults.
      - Default
      - Use
    * - ``ECO_BASE_DB``
-     - the base's ``6_final.odb``
+     - the base level's ``6_final.odb`` (after the closure stage)
      - another start database
    * - ``ECO_SETUP_PASSES``
      - 10000 (make: 1)
@@ -96,12 +105,15 @@ defaults.
      - 1000 600
      - reach in um for a new cell that finds no site near its place
    * - ``ECO_KEEP_WIRES``
-     - 1
+     - 1 (make, derivative: 0)
      - keep the wires of nets whose only change is a cell resized in place
    * - ``ECO_RESIZE_IN_PLACE``
-     - 1
+     - 1 (make, derivative: 0)
      - give a resized cell its base master back when it must leave its
        base place
+   * - ``ECO_SETUP_MARGIN``
+     - 0 (make, derivative: 0.05)
+     - setup margin of the repair (ns)
    * - ``ECO_HOLD_CLOCK_SINKS``
      - 1
      - keep flops and clock gates at their size during repair
@@ -129,7 +141,10 @@ The steps
 #. Fillers are removed and incremental global routing is opened.
 #. Banned instances are swapped or split.
 #. ``repair_design`` repairs slew and capacitance, ``repair_timing``
-   repairs setup and hold (hold margin 0.05 ns) with the repair
+   repairs setup (no gate cloning, no delay cell; on route 09 cloned
+   buffers 1 mm from their driver and a delay cell splitting a register's
+   loads took setup at ss to -6.647 ns once routed, ECO 08) and hold
+   (hold margin 0.05 ns, delay cells allowed) with the repair
    constraints, and hold again with the scan shift constraints. The banned
    cells are on the don't-use list, so no repair brings them back. The
    families of the flops and clock gates are don't-use during repair too,

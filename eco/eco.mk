@@ -9,7 +9,7 @@ ECO_WORK := $(CURDIR)/build/eco
 ECO_CHECKS := build/eco_checks
 ECO_NO_BANNED :=
 ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/ollerton_eca/$(ECO_VARIANT)
-ECO_BASE_DB ?= $(FLOW_RESULTS)/6_final.odb
+ECO_BASE_DB ?= $(BASE_RESULTS)/6_final.odb
 ECO_THREADS ?= $(FLOW_THREADS)
 # On the specification's outline, where global route leaves overflow, the ECO routes as the base's flow does
 # (flow/config.mk): congestion allowed, detailed routing bounded to round 0, no antenna rounds, and one setup pass
@@ -24,8 +24,18 @@ else
 # The derivative routes every touched net again: on route 09 the router stopped with DRT-0206 at the end of its
 # rounds on a kept wire (net362) whose resized driver's pin it did not reach, although the wire touches the pin
 ECO_KEEP_WIRES ?= 0
+# A resized cell may leave its place: on route 09 the closure stage's setup repair (3 cells upsized, -0.309 to
+# +0.011 ns at ss) and slew repair were undone when the grown cells were given back their base master, since
+# they found no site at their place. The derivative has room beside them, and their nets are routed again.
+ECO_RESIZE_IN_PLACE ?= 0
+# Setup is repaired to 0.05 ns, for the changed nets' routed wires against their estimates
+ECO_SETUP_MARGIN ?= 0.05
+# The incremental global route may end with a few gcells over, which detailed routing then clears: with resized
+# cells free to move, route 09's closure stage left 4 (met1 to met3) and stopped on GRT-0116
+ECO_ALLOW_CONGESTION ?= 1
 endif
-export ECO_SETUP_PASSES ECO_HOLD_PASSES ECO_REPAIR_TNS ECO_DRT_END_ITERATION ECO_ANTENNA_ROUNDS ECO_ALLOW_CONGESTION ECO_KEEP_WIRES
+export ECO_SETUP_PASSES ECO_HOLD_PASSES ECO_REPAIR_TNS ECO_DRT_END_ITERATION ECO_ANTENNA_ROUNDS ECO_ALLOW_CONGESTION ECO_KEEP_WIRES \
+    ECO_RESIZE_IN_PLACE ECO_SETUP_MARGIN
 OPENROAD = openroad -no_init -exit
 
 # Extract one database at the slow and fast corners, one session each: $(call extract,DB,RULES_MAX,RULES_MIN,FOLDER)
@@ -42,9 +52,12 @@ endef
 kit-update:
 	python3 eco/kit_update.py $(KIT_UPDATE_ARGS) $(KIT_UPDATE)
 
-# Build the base first when its database is missing
+# Build the base first when its database is missing: the flow's routed database, then its closure stage
 $(FLOW_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory flow-final
+
+$(BASE_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory close
 
 eco-extract-base: flow-views kit-update $(ECO_BASE_DB)
 	$(call extract,$(ECO_BASE_DB),$(ECO_RULES).max.calibre,$(ECO_RULES).min.calibre,$(ECO_WORK)/base_spef)

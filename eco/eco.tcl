@@ -182,7 +182,20 @@ step "banned cells: $swapped swapped, $split split"
 # Repair slew, capacitance, setup and hold under the late RC
 repair_design
 step "repair_design done"
-repair_timing -setup -repair_tns [setting ECO_REPAIR_TNS 100] -max_passes [setting ECO_SETUP_PASSES 10000]
+# Setup repair clones no gate and inserts no delay cell. On route 09 the late kit update's setup repair cloned
+# place7237 (clkbuf_16) into two buf_6 copies 1 mm from its driver, whose input net then ran 1.15 mm (5.4 ns of
+# slew at ss), and split a register's loads with a clkdlybuf4s25_1 (2.9 ns): -6.647 ns at ss once routed,
+# against -1.056 ns before the ECO (ECO 08). Hold repair keeps the delay cells.
+set delay_cells {}
+foreach cell [get_lib_cells {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}] {
+    if {[get_name $cell] ni $dont_use} {
+        lappend delay_cells $cell
+    }
+}
+set_dont_use $delay_cells
+repair_timing -setup -skip_gate_cloning -setup_margin [setting ECO_SETUP_MARGIN 0] -repair_tns [setting ECO_REPAIR_TNS 100] \
+    -max_passes [setting ECO_SETUP_PASSES 10000]
+unset_dont_use $delay_cells
 step "setup repair done"
 repair_timing -hold -hold_margin 0.05 -max_passes [setting ECO_HOLD_PASSES 10000]
 step "hold repair done (func)"

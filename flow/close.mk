@@ -1,11 +1,12 @@
-# Base closure stage targets
+# Base closure stage targets: the last repairs of the base level, by ECO on the flow's routed database with the
+# kit's own views. Its result (BASE_RESULTS) is the base level that sign-off reads and that the ECO level starts from.
 
 CLOSE_VIEWS := $(CURDIR)/build/kit_own
 CLOSE_WORK := $(CURDIR)/build/close
-CLOSE_RESULTS := $(FLOW_WORK)/results/sky130hd/ollerton_eca/close
+CLOSE_RESULTS := $(BASE_RESULTS)
 
-# Run the ECO targets with the kit's own views into the variant close
-CLOSE_STAGE = $(MAKE) --no-print-directory KIT_UPDATE=$(CLOSE_VIEWS) KIT_UPDATE_ARGS=--own \
+# Run the ECO targets with the kit's own views into the variant close, from the flow's routed database
+CLOSE_STAGE = $(MAKE) --no-print-directory ECO_BASE_DB=$(FLOW_RESULTS)/6_final.odb KIT_UPDATE=$(CLOSE_VIEWS) KIT_UPDATE_ARGS=--own \
     ECO_RULES=$(CLOSE_VIEWS)/rules.openrcx.sky130A ECO_VARIANT=close ECO_WORK=$(CLOSE_WORK) \
     ECO_CHECKS=build/close_checks ECO_NO_BANNED=1
 

@@ -6,6 +6,8 @@ FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/ollerton_eca/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/ollerton_eca/base
 FLOW_LOGS := $(FLOW_WORK)/logs/sky130hd/ollerton_eca/base
 FLOW_THREADS ?= 4
+# The base level's final database: the flow's routed database after the closure stage (flow/close.mk)
+BASE_RESULTS := $(FLOW_WORK)/results/sky130hd/ollerton_eca/close
 
 # Outline, as flow/config.mk selects it; sign-off and the own checks read the feed points and include of the same one
 export ECA_OUTLINE ?= derivative
@@ -79,7 +81,7 @@ flow-early: flow-place
 flow-ci: flow-checks flow-early
 
 # Via4 current on the SRAM supply bars of a routed database, with sign-off's power of each instance
-GRID_EM_DB ?= $(FLOW_RESULTS)/6_final.odb
+GRID_EM_DB ?= $(BASE_RESULTS)/6_final.odb
 GRID_EM_OUT ?= build/grid_em
 GRID_EM_POWER ?= $(SIGNOFF_OUT)/ollerton_eca/power/instances.tsv
 grid-em:

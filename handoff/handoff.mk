@@ -30,7 +30,7 @@ endef
 .PHONY: handoff handoff-base handoff-eco handoff-check pin-table pin-moves
 
 handoff-base: flow-views
-	$(call handoff_views,base,$(FLOW_RESULTS),$(KIT_RULES).max.calibre,$(KIT_RULES).min.calibre)
+	$(call handoff_views,base,$(BASE_RESULTS),$(KIT_RULES).max.calibre,$(KIT_RULES).min.calibre)
 
 handoff-eco: flow-views kit-update
 	$(call handoff_views,eco,$(ECO_RESULTS),$(KIT_UPDATE)/rules.openrcx.sky130A_late.max.calibre,$(KIT_UPDATE)/rules.openrcx.sky130A_late.min.calibre)
@@ -43,9 +43,9 @@ handoff-check:
 
 handoff: handoff-base handoff-eco
 
-# Link pin order table of the documents, from the base database
+# Link pin order table of the documents, from the base level's database
 pin-table: flow-views
-	VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_KIND=pins VIEW_OUT=$(HANDOFF)/base/pins.tsv $(OPENROAD) -threads 1 handoff/views.tcl
+	VIEW_DB=$(BASE_RESULTS)/6_final.odb VIEW_KIND=pins VIEW_OUT=$(HANDOFF)/base/pins.tsv $(OPENROAD) -threads 1 handoff/views.tcl
 	python3 handoff/pin_table.py $(HANDOFF)/base/pins.tsv doc/integration_pins.rst
 
 # How each pin moves from the specification's outline to the derivative, from each floorplan's pin order

@@ -61,3 +61,20 @@ clear them again; why was not traced further in this session. Attempt
 23,011 and 20,192 violations after its first three rounds; it was
 stopped there by hand before this record landed, and wrote no
 database.
+
+Cause, traced after the record
+------------------------------
+
+The router keeps its own copy of the design between ``detailed_route``
+calls in one OpenROAD session. Attempts 2 to 4 ran the retry after each
+DRT-1231 in the same session, so the retry started from the stopped
+call's partial routes: in attempt 4 the first call reached 20% of its
+first round with no violation and stopped, the second call showed 1,166
+violations when it reached the same place, and the third call started
+at 1,166. The DRT-0206 of attempts 2 and 3 came after such retries too.
+The antenna round's 57,509 had a second cause: the round repaired with
+the global-route setting (30% ratio margin, five iterations), which
+finds many more nets than the kit's rule on routed wires. Since 2b6d946
+a stopped call ends its session and a new session routes from the
+written database, and since 8d90080 the antenna rounds repair against
+the kit's rule, one iteration (ECO 08, ``runs/eco_08.rst``).

@@ -137,13 +137,18 @@ What is left
 ------------
 
 The nine clock pins over 150 ps at tt hang on tree nets whose other loads
-are buffers, which the split leaves alone. The port-skew miss is led by
-the controller reset's synchronizer in the ``clk`` domain, which
-``flow/reset_place.tcl`` puts at the ``ctl_rst_n`` pin in the north-west
-corner, away from the tree; the link port registers are within 0.269 ns
-in the own check. The setup miss is on the sequencer-to-multiplier
-paths, repaired to +0.214 ns on global-route parasitics. The closure
-stage on the routed database has not run on route 09.
+are buffers, which the split leaves alone. The worst,
+``g_lane[0].u_lane/sat_event``, is a register on the branch net
+``clknet_4_9__leaf_clk_regs``, on which one clkbuf_16 at (700, 1262) um
+drives twelve leaf buffers in the north-west corner, 611 to 684 um west
+and 158 to 441 um north of it, and that register (read from route 09's
+database after this record). The port-skew miss is led by the controller
+reset's synchronizer in the ``clk`` domain, which ``flow/reset_place.tcl``
+puts at the ``ctl_rst_n`` pin in the north-west corner: its leaf
+(``clknet_leaf_118_clk_regs``) is one of those twelve. The link port registers are
+within 0.269 ns in the own check. The setup miss is on the
+sequencer-to-multiplier paths, repaired to +0.214 ns on global-route
+parasitics; the closure stage on route 09 is in ``runs/close_05.rst``.
 
 Via4 current per cut
 --------------------

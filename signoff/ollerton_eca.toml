@@ -10,8 +10,8 @@ outline = "derivative"
 
 [files]
 synth = "build/flow/results/sky130hd/ollerton_eca/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/ollerton_eca/base/6_final.odb"
-gds = "build/flow/results/sky130hd/ollerton_eca/base/6_final.gds"
+odb = "build/flow/results/sky130hd/ollerton_eca/close/6_final.odb"
+gds = "build/flow/results/sky130hd/ollerton_eca/close/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -37,7 +37,7 @@ rcx = "build/kit_update/rules.openrcx.sky130A_late.min.calibre"
 
 # Held against the base's final database
 [frozen]
-start = "build/flow/results/sky130hd/ollerton_eca/base/6_final.odb"
+start = "build/flow/results/sky130hd/ollerton_eca/close/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the chip's top is built around the base's abstract, so the ECO keeps its outline, pins and pin order, and it may only resize, buffer and swap cells. The base is built without banned cells, so no 2111 gate is split; a split would show here as a logic change, to be reviewed and listed then"
 
