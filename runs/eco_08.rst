@@ -72,7 +72,7 @@ register's loads (2.939 ns, 3.0 ns of slew), and through
 ``u_solver/_9881_``, whose net ``net355`` now reaches two buf_6 clones
 of ``place7237`` that setup repair placed about 1 mm away, by their
 loads (4.199 ns, 5.4 ns of slew). So the repair made setup worse once
-the wires were real. Since the next commit the ECO's setup repair clones
+the wires were real. Since 5bc0d57 the ECO's setup repair clones
 no gate and inserts no delay cell (hold repair keeps them), and a
 resized cell may leave its place on the derivative.
 

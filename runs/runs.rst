@@ -824,3 +824,43 @@ Runs
      - pass
      - 704,378
      - route_09
+   * - ECO 07, the late kit update on route 09 (not completed)
+     - bec2e52 to 0b0bbc2, 6 and 14 threads
+     - detailed route stopped at 1,166 violations (retries in one session)
+     -
+     -
+     -
+     - none (incremental global route)
+     - not obtained
+     -
+     - eco_07
+   * - ECO 08, the late kit update on route 09, routing in sessions of its own
+     - 2b6d946 and 8d90080, 8 threads; sign-off at route 09's configuration
+     - GDS and sign-off
+     - -6.649
+     - -58.9
+     - met
+     - none (incremental global route); 0 router violations
+     - pass
+     - 704,797 (check_layout)
+     - eco_08
+   * - close 04, closure stage on route 09, resized cells at their place
+     - 2b6d946 and 8d90080, 6 threads
+     - GDS and own timing report
+     - -0.309 (own report)
+     - -0.4
+     - met
+     - none; 0 router violations
+     - not run
+     - 704,466 (check_layout)
+     - close_05
+   * - close 05, closure stage on route 09: the fourth freeze's base level
+     - 5bc0d57 settings, 7 threads; sign-off with ``--record``
+     - GDS and sign-off
+     - -0.122 (own report)
+     - -0.2
+     - met
+     - 4 gcells over (incremental global route); 0 router violations
+     - see the README
+     - 704,488 (check_layout)
+     - close_05
