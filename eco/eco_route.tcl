@@ -231,7 +231,12 @@ global_connect
 
 # Write the database as the fill stage of the ECO variant
 write_db $output/6_1_fill.odb
-file copy -force [file join [file dirname $base_db] 6_final.sdc] $output/6_1_fill.sdc
+# The base's constraints: a flow result's 6_final.sdc, or the closure stage's 6_1_fill.sdc, which is its copy
+set base_sdc [file join [file dirname $base_db] 6_final.sdc]
+if {![file exists $base_sdc]} {
+    set base_sdc [file join [file dirname $base_db] 6_1_fill.sdc]
+}
+file copy -force $base_sdc $output/6_1_fill.sdc
 step "wrote $output/6_1_fill.odb"
 
 # Report the changes against the base's logic cells, taps left out
