@@ -42,9 +42,11 @@ Hand-off views
 ``make handoff`` writes the views of each database into
 ``build/handoff/base`` and ``build/handoff/eco`` and reads them back. The
 views of release 1.1 are those of route 07 and ECO 06, both read back
-without a miss (``runs/release_1_1.rst``). The base views of route 09,
-the fourth freeze on the derivative, were written and read back without
-a miss (``make handoff-base``, bec2e52). No database is signed off; the open items are in the
+without a miss (``runs/release_1_1.rst``). The base views of close 05
+(route 09 after the closure stage, the fourth freeze's base level on the
+derivative) were written and read back without a miss (``make
+handoff-base`` with the files of 5bc0d57; route 09's before it, at
+bec2e52). No database is signed off; the open items are in the
 project's README.
 
 .. list-table::

@@ -864,3 +864,13 @@ Runs
      - see the README
      - 704,488 (check_layout)
      - close_05
+   * - ECO 09, the late kit update on close 05: the fourth freeze's ECO level
+     - 5bc0d57 and 9ea7ee2, 8 threads; sign-off with ``--record``
+     - GDS and sign-off
+     - -11.692
+     - -505
+     - +0.047
+     - none reported (incremental global route); 0 router violations
+     - pass
+     - 705,075 (check_layout)
+     - eco_09

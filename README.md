@@ -11,7 +11,8 @@ in sky130hd at 81.92 MHz (ss_100C_1v60) with nine 512x32 SRAM macros.
 ![Layout of route 09 on the derivative outline](runs/route_09_layout.png)
 
 *The GDS of route 09 (`runs/route_09.rst`, drawn by
-`flow/gds_image.py`), the fourth freeze's base level on the derivative outline: the nine
+`flow/gds_image.py`), the fourth freeze on the derivative outline before the closure
+stage, which changed 20 cells (close 05): the nine
 SRAM macros (red) in a 3 by 3 grid, with the logic and its wiring in the
 bands and gaps between them. Release 1.1's ECO level is in
 `runs/eco_06_layout.png`.*
@@ -49,45 +50,67 @@ unit smoke bench pass, coverage is 100.0% of lines and 99.8% of branches,
 and the mutant bars pass (93.3% of all, 95.0% of control, survivors 1 and
 91 as before), `signoff run --only mutants,coverage -j 3` at bec2e52.
 
-Route 09 (`runs/route_09.rst`) is the fourth freeze's base level on the
-derivative outline, built by `make flow-final` and `make signoff-base`
-on a clean clone of bec2e52. The flow now splits clock leaves whose
+The fourth freeze's base level is close 05 (`runs/close_05.rst`): route
+09 (`runs/route_09.rst`, `make flow-final` on a clean clone of bec2e52
+at 14 threads) after the closure stage, which since 5bc0d57 is the last
+step of `make signoff-base`. The flow splits clock leaves whose
 registers lie far apart (`flow/clock_split.tcl`), repairs slew and
 capacitance once more after antenna repair with the test inputs free of
-case analysis, and keeps margins for the routed wires (`flow/config.mk`).
-Global route leaves no overflow; detailed routing converges to no
-violations and again after each of five antenna rounds. Sign-off passes
-DRC, LVS, routing, ir, power, gatesim (24 of 24), equiv, rtl, mutants,
-coverage, the bench and every other check but these, which stand in
-`signoff/pending`:
+case analysis, and keeps margins for the routed wires
+(`flow/config.mk`); global route leaves no overflow and detailed routing
+converges to no violations. The closure stage (`make close`) then
+repairs setup, slew and capacitance on route 09's extraction with the
+kit's own rules, resizes 13 cells and adds 5 hold delay cells and 2
+diodes (0.03% of the cells), routes them in sessions of their own and
+repairs antennas (`eco/eco.tcl`, `eco/eco_route.tcl`, `doc/eco.rst`). It
+ran in route 09's clone with the settings of 5bc0d57 at 7 threads.
+`signoff run signoff/ollerton_eca.toml --record` on close 05 (in route
+09's clone, whose `signoff/pending` still held the antenna and DRC rows
+that this commit's file drops; those two checks failed only on "nothing
+fails under the pending row") passes DRC, LVS, routing, antenna (no
+net), hold at every corner in both modes, ir, power,
+gatesim, equiv, rtl, crossings, mutants, coverage, the bench and every
+source check; these stand open in `signoff/pending`:
 
-- antenna: one net into lane 0's I macro (`addr1[6]`), 0.7% over;
-- slack: setup at ss -0.464 ns on 10 endpoints (the sequencer to
-  multiplier paths); hold is met at every corner in both modes;
-- electrical: 7 slew and 1 capacitance misses at ss (route 08: 1,290
-  and 85);
-- clocks: clock-pin slew at tt up to 649.7 ps on 9 of 9,908 pins
-  (route 08: 810 pins), and sign-off's port skew 1.159 ns at ss, led by
-  the controller reset's synchronizer in the `clk` domain at the
-  `ctl_rst_n` pin (10 of 283 registers over); the own check reads the
-  link port registers within 0.269 ns of their mean on the extracted
-  parasitics;
+- slack: setup at ss -0.124 ns on 4 of 20,355 endpoints (the sequencer
+  to multiplier paths; route 09 -0.464 ns on 10);
+- electrical: 4 slew misses at ss, worst 1.600 ns against 1.5 (route 09:
+  7 slew and 1 capacitance);
+- clocks: clock-pin slew at tt up to 649.9 ps on 9 of 9,908 pins, and
+  sign-off's port skew 1.163 ns at ss (10 of 283 registers over), both
+  from one branch net that drives twelve leaf buffers in the north-west
+  corner from about 650 um away, where the controller reset's
+  synchronizer in the `clk` domain sits; a fix belongs to the clock tree
+  of a new base run. The own check reads the link port registers within
+  0.269 ns of their mean on the extracted parasitics;
 - goals: the derivative's die (the specification's outline is missed).
 
-The ECO level (the late kit update) has not been rebuilt on route 09:
-ECO 07 (`runs/eco_07.rst`) stopped twice on router errors that its
-script now handles, and its fourth attempt's detailed routing stopped
-falling at 1,166 violations, mostly met1 shorts, whose cause is not
-traced. The ECO level's figures and pending rows are still ECO 06's, on
-route 07 (third freeze, specification's outline). The other layouts in
-this README (route 08, route 07, ECO 06) were built from the third
-freeze.
-Figures of the fourth freeze's layout come from route 09 (`make
-flow-final` and `make signoff-base` on a clean clone of bec2e52, sign-off
-with `--record`); `runs/signoff.csv` holds the base level's figures from
-that run (its ECO level's lines are still ECO 06's).
+The ECO level (the late kit update) is ECO 09 on close 05
+(`runs/eco_09.rst`, `make signoff-eco` in the same clone, files of
+5bc0d57 and 9ea7ee2). The ECO now routes in sessions of its own, since a
+retry of the router in one session started from the stopped call's
+partial routes (the cause of ECO 07's 1,166 violations, found here,
+`runs/eco_07.rst`), and repairs antennas against the kit's rule after
+routing. ECO 09 routes to no violations and no antenna net, changes
+0.31% of the cells, and passes its own checks, but its setup at ss on
+the late rules is -11.692 ns (-0.711 ns on close 05 before the ECO),
+since the changed nets were routed far round their pins (up to 3.3 mm of
+guides against 0.5 mm); the cause of those detours is not traced.
+`signoff run signoff/ollerton_eca_eco.toml --record` on ECO 09 passes
+routing, antenna, DRC, LVS, frozen, hold at every corner and every other
+check but slack (setup -11.692 ns at ss, -0.214 ns at tt), electrical
+(162 slew and 20 capacitance pins at ss), clocks (the base's) and the die
+goal, which stand in `signoff/pending` (routing, antenna, DRC and LVS
+failed there only on the stale rows of ECO 06, which this commit's file
+drops). ECO 08 on route 09 (`runs/eco_08.rst`) routed clean
+as well and read -6.647 ns, behind cloned buffers and a delay cell that
+setup repair no longer uses.
 
-| Target | Requirement | Route 09 | Source |
+The other layouts in this README (route 08, route 07, ECO 06) were built
+from the third freeze. `runs/signoff.csv` holds both levels' figures
+from the sign-off runs named here (`--record`).
+
+| Target | Requirement | Close 05 (base level) | Source |
 |---|---|---|---|
 | Regressor interval, solve, readout | 11 cycles, 8,000 cycles, 5 cycles | 11, 6,849, 4 | `make bench`, fourth freeze |
 | Bench runs | all pass | 15 of 15, and the meeting-request bench's 3 of 3 | `make bench` |
@@ -99,18 +122,17 @@ that run (its ECO level's lines are still ECO 06's).
 | Equivalence, final netlist against RTL | equal | equal (with `scan_en` and `test_mode` at 0) | `equiv`, `rtl` |
 | Cells | about 37,000 (size check: at most 111,000) | 57,617 at synthesis | `size` |
 | Outline | 3:2 at 46% | derivative 2,593.48 x 1,732.64 um, 27.82% at synthesis (46% missed, listed) | `flow/check_targets.py`, `check_layout.tcl` |
-| Global route after the tree and repair | no overflow | none (10 of 40 rounds) | route 09 |
-| Setup, func, ss, at global route | >= 0 | +0.214 ns (-0.187 ns with met1 to met3 capacitance +12%) | route 09 (`grt_post.tcl`) |
-| Setup, func, ss | >= 0 | -0.464 ns, 10 endpoints (open) | sign-off `slack` |
-| Hold, func and shift, every corner | >= 0 | met (+0.002 ns at ff) | sign-off `slack` |
-| Routing, antennas, DRC, LVS | clean | 0 router violations, 1 antenna net (open), DRC pass, LVS pass | sign-off |
-| Slew and capacitance | Liberty and SDC limits | 7 and 1 pins over at ss (open) | sign-off `electrical` |
-| Clock-pin slew at tt | 150 ps | 649.7 ps on 9 of 9,908 pins (open) | sign-off `clocks` |
-| Port registers' spread at ss | 366 ps (plan), 500 ps (sign-off) | link ports 0.269 ns (own check, extracted); sign-off 1.159 ns over every port's registers, 10 of 283 over (open) | `check_layout.tcl`, `clocks` |
-| Hold-buffer area | under 8% of cells | 2.39% (1,678 buffers) | `check_layout.tcl` |
+| Global route after the tree and repair | no overflow | none (route 09, 10 of 40 rounds) | route 09 |
+| Setup, func, ss | >= 0 | -0.124 ns, 4 endpoints (open; route 09 -0.464 ns) | sign-off `slack` |
+| Hold, func and shift, every corner | >= 0 | met (+0.050 ns) | sign-off `slack` |
+| Routing, antennas, DRC, LVS | clean | 0 router violations, antenna pass, DRC pass, LVS pass | sign-off |
+| Slew and capacitance | Liberty and SDC limits | 4 slew pins over at ss, no capacitance miss (open) | sign-off `electrical` |
+| Clock-pin slew at tt | 150 ps | 649.9 ps on 9 of 9,908 pins (open) | sign-off `clocks` |
+| Port registers' spread at ss | 366 ps (plan), 500 ps (sign-off) | link ports 0.269 ns (own check, extracted); sign-off 1.163 ns over every port's registers, 10 of 283 over (open) | `check_layout.tcl`, `clocks` |
+| Hold-buffer area | under 8% of cells | 2.40% (1,683 buffers) | `check_layout.tcl` |
 | Power over the workload |  | 160.05 mW (estimate: typical-only SRAM views) | sign-off `power` |
-| Static IR drop | 3% | 1.43% (sign-off); via4 cuts at most 32.4% of their limit with each macro drawing along its bars | sign-off `ir`, `make grid-em` |
-| Banned cells, ECO footprint | none; at most 5% of cells changed |  | `eco/check_eco.tcl`, `frozen` |
+| Static IR drop | 3% | 1.39% VDD, 1.43% VSS (sign-off); via4 cuts at most 32.4% of their limit with each macro drawing along its bars (route 09) | sign-off `ir`, `make grid-em` |
+| Banned cells, ECO footprint | none; at most 5% of cells changed | ECO 09: no banned cell, 222 of 72,388 cells changed (0.31%) | `eco/check_eco.tcl`, `frozen` |
 
 ## Outline
 
@@ -138,8 +160,9 @@ the specification's outline with release 1.1's fallback routing
 settings.
 
 Route 08 (`runs/route_08.rst`) was the third freeze's base level on the
-derivative (sign-off without `--record`, DRC not finished); route 09,
-the fourth freeze's, replaces it (section Fourth freeze). Release 2.0
+derivative (sign-off without `--record`, DRC not finished); close 05
+(route 09 after the closure stage), the fourth freeze's, replaces it
+(section Fourth freeze). Release 2.0
 (both levels signed off but for the die goal, from one clean-checkout
 `make signoff`) is not built.
 
@@ -356,9 +379,15 @@ Closed:
   the status answer after a core reset and the reset crossings fixed,
   the meeting-request bench failing before and passing after, and every
   bench, coverage, the mutant bars and gatesim passing on it.
-- Route 09 on the derivative: global route without overflow, detailed
-  routing without violations, sign-off's DRC, LVS, routing, hold at every
-  corner, IR drop and the own checks (`runs/route_09.rst`).
+- Route 09 on the derivative and its closure stage (close 05): global
+  route without overflow, detailed routing without violations, sign-off's
+  DRC, LVS, routing, antenna, hold at every corner, IR drop and the own
+  checks (`runs/route_09.rst`, `runs/close_05.rst`); setup at ss from
+  -0.464 to -0.124 ns.
+- ECO routing in sessions of its own and antenna repair after routing
+  against the kit's rule: the late kit update on the fourth freeze routes
+  to no violations and no antenna net, and sign-off's routing, antenna,
+  DRC and LVS pass on ECO 08 and ECO 09.
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`, with the
   in-place solver, its bus, latencies and schedule) and review table
   (`doc/design_review.rst`, R1 to R21).
@@ -421,28 +450,25 @@ Open:
 - The specification's outline: the die goal is missed on both levels by
   the derivative (19.8% larger), listed in `signoff/pending` with the
   figures and attempts at 46%.
-- Route 09, the fourth freeze's base level on the derivative: one
-  antenna net, setup at ss -0.464 ns (10 endpoints), 7 slew and 1
-  capacitance misses at ss, clock-pin slew at tt on 9 pins (649.7 ps)
-  and sign-off's port skew (1.159 ns at ss, the controller reset's
-  synchronizer in the `clk` domain). The closure stage has not run on it,
-  and no single uninterrupted clean-checkout `make signoff` of the
-  derivative has run (route 09's flow, own checks and sign-off ran as
-  `make flow-final` and `make signoff-base` in one clean clone).
-  `flow/grid_em.py` has not run on it.
+- Close 05, the fourth freeze's base level on the derivative: setup at
+  ss -0.124 ns (4 endpoints), 4 slew misses at ss, clock-pin slew at tt
+  on 9 pins (649.9 ps) and sign-off's port skew (1.163 ns at ss), the
+  last two from the clock tree's north-west branch. No single
+  uninterrupted clean-checkout `make signoff` of the derivative has run:
+  route 09 ran as `make flow-final` in a clean clone of bec2e52, and the
+  closure stage, its checks and sign-off in that clone with the files of
+  5bc0d57. `flow/grid_em.py` ran on route 09, not on close 05.
 - The controller port's `ctl_rx_ready` falls at once with `rst_n`, as
   the specification asks, so its flop keeps the core reset as an
   asynchronous clear; if `rst_n` falls within a flop's setup window of a
   `ctl_clk` edge at which a byte is offered, `rx_valid_q` may take either
   value, as the sender may. Found by reading the RTL; not simulated.
-- The ECO level on the fourth freeze: ECO 07 on route 09 did not reach
-  sign-off (`runs/eco_07.rst`); its last attempt's detailed routing
-  stopped at 1,166 violations, mostly met1 shorts, whose cause is not
-  traced. Its setup on global-route parasitics was -3.906 ns behind one
-  split net (`net355`) that the detour guard could not take back. The
-  ECO level's rows in `signoff/pending` and `runs/signoff.csv` are
-  still ECO 06's. The hand-off views of an ECO database on the fourth
-  freeze are therefore not built.
+- The ECO level on the fourth freeze, ECO 09: setup at ss -11.692 ns on
+  the late rules (sign-off; -0.711 ns on close 05 before the ECO), 162
+  slew and 20 capacitance misses at ss, from changed nets that the
+  incremental global route and the router took far round their pins;
+  not traced. Its clock misses are the base's. The hand-off views of
+  ECO 09 are not built.
 - A denser derivative: the 31% trial's channel search left band H1 at
   73 um, and it failed with and without the row-3 gap cap; a search
   that keeps H1 wide was not tried.
@@ -482,11 +508,9 @@ Open:
   and the clocks, all from the overflowed global route
   (`signoff/pending`, `runs/route_07.rst`, `runs/eco_06.rst`). The
   release bars fail these seven on both levels (`runs/release_1_1.rst`).
-- The closure stage (`make close`) is a trial on the base, not part of
-  `make signoff`: on route 07 it meets hold at every corner but leaves
-  setup at ss at -3.206 ns (close 03). Close 02 on route 06 showed the
-  incremental global route detouring split nets; the ECO script takes
-  such splits back since e11e4e9.
+- The closure stage on route 07 (the specification's outline) met hold
+  at every corner but left setup at ss at -3.206 ns (close 03). Since
+  5bc0d57 it is part of the base level (`runs/close_05.rst`).
 - Detailed routing of the base, the ECO and the closure stage is bounded
   (two rounds and one round) and antenna repair is off, as the fallback
   for an overflowed global route needs; both ECO 06 and close 03 needed
@@ -515,14 +539,18 @@ lock,design,bench`, `--only coverage` and `--only mutants`, the four-state
 check on the synthesized netlist (`make xcheck`), then the flow through
 placement, the placed-design checks (`flow/check_placed.tcl`,
 `flow/check_targets.py`) and `signoff run --early` on the placed database.
-On a clean checkout of commit 942f38a with an empty HOME it passed in
-1,200 s (and at b68153f in 865 s, at bec2e52 in 1,248 s); the commits
-after 942f38a change only a run record and this README.
+On a clean checkout of commit 5bc0d57 with an empty HOME it passed in
+1,039 s (and at 942f38a in 1,200 s); the commits after 5bc0d57 change
+only run records, `signoff/pending`, `doc/integration.rst` and this
+README.
 
 `make signoff` builds and signs off both levels. `make signoff-base`
 builds the base from the sources to GDS (`make flow-final`), runs the
-own checks (`make check-layout`, `make scan-shift` and the four-state
-check on the final netlist) and the whole `signoff run
+closure stage on its routed database (`make close`, whose result under
+`build/flow/results/sky130hd/ollerton_eca/close` is the base level), the
+own checks (`make close-checks`, which hold `flow/check_layout.tcl` on
+the closed database's extraction, `make scan-shift` and the four-state
+check on the closed netlist) and the whole `signoff run
 signoff/ollerton_eca.toml --record`. `make signoff-eco` then takes the
 late kit update on the base's database (`make eco`), runs the ECO's own
 checks (`make eco-checks`, the scan shift and the four-state check on
@@ -530,7 +558,7 @@ the ECO netlist) and `signoff run signoff/ollerton_eca_eco.toml
 --record`. `make release` runs the release bars on both levels, and `make
 handoff` writes and checks the hand-off views of both databases
 (`doc/integration.rst`). `make close` runs the closure stage on the
-base's routed database (`runs/close_03.rst`). Other targets: `make bench`,
+flow's routed database (`runs/close_05.rst`). Other targets: `make bench`,
 `make mutants`, `make coverage`, `make flow-place-report` (channel
 densities, timing at both corners and the layout picture), `make
 flow-grt` (the flow up to the global route after the tree and repair),
