@@ -539,10 +539,9 @@ lock,design,bench`, `--only coverage` and `--only mutants`, the four-state
 check on the synthesized netlist (`make xcheck`), then the flow through
 placement, the placed-design checks (`flow/check_placed.tcl`,
 `flow/check_targets.py`) and `signoff run --early` on the placed database.
-On a clean checkout of commit 5bc0d57 with an empty HOME it passed in
-1,039 s (and at 942f38a in 1,200 s); the commits after 5bc0d57 change
-only run records, `signoff/pending`, `doc/integration.rst` and this
-README.
+On a clean checkout of commit 9ea7ee2 with an empty HOME it passed in
+883 s (and at 5bc0d57 in 1,039 s); the commits after 9ea7ee2 change only
+run records, `signoff/pending`, `doc/integration.rst` and this README.
 
 `make signoff` builds and signs off both levels. `make signoff-base`
 builds the base from the sources to GDS (`make flow-final`), runs the
