@@ -1,4 +1,4 @@
-# Session helpers shared by the ECO's editing and routing sessions: a timed step line and the settings
+# Procedures shared by the ECO's editing and routing sessions: a timed step line and the settings
 
 set start [clock seconds]
 

@@ -202,7 +202,7 @@ attempts made:
   corner, setup at ss -3.033 to -3.206 ns, one detoured split taken back).
   The closure stage is not part of `make signoff`.
 
-`runs/signoff.csv` holds both levels' recorded figures. The lead figures
+`runs/signoff.csv` holds both levels' recorded figures. The main figures
 of the table below name their run; the records name their commits.
 
 ## Release 1.0
