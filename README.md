@@ -541,7 +541,7 @@ placement, the placed-design checks (`flow/check_placed.tcl`,
 `flow/check_targets.py`) and `signoff run --early` on the placed database.
 On a clean checkout of commit 9ea7ee2 with an empty HOME it passed in
 883 s (and at 5bc0d57 in 1,039 s); the commits after 9ea7ee2 change only
-run records, `signoff/pending`, `doc/integration.rst` and this README.
+run records, `signoff/pending`, `doc/integration.rst`, the header comment of `eco/session.tcl` and this README.
 
 `make signoff` builds and signs off both levels. `make signoff-base`
 builds the base from the sources to GDS (`make flow-final`), runs the
