@@ -5,7 +5,7 @@ module eca_ctl_port
 (
     input  logic                   ctl_clk,
     input  logic                   ctl_rst_n,
-    input  logic                   core_rst_n_ctl,
+    input  logic                   core_run_ctl,
     input  logic                   core_up_ctl,
 
     input  logic                   ctl_rx_valid,
@@ -28,7 +28,6 @@ module eca_ctl_port
     localparam logic [4:0] RESPONSE_LAST = 5'(STATUS_BYTES - 1);
     localparam logic [1:0] FRESH_SNAPSHOTS = 2'd2;
 
-    logic                        ready_rst_n;
     logic                        rx_ready_q;
     logic                        rx_valid_q;
     logic [7:0]                  rx_data_q;
@@ -52,16 +51,15 @@ module eca_ctl_port
     logic [4:0]                  tx_remaining;
     logic [RESPONSE_BITS-1:0]    response;
 
-    // Receive port flops, one bubble after every byte. ctl_rx_ready falls at
-    // once with either reset, so the core reset clears its flop directly; the
-    // rest of the port takes the core reset only through core_up_ctl.
-    assign ready_rst_n = ctl_rst_n & core_rst_n_ctl;
-
-    always_ff @(posedge ctl_clk or negedge ready_rst_n) begin
-        if (!ready_rst_n) begin
+    // Receive port flops, one bubble after every byte. ctl_rx_ready changes
+    // only at ctl_clk edges: the core reset reaches it through core_run_ctl,
+    // rst_n synchronized to ctl_clk, so a byte taken before it falls is
+    // parsed as usual.
+    always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
+        if (!ctl_rst_n) begin
             rx_ready_q <= 1'b0;
         end else begin
-            rx_ready_q <= ~(ctl_rx_valid & rx_ready_q) & ~cmd_send & ~cmd_busy & ~status_pending_next;
+            rx_ready_q <= core_run_ctl & ~(ctl_rx_valid & rx_ready_q) & ~cmd_send & ~cmd_busy & ~status_pending_next;
         end
     end
 

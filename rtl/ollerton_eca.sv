@@ -36,6 +36,7 @@ module ollerton_eca
     logic                            core_rst_n_ctl;
     logic                            ctl_rst_n_core;
     logic                            core_up_ctl;
+    logic                            core_run_ctl;
     logic                            ctl_up_core;
 
     logic                            cmd_send;
@@ -132,6 +133,14 @@ module ollerton_eca
         .q     (core_up_ctl)
     );
 
+    // rst_n as a level in ctl_clk for the controller port's ready flop
+    eca_sync u_core_run_ctl_sync (
+        .clk   (ctl_clk),
+        .rst_n (1'b1),
+        .d     (rst_n),
+        .q     (core_run_ctl)
+    );
+
     eca_sync u_ctl_up_core_sync (
         .clk   (clk),
         .rst_n (core_rst_n),
@@ -143,7 +152,7 @@ module ollerton_eca
     eca_ctl_port u_ctl_port (
         .ctl_clk        (ctl_clk),
         .ctl_rst_n      (ctl_rst_n_sync),
-        .core_rst_n_ctl (core_rst_n_ctl),
+        .core_run_ctl   (core_run_ctl),
         .core_up_ctl    (core_up_ctl),
         .ctl_rx_valid   (ctl_rx_valid),
         .ctl_rx_ready   (ctl_rx_ready),

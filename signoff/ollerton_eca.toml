@@ -40,7 +40,7 @@ reason = "toggle handshakes of the command and status crossings, each into an ec
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ctl_cdc.cmd_hold", "u_ctl_cdc.status_hold"]
+from = ["u_ctl_cdc.cmd_hold", "u_ctl_cdc.cmd_hold_seq", "u_ctl_cdc.status_hold", "u_ctl_cdc.status_hold_seq"]
 reason = "held words, captured only when the synchronized toggle shows a new word"
 
 [[crossing]]

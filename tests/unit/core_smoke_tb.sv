@@ -23,6 +23,7 @@ module core_smoke_tb;
     logic core_rst_n_ctl;
     logic ctl_rst_n_core;
     logic core_up_ctl;
+    logic core_run_ctl;
     logic ctl_up_core;
 
     eca_reset_sync u_core_reset_sync (.clk(clk), .rst_n_in(rst_n), .test_mode(1'b0), .rst_n_out(core_rst_n));
@@ -30,6 +31,7 @@ module core_smoke_tb;
     eca_reset_sync u_core_reset_ctl_sync (.clk(ctl_clk), .rst_n_in(rst_n), .test_mode(1'b0), .rst_n_out(core_rst_n_ctl));
     eca_reset_sync u_ctl_reset_core_sync (.clk(clk), .rst_n_in(ctl_rst_n), .test_mode(1'b0), .rst_n_out(ctl_rst_n_core));
     eca_sync u_core_up_ctl_sync (.clk(ctl_clk), .rst_n(ctl_rst_n_sync), .d(core_rst_n_ctl), .q(core_up_ctl));
+    eca_sync u_core_run_ctl_sync (.clk(ctl_clk), .rst_n(1'b1), .d(rst_n), .q(core_run_ctl));
     eca_sync u_ctl_up_core_sync (.clk(clk), .rst_n(core_rst_n), .d(ctl_rst_n_core), .q(ctl_up_core));
 
     logic                   ctl_rx_valid = 1'b0;
@@ -48,7 +50,7 @@ module core_smoke_tb;
     logic                   status_update;
 
     eca_ctl_port u_ctl_port (
-        .ctl_clk(ctl_clk), .ctl_rst_n(ctl_rst_n_sync), .core_rst_n_ctl(core_rst_n_ctl), .core_up_ctl(core_up_ctl),
+        .ctl_clk(ctl_clk), .ctl_rst_n(ctl_rst_n_sync), .core_run_ctl(core_run_ctl), .core_up_ctl(core_up_ctl),
         .ctl_rx_valid(ctl_rx_valid), .ctl_rx_ready(ctl_rx_ready), .ctl_rx_data(ctl_rx_data),
         .ctl_tx_valid(ctl_tx_valid), .ctl_tx_ready(ctl_tx_ready), .ctl_tx_data(ctl_tx_data),
         .cmd_send(cmd_send), .cmd_word(cmd_word), .cmd_busy(cmd_busy),
