@@ -282,9 +282,12 @@ The window length and loading code are copied into the window when it
 opens, so a change while a window is open takes effect at the next one.
 After a core reset the length is 1024 and the loading code is 16.
 
-``ctl_rx_ready`` is low while either reset is active, while the port
-holds a complete command that the core has not yet taken, and from a
-``STATUS`` until its response starts. After any other command it is high
+``ctl_rx_ready`` changes only at ``ctl_clk`` edges. It is low while
+``ctl_rst_n`` is low (it falls with ``ctl_rst_n`` at once), and from the
+fourth ``ctl_clk`` edge after ``rst_n`` falls until the fourth after its
+release; a byte taken before that edge is parsed as usual. It is also low
+while the port holds a complete command that the core has not yet taken,
+and from a ``STATUS`` until its response starts. After any other command it is high
 again at most 8 ``ctl_clk`` cycles after the last byte. A command, an
 unknown opcode included, takes effect in the core at most 10 ``ctl_clk``
 cycles after its last byte is transferred.
@@ -328,8 +331,10 @@ describe the last completed solve, with bit n for subband n.
 ``swap_held`` is 1 from a swap's receipt until the page flips. The 19
 bytes are one snapshot, taken before the first byte is offered. A status
 request that was transferred before a core reset, and whose response has
-not started, is answered without waiting for the core, with
-``core_in_reset`` set and every other field zero. A response that has
+not started by the third ``ctl_clk`` edge after ``rst_n`` falls, is
+answered without waiting for the core, with ``core_in_reset`` set and
+every other field zero. A response that starts by that edge carries a
+snapshot taken before the reset. A response that has
 started always finishes with all 19 bytes, whatever happens to the core
 reset meanwhile. ``ctl_tx_valid`` is held with its byte until
 ``ctl_tx_ready``, and may be low for a cycle between bytes.
@@ -433,7 +438,8 @@ Requests that meet
    * - ``START`` while a start is already held
      - discarded, counted in ``discarded_commands``
    * - ``START`` while a swap waits for its flip point
-     - held until the page has flipped; opens its window at the next edge
+     - held until the page has flipped; opens its window two edges after
+       the flip point (a beat taken at that edge is its first)
    * - ``SWAP`` while busy
      - held until the solve ends, then waits for a flip point from the next
        edge
@@ -456,7 +462,9 @@ Requests that meet
      - no conflict: the solver writes only the back page, and the page
        cannot flip while busy
    * - ``STATUS`` transferred just before a core reset
-     - answered without waiting for the core, with ``core_in_reset`` set
+     - answered without waiting for the core, with ``core_in_reset`` set,
+       unless its response starts by the third ``ctl_clk`` edge after
+       ``rst_n`` falls
    * - unknown opcode
      - dropped and counted
    * - beat with no window open
@@ -482,10 +490,12 @@ other domain, where it clears that domain's half of every crossing.
        (both pages read as zero), visible page (0), readout pipeline,
        link buffers, the core half of the crossings; settings return to
        their reset values
-     - the controller port finishes a response in progress and answers a
-       waiting ``STATUS`` with ``core_in_reset`` set; it takes no byte
-       while the core is in reset; a command waiting in the crossing is
-       lost
+     - the controller port finishes a response in progress and answers
+       a ``STATUS`` whose response has not started by the third
+       ``ctl_clk`` edge after ``rst_n`` falls with ``core_in_reset`` set;
+       it takes no byte from the fourth ``ctl_clk`` edge after ``rst_n``
+       falls until the core has left reset; a command waiting in the
+       crossing is lost
    * - ``ctl_rst_n`` alone
      - 80 ns
      - packet parser, response builder (a response in progress stops),
@@ -498,8 +508,10 @@ other domain, where it clears that domain's half of every crossing.
      -
 
 While ``rst_n`` is low, ``lnk_rx_ready`` is low, ``lnk_rd_valid`` is low
-and read requests are ignored. While either reset is low,
-``ctl_rx_ready`` is low. A read request is served from the third rising
+and read requests are ignored. ``ctl_rx_ready`` changes only at
+``ctl_clk`` edges. It is low while ``ctl_rst_n`` is low, and from the
+fourth ``ctl_clk`` edge after ``rst_n`` falls until the fourth after its
+release; a byte taken before that edge is parsed as usual. A read request is served from the third rising
 edge after release. ``lnk_rx_ready`` and ``ctl_rx_ready`` are high from
 the fourth (for ``ctl_rx_ready``, the fourth ``ctl_clk`` edge after the
 release of either reset) unless another rule holds them low, so the first

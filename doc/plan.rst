@@ -80,9 +80,14 @@ clock, so it changes only at that clock's edges, within three of them of
 the assertion and four of the release. While the flag is low the half is
 cleared at its own edges, so no register of one domain is cleared between
 the other domain's edges, and a reset of one domain alone never leaves a
-toggle handshake half done. The controller port takes the core reset as
-data only through ``core_up_ctl``; the flop of ``ctl_rx_ready`` alone keeps
-the core reset as an asynchronous clear, since the port must close at once.
+toggle handshake half done. The held command and status words have no
+reset. Each loads only at the start of a hand-over, with both domains out
+of reset, and carries the value that its toggle takes at the load, so the
+receiving half takes a toggle change made by a reset as no new word. The
+controller port takes the core reset through ``core_up_ctl`` and, for the
+flop of ``ctl_rx_ready``, through ``core_run_ctl`` (``rst_n`` through an
+``eca_sync`` of ``ctl_clk``), so ``ctl_rx_ready`` changes only at
+``ctl_clk`` edges.
 
 The minimum low time of each reset is 80 ns, which is 4 ``ctl_clk``
 cycles and 7 ``clk`` cycles. Its own domain is cleared at once; the other

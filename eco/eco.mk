@@ -33,9 +33,11 @@ ECO_SETUP_MARGIN ?= 0.05
 # The incremental global route may end with a few gcells over, which detailed routing then clears: with resized
 # cells free to move, route 09's closure stage left 4 (met1 to met3) and stopped on GRT-0116
 ECO_ALLOW_CONGESTION ?= 1
+# The incremental global route builds its grid with the routed wires detached (eco/eco.tcl says why)
+ECO_FREE_GRID ?= 1
 endif
 export ECO_SETUP_PASSES ECO_HOLD_PASSES ECO_REPAIR_TNS ECO_DRT_END_ITERATION ECO_ANTENNA_ROUNDS ECO_ALLOW_CONGESTION ECO_KEEP_WIRES \
-    ECO_RESIZE_IN_PLACE ECO_SETUP_MARGIN
+    ECO_RESIZE_IN_PLACE ECO_SETUP_MARGIN ECO_FREE_GRID
 OPENROAD = openroad -no_init -exit
 
 # Extract one database at the slow and fast corners, one session each: $(call extract,DB,RULES_MAX,RULES_MIN,FOLDER)

@@ -18,6 +18,7 @@ set hold_clock_sinks [setting ECO_HOLD_CLOCK_SINKS 1]
 set route_iterations [setting ECO_ROUTE_ITERATIONS ""]
 set stop_after_global_route [setting ECO_STOP_AFTER_GLOBAL_ROUTE 0]
 set detour_guard [setting ECO_DETOUR_GUARD 1]
+set free_grid [setting ECO_FREE_GRID 0]
 file mkdir $output
 file delete -force $output/eco_route.odb $output/eco_route_state.tcl
 
@@ -89,7 +90,26 @@ set before [eco_timing before]
 # Open the placement and the global routes
 remove_fillers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Detach the signal wires while the incremental global route builds its grid, and attach them again after.
+# The grid takes routed wires as blockages and fixes its capacity here, so on a routed block it keeps about a
+# seventh of the met1 and met2 tracks and the changed nets detour round them (ECO 09's setup miss).
+set detached {}
+if {$free_grid} {
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {![$net isSpecial] && $wire ne "NULL"} {
+            $wire detach
+            lappend detached $net $wire
+        }
+    }
+}
 global_route -start_incremental
+foreach {net wire} $detached {
+    $wire attach $net
+}
+if {$free_grid} {
+    step "[expr {[llength $detached] / 2}] signal wires detached while the incremental grid was built"
+}
 
 # Keep the flops and clock gates at their size, so that no clock net reaches a changed cell: their
 # families are don't-use during repair. Instance dont_touch would stop hold buffers at their inputs (RSZ-3006).

@@ -8,7 +8,7 @@ CLOSE_RESULTS := $(BASE_RESULTS)
 # Run the ECO targets with the kit's own views into the variant close, from the flow's routed database
 CLOSE_STAGE = $(MAKE) --no-print-directory ECO_BASE_DB=$(FLOW_RESULTS)/6_final.odb KIT_UPDATE=$(CLOSE_VIEWS) KIT_UPDATE_ARGS=--own \
     ECO_RULES=$(CLOSE_VIEWS)/rules.openrcx.sky130A ECO_VARIANT=close ECO_WORK=$(CLOSE_WORK) \
-    ECO_CHECKS=build/close_checks ECO_NO_BANNED=1
+    ECO_CHECKS=build/close_checks ECO_NO_BANNED=1 ECO_FREE_GRID=0
 
 .PHONY: close close-run close-final close-report close-late close-checks
 
