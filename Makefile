@@ -19,9 +19,10 @@ all: test
 model-test:
 	python3 model/test_model.py
 
-# Solver alone against the model, bit for bit
+# Solver alone against the model, bit for bit, and the command and status crossing at a reset of either domain
 unit-test:
 	tests/unit/run_solver.sh
+	tests/unit/run_ctl_cdc.sh
 
 # Lock, design description and every testbench run. The runs beyond the
 # twelve that design.json may hold, and the meeting-request testbench, are
