@@ -778,6 +778,279 @@ module ollerton_eca_meet_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // ready_reset: core reset in the cycle that offers a command's first byte
+  // ---------------------------------------------------------------------------
+
+  localparam longint OUTPUT_DELAY_PS = 9000;
+
+  // Changes of ctl_rx_ready, newest last
+  longint ready_change_ps[$];
+  logic ready_change_value[$];
+  bit ready_watch;
+  string ready_where;
+
+  always @(ctl_rx_ready) begin
+    ready_change_ps.push_back(now_ps());
+    ready_change_value.push_back(ctl_rx_ready);
+    if (ready_change_ps.size() > 16) begin
+      void'(ready_change_ps.pop_front());
+      void'(ready_change_value.pop_front());
+    end
+  end
+
+  // ctl_rx_ready as it stood just before the given time
+  function automatic logic ready_before(longint at_ps);
+    logic value;
+    value = 1'bx;
+    foreach (ready_change_ps[i]) begin
+      if (ready_change_ps[i] < at_ps) value = ready_change_value[i];
+    end
+    return value;
+  endfunction
+
+  // Check that ctl_rx_ready holds through the output delay before every edge
+  always @(posedge ctl_clk) begin
+    if (ready_watch) begin
+      longint edge_ps;
+      edge_ps = now_ps();
+      checks++;
+      foreach (ready_change_ps[i]) begin
+        if (ready_change_ps[i] > edge_ps - OUTPUT_DELAY_PS && ready_change_ps[i] < edge_ps) begin
+          fail($sformatf("%s: ctl_rx_ready went to %b %0d ps before the ctl_clk edge at %0d ps",
+                         ready_where, ready_change_value[i], edge_ps - ready_change_ps[i], edge_ps));
+        end
+      end
+    end
+  end
+
+  // Offer a byte until the controller's flop sees it transferred. The flop
+  // samples ctl_rx_ready at the edge through a path of the given delay, so a
+  // delay of OUTPUT_DELAY_PS sees the value that the port drove 9.0 ns before.
+  task automatic offer_byte(logic [7:0] value, int delay_ps, output int edges);
+    bit taken;
+    @(negedge ctl_clk);
+    if (ctl_sending) fail("two command bytes offered at once");
+    ctl_sending = 1'b1;
+    ctl_rx_valid = 1'b1;
+    ctl_rx_data = value;
+    edges = 0;
+    taken = 1'b0;
+    while (!taken) begin
+      @(posedge ctl_clk);
+      edges++;
+      taken = ready_before(now_ps() - delay_ps) === 1'b1;
+    end
+    @(negedge ctl_clk);
+    ctl_rx_valid = 1'b0;
+    ctl_sending = 1'b0;
+  endtask
+
+  task automatic wait_beats();
+    while (beat_queue.size() > 0) @(negedge clk);
+    command_effect();
+  endtask
+
+  task automatic ready_reset_trial(int before_ps, int low_ns, int delay_ps, ref int whole_count, ref int lost_count);
+    string where;
+    status_t status;
+    int edge_seen;
+    int first_edges;
+    int edges;
+    int failures_before;
+
+    where = $sformatf("rst_n %0d ps before the edge, low %0d ns, ready seen %0d ps late", before_ps, low_ns, delay_ps);
+    ready_where = where;
+    failures_before = failures;
+
+    // Reset both domains just after an edge, clear of the output delay
+    @(posedge ctl_clk);
+    #1;
+    rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    page_valid_model[0] = 1'b0;
+    page_valid_model[1] = 1'b0;
+    #100;
+    rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    wait_ctl(6);
+    check(ctl_rx_ready === 1'b1 && ctl_tx_valid === 1'b0, {where, ": port not idle before the offer"});
+
+    // Offer SET_WINDOW for the edge after next, rst_n falling in that cycle
+    @(posedge ctl_clk);
+    fork
+      begin
+        #(real'(CTL_PERIOD_PS - before_ps) / 1000.0);
+        rst_n = 1'b0;
+        #(low_ns);
+        rst_n = 1'b1;
+      end
+      offer_byte(OP_SET_WINDOW, delay_ps, first_edges);
+    join
+
+    // Send the payload, length 3, once the port is ready again
+    offer_byte(8'h00, delay_ps, edges);
+    offer_byte(8'h03, delay_ps, edges);
+    $display("- %s: opcode seen taken at edge %0d of its offer", where, first_edges);
+    command_effect();
+
+    // Check that no payload byte was read as an opcode
+    get_status(status, edge_seen);
+    expect_flags({where, ", after SET_WINDOW 3"}, status, 0, 0, 0, 0, 0);
+    check(status.unknown_opcodes == 0 && status.discarded_commands == 0 && status.dropped_beats == 0,
+          {where, ": counters after SET_WINDOW 3 ", status_text(status)});
+    if (failures != failures_before) return;
+
+    // Measure the window length: open at two beats, closed at three
+    send_byte(OP_START);
+    command_effect();
+    beat_queue.push_back(window_beats[0]);
+    beat_queue.push_back(window_beats[1]);
+    wait_beats();
+    get_status(status, edge_seen);
+    expect_flags({where, ", two beats into the window"}, status, 1, 1, 0, 0, 0);
+    beat_queue.push_back(window_beats[2]);
+    wait_beats();
+    get_status(status, edge_seen);
+    if (!status.window_open) begin
+      whole_count++;
+      expect_flags({where, ", third beat"}, status, 1, 0, 0, 0, 0);
+    end else begin
+      // Lost whole, so the window runs to the length from the reset
+      lost_count++;
+      for (int i = 3; i < RESET_WINDOW_LENGTH - 1; i++) beat_queue.push_back(window_beats[i % WINDOW]);
+      wait_beats();
+      get_status(status, edge_seen);
+      expect_flags({where, ", one beat before the reset length"}, status, 1, 1, 0, 0, 0);
+      beat_queue.push_back(window_beats[3]);
+      wait_beats();
+      get_status(status, edge_seen);
+      expect_flags({where, ", at the reset length"}, status, 1, 0, 0, 0, 0);
+    end
+    check(status.dropped_beats == 0 && status.unknown_opcodes == 0 && status.discarded_commands == 0,
+          {where, ": counters after the window ", status_text(status)});
+  endtask
+
+  task automatic test_ready_reset();
+    int before_points[] = '{500, 1500, 2500, 3500, 4500, 5500, 6500, 7500, 8500, 9500, 12000, 15000, 17500, 19500};
+    int delays[] = '{0, OUTPUT_DELAY_PS};
+    int whole_count;
+    int lost_count;
+    int trial;
+    whole_count = 0;
+    lost_count = 0;
+    trial = 0;
+    ready_watch = 1'b1;
+    foreach (delays[d]) begin
+      foreach (before_points[p]) begin
+        ready_reset_trial(before_points[p], 80 + 20 * (trial % 3), delays[d], whole_count, lost_count);
+        trial++;
+      end
+    end
+    ready_watch = 1'b0;
+    $display("- %0d trials took SET_WINDOW 3 whole, %0d lost it whole", whole_count, lost_count);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // status_reset_sweep: core reset as a waiting STATUS takes its snapshot
+  // ---------------------------------------------------------------------------
+
+  task automatic status_reset_sweep_trial(int after_ps, int stall_cycles, int low_ns, ref int before_count, ref int reset_count);
+    string where;
+    status_t expected;
+    status_t live;
+    status_t first;
+    status_t second;
+    int edge_seen;
+    logic [7:0] bytes[RESPONSE_BYTES];
+    bit reset_answer;
+
+    where = $sformatf("rst_n %0d ps after the last byte, stall %0d cycles, low %0d ns", after_ps, stall_cycles, low_ns);
+    core_reset();
+
+    // Drop one beat with no window open
+    beat_queue.push_back(window_beats[0]);
+    wait_beats();
+    get_status(live, edge_seen);
+    expected = '0;
+    expected.dropped_beats = 16'd1;
+    check(live == expected, {where, ": live state ", status_text(live)});
+
+    // Two STATUS bytes with the first response stalled on its first byte
+    response_bytes.delete();
+    tx_ready_want = 1'b0;
+    send_byte(OP_STATUS);
+    send_byte(OP_STATUS);
+    wait_ctl(stall_cycles);
+    check(ctl_tx_valid === 1'b1 && ctl_tx_data === RESPONSE_CODE && response_bytes.size() == 0,
+          {where, ": first response not stalled on its first byte"});
+
+    // Take the first response. The byte driver runs at the falling edge, so
+    // look just after it to know the last byte's edge before it comes.
+    tx_ready_want = 1'b1;
+    while (response_bytes.size() < RESPONSE_BYTES) begin
+      @(negedge ctl_clk);
+      #0.001;
+    end
+    @(posedge ctl_clk);
+
+    // Core reset from the last byte's edge
+    #(real'(after_ps) / 1000.0);
+    rst_n = 1'b0;
+    page_valid_model[0] = 1'b0;
+    page_valid_model[1] = 1'b0;
+    #(low_ns);
+    rst_n = 1'b1;
+    for (int i = 0; i < 200 && response_bytes.size() < 2 * RESPONSE_BYTES; i++) @(negedge ctl_clk);
+    wait_ctl(30);
+    check(response_bytes.size() == 2 * RESPONSE_BYTES,
+          $sformatf("%s: %0d response bytes, expected %0d", where, response_bytes.size(), 2 * RESPONSE_BYTES));
+    if (response_bytes.size() < 2 * RESPONSE_BYTES) return;
+
+    // First response: the live snapshot
+    for (int i = 0; i < RESPONSE_BYTES; i++) bytes[i] = response_bytes[i];
+    first = parse_status(bytes);
+    check(bytes[0] === RESPONSE_CODE && first == live,
+          {where, ": first response ", status_text(first), ", expected ", status_text(live)});
+
+    // Second response: the same snapshot, or core_in_reset and zeros
+    for (int i = 0; i < RESPONSE_BYTES; i++) bytes[i] = response_bytes[RESPONSE_BYTES + i];
+    second = parse_status(bytes);
+    expected = '0;
+    expected.core_in_reset = 1'b1;
+    reset_answer = second == expected;
+    checks++;
+    if (bytes[0] !== RESPONSE_CODE || !(second == live || reset_answer)) begin
+      fail($sformatf("%s: second response%s is neither the snapshot before the reset nor the reset answer",
+                     where, bytes_text(response_bytes[RESPONSE_BYTES:2 * RESPONSE_BYTES - 1])));
+    end else if (reset_answer) begin
+      reset_count++;
+    end else begin
+      before_count++;
+    end
+    $display("- %s: second response %s", where, reset_answer ? "reset answer" : second == live ? "snapshot" : "mixed");
+
+    // The port works again
+    get_status(live, edge_seen);
+    check(live == '0, {where, ": after the reset ", status_text(live)});
+  endtask
+
+  task automatic test_status_reset_sweep();
+    int before_count;
+    int reset_count;
+    int trial;
+    before_count = 0;
+    reset_count = 0;
+    trial = 0;
+    for (int stall_cycles = 16; stall_cycles <= 40; stall_cycles++) begin
+      for (int after_ps = 0; after_ps <= 19500; after_ps += 1500) begin
+        status_reset_sweep_trial(after_ps, stall_cycles, 80 + 20 * (trial % 3), before_count, reset_count);
+        trial++;
+      end
+    end
+    $display("- %0d trials answered with the snapshot before the reset, %0d with the reset answer", before_count, reset_count);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -807,6 +1080,8 @@ module ollerton_eca_meet_tb;
       "held_swap": test_held_swap();
       "flip_swap": test_flip_swap();
       "status_reset": test_status_reset();
+      "ready_reset": test_ready_reset();
+      "status_reset_sweep": test_status_reset_sweep();
       default: fail("unknown test");
     endcase
     wait_ctl(10);

@@ -15,6 +15,8 @@ runs=(
   "+test=held_swap"
   "+test=flip_swap"
   "+test=status_reset"
+  "+test=ready_reset"
+  "+test=status_reset_sweep"
 )
 
 # Keep only the runs named on the command line, if any
