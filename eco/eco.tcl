@@ -91,8 +91,8 @@ set before [eco_timing before]
 remove_fillers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Detach the signal wires while the incremental global route builds its grid, and attach them again after.
-# The grid takes routed wires as blockages and fixes its capacity here, so on a routed block it keeps about a
-# seventh of the met1 and met2 tracks and the changed nets detour round them (ECO 09's setup miss).
+# The grid takes routed wires as blockages and fixes its capacity here: on ORFS's routed gcd it kept 150 of
+# 1,041 met1 and 222 of 1,140 met2 resources, and the changed nets detour round the full gcells.
 set detached {}
 if {$free_grid} {
     foreach net [$block getNets] {

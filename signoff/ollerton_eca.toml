@@ -63,11 +63,11 @@ files = ["tb/eca_tb_pkg.sv", "tb/ollerton_eca_tb.sv"]
 plusargs = ["+test=start_launch", "+test=swap_delay", "+test=reset_solve"]
 timescale = "1ns/1ps"
 
-# Requests that meet at a held start, a flip and a core reset, on their own testbench
+# Requests that meet at a held start, a flip and a core reset, and a core reset against the controller port, on their own testbench
 [[extra_bench]]
 top = "ollerton_eca_meet_tb"
 files = ["tb/eca_tb_pkg.sv", "tb/ollerton_eca_meet_tb.sv"]
-plusargs = ["+test=held_swap", "+test=flip_swap", "+test=status_reset"]
+plusargs = ["+test=held_swap", "+test=flip_swap", "+test=status_reset", "+test=ready_reset", "+test=status_reset_sweep"]
 timescale = "1ns/1ps"
 
 # Code that no functional stimulus reaches
