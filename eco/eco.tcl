@@ -199,6 +199,52 @@ foreach inst [$block getInsts] {
 }
 step "banned cells: $swapped swapped, $split split"
 
+# Swap each scan flop whose reset pin is tied off for its twin without a reset, and drop a tie cell left
+# without loads. The core reset's level synchronizer in ctl_clk (u_core_run_ctl_sync) takes rst_n at D with
+# its reset tied high: the 12 ns bound on rst_n leaves 0.88 ns after the port's input delay at ss, and
+# sdfrtp's 0.60 ns of setup missed it by 0.05 ns at global route, where sdfxtp needs 0.39 ns.
+set tied_flops {}
+foreach inst [$block getInsts] {
+    if {![regexp {^sky130_fd_sc_hd__sdfrtp_(\d)$} [[$inst getMaster] getName] -> size]} {
+        continue
+    }
+    set tie_net [[$inst findITerm RESET_B] getNet]
+    if {$tie_net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$tie_net getITerms] {
+        if {[[$iterm getInst] getMaster] eq [$db findMaster sky130_fd_sc_hd__conb_1] && [[$iterm getMTerm] getName] eq "HI"} {
+            lappend tied_flops $inst $size $tie_net [$iterm getInst]
+        }
+    }
+}
+set unreset 0
+foreach {inst size tie_net tie_cell} $tied_flops {
+    set name [$inst getName]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set pin_nets [dict create]
+    foreach pin {CLK D SCD SCE Q} {
+        dict set pin_nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set twin [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__sdfxtp_$size] $name]
+    dict for {pin net} $pin_nets {
+        if {$net ne "NULL"} {
+            [$twin findITerm $pin] connect $net
+        }
+    }
+    $twin setOrient $orient
+    $twin setLocation {*}$location
+    $twin setPlacementStatus PLACED
+    incr unreset
+    if {[llength [$tie_net getITerms]] == 1 && [[$tie_cell findITerm LO] getNet] eq "NULL"} {
+        odb::dbInst_destroy $tie_cell
+        odb::dbNet_destroy $tie_net
+    }
+}
+step "$unreset scan flops with a tied-off reset swapped for sdfxtp"
+
 # Repair slew, capacitance, setup and hold under the late RC
 repair_design
 step "repair_design done"
