@@ -275,11 +275,13 @@ if {[llength $held_cells] > 0} {
     unset_dont_use $held_cells
 }
 
-# Legalize only new and resized cells: lock every cell whose master and place are the base's
+# Legalize only new and resized cells: lock every cell whose master and place are the base's. Tie cells stay
+# free, because the legalizer keeps their padding only while it can move them: on route 10's closure stage a
+# new cell was placed against a locked conb_1 (DPL-0011, u_acc_q/u_macro_42).
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $base_cells $name]} {
+    if {![dict exists $base_cells $name] || [[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
         continue
     }
     lassign [dict get $base_cells $name] master x y orient status
