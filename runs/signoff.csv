@@ -1,20 +1,16 @@
 name,figure,value
-ollerton_eca,bench_readout_latency,4
-ollerton_eca,bench_regressor_cycles,11
-ollerton_eca,bench_solve_cycles,6849
-ollerton_eca,cell_area_um2,721715
+ollerton_eca,cell_area_um2,719795
 ollerton_eca,core_area_um2,4.44634e+06
 ollerton_eca,die_area_um2,4.49357e+06
-ollerton_eca,excepted_endpoints,696
+ollerton_eca,excepted_endpoints,708
 ollerton_eca,exceptions,11
-ollerton_eca,hold_slack_ns,0.05049
+ollerton_eca,hold_slack_ns,0.051218
 ollerton_eca,max_delays_ns,12
 ollerton_eca,period_ns,12.207
-ollerton_eca,power_mw,160.049
-ollerton_eca,setup_slack_ns,-0.123881
-ollerton_eca,synth_cells,57617
-ollerton_eca,timed_endpoints,42015
-ollerton_eca,wire_length_um,4.26491e+06
+ollerton_eca,setup_slack_ns,-0.054007
+ollerton_eca,synth_cells,57823
+ollerton_eca,timed_endpoints,41878
+ollerton_eca,wire_length_um,4.29433e+06
 ollerton_eca_eco,bench_readout_latency,4
 ollerton_eca_eco,bench_regressor_cycles,11
 ollerton_eca_eco,bench_solve_cycles,6849
