@@ -123,6 +123,10 @@ script's own defaults.
    * - ``ECO_DETOUR_GUARD``
      - 1
      - take back a split whose incremental global route is detoured
+   * - ``ECO_FREE_GRID``
+     - 0 (make, derivative: 1; closure stage: 0)
+     - build the incremental global route's grid with the signal wires
+       detached
    * - ``ECO_ROUTE_SESSIONS``
      - 8
      - routing sessions at most, a new one after each router stop
@@ -138,8 +142,16 @@ The steps
 #. ``eco/eco.tcl`` reads the base, the late layer RC and those parasitics,
    records every cell's master, place and status and every net's pins, and
    prints the timing before the ECO.
-#. Fillers are removed and incremental global routing is opened.
-#. Banned instances are swapped or split.
+#. Fillers are removed and incremental global routing is opened. With
+   ``ECO_FREE_GRID`` the signal wires are detached while its grid is
+   built and attached again right after, because the grid counts routed
+   wires as blockages: with them, a changed net finds most gcells full
+   and detours (ECO 09's changed nets ran up to 3.3 mm round their pins,
+   ECO 10's at most 1.5 mm, ``runs/eco_10.rst``).
+#. Banned instances are swapped or split. Each scan flop whose reset pin
+   is tied off by a ``conb_1`` is swapped for its twin without a reset
+   (sdfrtp to sdfxtp), whose setup is 0.2 ns shorter, and a tie cell left
+   without loads is removed.
 #. ``repair_design`` repairs slew and capacitance, ``repair_timing``
    repairs setup (no gate cloning, no delay cell; on route 09 cloned
    buffers 1 mm from their driver and a delay cell splitting a register's
@@ -151,7 +163,8 @@ The steps
    so that no clock net reaches a changed cell.
 #. Every base cell whose master and place are unchanged is set ``LOCKED``
    for ``detailed_placement``, so only new and resized cells move, and is
-   set back to its own status afterwards. Where a resized cell finds no
+   set back to its own status afterwards. Tie cells stay free, because the
+   legalizer keeps a ``conb_1``'s padding only while it may move it. Where a resized cell finds no
    site near its place among the locked cells, or had to leave its base
    place, it gets its base master and place back and is locked there, and
    legalization runs again. A new cell that still finds no site after five
