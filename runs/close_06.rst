@@ -90,3 +90,8 @@ are all on paths from the ``rst_n`` pin (to the new synchronizer's D at
 -0.054 ns and to the test-mode bypass muxes of the two ``rst_n``
 synchronizers at -0.041 ns), whose 12 ns bound is left 0.66 ns after the
 input delay at the mean clock arrival of 5.338 ns.
+
+With the rows of 0d79fd0, ``signoff run signoff/ollerton_eca.toml
+--only antenna,power,ir,goals,bench`` on close 06 ends SIGNOFF PARTIAL
+with those five checks OPEN under their rows. A whole sign-off run with
+the new rows was not made.

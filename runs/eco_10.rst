@@ -59,3 +59,42 @@ netlist pass. ``flow/check_layout.tcl`` fails one item: the link port
 registers lie within 0.405 ns of their mean at ss on the late rules'
 extraction (5.552 to 6.199 ns, limit 0.366 ns), against 0.363 ns on
 close 06 with the kit's rules. The ECO changes no clock net.
+
+Sign-off
+--------
+
+``signoff run signoff/ollerton_eca_eco.toml -D outline=derivative -j 6
+--record`` (from ``make signoff-eco``) in route 10's clone at 31d00d6:
+SIGNOFF FAIL, 20 passed (lock, design, size, structure, antenna,
+placement, grid, equiv, crossings, macros, frozen, parasitics, corners,
+routing, exceptions, constrained, sdc, rtl, lvs, drc). Hold is met at
+every corner in both modes (+0.053 ns).
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/ss_100C_1v60: -0.29827 ns (at least 0), scan_in[5] to
+                      g_lane[3].u_lane/high_carry_i[16]$_DFF_P_/SCD; 6 of 20367 endpoints miss, by 1.099 ns in all
+   OPEN  electrical   slew/func/ss_100C_1v60: 88 pins over; worst g_lane[3].u_lane/high_carry_i[16]$_DFF_P_/SCD
+                      3.666 ns (at most 1.5); capacitance: 8 pins over; worst wire15302/X 199.4 fF (at most 81.49)
+   OPEN  clocks       port_skew/func/ss_100C_1v60/clk: 0.70244 ns (at most 0.5); 21 of 283 port registers over
+                      slew/func/tt_025C_1v80: 770.3 ps (at most 150); 5 of 9914 pins over
+   ERROR power, ir    the workload test=workload fails on the final netlist: BENCH FAIL ctl_rx_ready
+                      not low right after rst_n fell
+   ERROR goals        no figure bench_regressor_cycles (and the other two bench goals); die_area_um2 open
+
+The bench, coverage, mutants and gatesim stood open under their rows. The
+rows for power, ir and the bench goals of this level were added while the
+run was in progress, after it had read the pending list.
+
+The six setup misses: ``scan_in[5]`` through ``scan_in5_buffer`` and
+``wire15302`` (a buf_1 that drives 199 fF, 2.93 ns on the late rules) at
+-0.298 ns; the ``rst_n`` pin's paths to ``u_core_run_ctl_sync/stage1`` D
+and to the two bypass muxes at -0.258 to -0.255 ns, whose input delay
+counts from the mean clock arrival of 5.538 ns on the late rules; two
+solver paths at -0.019 and -0.014 ns. The ECO's repair did not resize
+``wire15302``.
+
+With the rows of the commit that adds this record, ``signoff run
+signoff/ollerton_eca_eco.toml --only goals,power,ir`` on ECO 10 ends
+SIGNOFF PARTIAL with the three checks OPEN under their rows. A whole
+sign-off run with the new rows was not made.

@@ -874,3 +874,33 @@ Runs
      - pass
      - 705,075 (check_layout)
      - eco_09
+   * - route 10, the fifth freeze on the derivative
+     - a9542ef, 12 threads
+     - GDS (the closure stage follows)
+     - -0.290 (closure stage's report before repair)
+     - -1.6
+     - met
+     - none; 0 router violations
+     - see close 06
+     - 703,522 (check_layout, close 06)
+     - route_10
+   * - close 06, closure stage on route 10: the fifth freeze's base level
+     - 31d00d6, 12 threads; sign-off with ``--record``
+     - GDS and sign-off
+     - -0.054
+     - -0.136
+     - +0.051
+     - 44 nets routed again; 0 router violations
+     - pass
+     - 703,522 (check_layout)
+     - close_06
+   * - ECO 10, the late kit update on close 06: the fifth freeze's ECO level
+     - 31d00d6, 6 threads; sign-off with ``--record``
+     - GDS and sign-off
+     - -0.298
+     - -1.099
+     - met
+     - 292 nets routed again; 0 router violations
+     - pass
+     - 704,038 (check_layout)
+     - eco_10
